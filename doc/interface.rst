@@ -1,0 +1,261 @@
+Interface
+=========
+
+This is what Newark-HST shows at its ports and in its ring registers, cycle by cycle, for the testbench and the integrator. Edges are rising edges of ``core_clk`` unless the ring is named. "Sampled at edge E" means the value present just before E; "registered at E" means the output changes just after E.
+
+Top ports
+---------
+
+==================  =====  ======  ======================================================
+Port                Dir    Width   Function
+==================  =====  ======  ======================================================
+core_clk            in     1       core clock, 7.692 ns
+core_rst_n          in     1       core reset, active low, asynchronous assertion
+ring_clk            in     1       register ring clock, 50 ns, asynchronous to core_clk
+ring_rst_n          in     1       ring reset, active low, asynchronous assertion
+ring_en             in     1       ring frame enable
+ring_sdi            in     1       ring serial data in
+ring_sdo            out    1       ring serial data out
+scan_en             in     1       scan shift enable
+test_mode           in     1       test mode: ring on core_clk, reset synchronizers bypassed
+scan_in             in     20      scan chain inputs
+scan_out            out    20      scan chain outputs (low until chains are stitched)
+tdcN_valid          in     1       lane N stamp valid (N = 0 to 3)
+tdcN_bin            in     11      lane N stamp, bin of 0.5 ns
+tdcN_shot_end       in     1       lane N shot-end marker
+mir_az              in     8       mirror azimuth
+mir_el              in     6       mirror elevation
+mir_settled         in     1       mirror position is settled
+mir_cmd_valid       out    1       one-cycle steering command
+mir_cmd_step        out    1       1: release the cell and step on, 0: hold
+pt_tvalid           out    1       point stream valid
+pt_tdata            out    64      point word
+pt_tlast            out    1       last point of a release
+pt_tready           in     1       point stream ready
+==================  =====  ======  ======================================================
+
+Operating conditions
+--------------------
+
+- Shots are at least 64 core cycles long plus the confidence timeout, and the four lanes' markers of one shot arrive within the timeout of each other.
+- The mirror moves only after a release command, and its position stays within one region while ``mir_settled`` is high.
+- Ring frames are at least 16 ring cycles apart (from one update to the next capture).
+
+Outside these conditions no output is ever unknown and no transfer is lost at a port, but decisions are not specified.
+
+Stamps and the histogram
+------------------------
+
+Each lane holds two buffers of 2,048 bins with a 16-bit count each. A stamp is taken when ``tdcN_valid`` is sampled high. ``tdcN_shot_end`` is sampled on its own: with ``tdcN_valid`` high in the same cycle, that stamp is the last of the ending shot, and with ``tdcN_valid`` low the marker stands alone.
+
+- A counted stamp adds 1 to its bin in the accumulating buffer. Counts saturate at 65,535.
+- Every stamp is counted, whatever its spacing from earlier stamps to the same bin or to the other half of the same 32-bit word. Two stamps to one bin in consecutive cycles are both counted (same-bin interval 1 cycle).
+- The lane's stamp total counts every counted stamp of the buffer, saturating at 2,048 x 65,535 = 134,215,680.
+- Stamps are not counted during the clear after a core reset, nor during the settling shot after a release (below).
+
+Shots and confidence words
+--------------------------
+
+Inside each lane, a marker sampled at edge E0 reaches the lane's confidence output at E7, behind every stamp sampled at or before E0. The word holds the two highest bins of the accumulating buffer and its stamp total.
+
+Two highest bins. For each counted stamp, in order, with its new count c in bin b:
+
+- if b is the bin of peak 1, peak 1 takes c;
+- else if b is the bin of peak 2: if c > peak 1 the two swap (peak 1 takes c and b, peak 2 takes the old peak 1), else peak 2 takes c;
+- else if c > peak 1: peak 2 takes the old peak 1 and its bin, and peak 1 takes c and b;
+- else if c > peak 2: peak 2 takes c and b.
+
+Peaks start at count 0, bin 0, and clear with the stamp total when a release swaps the buffers.
+
+Each word carries a tag: the buffer it was counted in and its shot number within the cell (the count of earlier markers in the cell, modulo 4).
+
+Dwell control
+-------------
+
+Region map entry (64 bits, one per region):
+
+========  ============  ====================================================
+Bits      Field         Meaning
+========  ============  ====================================================
+15:0      min_shots     shots before a release is allowed
+31:16     max_shots     shots after which the cell is released unconfident
+47:32     snr_thr       SNR threshold, unsigned, unit 1/16
+63:48     sep_thr       peak separation threshold, in counts
+========  ============  ====================================================
+
+The region of a position is ``{el[5:3], az[7:2]}``. The controller uses the entry of the region of the last position sampled with ``mir_settled`` high. After each core reset no entry is valid, and one is read before any release.
+
+Lane test. A lane is confident for a shot when its word was taken and
+
+- ``peak1 x 2^15 > snr_thr x total`` (peak 1 against the floor ``total / 2048``, with snr_thr in 1/16), and
+- ``peak1 - peak2 >= sep_thr``.
+
+Gathering. The controller takes a word only when its tag equals the expected tag (the current buffer and the number of the current shot in the cell, modulo 4). Other words are dropped. The first word taken opens the shot. If the last of the four is taken at edge A, the decision is registered at A+1 and ``mir_cmd_valid`` rises at A+2. Inside the lane-to-controller path a word takes three cycles, so for a marker sampled at E0 its word is taken at E10 and the command for a shot whose last marker is sampled at E0 rises at E12 (dwell loop of 12 cycles). If some lane's word has not been taken by edge F+T, where F is the edge that took the first word and T the timeout, the decision is registered at F+T+1 with the missing lanes not confident, and each missing lane sets its sticky timeout bit.
+
+Decision. With n the shot count of the cell including this shot (saturating at 65,535) and k the number of confident lanes:
+
+- wanted = enabled and entry valid and n >= min_shots and (k >= lanes_needed or n >= max_shots);
+- allowed = at least MIN_DWELL = 2,048 / W + 69 cycles (581 at W = 4) since the last release decision, or none since reset;
+- busy = some lane's ``sweep_busy``, as seen by the controller three cycles late;
+- release = wanted and allowed and not busy. When wanted and allowed but busy, the contention count rises by 1 (saturating) and the cell is held.
+
+Every shot gives exactly one command: ``mir_cmd_valid`` high for one cycle with ``mir_cmd_step`` = release. A release clears the shot count, toggles the current buffer and sets the expected shot number to 0. A hold increments the expected shot number. While the controller is disabled every shot is held.
+
+Release and settling shot
+-------------------------
+
+A release decision registered at edge D reaches every lane at D+3 (edge t). With the release the lanes receive the deciding shot's number s.
+
+- Stamps sampled at edges up to t are counted in the released buffer.
+- From t+1 the lane discards stamps up to and including its settling marker and gives no word for it. The settling marker is the lane's next marker, or the one after it if the lane had not yet ended shot s by edge t (its marker for shot s is then still outstanding and gives no word either).
+- The new buffer counts from the first stamp after the settling marker. That lane's first word in the new cell has shot number 0.
+- The sweep starts once the swap has passed the increment stage. ``sweep_busy`` rises at t+1 and falls at the edge after the lane's last return is taken. With ``pt_tready`` high it falls before the controller's minimum dwell ends.
+
+Returns
+-------
+
+The released buffer x[0..2047] is filtered, with x[m] = 0 outside 0 to 2,047:
+
+    y[n] = sum over k = 0..15 of h[k] x[n + k - 5],   n = 0 .. 2047
+    h = 2, 9, 24, 45, 64, 72, 68, 58, 46, 35, 26, 18, 12, 8, 5, 2   (sum 494)
+
+- Bin n is a peak when y[n] > peak_thr, y[n] > y[n-1] and y[n] >= y[n+1], with y[-1] = y[2048] = 0.
+- The three largest peaks are kept. On equal amplitude the lower bin ranks first.
+- Fraction: f = trunc(256 (y[n+1] - y[n-1]) / (y[n-1] + y[n] + y[n+1])), rounded toward zero, in 1/256 bin (-128 to 128).
+- Each kept peak is a return: bin n, fraction f, amplitude y[n], the released buffer's stamp total, and its rank (0 is the largest). A lane with no peak sends no return.
+- The buffer is zero when its sweep ends.
+
+Points
+------
+
+The top turns each release's returns into points, lane 0 first, each lane's returns in rank order. ``pt_tlast`` marks the release's last point. A release without returns gives no point.
+
+=======  ==========  ==========================================================
+Bits     Field       Value
+=======  ==========  ==========================================================
+17:0     range       r = 256 bin + f; 0 if r <= 0, else (r x 19,187) >> 16, in mm
+42:18    intensity   y[n] - ((total x 494) >> 11), or 0 if that is negative
+50:43    az          azimuth of the released cell
+56:51    el          elevation of the released cell
+58:57    lane        lane of the return
+60:59    index       rank of the return
+63:61    zero
+=======  ==========  ==========================================================
+
+The released cell's position is the last position sampled with ``mir_settled`` high at or before the release decision.
+
+The point stream is AXI4-Stream: once ``pt_tvalid`` is high it stays high, with ``pt_tdata`` and ``pt_tlast`` stable, until sampled with ``pt_tready``. Points are never dropped. The queue holds 256 points ahead of a two-entry output stage. When it is full the top stops taking returns, the lanes hold theirs and ``sweep_busy`` stays high, so the next release waits and is counted as contention.
+
+Register ring
+-------------
+
+The ring is one shift register through the top's segment (108 bits) and then lanes 0 to 3 (25 bits each), 208 bits in all, clocked by ``ring_clk``.
+
+============================  ============================================================
+ring_en at this edge, before   Action at the ring_clk edge
+============================  ============================================================
+1, 0                           capture: each segment loads its current values
+1, 1                           shift: each segment takes one bit at its top end from the previous segment (``ring_sdi`` for the top), and its bit 0 passes on
+0, 1                           update: writable fields load the configuration, action fields act
+0, 0                           nothing
+============================  ============================================================
+
+A frame is one capture, 208 shifts and one update. Bit i of the frame is the i-th bit shifted in and the i-th bit shifted out. Frame bits 0 to 24 are lane 3's segment, 25 to 49 lane 2, 50 to 74 lane 1, 75 to 99 lane 0 and 100 to 207 the top, each from its bit 0. ``ring_sdo`` shows bit 0 of the frame after the capture and the next bit after each shift.
+
+Top segment:
+
+=======  ===============  =======  ===========  ==================================================
+Bits     Field            Kind     Reset        Function
+=======  ===============  =======  ===========  ==================================================
+0        enable           config   0            dwell controller enabled
+3:1      lanes_needed     config   4            confident lanes for a release
+11:4     timeout          config   64           T, cycles from the first word of a shot
+12       clear_status     action   reads 0      clears contention and lane_timeout
+14:13    map_cmd          action   reads 0      1: write map_data to map_addr, 2: read map_addr
+23:15    map_addr         config   0            region map address
+87:24    map_data         config   0            write data; captures the last read's data
+103:88   contention       status   0            releases held by a busy lane, saturating
+107:104  lane_timeout     status   0            sticky, a lane missed a shot's timeout
+=======  ===============  =======  ===========  ==================================================
+
+Lane segment: bits 24:0 are ``peak_thr`` (config, reset 4,096).
+
+Timing. An update's configuration is in force in the core within 3 ring cycles and 8 core cycles. A map write is done, and a read's data is in the ring's copy, within 3 ring cycles and 80 core cycles. Status as captured is at most 3 ring cycles and 80 core cycles old.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-flop synchronizers in every partition. The logic of a domain acts from the third rising edge of its clock at which its reset is sampled high.
+
+Core reset alone:
+
+- every core register clears, the queue empties, ``mir_cmd_valid``, ``pt_tvalid`` and ``ret`` transfers stop, and no stamp is taken;
+- after it, each lane clears all four banks in 512 cycles with ``sweep_busy`` high, and counts from the first stamp sampled after its ``sweep_busy`` falls;
+- the core's configuration reads its reset values until the ring side reloads it, with no frame, within 8 ring cycles and 80 core cycles; the controller then runs again if it was enabled;
+- the map keeps its contents, and a write already sampled by the map completes; the controller reads the entry of its region before any release;
+- the ring keeps running: frames shift and their configuration is kept, and a map access whose update falls inside the core reset is dropped.
+
+Ring reset alone:
+
+- the ring segments take their reset values, ``ring_sdo`` is low and frames are ignored;
+- the core keeps its configuration, runs on, and never loads the ring's reset values; the next frame's update loads its own.
+
+No port takes a transfer while the logic behind it is in reset: stamps, ``pt_tready``, the mirror inputs and frames are ignored, and ``pt_tvalid``, ``mir_cmd_valid`` and ``ring_sdo`` are low.
+
+Requests that meet
+------------------
+
+=============================================================  ===================================================================
+Case                                                            Outcome
+=============================================================  ===================================================================
+Stamps to one bin at spacing 1, 2, 3                            every one counted
+Stamps to the two halves of one word at spacing 1, 2, 3         every one counted, the other half kept
+Stamp sampled at the release edge t                             counted in the released buffer
+Stamp during the settling shot                                  discarded
+Lanes' markers of one shot in different cycles                  the last taken word closes the shot
+A missing marker                                                the shot closes at the timeout, the lane is not confident and its sticky bit is set
+A late word after its shot closed                               dropped by its tag
+Map lookup and ring access in one cycle                         the lookup goes first, the ring access waits and is done
+Ring write to the current region                                the entry is read again before the next decision
+Queue full with pt_tready low                                   returns held in the lanes, none lost, release waits
+Core reset during a sweep                                       the sweep ends, points in flight are lost, buffers cleared
+=============================================================  ===================================================================
+
+Lane ports
+----------
+
+The lane's ports are internal to the block. They are given here for integration.
+
+==================  =====  ======  ===========================================================
+Port                Dir    Width   Function
+==================  =====  ======  ===========================================================
+core_clk, core_rst_n, ring_clk, ring_rst_n  in  1  clocks and resets
+ring_en, ring_sdi   in     1       ring frame enable and serial data from the previous segment
+ring_sdo            out    1       bit 0 of the segment
+scan_en, test_mode  in     1       test controls
+scan_in, scan_out   in/out 4       scan chains
+tdc_valid           in     1       stamp valid (south edge)
+tdc_bin             in     11      stamp bin (south edge)
+tdc_shot_end        in     1       shot-end marker (south edge)
+conf_valid          out    1       confidence word valid, one cycle (E7)
+conf_peak1          out    16      peak 1 count
+conf_bin1           out    11      peak 1 bin
+conf_peak2          out    16      peak 2 count
+conf_bin2           out    11      peak 2 bin
+conf_total          out    27      stamp total
+conf_tag            out    3       buffer (bit 2) and shot number
+release_req         in     1       release, one cycle
+release_shot        in     2       deciding shot number, with release_req
+sweep_busy          out    1       clear or sweep in progress
+ret_valid           out    1       return valid
+ret_ready           in     1       return taken
+ret_bin             out    11      return bin
+ret_frac            out    9       fraction, two's complement, 1/256 bin
+ret_amp             out    25      filter amplitude y[n]
+ret_total           out    27      released buffer's stamp total
+ret_index           out    2       rank
+ret_last            out    1       last return of this lane's sweep
+ret_none            out    1       no return: the only transfer of a sweep without peaks
+==================  =====  ======  ===========================================================
+
+A lane's sweep ends with one transfer that has ``ret_last`` high; a sweep without peaks sends one transfer with ``ret_none`` and ``ret_last`` high, which the top takes without making a point.
