@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, working concrete cases through it. Findings R1 to R11 came from that round. S1 to S5 came from a second reading of the plan against the requirements. Each row gives the failing case, its severity, the fix, and the bench run (``+test=NAME``) or layout run that covers it.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A stamp sampled two cycles before the swap is written after the tracker was cleared, so the next cell's words carry the old cell's peak, and its write meets the sweep's clear.
+     - serious
+     - A swap marker travels down the pipeline behind the last pre-swap stamp. The tracker clears when it leaves T and the sweep's first read waits until it has passed M.
+     - ``swap``
+   * - R2
+     - Stamps to bins 1,000 and 1,001 two cycles apart: the second read meets the first write on the same row, so the whole word is undefined, and forwarding on the half passed nothing.
+     - serious
+     - Forward on row and bank with whole merged words from the last two writes. Simulation uses our own two-port model that returns X on a same-row read and write.
+     - ``samebin``
+   * - R3
+     - Returns reach the top about 580 cycles after the release, when the mirror and the lanes' totals belong to the next cell.
+     - serious
+     - The top latches the released cell's position, and the lanes send the released buffer's stamp total with each return.
+     - ``points``
+   * - R4
+     - 60 ambient stamps a shot for 10 shots give a floor of 600 / 2,048 = 0 as a whole number, so any peak passes any SNR threshold. A 27-bit total also wrapped.
+     - serious
+     - The controller compares peak 1 x 2^15 with snr_thr x total (threshold in 1/16), and the total saturates.
+     - ``lowlight``
+   * - R5
+     - A region change in the cycle that a ring map write wins the port gives no lookup, so the dwell uses the old entry. A write to the current region never reached the kept entry.
+     - moderate
+     - The kept entry holds its region index. A lookup runs whenever it differs or a write hits it, lookups go first, and ring accesses wait in a request register.
+     - ``ring``
+   * - R6
+     - After power-up or a core reset in mid-sweep the first stamp reads an undefined word, and uncleared rows return another cell's counts.
+     - serious
+     - Every core reset is followed by a 512-cycle clear of all banks with ``sweep_busy`` high. The controller stays disabled until the ring enables it.
+     - ``resets``
+   * - R7
+     - A ring reset alone after one transfer drops the toggle and the core loads the ring's defaults. A core reset alone after two transfers is never reloaded.
+     - serious
+     - Each domain sees the other's reset through a synchronizer and tracks the toggle without loading while it lasts. After a core reset the core requests a reload.
+     - ``resets``
+   * - R8
+     - The next shot's stamps arrive right after the deciding marker, are split between the buffers, and the smeared shot is counted in the new cell.
+     - serious
+     - Stamps are discarded from the release to each lane's next marker, which gives no word, and the controller does not count that shot.
+     - ``swap``
+   * - R9
+     - The 290 um east strip gets two thirds of 27,000 cells: 78% before tree and repair against 44% elsewhere in the lane.
+     - serious
+     - Regions get their own utilization from the trial netlist's area by unit, and logic that does not scale with W moves to the north band.
+     - lane placement, floorplan check
+   * - R10
+     - Two cells with minimum shots of 1: the second is ready about 134 cycles after the first release while the sweep runs 581, so a normal release waits and breaks the 14-cycle loop.
+     - serious
+     - A release is allowed only 2,048 / W + 69 cycles after the previous one and at minimum shots, and decisions come only at shot ends.
+     - ``dwell``
+   * - R11
+     - With a 40 um halo an 80 um pair channel kept no rows, and the strip under the map kept three.
+     - moderate
+     - 120 um pair channels, narrow halos on plain sides, the pin-side keep-out set at the first global route, and the map's port logic beside the map.
+     - lane and top global route
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After power-up the core's reload request leaves its toggle at 1. A ring reset alone then returns the ring's reference to 0, it takes the old request as new and answers with its defaults. With an even count the test passes.
+     - serious
+     - After its own reset each receiver takes the settled synchronized toggle as its reference without acting on it.
+     - ``resets``
+   * - S2
+     - A core reset alone with the mirror in region 0: the kept index resets to 0, equals the current region, and no lookup runs, so the cell uses the reset entry.
+     - serious
+     - The kept entry has a valid bit that a core reset clears. A lookup runs while it is clear, and no release is decided until it is set.
+     - ``resets``
+   * - S3
+     - A core reset asserted 0.3 ns after the map samples a write clears its address and data inside the SRAM's hold window and damages a row that is used again.
+     - moderate
+     - The map's request and port registers take a synchronous reset from a core reset synchronized at assertion and release.
+     - RTL structure; no simulation shows it
+   * - S4
+     - The unit of peak separation (counts or bins) and the four-lane combine (all or any) were open, and each reading gives another release.
+     - moderate
+     - Separation is peak 1 - peak 2 in counts, passing at equality. A release needs ``lanes_needed`` confident lanes (ring register, 4 after reset).
+     - ``dwell``
+   * - S5
+     - A lane that ends its shot after the timeout counts its settling shot while the mirror moves, and its late word is taken as a new shot.
+     - serious
+     - Words carry a tag of buffer and shot number, and the controller drops a word whose tag is not the expected one. With the release each lane gets the deciding shot's number, and a lane that has not ended that shot discards through one more marker.
+     - ``late``

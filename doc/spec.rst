@@ -1,0 +1,145 @@
+Newark-HST specification
+========================
+
+Newark-HST is the histogram subsystem of a MEMS lidar receiver with four SPAD macro-pixels. Each of four identical lane partitions (``hst_lane``) histograms the TDC stamps of one macro-pixel into a ping-pong buffer, reports a confidence word at every shot end, and, when the cell is released, sweeps the closed buffer through a matched filter to find up to three returns. The top level (``hst_top``) runs the dwell loop against a region-of-interest map, steers the mirror, and streams range points on AXI4-Stream. It is built on IHP SG13G2 at a 130 MHz core clock.
+
+The cycle-level behaviour at the ports and in the ring registers is in the interface document (:doc:`interface`). This document gives the structure, the sizes and margins behind it, the floorplan, clocking, test and power plans.
+
+Levels and names
+----------------
+
+=====================  ===============================================================
+Item                   Name
+=====================  ===============================================================
+Lane partition         ``hst_lane``, instances ``u_lane0`` to ``u_lane3``, west to east
+Top level              ``hst_top``
+Clocks                 ``core_clk`` (7.692 ns), ``ring_clk`` (50 ns, asynchronous)
+Modes                  ``func``, ``shift`` (scan shift, every clock at 50 ns)
+Resets                 ``core_rst_n``, ``ring_rst_n``
+Sizing parameter       ``SWEEP_BINS`` (W), bins swept a cycle, 2 to 4, set to 4
+=====================  ===============================================================
+
+Memories and the release
+------------------------
+
+The architecture assumed one ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` for each histogram buffer. The SRAM release withdraws that macro, so each buffer is rebanked onto two ``RM_IHPSG13_2P_512x32_c2_bm_bist``.
+
+=====================================  ======================================  =====  ====================
+Use                                    Macro                                   Count  Size (um)
+=====================================  ======================================  =====  ====================
+Histogram bank (two a buffer)          ``RM_IHPSG13_2P_512x32_c2_bm_bist``     16     685.5 x 219.8
+Region map                             ``RM_IHPSG13_1P_512x64_c2_bm_bist``     1      784.5 x 191.3
+Point queue                            ``RM_IHPSG13_1P_256x64_c2_bm_bist``     1      784.5 x 118.8
+=====================================  ======================================  =====  ====================
+
+The release is applied at build time: a script assembles the LEF, Liberty, GDS and model of the three macros above from the PDK into the build folder, and the flow and sign-off read only that set. A second script fails the build if the withdrawn name appears in a netlist or layout.
+
+Bin b[10:0] is stored at half b[0] of the 32-bit word (even bins in the low half), bank b[1] and row b[10:2]. The two banks of a buffer hold the even and odd words, so a sweep reads one word from each bank every cycle, four bins at W = 4.
+
+SRAM timing at slow (1.08 V, 125 C): clock to DOUT is 6.56 ns (512x32), 6.42 ns (512x64) and 5.15 ns (256x64). With 5% OCV and 230 ps of setup uncertainty about 0.3 ns is left in the 7.692 ns period, so every DOUT goes straight into a flop beside its pin and the SRAM clock pins are placed early by the clock tree. Address and data setup are negative (-0.7 and -0.9 ns) with holds of 0.85 and 1.03 ns, and WEN and MEN need 0.31 ns of setup.
+
+Each macro sits behind a wrapper that ties the BIST inputs off, ties A_DLY and B_DLY to 1 as the datasheet requires, and holds MEN low while ``scan_en`` is high. The kit's behavioural model of the two-port macro returns the old word when one port reads a row that the other writes at the same edge. Silicon gives an undefined word, so simulation uses our own model, which returns X for the whole word.
+
+Lane
+----
+
+Accumulate pipeline, from the edge E0 that samples a stamp at the south pins:
+
+=====  =====  ===================================================================
+Stage  Edge   Work
+=====  =====  ===================================================================
+I0     E0     TDC registers at the south pins
+I1     E1     row, bank and half decoded; accumulating buffer picked
+I2     E2     address registers in that buffer's channel
+R      E3     port A of the addressed bank samples the row
+D      E4     DOUT captured beside the pins
+M      E5     bank select, forwarding, saturating +1; port B writes one half
+T      E6     tracker updated with the new count
+C      E7     confidence word registered at the north pins (shot ends only)
+=====  =====  ===================================================================
+
+A read sampled at edge E misses the writes sampled at E and E+1. The write at E makes the read undefined, both halves. M therefore compares the row and bank of its stamp with the last two writes of the same buffer, kept as whole merged words, and takes the newest match whole. Two stamps to one bin in consecutive cycles are both counted.
+
+On a release the lane sweeps the closed buffer at W bins a cycle through port A of both banks and clears it behind the read through port B, while the other buffer counts through the ports of its own banks. The sweep feeds the 16-tap matched filter, the peak finder, the centroid unit with one shared sequential divider, and the return port. The filter is multiplierless: its products are built by shift and add on the differences between successive coefficients, as in "A Graph Theoretic Approach for Synthesizing Very Low-Complexity High-Speed Digital Filters" (Muhammad and Roy), section II.
+
+Sweep length. A sweep takes 2,048 / W cycles of reads, five cycles for the swap to pass M, and at most 64 cycles of fill and drain for the filter, the peak finder, three divisions and the returns. The minimum dwell constant is therefore
+
+    MIN_DWELL = 2,048 / W + 5 + 64 = 581 cycles at W = 4 (4.47 us), 1,093 at W = 2.
+
+The controller allows no release sooner, so with the point stream flowing a sweep has always ended before the next release (review finding R10).
+
+After every core reset each lane clears all four banks through port B, 512 cycles with the banks in parallel, with ``sweep_busy`` high and no stamp counted (R6).
+
+Top
+---
+
+- Confidence path: each lane's word crosses the strip in two hops, so the loop length does not depend on the lane.
+- Dwell controller at the east end: lane tests at E10, the four-lane combine and decision at E11, and the command registered at the east pins at E12. It also times the minimum dwell, gathers words by tag with a timeout, and counts contention.
+- Region map: the position is registered at the east pins and used a cycle later, because the mirror feedback arrives 5.0 ns into the cycle. The kept entry holds its region index and a valid bit that a core reset clears. The map's request and port registers take a synchronous reset from a core reset synchronized at assertion as well as release, so the SRAM inputs change only after a clock edge, with normal hold. An asynchronous reset could land inside the 0.85 to 1.03 ns hold window and damage a row that is then used again.
+- Point path: the cell's position is latched at release, returns are converted to range by a constant multiplication and to intensity by subtracting the filter's response to the floor, and points are queued in a FIFO on the 256x64 macro ahead of a two-entry output stage.
+- Register ring: the top's segment comes first, then lanes 0 to 3.
+
+Dwell loop budget, from the edge that samples the last lane's shot-end marker:
+
+=========  ===================================================
+Edge       Step
+=========  ===================================================
+E0         marker at lane I0
+E1 to E6   marker behind the shot's stamps through I1 to T
+E7         confidence word at the lane's pins
+E8, E9     two hops along the strip to the controller
+E10        threshold products and compares
+E11        four-lane combine, shot count, decision
+E12        ``mir_cmd_*`` registered at the east pins
+=========  ===================================================
+
+That is 12 cycles of the 14 allowed. The two spare cycles are margin for closure.
+
+Clocks, resets and test
+-----------------------
+
+- ``core_clk`` clocks the datapath and the SRAMs. ``ring_clk`` clocks only the ring segments' shift and shadow registers.
+- The ring's configuration crosses into the core as a qualified transfer: a toggle through a two-flop synchronizer loads registers that are held stable. Status and reload requests cross back the same way.
+- Each domain sees the other's reset through a reset synchronizer. While the other side is in reset the receiver tracks the toggle without loading. After its own reset a receiver takes the settled toggle as its reference and acts only on later changes, so a ring reset alone never loads defaults into the core, whatever the number of earlier transfers.
+- A reset of one domain alone: a core reset clears the core, empties the queue, clears the banks and reloads the configuration from the ring without a frame, and the map keeps its contents. A ring reset returns the ring to its reset values and leaves the core running on its copy. The interface document gives each port's behaviour.
+- Clock gates are ``sg13g2_slgcp_1`` behind ``hst_clock_gate``, with ``scan_en`` on the test enable: filter, peak finder and divider outside a sweep, the idle buffer's channel registers, and the ring's shadow registers.
+- Test mode: with ``test_mode`` high a clock mux behind ``hst_clock_mux`` puts the ring registers on ``core_clk``, so every chain shifts on one clock without lockup latches, and the reset synchronizers pass the raw reset.
+- Full scan: flops are swapped for scan flops after the floorplan and stitched by location after global placement, four chains a lane and four in the top, 20 in all, on the west edge. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+Utilization is placed standard-cell area, with scan flops, before clock tree and repair, over the core area less macros and their halos.
+
+- Outline 4,160 x 1,664 um (6.92 mm2, 2.5:1), under the 7 mm2 allocation.
+- Lanes sit side by side along the south at x = 20 + 1,040k um, each 1,000 um wide and about 1,340 um tall, with plain 40 um channels between them: 4 x 1,000 + 3 x 40 + 2 x 20 = 4,160 um.
+- A 30 um band of top rows under the lanes holds the TDC port buffers, and the top strip of about 245 um runs along the north.
+- The map macro is flush north at the east end beside the controller and the mirror pins, and the queue is flush north near the middle by the ``pt_`` pins. Both face their pins south.
+- In a lane the four SRAMs form a column on the west side. A0 (MX, pins up) sits under A1 (R0, pins down) with a 120 um channel between them for buffer A's read capture, select, forwarding, increment and write drive, each bit's pins aligned across the channel. Pair B repeats this above, with A1 and B0 back to back. The column is about 1,140 um tall.
+- The input stage lies in a band along the south of the lane. The tracker, ring segment, return port, kept peaks, divider and north pins lie in a band along the north. The east strip of about 290 um holds only what scales with W: sweep path, filter and peak compares.
+
+Lane area. The four macros take 4 x 685.5 x 219.8 = 602,700 um2 of the lane's 1,340,000 um2. At 62% of the rest, less halos, the lane holds about 0.44 mm2 of cells, which fits the estimate of 27,000 cells. Each region gets its own utilization from the trial netlist's area by unit (R9), and the floorplan check reports it.
+
+Pins. ``tdc_*`` on the lane's south edge and everything else on its north edge. At the top: ``tdcN_*`` south under lane N, ``mir_*`` east, ``pt_*`` north by the queue, ring, clock, reset, scan and ``test_mode`` west.
+
+Timing plan
+-----------
+
+=========================  ==============================================================================
+Path                       Plan
+=========================  ==============================================================================
+SRAM reads                 a flop at every DOUT pin; SRAM clocks early
+Bin increment              capture, select, +1 and write in one cycle across a channel with aligned pins
+Mirror feedback            5.0 ns input delay leaves 2.46 ns after uncertainty: registered at the east pins
+Confidence words           up to 3.6 mm from lane 0 to the controller, in two hops on Metal5 and Metal3
+Sweep data                 64 bits a cycle, registered at the DOUT pins and at the channel's east end
+Point stream               3.85 ns in and out, registered at the north pins
+Register ring              22.5 ns (45% of 50 ns) in and out, on ring_clk
+=========================  ==============================================================================
+
+Power
+-----
+
+- Lane: Metal1 rails, Metal5 straps crossing the SRAMs' Metal4 supply pins, and TopMetal1 straps as the lane's supply pins. Signals stay on Metal1 to Metal5.
+- Top: TopMetal2 straps across the die, joined to the lanes' TopMetal1 straps. Signals use up to TopMetal1.
+- Static IR drop is budgeted at 1.5% inside a lane and 1.5% in the top, 3% per rail in all, since the drops of the two levels add. The nets are VDD and VSS, with the SRAMs' VDDARRAY on VDD.
