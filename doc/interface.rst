@@ -110,6 +110,7 @@ A release decision registered at edge D reaches every lane at D+3 (edge t). With
 - From t+1 the lane discards stamps up to and including its settling marker and gives no word for it. The settling marker is the lane's next marker, or the one after it if the lane had not yet ended shot s by edge t (its marker for shot s is then still outstanding and gives no word either).
 - The new buffer counts from the first stamp after the settling marker. That lane's first word in the new cell has shot number 0.
 - The sweep starts once the swap has passed the increment stage. ``sweep_busy`` rises at t+1 and falls at the edge after the lane's last return is taken. With ``pt_tready`` high it falls before the controller's minimum dwell ends.
+- A release that reaches a lane while its ``sweep_busy`` is high is ignored by that lane. The controller never sends one, because it sees the busy lanes and keeps the minimum dwell.
 
 Returns
 -------
@@ -190,7 +191,7 @@ Both resets are asserted asynchronously and released through two-flop synchroniz
 Core reset alone:
 
 - every core register clears, the queue empties, ``mir_cmd_valid``, ``pt_tvalid`` and ``ret`` transfers stop, and no stamp is taken;
-- after it, each lane clears all four banks in 512 cycles with ``sweep_busy`` high, and counts from the first stamp sampled after its ``sweep_busy`` falls;
+- after it, each lane clears all four banks in 512 cycles with ``sweep_busy`` high, and counts from the first stamp sampled after its ``sweep_busy`` falls. Markers during the clear still give words, with zero counts and total, so the controller sees every shot;
 - the core's configuration reads its reset values until the ring side reloads it, with no frame, within 8 ring cycles and 80 core cycles; the controller then runs again if it was enabled;
 - the map keeps its contents, and a write already sampled by the map completes; the controller reads the entry of its region before any release;
 - the ring keeps running: frames shift and their configuration is kept, and a map access whose update falls inside the core reset is dropped.

@@ -23,6 +23,13 @@ package hst_pkg;
   localparam int FRAC_BITS = 9;                        // two's complement, 1/256 bin
   localparam int RETURNS = 3;
 
+  // LANE
+  localparam int ROWS = 512;                           // rows of a bank
+  localparam int SWEEP_WORDS = SWEEP_BINS / 2;         // words read a sweep cycle
+  localparam int SWEEP_STEPS = BINS / SWEEP_BINS;      // read cycles of a sweep
+  localparam int FILTER_LEAD = (TAPS - 1 - TAP_PEAK + SWEEP_BINS - 1) / SWEEP_BINS;  // blocks of look-ahead
+  localparam int SUM_BITS = AMP_BITS + 2;              // sum of three amplitudes
+
   // DWELL CONTROL
   localparam int SHOT_TAG_BITS = 3;                    // buffer, shot number mod 4
   localparam int LANES = 4;
@@ -34,5 +41,15 @@ package hst_pkg;
   // POINTS
   localparam int RANGE_BITS = 18;
   localparam int RANGE_SCALE = 19187;                  // 74.948 mm / 256 in 1/65536 mm
+
+  // TOP
+  localparam int REGION_BITS = 9;
+  localparam int SHOT_COUNT_BITS = 16;
+  localparam int TIMEOUT_BITS = 8;
+  localparam int QUEUE_DEPTH = 256;
+  localparam int QUEUE_ADDRESS_BITS = 8;
+  localparam int AZ_BITS = 8;
+  localparam int EL_BITS = 6;
+  localparam int INTENSITY_BITS = 25;
 
 endpackage

@@ -1,0 +1,283 @@
+// Dwell controller that gathers each shot's four confidence words and holds or releases the cell.
+module hst_dwell
+  import hst_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
+  // words after the first strip hop (E8)
+  input  logic [LANES-1:0]                       conf_valid,
+  input  logic [LANES-1:0][SHOT_TAG_BITS-1:0]    conf_tag,
+  input  logic [LANES-1:0][COUNT_BITS-1:0]       conf_peak1,
+  input  logic [LANES-1:0][COUNT_BITS-1:0]       conf_peak2,
+  input  logic [LANES-1:0][TOTAL_BITS-1:0]       conf_total,
+  input  logic [LANES-1:0]                       sweep_busy,
+
+  // kept region entry
+  input  logic                                   entry_ok,
+  input  logic [SHOT_COUNT_BITS-1:0]             min_shots,
+  input  logic [SHOT_COUNT_BITS-1:0]             max_shots,
+  input  logic [COUNT_BITS-1:0]                  snr_thr,
+  input  logic [COUNT_BITS+1:0]                  snr_thr_triple,
+  input  logic [COUNT_BITS-1:0]                  sep_thr,
+
+  // configuration
+  input  logic                                   enable,
+  input  logic [2:0]                             lanes_needed,
+  input  logic [TIMEOUT_BITS-1:0]                timeout,
+  input  logic                                   clear_status,
+
+  // steering command at the east pins (E12)
+  output logic                                   mir_cmd_valid,
+  output logic                                   mir_cmd_step,
+
+  // release, first hop towards the lanes (D+1)
+  output logic                                   release_valid,
+  output logic [1:0]                             release_shot,
+
+  // status
+  output logic [15:0]                            contention,
+  output logic [LANES-1:0]                       lane_timeout
+);
+
+  localparam int PRODUCT_BITS = COUNT_BITS + TOTAL_BITS + 1;
+  localparam int DWELL_BITS = $clog2(MIN_DWELL);
+  localparam logic [DWELL_BITS-1:0] DWELL_LAST = DWELL_BITS'(MIN_DWELL - 1);
+
+  // SECOND HOP AND THRESHOLD PRODUCTS (E9)
+  // snr_thr x total is reduced to carry-save form here, so that E10 holds
+  // only the final add and the compare.
+  logic [LANES-1:0]                    word_valid;
+  logic [LANES-1:0][SHOT_TAG_BITS-1:0] word_tag;
+  logic [LANES-1:0][COUNT_BITS-1:0]    word_peak1;
+  logic [LANES-1:0][COUNT_BITS-1:0]    word_peak2;
+  logic [LANES-1:0][PRODUCT_BITS-1:0]  product_sum;
+  logic [LANES-1:0][PRODUCT_BITS-1:0]  product_carry;
+  logic [LANES-1:0][PRODUCT_BITS-1:0]  word_sum;
+  logic [LANES-1:0][PRODUCT_BITS-1:0]  word_carry;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_product
+    hst_threshold_product #(
+      .WIDTH (PRODUCT_BITS)
+    ) u_product (
+      .threshold        (snr_thr),
+      .threshold_triple (snr_thr_triple),
+      .total            (conf_total[lane]),
+      .sum              (product_sum[lane]),
+      .carry            (product_carry[lane])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= '0;
+      word_tag <= '0;
+      word_peak1 <= '0;
+      word_peak2 <= '0;
+      word_sum <= '0;
+      word_carry <= '0;
+    end else begin
+      word_valid <= conf_valid;
+      word_tag <= conf_tag;
+      word_peak1 <= conf_peak1;
+      word_peak2 <= conf_peak2;
+      word_sum <= product_sum;
+      word_carry <= product_carry;
+    end
+  end
+
+  // LANE TESTS (E10)
+  logic [SHOT_TAG_BITS-1:0]               expected_tag;
+  logic                                   buffer;
+  logic [1:0]                             shot_number;
+  logic [LANES-1:0][PRODUCT_BITS-1:0]     floor_product;
+  logic [LANES-1:0][PRODUCT_BITS-1:0]     peak_scaled;
+  logic [LANES-1:0]                       snr_pass;
+  logic [LANES-1:0]                       separation_pass;
+  logic [LANES-1:0]                       take;
+
+  assign expected_tag = {buffer, shot_number};
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      floor_product[lane] = word_sum[lane] + word_carry[lane];
+      peak_scaled[lane] = PRODUCT_BITS'(word_peak1[lane]) << 15;
+      snr_pass[lane] = peak_scaled[lane] > floor_product[lane];
+      separation_pass[lane] = {1'b0, word_peak1[lane]} >= {1'b0, word_peak2[lane]} + {1'b0, sep_thr};
+      take[lane] = word_valid[lane] & (word_tag[lane] == expected_tag);
+    end
+  end
+
+  // SHOT GATHERING
+  logic                    shot_open;
+  logic [TIMEOUT_BITS-1:0] shot_age;
+  logic [LANES-1:0]        taken;
+  logic [LANES-1:0]        confident;
+  logic                    all_taken;
+  logic                    timed_out;
+  logic                    close;
+
+  assign all_taken = &taken;
+  assign timed_out = shot_open & (shot_age == timeout);
+  assign close = shot_open & (all_taken | timed_out);
+
+  // A word that arrives at the closing edge belongs to the closing shot and is dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shot_open <= 1'b0;
+      shot_age <= '0;
+      taken <= '0;
+      confident <= '0;
+    end else if (close) begin
+      shot_open <= 1'b0;
+      shot_age <= '0;
+      taken <= '0;
+      confident <= '0;
+    end else begin
+      taken <= taken | take;
+      confident <= confident | (take & snr_pass & separation_pass);
+      if (!shot_open && (|take)) begin
+        shot_open <= 1'b1;
+        shot_age <= '0;
+      end else if (shot_open) begin
+        shot_age <= shot_age + 1'b1;
+      end
+    end
+  end
+
+  // SHOT COUNT AGAINST THE ENTRY
+  logic [SHOT_COUNT_BITS-1:0] shot_count;
+  logic [SHOT_COUNT_BITS-1:0] shot_count_next;
+  logic                       reach_min;
+  logic                       reach_max;
+
+  assign shot_count_next = (&shot_count) ? shot_count : shot_count + 1'b1;
+
+  // The count changes only at decisions, which are a shot apart, so the
+  // comparisons are taken a cycle ahead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reach_min <= 1'b0;
+      reach_max <= 1'b0;
+    end else begin
+      reach_min <= shot_count_next >= min_shots;
+      reach_max <= shot_count_next >= max_shots;
+    end
+  end
+
+  // DECISION (E11)
+  logic [2:0]            confident_lanes;
+  logic                  enough_lanes;
+  logic                  wanted;
+  logic                  allowed;
+  logic                  busy;
+  logic                  release_now;
+  logic                  contend;
+  logic [DWELL_BITS-1:0] dwell_count;
+  logic [1:0]            busy_late;
+
+  always_comb begin
+    confident_lanes = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      confident_lanes = confident_lanes + 3'(confident[lane]);
+    end
+  end
+
+  assign enough_lanes = confident_lanes >= lanes_needed;
+  assign wanted = enable & entry_ok & reach_min & (enough_lanes | reach_max);
+  assign allowed = dwell_count == DWELL_LAST;
+  assign busy = busy_late[1];
+  assign release_now = close & wanted & allowed & ~busy;
+  assign contend = close & wanted & allowed & busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_late <= '0;
+    end else begin
+      busy_late <= {busy_late[0], |sweep_busy};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer <= 1'b0;
+      shot_number <= '0;
+      shot_count <= '0;
+    end else if (release_now) begin
+      buffer <= ~buffer;
+      shot_number <= '0;
+      shot_count <= '0;
+    end else if (close) begin
+      shot_number <= shot_number + 1'b1;
+      shot_count <= shot_count_next;
+    end
+  end
+
+  // No release since reset counts as a full dwell.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_count <= DWELL_LAST;
+    end else if (release_now) begin
+      dwell_count <= '0;
+    end else if (!allowed) begin
+      dwell_count <= dwell_count + 1'b1;
+    end
+  end
+
+  logic       decision_valid;
+  logic       decision_release;
+  logic [1:0] decision_shot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_valid <= 1'b0;
+      decision_release <= 1'b0;
+      decision_shot <= '0;
+    end else begin
+      decision_valid <= close;
+      decision_release <= release_now;
+      if (close) begin
+        decision_shot <= shot_number;
+      end
+    end
+  end
+
+  // COMMAND AND RELEASE (E12, D+1)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mir_cmd_valid <= 1'b0;
+      mir_cmd_step <= 1'b0;
+      release_valid <= 1'b0;
+      release_shot <= '0;
+    end else begin
+      mir_cmd_valid <= decision_valid;
+      mir_cmd_step <= decision_release;
+      release_valid <= decision_release;
+      release_shot <= decision_shot;
+    end
+  end
+
+  step_only_with_command : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    mir_cmd_step |-> mir_cmd_valid
+  );
+
+  // STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      contention <= '0;
+      lane_timeout <= '0;
+    end else if (clear_status) begin
+      contention <= '0;
+      lane_timeout <= '0;
+    end else begin
+      if (contend && !(&contention)) begin
+        contention <= contention + 1'b1;
+      end
+      if (close && !all_taken) begin
+        lane_timeout <= lane_timeout | ~taken;
+      end
+    end
+  end
+
+endmodule

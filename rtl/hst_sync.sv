@@ -1,0 +1,21 @@
+// Two-flop synchronizer for a level.
+module hst_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stages <= '0;
+    end else begin
+      stages <= {stages[0], d};
+    end
+  end
+
+  assign q = stages[1];
+
+endmodule
