@@ -1,0 +1,26 @@
+# FOUR-STATE RESET CHECK
+# Poppy runs hst_top from an unknown state, memories at X, and fails on an unknown control output.
+XCHECK_RTL ?= rtl
+XCHECK_OUT ?= build/xcheck
+XCHECK_FILES = $(patsubst rtl/%,$(XCHECK_RTL)/%,$(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))"))
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+XCHECK_MACROS = $(XCHECK_RTL)/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	build/macros/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	build/macros/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	build/macros/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: xcheck xcheck-bad
+xcheck: build/macros/manifest.json
+	@mkdir -p $(XCHECK_OUT)
+	poppy sim -nospecify --threads 2 --cache $(XCHECK_OUT) +define+FUNCTIONAL \
+		$(XCHECK_FILES) $(XCHECK_MACROS) -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v \
+		tb/hst_xcheck_tb.sv --top hst_xcheck_tb --seed 1 > $(XCHECK_OUT)/xcheck.log 2>&1 || { tail -20 $(XCHECK_OUT)/xcheck.log; exit 1; }
+	@grep -q '^XCHECK PASS' $(XCHECK_OUT)/xcheck.log || { tail -20 $(XCHECK_OUT)/xcheck.log; exit 1; }
+	@grep '^XCHECK' $(XCHECK_OUT)/xcheck.log
+
+# The same check on a copy with a register's reset taken out must fail.
+xcheck-bad: build/macros/manifest.json
+	rm -rf build/xcheck-bad && mkdir -p build/xcheck-bad && cp -r rtl build/xcheck-bad/
+	cd build/xcheck-bad && patch -p1 < $(CURDIR)/tests/cases/xcheck_unreset_queue.patch
+	! $(MAKE) --no-print-directory xcheck XCHECK_RTL=build/xcheck-bad/rtl XCHECK_OUT=build/xcheck-bad/out
+	@grep -m3 'XCHECK FAIL' build/xcheck-bad/out/xcheck.log
