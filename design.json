@@ -29,24 +29,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.692, "target_ns": 7.692},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hst_tb",
-    "files": ["tb/hst_tb.sv"],
+    "files": [
+      "tb/hst_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=same_bin",
+      "+test=dwell",
+      "+test=points",
+      "+test=ring",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_ring",
+      "+test=release",
+      "+test=lowlight"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hst_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/hst_top/config.mk", "sdc": ["constraints/hst_top.func.sdc"]},
-  "goal": {"figure": "die_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/hst_top/config.mk",
+    "sdc": [
+      "constraints/hst_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1020 @@
+# Reference model of the histogram subsystem, cycle-aware at the top ports.
+#
+# Readings of the interface specification that the model settles:
+# - Edge numbers are core_clk rising edges. A stimulus "at edge e" is sampled at e.
+#   The bench drives program cycle p just after edge p-1.
+# - A decision registered at D launches mir_cmd_valid at D+1, so the bench sees it
+#   at its sample of edge D+2. The release reaches the lanes at t = D+3.
+# - allowed means D - D_last >= MIN_DWELL, both being edges that registered decisions.
+# - A word that arrives at the controller on the very edge that registers a decision
+#   is not given a meaning; scenarios that produce one are refused.
+# - At the release edge t a lane's marker is handled before the swap: it gives a word
+#   with the old tag, and the lane has then ended that shot.
+# - A lane whose next shot number equals the deciding shot number s at edge t has its
+#   marker for s outstanding and discards two markers.
+# - lane_timeout bit n belongs to lane n.
+# - map_data captures the data of a map read only in the frame right after that read;
+#   elsewhere the bench does not judge it.
+# - The queue takes 256 points behind a two-entry output stage, so with pt_tready low
+#   from an empty state the lanes are held once more than 258 points are waiting.
+# - sweep_busy is bounded only with pt_tready high. A release decision within
+#   MIN_DWELL + 200 cycles of the last release is only expected with pt_tready held
+#   high since that release, and the held returns of a full queue may take up to 800
+#   cycles after pt_tready rises.
+# - Events whose spec timing is a bound (ring crossings, lookups, the bank clear) are
+#   given windows; a scenario in which a checked outcome depends on where inside a
+#   window the event falls is refused (Ambiguous).
+
+import os
+import re
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+PKG = os.path.join(HERE, "..", "rtl", "hst_pkg.sv")
+
+
+def read_package(path=PKG):
+    text = open(path).read()
+    values = {}
+    for name, expr in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+        expr = expr.split("//")[0].replace("/", "//")
+        try:
+            values[name] = eval(expr, {"__builtins__": {}}, dict(values))
+        except (NameError, SyntaxError, TypeError):
+            pass
+    return values
+
+
+PKG_VALUES = read_package()
+SWEEP_BINS = PKG_VALUES["SWEEP_BINS"]
+MIN_DWELL = PKG_VALUES["MIN_DWELL"]
+BINS = 2048
+COUNT_MAX = 65535
+TOTAL_MAX = 2048 * 65535
+TEMPLATE = [2, 9, 24, 45, 64, 72, 68, 58, 46, 35, 26, 18, 12, 8, 5, 2]
+TAP_PEAK = 5
+RANGE_SCALE = 19187
+QUEUE_POINTS = 256 + 2
+FRAME_BITS = 208
+TOP_BITS = 108
+LANE_BITS = 25
+
+assert sum(TEMPLATE) == 494
+assert MIN_DWELL == 2048 // SWEEP_BINS + 69
+
+# CONFIGURATION DEFAULTS
+CONFIG_RESET = {"enable": 0, "lanes_needed": 4, "timeout": 64, "map_addr": 0,
+                "map_data": 0, "peak_thr": [4096] * 4}
+
+# WINDOWS, IN CORE CYCLES
+RING_START = (5, 16)               # launch to capture edge
+RING_FRAME = 1359                  # capture to update, 209 ring cycles
+CONFIG_DELAY = 40                  # 3 ring cycles and 8 core cycles, rounded up
+MAP_DELAY = 110                    # 3 ring cycles and 80 core cycles, rounded up
+RELOAD_DELAY = 150                 # 8 ring cycles and 80 core cycles after a core reset
+LOOKUP_MARGIN = 40                 # settled position to a decision that uses its entry
+CLEAR_MIN = 400                    # stamps surely discarded by the bank clear
+CLEAR_MAX = 600                    # stamps surely counted after the bank clear
+DRAIN_WINDOW = 800                 # pt_tready rise to held returns taken
+BUSY_MARGIN = 200                  # sweep_busy is bounded only with pt_tready high
+SWEEP_MIN = 2048 // SWEEP_BINS - 8 # release to the first return, lower bound
+
+
+class Ambiguous(Exception):
+    pass
+
+
+def xorshift32(x):
+    x ^= (x << 13) & 0xFFFFFFFF
+    x ^= x >> 17
+    x ^= (x << 5) & 0xFFFFFFFF
+    return x & 0xFFFFFFFF
+
+
+def region_of(az, el):
+    return ((el >> 3) << 6) | (az >> 2)
+
+
+def entry_fields(word):
+    return {"min": word & 0xFFFF, "max": (word >> 16) & 0xFFFF,
+            "snr": (word >> 32) & 0xFFFF, "sep": (word >> 48) & 0xFFFF}
+
+
+def make_entry(min_shots, max_shots, snr_thr, sep_thr):
+    return min_shots | (max_shots << 16) | (snr_thr << 32) | (sep_thr << 48)
+
+
+# PROGRAM OPERATIONS
+# Each op becomes 64-bit words for the bench; the opcode is in bits 63:56.
+
+class Op:
+    code = 0
+    cycles = 0
+
+    def words(self):
+        raise NotImplementedError
+
+
+class Idle(Op):
+    code = 0x01
+
+    def __init__(self, cycles):
+        self.cycles = cycles
+
+    def words(self):
+        return [(self.code << 56) | self.cycles]
+
+
+class Shot(Op):
+    """length cycles of profile stamps on the lanes of mask; marker offsets per lane"""
+    code = 0x02
+
+    def __init__(self, length, markers, mask=0xF):
+        assert 0 < length < 0xFFFF
+        self.cycles = length
+        self.markers = list(markers)
+        self.mask = mask
+
+    def words(self):
+        marks = 0
+        for lane, m in enumerate(self.markers):
+            marks |= (0xFFFF if m is None else m) << (16 * lane)
+        return [(self.code << 56) | (self.mask << 52) | self.cycles, marks]
+
+
+class Cycle(Op):
+    """one cycle of explicit inputs: per lane (valid, end, bin)"""
+    code = 0x03
+    cycles = 1
+
+    def __init__(self, lanes):
+        self.lanes = lanes
+
+    def words(self):
+        w = self.code << 56
+        for n, (valid, end, b) in enumerate(self.lanes):
+            w |= ((valid << 12) | (end << 11) | b) << (13 * n)
+        return [w]
+
+
+class Profile(Op):
+    """stamp density and bin mix of the lanes of mask, each in 1/256"""
+    code = 0x04
+
+    def __init__(self, mask, density, sig=0, w0=256, w1=0, wbits=0, targets=(0, 0, 0)):
+        assert 0 <= density <= 256 and 0 <= sig <= 256 and 0 <= w0 <= 256 and 0 <= w1 <= 256
+        self.mask, self.density, self.sig = mask, density, sig
+        self.w0, self.w1, self.wbits = w0, w1, wbits
+        self.targets = list(targets) + [0] * (3 - len(targets))
+
+    def words(self):
+        w = ((self.code << 56) | (self.mask << 52) | (self.density << 40) | (self.w0 << 31)
+             | (self.w1 << 22) | (self.sig << 13) | self.wbits)
+        t = self.targets
+        return [w, t[0] | (t[1] << 16) | (t[2] << 32)]
+
+
+class Seed(Op):
+    code = 0x05
+
+    def __init__(self, mask, seed):
+        assert seed != 0
+        self.mask, self.seed = mask, seed
+
+    def words(self):
+        return [(self.code << 56) | (self.mask << 52) | self.seed]
+
+
+class MirrorSet(Op):
+    code = 0x06
+
+    def __init__(self, az, el, settled=1):
+        self.az, self.el, self.settled = az, el, settled
+
+    def words(self):
+        return [(self.code << 56) | (self.settled << 16) | (self.el << 8) | self.az]
+
+
+class MirrorPush(Op):
+    code = 0x07
+
+    def __init__(self, az, el):
+        self.az, self.el = az, el
+
+    def words(self):
+        return [(self.code << 56) | (self.el << 8) | self.az]
+
+
+class MirrorTiming(Op):
+    code = 0x08
+
+    def __init__(self, unsettle, move, settle):
+        assert 1 <= unsettle <= move <= settle < 256
+        self.d = (unsettle, move, settle)
+
+    def words(self):
+        return [(self.code << 56) | (self.d[2] << 16) | (self.d[1] << 8) | self.d[0]]
+
+
+class Tready(Op):
+    code = 0x09
+
+    def __init__(self, mode, duty=0, seed=1):
+        self.mode, self.duty, self.seed = mode, duty, seed
+
+    def words(self):
+        return [(self.code << 56) | (self.seed << 16) | (self.duty << 8) | self.mode]
+
+
+class Ring(Op):
+    """one ring frame, or a ring reset alone (frame=False), or a reset then a frame at once"""
+    code = 0x10
+
+    def __init__(self, config=None, map_cmd=0, clear_status=0, reset_before=0, frame=True,
+                 label=0):
+        self.config = config
+        self.map_cmd = map_cmd
+        self.clear_status = clear_status
+        self.reset_before = reset_before       # ring cycles of ring_rst_n low
+        self.frame = frame
+        self.label = label
+        self.shift_in = 0
+        self.expect = 0
+        self.mask = 0
+
+    def words(self):
+        flags = (1 if self.reset_before else 0) | (2 if self.mask else 0) | (0 if self.frame else 4)
+        w = [(self.code << 56) | (flags << 48) | (self.reset_before << 40) | self.label]
+        for v in (self.shift_in, self.expect, self.mask):
+            for k in range(4):
+                w.append((v >> (64 * k)) & 0xFFFFFFFFFFFFFFFF)
+        return w
+
+
+class CoreReset(Op):
+    code = 0x12
+
+    def __init__(self, cycles):
+        self.length = cycles
+
+    def words(self):
+        return [(self.code << 56) | self.length]
+
+
+class RingSync(Op):
+    """the bench checks that the ring is idle and its last event is this old"""
+    code = 0x13
+
+    def __init__(self, age):
+        self.age = age
+
+    def words(self):
+        return [(self.code << 56) | self.age]
+
+
+class Measure(Op):
+    code = 0x20
+
+    def __init__(self, on):
+        self.on = on
+
+    def words(self):
+        return [(self.code << 56) | self.on]
+
+
+class NoteSameBin(Op):
+    code = 0x21
+
+    def __init__(self, spacing, release):
+        self.spacing, self.release = spacing, release
+
+    def words(self):
+        return [(self.code << 56) | (self.release << 16) | self.spacing]
+
+
+class End(Op):
+    code = 0x30
+
+    def __init__(self, cycles):
+        self.cycles = cycles
+
+    def words(self):
+        return [(self.code << 56) | self.cycles]
+
+
+# RING FRAMES
+
+def frame_from_fields(top, peak_thr):
+    """top: dict of top segment fields; peak_thr: four lane values"""
+    seg = (top.get("enable", 0) & 1)
+    seg |= (top.get("lanes_needed", 0) & 7) << 1
+    seg |= (top.get("timeout", 0) & 0xFF) << 4
+    seg |= (top.get("clear_status", 0) & 1) << 12
+    seg |= (top.get("map_cmd", 0) & 3) << 13
+    seg |= (top.get("map_addr", 0) & 0x1FF) << 15
+    seg |= (top.get("map_data", 0) & 0xFFFFFFFFFFFFFFFF) << 24
+    seg |= (top.get("contention", 0) & 0xFFFF) << 88
+    seg |= (top.get("lane_timeout", 0) & 0xF) << 104
+    frame = seg << 100
+    for lane in range(4):
+        frame |= (peak_thr[lane] & 0x1FFFFFF) << ((3 - lane) * 25)
+    return frame
+
+
+def top_mask(names):
+    width = {"enable": (0, 1), "lanes_needed": (1, 3), "timeout": (4, 8),
+             "clear_status": (12, 1), "map_cmd": (13, 2), "map_addr": (15, 9),
+             "map_data": (24, 64), "contention": (88, 16), "lane_timeout": (104, 4)}
+    m = 0
+    for n in names:
+        lo, w = width[n]
+        m |= ((1 << w) - 1) << (lo + 100)
+    return m
+
+
+LANE_MASK_ALL = (1 << 100) - 1
+
+
+# RETURNS
+
+def filter_buffer(x):
+    y = [0] * BINS
+    for n in range(BINS):
+        acc = 0
+        for k in range(16):
+            m = n + k - TAP_PEAK
+            if 0 <= m < BINS:
+                acc += TEMPLATE[k] * x[m]
+        y[n] = acc
+    return y
+
+
+def trunc_div(a, b):
+    q = abs(a) // abs(b)
+    return q if (a >= 0) == (b > 0) else -q
+
+
+def find_returns(x, peak_thr):
+    y = filter_buffer(x)
+    peaks = []
+    for n in range(BINS):
+        left = y[n - 1] if n > 0 else 0
+        right = y[n + 1] if n < BINS - 1 else 0
+        if y[n] > peak_thr and y[n] > left and y[n] >= right:
+            peaks.append((y[n], n, left, right))
+    peaks.sort(key=lambda p: (-p[0], p[1]))
+    returns = []
+    for rank, (amp, n, left, right) in enumerate(peaks[:3]):
+        frac = trunc_div(256 * (right - left), left + amp + right)
+        returns.append({"bin": n, "frac": frac, "amp": amp, "rank": rank})
+    return returns
+
+
+def point_word(ret, total, az, el, lane):
+    r = 256 * ret["bin"] + ret["frac"]
+    rng = 0 if r <= 0 else (r * RANGE_SCALE) >> 16
+    inten = ret["amp"] - ((total * 494) >> 11)
+    if inten < 0:
+        inten = 0
+    return (rng & 0x3FFFF) | (inten << 18) | (az << 43) | (el << 51) | (lane << 57) | (ret["rank"] << 59)
+
+
+# LANE
+
+class Lane:
+    def __init__(self, index):
+        self.index = index
+        self.reset()
+
+    def reset(self):
+        self.bufs = [[0] * BINS, [0] * BINS]
+        self.cur = 0
+        self.clear_tracker()
+        self.shot = 0
+        self.discard = 0
+
+    def clear_tracker(self):
+        self.p1 = self.b1 = self.p2 = self.b2 = 0
+        self.total = 0
+
+    def count(self, b):
+        buf = self.bufs[self.cur]
+        c = min(buf[b] + 1, COUNT_MAX)
+        buf[b] = c
+        self.total = min(self.total + 1, TOTAL_MAX)
+        if b == self.b1:
+            self.p1 = c
+        elif b == self.b2:
+            if c > self.p1:
+                self.p1, self.b1, self.p2, self.b2 = c, b, self.p1, self.b1
+            else:
+                self.p2 = c
+        elif c > self.p1:
+            self.p2, self.b2 = self.p1, self.b1
+            self.p1, self.b1 = c, b
+        elif c > self.p2:
+            self.p2, self.b2 = c, b
+
+    def word(self):
+        return {"p1": self.p1, "b1": self.b1, "p2": self.p2, "b2": self.b2,
+                "total": self.total, "tag": (self.cur << 2) | self.shot}
+
+
+# THE WHOLE BLOCK
+
+def copy_config(cfg):
+    return dict(cfg, peak_thr=list(cfg["peak_thr"]))
+
+
+class Model:
+    """Runs a program of ops edge by edge and records what the top ports must show."""
+
+    def __init__(self, program, name="run"):
+        self.program = program
+        self.name = name
+        self.lanes = [Lane(n) for n in range(4)]
+        self.map = {}
+        self.commands = []
+        self.releases = []
+        self.notes = []
+        self.rings = []
+        self.status_history = [(0, 0, 0)]     # (edge, contention, lane_timeout)
+        self.config = copy_config(CONFIG_RESET)
+        self.config_changes = []              # (lo, hi, config in force from hi)
+        self.config_windows = []              # (lo, hi, old, new) for sweep checks
+        self.map_events = []                  # (edge, kind, addr, data, frame)
+        self.status_clears = []               # (lo, hi)
+        self.sweeps = []                      # (t, end)
+        self.ring_config = copy_config(CONFIG_RESET)
+        self.ring_read = None                 # data of a read in the frame before
+        self.ring_status_from = 0             # ring reset: status trusted from here
+        self.ring_free_at = 0
+        self.ring_last_event = 0
+        self.ring_busy_update = None
+        self.core_resets = []                 # (assert edge, acting edge)
+        self.acting = 0
+        self.clear_end = 0
+        self.pos_changes = []                 # (edge, az, el, settled)
+        self.measured = {}                    # (lane, buffer) -> stamps
+        self.meas_cycles = 0
+        self.hold = None                      # [start edge, points]
+        self.blocked = False
+        self.unblock = None
+        self.last_tready_high_from = 0
+        self.tready_not_high = []             # edges where pt_tready left constant high
+        self.tready_mode_at_decision = 1
+        self.controller_reset()
+
+    def fail(self, text):
+        raise Ambiguous("%s: %s" % (self.name, text))
+
+    def controller_reset(self):
+        self.exp_buf = 0
+        self.exp_shot = 0
+        self.shot_count = 0
+        self.open = False
+        self.first = None
+        self.taken = [None] * 4
+        self.all_taken_at = None
+        self.last_release = None
+        self.contention = 0
+        self.lane_timeout = 0
+        self.pending_release = []
+        self.words_in_flight = []
+        self.blocked = False
+        self.unblock = None
+
+    def status_event(self, e):
+        self.status_history.append((e, self.contention, self.lane_timeout))
+
+    # RUN
+    def run(self):
+        prog = self.program
+        rng = [1, 1, 1, 1]
+        prof = [Profile(1 << n, 0) for n in range(4)]
+        tready_mode, tready_duty, tready_state = 1, 0, 1
+        az, el, settled = 0, 0, 0
+        positions, pos_index = [], 0
+        mtime = (1, 2, 20)
+        mirror_events = {}
+        measure = False
+        reset_low_until = 0
+        op_index = 0
+        op_left = 0
+        cur_op = None
+        end_at = None
+        e = 0
+        while True:
+            e += 1
+            # MIRROR EVENTS FROM SEEN COMMANDS
+            for ev in mirror_events.pop(e, []):
+                if ev == 0:
+                    settled = 0
+                elif ev == 1:
+                    if pos_index < len(positions):
+                        az, el = positions[pos_index]
+                        pos_index += 1
+                else:
+                    settled = 1
+            # ZERO-DURATION OPS
+            while op_left == 0 and end_at is None:
+                if op_index >= len(prog):
+                    self.fail("program ends without End")
+                op = prog[op_index]
+                op_index += 1
+                if isinstance(op, Profile):
+                    for n in range(4):
+                        if op.mask >> n & 1:
+                            prof[n] = op
+                elif isinstance(op, Seed):
+                    for n in range(4):
+                        if op.mask >> n & 1:
+                            rng[n] = op.seed
+                elif isinstance(op, MirrorSet):
+                    az, el, settled = op.az, op.el, op.settled
+                elif isinstance(op, MirrorPush):
+                    positions.append((op.az, op.el))
+                elif isinstance(op, MirrorTiming):
+                    mtime = op.d
+                elif isinstance(op, Tready):
+                    self.tready_change(e, tready_mode, op.mode, op.duty)
+                    tready_mode, tready_duty, tready_state = op.mode, op.duty, op.seed
+                    self.tready_mode_at_decision = tready_mode
+                elif isinstance(op, Ring):
+                    self.ring_op(op, e)
+                elif isinstance(op, CoreReset):
+                    self.core_reset(e, op.length)
+                    reset_low_until = e + op.length - 1
+                elif isinstance(op, RingSync):
+                    if e < self.ring_last_event + op.age or e < self.ring_free_at:
+                        self.fail("RingSync at %d: ring event at %d, free at %d"
+                                  % (e, self.ring_last_event, self.ring_free_at))
+                elif isinstance(op, Measure):
+                    measure = bool(op.on)
+                elif isinstance(op, NoteSameBin):
+                    self.notes.append((op.spacing, op.release))
+                elif isinstance(op, End):
+                    end_at = e + op.cycles
+                    cur_op = None
+                else:
+                    cur_op = op
+                    op_left = op.cycles
+            if end_at is not None and e > end_at:
+                break
+
+            # INPUTS SAMPLED AT e
+            valid = [0] * 4
+            bins = [0] * 4
+            ends = [0] * 4
+            if cur_op is not None and op_left > 0:
+                if isinstance(cur_op, Shot):
+                    c = cur_op.cycles - op_left
+                    for n in range(4):
+                        m = cur_op.markers[n]
+                        if m is not None and m == c:
+                            ends[n] = 1
+                        if not (cur_op.mask >> n & 1):
+                            continue
+                        p = prof[n]
+                        rng[n] = xorshift32(rng[n])
+                        if (rng[n] & 0xFF) < p.density:
+                            valid[n] = 1
+                            rng[n] = xorshift32(rng[n])
+                            r2 = rng[n]
+                            if (r2 & 0xFF) < p.sig:
+                                sel = (r2 >> 8) & 0xFF
+                                if sel < p.w0:
+                                    tgt = p.targets[0]
+                                elif sel < p.w0 + p.w1:
+                                    tgt = p.targets[1]
+                                else:
+                                    tgt = p.targets[2]
+                                bins[n] = (tgt + ((r2 >> 16) & ((1 << p.wbits) - 1))) & 0x7FF
+                            else:
+                                bins[n] = (r2 >> 20) & 0x7FF
+                elif isinstance(cur_op, Cycle):
+                    for n, (v, en, b) in enumerate(cur_op.lanes):
+                        valid[n], ends[n], bins[n] = v, en, b
+                op_left -= 1
+            if tready_mode == 2:
+                tready_state = xorshift32(tready_state)
+            if not self.pos_changes or self.pos_changes[-1][1:] != (az, el, settled):
+                self.pos_changes.append((e, az, el, settled))
+
+            if e <= reset_low_until or e < self.acting:
+                continue
+
+            # LANES (a release reaching the lanes at e acts after the inputs of e)
+            in_clear = e < self.clear_end + CLEAR_MAX
+            settling = any(lane.discard for lane in self.lanes)
+            if measure and all(valid) and not settling and not in_clear:
+                self.meas_cycles += 1
+                for n in range(4):
+                    key = (n, self.lanes[n].cur)
+                    self.measured[key] = self.measured.get(key, 0) + 1
+            for n in range(4):
+                lane = self.lanes[n]
+                if in_clear:
+                    if (valid[n] or ends[n]) and e >= self.clear_end + CLEAR_MIN:
+                        self.fail("lane %d input at %d near the end of the bank clear" % (n, e))
+                    continue
+                if lane.discard:
+                    if ends[n]:
+                        lane.discard -= 1
+                        if lane.discard == 0:
+                            lane.shot = 0
+                    continue
+                if valid[n]:
+                    lane.count(bins[n])
+                if ends[n]:
+                    self.words_in_flight.append((e + 10, n, lane.word(), e))
+                    lane.shot = (lane.shot + 1) % 4
+            for pr in [p for p in self.pending_release if p[0] == e]:
+                self.pending_release.remove(pr)
+                self.release_lanes(e, pr[1], pr[2])
+
+            # MAP AND CONFIGURATION EVENTS
+            self.apply_pending(e)
+
+            # CONTROLLER
+            if self.open:
+                decide = (self.all_taken_at is not None and e == self.all_taken_at + 1) or \
+                         e == self.first + self.config["timeout"] + 1
+                if decide:
+                    step = self.decide(e)
+                    if step:
+                        for ev, d in enumerate(mtime):
+                            mirror_events.setdefault(e + 2 + d, []).append(ev)
+            for item in [w for w in self.words_in_flight if w[0] == e]:
+                self.words_in_flight.remove(item)
+                _, n, w, me = item
+                if self.commands and self.commands[-1]["D"] == e:
+                    self.fail("word of lane %d arrives on decision edge %d" % (n, e))
+                if w["tag"] != ((self.exp_buf << 2) | self.exp_shot):
+                    continue
+                if self.taken[n] is not None:
+                    self.fail("lane %d gives a second word with one tag at %d" % (n, e))
+                if not self.open:
+                    self.open = True
+                    self.first = e
+                    self.all_taken_at = None
+                self.taken[n] = (w, me)
+                if all(x is not None for x in self.taken):
+                    self.all_taken_at = e
+
+        self.end_edge = e
+        if self.open or self.pending_release or self.words_in_flight:
+            self.fail("activity left at the end of the program")
+        for key, v in self.measured.items():
+            if v:
+                self.fail("measured stamps in lane %d buffer %d were never released" % key)
+        self.finish_rings()
+        for (lo, hi, old, new) in self.config_windows:
+            if old["peak_thr"] == new["peak_thr"]:
+                continue
+            for (t, end, r) in self.sweeps:
+                if self.releases[r]["lost"]:
+                    continue
+                if lo <= end and t <= hi:
+                    self.fail("peak_thr changes during the sweep from %d" % t)
+        return self
+
+    # PT_TREADY PHASES
+    def tready_change(self, e, old, new, duty):
+        if new != 1:
+            self.tready_not_high.append(e)
+        if new == 2 and duty < 32:
+            self.fail("pt_tready duty below 1/8 is not read as free flow")
+        if old != 0 and new == 0:
+            if old != 1 or e - self.last_tready_high_from < 300:
+                self.fail("pt_tready hold at %d must follow 300 cycles of pt_tready high" % e)
+            for r in self.releases:
+                if not r["lost"] and r["t"] + MIN_DWELL + 100 > e:
+                    self.fail("pt_tready hold at %d before release %d drained" % (e, r["index"]))
+            self.hold = [e, 0]
+        if old == 0 and new != 0:
+            if self.blocked:
+                self.unblock = (e, e + DRAIN_WINDOW)
+            self.hold = None
+        if new == 1 and old != 1:
+            self.last_tready_high_from = e
+
+    def busy_at(self, D):
+        if self.last_release is not None and D - self.last_release < MIN_DWELL + BUSY_MARGIN:
+            lo = self.last_release
+            if any(lo <= x <= D for x in self.tready_not_high) or self.tready_mode_at_decision != 1:
+                self.fail("release decision at %d near the minimum dwell without pt_tready high" % D)
+        if not self.blocked:
+            return False
+        if self.unblock is None or D < self.unblock[0]:
+            return True
+        if D <= self.unblock[1]:
+            self.fail("decision at %d while held returns drain" % D)
+        self.blocked = False
+        self.unblock = None
+        return False
+
+    # CORE RESET
+    def core_reset(self, e, length):
+        for c in self.commands:
+            if c["D"] >= e - 8:
+                self.fail("core reset at %d too close to the decision at %d" % (e, c["D"]))
+        for r in self.releases:
+            if r["lost"]:
+                continue
+            age = e - r["t"]
+            if age <= SWEEP_MIN:
+                r["lost"] = True
+            elif age < MIN_DWELL + 200 + 4 * len(r["points"]):
+                self.fail("core reset at %d while release %d may be delivering points"
+                          % (e, r["index"]))
+        if self.hold is not None or self.blocked:
+            self.fail("core reset during a pt_tready hold")
+        for lane in self.lanes:
+            lane.reset()
+        self.measured = {}
+        self.controller_reset()
+        self.status_event(e)
+        acting = e + length + 2
+        loaded = self.config
+        for (lo, hi, cfg) in self.config_changes:
+            loaded = cfg
+        self.config = copy_config(CONFIG_RESET)
+        self.config_changes = [(e, acting + RELOAD_DELAY, copy_config(loaded))]
+        self.config_windows.append((e, acting + RELOAD_DELAY, self.config, loaded))
+        self.acting = acting
+        self.clear_end = acting
+        self.core_resets.append((e, acting))
+        if self.ring_free_at > e - 200 and self.ring_busy_update is not None:
+            lo, hi = self.ring_busy_update
+            if lo <= acting + RELOAD_DELAY and hi >= e - 200:
+                self.fail("ring update near the core reset at %d" % e)
+
+    # RING
+    def ring_op(self, op, e):
+        if e < self.ring_free_at:
+            self.fail("ring op at %d while the ring is busy until %d" % (e, self.ring_free_at))
+        start_lo, start_hi = e + RING_START[0], e + RING_START[1]
+        self.ring_busy_update = None
+        if op.reset_before:
+            start_lo += op.reset_before * 6
+            start_hi += op.reset_before * 7 + 22
+            self.ring_config = copy_config(CONFIG_RESET)
+            self.ring_read = None
+            self.ring_status_from = start_hi + 300
+        self.rings.append(op)
+        if not op.frame:
+            self.ring_free_at = start_hi + 120
+            self.ring_last_event = start_hi
+            op.capture_window = None
+            return
+        op.capture_window = (start_lo, start_hi)
+        upd_lo, upd_hi = start_lo + RING_FRAME - 2, start_hi + RING_FRAME + 2
+        self.ring_free_at = upd_hi + 115
+        self.ring_last_event = upd_hi
+        self.ring_busy_update = (upd_lo, upd_hi)
+        in_reset = False
+        for (lo, hi) in self.core_resets:
+            if lo + 20 <= upd_lo and upd_hi + MAP_DELAY + 20 <= hi:
+                in_reset = True
+            elif lo - 200 <= upd_hi and upd_lo <= hi + RELOAD_DELAY:
+                self.fail("ring update near the edges of a core reset")
+        rc = self.ring_config
+        op.expect_top = {"enable": rc["enable"], "lanes_needed": rc["lanes_needed"],
+                         "timeout": rc["timeout"], "map_addr": rc["map_addr"]}
+        op.expect_names = ["enable", "lanes_needed", "timeout", "clear_status", "map_cmd", "map_addr"]
+        op.expect_peak = list(rc["peak_thr"])
+        if self.ring_read is not None:
+            op.expect_top["map_data"] = self.ring_read[0]
+            op.expect_names.append("map_data")
+            self.map_reads_checked = getattr(self, "map_reads_checked", 0) + 1
+        op.status_trusted = start_lo >= self.ring_status_from
+        self.ring_read = None
+        cfg = op.config
+        shift = {"enable": cfg["enable"], "lanes_needed": cfg["lanes_needed"],
+                 "timeout": cfg["timeout"], "map_addr": cfg["map_addr"],
+                 "map_data": cfg["map_data"], "clear_status": op.clear_status,
+                 "map_cmd": op.map_cmd}
+        op.shift_in = frame_from_fields(shift, cfg["peak_thr"])
+        self.ring_config = copy_config(cfg)
+        if in_reset:
+            # the map access is dropped; the reload after the reset brings this frame's values
+            lo, hi, _ = self.config_changes[-1]
+            self.config_changes[-1] = (lo, hi, copy_config(cfg))
+            self.config_windows.append((lo, hi, self.config, copy_config(cfg)))
+            op.map_cmd_dropped = op.map_cmd
+            return
+        latest = self.config
+        for (lo, hi, c) in self.config_changes:
+            latest = c
+        if any(cfg[f] != latest[f] for f in ("enable", "lanes_needed", "timeout", "peak_thr")):
+            self.config_changes.append((upd_lo, upd_hi + CONFIG_DELAY, copy_config(cfg)))
+            self.config_windows.append((upd_lo, upd_hi + CONFIG_DELAY, latest, copy_config(cfg)))
+        if op.map_cmd == 1:
+            self.map_events.append([upd_lo, upd_hi + MAP_DELAY, "write", cfg["map_addr"], cfg["map_data"], op])
+        elif op.map_cmd == 2:
+            self.map_events.append([upd_lo, upd_hi + MAP_DELAY, "read", cfg["map_addr"], None, op])
+        if op.clear_status:
+            self.status_clears.append((upd_lo, upd_hi + MAP_DELAY))
+            self.map_events.append([upd_lo, upd_hi + MAP_DELAY, "clear", 0, None, op])
+
+    def apply_pending(self, e):
+        keep = []
+        for item in self.config_changes:
+            if e >= item[1]:
+                self.config = item[2]
+            else:
+                keep.append(item)
+        self.config_changes = keep
+        keep = []
+        for ev in self.map_events:
+            lo, hi, kind, addr, data, op = ev
+            if kind == "read" and e == lo:
+                if addr not in self.map:
+                    self.fail("map read of unwritten region %d" % addr)
+                for other in self.map_events:
+                    if other[2] == "write" and other[3] == addr and other is not ev:
+                        self.fail("map read of region %d while a write to it is pending" % addr)
+                self.ring_read = (self.map[addr], op)
+            if e >= hi:
+                if kind == "write":
+                    self.map[addr] = data
+                elif kind == "clear":
+                    self.contention = 0
+                    self.lane_timeout = 0
+                    self.status_event(e)
+            else:
+                keep.append(ev)
+        self.map_events = keep
+
+    def status_at(self, lo, hi):
+        """status value if it held still over [lo, hi], else None"""
+        value = None
+        for (edge, cont, lt) in self.status_history:
+            if edge <= lo:
+                value = (cont, lt)
+            elif edge <= hi:
+                return None
+        for (clo, chi) in self.status_clears:
+            if clo <= hi and lo <= chi:
+                return None
+        return value
+
+    def finish_rings(self):
+        for op in self.rings:
+            if op.capture_window is None:
+                continue
+            names = list(op.expect_names)
+            top = dict(op.expect_top)
+            if op.status_trusted:
+                lo, hi = op.capture_window
+                st = self.status_at(lo - 150, hi)
+                if st is not None:
+                    top["contention"], top["lane_timeout"] = st
+                    names += ["contention", "lane_timeout"]
+                    op.status_checked = st
+            op.expect = frame_from_fields(top, op.expect_peak)
+            op.mask = top_mask(names) | LANE_MASK_ALL
+
+    # DECISION
+    def entry_candidates(self, D):
+        """entries that a decision at D may use, and whether the position is in doubt"""
+        last = None
+        doubt = False
+        for (edge, az, el, st) in reversed(self.pos_changes):
+            if edge > D:
+                continue
+            if last is None:
+                if not st:
+                    return None, True
+                last = region_of(az, el)
+                since = edge
+                continue
+            if since > D - LOOKUP_MARGIN:
+                if not st or region_of(az, el) != last:
+                    doubt = True
+                    break
+                since = edge
+            else:
+                break
+        if last is None:
+            return None, True
+        if D < self.acting + LOOKUP_MARGIN:
+            doubt = True
+        cands = [self.map.get(last)]
+        for ev in self.map_events:
+            if ev[2] == "write" and ev[3] == last and D >= ev[0]:
+                cands.append(ev[4])
+        return cands, doubt
+
+    def decide(self, D):
+        cfgs = [self.config] + [c for (lo, hi, c) in self.config_changes if D >= lo]
+        entries, doubt = self.entry_candidates(D)
+        n = min(self.shot_count + 1, 0xFFFF)
+        allowed = self.last_release is None or D - self.last_release >= MIN_DWELL
+        timeout = not all(x is not None for x in self.taken)
+        if timeout and len({c["timeout"] for c in cfgs}) > 1:
+            self.fail("timeout changes while the shot closing at %d is open" % D)
+        results = []
+        for cfg in cfgs:
+            for entry in (entries if entries else [None]):
+                k = 0
+                if entry is not None:
+                    f = entry_fields(entry)
+                    for t in self.taken:
+                        if t is None:
+                            continue
+                        w = t[0]
+                        if w["p1"] * 32768 > f["snr"] * w["total"] and w["p1"] - w["p2"] >= f["sep"]:
+                            k += 1
+                    wanted = bool(cfg["enable"]) and n >= f["min"] and \
+                        (k >= cfg["lanes_needed"] or n >= f["max"])
+                else:
+                    wanted = False
+                results.append((wanted, k, entry, cfg))
+        wanted, k, entry, cfg = results[0]
+        if allowed and len({r[0] for r in results}) > 1:
+            self.fail("decision at %d depends on a pending configuration or map change" % D)
+        if allowed and any(r[3]["enable"] for r in results):
+            if entries is None or None in entries:
+                self.fail("decision at %d has no written map entry" % D)
+            if doubt:
+                self.fail("decision at %d too soon after a position change or core reset" % D)
+        busy = self.busy_at(D) if (wanted and allowed) else False
+        release = wanted and allowed and not busy
+        if wanted and allowed and busy:
+            self.contention = min(self.contention + 1, 0xFFFF)
+        if timeout:
+            for lane in range(4):
+                if self.taken[lane] is None:
+                    self.lane_timeout |= 1 << lane
+        if timeout or (wanted and allowed and busy):
+            self.status_event(D)
+        marks = [t[1] for t in self.taken if t is not None]
+        self.commands.append({"D": D, "C": D + 1, "step": int(release), "e0": max(marks),
+                              "loop": int(not timeout and not (wanted and allowed and busy)),
+                              "n": n, "k": k, "timeout": timeout,
+                              "contended": int(wanted and allowed and busy)})
+        s = self.exp_shot
+        if release:
+            self.shot_count = 0
+            self.exp_buf ^= 1
+            self.exp_shot = 0
+            self.last_release = D
+            self.pending_release.append((D + 3, s, D))
+        else:
+            self.shot_count = n
+            self.exp_shot = (self.exp_shot + 1) % 4
+        self.open = False
+        self.first = None
+        self.taken = [None] * 4
+        self.all_taken_at = None
+        return release
+
+    def position_at(self, D):
+        for (edge, az, el, st) in reversed(self.pos_changes):
+            if edge <= D and st:
+                if edge > D - 3:
+                    self.fail("position changes next to the release decision at %d" % D)
+                return az, el
+        self.fail("release at %d with no settled position" % D)
+
+    # RELEASE
+    def release_lanes(self, t, s, D):
+        az, el = self.position_at(D)
+        index = len(self.releases)
+        points = []
+        measured = 0
+        returns = []
+        for n in range(4):
+            lane = self.lanes[n]
+            old = lane.cur
+            measured += self.measured.pop((n, old), 0)
+            rets = find_returns(lane.bufs[old], self.config["peak_thr"][n])
+            returns.append((rets, lane.total))
+            for ret in rets:
+                points.append(point_word(ret, lane.total, az, el, n))
+            lane.bufs[old] = [0] * BINS
+            lane.cur ^= 1
+            lane.clear_tracker()
+            lane.discard = 2 if lane.shot == s else 1
+        for (lo, hi, old, new) in self.config_windows:
+            if lo <= t <= hi and old["peak_thr"] != new["peak_thr"]:
+                self.fail("peak_thr in doubt at the release edge %d" % t)
+        self.sweeps.append((t, t + 2048 // SWEEP_BINS + 200, index))
+        self.releases.append({"index": index, "t": t, "D": D, "points": points,
+                              "measured": measured, "lost": False, "az": az, "el": el,
+                              "returns": returns})
+        if self.hold is not None:
+            self.hold[1] += len(points)
+            if self.hold[1] > QUEUE_POINTS:
+                self.blocked = True
+
+    # OUTPUTS FOR THE BENCH
+    def expected_points(self):
+        out = []
+        for r in self.releases:
+            if r["lost"]:
+                continue
+            for i, p in enumerate(r["points"]):
+                out.append((p, int(i == len(r["points"]) - 1), r["index"]))
+        return out

@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import hst_model as hm
+import gen_cases as gc
+from hst_model import CoreReset, MirrorSet, Cycle, Shot, Idle, End, make_entry
+
+
+def test_xorshift():
+    assert hm.xorshift32(1) == 270369
+    assert hm.xorshift32(270369) == 67634689
+
+
+def test_tracker_order():
+    lane = hm.Lane(0)
+    for b in (5, 5, 9, 9, 9, 7):
+        lane.count(b)
+    # 5 -> peak 1 (1), 5 -> 2, 9 -> peak 2 (1), 9 -> 2 stays peak 2, 9 -> 3 swaps, 7 -> nothing
+    assert (lane.p1, lane.b1, lane.p2, lane.b2) == (3, 9, 2, 5)
+    assert lane.total == 6
+    lane.count(7)
+    # 7 reaches 2, not above peak 2 (2): unchanged
+    assert (lane.p1, lane.b1, lane.p2, lane.b2) == (3, 9, 2, 5)
+    lane.count(7)
+    # 7 reaches 3, above peak 2: it takes peak 2's place
+    assert (lane.p1, lane.b1, lane.p2, lane.b2) == (3, 9, 3, 7)
+    lane.count(7)
+    # peak 2's bin passes peak 1: the two swap
+    assert (lane.p1, lane.b1, lane.p2, lane.b2) == (4, 7, 3, 9)
+
+
+def test_tracker_third_bin_overtakes():
+    lane = hm.Lane(0)
+    for b in (1, 1, 2, 3, 3, 3):
+        lane.count(b)
+    # bin 3 passes peak 2 (bin 2) at count 2, then peak 1 at count 3
+    assert (lane.p1, lane.b1, lane.p2, lane.b2) == (3, 3, 2, 1)
+
+
+def test_count_saturates():
+    lane = hm.Lane(0)
+    lane.bufs[0][100] = 65534
+    lane.count(100)
+    lane.count(100)
+    assert lane.bufs[0][100] == 65535 and lane.p1 == 65535
+
+
+def test_single_bin_return():
+    x = [0] * 2048
+    x[1000] = 10
+    rets = hm.find_returns(x, 100)
+    # y[1000] = 72 * 10, y[999] = 68 * 10, y[1001] = 64 * 10
+    # f = trunc(256 * (640 - 680) / 2040) = trunc(-5.02) = -5
+    assert rets == [{"bin": 1000, "frac": -5, "amp": 720, "rank": 0}]
+
+
+def test_edge_bin_return():
+    x = [0] * 2048
+    x[0] = 3
+    rets = hm.find_returns(x, 0)
+    # y[-1] = 0, y[0] = 216, y[1] = 192: f = trunc(256 * 192 / 408) = 120
+    assert rets[0] == {"bin": 0, "frac": 120, "amp": 216, "rank": 0}
+
+
+def test_threshold_is_strict_and_ties_rank_low_bin_first():
+    x = [0] * 2048
+    for b in (300, 700, 1100, 1500):
+        x[b] = 5
+    assert hm.find_returns(x, 360) == []          # y = 360 is not above 360
+    rets = hm.find_returns(x, 359)
+    assert [r["bin"] for r in rets] == [300, 700, 1100]
+    assert [r["rank"] for r in rets] == [0, 1, 2]
+
+
+def test_point_word():
+    ret = {"bin": 1000, "frac": -5, "amp": 7200, "rank": 2}
+    w = hm.point_word(ret, 100, 21, 2, 1)
+    # r = 255995, range = 255995 * 19187 >> 16 = 74947; intensity = 7200 - (49400 >> 11) = 7176
+    assert w & 0x3FFFF == 74947
+    assert (w >> 18) & 0x1FFFFFF == 7176
+    assert (w >> 43) & 0xFF == 21 and (w >> 51) & 0x3F == 2
+    assert (w >> 57) & 3 == 1 and (w >> 59) & 3 == 2 and w >> 61 == 0
+    neg = hm.point_word({"bin": 0, "frac": -5, "amp": 10, "rank": 0}, 1000, 0, 0, 0)
+    assert neg & 0x3FFFF == 0 and (neg >> 18) & 0x1FFFFFF == 0
+
+
+def small_run(lanes_per_cycle, entry, config, tail=1200):
+    """power-on, one frame, then explicit cycles"""
+    b = gc.Builder("t")
+    gc.start(b, config, {0: entry}, 1, 1)
+    for lanes in lanes_per_cycle:
+        if lanes is None:
+            b.idle(1)
+        else:
+            b.cycle(lanes)
+    first = b.now - len(lanes_per_cycle)
+    b.idle(tail)
+    m = hm.Model(b.finish(200), "t").run()
+    return m, first
+
+
+CFG = dict(enable=1, lanes_needed=4, timeout=20, peak_thr=[100] * 4)
+
+
+def test_dwell_loop_is_12_cycles():
+    cycles = [[(1, 0, 10)] * 4] * 5 + [[(1, 1, 10)] * 4]
+    m, first = small_run(cycles, make_entry(1, 1, 0, 0), CFG)
+    e0 = first + 5
+    c = m.commands[0]
+    assert c["C"] == e0 + 12 and c["step"] == 1 and c["loop"] == 1
+    r = m.releases[0]
+    assert r["t"] == e0 + 14
+
+
+def test_markers_in_different_cycles():
+    cycles = [[(0, 1, 0), (0, 0, 0), (0, 0, 0), (0, 0, 0)],
+              [(0, 0, 0), (0, 1, 0), (0, 0, 0), (0, 0, 0)]] + [None] * 5 + \
+             [[(0, 0, 0), (0, 0, 0), (0, 1, 0), (0, 1, 0)]]
+    m, first = small_run(cycles, make_entry(5, 9, 0, 0), CFG)
+    assert m.commands[0]["C"] == first + 7 + 12 and m.commands[0]["step"] == 0
+
+
+def test_timeout_closes_at_f_plus_t_plus_1():
+    cycles = [[(0, 1, 0), (0, 1, 0), (0, 1, 0), (0, 0, 0)]]
+    m, first = small_run(cycles, make_entry(5, 9, 0, 0), CFG)
+    f = first + 10
+    c = m.commands[0]
+    assert c["D"] == f + 20 + 1 and c["C"] == f + 22 and c["timeout"] and not c["loop"]
+    assert m.lane_timeout == 0b1000
+
+
+def word_cycles(per_lane_bins):
+    n = max(len(x) for x in per_lane_bins)
+    out = []
+    for c in range(n):
+        out.append([(1, 0, x[c]) if c < len(x) else (0, 0, 0) for x in per_lane_bins])
+    out.append([(0, 1, 0)] * 4)
+    return out
+
+
+def test_snr_equality_is_not_confident():
+    eq = [100] * 10 + [300] * 6                   # 10 x 2^15 == 20480 x 16
+    up = [100] * 11 + [300] * 5
+    entry = make_entry(1, 9, 20480, 0)
+    cfg = dict(CFG, lanes_needed=1)
+    m, _ = small_run(word_cycles([eq, eq, eq, eq]), entry, cfg)
+    assert m.commands[0]["k"] == 0 and m.commands[0]["step"] == 0
+    m, _ = small_run(word_cycles([eq, eq, eq, up]), entry, cfg)
+    assert m.commands[0]["k"] == 1 and m.commands[0]["step"] == 1
+
+
+def test_separation_in_counts_at_equality():
+    five = [100] * 9 + [300] * 4
+    four = [100] * 9 + [300] * 5
+    entry = make_entry(1, 9, 0, 5)
+    cfg = dict(CFG, lanes_needed=3)
+    m, _ = small_run(word_cycles([five, five, four, four]), entry, cfg)
+    assert m.commands[0]["k"] == 2 and m.commands[0]["step"] == 0
+    m, _ = small_run(word_cycles([five, five, five, four]), entry, cfg)
+    assert m.commands[0]["k"] == 3 and m.commands[0]["step"] == 1
+
+
+def test_stamp_at_release_edge_counts_and_settling_discards():
+    cycles = [[(0, 1, 0)] * 4] + [[(1, 0, 500)] * 4] * 14 + [[(1, 0, 900)] * 4] * 5 + \
+             [[(0, 1, 0)] * 4] + [[(1, 0, 1300)] * 4] * 3 + [[(0, 1, 0)] * 4]
+    m, first = small_run(cycles, make_entry(1, 1, 0, 0), CFG)
+    # marker at e0 = first; release reaches the lanes at e0 + 14: 14 stamps to bin 500
+    r = m.releases[0]
+    assert r["t"] == first + 14
+    assert [x["bin"] for x in r["returns"][0][0]] == [500] and r["returns"][0][1] == 14
+    # bin 900 stamps fall in the settling shot; bin 1300 stamps go to the new buffer
+    lane = m.lanes[0]
+    assert lane.bufs[1][900] == 0 and lane.bufs[1][1300] == 3 and lane.cur == 1
+
+
+def test_outstanding_marker_discards_two():
+    # lanes 0 to 2 end shot 0; lane 3 marks only after the timeout release reached it
+    entry = make_entry(1, 1, 0, 0)
+    cfg = dict(CFG, lanes_needed=0)
+    cycles = [[(0, 1, 0)] * 3 + [(0, 0, 0)]] + [None] * 40 + [[(0, 0, 0)] * 3 + [(0, 1, 0)]] + \
+             [None] * 100 + [[(0, 1, 0)] * 4] + [None] * 100 + [[(1, 1, 7)] * 4]
+    m, first = small_run(cycles, entry, cfg)
+    c = m.commands[0]
+    assert c["timeout"] and c["step"] == 1
+    assert m.releases[0]["t"] == first + 10 + 20 + 1 + 3
+    # lane 3 discards its late marker and the next one, lanes 0 to 2 only the next one,
+    # so the four words of the following shot all carry shot 0 of the new cell
+    assert m.commands[1]["timeout"] is False and m.commands[1]["k"] == 4
+    assert [lane.shot for lane in m.lanes] == [1, 1, 1, 1]
+
+
+TESTS = [v for k, v in sorted(globals().items()) if k.startswith("test_")]
+
+if __name__ == "__main__":
+    passed = failed = 0
+    for t in TESTS:
+        try:
+            t()
+            passed += 1
+        except Exception as exc:
+            failed += 1
+            print("FAIL %s: %r" % (t.__name__, exc))
+    print("%d passed, %d failed" % (passed, failed))
+    sys.exit(1 if failed else 0)
