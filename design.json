@@ -78,6 +78,7 @@
   "spec": "doc/spec.rst",
   "model": "model/hst_model.py",
   "macros": [
+    "hst_lane",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -4,10 +4,6 @@ design = "designs/hst_lane.json"
 [files]
 synth = "build/synth/hst_lane/synth.v"
 
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["rtl/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/hst_lane.func.sdc"]
@@ -15,3 +11,57 @@ sdc = ["constraints/hst_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/hst_lane.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lef = "build/macros/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
+gds = "build/macros/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds"
+lib = { slow = "build/macros/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/macros/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/macros/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+# Our own model: a read that meets a same-row write on the other port returns X.
+model = ["rtl/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+# PORT BUDGETS
+# The lane's ports are internal to the block; their budgets are derived in the constraints.
+[[timing.port]]
+name = ["tdc_*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["conf_*", "ret_*", "release_*", "sweep_busy"]
+modes = ["func"]
+input_ns = [0.0, 3.846]
+output_ns = [0.0, 3.846]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["ring_en", "ring_sdi", "ring_sdo"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["core_clk", "ring_clk", "core_rst_n", "ring_rst_n", "scan_en", "test_mode"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
