@@ -1,0 +1,41 @@
+# PLATFORM
+# PROJECT_DIR, PNR_PLAN_DIR and MACRO_DIR come from flow/flow.mk.
+export PLATFORM = ihp-sg13g2
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+# LIBRARIES
+# The SRAM views come only from the assembled macro set of the new release.
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS += $(foreach macro,$(SRAMS),$(MACRO_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS += $(foreach macro,$(SRAMS),$(MACRO_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS += $(foreach macro,$(SRAMS),$(MACRO_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach macro,$(SRAMS),$(MACRO_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach macro,$(SRAMS),$(MACRO_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# FLOORPLAN
+export PLAN_TCL = $(PNR_PLAN_DIR)/plan.tcl
+include $(PNR_PLAN_DIR)/plan.mk
+export MAKE_TRACKS = $(FLOW_DIR)/hooks/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/hooks/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/hooks/tapcell.tcl
+# Synthesis buffers are dropped at the floorplan; placement buffers for the layout it sees. Each
+# tied input of a bank (its BIST and unused port pins) gets a tie cell of its own beside the pin.
+export REMOVE_ABC_BUFFERS = 1
+export TIE_SEPARATION = 2
+
+# PLACE
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place.tcl
+
+# CLOCK TREE AND ROUTE
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1
+
+# CONSTRAINTS
+# scan_en stays free in the flow, so that shift paths are timed and repaired along with the rest.
+export HST_SDC_SCAN_EN_FREE = 1

@@ -1,0 +1,23 @@
+export DESIGN_NAME = hst_top
+export DESIGN_NICKNAME = hst_top
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/hst_top.func.sdc
+
+# LANE VIEWS
+# The lane abstract and its timing views come from the placed lane, one session a corner.
+LANE_VIEWS = $(PNR_DIR)/hst_lane/views
+export ADDITIONAL_LEFS += $(LANE_VIEWS)/hst_lane.lef
+export ADDITIONAL_SLOW_LIBS += $(LANE_VIEWS)/hst_lane_slow.lib
+export ADDITIONAL_FAST_LIBS += $(LANE_VIEWS)/hst_lane_fast.lib
+
+# FLOORPLAN
+# Signals reach TopMetal1; TopMetal2 carries the grid across the lanes.
+export PDN_TCL = $(FLOW_DIR)/hooks/pdn_top.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PLACE
+# The top's logic fills about a third of the strip, so a lower density spreads it along the strip
+# towards the lanes' pins.
+export PLACE_DENSITY = 0.60
