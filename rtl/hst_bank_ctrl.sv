@@ -4,6 +4,7 @@ module hst_bank_ctrl
 (
   input  logic                              clk,            // channel clock, gated while the buffer idles
   input  logic                              rst_n,
+  input  logic                              rst_n_raw,      // raw, for the checks only
 
   // STAMPS (I1)
   input  logic                              stamp_valid,
@@ -267,17 +268,17 @@ module hst_bank_ctrl
 
   // CHECKS
   // A word taken from the read port was neither written at its read edge nor at the next one.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_raw)
     !(capture_stamp && (capture_pick_low[0] || capture_pick_high[0]) && capture_unsafe[0]));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_raw)
     !(capture_stamp && (capture_pick_low[1] || capture_pick_high[1]) && capture_unsafe[1]));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_raw)
     !(capture_deliver && capture_unsafe[capture_deliver_bank]));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_raw)
     !(capture_deliver && SWEEP_WORDS == 2 && capture_unsafe[1]));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_raw)
     (({capture_pick_low, capture_pick_high} & ({capture_pick_low, capture_pick_high} - 8'd1)) == 8'd0));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_raw)
     !(stamp_valid && operation_valid));
 
 endmodule

@@ -4,6 +4,7 @@ module hst_dwell
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   rst_n_raw,  // raw, for the checks only
 
   // words after the first strip hop (E8)
   input  logic [LANES-1:0]                       conf_valid,
@@ -87,12 +88,23 @@ module hst_dwell
   end
 
   // LANE TESTS (E10)
+  // The SNR test is peak1 x 2^15 - floor_product - 1 >= 0. Its three terms are compressed to two
+  // rows, and the sign of their sum plus 1 is the top bits with the carry into bit 43. That carry
+  // is taken in three chunks, registered at E10 as a generate and a propagate bit a chunk, and
+  // joined at E11, so that no carry runs the whole width in one cycle.
+  localparam int LOW_BITS = 15;
+  localparam int MIDDLE_BITS = 14;
+  localparam int HIGH_BITS = PRODUCT_BITS - 1 - LOW_BITS - MIDDLE_BITS;
+
   logic [SHOT_TAG_BITS-1:0]               expected_tag;
   logic                                   buffer;
   logic [1:0]                             shot_number;
-  logic [LANES-1:0][PRODUCT_BITS-1:0]     floor_product;
   logic [LANES-1:0][PRODUCT_BITS-1:0]     peak_scaled;
-  logic [LANES-1:0]                       snr_pass;
+  logic [LANES-1:0][PRODUCT_BITS-1:0]     test_sum;
+  logic [LANES-1:0][PRODUCT_BITS-1:0]     test_carry;
+  logic [LANES-1:0][LOW_BITS:0]           low_total;
+  logic [LANES-1:0][MIDDLE_BITS:0]        middle_total;
+  logic [LANES-1:0][HIGH_BITS:0]          high_total;
   logic [LANES-1:0]                       separation_pass;
   logic [LANES-1:0]                       take;
 
@@ -100,19 +112,46 @@ module hst_dwell
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      floor_product[lane] = word_sum[lane] + word_carry[lane];
       peak_scaled[lane] = PRODUCT_BITS'(word_peak1[lane]) << 15;
-      snr_pass[lane] = peak_scaled[lane] > floor_product[lane];
+      test_sum[lane] = peak_scaled[lane] ^ ~word_sum[lane] ^ ~word_carry[lane];
+      test_carry[lane] = ((peak_scaled[lane] & ~word_sum[lane])
+                         | (peak_scaled[lane] & ~word_carry[lane])
+                         | (~word_sum[lane] & ~word_carry[lane])) << 1;
+      low_total[lane] = {1'b0, test_sum[lane][LOW_BITS-1:0]}
+                      + {1'b0, test_carry[lane][LOW_BITS-1:0]}
+                      + (LOW_BITS + 1)'(1);
+      middle_total[lane] = {1'b0, test_sum[lane][LOW_BITS +: MIDDLE_BITS]}
+                         + {1'b0, test_carry[lane][LOW_BITS +: MIDDLE_BITS]};
+      high_total[lane] = {1'b0, test_sum[lane][LOW_BITS+MIDDLE_BITS +: HIGH_BITS]}
+                       + {1'b0, test_carry[lane][LOW_BITS+MIDDLE_BITS +: HIGH_BITS]};
       separation_pass[lane] = {1'b0, word_peak1[lane]} >= {1'b0, word_peak2[lane]} + {1'b0, sep_thr};
       take[lane] = word_valid[lane] & (word_tag[lane] == expected_tag);
     end
   end
+
+  // SNR TEST JOINED (E11)
+  logic [LANES-1:0] tested_take;
+  logic [LANES-1:0] tested_separation;
+  logic [LANES-1:0] tested_top;
+  logic [LANES-1:0] tested_low_carry;
+  logic [LANES-1:0] tested_middle_generate;
+  logic [LANES-1:0] tested_middle_propagate;
+  logic [LANES-1:0] tested_high_generate;
+  logic [LANES-1:0] tested_high_propagate;
+  logic [LANES-1:0] top_carry;
+  logic [LANES-1:0] snr_pass;
+
+  assign top_carry = tested_high_generate
+                   | (tested_high_propagate & tested_middle_generate)
+                   | (tested_high_propagate & tested_middle_propagate & tested_low_carry);
+  assign snr_pass = ~(tested_top ^ top_carry);
 
   // SHOT GATHERING
   logic                    shot_open;
   logic [TIMEOUT_BITS-1:0] shot_age;
   logic [LANES-1:0]        taken;
   logic [LANES-1:0]        confident;
+  logic [LANES-1:0]        confident_now;
   logic                    all_taken;
   logic                    timed_out;
   logic                    close;
@@ -121,6 +160,9 @@ module hst_dwell
   assign timed_out = shot_open & (shot_age == timeout);
   assign close = shot_open & (all_taken | timed_out);
 
+  // The word tested at E10 joins the shot's confident lanes at E11.
+  assign confident_now = confident | (tested_take & tested_separation & snr_pass);
+
   // A word that arrives at the closing edge belongs to the closing shot and is dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,19 +170,44 @@ module hst_dwell
       shot_age <= '0;
       taken <= '0;
       confident <= '0;
+      tested_take <= '0;
     end else if (close) begin
       shot_open <= 1'b0;
       shot_age <= '0;
       taken <= '0;
       confident <= '0;
+      tested_take <= '0;
     end else begin
       taken <= taken | take;
-      confident <= confident | (take & snr_pass & separation_pass);
+      confident <= confident_now;
+      tested_take <= take;
       if (!shot_open && (|take)) begin
         shot_open <= 1'b1;
         shot_age <= '0;
       end else if (shot_open) begin
         shot_age <= shot_age + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tested_separation <= '0;
+      tested_top <= '0;
+      tested_low_carry <= '0;
+      tested_middle_generate <= '0;
+      tested_middle_propagate <= '0;
+      tested_high_generate <= '0;
+      tested_high_propagate <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        tested_separation[lane] <= separation_pass[lane];
+        tested_top[lane] <= test_sum[lane][PRODUCT_BITS-1] ^ test_carry[lane][PRODUCT_BITS-1];
+        tested_low_carry[lane] <= low_total[lane][LOW_BITS];
+        tested_middle_generate[lane] <= middle_total[lane][MIDDLE_BITS];
+        tested_middle_propagate[lane] <= &middle_total[lane][MIDDLE_BITS-1:0];
+        tested_high_generate[lane] <= high_total[lane][HIGH_BITS];
+        tested_high_propagate[lane] <= &high_total[lane][HIGH_BITS-1:0];
       end
     end
   end
@@ -179,7 +246,7 @@ module hst_dwell
   always_comb begin
     confident_lanes = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      confident_lanes = confident_lanes + 3'(confident[lane]);
+      confident_lanes = confident_lanes + 3'(confident_now[lane]);
     end
   end
 
@@ -258,11 +325,23 @@ module hst_dwell
   end
 
   step_only_with_command : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_n_raw)
     mir_cmd_step |-> mir_cmd_valid
   );
 
   // STATUS
+  // Contention is counted a cycle after the decision, so the count stays off the decision's path.
+  // A contention at a clear is dropped, as the clear would have removed it.
+  logic contend_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      contend_late <= 1'b0;
+    end else begin
+      contend_late <= contend & ~clear_status;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       contention <= '0;
@@ -271,7 +350,7 @@ module hst_dwell
       contention <= '0;
       lane_timeout <= '0;
     end else begin
-      if (contend && !(&contention)) begin
+      if (contend_late && !(&contention)) begin
         contention <= contention + 1'b1;
       end
       if (close && !all_taken) begin

@@ -54,6 +54,8 @@ module hst_lane
   assign scan_out = 4'b0000;
 
   // RESET AND CONFIGURATION
+  // The units' checks also take the raw reset. A synchronizer that starts high in simulation is
+  // cleared only by the first clock edge, and a check at that edge can still read it high.
   logic                  core_reset_n;
   logic [AMP_BITS-1:0]   peak_threshold;
 
@@ -172,6 +174,7 @@ module hst_lane
     hst_bank_ctrl u_channel (
       .clk               (channel_clk[c]),
       .rst_n             (core_reset_n),
+      .rst_n_raw         (core_rst_n),
       .stamp_valid       (stamp_valid & (stamp_buffer == 1'(c))),
       .stamp_bin         (stamp_bin),
       .operation_valid   (operation_valid[c]),
@@ -224,6 +227,7 @@ module hst_lane
   hst_tracker u_tracker (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .rst_n_raw      (core_rst_n),
     .count_valid0   (count_valid[0]),
     .count0         (count[0]),
     .count_bin0     (count_bin[0]),
@@ -264,6 +268,7 @@ module hst_lane
   hst_matched_filter u_filter (
     .clk           (sweep_clk),
     .rst_n         (core_reset_n),
+    .rst_n_raw     (core_rst_n),
     .in_valid      (sweep_valid[0] | sweep_valid[1]),
     .in_data       (sweep_data[0] | sweep_data[1]),
     .out_valid     (filter_valid),
@@ -273,6 +278,7 @@ module hst_lane
   hst_peak_finder u_peaks (
     .clk            (sweep_clk),
     .rst_n          (core_reset_n),
+    .rst_n_raw      (core_rst_n),
     .start          (sweep_start),
     .threshold      (peak_threshold),
     .in_valid       (filter_valid),
@@ -317,6 +323,7 @@ module hst_lane
   hst_return_port u_returns (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .rst_n_raw        (core_rst_n),
     .record_valid     (record_valid),
     .record_ready     (record_ready),
     .record_bin       (record_bin),

@@ -4,6 +4,7 @@ module hst_peak_finder
 (
   input  logic                            clk,            // gated outside a sweep
   input  logic                            rst_n,
+  input  logic                            rst_n_raw,      // raw, for the checks only
 
   input  logic                            start,
   input  logic [AMP_BITS-1:0]             threshold,
@@ -52,12 +53,45 @@ module hst_peak_finder
     end
   end
 
+  // The peak conditions inside the block are taken as the block is loaded. Only the last bin's
+  // compare with the first bin of the next block is left for the test. A peak of a pair of bins
+  // is the larger of the two, so that amplitude is kept for the insertion compares.
+  logic [AMP_BITS-1:0] loaded [W];
+  logic [AMP_BITS-1:0] loaded_tail;
+  logic [W-1:0]        loaded_peak;
+  logic [W-1:0]        inner_peak;
+  logic [AMP_BITS-1:0] pair_maximum [PAIRS];
+
+  assign loaded_tail = current_valid ? current[W-1] : '0;
+
+  for (genvar q = 0; q < W; q++) begin : g_loaded
+    logic [AMP_BITS-1:0] left;
+
+    assign loaded[q] = in_amplitude[q*AMP_BITS +: AMP_BITS];
+
+    if (q == 0) begin : g_first
+      assign left = loaded_tail;
+    end else begin : g_inner_left
+      assign left = loaded[q-1];
+    end
+
+    if (q == W - 1) begin : g_last
+      assign loaded_peak[q] = (loaded[q] > threshold) & (loaded[q] > left);
+    end else begin : g_inner
+      assign loaded_peak[q] = (loaded[q] > threshold) & (loaded[q] > left) & (loaded[q] >= loaded[q+1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (in_valid) begin
       current_base <= BIN_BITS'(block) * BIN_BITS'(W);
-      tail <= current_valid ? current[W-1] : '0;
+      tail <= loaded_tail;
+      inner_peak <= loaded_peak;
+      for (int c = 0; c < PAIRS; c++) begin
+        pair_maximum[c] <= (loaded[2*c] >= loaded[2*c+1]) ? loaded[2*c] : loaded[2*c+1];
+      end
       for (int q = 0; q < W; q++) begin
-        current[q] <= in_amplitude[q*AMP_BITS +: AMP_BITS];
+        current[q] <= loaded[q];
       end
     end
   end
@@ -69,22 +103,11 @@ module hst_peak_finder
   assign head = current_last ? '0 : in_amplitude[AMP_BITS-1:0];
 
   for (genvar q = 0; q < W; q++) begin : g_test
-    logic [AMP_BITS-1:0] left;
-    logic [AMP_BITS-1:0] right;
-
-    if (q == 0) begin : g_first
-      assign left = tail;
-    end else begin : g_inner_left
-      assign left = current[q-1];
-    end
-
     if (q == W - 1) begin : g_last
-      assign right = head;
-    end else begin : g_inner_right
-      assign right = current[q+1];
+      assign peak[q] = current_valid & inner_peak[q] & (current[q] >= head);
+    end else begin : g_inner
+      assign peak[q] = current_valid & inner_peak[q];
     end
-
-    assign peak[q] = current_valid & (current[q] > threshold) & (current[q] > left) & (current[q] >= right);
   end
 
   // CANDIDATES, ONE A PAIR OF BINS
@@ -121,19 +144,19 @@ module hst_peak_finder
     end
   end
 
+  // Two neighbours are never both peaks, so the lower bin's loaded condition picks the data.
   always_ff @(posedge clk) begin
     for (int c = 0; c < PAIRS; c++) begin
-      if (peak[2*c]) begin
+      if (inner_peak[2*c]) begin
         candidate_bin[c] <= current_base + BIN_BITS'(2 * c);
         candidate_left[c] <= extended[2*c];
-        candidate_amplitude[c] <= extended[2*c+1];
         candidate_right[c] <= extended[2*c+2];
       end else begin
         candidate_bin[c] <= current_base + BIN_BITS'(2 * c + 1);
         candidate_left[c] <= extended[2*c+1];
-        candidate_amplitude[c] <= extended[2*c+2];
         candidate_right[c] <= extended[2*c+3];
       end
+      candidate_amplitude[c] <= pair_maximum[c];
     end
   end
 
@@ -150,6 +173,48 @@ module hst_peak_finder
   logic [2:0]           rank [ENTRIES];
   logic                 select [RETURNS][ENTRIES];
   logic [RETURNS-1:0]   filled;
+
+  // Insertion compares, one cycle ahead. The next candidates are compared with every entry of
+  // this cycle, and a kept slot is one of those entries, so its compare is picked by the select
+  // of the edge that kept it. No compare is left in the insertion's loop.
+  logic [AMP_BITS-1:0]  next_amplitude [PAIRS];
+  logic                 next_greater [PAIRS][ENTRIES];    // next candidate c above entry e
+  logic                 next_candidate_greater [PAIRS][PAIRS];
+  logic                 greater [PAIRS][ENTRIES];
+  logic                 candidate_greater [PAIRS][PAIRS]; // candidate c above candidate d
+  logic                 selected [RETURNS][ENTRIES];      // select of the last edge
+  logic                 over_kept [PAIRS][RETURNS];       // candidate c above kept slot p
+
+  for (genvar c = 0; c < PAIRS; c++) begin : g_next
+    assign next_amplitude[c] = pair_maximum[c];
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_compare
+      assign next_greater[c][e] = next_amplitude[c] > entry_amplitude[e];
+    end
+
+    for (genvar d = 0; d < PAIRS; d++) begin : g_candidate_compare
+      if (d < c) begin : g_below
+        assign next_candidate_greater[c][d] = next_amplitude[c] > next_amplitude[d];
+      end else begin : g_none
+        assign next_candidate_greater[c][d] = 1'b0;
+      end
+    end
+
+    for (genvar p = 0; p < RETURNS; p++) begin : g_over_kept
+      always_comb begin
+        over_kept[c][p] = 1'b0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          over_kept[c][p] = over_kept[c][p] | (selected[p][e] & greater[c][e]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    greater <= next_greater;
+    candidate_greater <= next_candidate_greater;
+    selected <= select;
+  end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     if (e < RETURNS) begin : g_kept
@@ -173,10 +238,14 @@ module hst_peak_finder
         assign above[e][f] = 1'b0;
       end else if (e < RETURNS && f < RETURNS) begin : g_both_kept
         assign above[e][f] = (e < f) & entry_valid[e] & entry_valid[f];
-      end else if (e < f) begin : g_lower_index
-        assign above[e][f] = entry_valid[e] & entry_valid[f] & ~(entry_amplitude[f] > entry_amplitude[e]);
-      end else begin : g_higher_index
-        assign above[e][f] = entry_valid[e] & entry_valid[f] & (entry_amplitude[e] > entry_amplitude[f]);
+      end else if (e < RETURNS) begin : g_kept_first
+        assign above[e][f] = entry_valid[e] & entry_valid[f] & ~over_kept[f-RETURNS][e];
+      end else if (f < RETURNS) begin : g_candidate_first
+        assign above[e][f] = entry_valid[e] & entry_valid[f] & over_kept[e-RETURNS][f];
+      end else if (e < f) begin : g_lower_candidate
+        assign above[e][f] = entry_valid[e] & entry_valid[f] & ~candidate_greater[f-RETURNS][e-RETURNS];
+      end else begin : g_higher_candidate
+        assign above[e][f] = entry_valid[e] & entry_valid[f] & candidate_greater[e-RETURNS][f-RETURNS];
       end
     end
   end
@@ -228,6 +297,7 @@ module hst_peak_finder
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(current_valid && !current_last && !in_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_raw)
+    !(current_valid && !current_last && !in_valid));
 
 endmodule

@@ -29,11 +29,31 @@ module hst_point_path
 );
 
   localparam int RESERVED_BITS = $clog2(QUEUE_DEPTH + 1);
-  localparam int RADIUS_BITS = BIN_BITS + 8 + 1;       // 256 bin + f, signed
-  localparam int FLOOR_PRODUCT_BITS = TOTAL_BITS + 9;
-  localparam int HIGH_BITS = RADIUS_BITS + 7;
-  localparam int LOW_BITS = RADIUS_BITS + 4;
-  localparam int RANGE_PRODUCT_BITS = RADIUS_BITS + 16;
+  localparam int RADIUS_BITS = BIN_BITS + 8;           // 256 bin + f, clamped at zero
+  localparam int FLOOR_BITS = TOTAL_BITS + 10;         // total x 494, one bit of headroom
+  localparam int DIFFERENCE_BITS = AMP_BITS + 1;
+  localparam int DIFFERENCE_SPLIT = 13;
+  localparam int RANGE_PRODUCT_BITS = RADIUS_BITS + 15;
+  localparam int RANGE_SPLIT = 25;                     // range bits 33:16 are taken as 24:16 and 33:25
+  localparam int TERM_BITS = FLOOR_BITS;
+
+  // Adders are kept to short chunks. Sums of more than two terms are first reduced to two rows by
+  // 3:2 compression, and a carry between chunks is registered and added in the next stage.
+  function automatic logic [TERM_BITS-1:0] partial_sum(
+    input logic [TERM_BITS-1:0] first,
+    input logic [TERM_BITS-1:0] second,
+    input logic [TERM_BITS-1:0] third
+  );
+    return first ^ second ^ third;
+  endfunction
+
+  function automatic logic [TERM_BITS-1:0] partial_carry(
+    input logic [TERM_BITS-1:0] first,
+    input logic [TERM_BITS-1:0] second,
+    input logic [TERM_BITS-1:0] third
+  );
+    return ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
 
   // RELEASED POSITION
   logic [AZ_BITS-1:0] released_az;
@@ -121,30 +141,53 @@ module hst_point_path
     end
   end
 
-  // RADIUS AND FLOOR
-  // A radius of zero or less gives range 0, so it is clamped here.
-  // floor = (total x 494) >> 11 with 494 = 512 - 16 - 2
-  logic signed [RADIUS_BITS-1:0]  radius;
-  logic [RADIUS_BITS-2:0]         radius_positive;
+  // RADIUS AND INTENSITY DIFFERENCE
+  // A radius of zero or less gives range 0, so it is clamped here. With f in -128 to 128 the
+  // radius is bin - f[8] above the low byte f[7:0].
+  // floor = (total x 494) >> 11 with 494 = 512 - 16 - 2. The two negated terms add 2, one in the
+  // free low bit of the carry row and one as the carry into the low 11 bits. Only the carry out of
+  // those bits reaches the floor, and the difference y - floor is left as two rows.
+  logic                           positive;
+  logic [TERM_BITS-1:0]            floor_sum;
+  logic [TERM_BITS-1:0]            floor_carry;
+  logic [DIFFERENCE_BITS-1:0]     floor_high_sum;
+  logic [DIFFERENCE_BITS-1:0]     floor_high_carry;
   // verilator lint_off UNUSEDSIGNAL
-  logic [FLOOR_PRODUCT_BITS-1:0]  floor_product;
+  logic [11:0]                    floor_low;
+  logic [TERM_BITS-1:0]            difference_sum;
+  logic [TERM_BITS-1:0]            difference_carry;
   // verilator lint_on UNUSEDSIGNAL
   logic                           scaled_valid;
   logic                           scaled_point;
   logic                           scaled_final;
   logic [1:0]                     scaled_lane;
   logic [1:0]                     scaled_index;
-  logic [RADIUS_BITS-2:0]         scaled_radius;
-  logic [AMP_BITS-1:0]            scaled_amp;
-  logic [AMP_BITS-1:0]            scaled_floor;
+  logic [RADIUS_BITS-1:0]         scaled_radius;
+  logic [DIFFERENCE_BITS-1:0]     scaled_difference_sum;
+  logic [DIFFERENCE_BITS-1:0]     scaled_difference_carry;
+  logic                           scaled_difference_in;
   logic [AZ_BITS-1:0]             scaled_az;
   logic [EL_BITS-1:0]             scaled_el;
 
-  assign radius = $signed({1'b0, capture_bin, 8'b0}) + RADIUS_BITS'($signed(capture_frac));
-  assign radius_positive = (radius > 0) ? radius[RADIUS_BITS-2:0] : '0;
-  assign floor_product = (FLOOR_PRODUCT_BITS'(capture_total) << 9)
-                       - (FLOOR_PRODUCT_BITS'(capture_total) << 4)
-                       - (FLOOR_PRODUCT_BITS'(capture_total) << 1);
+  assign positive = (capture_bin != '0) | (~capture_frac[8] & (capture_frac[7:0] != '0));
+
+  assign floor_sum = partial_sum(TERM_BITS'(capture_total) << 9,
+                                 ~(TERM_BITS'(capture_total) << 4),
+                                 ~(TERM_BITS'(capture_total) << 1));
+  assign floor_carry = partial_carry(TERM_BITS'(capture_total) << 9,
+                                     ~(TERM_BITS'(capture_total) << 4),
+                                     ~(TERM_BITS'(capture_total) << 1)) | TERM_BITS'(1);
+  assign floor_low = {1'b0, floor_sum[10:0]} + {1'b0, floor_carry[10:0]} + 12'd1;
+  assign floor_high_sum = floor_sum[11 +: DIFFERENCE_BITS];
+  assign floor_high_carry = floor_carry[11 +: DIFFERENCE_BITS];
+
+  // y - floor = y + ~floor + 1, where the floor is its two rows and the carry out of its low bits
+  assign difference_sum = partial_sum(TERM_BITS'(capture_amp),
+                                      TERM_BITS'(~floor_high_sum),
+                                      TERM_BITS'(~floor_high_carry));
+  assign difference_carry = partial_carry(TERM_BITS'(capture_amp),
+                                          TERM_BITS'(~floor_high_sum),
+                                          TERM_BITS'(~floor_high_carry)) | TERM_BITS'(1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,8 +197,9 @@ module hst_point_path
       scaled_lane <= '0;
       scaled_index <= '0;
       scaled_radius <= '0;
-      scaled_amp <= '0;
-      scaled_floor <= '0;
+      scaled_difference_sum <= '0;
+      scaled_difference_carry <= '0;
+      scaled_difference_in <= 1'b0;
       scaled_az <= '0;
       scaled_el <= '0;
     end else begin
@@ -165,79 +209,172 @@ module hst_point_path
         scaled_final <= capture_final;
         scaled_lane <= capture_lane;
         scaled_index <= capture_index;
-        scaled_radius <= radius_positive;
-        scaled_amp <= capture_amp;
-        scaled_floor <= floor_product[11 +: AMP_BITS];
+        scaled_radius <= positive ? {capture_bin - BIN_BITS'(capture_frac[8]), capture_frac[7:0]} : '0;
+        scaled_difference_sum <= difference_sum[DIFFERENCE_BITS-1:0];
+        scaled_difference_carry <= difference_carry[DIFFERENCE_BITS-1:0];
+        scaled_difference_in <= ~floor_low[11];
         scaled_az <= capture_az;
         scaled_el <= capture_el;
       end
     end
   end
 
-  // RANGE AND INTENSITY
-  // r x 19,187 = ((r x 75) << 8) - r x 13, each factor by shift and add.
-  logic [HIGH_BITS-1:0]           radius_high;
-  logic [LOW_BITS-1:0]            radius_low;
-  logic signed [AMP_BITS:0]       intensity_difference;
+  // RANGE ROWS AND DIFFERENCE CHUNKS
+  // r x 19,187 with 19,187 = 2^14 + 2^11 + 2^9 + 2^7 + 2^6 + 2^5 + 2^4 + 2^1 + 2^0
+  logic [TERM_BITS-1:0]            term [9];
+  logic [TERM_BITS-1:0]            level1_sum [3];
+  logic [TERM_BITS-1:0]            level1_carry [3];
+  logic [TERM_BITS-1:0]            level2_sum [2];
+  logic [TERM_BITS-1:0]            level2_carry [2];
+  logic [TERM_BITS-1:0]            level3_sum;
+  logic [TERM_BITS-1:0]            level3_carry;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [TERM_BITS-1:0]            range_sum;
+  logic [TERM_BITS-1:0]            range_carry;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [DIFFERENCE_SPLIT:0]      difference_low;
+  logic [DIFFERENCE_BITS-DIFFERENCE_SPLIT-1:0] difference_high;
   logic                           product_valid;
   logic                           product_point;
   logic                           product_final;
-  logic [HIGH_BITS-1:0]           product_high;
-  logic [LOW_BITS-1:0]            product_low;
-  logic signed [AMP_BITS:0]       product_difference;
-  logic [AZ_BITS-1:0]             product_az;
-  logic [EL_BITS-1:0]             product_el;
   logic [1:0]                     product_lane;
   logic [1:0]                     product_index;
+  logic [RANGE_PRODUCT_BITS-1:0]  product_range_sum;
+  logic [RANGE_PRODUCT_BITS-1:0]  product_range_carry;
+  logic [DIFFERENCE_SPLIT:0]      product_difference_low;
+  logic [DIFFERENCE_BITS-DIFFERENCE_SPLIT-1:0] product_difference_high;
+  logic [AZ_BITS-1:0]             product_az;
+  logic [EL_BITS-1:0]             product_el;
 
-  assign radius_high = (HIGH_BITS'(scaled_radius) << 6)
-                     + (HIGH_BITS'(scaled_radius) << 3)
-                     + (HIGH_BITS'(scaled_radius) << 1)
-                     + HIGH_BITS'(scaled_radius);
-  assign radius_low = (LOW_BITS'(scaled_radius) << 3)
-                    + (LOW_BITS'(scaled_radius) << 2)
-                    + LOW_BITS'(scaled_radius);
-  assign intensity_difference = $signed({1'b0, scaled_amp}) - $signed({1'b0, scaled_floor});
+  assign term[0] = TERM_BITS'(scaled_radius) << 14;
+  assign term[1] = TERM_BITS'(scaled_radius) << 11;
+  assign term[2] = TERM_BITS'(scaled_radius) << 9;
+  assign term[3] = TERM_BITS'(scaled_radius) << 7;
+  assign term[4] = TERM_BITS'(scaled_radius) << 6;
+  assign term[5] = TERM_BITS'(scaled_radius) << 5;
+  assign term[6] = TERM_BITS'(scaled_radius) << 4;
+  assign term[7] = TERM_BITS'(scaled_radius) << 1;
+  assign term[8] = TERM_BITS'(scaled_radius);
+
+  for (genvar group = 0; group < 3; group++) begin : g_level1
+    assign level1_sum[group] = partial_sum(term[3*group], term[3*group+1], term[3*group+2]);
+    assign level1_carry[group] = partial_carry(term[3*group], term[3*group+1], term[3*group+2]);
+  end
+
+  assign level2_sum[0] = partial_sum(level1_sum[0], level1_carry[0], level1_sum[1]);
+  assign level2_carry[0] = partial_carry(level1_sum[0], level1_carry[0], level1_sum[1]);
+  assign level2_sum[1] = partial_sum(level1_carry[1], level1_sum[2], level1_carry[2]);
+  assign level2_carry[1] = partial_carry(level1_carry[1], level1_sum[2], level1_carry[2]);
+  assign level3_sum = partial_sum(level2_sum[0], level2_carry[0], level2_sum[1]);
+  assign level3_carry = partial_carry(level2_sum[0], level2_carry[0], level2_sum[1]);
+  assign range_sum = partial_sum(level3_sum, level3_carry, level2_carry[1]);
+  assign range_carry = partial_carry(level3_sum, level3_carry, level2_carry[1]);
+
+  assign difference_low = {1'b0, scaled_difference_sum[DIFFERENCE_SPLIT-1:0]}
+                        + {1'b0, scaled_difference_carry[DIFFERENCE_SPLIT-1:0]}
+                        + (DIFFERENCE_SPLIT + 1)'(scaled_difference_in);
+  assign difference_high = scaled_difference_sum[DIFFERENCE_BITS-1:DIFFERENCE_SPLIT]
+                         + scaled_difference_carry[DIFFERENCE_BITS-1:DIFFERENCE_SPLIT];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_point <= 1'b0;
       product_final <= 1'b0;
-      product_high <= '0;
-      product_low <= '0;
-      product_difference <= '0;
-      product_az <= '0;
-      product_el <= '0;
       product_lane <= '0;
       product_index <= '0;
+      product_range_sum <= '0;
+      product_range_carry <= '0;
+      product_difference_low <= '0;
+      product_difference_high <= '0;
+      product_az <= '0;
+      product_el <= '0;
     end else begin
       product_valid <= scaled_valid;
       if (scaled_valid) begin
         product_point <= scaled_point;
         product_final <= scaled_final;
-        product_high <= radius_high;
-        product_low <= radius_low;
-        product_difference <= intensity_difference;
-        product_az <= scaled_az;
-        product_el <= scaled_el;
         product_lane <= scaled_lane;
         product_index <= scaled_index;
+        product_range_sum <= range_sum[RANGE_PRODUCT_BITS-1:0];
+        product_range_carry <= range_carry[RANGE_PRODUCT_BITS-1:0];
+        product_difference_low <= difference_low;
+        product_difference_high <= difference_high;
+        product_az <= scaled_az;
+        product_el <= scaled_el;
+      end
+    end
+  end
+
+  // RANGE CHUNKS AND INTENSITY
+  // Only the carry into bit 16 is needed from the low range bits.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [16:0]                    range_low;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [9:0]                     range_middle;
+  logic [8:0]                     range_high;
+  logic [DIFFERENCE_BITS-1:0]     difference;
+  logic                           resolved_valid;
+  logic                           resolved_point;
+  logic                           resolved_final;
+  logic [1:0]                     resolved_lane;
+  logic [1:0]                     resolved_index;
+  logic                           resolved_range_in;
+  logic [9:0]                     resolved_range_middle;
+  logic [8:0]                     resolved_range_high;
+  logic [INTENSITY_BITS-1:0]      resolved_intensity;
+  logic [AZ_BITS-1:0]             resolved_az;
+  logic [EL_BITS-1:0]             resolved_el;
+
+  assign range_low = {1'b0, product_range_sum[15:0]} + {1'b0, product_range_carry[15:0]};
+  assign range_middle = {1'b0, product_range_sum[RANGE_SPLIT-1:16]}
+                      + {1'b0, product_range_carry[RANGE_SPLIT-1:16]};
+  assign range_high = product_range_sum[RANGE_PRODUCT_BITS-1:RANGE_SPLIT]
+                    + product_range_carry[RANGE_PRODUCT_BITS-1:RANGE_SPLIT];
+  assign difference = {product_difference_high
+                       + (DIFFERENCE_BITS-DIFFERENCE_SPLIT)'(product_difference_low[DIFFERENCE_SPLIT]),
+                       product_difference_low[DIFFERENCE_SPLIT-1:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resolved_valid <= 1'b0;
+      resolved_point <= 1'b0;
+      resolved_final <= 1'b0;
+      resolved_lane <= '0;
+      resolved_index <= '0;
+      resolved_range_in <= 1'b0;
+      resolved_range_middle <= '0;
+      resolved_range_high <= '0;
+      resolved_intensity <= '0;
+      resolved_az <= '0;
+      resolved_el <= '0;
+    end else begin
+      resolved_valid <= product_valid;
+      if (product_valid) begin
+        resolved_point <= product_point;
+        resolved_final <= product_final;
+        resolved_lane <= product_lane;
+        resolved_index <= product_index;
+        resolved_range_in <= range_low[16];
+        resolved_range_middle <= range_middle;
+        resolved_range_high <= range_high;
+        resolved_intensity <= difference[DIFFERENCE_BITS-1] ? '0 : difference[INTENSITY_BITS-1:0];
+        resolved_az <= product_az;
+        resolved_el <= product_el;
       end
     end
   end
 
   // POINT WORD
-  // verilator lint_off UNUSEDSIGNAL
-  logic [RANGE_PRODUCT_BITS-1:0] range_product;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [INTENSITY_BITS-1:0]     intensity;
-  logic [60:0]                   point_word;
+  logic [9:0]                     range_middle_total;
+  logic [RANGE_BITS-1:0]          range;
+  logic [60:0]                    point_word;
 
-  assign range_product = (RANGE_PRODUCT_BITS'(product_high) << 8) - RANGE_PRODUCT_BITS'(product_low);
-  assign intensity = product_difference[AMP_BITS] ? '0 : product_difference[INTENSITY_BITS-1:0];
-  assign point_word = {product_index, product_lane, product_el, product_az,
-                       intensity, range_product[16 +: RANGE_BITS]};
+  assign range_middle_total = {1'b0, resolved_range_middle[8:0]} + 10'(resolved_range_in);
+  assign range = {resolved_range_high + 9'(resolved_range_middle[9] | range_middle_total[9]),
+                  range_middle_total[8:0]};
+  assign point_word = {resolved_index, resolved_lane, resolved_el, resolved_az,
+                       resolved_intensity, range};
 
   // LAST POINT OF A RELEASE
   // A point is held until the next transfer shows whether it is the
@@ -247,20 +384,20 @@ module hst_point_path
   logic [60:0] pending_word;
   logic        flush;
 
-  assign flush = pending_valid && (pending_final || (product_valid && (product_point || product_final)));
+  assign flush = pending_valid && (pending_final || (resolved_valid && (resolved_point || resolved_final)));
 
   assign push_valid = flush;
   assign push_word = pending_word;
-  assign push_last = pending_final || (product_valid && !product_point && product_final);
+  assign push_last = pending_final || (resolved_valid && !resolved_point && resolved_final);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_final <= 1'b0;
       pending_word <= '0;
-    end else if (product_valid && product_point) begin
+    end else if (resolved_valid && resolved_point) begin
       pending_valid <= 1'b1;
-      pending_final <= product_final;
+      pending_final <= resolved_final;
       pending_word <= point_word;
     end else if (flush) begin
       pending_valid <= 1'b0;

@@ -4,6 +4,7 @@ module hst_point_queue
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_raw,  // raw, for the checks only
   input  logic        scan_en,
 
   // points from the point path
@@ -113,37 +114,51 @@ module hst_point_queue
   assign captured_point = {captured_data[63], captured_data[60:0]};
 
   // OUTPUT STAGE
+  // pt_tready reaches only the head register's load and the two valid bits. The second entry loads
+  // every captured point, which is harmless while it is empty, and the head's data select depends
+  // on the stage alone.
   logic        head_valid;
   logic [61:0] head_word;
   logic        next_valid;
   logic [61:0] next_word;
   logic        pop;
+  logic        head_load;
 
   assign pop = head_valid && pt_tready;
+  assign head_load = pop || (captured_valid && !head_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_word <= '0;
+    end else if (head_load) begin
+      head_word <= next_valid ? next_word : captured_point;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_word <= '0;
+    end else if (captured_valid) begin
+      next_word <= captured_point;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_word <= '0;
       next_valid <= 1'b0;
-      next_word <= '0;
     end else begin
       if (pop) begin
         if (next_valid) begin
-          head_word <= next_word;
           next_valid <= captured_valid;
-          next_word <= captured_point;
         end else begin
           head_valid <= captured_valid;
-          head_word <= captured_point;
         end
       end else if (captured_valid) begin
         if (head_valid) begin
           next_valid <= 1'b1;
-          next_word <= captured_point;
         end else begin
           head_valid <= 1'b1;
-          head_word <= captured_point;
         end
       end
     end
@@ -154,12 +169,12 @@ module hst_point_queue
   end
 
   queue_never_overflows : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_n_raw)
     push_valid |-> stored != COUNT_WIDTH'(QUEUE_DEPTH)
   );
 
   output_stage_never_overflows : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !rst_n_raw)
     captured_valid |-> !(head_valid && next_valid && !pt_tready)
   );
 

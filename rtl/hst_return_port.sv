@@ -4,6 +4,7 @@ module hst_return_port
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_n_raw,              // raw, for the checks only
 
   // RECORDS FROM THE CENTROID UNIT
   input  logic                  record_valid,
@@ -32,6 +33,9 @@ module hst_return_port
 
   logic load;
 
+  // The released total is held for the whole sweep, and it changes only at a swap, when no return
+  // is waiting, so it is followed every cycle and stays off the load enable.
+
   assign record_ready = ~ret_valid | ret_ready;
   assign load = record_valid & record_ready;
 
@@ -48,12 +52,12 @@ module hst_return_port
       return_done <= 1'b0;
     end else begin
       return_done <= ret_valid & ret_ready & ret_last;
+      ret_total <= released_total;
       if (load) begin
         ret_valid <= 1'b1;
         ret_bin <= record_bin;
         ret_frac <= record_fraction;
         ret_amp <= record_amplitude;
-        ret_total <= released_total;
         ret_index <= record_index;
         ret_last <= record_last;
         ret_none <= record_none;
@@ -65,6 +69,6 @@ module hst_return_port
 
   // CHECKS
   // A held return is never overwritten.
-  assert property (@(posedge clk) disable iff (!rst_n) !(ret_valid && !ret_ready && load));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_raw) !(ret_valid && !ret_ready && load));
 
 endmodule

@@ -422,9 +422,12 @@ module hst_top
   );
 
   // DWELL CONTROLLER
+  // The checks in the controller and the queue also take the raw reset, as in the lanes, since
+  // a synchronizer that starts high in simulation is cleared only by the first clock edge.
   hst_dwell u_dwell (
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
+    .rst_n_raw      (core_rst_n),
     .conf_valid     (hop_conf_valid),
     .conf_tag       (hop_conf_tag),
     .conf_peak1     (hop_conf_peak1),
@@ -479,6 +482,7 @@ module hst_top
   hst_point_queue u_point_queue (
     .clk        (core_clk),
     .rst_n      (core_rst_n_sync),
+    .rst_n_raw  (core_rst_n),
     .scan_en    (scan_en),
     .push_valid (push_valid),
     .push_word  (push_word),

@@ -4,6 +4,7 @@ module hst_tracker
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     rst_n_raw,        // raw, for the checks only
 
   // NEW COUNTS FROM BOTH CHANNELS (M)
   input  logic                     count_valid0,
@@ -146,7 +147,7 @@ module hst_tracker
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(count_valid0 && count_valid1));
-  assert property (@(posedge clk) disable iff (!rst_n) !(held_swap && stamp));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_raw) !(count_valid0 && count_valid1));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_raw) !(held_swap && stamp));
 
 endmodule
