@@ -61,9 +61,9 @@ First round
      - Regions get their own utilization from the trial netlist's area by unit, and logic that does not scale with W moves to the north band.
      - lane placement, floorplan check
    * - R10
-     - Two cells with minimum shots of 1: the second is ready about 134 cycles after the first release while the sweep runs 581, so a normal release waits and breaks the 14-cycle loop.
+     - Two cells with minimum shots of 1: the second is ready about 134 cycles after the first release while the sweep runs about 600, so a normal release waits and breaks the 14-cycle loop.
      - serious
-     - A release is allowed only 2,048 / W + 69 cycles after the previous one and at minimum shots, and decisions come only at shot ends.
+     - A release is allowed only 2,048 / W + 111 cycles after the previous one and at minimum shots, and decisions come only at shot ends.
      - ``dwell``
    * - R11
      - With a 40 um halo an 80 um pair channel kept no rows, and the strip under the map kept three.

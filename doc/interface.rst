@@ -95,7 +95,7 @@ Gathering. The controller takes a word only when its tag equals the expected tag
 Decision. With n the shot count of the cell including this shot (saturating at 65,535) and k the number of confident lanes:
 
 - wanted = enabled and entry valid and n >= min_shots and (k >= lanes_needed or n >= max_shots);
-- allowed = at least MIN_DWELL = 2,048 / W + 69 cycles (581 at W = 4) since the last release decision, or none since reset;
+- allowed = at least MIN_DWELL = 2,048 / W + 111 cycles (623 at W = 4) since the last release decision, or none since reset;
 - busy = some lane's ``sweep_busy``, as seen by the controller three cycles late;
 - release = wanted and allowed and not busy. When wanted and allowed but busy, the contention count rises by 1 (saturating) and the cell is held.
 

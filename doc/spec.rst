@@ -62,11 +62,11 @@ A read sampled at edge E misses the writes sampled at E and E+1. The write at E 
 
 On a release the lane sweeps the closed buffer at W bins a cycle through port A of both banks and clears it behind the read through port B, while the other buffer counts through the ports of its own banks. The sweep feeds the 16-tap matched filter, the peak finder, the centroid unit with one shared sequential divider, and the return port. The filter is multiplierless: its products are built by shift and add on the differences between successive coefficients, as in "A Graph Theoretic Approach for Synthesizing Very Low-Complexity High-Speed Digital Filters" (Muhammad and Roy), section II.
 
-Sweep length. A sweep takes 2,048 / W cycles of reads, five cycles for the swap to pass M, and at most 64 cycles of fill and drain for the filter, the peak finder, three divisions and the returns. The minimum dwell constant is therefore
+Sweep length. A sweep takes 2,048 / W cycles of reads and five cycles for the swap to pass M. Then come the fill of the filter and the peak finder, three divisions, and the returns. The top takes returns from lane 0 to lane 3 in turn, so lane 3's last return waits for the other lanes'. With three returns in every lane and ``pt_tready`` high, lane 3's ``sweep_busy`` fell 609 cycles after it sampled the release (RTL bench at W = 4), and the controller sees it six cycles after its decision plus three cycles late. The fill constant covers that with eight cycles to spare:
 
-    MIN_DWELL = 2,048 / W + 5 + 64 = 581 cycles at W = 4 (4.47 us), 1,093 at W = 2.
+    MIN_DWELL = 2,048 / W + 5 + 106 = 623 cycles at W = 4 (4.79 us), 1,135 at W = 2.
 
-The controller allows no release sooner, so with the point stream flowing a sweep has always ended before the next release (review finding R10).
+The controller allows no release sooner, so with the point stream flowing a sweep has always ended before the next release (review finding R10). The first estimate of the fill was 64 cycles, which left lanes 1 to 3 busy at the bound.
 
 After every core reset each lane clears all four banks through port B, 512 cycles with the banks in parallel, with ``sweep_busy`` high and no stamp counted (R6).
 

@@ -285,17 +285,20 @@ def run_dwell():
     # after the release; lanes 1 to 3 mark 1, 5 and 9 cycles before lane 0
     for i in range(8):
         b.add(MirrorPush(*position(r_bound, i % 4, (i * 5) % 8)))
-    assert MIN_DWELL % 7 == 0
-    length = MIN_DWELL // 7
-    assert length >= 64 + 16
-    b.shots(1 + 7 * 7, length, [length - 1, length - 2, length - 6, length - 10])
+    # Shot lengths repeat with the period of a cell, so any 7 consecutive shots span MIN_DWELL.
+    bound = periodic_lengths(MIN_DWELL, 7)
+    assert min(bound) >= 64 + 16
+    for i in range(1 + 7 * 7):
+        length = bound[i % 7]
+        b.shot(length, [length - 1, length - 2, length - 6, length - 10])
     # one short: 5 shots reach MIN_DWELL - 1, so the release comes a shot later
-    short = (MIN_DWELL - 1) // 5
-    assert 5 * short == MIN_DWELL - 1
+    short_cycle = periodic_lengths(MIN_DWELL - 1, 5)
     b.add(MirrorPush(*position(r_bound, 2, 6)))
     b.add(MirrorPush(*position(r_snr, 1, 3)))
-    b.shots(1 + 6 + 5, short, [short - 1, short - 3, short - 12, short - 1])
-    b.shot(short)                                          # settling shot, no stamp after a marker
+    for i in range(1 + 6 + 5):
+        short = short_cycle[i % 5]
+        b.shot(short, [short - 1, short - 3, short - 12, short - 1])
+    b.shot(short_cycle[(1 + 6 + 5) % 5])                   # settling shot, no stamp after a marker
     # SNR threshold at equality: peak1 x 2^15 == snr_thr x total is not confident
     b.add(MirrorPush(*position(r_sep, 3, 4)))
     b.shots(6, 120, mask=0)
@@ -323,6 +326,12 @@ def run_dwell():
     b.sync(200)
     b.idle(100)
     return b
+
+
+def periodic_lengths(total, period):
+    """Shot lengths of one period, differing by at most a cycle, that add up to total."""
+    base, extra = divmod(total, period)
+    return [base + 1] * extra + [base] * (period - extra)
 
 
 def random_lanes(b, seed, density, sig, w0, w1, wbits, targets, lanes=(0, 1, 2, 3)):

@@ -59,7 +59,7 @@ TOP_BITS = 108
 LANE_BITS = 25
 
 assert sum(TEMPLATE) == 494
-assert MIN_DWELL == 2048 // SWEEP_BINS + 69
+assert MIN_DWELL == 2048 // SWEEP_BINS + 111
 
 # CONFIGURATION DEFAULTS
 CONFIG_RESET = {"enable": 0, "lanes_needed": 4, "timeout": 64, "map_addr": 0,

@@ -3,7 +3,7 @@ package hst_pkg;
 
   // SIZING
   localparam int SWEEP_BINS = 4;                       // bins swept a cycle (2 to 4)
-  localparam int SWEEP_FILL = 64;                      // filter, peak, divider and return drain
+  localparam int SWEEP_FILL = 106;                     // filter, peak, divider and four lanes of returns
   localparam int SWEEP_DRAIN = 5;                      // swap marker from I0 past M
   localparam int MIN_DWELL = 2048 / SWEEP_BINS + SWEEP_DRAIN + SWEEP_FILL;
 
