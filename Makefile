@@ -10,6 +10,7 @@ check-withdrawn: build/macros/manifest.json
 
 include tools/synth.mk
 include tools/sim.mk
+include checks.mk
 
 ifeq ($(wildcard flow/flow.mk),)
 layout views signoff:

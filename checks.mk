@@ -1,0 +1,93 @@
+# PROJECT CHECKS
+# Scan shift, flat timing, clock arrival and the targets that sign-off does not measure. They take
+# the final netlists and parasitics of a whole sign-off run of both levels where both exist, and
+# otherwise the placed DEFs, timed with ideal clocks and without wires.
+CHECK_DIR ?= build/checks
+CHECK_PNR_DIR ?= build/pnr
+CHECK_SIGNOFF_DIR ?= build/signoff
+CHECK_PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_LANE_DEF ?= $(CHECK_PNR_DIR)/hst_lane/placed.def
+CHECK_TOP_DEF ?= $(CHECK_PNR_DIR)/hst_top/placed.def
+CHECK_LANE_VIEWS ?= $(CHECK_PNR_DIR)/hst_lane/views
+CHECK_MACRO_LEFS = $(wildcard build/macros/lef/*.lef)
+
+check_final = $(CHECK_SIGNOFF_DIR)/$(1)/OUT/layout/final.v
+CHECK_STAGE ?= $(if $(and $(wildcard $(call check_final,hst_lane)),$(wildcard $(call check_final,hst_top))),final,placed)
+ifeq ($(CHECK_STAGE),final)
+CHECK_LANE_NETLIST = $(call check_final,hst_lane)
+CHECK_TOP_NETLIST = $(call check_final,hst_top)
+CHECK_TREE = 1
+else
+CHECK_LANE_NETLIST = $(CHECK_DIR)/placed/hst_lane.v
+CHECK_TOP_NETLIST = $(CHECK_DIR)/placed/hst_top.v
+CHECK_TREE = 0
+endif
+
+# LIBRARIES BY CORNER
+CHECK_CORNERS = slow fast
+CHECK_LIBS_slow = $(CHECK_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wildcard build/macros/lib/*_slow_1p08V_125C.lib)
+CHECK_LIBS_fast = $(CHECK_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(wildcard build/macros/lib/*_fast_1p32V_m55C.lib)
+
+# PARASITICS
+# A sign-off run writes one SPEF a corner. A file that is not there fails the timing session.
+check_spef = $(firstword $(wildcard $(CHECK_SIGNOFF_DIR)/$(1)/OUT/parasitics/$(2).spef) \
+	$(wildcard $(CHECK_SIGNOFF_DIR)/$(1)/OUT/parasitics/*$(2)*.spef) $(CHECK_SIGNOFF_DIR)/$(1)/OUT/parasitics/$(2).spef)
+ifeq ($(CHECK_STAGE),final)
+CHECK_SPEFS_hst_lane = $(foreach corner,$(CHECK_CORNERS),$(corner) - $(call check_spef,hst_lane,$(corner)))
+CHECK_SPEFS_hst_top = $(foreach corner,$(CHECK_CORNERS),$(corner) - $(call check_spef,hst_top,$(corner)))
+CHECK_SPEFS_flat = $(CHECK_SPEFS_hst_top) $(foreach corner,$(CHECK_CORNERS),$(foreach lane,0 1 2 3,\
+	$(corner) u_lane$(lane) $(call check_spef,hst_lane,$(corner))))
+endif
+
+# NETLISTS OF THE PLACED LEVELS
+$(CHECK_DIR)/placed/hst_lane.v: $(CHECK_LANE_DEF) scripts/def_netlist.tcl
+	mkdir -p $(dir $@)
+	CHECK_LEFS="$(CHECK_PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHECK_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_MACRO_LEFS)" \
+		CHECK_DEF=$< CHECK_NETLIST=$@ openroad -no_init -exit scripts/def_netlist.tcl > $(CHECK_DIR)/placed/hst_lane.log 2>&1
+
+$(CHECK_DIR)/placed/hst_top.v: $(CHECK_TOP_DEF) $(CHECK_LANE_VIEWS)/hst_lane.lef scripts/def_netlist.tcl
+	mkdir -p $(dir $@)
+	CHECK_LEFS="$(CHECK_PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHECK_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_MACRO_LEFS) \
+		$(CHECK_LANE_VIEWS)/hst_lane.lef" CHECK_DEF=$< CHECK_NETLIST=$@ openroad -no_init -exit scripts/def_netlist.tcl \
+		> $(CHECK_DIR)/placed/hst_top.log 2>&1
+
+# SCAN CHAINS
+# Each level's chains are traced in its netlist. At the top each lane counts with its own chain's
+# length, and the trace holds lane N's chain k to the top's scan_in and scan_out[4 + 4N + k].
+.PHONY: checks scan-chains check-targets check-targets-bad
+scan-chains: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	mkdir -p $(CHECK_DIR)/scan/hst_lane $(CHECK_DIR)/scan/hst_top
+	@echo "scan-chains: $(CHECK_STAGE) netlists $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)"
+	python3 scripts/scan_chains.py --netlist $(CHECK_LANE_NETLIST) --top hst_lane \
+		--json $(CHECK_DIR)/scan/hst_lane/chains.json --include $(CHECK_DIR)/scan/hst_lane/chains.svh
+	python3 scripts/scan_chains.py --netlist $(CHECK_TOP_NETLIST) --top hst_top \
+		--lane-chains $(CHECK_DIR)/scan/hst_lane/chains.json \
+		--json $(CHECK_DIR)/scan/hst_top/chains.json --include $(CHECK_DIR)/scan/hst_top/chains.svh
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+CHECK_TARGET_LEFS = $(CHECK_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_MACRO_LEFS) $(CHECK_LANE_VIEWS)/hst_lane.lef
+check-targets:
+	python3 scripts/check_targets.py --top-def $(CHECK_TOP_DEF) --lane-def $(CHECK_LANE_DEF) \
+		--top-plan $(CHECK_PNR_DIR)/hst_top/plan/plan.json --lane-plan $(CHECK_PNR_DIR)/hst_lane/plan/plan.json \
+		--lef $(CHECK_TARGET_LEFS) \
+		--top-report $(CHECK_SIGNOFF_DIR)/hst_top/report.json --lane-report $(CHECK_SIGNOFF_DIR)/hst_lane/report.json
+
+# A top 3:1 and 6.75 mm2 with 60 um channels, a lane over its IR share and a top report without
+# the figure must fail on the ratio, both channels, the lane's drop and the top's missing figure.
+check-targets-bad:
+	mkdir -p $(CHECK_DIR)
+	! python3 scripts/check_targets.py --top-def tests/cases/targets/top_bad.def \
+		--lane-def tests/cases/floorplan/lane_bad.def --top-plan tests/cases/targets/top_plan.json \
+		--lane-plan tests/cases/floorplan/lane_plan.json --lef $(CHECK_TARGET_LEFS) \
+		--top-report tests/cases/targets/hst_top.report.json \
+		--lane-report tests/cases/targets/hst_lane.report.json > $(CHECK_DIR)/targets_bad.log
+	grep -q "outline ratio .* FAIL" $(CHECK_DIR)/targets_bad.log
+	test $$(grep -c "channel u_lane.* FAIL" $(CHECK_DIR)/targets_bad.log) -eq 2
+	grep -q "IR drop hst_lane VDD .* FAIL" $(CHECK_DIR)/targets_bad.log
+	grep -q "IR drop hst_top .*missing.* FAIL" $(CHECK_DIR)/targets_bad.log
+	@grep FAIL $(CHECK_DIR)/targets_bad.log
+	@echo "check_targets: the bad outline and reports fail as they must"
+
+include tools/checks.mk
+
+checks: scan-check flat-timing clock-arrival check-targets
