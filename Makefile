@@ -17,3 +17,46 @@ layout views signoff:
 	@echo "$@: the layout flow (flow/flow.mk) is not in this checkout" >&2; exit 1
 endif
 -include flow/flow.mk
+
+# FLOW GATE
+# Constraints, macros, supplies, routing and slack of each level's last layout; what signoff/pending
+# lists is reported and passes.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_CELL_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard build/macros/lef/*.lef)
+FLOW_SLOW_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wildcard build/macros/lib/*_slow_1p08V_125C.lib)
+flow_def = $(firstword $(wildcard build/pnr/$(1)/final.def) build/pnr/$(1)/placed.def)
+flow_gate = mkdir -p build/ci/flow-$(1) && FLOW_LEVEL=$(1) FLOW_OUT=build/ci/flow-$(1) FLOW_RC=$(FLOW_PLATFORM)/setRC.tcl \
+	FLOW_LEFS="$(FLOW_CELL_LEFS) $(2)" FLOW_LIBS="$(FLOW_SLOW_LIBS) $(3)" FLOW_DEF=$(4) FLOW_SDC=$(5) \
+	FLOW_ROUTED=$(if $(findstring final.def,$(4)),1,0) openroad -no_init -exit scripts/check_flow.tcl
+
+.PHONY: check-flow check-flow-bad
+check-flow:
+	$(call flow_gate,hst_lane,,,$(call flow_def,hst_lane),constraints/hst_lane.func.sdc)
+	$(call flow_gate,hst_top,build/pnr/hst_lane/views/hst_lane.lef,build/pnr/hst_lane/views/hst_lane_slow.lib,$(call flow_def,hst_top),constraints/hst_top.func.sdc)
+
+# A constraint on a port that the lane lacks must fail the gate.
+check-flow-bad:
+	! ( $(call flow_gate,bad,,,build/pnr/hst_lane/placed.def,tests/cases/flow_unmatched.sdc) ) > build/ci/flow-bad.log 2>&1
+	@grep 'check_flow: FAIL' build/ci/flow-bad.log
+
+# CONTINUOUS INTEGRATION
+# The bench at both levels, then the flow at full size as far as it goes, the gates on its layout,
+# equivalence, the early sign-off of each placed level, and the four-state reset check.
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/hst_lane.toml --only lock,design,bench --out build/ci/signoff-hst_lane
+	signoff run signoff/hst_top.toml --only lock,design,bench --out build/ci/signoff-hst_top
+
+ci-flow: macros
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory check-flow
+	$(MAKE) --no-print-directory check-withdrawn
+	$(MAKE) --no-print-directory xcheck
+
+ci-early:
+	signoff run signoff/hst_lane.toml --early build/pnr/hst_lane/placed.def --out build/ci/early-hst_lane
+	signoff run signoff/hst_top.toml --early build/pnr/hst_top/placed.def --out build/ci/early-hst_top

@@ -60,7 +60,7 @@ C      E7     confidence word registered at the north pins (shot ends only)
 
 A read sampled at edge E misses the writes sampled at E and E+1. The write at E makes the read undefined, both halves. M therefore compares the row and bank of its stamp with the last two writes of the same buffer, kept as whole merged words, and takes the newest match whole. Two stamps to one bin in consecutive cycles are both counted.
 
-On a release the lane sweeps the closed buffer at W bins a cycle through port A of both banks and clears it behind the read through port B, while the other buffer counts through the ports of its own banks. The sweep feeds the 16-tap matched filter, the peak finder, the centroid unit with one shared sequential divider, and the return port. The filter is multiplierless: its products are built by shift and add on the differences between successive coefficients, as in "A Graph Theoretic Approach for Synthesizing Very Low-Complexity High-Speed Digital Filters" (Muhammad and Roy), section II.
+On a release the lane sweeps the closed buffer at W bins a cycle through port A of both banks and clears it behind the read through port B, while the other buffer counts through the ports of its own banks. The sweep feeds the 16-tap matched filter, the peak finder, the centroid unit with one shared sequential divider, and the return port. The filter is multiplierless: its products are built by shift and add on the differences between successive coefficients, as in "A Graph Theoretic Approach for Synthesizing Very Low-Complexity High-Speed Digital Filters" (Muhammad and Roy), section III.
 
 Sweep length. A sweep takes 2,048 / W cycles of reads and five cycles for the swap to pass M. Then come the fill of the filter and the peak finder, three divisions, and the returns. The top takes returns from lane 0 to lane 3 in turn, so lane 3's last return waits for the other lanes'. With three returns in every lane and ``pt_tready`` high, lane 3's ``sweep_busy`` fell 609 cycles after it sampled the release (RTL bench at W = 4), and the controller sees it six cycles after its decision plus three cycles late. The fill constant covers that with eight cycles to spare:
 

@@ -1,0 +1,15 @@
+Runs
+====
+
+One row per run that decided something. Slack in ns at the slow corner (setup) and the fast corner (hold); overflow in global-route tracks; area is standard-cell area.
+
+=====================  ==========  =====================  ========  ========  ========  ========  ==========  ============  ================================
+Run                    Level       Stage reached          WNS       TNS       Hold      Overflow  DRC         Area (um2)    Record
+=====================  ==========  =====================  ========  ========  ========  ========  ==========  ============  ================================
+synth c22b74f          lane        synthesis              -0.802    n/a       n/a       n/a       n/a         287,196       rtl-long-paths
+synth c22b74f          top         synthesis              -0.735    n/a       n/a       n/a       n/a         248,135       rtl-long-paths
+synth 24c0b02          lane        synthesis              +0.350    0         n/a       n/a       n/a         323,847       synthesis-trial
+synth 24c0b02          top         synthesis              +0.423    0         n/a       n/a       n/a         252,591       synthesis-trial
+place 17:21            lane        placement              -0.059    -0.059    -0.455    11        n/a         n/a           placement-first
+place 17:21            top         placement              +0.246    0         -0.632    9         n/a         n/a           placement-first
+=====================  ==========  =====================  ========  ========  ========  ========  ==========  ============  ================================

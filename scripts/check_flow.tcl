@@ -1,0 +1,163 @@
+# Gate on the layout of one level: constraints, placement, supplies, routing and slack.
+# Every finding fails the check unless signoff/pending lists it under the key the finding prints.
+set level $::env(FLOW_LEVEL)
+set routed [expr {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)}]
+set findings {}
+
+proc finding {key text} {
+  global findings
+  lappend findings [list $key $text]
+}
+
+# PENDING ROWS
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(\S+)} $line -> key] && ![string match "#*" $key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+
+# DESIGN
+foreach lef $::env(FLOW_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(FLOW_DEF)
+
+# CONSTRAINTS
+# A pattern that matches nothing is only a warning while the SDC is read, so the warnings are counted.
+set sdc_log [file join $::env(FLOW_OUT) sdc.log]
+sta::redirect_file_begin $sdc_log
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+sta::redirect_file_end
+set file [open $sdc_log]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {not found|matches nothing|no objects|unknown (pin|port|net|instance|clock)} $line]} {
+    finding ${level}_flow_sdc "constraint that matches nothing: $line"
+  }
+}
+close $file
+
+# ENDPOINTS
+set setup_report [file join $::env(FLOW_OUT) check_setup.rpt]
+sta::redirect_file_begin $setup_report
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+sta::redirect_file_end
+set file [open $setup_report]
+set text [read $file]
+close $file
+if {[regexp -nocase {unconstrained|no clock|combinational loop} $text]} {
+  finding ${level}_flow_constrained "check_setup reports: [string range [string trim $text] 0 400]"
+}
+
+# MACROS AND PLACEMENT
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    finding ${level}_flow_macro "[$inst getName] placed $orient, not R0 or MX"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    finding ${level}_flow_macro "[$inst getName] is not fixed ([$inst getPlacementStatus])"
+  }
+}
+set placement_report [file join $::env(FLOW_OUT) check_placement.rpt]
+if {[catch {check_placement -verbose -report_file_name $placement_report} message]} {
+  finding ${level}_flow_placement "check_placement: $message"
+}
+
+# SUPPLIES
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    finding ${level}_flow_supply "$net: $message"
+  }
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      finding ${level}_flow_supply "[$inst getName]/[$mterm getName] is on no supply net"
+    }
+  }
+}
+
+# ROUTING
+if {$routed} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted > 0} {
+    finding ${level}_flow_routing "$unrouted signal nets have no wires"
+  }
+  if {[info exists ::env(FLOW_DRC_REPORT)]} {
+    if {![file exists $::env(FLOW_DRC_REPORT)]} {
+      finding ${level}_flow_drc "router DRC report $::env(FLOW_DRC_REPORT) is missing"
+    } else {
+      set file [open $::env(FLOW_DRC_REPORT)]
+      set markers [regexp -all -line {^\s*violation type:} [read $file]]
+      close $file
+      if {$markers > 0} {
+        finding ${level}_flow_drc "$markers router DRC violations"
+      }
+    }
+  }
+}
+
+# SLACK
+# The platform's wire values, with ideal clocks before the tree and propagated ones after it: this gates a landing, and sign-off
+# times the routed level with extracted parasitics and its clock tree.
+source $::env(FLOW_RC)
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+set setup [sta::worst_slack -max]
+if {$setup < 0} {
+  finding ${level}_flow_setup [format "worst setup slack %.3f ns" $setup]
+}
+if {$routed} {
+  set hold [sta::worst_slack -min]
+  if {$hold < 0} {
+    finding ${level}_flow_hold [format "worst hold slack %.3f ns" $hold]
+  }
+}
+puts [format "check_flow: %s worst setup %.3f ns" $level $setup]
+
+# VERDICT
+set failed 0
+foreach item $findings {
+  lassign $item key text
+  if {$key in $pending} {
+    puts "check_flow: pending $key: $text"
+  } else {
+    puts "check_flow: FAIL $key: $text"
+    incr failed
+  }
+}
+if {$failed} {
+  puts "check_flow: FAIL $level, $failed findings not in signoff/pending"
+  exit 1
+}
+puts "check_flow: PASS $level"
+exit 0
