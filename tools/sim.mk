@@ -24,3 +24,6 @@ xcheck-bad: build/macros/manifest.json
 	cd build/xcheck-bad && patch -p1 < $(CURDIR)/tests/cases/xcheck_unreset_queue.patch
 	! $(MAKE) --no-print-directory xcheck XCHECK_RTL=build/xcheck-bad/rtl XCHECK_OUT=build/xcheck-bad/out
 	@grep -m3 'XCHECK FAIL' build/xcheck-bad/out/xcheck.log
+
+tools-present::
+	@command -v poppy > /dev/null || { echo "poppy is not installed" >&2; exit 1; }
