@@ -24,50 +24,25 @@ module hst_matched_filter
   // Template h = 2, 9, 24, 45, 64, 72, 68, 58, 46, 35, 26, 18, 12, 8, 5, 2. Every product is one
   // or two shifted copies of the shared multiples x, 3x, 5x and 9x. Neighbouring taps reuse a
   // term and add a small difference (64 to 68, 24 to 26, and 40 for 45, 46 and 58), following
-  // the differential coefficient method of Muhammad and Roy (section III). Every term is added,
-  // none subtracted, so the sums stay in carry-save form without correction constants.
-  function automatic int term_count(input int tap);
-    case (tap)
-      3, 6, 7, 8, 9, 10: return 2;
-      default: return 1;
-    endcase
-  endfunction
+  // the differential coefficient method of Muhammad and Roy, "A Graph Theoretic Approach for
+  // Synthesizing Very Low-Complexity High-Speed Digital Filters", section III. Every term is
+  // added, none subtracted, so the sums stay in carry-save form without correction constants.
+  localparam int TERM_COUNT [TAPS] = '{1, 1, 1, 2, 1, 1, 2, 2, 2, 2, 2, 1, 1, 1, 1, 1};
 
-  function automatic int term_multiple(input int tap, input int term);  // 0 to 3: x, 3x, 5x, 9x
-    case (tap)
-      1: return 3;
-      2: return 1;
-      3: return 2;
-      5: return 3;
-      7: return (term == 0) ? 2 : 3;
-      8: return (term == 0) ? 2 : 1;
-      9: return (term == 0) ? 0 : 1;
-      10: return (term == 0) ? 1 : 0;
-      11: return 3;
-      12: return 1;
-      14: return 2;
-      default: return 0;
-    endcase
+  // multiple of each term, 0 to 3: x, 3x, 5x, 9x
+  localparam int FIRST_MULTIPLE [TAPS] = '{0, 3, 1, 2, 0, 3, 0, 2, 2, 0, 1, 3, 1, 0, 2, 0};
+  localparam int SECOND_MULTIPLE [TAPS] = '{0, 0, 0, 2, 0, 0, 0, 3, 1, 1, 0, 0, 0, 0, 0, 0};
+
+  // left shift of each term
+  localparam int FIRST_SHIFT [TAPS] = '{1, 0, 3, 3, 6, 3, 6, 3, 3, 5, 3, 1, 2, 3, 0, 1};
+  localparam int SECOND_SHIFT [TAPS] = '{0, 0, 0, 0, 0, 0, 2, 1, 1, 0, 1, 0, 0, 0, 0, 0};
+
+  function automatic int term_multiple(input int tap, input int term);
+    return (term == 0) ? FIRST_MULTIPLE[tap] : SECOND_MULTIPLE[tap];
   endfunction
 
   function automatic int term_shift(input int tap, input int term);
-    case (tap)
-      0: return 1;
-      2: return 3;
-      3: return (term == 0) ? 3 : 0;
-      4: return 6;
-      5: return 3;
-      6: return (term == 0) ? 6 : 2;
-      7: return (term == 0) ? 3 : 1;
-      8: return (term == 0) ? 3 : 1;
-      9: return (term == 0) ? 5 : 0;
-      10: return (term == 0) ? 3 : 1;
-      11: return 1;
-      12: return 2;
-      13: return 3;
-      15: return 1;
-      default: return 0;
-    endcase
+    return (term == 0) ? FIRST_SHIFT[tap] : SECOND_SHIFT[tap];
   endfunction
 
   function automatic int tap_of(input int position, input int sample);
@@ -105,7 +80,7 @@ module hst_matched_filter
     rows = (position < STORED) ? 1 : 0;
     for (int sample = 0; sample < W; sample++) begin
       if (tap_of(position, sample) >= 0 && tap_of(position, sample) < TAPS) begin
-        rows = rows + term_count(tap_of(position, sample));
+        rows = rows + TERM_COUNT[tap_of(position, sample)];
       end
     end
     return rows;
@@ -125,7 +100,7 @@ module hst_matched_filter
     end
     for (int sample = 0; sample < W; sample++) begin
       if (tap_of(position, sample) >= 0 && tap_of(position, sample) < TAPS) begin
-        for (int term = 0; term < term_count(tap_of(position, sample)); term++) begin
+        for (int term = 0; term < TERM_COUNT[tap_of(position, sample)]; term++) begin
           if (term_multiple(tap_of(position, sample), term) != 0) begin
             column = multiple_split(term_multiple(tap_of(position, sample), term))
                    + term_shift(tap_of(position, sample), term);
@@ -173,6 +148,53 @@ module hst_matched_filter
       row[chunk_low(chunk)] = carries[chunk];
     end
     return row;
+  endfunction
+
+  // first row of a sample's terms at a position, after the carried sum and earlier samples
+  function automatic int term_row(input int position, input int sample);
+    int row;
+    row = (position < STORED) ? 1 : 0;
+    for (int earlier = 0; earlier < sample; earlier++) begin
+      if (tap_of(position, earlier) >= 0 && tap_of(position, earlier) < TAPS) begin
+        row = row + TERM_COUNT[tap_of(position, earlier)];
+      end
+    end
+    return row;
+  endfunction
+
+  // Held carry in one column of a position's carry rows: -1 for none, 1 to CHUNKS-1 for a
+  // chunk carry, or CHUNKS + sample * MULTIPLES + kind for a multiple's carry. The carries
+  // fill the rows in the order chunks, then samples and terms.
+  function automatic int carry_source(input int position, input int row, input int column);
+    int used;
+    int tap;
+    int kind;
+    used = 0;
+    if (position < STORED) begin
+      for (int chunk = 1; chunk < CHUNKS; chunk++) begin
+        if (chunk_low(chunk) == column) begin
+          if (used == row) begin
+            return chunk;
+          end
+          used++;
+        end
+      end
+    end
+    for (int sample = 0; sample < W; sample++) begin
+      tap = tap_of(position, sample);
+      if (tap >= 0 && tap < TAPS) begin
+        for (int term = 0; term < TERM_COUNT[tap]; term++) begin
+          kind = term_multiple(tap, term);
+          if (kind != 0 && multiple_split(kind) + term_shift(tap, term) == column) begin
+            if (used == row) begin
+              return CHUNKS + sample * MULTIPLES + kind;
+            end
+            used++;
+          end
+        end
+      end
+    end
+    return -1;
   endfunction
 
   // SAMPLE MULTIPLES (S1)
@@ -241,64 +263,42 @@ module hst_matched_filter
     localparam int POSITION_ROWS = FULL + carry_rows(a);
     localparam int LEVELS = tree_levels(POSITION_ROWS);
     logic [AMP_BITS-1:0] rows [POSITION_ROWS];
-    logic [AMP_BITS-1:0] base;
-    logic [CHUNKS-1:1]   base_carry;
     logic [AMP_BITS-1:0] sum_row;
     logic [AMP_BITS-1:0] carry_row;
 
+    // Rows are placed by generate loops, not by a procedural block, because the synthesis
+    // front end took minutes to unroll that block for every position.
     if (a < STORED) begin : g_carried
-      assign base = carried[a];
-      assign base_carry = carried_carry[a];
-    end else begin : g_fresh
-      assign base = '0;
-      assign base_carry = '0;
+      assign rows[0] = carried[a];
     end
 
-    always_comb begin
-      int row;
-      int tap;
-      int kind;
-      int column;
-      int used [AMP_BITS];
-      for (int r = 0; r < POSITION_ROWS; r++) begin
-        rows[r] = '0;
-      end
-      for (int bit_index = 0; bit_index < AMP_BITS; bit_index++) begin
-        used[bit_index] = 0;
-      end
-      row = 0;
-      if (a < STORED) begin
-        rows[0] = base;
-        row = 1;
-      end
-      for (int s = 0; s < W; s++) begin
-        tap = tap_of(a, s);
-        if (tap >= 0 && tap < TAPS) begin
-          for (int term = 0; term < term_count(tap); term++) begin
-            kind = term_multiple(tap, term);
-            rows[row] = AMP_BITS'(multiple[s][kind]) << term_shift(tap, term);
-            row = row + 1;
-          end
+    for (genvar s = 0; s < W; s++) begin : g_sample_terms
+      localparam int TAP = tap_of(a, s);
+
+      if (TAP >= 0 && TAP < TAPS) begin : g_tap
+        for (genvar term = 0; term < TERM_COUNT[TAP]; term++) begin : g_term
+          localparam int KIND = term_multiple(TAP, term);
+          localparam int SHIFT = term_shift(TAP, term);
+
+          assign rows[term_row(a, s) + term] = AMP_BITS'(multiple[s][KIND]) << SHIFT;
         end
       end
-      if (a < STORED) begin
-        for (int chunk = 1; chunk < CHUNKS; chunk++) begin
-          column = chunk_low(chunk);
-          rows[FULL + used[column]][column] = base_carry[chunk];
-          used[column] = used[column] + 1;
-        end
-      end
-      for (int s = 0; s < W; s++) begin
-        tap = tap_of(a, s);
-        if (tap >= 0 && tap < TAPS) begin
-          for (int term = 0; term < term_count(tap); term++) begin
-            kind = term_multiple(tap, term);
-            if (kind != 0) begin
-              column = multiple_split(kind) + term_shift(tap, term);
-              rows[FULL + used[column]][column] = multiple_carry[s][kind];
-              used[column] = used[column] + 1;
-            end
-          end
+    end
+
+    // held carries, at most one a column in each row
+    for (genvar r = FULL; r < POSITION_ROWS; r++) begin : g_carry_row
+      for (genvar column = 0; column < AMP_BITS; column++) begin : g_column
+        localparam int SOURCE = carry_source(a, r - FULL, column);
+
+        if (SOURCE < 0) begin : g_none
+          assign rows[r][column] = 1'b0;
+        end else if (SOURCE < CHUNKS) begin : g_chunk
+          assign rows[r][column] = carried_carry[a][SOURCE];
+        end else begin : g_multiple
+          localparam int SAMPLE = (SOURCE - CHUNKS) / MULTIPLES;
+          localparam int KIND = (SOURCE - CHUNKS) % MULTIPLES;
+
+          assign rows[r][column] = multiple_carry[SAMPLE][KIND];
         end
       end
     end
