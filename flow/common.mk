@@ -31,10 +31,28 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place.tcl
 
-# CLOCK TREE AND ROUTE
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on the tree too. Timing is repaired in the hook, once the
+# constraints are read again against the tree; the flow clears SDC_FILE by then.
 export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/hooks/cts.tcl
+export HST_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+# The flow extracts with the one RC model of its rules, while sign-off times the slow corner with
+# the maximum RC, about 11% more, so setup is repaired with a margin for the long wires.
+export SETUP_SLACK_MARGIN = 0.2
 export SKIP_REPORT_METRICS = 1
+
+# ROUTE
+# Diodes at the partition edges go in before global routing; the router repairs the rest of the
+# antennas after global and after detailed routing. Decap cells break the kit's M1.b rule after
+# routing, so the rows are filled with plain fill cells.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/antenna_diodes.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # CONSTRAINTS
 # scan_en stays free in the flow, so that shift paths are timed and repaired along with the rest.

@@ -33,7 +33,9 @@ MAP = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 QUEUE = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 PAIR_CHANNEL = 120.0       # between the two banks of one buffer, pin edge to pin edge
 KEEP_PLAIN = 10.0          # halo on a macro's sides without pins
-KEEP_PIN = 20.0            # halo on the pin side; set at the first global route
+# Halo on the pin side. At the first routed global route of both levels, 20 um left the pair
+# channels and the band under the map without overflow, and detailed routing ended clean.
+KEEP_PIN = 20.0
 ROW_HALO_TOP = 2.0         # rows stop this short of the lanes, whose own core margin keeps them apart
 SOUTH_BAND_ROWS = 8
 DENSITY_MARGIN = 0.04      # placement density over the fullest region's planned utilization

@@ -23,9 +23,14 @@ PNR_SYNTH_LANE ?= $(PROJECT_DIR)/build/synth/hst_lane/synth.v
 PNR_SYNTH_TOP ?= $(PROJECT_DIR)/build/synth/hst_top/synth.v
 
 .PHONY: layout views pnr-plan-hst_lane pnr-plan-hst_top pnr-place-hst_lane pnr-place-hst_top pnr-views-hst_lane \
-	pnr-route-check-hst_lane pnr-route-check-hst_top pnr-picture-hst_lane pnr-picture-hst_top pnr-step pnr-check pnr-check-case
+	pnr-route-hst_lane pnr-route-hst_top pnr-route-check-hst_lane pnr-route-check-hst_top \
+	pnr-picture-hst_lane pnr-picture-hst_top pnr-step pnr-check pnr-check-case
 
-layout: pnr-place-hst_lane pnr-place-hst_top
+# The lane is routed and its views written before the top, which reads them.
+layout:
+	$(MAKE) --no-print-directory pnr-route-hst_lane
+	$(MAKE) --no-print-directory pnr-views-hst_lane
+	$(MAKE) --no-print-directory pnr-route-hst_top
 views: pnr-views-hst_lane
 
 # PLAN
@@ -80,22 +85,50 @@ pnr-route-check-$(1):
 		--fastroute $(PROJECT_DIR)/flow/hooks/fastroute.tcl --max-layer $(4) \
 		--out $(PNR_DIR)/$(1)/route_check.json | tee $(PNR_DIR)/$(1)/route_check.rpt
 
+# CLOCK TREE, ROUTE AND FINISH
+# Tree and timing repair, global route with its repairs, detailed route, fill and the final report;
+# then the routed DEF and the GDS that sign-off reads, the timing and tree report, the global-route
+# usage by region and the picture. The GDS takes each cell's layout once: the kit's SRAMs share
+# leaf cells, and a lane's GDS brings the kit's cells again.
+pnr-route-$(1): pnr-place-$(1)
+	$$(call pnr_flow,$(1)) finish
+	cp $(call pnr_results,$(1))/6_final.def $(PNR_DIR)/$(1)/final.def
+	$(PYTHON_KLAYOUT) $(PROJECT_DIR)/flow/merge_gds.py --def $(call pnr_results,$(1))/6_final.def \
+		--tech $(PNR_DIR)/$(1)/objects/ihp-sg13g2/$(1)/base/klayout.lyt --top $(1) \
+		--gds $(PNR_CELL_GDS) $(5) --allow-empty '$(PNR_GDS_EMPTY)' --out $(PNR_DIR)/$(1)/final.gds
+	$$(call pnr_flow,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route \
+		PNR_REPORT=$(PNR_DIR)/$(1)/final.rpt
+	$(PYTHON) $(PROJECT_DIR)/flow/congestion.py \
+		--segments $(PNR_DIR)/$(1)/reports/ihp-sg13g2/$(1)/base/5_1_grt.segments \
+		--plan $(PNR_DIR)/$(1)/plan/plan.json --tech-lef $(PNR_PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		--fastroute $(PROJECT_DIR)/flow/hooks/fastroute.tcl --max-layer $(4) \
+		--out $(PNR_DIR)/$(1)/congestion.json | tee $(PNR_DIR)/$(1)/congestion.rpt
+	$$(MAKE) --no-print-directory pnr-picture-$(1) PNR_STAGE=final
+
+PNR_STAGE ?= placed
 pnr-picture-$(1):
-	QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_DIR)/$(1)/placed.def PNR_PICTURE=$(PNR_DIR)/$(1)/placed.png \
+	QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_DIR)/$(1)/$$(PNR_STAGE).def PNR_PICTURE=$(PNR_DIR)/$(1)/$$(PNR_STAGE).png \
 		PNR_LEFS="$(PNR_PICTURE_LEFS) $(3)" \
 		openroad -no_init -exit $(PROJECT_DIR)/scripts/picture.tcl
 endef
 
 PNR_PICTURE_LEFS = $(PNR_PLATFORM_DIR)/lef/sg13g2_tech.lef $(PNR_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(wildcard $(MACRO_DIR)/lef/*.lef)
-$(eval $(call pnr_level_rules,hst_lane,,,Metal5))
-$(eval $(call pnr_level_rules,hst_top,$(PNR_DIR)/hst_lane/views/hst_lane_fast.lib,$(PNR_DIR)/hst_lane/views/hst_lane.lef,TopMetal1))
+PNR_CELL_GDS = $(PNR_PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(wildcard $(MACRO_DIR)/gds/*.gds)
+# The SRAMs' LEFs name bit-cell kit cells that their GDS leaves empty.
+PNR_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+$(eval $(call pnr_level_rules,hst_lane,,,Metal5,))
+$(eval $(call pnr_level_rules,hst_top,$(PNR_DIR)/hst_lane/views/hst_lane_fast.lib,$(PNR_DIR)/hst_lane/views/hst_lane.lef,TopMetal1,$(PNR_DIR)/hst_lane/views/hst_lane.gds))
 
 # LANE VIEWS FOR THE TOP
-# The abstract once, and each corner's Liberty in a session of its own.
-pnr-views-hst_lane: $(PNR_DIR)/hst_lane/views/hst_lane_fast.lib
+# From the routed lane: the abstract once, each corner's Liberty in a session of its own, and the
+# lane's GDS with its banks.
+LANE_VIEWS_DIR = $(PNR_DIR)/hst_lane/views
+pnr-views-hst_lane: $(LANE_VIEWS_DIR)/hst_lane_fast.lib
 
-$(PNR_DIR)/hst_lane/views/hst_lane_fast.lib: $(call pnr_results,hst_lane)/3_place.odb
+$(LANE_VIEWS_DIR)/hst_lane_fast.lib: $(call pnr_results,hst_lane)/6_final.odb $(PNR_DIR)/hst_lane/final.gds \
+		$(PROJECT_DIR)/flow/lane_views.tcl $(PROJECT_DIR)/constraints/hst_lane.func.sdc
 	mkdir -p $(dir $@)
 	$(call pnr_flow,hst_lane) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lane_views.tcl RUN_LOG_NAME_STEM=views_slow \
 		CORNERS=slow PNR_VIEWS=$(dir $@) PNR_VIEW_LEF=1
@@ -103,6 +136,7 @@ $(PNR_DIR)/hst_lane/views/hst_lane_fast.lib: $(call pnr_results,hst_lane)/3_plac
 		CORNERS=typ PNR_VIEWS=$(dir $@) PNR_VIEW_LEF=0
 	$(call pnr_flow,hst_lane) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lane_views.tcl RUN_LOG_NAME_STEM=views_fast \
 		CORNERS=fast PNR_VIEWS=$(dir $@) PNR_VIEW_LEF=0
+	cp $(PNR_DIR)/hst_lane/final.gds $(dir $@)hst_lane.gds
 
 # ONE STAGE
 # Each stage keeps its database under build/pnr/LEVEL/results, so a run restarts from the stage

@@ -1,17 +1,24 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-
-# The lane's SDC is read again without its driving cells, which would count into every arc. Each
-# session loads one corner, so that no view takes another corner's delays.
-set ::env(HST_SDC_VIEWS) 1
-read_sdc $::env(PROJECT_DIR)/constraints/hst_lane.func.sdc
+read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-# Clocks are ideal before the tree, so the views carry no insertion delay yet.
-set_clock_latency -source 0 [all_clocks]
+# The lane's SDC is read again without its driving cells, which would count into every arc, and
+# against the built tree. Each session loads one corner, so that no view takes another corner's
+# delays.
+set ::env(HST_SDC_VIEWS) 1
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/hst_lane.func.sdc
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 set corner [lindex $::env(CORNERS) 0]
+write_spef $::env(PNR_VIEWS)/hst_lane_$corner.spef
+read_spef $::env(PNR_VIEWS)/hst_lane_$corner.spef
+
+# The views keep the tree's insertion delay, which the top's tree balances; the source latency
+# of the lane's clock ports is the top's.
+set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $corner -library_name hst_lane_$corner $::env(PNR_VIEWS)/hst_lane_$corner.lib
 if { $::env(PNR_VIEW_LEF) } {
   write_abstract_lef -bloat_occupied_layers $::env(PNR_VIEWS)/hst_lane.lef

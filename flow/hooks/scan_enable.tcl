@@ -117,8 +117,8 @@ while { [llength $sinks] > $fanout } {
     }
     set x [expr $x / [llength $group]]
     set y [expr $y / [llength $group]]
-    set buffer [odb::dbInst_create $block $master "scan_enable_${level}_$count"]
-    set net [odb::dbNet_create $block "scan_enable_${level}_$count"]
+    set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$count"]
+    set net [odb::dbNet_create $block "scan_enable_net_${level}_$count"]
     [$buffer findITerm X] connect $net
     foreach sink $group {
       [lindex $sink 0] connect $net

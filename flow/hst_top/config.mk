@@ -5,11 +5,13 @@ include $(dir $(DESIGN_CONFIG))../common.mk
 export SDC_FILE = $(PROJECT_DIR)/constraints/hst_top.func.sdc
 
 # LANE VIEWS
-# The lane abstract and its timing views come from the placed lane, one session a corner.
+# The lane abstract, its layout and its timing views come from the routed lane, one session a corner.
 LANE_VIEWS = $(PNR_DIR)/hst_lane/views
 export ADDITIONAL_LEFS += $(LANE_VIEWS)/hst_lane.lef
+export ADDITIONAL_GDS += $(LANE_VIEWS)/hst_lane.gds
 export ADDITIONAL_SLOW_LIBS += $(LANE_VIEWS)/hst_lane_slow.lib
 export ADDITIONAL_FAST_LIBS += $(LANE_VIEWS)/hst_lane_fast.lib
+export ADDITIONAL_TYP_LIBS += $(LANE_VIEWS)/hst_lane_typ.lib
 
 # FLOORPLAN
 # Signals reach TopMetal1; TopMetal2 carries the grid across the lanes.

@@ -1,0 +1,56 @@
+# PORT BUFFERS
+# Every switching port has a buffer of its own between it and the logic. Timing repair takes out
+# buffers that time well without them, so missing ones are put back here and all are kept from
+# the later repairs. A port's antenna diode stays on the port's side.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set kept 0
+set added 0
+
+proc ::port_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc ::is_port_buffer { iterm } {
+  string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]
+}
+
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+  set loads [port_loads $net]
+  if { [llength $loads] == 0 } { continue }
+  if { [llength $loads] == 1 && [is_port_buffer [lindex $loads 0]] } {
+    [[lindex $loads 0] getInst] setDoNotTouch 1
+    incr kept
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$added"]
+  set inner [odb::dbNet_create $block "port_buffer_net_$added"]
+  if { [$bterm getIoType] eq "OUTPUT" } {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr ([$box xMin] + [$box xMax]) / 2] [expr ([$box yMin] + [$box yMax]) / 2]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr added
+}
+global_connect
+puts "ports: $kept port buffers kept, $added added"
