@@ -27,7 +27,7 @@ FLOW_SLOW_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wildc
 flow_def = $(firstword $(wildcard build/pnr/$(1)/final.def) build/pnr/$(1)/placed.def)
 flow_gate = mkdir -p build/ci/flow-$(1) && FLOW_LEVEL=$(1) FLOW_OUT=build/ci/flow-$(1) FLOW_RC=$(FLOW_PLATFORM)/setRC.tcl \
 	FLOW_LEFS="$(FLOW_CELL_LEFS) $(2)" FLOW_LIBS="$(FLOW_SLOW_LIBS) $(3)" FLOW_DEF=$(4) FLOW_SDC=$(5) \
-	FLOW_ROUTED=$(if $(findstring final.def,$(4)),1,0) openroad -no_init -exit scripts/check_flow.tcl
+	FLOW_ROUTED=$(if $(findstring final.def,$(4)),1,0) FLOW_SPEF=$(dir $(4))final.spef openroad -no_init -exit scripts/check_flow.tcl
 
 .PHONY: check-flow check-flow-bad
 check-flow:

@@ -32,6 +32,12 @@ read_def $::env(FLOW_DEF)
 
 # CONSTRAINTS
 # A pattern that matches nothing is only a warning while the SDC is read, so the warnings are counted.
+# After the tree the port delays count from the registers' mean clock arrival, as in the flow.
+if {$routed} {
+  source $::env(FLOW_RC)
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+}
 set sdc_log [file join $::env(FLOW_OUT) sdc.log]
 sta::redirect_file_begin $sdc_log
 foreach sdc $::env(FLOW_SDC) {
@@ -125,16 +131,23 @@ if {$routed} {
 }
 
 # SLACK
-# The platform's wire values, with ideal clocks before the tree and propagated ones after it: this gates a landing, and sign-off
-# times the routed level with extracted parasitics and its clock tree.
+# Before the tree: ideal clocks and the platform's wire values. After routing: propagated clocks and
+# the flow's own extraction. This gates a landing; sign-off times the level with its own extraction.
 source $::env(FLOW_RC)
 if {$routed} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$routed && [info exists ::env(FLOW_SPEF)] && [file exists $::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set setup [sta::worst_slack -max]
 if {$setup < 0} {
   finding ${level}_flow_setup [format "worst setup slack %.3f ns" $setup]
+  sta::redirect_file_begin [file join $::env(FLOW_OUT) setup.rpt]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3
+  sta::redirect_file_end
 }
 if {$routed} {
   set hold [sta::worst_slack -min]

@@ -3,6 +3,8 @@ design = "designs/hst_lane.json"
 
 [files]
 synth = "build/synth/hst_lane/synth.v"
+def = "build/pnr/hst_lane/final.def"
+gds = "build/pnr/hst_lane/final.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +21,15 @@ gds = "build/macros/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds"
 lib = { slow = "build/macros/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/macros/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/macros/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 # Our own model: a read that meets a same-row write on the other port returns X.
 model = ["rtl/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+# The top's SRAMs, for the top's bench that tests the lane where it stands.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/macros/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "build/macros/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["build/macros/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v", "build/macros/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # PORT BUDGETS
 # The lane's ports are internal to the block; their budgets are derived in the constraints.
@@ -65,3 +76,12 @@ input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# SCAN
+# The flow swaps scan flops in after the floorplan and stitches the chains; the RTL's scan outputs are
+# tied low. Functional runs and proofs hold the scan enable and test mode low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; test mode only moves the ring onto core_clk"

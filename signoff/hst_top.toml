@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/hst_top/synth.v"
+def = "build/pnr/hst_top/final.def"
+gds = "build/pnr/hst_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -63,3 +65,12 @@ output_pct = [0.0, 45.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+
+# SCAN
+# The flow swaps scan flops in after the floorplan and stitches the chains; the RTL's scan outputs are
+# tied low. Functional runs and proofs hold the scan enable and test mode low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; test mode only moves the ring onto core_clk"
