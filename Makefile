@@ -60,3 +60,12 @@ ci-flow: macros
 ci-early:
 	signoff run signoff/hst_lane.toml --early build/pnr/hst_lane/placed.def --out build/ci/early-hst_lane
 	signoff run signoff/hst_top.toml --early build/pnr/hst_top/placed.def --out build/ci/early-hst_top
+
+# PICTURES FOR THE RECORDS
+PICTURE_LEFS = $(FLOW_CELL_LEFS)
+.PHONY: run-pictures
+run-pictures:
+	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_lane/final.def PNR_PICTURE=runs/hst_lane.png PNR_PICTURE_WIDTH=480 \
+		PNR_LEFS="$(PICTURE_LEFS)" openroad -no_init -exit scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_top/final.def PNR_PICTURE=runs/hst_top.png PNR_PICTURE_WIDTH=640 \
+		PNR_LEFS="$(PICTURE_LEFS) build/pnr/hst_lane/views/hst_lane.lef" openroad -no_init -exit scripts/picture.tcl

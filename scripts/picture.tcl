@@ -10,4 +10,8 @@ set hidden {}
 foreach option {Layers/Metal5 Layers/TopMetal1 Layers/TopMetal2 Nets/Power Nets/Ground} {
   lappend hidden -display_option [list $option false]
 }
-save_image -width 1200 {*}$hidden $::env(PNR_PICTURE)
+set width 1200
+if {[info exists ::env(PNR_PICTURE_WIDTH)]} {
+  set width $::env(PNR_PICTURE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(PNR_PICTURE)
