@@ -46,8 +46,8 @@ check-flow-bad:
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	signoff run signoff/hst_lane.toml --only lock,design,bench --out build/ci/signoff-hst_lane
-	signoff run signoff/hst_top.toml --only lock,design,bench --out build/ci/signoff-hst_top
+	signoff run signoff/hst_lane.toml --only lock,design,bench,mutants --out build/ci/signoff-hst_lane
+	signoff run signoff/hst_top.toml --only lock,design,bench,mutants --out build/ci/signoff-hst_top
 
 ci-flow: macros
 	$(MAKE) --no-print-directory synth
