@@ -45,7 +45,7 @@ check-flow-bad:
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
 
-ci-function:
+ci-function: macros
 	signoff run signoff/hst_lane.toml --only lock,design,bench,mutants --out build/ci/signoff-hst_lane
 	signoff run signoff/hst_top.toml --only lock,design,bench,mutants --out build/ci/signoff-hst_top
 
