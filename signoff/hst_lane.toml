@@ -85,3 +85,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; test mode only moves the ring onto core_clk"
+
+# CLOCK-DOMAIN CROSSINGS
+# The ring segment moves the configuration to the core, and status and reload requests back, as
+# toggles through two-flop synchronizers that qualify words held stable on the sending side.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_toggle", "u_ring.status_toggle_core", "u_ring.status_toggle_seen"]
+reason = "transfer toggles and the status acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+to = ["u_ring.config_core"]
+reason = "the shadow holds from a frame's update to the next, and the core loads it on a change of the synchronized configuration toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.reload_hold"]
+reason = "held in the core until the ring side takes it on a change of the synchronized status toggle, which the core waits to see acknowledged; the lane sends no status"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the raw ring reset reaches only the reset synchronizers of the ring and core domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the raw core reset reaches only the reset synchronizers of the core and ring domains"
