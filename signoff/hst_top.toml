@@ -74,3 +74,48 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; test mode only moves the ring onto core_clk"
+
+# CLOCK-DOMAIN CROSSINGS
+# The top's ring segment works as each lane's does; the lanes' own crossings are judged in their run.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_segment.config_toggle", "u_segment.status_toggle_core", "u_segment.status_toggle_seen"]
+reason = "transfer toggles and the status acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_segment.shadow", "u_segment.config_is_update"]
+reason = "the shadow and its update flag hold from a frame's update to the next, and the core loads them on a change of the synchronized configuration toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_segment.reload_hold", "u_segment.status_hold"]
+reason = "held in the core until the ring side takes them on a change of the synchronized status toggle, which the core waits to see acknowledged"
+
+# The map's port registers take a reset synchronized at assertion as well as release, so the raw
+# core reset enters a plain two-flop synchronizer there.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_map_reset_sync.stages"]
+modes = ["func"]
+reason = "the map's synchronous reset, so that no SRAM input changes inside its hold window"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.ring_rst_n"]
+modes = ["func"]
+reason = "the raw resets go to each lane's pins, where the lane's own reset synchronizers take them; the lane's run judges those"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the raw ring reset reaches only the reset synchronizers of the ring and core domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the raw core reset reaches only the reset synchronizers of the core and ring domains"
