@@ -61,7 +61,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=same_bin",
@@ -72,7 +72,9 @@
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+2",
       "+test=reset_ring",
       "+test=release",
-      "+test=lowlight"
+      "+test=lowlight",
+      "+test=limits",
+      "+test=restart +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/spec.rst",

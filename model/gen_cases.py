@@ -5,7 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import hst_model as hm
-from hst_model import (Idle, Shot, Cycle, Profile, Seed, MirrorSet, MirrorPush, MirrorTiming,
+from hst_model import (Idle, Shot, Cycle, Run, Profile, Seed, MirrorSet, MirrorPush, MirrorTiming,
                        Tready, Ring, CoreReset, RingSync, Measure, NoteSameBin, End,
                        make_entry, region_of, MIN_DWELL)
 
@@ -637,9 +637,373 @@ def run_lowlight():
     return b
 
 
+def lane_runs(b, plans, markers=0):
+    """stamps one a cycle from per-lane lists of (bin, count) or (bin, count, step); returns cycles"""
+    queues = [[list(seg) + [0] * (3 - len(seg)) for seg in plan if seg[1] > 0] for plan in plans]
+    cycles = 0
+    while any(queues):
+        length = min(q[0][1] for q in queues if q)
+        lanes = [(q[0][0] & 0x7FF, q[0][2]) if q else None for q in queues]
+        last = not any(q and (q[0][1] > length or len(q) > 1) for q in queues)
+        b.add(Run(length, lanes, markers if last else 0))
+        for q in queues:
+            if q:
+                q[0][0] += q[0][2] * length
+                q[0][1] -= length
+                if q[0][1] == 0:
+                    q.pop(0)
+        cycles += length
+    return cycles
+
+
+def tracked(plan):
+    """peak 1, peak 2 and total of a lane's stamps"""
+    lane = hm.Lane(0)
+    for seg in plan:
+        step = seg[2] if len(seg) > 2 else 0
+        for k in range(seg[1]):
+            lane.count((seg[0] + step * k) & 0x7FF)
+    return lane.p1, lane.p2, lane.total
+
+
+def snr_margin(plan, snr):
+    p1, _, total = tracked(plan)
+    return p1 * 32768 - snr * total
+
+
+def snr_plan(peak, total, peak_bin=1200, floor_bin=150):
+    """one bin of peak counts, the rest of the total one count a bin"""
+    return [(peak_bin, peak), (floor_bin, total - peak, 1)]
+
+
+def snr_pairs(snr, margins, totals=range(512, 768), peaks=range(10, 80)):
+    """(peak, total) with peak x 2^15 - snr x total inside margins"""
+    found = []
+    for total in totals:
+        for peak in peaks:
+            d = peak * 32768 - snr * total
+            if margins[0] <= d <= margins[1]:
+                found.append((peak, total))
+    return found
+
+
+class Cells:
+    """cells of one region each, released in turn; the mirror steps to the next cell's region"""
+
+    def __init__(self, b, shot_length=200):
+        self.b = b
+        self.shot_length = shot_length
+        self.regions = []
+        self.expect = []                     # shots of each cell at its release
+        self.first = True
+
+    def cell(self, region, probe, shots, release_at, markers=None):
+        """shots of the cell (settling shot aside); probe plans go into shot probe_shot"""
+        b = self.b
+        self.regions.append(region)
+        if not self.first:
+            b.shot(self.shot_length, mask=0)
+        self.first = False
+        for n in range(1, shots + 1):
+            if n == probe[0]:
+                k = lane_runs(b, probe[1])
+                b.shot(max(self.shot_length - k, 100), markers, mask=0)
+            else:
+                b.shot(self.shot_length, mask=0)
+            if n == release_at:
+                break
+        self.expect.append(release_at)
+
+
+def run_limits():
+    """decision thresholds at their equalities in every lane, kept-peak ranking, forwarding of the
+    other half in both buffers, and amplitudes and totals in the high bits of their ranges"""
+    b = Builder("limits")
+    r_snr_eq, r_snr_below, r_sep_small, r_sep_large, r_rank, r_big = 100, 101, 102, 103, 104, 105
+    snr_eq, snr_below = 1280, 2984
+    sep_small, sep_large = 7, 300
+    # pairs with the SNR product exactly at, just above and just below peak 1 x 2^15; the totals
+    # hold 10 in bits 9:8, and 1,280 x total is a multiple of 256, so nothing lies nearer above it
+    totals = list(range(512, 768)) + list(range(1536, 1792))
+    equal = snr_pairs(snr_eq, (0, 0), totals, range(10, 250))
+    above = snr_pairs(snr_eq, (1, 256), totals, range(10, 250))
+    below = snr_pairs(snr_below, (-127, -1), totals, range(10, 250))
+    above_b = snr_pairs(snr_below, (1, 127), totals, range(10, 250))
+    assert len(equal) >= 2 and len(above) >= 2 and len(below) >= 4 and len(above_b) >= 4
+    big_snr, big = big_fill_plans()
+    regions = {r_snr_eq: make_entry(5, 6, snr_eq, 0), r_snr_below: make_entry(5, 6, snr_below, 0),
+               r_sep_small: make_entry(5, 6, 0, sep_small), r_sep_large: make_entry(5, 6, 0, sep_large),
+               r_rank: make_entry(4, 4, 0, 0), r_big: make_entry(1, 3, big_snr, 0)}
+    cfg = dict(enable=1, lanes_needed=4, timeout=40, peak_thr=[800, 800, 800, 800])
+    start(b, cfg, regions, *position(r_snr_eq, 1, 1))
+    b.add(MirrorTiming(1, 2, 16))
+    cells = Cells(b)
+    pushes_at = len(b.ops)
+
+    # SNR: every lane just above in one cell, then each lane alone at equality
+    plans = [snr_plan(*above[(7 * n) % len(above)], peak_bin=30 + 25 * n) for n in range(4)]
+    assert all(0 < snr_margin(p, snr_eq) <= 256 for p in plans)
+    cells.cell(r_snr_eq, (5, plans), 6, 5)
+    for lane in range(4):
+        plans = [snr_plan(*above[(3 * n + lane) % len(above)], peak_bin=30 + 25 * n) for n in range(4)]
+        plans[lane] = snr_plan(*equal[lane % len(equal)], peak_bin=2000 + 10 * lane)
+        assert snr_margin(plans[lane], snr_eq) == 0
+        cells.cell(r_snr_eq, (5, plans), 6, 6)
+    # SNR: each lane alone just below, the others just above
+    for lane in range(4):
+        plans = [snr_plan(*above_b[(5 * n + lane) % len(above_b)], peak_bin=30 + 25 * n)
+                 for n in range(4)]
+        plans[lane] = snr_plan(*below[(11 * lane) % len(below)], peak_bin=2000 + 10 * lane)
+        assert -128 < snr_margin(plans[lane], snr_below) < 0
+        cells.cell(r_snr_below, (5, plans), 6, 6)
+    plans = [snr_plan(*above_b[(13 * n + 1) % len(above_b)], peak_bin=30 + 25 * n) for n in range(4)]
+    cells.cell(r_snr_below, (5, plans), 6, 5)
+
+    # separation at equality: peak 2 updated in place, passed by a third bin, or swapped with peak 1
+    def sep_plans(sep, lane_short=None, turn=0):
+        a, c, e = 200, 600, 1000
+        p = sep + 13
+        shapes = [
+            [(a, p - sep), (c, p - sep), (a, sep)],                    # in place, interleaved
+            [(a, p), (c, p - sep - 3), (e, p - sep)],                  # a third bin passes peak 2
+            [(a, p - sep), (c, p)],                                    # peak 2 passes peak 1
+            [(c, 2), (a, p), (e, 1), (c, p - sep - 2)],                # peak 2 from below, in place
+        ]
+        second = [c, e, a, c]
+        plans = []
+        for n in range(4):
+            k = (n + turn) % 4
+            plan = list(shapes[k])
+            if n == lane_short:
+                plan.append((second[k], 1))                            # separation one below
+            p1, p2, _ = tracked(plan)
+            assert p1 - p2 == (sep - 1 if n == lane_short else sep), (sep, n, k)
+            plans.append(plan)
+        return plans
+
+    for sep, region in ((sep_small, r_sep_small), (sep_large, r_sep_large)):
+        cells.cell(region, (5, sep_plans(sep, turn=sep % 4)), 6, 5)
+        for lane in range(4):
+            cells.cell(region, (5, sep_plans(sep, lane, turn=lane + sep)), 6, 6)
+
+    # ranking of kept peaks: isolated bins, amplitude 72 a count, in bin order
+    orders = [[10, 10, 10, 10], [10, 11, 12, 13], [13, 12, 11, 10], [11, 13, 12, 14],
+              [12, 10, 12, 11], [14, 11, 14, 14], [10, 12, 11, 12]]
+    for k in range(len(orders)):
+        plans = []
+        for n in range(4):
+            counts = orders[(k + 2 * n) % len(orders)]
+            plan = [(150 + 400 * i + 7 * n, c) for i, c in enumerate(counts)]
+            if n == k % 4:
+                # near-equal amplitudes from pairs of bins: 72a + 68b
+                plan = [(150, 10), (550, 9), (551, 1), (950, 8), (951, 2), (1350, 10), (1351, 0)]
+            if k < 2:
+                # the first and last rows, in both buffers; the later cells must find them cleared
+                plan += [(1, 14), (2042, 12), (2045, 15)]
+            plans.append([seg for seg in plan if seg[1]])
+        cells.cell(r_rank, (1, plans), 4, 4)
+
+    # the other half of a word at spacings 1 and 2, both banks, in both buffers
+    for k in range(4):
+        spacing = 1 + k // 2
+        stamps = []
+        for n in range(4):
+            base = [400, 1202, 1601][n % 3] + 4 * k
+            pattern = [base, base + 1] * 6 + [base + 1, base] * 4 + [base] * 3
+            other = 1000 + 2 * ((n + k) % 2) + 8 * n
+            pattern += [other + 1, other] * 5 + [other, other + 1] * 3
+            lane = []
+            for bin_ in pattern:
+                lane += [bin_] + [None] * (spacing - 1)
+            stamps.append(lane)
+        cells.regions.append(r_rank)
+        if not cells.first:
+            b.shot(cells.shot_length, mask=0)
+        cells.first = False
+        explicit_shot(b, 140 if spacing == 1 else 200, stamps)
+        b.shots(3, cells.shot_length, mask=0)
+        cells.expect.append(4)
+
+    # counts in the thousands: centroid differences of 2^12 and more against sums below 2^20
+    state = 0x2545F491
+    plans = []
+    for n in range(4):
+        plan = []
+        for i in range(3):
+            for j in range(3):
+                state = hm.xorshift32(state)
+                plan.append((250 + 600 * i + 13 * n + j, 300 + (state & 0x7FF) * (1 + j)))
+        plans.append(plan)
+    cells.regions.append(r_rank)
+    b.shot(cells.shot_length, mask=0)
+    lane_runs(b, plans)
+    b.shots(4, cells.shot_length, mask=0)
+    cells.expect.append(4)
+
+    # large counts: y above 2^24, kept amplitudes above 2^22, totals near 2^19
+    cells.regions.append(r_big)
+    b.shot(cells.shot_length, mask=0)
+    lane_runs(b, big["fill"])
+    lane_runs(b, big["first"])
+    b.shot(150, mask=0)
+    lane_runs(b, big["second"])
+    b.shot(150, mask=0)
+    cells.expect.append(2)
+    b.idle(300)
+    # mirror positions: each release steps to the next cell's region
+    b.ops[pushes_at:pushes_at] = [MirrorPush(*position(r, i % 4, (3 * i) % 8))
+                                  for i, r in enumerate(cells.regions[1:] + [r_snr_eq])]
+    b.ring()
+    b.sync(200)
+    b.idle(100)
+    b.expect_cells = cells.expect
+    return b
+
+
+def big_fill_plans():
+    """per lane a fill of about six times peak 1, tuned so the SNR test is decided by a few counts"""
+    snr = 5460
+    shapes = {
+        0: lambda p: [(1000 + i, p) for i in range(6)],                           # y[n+1] < y[n-1], both above 2^24
+        1: lambda p: [(50 + 300 * i, p - (0 if i == 0 else 3 * i)) for i in range(6)],  # six peaks above 2^22
+        2: lambda p: [(700 + i, p - 2 * i) for i in range(5)] + [(1700, p - 40)],  # rising edge above 2^24
+        3: lambda p: [(300 + i, p - 5 * i) for i in range(3)] + [(1500 + i, p - 7 - i) for i in range(3)],
+    }
+    fill, first, second = [], [], []
+    used = set()
+    for n in range(4):
+        best = None
+        for p in range(65500, 58000, -1):
+            plan = shapes[n](p)
+            placed = sum(c for _, c in plan)
+            # ambient stamps, one a bin, bring the margin just below (lane 0) or just above zero
+            q = p * 32768 - snr * placed
+            a = q // snr
+            d = q - snr * a
+            if n == 0:
+                a, d = a + 1, d - snr
+                ok = -127 <= d <= -1
+            else:
+                ok = 1 <= d <= 127
+            if ok and 20 <= a <= 400 and p not in used:
+                best = (p, plan, a, d)
+                break
+        assert best, n
+        p, plan, a, d = best
+        used.add(p)
+        floor_bin = [1100, 1600, 750, 400][n]
+        fill.append(plan)
+        if n == 0:
+            first.append([(floor_bin, a, 1)])
+            second.append([(1000, 1)])             # one more count in peak 1: far above
+        else:
+            first.append([(floor_bin, a, 1)])
+            second.append([])
+        full = plan + [(floor_bin, a, 1)]
+        assert snr_margin(full, snr) == d, (n, d)
+    return snr, {"fill": fill, "first": first, "second": second}
+
+
+def run_restart():
+    """from a start with every flop set: returns that the lanes' peak_thr decides, status after a
+    clear and after a core reset, and a late lane at deciding shot numbers 2 and 3"""
+    b = Builder("restart")
+    r_ret, r_late = 110, {2: 111, 3: 112}
+    regions = {r_ret: make_entry(4, 4, 0, 0), r_late[2]: make_entry(3, 100, 0, 0),
+               r_late[3]: make_entry(4, 100, 0, 0)}
+    cfg = dict(enable=1, lanes_needed=3, timeout=30, peak_thr=[1500, 2000, 2500, 3000])
+    start(b, cfg, regions, *position(r_ret, 1, 1))
+    b.add(MirrorTiming(1, 2, 16))
+    pushes_at = len(b.ops)
+    order = []
+    # counts whose amplitudes (72 a count) lie above the lane's peak_thr and below 4,096, and one below
+    counts = [(25, 50, 20), (30, 45, 27), (36, 55, 34), (42, 56, 41)]
+
+    def return_cell(first=False, late=None, turn=0):
+        order.append(r_ret)
+        if not first:
+            b.shot(200, mask=0)
+        plans = [[(300 + 500 * i + 40 * n + 8 * turn, c) for i, c in enumerate(counts[n])] for n in range(4)]
+        k = lane_runs(b, plans)
+        markers = [200 - k - 60] * 4
+        if late is not None:
+            markers[late] += 45                 # after the timeout closed the shot
+        b.shot(200 - k, markers, mask=0)
+        b.shots(3, 200, mask=0)
+
+    return_cell(first=True)
+    return_cell(turn=1)
+    # status as cleared by a frame, then set again by timeouts
+    b.ring(clear_status=1)
+    b.sync(100)
+    return_cell(late=2, turn=2)
+    return_cell(late=0, turn=3)
+    return_cell(turn=4)
+    b.ring()
+    b.ring(map_read=r_ret)
+    b.ring(clear_status=1)
+    b.sync(100)
+    return_cell(turn=5)
+    b.shots(2, 200, mask=0)
+    # core reset; the reload brings the last frame, whose clear_status must not act again
+    b.add(CoreReset(20))
+    b.shot(22, [None] * 4)
+    b.add(MirrorSet(*position(r_ret, 2, 2)))
+    b.idle(660)
+    return_cell(first=True, late=1, turn=6)
+    return_cell(late=3, turn=7)
+    return_cell(turn=8)
+    b.ring()
+    b.sync(100)
+    # a second core reset, and a third with a frame whose update falls inside it
+    # the reset meets stamps in flight to the second buffer
+    b.shot(200, mask=0)
+    lane_runs(b, [[(1000, 800)]] * 4)
+    b.add(CoreReset(20))
+    b.shot(22, [None] * 4)
+    b.idle(660)
+    return_cell(first=True, turn=10)
+    return_cell(turn=11)
+    b.shots(5, 200, mask=0)
+    b.idle_until(b.ring_free + 300)
+    b.add(CoreReset(3000))
+    b.idle(100)
+    b.ring(wait=False, peak_thr=[1700, 2100, 2600, 3100])
+    b.idle(2902)
+    b.idle(660)
+    return_cell(first=True, turn=12)
+    return_cell(turn=13)
+    b.ring()
+    b.sync(100)
+    # a lane whose marker for the deciding shot comes after the release edge
+    for s in (2, 3):
+        for lane in range(4):
+            order.append(r_late[s])
+            # settling shot: stamps that the late lane must discard too
+            lane_runs(b, [[(1900, 150)]] * 4)
+            b.shot(50, mask=0)
+            lane_runs(b, [[(500 + 10 * n, 40)] for n in range(4)])
+            b.shot(160, mask=0)
+            b.shots(s - 1, 200, mask=0)
+            markers = [100] * 4
+            markers[lane] = 150
+            b.shot(200, markers, mask=0)
+    order.append(r_ret)
+    return_cell(turn=9)
+    b.idle(300)
+    b.ring()
+    b.sync(200)
+    b.idle(100)
+    # mirror positions: each release steps to the next cell's region
+    pushes = order[1:] + [r_ret]
+    b.ops[pushes_at:pushes_at] = [MirrorPush(*position(r, i % 4, (5 * i) % 8)) for i, r in enumerate(pushes)]
+    return b
+
+
 def build_all():
     return {f.__name__[4:]: f for f in (run_workload, run_same_bin, run_dwell, run_points, run_ring,
-                                                 run_reset_core, run_reset_ring, run_release, run_lowlight)}
+                                                 run_reset_core, run_reset_ring, run_release, run_lowlight,
+                                                 run_limits, run_restart)}
 
 
 # OUTPUT
@@ -702,6 +1066,10 @@ def main(argv):
         b = runs[name]()
         ops = b.finish()
         model = hm.Model(ops, name).run()
+        expect = getattr(b, "expect_cells", None)
+        if expect is not None:
+            got = [c["n"] for c in model.commands if c["step"]]
+            assert got == expect, (name, got, expect)
         write_case(name, ops, model)
         summary(name, model)
 

@@ -173,6 +173,30 @@ class Profile(Op):
         return [w, t[0] | (t[1] << 16) | (t[2] << 32)]
 
 
+class Run(Op):
+    """cycles of stamps to one bin per lane, the bin advancing by step each cycle; markers on the last"""
+    code = 0x0A
+
+    def __init__(self, cycles, lanes, markers=0):
+        assert 0 < cycles < (1 << 32)
+        self.cycles = cycles
+        self.lanes = list(lanes)            # per lane None or (bin, step)
+        self.markers = markers              # lane mask of markers on the last cycle
+
+    def stamp(self, n, c):
+        lane = self.lanes[n]
+        if lane is None:
+            return 0, 0
+        return 1, (lane[0] + lane[1] * c) & 0x7FF
+
+    def words(self):
+        w = 0
+        for n, lane in enumerate(self.lanes):
+            if lane is not None:
+                w |= ((1 << 15) | ((lane[1] & 0xF) << 11) | lane[0]) << (16 * n)
+        return [(self.code << 56) | (self.markers << 48) | self.cycles, w]
+
+
 class Seed(Op):
     code = 0x05
 
@@ -446,6 +470,7 @@ class Model:
         self.sweeps = []                      # (t, end)
         self.ring_config = copy_config(CONFIG_RESET)
         self.ring_read = None                 # data of a read in the frame before
+        self.read_since_reset = False         # a map read since the last core reset
         self.ring_status_from = 0             # ring reset: status trusted from here
         self.ring_free_at = 0
         self.ring_last_event = 0
@@ -594,6 +619,12 @@ class Model:
                 elif isinstance(cur_op, Cycle):
                     for n, (v, en, b) in enumerate(cur_op.lanes):
                         valid[n], ends[n], bins[n] = v, en, b
+                elif isinstance(cur_op, Run):
+                    c = cur_op.cycles - op_left
+                    for n in range(4):
+                        valid[n], bins[n] = cur_op.stamp(n, c)
+                        if op_left == 1 and cur_op.markers >> n & 1:
+                            ends[n] = 1
                 op_left -= 1
             if tready_mode == 2:
                 tready_state = xorshift32(tready_state)
@@ -731,6 +762,7 @@ class Model:
             self.fail("core reset during a pt_tready hold")
         for lane in self.lanes:
             lane.reset()
+        self.read_since_reset = False
         self.measured = {}
         self.controller_reset()
         self.status_event(e)
@@ -787,6 +819,13 @@ class Model:
             op.expect_top["map_data"] = self.ring_read[0]
             op.expect_names.append("map_data")
             self.map_reads_checked = getattr(self, "map_reads_checked", 0) + 1
+        elif (not self.read_since_reset and start_lo >= self.acting + RELOAD_DELAY + 200
+              and start_lo >= self.ring_status_from):
+            # the core's read data clears with the core and is captured as zero once transferred
+            op.expect_top["map_data"] = 0
+            op.expect_names.append("map_data")
+        if op.map_cmd == 2:
+            self.read_since_reset = True
         op.status_trusted = start_lo >= self.ring_status_from
         self.ring_read = None
         cfg = op.config

@@ -192,6 +192,37 @@ def test_outstanding_marker_discards_two():
     assert [lane.shot for lane in m.lanes] == [1, 1, 1, 1]
 
 
+def test_run_op_stamps_and_marker():
+    op = hm.Run(3, [(100, 0), (2046, 1), None, (7, 2)], markers=0b0101)
+    assert [op.stamp(n, 2) for n in range(4)] == [(1, 100), (1, 0), (0, 0), (1, 11)]
+    w = op.words()
+    assert w[0] >> 56 == 0x0A and (w[0] >> 48) & 0xF == 0b0101 and w[0] & 0xFFFFFFFF == 3
+    assert (w[1] >> 16) & 0xFFFF == (1 << 15) | (1 << 11) | 2046 and (w[1] >> 32) & 0xFFFF == 0
+
+
+def test_lane_runs_merge_and_tracked():
+    b = gc.Builder("t")
+    cycles = gc.lane_runs(b, [[(10, 3)], [(20, 1), (30, 4, 1)], [], [(40, 2)]], markers=0xF)
+    assert cycles == 5 and [op.cycles for op in b.ops] == [1, 1, 1, 2]
+    assert b.ops[-1].markers == 0xF and b.ops[0].markers == 0
+    assert gc.tracked([(30, 4, 1), (30, 2)]) == (3, 1, 6)
+
+
+def test_map_data_reads_zero_after_core_reset():
+    b = gc.Builder("t")
+    gc.start(b, dict(CFG, enable=0), {0: make_entry(1, 1, 0, 0)}, 1, 1)
+    b.ring(map_read=0)
+    b.ring()
+    b.sync(100)
+    b.add(CoreReset(20))
+    b.idle(800)
+    after = b.ring()
+    b.sync(100)
+    m = hm.Model(b.finish(200), "t").run()
+    assert "map_data" in after.expect_names and after.expect_top["map_data"] == 0
+    assert m.rings[2].expect_top["map_data"] == make_entry(1, 1, 0, 0)
+
+
 TESTS = [v for k, v in sorted(globals().items()) if k.startswith("test_")]
 
 if __name__ == "__main__":

@@ -22,6 +22,7 @@ module hst_tb;
   localparam logic [7:0] OP_MIRROR_PUSH = 8'h07;
   localparam logic [7:0] OP_MIRROR_TIMING = 8'h08;
   localparam logic [7:0] OP_TREADY = 8'h09;
+  localparam logic [7:0] OP_RUN = 8'h0A;
   localparam logic [7:0] OP_RING = 8'h10;
   localparam logic [7:0] OP_CORE_RESET = 8'h12;
   localparam logic [7:0] OP_RING_SYNC = 8'h13;
@@ -477,6 +478,12 @@ module hst_tb;
           op_cycle = 0;
           pc = pc + ((w[63:56] == OP_SHOT) ? 2 : 1);
         end
+        OP_RUN: begin
+          cur_op = pc;
+          op_left = int'(w[31:0]);
+          op_cycle = 0;
+          pc = pc + 2;
+        end
         OP_PROFILE: begin
           for (int n = 0; n < 4; n++) begin
             if (w[52 + n]) begin
@@ -594,6 +601,13 @@ module hst_tb;
               end
             end
           end
+        end
+      end else if (w[63:56] == OP_RUN) begin
+        for (int n = 0; n < 4; n++) begin
+          mark = prog[cur_op + 1][16 * n +: 16];
+          v[n] = mark[15];
+          b[n] = 11'(longint'(mark[10:0]) + longint'(mark[14:11]) * op_cycle);
+          e[n] = w[48 + n] && (op_left == 1);
         end
       end else if (w[63:56] == OP_CYCLE) begin
         for (int n = 0; n < 4; n++) begin
