@@ -12,4 +12,7 @@ synth 24c0b02          lane        synthesis              +0.350    0         n/
 synth 24c0b02          top         synthesis              +0.423    0         n/a       n/a       n/a         252,591       synthesis-trial
 place 17:21            lane        placement              -0.059    -0.059    -0.455    11        n/a         n/a           placement-first
 place 17:21            top         placement              +0.246    0         -0.632    9         n/a         n/a           placement-first
+route 18:40            lane        GDS and views          +0.972    0         +0.064    12        0           404,328       route-first
+route 18:40            top         GDS                    +0.147    0         +0.040    11        0           327,755       route-first
+signoff 18:19          lane        whole sign-off         +1.186    0         +0.061    n/a       0           405,809       signoff-lane-1
 =====================  ==========  =====================  ========  ========  ========  ========  ==========  ============  ================================
