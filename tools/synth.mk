@@ -24,6 +24,24 @@ eqcheck-lane: $(SYNTH_DIR)/hst_lane/synth.v
 eqcheck-top: $(SYNTH_DIR)/hst_top/synth.v
 	tools/eqcheck.sh hst_top $< $(RTL_DIR)
 
+# The routed netlists, written from each level's final DEF, against the RTL in functional mode.
+EQCHECK_FINAL_DIR ?= build/eqcheck_final
+.PHONY: eqcheck-final eqcheck-final-hst_lane eqcheck-final-hst_top eqcheck-final-bad
+eqcheck-final: eqcheck-final-hst_lane eqcheck-final-hst_top
+eqcheck-final-hst_lane eqcheck-final-hst_top: eqcheck-final-%:
+	SYNTH_DIR=$(SYNTH_DIR) RTL_DIR=$(RTL_DIR) EQCHECK_FINAL_OUT=$(EQCHECK_FINAL_DIR)/$* tools/eqcheck_final.sh $*
+
+# A copy of the routed lane netlist with its first NAND made a NOR must fail with a difference.
+eqcheck-final-bad: eqcheck-final-hst_lane
+	mkdir -p $(EQCHECK_FINAL_DIR)/bad
+	sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQCHECK_FINAL_DIR)/hst_lane/final.v > $(EQCHECK_FINAL_DIR)/bad/final.v
+	@diff $(EQCHECK_FINAL_DIR)/hst_lane/final.v $(EQCHECK_FINAL_DIR)/bad/final.v | grep '^>'
+	status=0; SYNTH_DIR=$(SYNTH_DIR) RTL_DIR=$(RTL_DIR) EQCHECK_FINAL_OUT=$(EQCHECK_FINAL_DIR)/bad \
+		tools/eqcheck_final.sh hst_lane $(EQCHECK_FINAL_DIR)/bad/final.v > $(EQCHECK_FINAL_DIR)/bad/run.log 2>&1 || status=$$?; \
+		grep -E 'Verdict|diagnosis' $(EQCHECK_FINAL_DIR)/bad/work/eqcheck.log; \
+		test $$status -eq 1 || { echo "eqcheck-final-bad: exit $$status, where a difference (1) was due" >&2; exit 1; }
+	@echo "eqcheck-final-bad: the changed gate is found"
+
 # Each tool's make include adds its own commands here.
 .PHONY: tools-present
 tools-present::
