@@ -53,6 +53,7 @@ ci-flow: macros
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory eqcheck-final
 	$(MAKE) --no-print-directory check-flow
 	$(MAKE) --no-print-directory check-withdrawn
 	$(MAKE) --no-print-directory xcheck
