@@ -19,12 +19,12 @@ First round
      - A stamp sampled two cycles before the swap is written after the tracker was cleared, so the next cell's words carry the old cell's peak, and its write meets the sweep's clear.
      - serious
      - A swap marker travels down the pipeline behind the last pre-swap stamp. The tracker clears when it leaves T and the sweep's first read waits until it has passed M.
-     - ``swap``
+     - ``release``
    * - R2
      - Stamps to bins 1,000 and 1,001 two cycles apart: the second read meets the first write on the same row, so the whole word is undefined, and forwarding on the half passed nothing.
      - serious
      - Forward on row and bank with whole merged words from the last two writes. Simulation uses our own two-port model that returns X on a same-row read and write.
-     - ``samebin``
+     - ``same_bin``, ``limits``
    * - R3
      - Returns reach the top about 580 cycles after the release, when the mirror and the lanes' totals belong to the next cell.
      - serious
@@ -34,7 +34,7 @@ First round
      - 60 ambient stamps a shot for 10 shots give a floor of 600 / 2,048 = 0 as a whole number, so any peak passes any SNR threshold. A 27-bit total also wrapped.
      - serious
      - The controller compares peak 1 x 2^15 with snr_thr x total (threshold in 1/16), and the total saturates.
-     - ``lowlight``
+     - ``lowlight``, ``limits``
    * - R5
      - A region change in the cycle that a ring map write wins the port gives no lookup, so the dwell uses the old entry. A write to the current region never reached the kept entry.
      - moderate
@@ -44,17 +44,17 @@ First round
      - After power-up or a core reset in mid-sweep the first stamp reads an undefined word, and uncleared rows return another cell's counts.
      - serious
      - Every core reset is followed by a 512-cycle clear of all banks with ``sweep_busy`` high. The controller stays disabled until the ring enables it.
-     - ``resets``
+     - ``reset_core``, ``restart``
    * - R7
      - A ring reset alone after one transfer drops the toggle and the core loads the ring's defaults. A core reset alone after two transfers is never reloaded.
      - serious
      - Each domain sees the other's reset through a synchronizer and tracks the toggle without loading while it lasts. After a core reset the core requests a reload.
-     - ``resets``
+     - ``reset_core``, ``reset_ring``
    * - R8
      - The next shot's stamps arrive right after the deciding marker, are split between the buffers, and the smeared shot is counted in the new cell.
      - serious
      - Stamps are discarded from the release to each lane's next marker, which gives no word, and the controller does not count that shot.
-     - ``swap``
+     - ``release``
    * - R9
      - The 290 um east strip gets two thirds of 27,000 cells: 78% before tree and repair against 44% elsewhere in the lane.
      - serious
@@ -64,7 +64,7 @@ First round
      - Two cells with minimum shots of 1: the second is ready about 134 cycles after the first release while the sweep runs about 600, so a normal release waits and breaks the 14-cycle loop.
      - serious
      - A release is allowed only 2,048 / W + 111 cycles after the previous one and at minimum shots, and decisions come only at shot ends.
-     - ``dwell``
+     - ``dwell`` (cells exactly at the bound, one a cycle short)
    * - R11
      - With a 40 um halo an 80 um pair channel kept no rows, and the strip under the map kept three.
      - moderate
@@ -87,24 +87,24 @@ Second reading
      - After power-up the core's reload request leaves its toggle at 1. A ring reset alone then returns the ring's reference to 0, it takes the old request as new and answers with its defaults. With an even count the test passes.
      - serious
      - After its own reset each receiver takes the settled synchronized toggle as its reference without acting on it.
-     - ``resets``
+     - ``reset_ring`` (ring reset alone after one, two and three transfers)
    * - S2
      - A core reset alone with the mirror in region 0: the kept index resets to 0, equals the current region, and no lookup runs, so the cell uses the reset entry.
      - serious
      - The kept entry has a valid bit that a core reset clears. A lookup runs while it is clear, and no release is decided until it is set.
-     - ``resets``
+     - ``reset_core`` (mirror in region 0)
    * - S3
      - A core reset asserted 0.3 ns after the map samples a write clears its address and data inside the SRAM's hold window and damages a row that is used again.
      - moderate
      - The map's request and port registers take a synchronous reset from a core reset synchronized at assertion and release.
-     - RTL structure; no simulation shows it
+     - by construction; RTL simulation has no hold window, and static timing does not check a reset's assertion against SRAM hold
    * - S4
      - The unit of peak separation (counts or bins) and the four-lane combine (all or any) were open, and each reading gives another release.
      - moderate
      - Separation is peak 1 - peak 2 in counts, passing at equality. A release needs ``lanes_needed`` confident lanes (ring register, 4 after reset).
-     - ``dwell``
+     - ``dwell``, ``limits``
    * - S5
      - A lane that ends its shot after the timeout counts its settling shot while the mirror moves, and its late word is taken as a new shot.
      - serious
      - Words carry a tag of buffer and shot number, and the controller drops a word whose tag is not the expected one. With the release each lane gets the deciding shot's number, and a lane that has not ended that shot discards through one more marker.
-     - ``late``
+     - ``release``, ``restart`` (shot numbers 2 and 3)
