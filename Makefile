@@ -42,8 +42,19 @@ check-flow-bad:
 # CONTINUOUS INTEGRATION
 # The bench at both levels, then the flow at full size as far as it goes, the gates on its layout,
 # equivalence, the early sign-off of each placed level, and the four-state reset check.
-.PHONY: ci ci-function ci-flow ci-early
-ci: ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early ci-bad check-withdrawn-bad
+ci: ci-function ci-flow ci-early ci-bad
+
+# Each project check fails once on its deliberate bad input.
+ci-bad:
+	$(MAKE) --no-print-directory check-withdrawn-bad
+	$(MAKE) --no-print-directory xcheck-bad
+	$(MAKE) --no-print-directory check-flow-bad
+	$(MAKE) --no-print-directory pnr-check-case
+
+check-withdrawn-bad:
+	! python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
+	! python3 scripts/check_withdrawn.py tests/cases/withdrawn_shape.lef
 
 ci-function: macros
 	signoff run signoff/hst_lane.toml --only lock,design,bench,mutants --out build/ci/signoff-hst_lane
