@@ -33,11 +33,15 @@ foreach bterm [$block getBTerms] {
   }
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$added"]
   set inner [odb::dbNet_create $block "port_buffer_net_$added"]
+  # The port keeps its own net, so that a netlist written from the layout names no inner net
+  # after the port. Its driver moves to the inner net.
   if { [$bterm getIoType] eq "OUTPUT" } {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
   } else {
     foreach iterm $loads {
       $iterm disconnect
