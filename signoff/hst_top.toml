@@ -119,3 +119,9 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the raw core reset reaches only the reset synchronizers of the core and ring domains"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["pt_tdata[61]", "pt_tdata[62]", "pt_tdata[63]"]
+reason = "bits 63 to 61 of the point word are zero, as the interface specifies"

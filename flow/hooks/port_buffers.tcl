@@ -17,6 +17,16 @@ proc ::port_loads { net } {
   return $loads
 }
 
+# Moves a pin to another net, even on a cell that an earlier step set dont_touch.
+proc ::move_iterm { iterm net } {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
 proc ::is_port_buffer { iterm } {
   string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]
 }
@@ -37,8 +47,7 @@ foreach bterm [$block getBTerms] {
   # after the port. Its driver moves to the inner net.
   if { [$bterm getIoType] eq "OUTPUT" } {
     foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $inner
+      move_iterm $iterm $inner
     }
     [$buffer findITerm A] connect $inner
     [$buffer findITerm X] connect $net
