@@ -11,7 +11,7 @@ CHECK_TOP_DEF ?= $(CHECK_PNR_DIR)/hst_top/placed.def
 CHECK_LANE_VIEWS ?= $(CHECK_PNR_DIR)/hst_lane/views
 CHECK_MACRO_LEFS = $(wildcard build/macros/lef/*.lef)
 
-check_final = $(CHECK_SIGNOFF_DIR)/$(1)/OUT/layout/final.v
+check_final = $(CHECK_SIGNOFF_DIR)/$(1)/layout/final.v
 CHECK_STAGE ?= $(if $(and $(wildcard $(call check_final,hst_lane)),$(wildcard $(call check_final,hst_top))),final,placed)
 ifeq ($(CHECK_STAGE),final)
 CHECK_LANE_NETLIST = $(call check_final,hst_lane)
@@ -30,8 +30,8 @@ CHECK_LIBS_fast = $(CHECK_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 
 # PARASITICS
 # A sign-off run writes one SPEF a corner. A file that is not there fails the timing session.
-check_spef = $(firstword $(wildcard $(CHECK_SIGNOFF_DIR)/$(1)/OUT/parasitics/$(2).spef) \
-	$(wildcard $(CHECK_SIGNOFF_DIR)/$(1)/OUT/parasitics/*$(2)*.spef) $(CHECK_SIGNOFF_DIR)/$(1)/OUT/parasitics/$(2).spef)
+check_spef = $(firstword $(wildcard $(CHECK_SIGNOFF_DIR)/$(1)/parasitics/$(2).spef) \
+	$(wildcard $(CHECK_SIGNOFF_DIR)/$(1)/parasitics/*$(2)*.spef) $(CHECK_SIGNOFF_DIR)/$(1)/parasitics/$(2).spef)
 ifeq ($(CHECK_STAGE),final)
 CHECK_SPEFS_hst_lane = $(foreach corner,$(CHECK_CORNERS),$(corner) - $(call check_spef,hst_lane,$(corner)))
 CHECK_SPEFS_hst_top = $(foreach corner,$(CHECK_CORNERS),$(corner) - $(call check_spef,hst_top,$(corner)))

@@ -1,0 +1,27 @@
+Own checks on their bad inputs
+==============================
+
+Run: each check's failing case at 19:36 on commit f9e43ba (the four-state case again at 19:50 after its patch was regenerated), the commands as the Makefile names them. CI runs the first four of these at every landing.
+
+Every check that the project writes was run once on a deliberate bad input and failed as it must:
+
+=======================  =========================================================  ===============================================================
+Target                   Bad input                                                  What it printed
+=======================  =========================================================  ===============================================================
+check-withdrawn-bad      a netlist with the withdrawn macro; a LEF macro of its     ``names RM_IHPSG13_2P_1024x32_c2_bm_bist``; ``has the withdrawn
+                         shape under another name                                   shape 685.49 x 385.37 um``
+xcheck-bad               the output stage's valid flag without its reset            ``XCHECK FAIL cycle 691: ... pt_tvalid=x``
+check-flow-bad           a false path from a port the lane does not have            ``FAIL bad_flow_sdc: constraint that matches nothing``
+pnr-check-case           a lane DEF with an MX macro upside down, a cell in a       ``FAIL macro A1 is MX``, ``FAIL 1 cells stand in keep-outs``,
+                         keep-out, a TDC pin on the north edge, a broken chain      ``FAIL port tdc_valid ... not on the south edge``, ``FAIL chain 0``
+scan-check-bad           a small lane with one scan flop's enable tied low          ``SCAN FAIL chain 2 length 3: 68 of 129 bits wrong``
+flat-timing-bad          a lane SPEF that covers one net                            ``FAIL func 122316 drivers without parasitics``
+clock-arrival-bad        a small lane with one flop clocked from a tie cell         ``FAIL hst_lane func flop1_1/CLK is reached by no clock``
+check-targets-bad        a 3:1 outline with 60 um channels, a lane at 1.8% drop,    ``outline ratio 3.000:1 FAIL``, ``channel ... 59.84 um FAIL``,
+                         a top report without an IR figure                          ``IR drop hst_lane VDD 1.80% FAIL``
+eqcheck-final-bad        the lane's routed netlist with one nand2 made a nor2       ``Verdict: NOT-EQUIVALENT (exit 1)``, naming that gate
+=======================  =========================================================  ===============================================================
+
+The four-state check's patch had stopped applying after the queue's RTL changed, and the target failed for that reason rather than on the check. The patch is regenerated, and CI now runs the bad cases so that a stale one shows at once.
+
+Weakness found on the way: the four-state check runs the RTL, where an unknown condition takes the ``else`` branch of an ``if``. A register without a reset whose only readers sit behind such conditions shows no X at the ports (a first bad case, the queue's fill count without its reset, passed for that reason). The gate-level runs of sign-off, from random and all-ones starts, cover that case on the netlists.
