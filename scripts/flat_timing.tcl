@@ -30,7 +30,24 @@ if { [llength $check_spefs] } {
   if { ![regexp {unannotated[^\n]*?(\d+)|(\d+)[^\n]*unannotated} $annotation -> first second] } {
     lappend failures "parasitic annotation report not read"
   } elseif { [string trim "$first$second"] ne "0" } {
-    lappend failures "[string trim $first$second] drivers without parasitics"
+    # An output pin left open (an SRAM's unused read port) drives no net and has nothing to
+    # annotate, so the SRAMs' outputs that drive no input are counted and taken off.
+    set open 0
+    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if { ![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 } {
+          incr open
+        }
+      }
+    }
+    set loaded [expr { [string trim "$first$second"] - $open }]
+    puts $report "unannotated drivers: [string trim $first$second], SRAM outputs that drive nothing: $open"
+    if { $loaded != 0 } {
+      with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
+      puts $report $unannotated
+      lappend failures "$loaded drivers without parasitics"
+    }
   }
 } else {
   puts "flat_timing: $mode no parasitics read, wires are not counted"
