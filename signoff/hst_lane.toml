@@ -116,3 +116,11 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the raw core reset reaches only the reset synchronizers of the core and ring domains"
+
+# LANE BENCH
+# Drives the lane at its own ports: confidence words, a release while busy, returns under held
+# ready, and reloads after core resets, which the top's ports reach only in part.
+[[extra_bench]]
+top = "hst_lane_tb"
+files = ["tb/hst_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]

@@ -1,0 +1,742 @@
+// Self-checking testbench of one hst_lane, driven at its own ports.
+`timescale 1ns/1ps
+
+module hst_lane_tb;
+  import hst_pkg::*;
+
+  localparam int MAX_ERRORS = 20;
+  localparam int MAX_STAMPS = 1024;
+  localparam int QUEUE_WORDS = 16;
+  localparam logic [24:0] RESET_THR = 25'd4096;
+  localparam logic [24:0] LOW_THR = 25'd1000;
+  localparam logic [24:0] MID_THR = 25'd2000;
+  localparam logic [24:0] HIGH_THR = 25'd3000;
+
+  // DUT PORTS
+  logic core_clk;
+  logic core_rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic ring_en;
+  logic ring_sdi;
+  wire ring_sdo;
+  logic scan_en;
+  logic test_mode;
+  logic [3:0] scan_in;
+  wire [3:0] scan_out;
+  logic tdc_valid;
+  logic [10:0] tdc_bin;
+  logic tdc_shot_end;
+  wire conf_valid;
+  wire [15:0] conf_peak1;
+  wire [10:0] conf_bin1;
+  wire [15:0] conf_peak2;
+  wire [10:0] conf_bin2;
+  wire [26:0] conf_total;
+  wire [2:0] conf_tag;
+  logic release_req;
+  logic [1:0] release_shot;
+  wire sweep_busy;
+  wire ret_valid;
+  logic ret_ready;
+  wire [10:0] ret_bin;
+  wire [8:0] ret_frac;
+  wire [24:0] ret_amp;
+  wire [26:0] ret_total;
+  wire [1:0] ret_index;
+  wire ret_last;
+  wire ret_none;
+
+  hst_lane dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_en(ring_en),
+    .ring_sdi(ring_sdi),
+    .ring_sdo(ring_sdo),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .tdc_valid(tdc_valid),
+    .tdc_bin(tdc_bin),
+    .tdc_shot_end(tdc_shot_end),
+    .conf_valid(conf_valid),
+    .conf_peak1(conf_peak1),
+    .conf_bin1(conf_bin1),
+    .conf_peak2(conf_peak2),
+    .conf_bin2(conf_bin2),
+    .conf_total(conf_total),
+    .conf_tag(conf_tag),
+    .release_req(release_req),
+    .release_shot(release_shot),
+    .sweep_busy(sweep_busy),
+    .ret_valid(ret_valid),
+    .ret_ready(ret_ready),
+    .ret_bin(ret_bin),
+    .ret_frac(ret_frac),
+    .ret_amp(ret_amp),
+    .ret_total(ret_total),
+    .ret_index(ret_index),
+    .ret_last(ret_last),
+    .ret_none(ret_none)
+  );
+
+  // CLOCKS
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.692;
+    core_clk = 1'b0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #4.1;
+    forever #25.0 ring_clk = ~ring_clk;
+  end
+
+  // ERRORS
+  int errors;
+  longint edge_no;
+
+  task automatic fail(input string text);
+    errors = errors + 1;
+    if (errors <= MAX_ERRORS) $display("BENCH ERROR at core edge %0d: %s", edge_no, text);
+  endtask
+
+  // REFERENCE MODEL STATE
+  int hist [2][BINS];            // counts of both buffers
+  longint total [2];
+  logic buffer;                  // accumulating buffer
+  int peak1, peak2, bin1, bin2;
+  int shot_no;                   // markers so far in the cell
+  int settling;                  // markers still to discard after a release
+  logic counting;                // stamps are counted (off during the clear)
+  logic busy_state;              // lane sweeping, as the model sees it
+  logic busy_hist [2];
+  logic busy_known;
+  logic judge;                   // reset has acted: outputs are checked
+  logic [24:0] model_thr;
+  logic clear_wait;              // waiting for the fall of sweep_busy that ends the clear
+  longint clear_from;            // first judged edge after a core reset
+  logic fresh_reset;             // no release since the core reset
+  int releases_taken;
+  int releases_ignored;
+
+  // expected confidence words
+  longint word_due [QUEUE_WORDS];
+  logic [108:0] word_data [QUEUE_WORDS];
+  int word_head, word_count;
+
+  // expected returns of the running sweep
+  int ret_exp_bin [4];
+  int ret_exp_frac [4];
+  longint ret_exp_amp [4];
+  longint ret_exp_total;
+  int ret_exp_count;             // 0 means one ret_none transfer
+  int ret_taken;
+  int returns_seen;
+  int words_seen;
+  logic ret_pending;
+  logic prev_stall;
+  logic [76:0] prev_ret;
+
+  function automatic logic [108:0] word_of(input int p1, input int b1, input int p2, input int b2,
+                                           input longint tot, input logic [2:0] tag);
+    return {16'(p1), 11'(b1), 16'(p2), 11'(b2), 27'(tot), tag, 25'd0};
+  endfunction
+
+  function automatic string word_text(input logic [108:0] w);
+    return $sformatf("peak1 %0d bin1 %0d peak2 %0d bin2 %0d total %0d tag %0d",
+                     w[108:93], w[92:82], w[81:66], w[65:55], w[54:28], w[27:25]);
+  endfunction
+
+  // MATCHED FILTER, PEAKS AND FRACTIONS
+  localparam int H [TAPS] = '{2, 9, 24, 45, 64, 72, 68, 58, 46, 35, 26, 18, 12, 8, 5, 2};
+
+  task automatic plan_returns(input logic released);
+    longint y [-1:BINS];
+    longint value, num, den;
+    int best [3];
+    int found;
+    for (int n = -1; n <= BINS; n++) y[n] = 0;
+    for (int n = 0; n < BINS; n++) begin
+      value = 0;
+      for (int k = 0; k < TAPS; k++) begin
+        if (n + k - TAP_PEAK >= 0 && n + k - TAP_PEAK < BINS) value += longint'(H[k]) * hist[released][n + k - TAP_PEAK];
+      end
+      y[n] = value;
+    end
+    found = 0;
+    for (int i = 0; i < 3; i++) best[i] = -1;
+    for (int n = 0; n < BINS; n++) begin
+      if (y[n] > longint'(model_thr) && y[n] > y[n - 1] && y[n] >= y[n + 1]) begin
+        // insert in rank order, the lower bin first on equal amplitude
+        for (int i = 0; i < 3; i++) begin
+          if (best[i] < 0 || y[n] > y[best[i]]) begin
+            for (int j = 2; j > i; j--) best[j] = best[j - 1];
+            best[i] = n;
+            break;
+          end
+        end
+        found++;
+      end
+    end
+    ret_exp_count = found > 3 ? 3 : found;
+    ret_exp_total = total[released];
+    for (int i = 0; i < ret_exp_count; i++) begin
+      num = 256 * (y[best[i] + 1] - y[best[i] - 1]);
+      den = y[best[i] - 1] + y[best[i]] + y[best[i] + 1];
+      ret_exp_bin[i] = best[i];
+      ret_exp_frac[i] = int'(num / den);
+      ret_exp_amp[i] = y[best[i]];
+    end
+    ret_taken = 0;
+    ret_pending = 1'b1;
+    $display("release %0d: buffer %0d total %0d, %0d peaks over %0d, %0d returns",
+             releases_taken, released, total[released], found, model_thr, ret_exp_count);
+  endtask
+
+  // MODEL RESET
+  task automatic model_clear();
+    for (int b = 0; b < 2; b++) begin
+      for (int n = 0; n < BINS; n++) hist[b][n] = 0;
+      total[b] = 0;
+    end
+    buffer = 1'b0;
+    peak1 = 0;
+    peak2 = 0;
+    bin1 = 0;
+    bin2 = 0;
+    shot_no = 0;
+    settling = 0;
+    counting = 1'b0;
+    busy_state = 1'b0;
+    busy_hist[0] = 1'b0;
+    busy_hist[1] = 1'b0;
+    busy_known = 1'b0;
+    word_head = 0;
+    word_count = 0;
+    ret_pending = 1'b0;
+    ret_exp_count = 0;
+    ret_taken = 0;
+    prev_stall = 1'b0;
+    prev_ret = '0;
+  endtask
+
+  task automatic count_stamp(input int b);
+    int c;
+    if (hist[buffer][b] < 65535) hist[buffer][b]++;
+    if (total[buffer] < longint'(TOTAL_MAX)) total[buffer]++;
+    c = hist[buffer][b];
+    if (b == bin1) begin
+      peak1 = c;
+    end else if (b == bin2) begin
+      if (c > peak1) begin
+        peak2 = peak1;
+        bin2 = bin1;
+        peak1 = c;
+        bin1 = b;
+      end else begin
+        peak2 = c;
+      end
+    end else if (c > peak1) begin
+      peak2 = peak1;
+      bin2 = bin1;
+      peak1 = c;
+      bin1 = b;
+    end else if (c > peak2) begin
+      peak2 = c;
+      bin2 = b;
+    end
+  endtask
+
+  // CORE SIDE: check what was registered before this edge, then take the sampled inputs
+  always @(posedge core_clk) begin
+    logic [108:0] seen;
+    logic [76:0] ret_now;
+    edge_no = edge_no + 1;
+
+    // end of the bank clear: stamps count from the first one sampled with sweep_busy low
+    if (judge && clear_wait && sweep_busy === 1'b0 && edge_no >= clear_from + 500) begin
+      clear_wait = 1'b0;
+      busy_state = 1'b0;
+      busy_hist[0] = 1'b0;
+      busy_hist[1] = 1'b0;
+      counting = 1'b1;
+    end
+    if (judge && clear_wait && edge_no > clear_from + 530) begin
+      fail("sweep_busy still high 535 cycles after the core reset");
+      clear_wait = 1'b0;
+      busy_known = 1'b0;
+      counting = 1'b1;
+    end
+
+    if (judge) begin
+      // sweep_busy, two edges behind the model
+      if (busy_known && sweep_busy !== busy_hist[1])
+        fail($sformatf("sweep_busy is %b, expected %b", sweep_busy, busy_hist[1]));
+
+      // confidence words
+      if (conf_valid !== 1'b0 && conf_valid !== 1'b1) fail("conf_valid is unknown");
+      if (word_count > 0 && word_due[word_head] < edge_no) begin
+        fail($sformatf("no confidence word registered at edge %0d: %s", word_due[word_head] - 1,
+                       word_text(word_data[word_head])));
+        word_head = (word_head + 1) % QUEUE_WORDS;
+        word_count--;
+      end
+      if (conf_valid === 1'b1) begin
+        seen = {conf_peak1, conf_bin1, conf_peak2, conf_bin2, conf_total, conf_tag, 25'd0};
+        if (word_count == 0 || word_due[word_head] != edge_no) begin
+          fail($sformatf("unexpected confidence word %s", word_text(seen)));
+        end else begin
+          if (seen !== word_data[word_head])
+            fail($sformatf("confidence word %s, expected %s", word_text(seen), word_text(word_data[word_head])));
+          word_head = (word_head + 1) % QUEUE_WORDS;
+          word_count--;
+          words_seen++;
+        end
+      end
+
+      // returns
+      ret_now = {ret_bin, ret_frac, ret_amp, ret_total, ret_index, ret_last, ret_none, 1'b0};
+      if (fresh_reset && (ret_valid !== 1'b0 || ret_now !== '0))
+        fail($sformatf("return outputs not cleared by the core reset: valid %b bin %0d frac %0d amp %0d total %0d index %0d last %b none %b",
+                       ret_valid, ret_bin, ret_frac, ret_amp, ret_total, ret_index, ret_last, ret_none));
+      if (ret_valid !== 1'b0 && ret_valid !== 1'b1) fail("ret_valid is unknown");
+      if (prev_stall && (ret_valid !== 1'b1 || ret_now !== prev_ret))
+        fail("a return changed or was withdrawn while ret_ready was low");
+      if (ret_valid === 1'b1 && !ret_pending) fail("ret_valid high with no sweep expecting a return");
+      if (ret_valid === 1'b1 && ret_ready && ret_pending) begin
+        returns_seen++;
+        if (ret_exp_count == 0) begin
+          if (ret_none !== 1'b1 || ret_last !== 1'b1)
+            fail($sformatf("sweep without peaks: ret_none %b ret_last %b, expected 1 1", ret_none, ret_last));
+          ret_pending = 1'b0;
+        end else begin
+          if (ret_none !== 1'b0 || ret_bin !== 11'(ret_exp_bin[ret_taken]) ||
+              ret_frac !== 9'(ret_exp_frac[ret_taken]) || ret_amp !== 25'(ret_exp_amp[ret_taken]) ||
+              ret_total !== 27'(ret_exp_total) || ret_index !== 2'(ret_taken) ||
+              ret_last !== (ret_taken == ret_exp_count - 1))
+            fail($sformatf("return bin %0d frac %0d amp %0d total %0d index %0d last %b none %b, expected bin %0d frac %0d amp %0d total %0d index %0d last %b none 0",
+                           ret_bin, $signed(ret_frac), ret_amp, ret_total, ret_index, ret_last, ret_none,
+                           ret_exp_bin[ret_taken], ret_exp_frac[ret_taken], ret_exp_amp[ret_taken],
+                           ret_exp_total, ret_taken, ret_taken == ret_exp_count - 1));
+          ret_taken++;
+          if (ret_taken == ret_exp_count) ret_pending = 1'b0;
+        end
+        if (!ret_pending) busy_state = 1'b0;
+      end
+      prev_stall = ret_valid === 1'b1 && !ret_ready;
+      prev_ret = ret_now;
+    end
+
+    // inputs sampled at this edge: a stamp at the release edge goes to the released buffer
+    if (judge && tdc_valid && counting && settling == 0) count_stamp(int'(tdc_bin));
+    if (judge && release_req) begin
+      if (busy_state) begin
+        releases_ignored++;
+      end else begin
+        releases_taken++;
+        fresh_reset = 1'b0;
+        plan_returns(buffer);
+        for (int n = 0; n < BINS; n++) hist[buffer][n] = 0;
+        total[buffer] = 0;
+        settling = (shot_no % 4 == int'(release_shot)) ? 2 : 1;
+        buffer = ~buffer;
+        peak1 = 0;
+        peak2 = 0;
+        bin1 = 0;
+        bin2 = 0;
+        busy_state = 1'b1;
+      end
+    end
+    if (judge && tdc_shot_end) begin
+      if (settling > 0) begin
+        settling--;
+        if (settling == 0) shot_no = 0;
+      end else begin
+        if (word_count == QUEUE_WORDS) fail("bench word queue overflow");
+        word_due[(word_head + word_count) % QUEUE_WORDS] = edge_no + 8;
+        word_data[(word_head + word_count) % QUEUE_WORDS] =
+          word_of(peak1, bin1, peak2, bin2, total[buffer], {buffer, 2'(shot_no)});
+        word_count++;
+        shot_no++;
+      end
+    end
+    busy_hist[1] = busy_hist[0];
+    busy_hist[0] = busy_state;
+  end
+
+  // RETURN READY: low for a while after the first return, then irregular
+  logic [31:0] ready_rng;
+  int ready_wait;
+  logic ready_on;
+
+  always @(negedge core_clk) begin
+    ready_rng = ready_rng ^ (ready_rng << 13);
+    ready_rng = ready_rng ^ (ready_rng >> 17);
+    ready_rng = ready_rng ^ (ready_rng << 5);
+    if (ret_valid === 1'b1 && ready_wait > 0) ready_wait--;
+    ret_ready = ready_on && ready_wait == 0 && (ready_rng[2:0] != 3'd0);
+  end
+
+  // STIMULUS
+  logic [31:0] rng;
+  int stamp_list [MAX_STAMPS];
+  int stamp_count;
+
+  function automatic int next_random(input int range);
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return int'(rng % 32'(range));
+  endfunction
+
+  task automatic cycle(input logic valid, input int b, input logic shot_end);
+    @(negedge core_clk);
+    tdc_valid = valid;
+    tdc_bin = 11'(b);
+    tdc_shot_end = shot_end;
+    release_req = 1'b0;
+  endtask
+
+  task automatic idle(input int n);
+    for (int i = 0; i < n; i++) cycle(1'b0, 0, 1'b0);
+  endtask
+
+  task automatic send_release(input int shot, input logic valid, input int b);
+    @(negedge core_clk);
+    tdc_valid = valid;
+    tdc_bin = 11'(b);
+    tdc_shot_end = 1'b0;
+    release_req = 1'b1;
+    release_shot = 2'(shot);
+  endtask
+
+  // a target shaped like the template, its peak bin at centre, counts h / divisor
+  task automatic add_target(input int centre, input int divisor);
+    int c;
+    for (int k = 0; k < TAPS; k++) begin
+      c = (H[k] + divisor / 2) / divisor;
+      if (centre + k - TAP_PEAK >= 0 && centre + k - TAP_PEAK < BINS) begin
+        for (int i = 0; i < c; i++) begin
+          stamp_list[stamp_count] = centre + k - TAP_PEAK;
+          stamp_count++;
+        end
+      end
+    end
+  endtask
+
+  task automatic shuffle_stamps(input int from);
+    int j, t;
+    for (int i = stamp_count - 1; i > from; i--) begin
+      j = from + next_random(i - from + 1);
+      t = stamp_list[i];
+      stamp_list[i] = stamp_list[j];
+      stamp_list[j] = t;
+    end
+  endtask
+
+  // send the list in shots, the last stamp of a shot sometimes with its marker
+  task automatic send_stamps(input int per_shot);
+    int in_shot;
+    in_shot = 0;
+    for (int i = 0; i < stamp_count; i++) begin
+      in_shot++;
+      if (in_shot == per_shot || i == stamp_count - 1) begin
+        cycle(1'b1, stamp_list[i], next_random(2) == 0);
+        if (tdc_shot_end == 1'b0) cycle(1'b0, 0, 1'b1);
+        in_shot = 0;
+        idle(10);
+      end else begin
+        cycle(1'b1, stamp_list[i], 1'b0);
+        if (next_random(4) == 0) idle(1 + next_random(3));
+      end
+    end
+  endtask
+
+  // histogram with peaks above and below the reset threshold
+  task automatic make_targets();
+    stamp_count = 0;
+    // back-to-back stamps to one bin and to both halves of one word
+    for (int i = 0; i < 4; i++) begin
+      stamp_list[stamp_count] = 400;
+      stamp_count++;
+    end
+    stamp_list[stamp_count] = 401;
+    stamp_count++;
+    stamp_list[stamp_count] = 400;
+    stamp_count++;
+    stamp_list[stamp_count] = 401;
+    stamp_count++;
+    add_target(400, 4);
+    add_target(1000, 8);
+    add_target(1600, 8);
+    add_target(2, 10);
+    add_target(2044, 10);
+    add_target(1300, 12);
+    shuffle_stamps(7);
+  endtask
+
+  // three targets above, between and below the middle thresholds
+  task automatic make_graded();
+    stamp_count = 0;
+    add_target(1000, 7);
+    add_target(500, 10);
+    add_target(1700, 16);
+    shuffle_stamps(0);
+  endtask
+
+  // isolated stamps: no bin reaches even the low threshold
+  task automatic make_sparse(input int n);
+    stamp_count = 0;
+    for (int i = 0; i < n; i++) begin
+      stamp_list[stamp_count] = 17 + 61 * i + next_random(8);
+      stamp_count++;
+    end
+  endtask
+
+  task automatic wait_sweep_end(input int limit);
+    int n;
+    n = 0;
+    while ((busy_state || busy_hist[1]) && n < limit) begin
+      idle(1);
+      n++;
+    end
+    if (busy_state) fail($sformatf("sweep did not end within %0d cycles", limit));
+    idle(4);
+  endtask
+
+  // core reset: asserted and released between edges, then the bank clear
+  task automatic core_reset_assert();
+    @(negedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    judge = 1'b0;
+    model_clear();
+  endtask
+
+  task automatic core_reset_release();
+    idle(1);
+    core_rst_n = 1'b1;
+    idle(5);
+    judge = 1'b1;
+    clear_from = edge_no;
+    clear_wait = 1'b1;
+    fresh_reset = 1'b1;
+    busy_state = 1'b1;
+    busy_hist[0] = 1'b1;
+    busy_hist[1] = 1'b1;
+    busy_known = 1'b1;
+  endtask
+
+  // stamps and markers during the clear are not counted, and the markers give zero words
+  task automatic clear_phase();
+    int i;
+    int after;
+    for (int n = 0; n < 6; n++) begin
+      for (int k = 0; k < 30; k++) cycle(1'b1, 100 + 7 * n + next_random(4), 1'b0);
+      cycle(1'b1, 120, 1'b1);
+      idle(20);
+    end
+
+    // stamps every cycle through the end of the clear, to the last rows cleared and to the first
+    i = 0;
+    after = 0;
+    while (after < 24) begin
+      if (!clear_wait) after++;
+      cycle(1'b1, (i % 3 == 0) ? 2040 + next_random(8) : next_random(6), i % 40 == 39);
+      i++;
+    end
+    cycle(1'b0, 0, 1'b1);
+    idle(10);
+  endtask
+
+  // RING: one 25-bit frame of the lane's segment, checking what the capture read
+  task automatic ring_frame(input logic [24:0] value, input logic [24:0] expect_capture);
+    logic [24:0] seen;
+    @(negedge ring_clk);
+    ring_en = 1'b1;
+    for (int i = 0; i < LANE_SEGMENT_BITS; i++) begin
+      @(negedge ring_clk);
+      seen[i] = ring_sdo;
+      ring_sdi = value[i];
+    end
+    @(negedge ring_clk);
+    ring_en = 1'b0;
+    if (ring_sdo !== value[0]) fail("ring_sdo does not show the first bit shifted in after the shifts");
+    @(negedge ring_clk);
+    ring_sdi = 1'b0;
+    if (seen !== expect_capture) fail($sformatf("ring capture read peak_thr %0d, expected %0d", seen, expect_capture));
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #2ms;
+    $display("BENCH FAIL: watchdog at core edge %0d", edge_no);
+    $fatal(1, "watchdog");
+  end
+
+  // SEQUENCE
+  initial begin
+    int seed;
+    int released_shot;
+    errors = 0;
+    edge_no = 0;
+    judge = 1'b0;
+    model_thr = RESET_THR;
+    releases_taken = 0;
+    releases_ignored = 0;
+    returns_seen = 0;
+    words_seen = 0;
+    clear_wait = 1'b0;
+    fresh_reset = 1'b0;
+    clear_from = 0;
+    model_clear();
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng = 32'(seed) * 32'h9E3779B9 + 32'd1;
+    ready_rng = rng ^ 32'h5A5A1234;
+    ready_on = 1'b0;
+    ready_wait = 0;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    ring_en = 1'b0;
+    ring_sdi = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    tdc_valid = 1'b0;
+    tdc_bin = '0;
+    tdc_shot_end = 1'b0;
+    release_req = 1'b0;
+    release_shot = '0;
+    ret_ready = 1'b0;
+    #1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #120;
+    ring_rst_n = 1'b1;
+    core_reset_assert();
+    idle(4);
+    core_reset_release();
+
+    // power-up: clear with markers
+    clear_phase();
+
+    // cell 1: targets into buffer 0
+    make_targets();
+    send_stamps(90);
+    idle(14);
+
+    // release 1 at the reset threshold, deciding shot already ended
+    released_shot = (shot_no + 3) % 4;
+    ready_on = 1'b1;
+    ready_wait = 25;
+    send_release(released_shot, 1'b1, 400);
+
+    // settling shot: a heavy bin that must not be counted
+    for (int i = 0; i < 24; i++) cycle(1'b1, 777, 1'b0);
+    cycle(1'b1, 777, 1'b1);
+    idle(10);
+
+    // new cell in buffer 1, with a release that the busy lane ignores
+    make_sparse(12);
+    send_stamps(5);
+    send_release(1, 1'b0, 0);
+    make_sparse(10);
+    send_stamps(4);
+    if (releases_ignored != 1) fail("the release during the sweep was not sent while busy");
+    wait_sweep_end(1500);
+
+    // new threshold through the ring
+    ring_frame(LOW_THR, RESET_THR);
+    model_thr = LOW_THR;
+
+    // release 2 with the deciding shot still open: two markers settle
+    make_sparse(8);
+    send_stamps(4);
+    cycle(1'b1, 900, 1'b0);
+    idle(14);
+    released_shot = shot_no % 4;
+    ready_wait = 5;
+    send_release(released_shot, 1'b1, 902);
+    for (int i = 0; i < 10; i++) cycle(1'b1, 901, 1'b0);
+    cycle(1'b0, 0, 1'b1);
+    for (int i = 0; i < 10; i++) cycle(1'b1, 902, 1'b0);
+    cycle(1'b1, 902, 1'b1);
+    idle(10);
+
+    // cell in buffer 0, released and cut by a core reset in mid-sweep
+    make_sparse(16);
+    send_stamps(6);
+    wait_sweep_end(1500);
+    send_release((shot_no + 3) % 4, 1'b0, 0);
+
+    // buffer 1 counting when the reset lands
+    idle(5);
+    cycle(1'b0, 0, 1'b1);
+    idle(10);
+    for (int i = 0; i < 280; i++) cycle(1'b1, 1000 + i % 2, 1'b0);
+    core_reset_assert();
+    idle(4);
+    core_reset_release();
+    clear_phase();
+
+    // the same targets after the reset: the ring's threshold is reloaded without a frame
+    make_targets();
+    send_stamps(90);
+    idle(14);
+    ready_wait = 40;
+    send_release((shot_no + 3) % 4, 1'b1, 1300);
+    cycle(1'b1, 5, 1'b0);
+    cycle(1'b0, 0, 1'b1);
+
+    // buffer 1 again after the reset, with three targets of graded height
+    make_graded();
+    send_stamps(70);
+    wait_sweep_end(1500);
+
+    // a new threshold taken after the reload
+    ring_frame(MID_THR, LOW_THR);
+    model_thr = MID_THR;
+    idle(14);
+    send_release((shot_no + 3) % 4, 1'b0, 0);
+    make_sparse(6);
+    send_stamps(3);
+    wait_sweep_end(1500);
+
+    // a frame whose update falls inside a long core reset is kept and reloaded
+    core_reset_assert();
+    ring_frame(HIGH_THR, MID_THR);
+    model_thr = HIGH_THR;
+    core_reset_release();
+    clear_phase();
+    make_graded();
+    send_stamps(70);
+    idle(14);
+    send_release((shot_no + 3) % 4, 1'b0, 0);
+    make_sparse(6);
+    send_stamps(3);
+    wait_sweep_end(1500);
+    ring_frame(HIGH_THR, HIGH_THR);
+    idle(20);
+    judge = 1'b0;
+
+    $display("core edges %0d, words %0d, releases %0d, ignored %0d, returns taken %0d",
+             edge_no, words_seen, releases_taken, releases_ignored, returns_seen);
+    if (word_count != 0) fail("confidence words still expected at the end");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "bench failed");
+    end
+    $finish;
+  end
+
+endmodule
