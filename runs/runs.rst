@@ -16,6 +16,6 @@ route 18:40            lane        GDS and views          +0.972    0         +0
 route 18:40            top         GDS                    +0.147    0         +0.040    11        0           327,755       route-first
 signoff 18:19          lane        whole sign-off         +1.186    0         +0.061    n/a       0           405,809       signoff-lane-1
 signoff 19:07          lane        whole sign-off         +0.972    0         +0.064    n/a       0           404,328       signoff-lane-2
-signoff 19:55          top         whole, DRC running     +0.147    0         +0.040    n/a       n/a         327,755       signoff-top-1
+signoff 19:55          top         whole, stopped in DRC    +0.147    0         +0.040    n/a       n/a         327,755       signoff-top-1
 flat 20:10             both        flat timing            +0.350    0         +0.036    n/a       n/a         n/a           flat-timing
 =====================  ==========  =====================  ========  ========  ========  ========  ==========  ============  ================================

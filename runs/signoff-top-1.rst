@@ -1,7 +1,7 @@
 Whole sign-off of the top
 =========================
 
-Runs: ``signoff run signoff/hst_top.toml`` with every check but DRC at 19:35 on the top routed at 19:03, then the whole run with ``--record`` at 19:55 on the top routed at 19:52 (commit 1003c32).
+Runs: ``signoff run signoff/hst_top.toml`` with every check but DRC at 19:35 on the top routed at 19:03, then the whole run with ``--record`` at 19:55 on the top routed at 19:52 (commit 1003c32), stopped in DRC at 20:53.
 
 The first run passed 25 checks and failed equiv, rtl, structure and levels. Three outputs, ``pt_tdata[63:61]``, showed a loop and two drivers in the netlist written from the layout. The port-buffer hook had moved each port to a new net and left the tie-driven net with the port's name, so the netlist writer joined them. The hook now moves the driver instead and keeps the port on its own net. It also clears and restores ``dont_touch`` on a driver that an earlier step held, which stopped the first retry (ODB-0370). The three bits are zero by the interface, and are listed as allowed constant outputs.
 
@@ -24,6 +24,6 @@ Checks passed: lock, size, design, structure, placement, antenna, grid, bench, p
     ERROR lvs          12 of 13 items passed, 1011 s
             error inside/hst_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
 
-The levels check fails for the same reason. DRC was still running when this record was written.
+The levels check fails for the same reason. DRC had run for 45 minutes (four KLayout decks, about 30 GB) without an end when we stopped the run, to give the machine to the lane's whole run on its current layout. The top's DRC is not known.
 
 IR drop was computed with each level fed over all its top straps. That shows little, and with no bump or pad plan given it is the figure we have; lane and top together are 0.097% against 3%.
