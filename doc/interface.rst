@@ -230,11 +230,17 @@ The lane's ports are internal to the block. They are given here for integration.
 ==================  =====  ======  ===========================================================
 Port                Dir    Width   Function
 ==================  =====  ======  ===========================================================
-core_clk, core_rst_n, ring_clk, ring_rst_n  in  1  clocks and resets
-ring_en, ring_sdi   in     1       ring frame enable and serial data from the previous segment
+core_clk            in     1       core clock
+core_rst_n          in     1       core reset
+ring_clk            in     1       ring clock
+ring_rst_n          in     1       ring reset
+ring_en             in     1       ring frame enable
+ring_sdi            in     1       serial data from the previous segment
 ring_sdo            out    1       bit 0 of the segment
-scan_en, test_mode  in     1       test controls
-scan_in, scan_out   in/out 4       scan chains
+scan_en             in     1       scan shift enable
+test_mode           in     1       test mode
+scan_in             in     4       scan chain inputs
+scan_out            out    4       scan chain outputs
 tdc_valid           in     1       stamp valid (south edge)
 tdc_bin             in     11      stamp bin (south edge)
 tdc_shot_end        in     1       shot-end marker (south edge)

@@ -3,7 +3,7 @@ Newark-HST specification
 
 Newark-HST is the histogram subsystem of a MEMS lidar receiver with four SPAD macro-pixels. Each of four identical lane partitions (``hst_lane``) histograms the TDC stamps of one macro-pixel into a ping-pong buffer, reports a confidence word at every shot end, and, when the cell is released, sweeps the closed buffer through a matched filter to find up to three returns. The top level (``hst_top``) runs the dwell loop against a region-of-interest map, steers the mirror, and streams range points on AXI4-Stream. It is built on IHP SG13G2 at a 130 MHz core clock.
 
-The cycle-level behaviour at the ports and in the ring registers is in the interface document (:doc:`interface`). This document gives the structure, the sizes and margins behind it, the floorplan, clocking, test and power plans.
+The cycle-level behaviour at the ports and in the ring registers is in the interface document. This document gives the structure, the sizes and margins behind it, the floorplan, clocking, test and power plans.
 
 Levels and names
 ----------------

@@ -3,19 +3,20 @@ First clock tree and routing of both levels
 
 Run: ``make layout PNR_THREADS=8`` at about 18:40 with the flow of commit 4b2d4b6 (netlists of 24c0b02), to GDS and the lane's views at both levels, about five minutes. Figures from ``build/pnr/<level>/final.rpt`` and ``congestion.rpt``, and from the sign-off runs named.
 
-=================================================  ===============  ===============
-Figure                                             Lane             Top
-=================================================  ===============  ===============
-Setup WNS at slow, sign-off slack check            +0.972 ns        +0.147 ns
-Hold at fast, func / shift                         +0.065 / +0.064  +0.084 / +0.040
-Global-route overflow                              12 edges         11 edges
-Router DRC                                         0                0
-Antennas                                           0                0
-Utilization, cells and macros over the core        75.8%            86.0%
-Clock latency / skew / port skew / clock slew      1.886 / 0.205 /  2.964 / 0.185 /
-                                                   0.062 ns / 62 ps 0.056 ns / 55 ps
-SRAM clock pins against the registers' mean, slow  -1.06 to -1.01   -1.19 ns
-=================================================  ===============  ===============
+=================================================  ==================  ==================
+Figure                                             Lane                Top
+=================================================  ==================  ==================
+Setup WNS at slow, sign-off slack check            +0.972 ns           +0.147 ns
+Hold at fast, func / shift                         +0.065 / +0.064 ns  +0.084 / +0.040 ns
+Global-route overflow                              12 edges            11 edges
+Router DRC                                         0                   0
+Antennas                                           0                   0
+Utilization, cells and macros over the core        75.8%               86.0%
+Clock latency                                      1.886 ns            2.964 ns
+Clock skew / port skew                             0.205 / 0.062 ns    0.185 / 0.056 ns
+Clock slew                                         62 ps               55 ps
+SRAM clock pins against the registers' mean, slow  -1.06 to -1.01 ns   -1.19 ns
+=================================================  ==================  ==================
 
 The lane's tree put the SRAM clock pins on the clock gates' outputs, about 1 ns ahead of the registers at slow, which is what the DOUT capture and the SRAM input holds need. The top's tree balances each lane's pin arrival plus the tree delay that its view gives, and the lanes' registers land within about 60 ps of the top's mean at slow.
 
