@@ -18,4 +18,5 @@ signoff 18:19          lane        whole sign-off         +1.186    0         +0
 signoff 19:07          lane        whole sign-off         +0.972    0         +0.064    n/a       0           404,328       signoff-lane-2
 signoff 19:55          top         whole, stopped in DRC    +0.147    0         +0.040    n/a       n/a         327,755       signoff-top-1
 flat 20:10             both        flat timing            +0.350    0         +0.036    n/a       n/a         n/a           flat-timing
+signoff 20:54          lane        signed off (PASS)      +0.972    0         +0.064    n/a       0           404,328       signoff-lane-3
 =====================  ==========  =====================  ========  ========  ========  ========  ==========  ============  ================================

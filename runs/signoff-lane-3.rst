@@ -1,0 +1,30 @@
+Lane signed off
+===============
+
+Run: ``signoff run signoff/hst_lane.toml --record`` at 20:54 on the lane routed at 19:49 (commit 1003c32's flow, port buffers kept on their ports' nets), with the configuration of commit 5922ab4 (crossings listed, the lane-level bench as an extra bench). About 27 minutes, half of it DRC.
+
+Verdict: ``SIGNOFF PASS hst_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record``.
+
+=======================================  ================
+Figure                                   Value
+=======================================  ================
+Setup slack, worst mode and corner       +0.972 ns
+Hold slack, worst mode and corner        +0.064 ns
+Clock skew / port skew                   0.205 / 0.062 ns
+Power at the workload (typical)          20.09 mW
+Static IR drop                           0.022% (0.26 mV)
+Mutants, all / control                   86.7% / 95.0%
+Router violations / DRC                  0 / 0
+Utilisation with macros                  75.8%
+Logic cells                              20,801
+=======================================  ================
+
+Excerpt::
+
+    PASS  crossings    7 of 7 items passed, 123 s
+    PASS  mutants      2 of 2 items passed, 658 s
+    PASS  lvs          10 of 10 items passed, 758 s
+    PASS  drc          3 of 3 items passed, 1497 s
+    SIGNOFF PASS hst_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+What changed since the second run: the crossings were listed with their schemes, the lane-level bench joined as an extra bench (mutants 22 to 26 of 30 over all modules), and the layout was routed again with the port-buffer fix. The IR figure is with the lane fed over all its TopMetal1 supply pins, which is how the top feeds it.
