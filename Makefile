@@ -18,6 +18,24 @@ layout views signoff:
 endif
 -include flow/flow.mk
 
+# FULL SIGN-OFF
+# Every level from the committed files to GDS, the sign-off command at each level (the lane first,
+# since the top reads its run), then the project's own scripts. It runs outside CI. Every step runs
+# even after a failure, and the target fails if any step did.
+ifneq ($(wildcard flow/flow.mk),)
+signoff:
+	$(MAKE) --no-print-directory macros
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory layout
+	status=0; \
+	signoff run signoff/hst_lane.toml || status=1; \
+	signoff run signoff/hst_top.toml || status=1; \
+	for target in eqcheck-final checks xcheck antenna-strict; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+endif
+
 # FLOW GATE
 # Constraints, macros, supplies, routing and slack of each level's last layout; what signoff/pending
 # lists is reported and passes.
@@ -51,6 +69,7 @@ ci-bad:
 	$(MAKE) --no-print-directory xcheck-bad
 	$(MAKE) --no-print-directory check-flow-bad
 	$(MAKE) --no-print-directory pnr-check-case
+	$(MAKE) --no-print-directory antenna-strict-bad
 
 check-withdrawn-bad:
 	! python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v

@@ -88,6 +88,35 @@ check-targets-bad:
 	@grep FAIL $(CHECK_DIR)/targets_bad.log
 	@echo "check_targets: the bad outline and reports fail as they must"
 
+# STRICT ANTENNA CHECK
+# The kit's antenna deck counts a diffusion that only a higher metal joins, so wires across a lane's
+# edge can pass it unprotected. scripts/antenna_strict.py judges each layer with what is joined up
+# to it. The top's GDS holds the lanes, so its run covers both sides of each edge. Over half an hour
+# at the top: not part of checks or CI.
+.PHONY: antenna-strict antenna-strict-bad
+ANTENNA_THREADS ?= 4
+CHECK_PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+antenna-strict:
+	python3 scripts/antenna_strict.py --gds $(CHECK_PNR_DIR)/hst_lane/final.gds --top hst_lane \
+		--out $(CHECK_DIR)/antenna/hst_lane --threads $(ANTENNA_THREADS)
+	python3 scripts/antenna_strict.py --gds $(CHECK_PNR_DIR)/hst_top/final.gds --top hst_top \
+		--out $(CHECK_DIR)/antenna/hst_top --threads $(ANTENNA_THREADS)
+
+# A gate on 80 um2 of Metal1 without a diode, and one whose diode joins only on Metal2 (which the
+# kit's deck passes), must fail on Metal1; the same diode joined on Metal1 must pass.
+antenna-strict-bad:
+	mkdir -p $(CHECK_DIR)/antenna-cases
+	$(CHECK_PYTHON_KLAYOUT) tests/cases/antenna/make_cases.py $(CHECK_DIR)/antenna-cases/cases.gds
+	! python3 scripts/antenna_strict.py --gds $(CHECK_DIR)/antenna-cases/cases.gds --top ant_bare \
+		--out $(CHECK_DIR)/antenna-cases/ant_bare --threads 2 > $(CHECK_DIR)/antenna-cases/ant_bare.log
+	grep -q "fail: Ant.b_Metal1 .* ratio 307.4 over 220" $(CHECK_DIR)/antenna-cases/ant_bare.log
+	! python3 scripts/antenna_strict.py --gds $(CHECK_DIR)/antenna-cases/cases.gds --top ant_late \
+		--out $(CHECK_DIR)/antenna-cases/ant_late --threads 2 > $(CHECK_DIR)/antenna-cases/ant_late.log
+	grep -q "fail: Ant.b_Metal1 .* ratio 307.4 over 220" $(CHECK_DIR)/antenna-cases/ant_late.log
+	python3 scripts/antenna_strict.py --gds $(CHECK_DIR)/antenna-cases/cases.gds --top ant_early \
+		--out $(CHECK_DIR)/antenna-cases/ant_early --threads 2 > $(CHECK_DIR)/antenna-cases/ant_early.log
+	@echo "antenna_strict: the bare gate and the late diode fail, the early diode passes"
+
 include tools/checks.mk
 
 checks: scan-check flat-timing clock-arrival check-targets
