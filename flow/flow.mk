@@ -65,7 +65,8 @@ $(call pnr_results,hst_top)/1_2_yosys.v: $(PNR_SYNTH_TOP) $(PROJECT_DIR)/constra
 # detailed placement; then the placed DEF, the timing and region report, the picture and the check.
 define pnr_level_rules
 pnr-place-$(1): $(PNR_DIR)/$(1)/plan/plan.mk $(call pnr_results,$(1))/1_2_yosys.v $(2)
-	if [ $(PNR_DIR)/$(1)/plan/plan.stamp -nt $(call pnr_results,$(1))/2_1_floorplan.odb ]; then \
+	if [ $(PNR_DIR)/$(1)/plan/plan.stamp -nt $(call pnr_results,$(1))/2_1_floorplan.odb ] || \
+		{ [ -n "$(2)" ] && [ "$(2)" -nt $(call pnr_results,$(1))/2_1_floorplan.odb ]; }; then \
 		$$(call pnr_flow,$(1)) clean_floorplan clean_place; fi
 	$$(call pnr_flow,$(1)) place
 	$$(call pnr_flow,$(1)) 3_place.odb.def
