@@ -1,5 +1,8 @@
 include = "signoff/hst_top.limits.toml"
 design = "design.json"
+# The top is 6.7 mm2 with four lanes inside: its decks run with the kit's extra rules for over an
+# hour, so every tool's time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/synth/hst_top/synth.v"
