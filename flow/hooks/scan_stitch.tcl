@@ -2,7 +2,9 @@
 # Four chains, each over one quarter of the flops in x. A chain runs down the west half of its
 # quarter and back up the east half, so it starts and ends near the edge that holds its ports.
 # A synchronizer's first stage is always followed by its own second stage, so no chain ends on it
-# and its output feeds nothing else.
+# and its output feeds nothing else. Each chain ends on a flop of the core clock, the clock that
+# the scan_out ports are timed against in functional mode, so that no port is fed from another
+# clock domain.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 4
@@ -17,6 +19,31 @@ proc ::scan_first_stage { inst synchronizers } {
     }
   }
   return 0
+}
+
+# The clock port that reaches a net in functional mode: through buffers and inverters, a clock
+# gate's clock input, and a clock mux's A0 (test_mode low selects A0). Empty if none is found.
+proc ::scan_functional_clock { net depth } {
+  if { $net == "NULL" || $depth > 24 } { return "" }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "INPUT" } { return [$bterm getName] }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_mux2* $master] } {
+      set pin A0
+    } elseif { [string match sg13g2_*lgcp* $master] } {
+      set pin CLK
+    } elseif { [regexp {^sg13g2_(buf|inv|dlygate|clkbuf|clkinv)} $master] } {
+      set pin A
+    } else {
+      return ""
+    }
+    return [scan_functional_clock [[$inst findITerm $pin] getNet] [expr $depth + 1]]
+  }
+  return ""
 }
 
 proc ::scan_net { block iterm name } {
@@ -104,6 +131,31 @@ foreach chain $order_all {
   lappend ordered $new
 }
 
+# CHAIN ENDS
+# A chain whose last flop is not on the core clock takes the core-clock flop nearest its end as its
+# last, leaving synchronizer pairs together.
+set end_moves 0
+for { set k 0 } { $k < $chains } { incr k } {
+  set chain [lindex $ordered $k]
+  if { [scan_functional_clock [[[lindex $chain end] findITerm CLK] getNet] 0] eq "core_clk" } { continue }
+  set pick -1
+  for { set i [expr [llength $chain] - 1] } { $i >= 0 } { incr i -1 } {
+    set inst [lindex $chain $i]
+    if { [dict exists $moved [$inst getName]] || [dict exists $follower [$inst getName]] } { continue }
+    if { [scan_functional_clock [[$inst findITerm CLK] getNet] 0] eq "core_clk" } {
+      set pick $i
+      break
+    }
+  }
+  if { $pick < 0 } {
+    utl::error FLW 9145 "chain $k has no flop on core_clk to end on"
+  }
+  set inst [lindex $chain $pick]
+  lset ordered $k [concat [lreplace $chain $pick $pick] [list $inst]]
+  puts "scan: chain $k now ends on [$inst getName], moved from [expr [llength $chain] - 1 - $pick] places before the end"
+  incr end_moves
+}
+
 # STITCH
 for { set k 0 } { $k < $chains } { incr k } {
   set chain [lindex $ordered $k]
@@ -140,6 +192,10 @@ for { set k 0 } { $k < $chains } { incr k } {
   set last [lindex $chain end]
   if { [scan_first_stage $last $plan_synchronizers] } {
     utl::error FLW 9144 "chain $k ends on synchronizer stage [$last getName]"
+  }
+  set last_clock [scan_functional_clock [[$last findITerm CLK] getNet] 0]
+  if { $last_clock ne "core_clk" } {
+    utl::error FLW 9146 "chain $k ends on [$last getName], clocked by '$last_clock' in functional mode"
   }
   puts "scan: chain $k holds [llength $chain] flops, [[lindex $chain 0] getName] to [$last getName]"
 }
