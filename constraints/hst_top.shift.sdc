@@ -25,7 +25,25 @@ if {![info exists ::env(HST_SDC_VIEWS)] || !$::env(HST_SDC_VIEWS)} {
 set_load 0.010 [all_outputs]                         ;# pF
 
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival core_clk]
+# Port budgets count from the register nearest the mean clock arrival of the top's own registers. A
+# flat session, with the lanes' netlists linked in, would count the lanes' registers too: it names
+# the top's reference clock pins, found in a session with the lanes as views, in a file of clock
+# and pin pairs, HST_SDC_REFERENCES. HST_SDC_PRINT_REFERENCE prints the pins chosen.
+set hst_references {}
+if {[info exists ::env(HST_SDC_REFERENCES)]} {
+  set hst_stream [open $::env(HST_SDC_REFERENCES) r]
+  set hst_references [read $hst_stream]
+  close $hst_stream
+}
+if {[dict exists $hst_references core_clk]} {
+  set core_edge [list -clock core_clk -reference_pin [get_pins -quiet [dict get $hst_references core_clk]]]
+  if {[llength [lindex $core_edge 3]] != 1} { error "hst_sdc: no pin [dict get $hst_references core_clk]" }
+} else {
+  set core_edge [at_mean_arrival core_clk]
+}
+if {[info exists ::env(HST_SDC_PRINT_REFERENCE)] && [llength $core_edge] == 4} {
+  puts "hst_sdc: reference core_clk [get_full_name [lindex $core_edge 3]]"
+}
 
 # PORTS
 # The tester drives and samples every pin on the 20 MHz shift clock, so every port takes 45% of the

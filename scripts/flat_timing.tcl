@@ -97,6 +97,12 @@ foreach corner $::env(CHECK_CORNERS) {
       $mode $corner $check $worst $total $failing $count [join $crossing ", "]]
     if { $worst < 0 } {
       lappend failures [format "%s at %s: worst slack %.3f ns, %d endpoints" $check $corner $worst $failing]
+      # Every failing endpoint's worst path, for the fix.
+      puts $report "\n# $mode $corner $check, failing endpoints"
+      with_output_to_variable text { report_checks -path_delay $side -scenes $corner -slack_max 0 \
+        -group_path_count $failing -endpoint_path_count 1 -format full_clock_expanded -digits 3 \
+        -fields {fanout cap slew} }
+      puts $report $text
     }
   }
 }
