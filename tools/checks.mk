@@ -45,13 +45,30 @@ CHECK_TIMING_DIR ?= $(CHECK_DIR)/timing
 flat-timing-bad clock-arrival-bad: CHECK_TIMING_DIR = $(CHECK_DIR)/timing-bad
 
 # FLAT TIMING
-# Both modes are timed, and the second still runs when the first fails.
+# Both modes are timed, and the second still runs when the first fails. The top's port budgets
+# count from the reference registers that a session of the top with the lanes as views finds, so
+# that the lanes' registers don't move them (scripts/port_reference.tcl); the clocks that each
+# mode's SDC names must all be found.
+CHECK_REFERENCE_CLOCKS_func = core_clk ring_clk
+CHECK_REFERENCE_CLOCKS_shift = core_clk
 flat-timing: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	mkdir -p $(CHECK_TIMING_DIR)
 	@echo "flat-timing: $(CHECK_STAGE) netlists $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)"
 	status=0; \
 	for mode in func shift; do \
-		( $(call check_timing,flat,$$mode,scripts/flat_timing.tcl,$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_SPEFS_flat)) ) \
+		references=$(CHECK_TIMING_DIR)/hst_top.$$mode.references; rm -f $$references; \
+		( $(call check_timing,hst_top,$$mode,scripts/port_reference.tcl,$(CHECK_TOP_NETLIST),$(CHECK_SPEFS_hst_top)) ) \
+			&& sed -n 's/^hst_sdc: reference \([^ ]*\) \(.*\)$$/\1 {\2}/p' \
+				$(CHECK_TIMING_DIR)/hst_top.$$mode.port_reference.log > $$references \
+			|| { status=1; continue; }; \
+		for clock in $(CHECK_REFERENCE_CLOCKS_func); do \
+			if [ $$mode = func ] || [ $$clock = core_clk ]; then \
+				grep -q "^$$clock " $$references || { echo "flat_timing: FAIL $$mode no reference register for $$clock"; status=1; continue 2; }; \
+			fi; \
+		done; \
+		cat $$references; \
+		( HST_SDC_REFERENCES=$$references \
+		  $(call check_timing,flat,$$mode,scripts/flat_timing.tcl,$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_SPEFS_flat)) ) \
 			|| status=1; \
 	done; exit $$status
 
