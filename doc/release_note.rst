@@ -48,4 +48,4 @@ The dwell loop is counted from the edge that samples the last lane's shot-end ma
 Hand-off views
 --------------
 
-``make layout`` builds the lane's GDS, LEF abstract and Liberty views at slow, typical and fast (each corner written in a session of its own), the top's GDS, and each level's routed DEF, netlist and SPEF under ``build/pnr/``. The lane is signed off; the top is not yet (see the README).
+``make layout`` builds the lane's GDS, LEF abstract and Liberty views at slow, typical and fast (each corner written in a session of its own, from its own extraction with the capacitance of that corner's RC: 1.12, 1.0 and 0.88 times nominal), the top's GDS, and each level's routed DEF, netlist and SPEF under ``build/pnr/``. Both levels are signed off: the lane at 20:54 and the top at 22:12 (see the README).

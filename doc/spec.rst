@@ -104,7 +104,7 @@ Clocks, resets and test
 - A reset of one domain alone: a core reset clears the core, empties the queue, clears the banks and reloads the configuration from the ring without a frame, and the map keeps its contents. A ring reset returns the ring to its reset values and leaves the core running on its copy. The interface document gives each port's behaviour.
 - Clock gates are ``sg13g2_slgcp_1`` behind ``hst_clock_gate``, with ``scan_en`` on the test enable: filter, peak finder and divider outside a sweep, the idle buffer's channel registers, and the ring's shadow registers.
 - Test mode: with ``test_mode`` high a clock mux behind ``hst_clock_mux`` puts the ring registers on ``core_clk``, so every chain shifts on one clock without lockup latches, and the reset synchronizers pass the raw reset.
-- Full scan: flops are swapped for scan flops after the floorplan and stitched by location after global placement, four chains a lane and four in the top, 20 in all, on the west edge. No chain ends on a synchronizer's first stage.
+- Full scan: flops are swapped for scan flops after the floorplan and stitched by location after global placement, four chains a lane and four in the top, 20 in all, on the west edge. No chain ends on a synchronizer's first stage, and each ends on a ``core_clk`` flop, since functional mode times the ``scan_out`` ports against ``core_clk``.
 
 Floorplan
 ---------

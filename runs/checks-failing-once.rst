@@ -1,7 +1,7 @@
 Own checks on their bad inputs
 ==============================
 
-Run: each check's failing case at 19:36 on commit f9e43ba (the four-state case again at 19:50 after its patch was regenerated), the commands as the Makefile names them. CI runs the first four of these at every landing.
+Run: each check's failing case at 19:36 on commit f9e43ba (the four-state case again at 19:50 after its patch was regenerated; the strict antenna case at 21:47 on commit fde1536), the commands as the Makefile names them. CI runs the first four of these and antenna-strict-bad at every landing.
 
 Every check that the project writes was run once on a deliberate bad input and failed as it must:
 
@@ -20,6 +20,8 @@ clock-arrival-bad        a small lane with one flop clocked from a tie cell     
 check-targets-bad        a 3:1 outline with 60 um channels, a lane at 1.8% drop,    ``outline ratio 3.000:1 FAIL``, ``channel ... 59.84 um FAIL``,
                          a top report without an IR figure                          ``IR drop hst_lane VDD 1.80% FAIL``
 eqcheck-final-bad        the lane's routed netlist with one nand2 made a nor2       ``Verdict: NOT-EQUIVALENT (exit 1)``, naming that gate
+antenna-strict-bad       a gate on 80 um2 of Metal1 with no diode, and one whose    ``fail: Ant.b_Metal1 ... ratio 307.4 over 220.0`` for both;
+                         diode joins only on Metal2 (the kit's deck passes it)      the diode joined on Metal1 passes
 =======================  =========================================================  ===============================================================
 
 The four-state check's patch had stopped applying after the queue's RTL changed, and the target failed for that reason rather than on the check. The patch is regenerated, and CI now runs the bad cases so that a stale one shows at once.

@@ -1,17 +1,19 @@
 Flat timing across the levels
 =============================
 
-Run: ``make flat-timing`` at 20:10, on the final netlists and parasitics of the lane's whole run of 19:07 (layout of 19:00) and the top's run of 19:55 (layout of 19:52). Each lane instance read the lane's SPEF with ``-path``.
+Run: ``make checks`` at 23:00 on commit 3dbdbf3, on the final netlists and parasitics of the lane's whole run of 20:54 (layout of 19:49) and the top's whole run of 22:12 (layout of 22:10). Each lane instance read the lane's SPEF with ``-path``. The top's port budgets count from the reference registers that a session of the top with the lanes as views chose: ``u_dwell/word_carry[132]`` (core_clk) and ``u_segment/shift_bits[100]`` (ring_clk) in func, ``u_dwell/tested_separation[1]`` in shift.
 
 =============  ==========  ==========  ================================  ===========
 Mode, corner   Setup WNS   Hold WNS    Into / out of the lanes (worst)   Result
 =============  ==========  ==========  ================================  ===========
-func, slow     +0.350      +0.160      +1.295 / +0.865 (setup)           pass
-func, fast     +1.930      +0.042      +0.136 / +0.351 (hold)            pass
-shift, slow    +18.656     +0.249      +0.612 / +0.986 (hold)            pass
-shift, fast    +24.081     +0.036      +0.129 / +0.351 (hold)            pass
+func, slow     +0.783      +0.249      +0.947 / +1.275 (setup)           pass
+func, fast     +1.777      +0.041      +0.292 / +0.376 (hold)            pass
+shift, slow    +17.737     +0.263      +0.893 / +1.057 (hold)            pass
+shift, fast    +23.759     +0.033      +0.242 / +0.376 (hold)            pass
 =============  ==========  ==========  ================================  ===========
 
-The first run failed on 514 drivers without parasitics. They were the SRAMs' write-port outputs ``B_DOUT`` and two unused queue bits, which drive no input and so have nothing to annotate. The check now takes such outputs off and still fails on the one-net SPEF of its bad case (123,967 drivers).
+An earlier run at 22:17 on the same netlists failed hold at the top's inputs: ``mir_az[1]`` to ``u_region_map/pin_az[1]`` at -0.158 ns in shift at slow, and ten more endpoints on ``mir_az``, ``mir_el`` and ``pt_tready``, all within 0.16 ns. In a flat session the SDC's mean clock arrival took in the lanes' 12,108 registers, which arrive about 0.45 ns before the top's at slow, so the top's port budgets counted from a lane register. The top's own sign-off, with the lanes as views, counts them from a top register and passed those paths. The flat session now reads the references that a session of the top with the lanes as views chooses; the SDC errors if a named pin is not found, and flat timing fails if a clock's reference is missing (seen failing at 22:22, with a third clock named that the SDC does not print).
 
-Clock arrival at slow, flat (``make clock-arrival``): the top's registers have a mean of 2.964 ns and the lanes' registers 2.666 to 2.754 ns, so the lanes are clocked about 0.25 ns before the top's mean. The flat worst paths across the lane boundary keep at least 0.865 ns of setup and 0.129 ns of hold. The lane in this run is the layout of 19:00; the lane routed again at 19:49 differs only in its port buffers.
+The run of 20:10, on the top laid out at 19:52 and the lane's run of 19:07, passed with setup +0.350 ns and hold +0.036 ns. The first run of this check, before it, failed on 514 drivers without parasitics: the SRAMs' write-port outputs ``B_DOUT`` and two unused queue bits, which drive no input and so have nothing to annotate. The check takes such outputs off and still fails on the one-net SPEF of its bad case.
+
+Clock arrival at slow, flat (``make clock-arrival``, same run): the top's registers have a mean of 3.051 ns and the lanes' registers 2.576 to 2.613 ns, so the lanes are clocked about 0.45 ns before the top's mean at slow and about 0.2 ns at fast. The top's tree balances to the views' clock-tree path, which is longer than the mean of the lane's registers. The flat worst paths across the lane boundary keep at least 0.947 ns of setup and 0.242 ns of hold.

@@ -19,4 +19,10 @@ signoff 19:07          lane        whole sign-off         +0.972    0         +0
 signoff 19:55          top         whole, stopped in DRC    +0.147    0         +0.040    n/a       n/a         327,755       signoff-top-1
 flat 20:10             both        flat timing            +0.350    0         +0.036    n/a       n/a         n/a           flat-timing
 signoff 20:54          lane        signed off (PASS)      +0.972    0         +0.064    n/a       0           404,328       signoff-lane-3
+signoff 21:39          top         whole, stopped in DRC  n/a       n/a       n/a       n/a       n/a         327,755       signoff-top-2
+signoff 22:03          top         whole, stopped         n/a       n/a       n/a       n/a       n/a         n/a           signoff-top-2
+antenna 21:43          lane        strict antenna         n/a       n/a       n/a       n/a       0           n/a           antenna-strict
+signoff 22:12          top         signed off (PASS)      +0.832    0         +0.049    14        0           331,966       signoff-top-2
+antenna 22:12          top         strict antenna         n/a       n/a       n/a       n/a       0           n/a           antenna-strict
+flat 23:00             both        flat timing            +0.783    0         +0.033    n/a       n/a         n/a           flat-timing
 =====================  ==========  =====================  ========  ========  ========  ========  ==========  ============  ================================

@@ -28,3 +28,12 @@ Excerpt::
     SIGNOFF PASS hst_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 What changed since the second run: the crossings were listed with their schemes, the lane-level bench joined as an extra bench (mutants 22 to 26 of 30 over all modules), and the layout was routed again with the port-buffer fix. The IR figure is with the lane fed over all its TopMetal1 supply pins, which is how the top feeds it.
+
+Mutant survivors (the bars are met with the lane-level extra bench; by the design's own bench alone the run reports 73.3% over all modules and 85.0% of control, and the first is under the bar that binds at a release):
+
+- all 6: ``hst_bank_ctrl.sv:166``, channel 1's ``capture_stamp`` without its reset.
+- all 11: ``hst_clock_gate.sv:9``, a bank clock gate's scan enable stuck at 1.
+- all 13: ``hst_sync.sv:11``, the first stage of the ring's status-acknowledge synchronizer stuck at 0.
+- all 14: ``hst_reset_sync.sv:20``, the second stage of the core reset's synchronizer in the ring stuck at 1 in its test-mode bypass.
+- control 90: ``hst_peak_finder.sv:269``, the peak finder's ``done`` without its reset.
+
