@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import hst_model as hm
 from hst_model import (Idle, Shot, Cycle, Run, Profile, Seed, MirrorSet, MirrorPush, MirrorTiming,
-                       Tready, Ring, CoreReset, RingSync, Measure, NoteSameBin, End,
+                       Tready, Ring, CoreReset, RingSync, Measure, NoteSameBin, End, TestShift,
                        make_entry, region_of, MIN_DWELL)
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -456,11 +456,15 @@ def run_ring():
     b.ring()
     b.sync(200)
     b.idle(100)
+    # test mode last, since the ring then runs on core_clk until the end
+    b.add(TestShift(0x5EED1234))
+    b.idle(20)
     return b
 
 
 def run_reset_core():
-    """core reset alone: mid-sweep after two transfers, mid-shot after one, mirror in region 0"""
+    """core reset alone: mid-sweep after two transfers, mid-shot after one, mirror in region 0;
+    then the probes of reset_core_probes"""
     b = Builder("reset_core")
     entry = make_entry(3, 100, 16 * 4, 2)
     cfg = dict(enable=1, lanes_needed=2, timeout=30, peak_thr=[500] * 4)
@@ -518,7 +522,76 @@ def run_reset_core():
     b.ring()
     b.sync(200)
     b.idle(100)
+    reset_core_probes(b)
     return b
+
+
+def release_now(b, after, length=160):
+    """shots without stamps until the model shows a release decided after edge after"""
+    while True:
+        b.shot(length, mask=0)
+        found = releases_in(b.predict(), after)
+        if found:
+            return found[-1]["D"]
+
+
+def reset_core_probes(b):
+    """one entry in region 0 (SNR 80, separation 9, released by the second shot of a cell): cells
+    that hold only if the marker's own stamp is in the total and a bin that enters peak 2 with its
+    last stamp takes its count, a core reset in a stream of stamps to the second buffer after which
+    no lane is confident, and kept-peak lists built in different orders"""
+    b.ring(map_write=(0, make_entry(1, 2, 1280, 9)), lanes_needed=1)
+    b.sync(150)
+    after = b.now
+    release_now(b, after)
+    b.shot(700, mask=0)                        # settling shot
+
+    # SNR at equality: 10 x 2^15 == 1280 x 256, the last floor stamp in the marker's cycle
+    plans = [[(1200 + 40 * n, 10), (150 + 8 * n, 246, 1)] for n in range(4)]
+    assert all(snr_margin(p, 1280) == 0 and tracked(p)[0] - tracked(p)[1] == 9 for p in plans)
+    lane_runs(b, plans, markers=0xF)
+    release_now(b, b.now)
+    assert [c["n"] for c in b.predict().commands if c["step"]][-1] == 2
+    b.shot(700, mask=0)
+
+    # separation one short: bin C passes peak 2 (11) with its twelfth and last stamp
+    b.idle(90)
+    plans = [[(600 + 40 * n, 20), (900 + 40 * n, 11), (1300 + 40 * n, 12)] for n in range(4)]
+    assert all(tracked(p)[:2] == (20, 12) for p in plans)
+    lane_runs(b, plans, markers=0xF)
+    release_now(b, b.now)
+    assert [c["n"] for c in b.predict().commands if c["step"]][-1] == 2
+
+    # core reset while every lane counts a stamp a cycle into its second buffer
+    if b.predict().lanes[0].cur != 1:
+        b.shot(700, mask=0)
+        release_now(b, b.now)
+    assert b.predict().lanes[0].cur == 1
+    b.shot(700, mask=0)
+    lane_runs(b, [[(1000, 400)]] * 4)
+    b.add(CoreReset(20))
+    lane_runs(b, [[(1000, 24)]] * 4)
+    b.idle(700)
+    before = b.now
+    release_now(b, before)
+    assert [c["step"] for c in b.predict().commands if c["D"] >= before] == [0, 1]
+    b.shot(700, mask=0)
+
+    # kept peaks: eight spikes in every position of a sweep block, then two, then one; last, a
+    # peak that passes the first in one block (y 1,044 at bin 1000 over 504) and one in the
+    # next block that falls between them (720 at bin 1006)
+    cells = [[[(100 + 230 * i + 3 * n + i % 4, c) for i, c in enumerate(counts)] for n in range(4)]
+             for counts in ([8, 12, 7, 15, 9, 11, 20, 10], [9, 14], [11])]
+    cells.append([[(200, 7), (1000, 12), (1006, 10)]] * 4)
+    for plans in cells:
+        b.idle(90)
+        lane_runs(b, plans, markers=0xF)
+        release_now(b, b.now)
+        b.shot(700, mask=0)
+    b.idle(200)
+    b.ring()
+    b.sync(200)
+    b.idle(100)
 
 
 def run_reset_ring():
@@ -865,7 +938,7 @@ def big_fill_plans():
     snr = 5460
     shapes = {
         0: lambda p: [(1000 + i, p) for i in range(6)],                           # y[n+1] < y[n-1], both above 2^24
-        1: lambda p: [(50 + 300 * i, p - (0 if i == 0 else 3 * i)) for i in range(6)],  # six peaks above 2^22
+        1: lambda p: [(50 + 300 * i, p - 3 * (5 - i)) for i in range(6)],         # six peaks above 2^22, each new one largest
         2: lambda p: [(700 + i, p - 2 * i) for i in range(5)] + [(1700, p - 40)],  # rising edge above 2^24
         3: lambda p: [(300 + i, p - 5 * i) for i in range(3)] + [(1500 + i, p - 7 - i) for i in range(3)],
     }

@@ -315,6 +315,19 @@ class NoteSameBin(Op):
         return [(self.code << 56) | (self.release << 16) | self.spacing]
 
 
+class TestShift(Op):
+    """test mode: the ring on core_clk shifts a seeded bit pattern, checked at ring_sdo 208 shifts on"""
+    code = 0x14
+
+    def __init__(self, seed, checked=64):
+        assert seed != 0 and 0 < checked < 256
+        self.seed, self.checked = seed, checked
+        self.cycles = 2 + FRAME_BITS + checked + 1
+
+    def words(self):
+        return [(self.code << 56) | (self.checked << 40) | (self.seed << 8)]
+
+
 class End(Op):
     code = 0x30
 

@@ -26,6 +26,7 @@ module hst_tb;
   localparam logic [7:0] OP_RING = 8'h10;
   localparam logic [7:0] OP_CORE_RESET = 8'h12;
   localparam logic [7:0] OP_RING_SYNC = 8'h13;
+  localparam logic [7:0] OP_TEST_SHIFT = 8'h14;
   localparam logic [7:0] OP_MEASURE = 8'h20;
   localparam logic [7:0] OP_NOTE_SAME_BIN = 8'h21;
   localparam logic [7:0] OP_END = 8'h30;
@@ -55,13 +56,22 @@ module hst_tb;
   wire pt_tlast;
   logic pt_tready;
 
+  // ring driven from the core side in test mode
+  logic test_shift_on;
+  logic test_shift_en;
+  logic test_shift_sdi;
+  logic [511:0] test_shift_bits;
+  longint test_shift_from;       // edge that first samples test_mode high
+  int test_shift_checked;
+  int test_shift_seen;
+
   hst_top dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .ring_en(ring_en),
-    .ring_sdi(ring_sdi),
+    .ring_en(test_shift_on ? test_shift_en : ring_en),
+    .ring_sdi(test_shift_on ? test_shift_sdi : ring_sdi),
     .ring_sdo(ring_sdo),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -279,6 +289,13 @@ module hst_tb;
     ring_req_pc = 0;
     ring_busy = 1'b0;
     ring_last_event = 0;
+    test_shift_on = 1'b0;
+    test_shift_en = 1'b0;
+    test_shift_sdi = 1'b0;
+    test_shift_bits = '0;
+    test_shift_from = -1;
+    test_shift_checked = 0;
+    test_shift_seen = 0;
     for (int i = 0; i < PROG_WORDS; i++) prog[i] = '0;
     for (int i = 0; i <= MAX_COMMANDS; i++) cmds[i] = '0;
     for (int i = 0; i <= 2 * MAX_POINTS; i++) points[i] = '0;
@@ -348,6 +365,19 @@ module hst_tb;
     longint exp_e0;
     int rel;
     launch = edge_no - 1;
+
+    // TEST MODE SHIFT
+    // Shift s is made at edge test_shift_from + 1 + s, and after it ring_sdo shows the bit shifted in 208 shifts earlier.
+    if (test_shift_from >= 0) begin
+      longint s;
+      s = edge_no - test_shift_from - 2;
+      if (s >= 208 && s < 208 + test_shift_checked) begin
+        test_shift_seen = test_shift_seen + 1;
+        if (ring_sdo !== test_shift_bits[s - 208])
+          fail($sformatf("test mode: after shift %0d ring_sdo is %b, expected bit %0d shifted in, %b",
+                         s, ring_sdo, s - 208, test_shift_bits[s - 208]));
+      end
+    end
 
     // nothing is judged before the first core reset has acted
     core_quiet = (edge_no >= core_reset_from + 1) && (edge_no <= core_reset_until + 2);
@@ -545,6 +575,18 @@ module hst_tb;
                            p, (ring_req || ring_busy) ? "busy" : "idle", ring_last_event));
           pc = pc + 1;
         end
+        OP_TEST_SHIFT: begin
+          cur_op = pc;
+          test_shift_checked = int'(w[47:40]);
+          op_left = 2 + 208 + test_shift_checked + 1;
+          op_cycle = 0;
+          r = w[39:8];
+          for (int i = 0; i < 512; i++) begin
+            r = xorshift32(r);
+            test_shift_bits[i] = r[0];
+          end
+          pc = pc + 1;
+        end
         OP_MEASURE: begin
           measure = w[0];
           pc = pc + 1;
@@ -614,6 +656,17 @@ module hst_tb;
           v[n] = w[13 * n + 12];
           e[n] = w[13 * n + 11];
           b[n] = w[13 * n +: 11];
+        end
+      end else if (w[63:56] == OP_TEST_SHIFT) begin
+        // Test mode, a capture and then a shift every cycle. ring_en stays high to the end, so no update follows.
+        if (op_cycle == 0) begin
+          test_mode <= 1'b1;
+          test_shift_on <= 1'b1;
+          test_shift_en <= 1'b0;
+          test_shift_from = p;
+        end else begin
+          test_shift_en <= 1'b1;
+          if (op_cycle >= 2) test_shift_sdi <= test_shift_bits[op_cycle - 2];
         end
       end
       op_cycle = op_cycle + 1;
@@ -815,6 +868,11 @@ module hst_tb;
       end
       if (best_spacing > 0) $display("FIGURE same_bin_cycles %0d", best_spacing);
       else fail("no same-bin probe was seen counted");
+    end
+    if (test_shift_from >= 0) begin
+      if (test_shift_seen != test_shift_checked)
+        fail($sformatf("test mode: %0d of %0d shifted bits seen", test_shift_seen, test_shift_checked));
+      $display("CHECKED test mode shift, %0d bits through the ring", test_shift_seen);
     end
     if (test_name == "dwell") begin
       if (loop_count > 0) begin
