@@ -1,7 +1,7 @@
 Flat timing across the levels
 =============================
 
-Run: ``make checks`` at 23:00 on commit 3dbdbf3, on the final netlists and parasitics of the lane's whole run of 20:54 (layout of 19:49) and the top's whole run of 22:12 (layout of 22:10). Each lane instance read the lane's SPEF with ``-path``. The top's port budgets count from the reference registers that a session of the top with the lanes as views chose: ``u_dwell/word_carry[132]`` (core_clk) and ``u_segment/shift_bits[100]`` (ring_clk) in func, ``u_dwell/tested_separation[1]`` in shift.
+Run: ``make checks`` at 23:00 on commit 3dbdbf3, on the final netlists and parasitics of the lane's whole run of 20:54 (layout of 19:49) and the top's whole run of 22:12 (layout of 22:10). Each lane instance read the lane's SPEF with ``-path``. ``make checks`` at 01:04, on the outputs of the whole runs of 23:51 (lane) and 00:17 (top) on the same layouts, gave the same figures. The top's port budgets count from the reference registers that a session of the top with the lanes as views chose: ``u_dwell/word_carry[132]`` (core_clk) and ``u_segment/shift_bits[100]`` (ring_clk) in func, ``u_dwell/tested_separation[1]`` in shift.
 
 =============  ==========  ==========  ================================  ===========
 Mode, corner   Setup WNS   Hold WNS    Into / out of the lanes (worst)   Result

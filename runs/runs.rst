@@ -25,4 +25,6 @@ antenna 21:43          lane        strict antenna         n/a       n/a       n/
 signoff 22:12          top         signed off (PASS)      +0.832    0         +0.049    14        0           331,966       signoff-top-2
 antenna 22:12          top         strict antenna         n/a       n/a       n/a       n/a       0           n/a           antenna-strict
 flat 23:00             both        flat timing            +0.783    0         +0.033    n/a       n/a         n/a           flat-timing
+signoff 23:51          lane        signed off (PASS)      +0.972    0         +0.064    n/a       0           404,328       signoff-lane-4
+signoff 00:17          top         signed off (PASS)      +0.832    0         +0.049    14        0           331,966       signoff-top-3
 =====================  ==========  =====================  ========  ========  ========  ========  ==========  ============  ================================
