@@ -58,7 +58,7 @@ check-flow-bad:
 	@grep 'check_flow: FAIL' build/ci/flow-bad.log
 
 # CONTINUOUS INTEGRATION
-# The bench at both levels, then the flow at full size as far as it goes, the gates on its layout,
+# The bench, coverage and mutants at both levels, then the flow at full size as far as it goes, the gates on its layout,
 # equivalence, the early sign-off of each placed level, and the four-state reset check.
 .PHONY: ci ci-function ci-flow ci-early ci-bad check-withdrawn-bad
 ci: ci-function ci-flow ci-early ci-bad
@@ -76,8 +76,8 @@ check-withdrawn-bad:
 	! python3 scripts/check_withdrawn.py tests/cases/withdrawn_shape.lef
 
 ci-function: macros
-	signoff run signoff/hst_lane.toml --only lock,design,bench,mutants --out build/ci/signoff-hst_lane
-	signoff run signoff/hst_top.toml --only lock,design,bench,mutants --out build/ci/signoff-hst_top
+	signoff run signoff/hst_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-hst_lane
+	signoff run signoff/hst_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-hst_top
 
 ci-flow: macros
 	$(MAKE) --no-print-directory synth
