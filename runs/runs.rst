@@ -20,11 +20,15 @@ signoff 19:55          top         whole, stopped in DRC    +0.147    0         
 flat 20:10             both        flat timing            +0.350    0         +0.036    n/a       n/a         n/a           flat-timing
 signoff 20:54          lane        signed off (PASS)      +0.972    0         +0.064    n/a       0           404,328       signoff-lane-3
 signoff 21:39          top         whole, stopped in DRC  n/a       n/a       n/a       n/a       n/a         327,755       signoff-top-2
+route 22:01            top         GDS, corner-RC views   +0.730    0         +0.114    n/a       n/a         n/a           route-second
 signoff 22:03          top         whole, stopped         n/a       n/a       n/a       n/a       n/a         n/a           signoff-top-2
+route 22:10            top         GDS, chain ends        +0.811    0         +0.066    14        0           n/a           route-second
 antenna 21:43          lane        strict antenna         n/a       n/a       n/a       n/a       0           n/a           antenna-strict
 signoff 22:12          top         signed off (PASS)      +0.832    0         +0.049    14        0           331,966       signoff-top-2
 antenna 22:12          top         strict antenna         n/a       n/a       n/a       n/a       0           n/a           antenna-strict
+flat 22:17             both        flat timing (failed)   +0.852    0         -0.158    n/a       n/a         n/a           flat-timing
 flat 23:00             both        flat timing            +0.783    0         +0.033    n/a       n/a         n/a           flat-timing
+mutants 23:47          both        bench, mutants         n/a       n/a       n/a       n/a       n/a         n/a           signoff-top-3
 signoff 23:51          lane        signed off (PASS)      +0.972    0         +0.064    n/a       0           404,328       signoff-lane-4
 signoff 00:17          top         signed off (PASS)      +0.832    0         +0.049    14        0           331,966       signoff-top-3
 =====================  ==========  =====================  ========  ========  ========  ========  ==========  ============  ================================
