@@ -17,7 +17,7 @@ Each buffer's even words go to bank 0 and its odd words to bank 1 (bin b at half
 Macros in the final netlists
 ----------------------------
 
-Counted in the netlists that sign-off wrote from the routed layouts (lane run of 20:54, top run of 19:55):
+Counted in the netlists that sign-off wrote from the routed layouts (lane run of 2026-12-20 20:54, top run of 2026-12-20 19:55):
 
 ==========================================  ==========  ==========  =====================  ========
 Shape                                       Per lane    Top level   Whole block            Size (um)
@@ -33,7 +33,7 @@ The build assembles the SRAM views from the PDK without the withdrawn macro, and
 Measured latencies
 ------------------
 
-From the top-level testbench, in the top's sign-off bench check of 19:55 (all runs):
+From the top-level testbench, in the top's sign-off bench check of 2026-12-20 19:55 (all runs):
 
 ==========================  ============  ==================
 Figure                      Measured      Specification
@@ -48,4 +48,4 @@ The dwell loop is counted from the edge that samples the last lane's shot-end ma
 Hand-off views
 --------------
 
-``make layout`` builds the lane's GDS, LEF abstract and Liberty views at slow, typical and fast (each corner written in a session of its own, from its own extraction with the capacitance of that corner's RC: 1.12, 1.0 and 0.88 times nominal), the top's GDS, and each level's routed DEF, netlist and SPEF under ``build/pnr/``. Both levels are signed off: the lane at 20:54 and the top at 22:12 (see the README).
+``make layout`` builds the lane's GDS, LEF abstract and Liberty views at slow, typical and fast (each corner written in a session of its own, from its own extraction with the capacitance of that corner's RC: 1.12, 1.0 and 0.88 times nominal), the top's GDS, and each level's routed DEF, netlist and SPEF under ``build/pnr/``. Both levels are signed off: the lane at 2026-12-20 20:54 and the top at 2026-12-20 22:12 (see the README).

@@ -120,7 +120,7 @@ Utilization is placed standard-cell area, with scan flops, before clock tree and
 
 Lane area. The four macros take 4 x 685.5 x 219.8 = 602,700 um2 of the lane's 1,340,000 um2. At 62% of the rest, less halos, the lane holds about 0.44 mm2 of cells, which fits the estimate of 27,000 cells. Each region gets its own utilization from the trial netlist's area by unit (R9), and the floorplan check reports it.
 
-Outline at RTL freeze. The trial netlist placed the lane at 58.25% at the start: 368,661 um2 of cells with scan flops over 632,942 um2 of free area (floorplan plan of the layout built at 18:58 from the netlists of commit 24c0b02). At the planned 62% the lane needs 368,661 / 0.62 = 594,615 um2, 38,327 um2 less. The macro column and the bands keep the lane's height of 1,338.12 um (1,330.56 um of core), so the east strip narrows by 38,327 / 1,330.56 = 28.8 um, and the lane becomes 971.04 um wide on the 0.48 um track pitch. The outline is then 2 x 20.16 + 4 x 971.04 + 3 x 39.84 = 4,044.00 um by 1,664 um, 6,729,216 um2 (2.43:1). We keep the planned 4,160 x 1,664 um outline until the freeze is agreed, since it also holds the margin that repair and the tree take (the lane placed at 63.1%).
+Outline at RTL freeze. The trial netlist placed the lane at 58.25% at the start: 368,661 um2 of cells with scan flops over 632,942 um2 of free area (floorplan plan of the layout built at 2026-12-20 18:58 from the netlists of commit 24c0b02). At the planned 62% the lane needs 368,661 / 0.62 = 594,615 um2, 38,327 um2 less. The macro column and the bands keep the lane's height of 1,338.12 um (1,330.56 um of core), so the east strip narrows by 38,327 / 1,330.56 = 28.8 um, and the lane becomes 971.04 um wide on the 0.48 um track pitch. The outline is then 2 x 20.16 + 4 x 971.04 + 3 x 39.84 = 4,044.00 um by 1,664 um, 6,729,216 um2 (2.43:1). We keep the planned 4,160 x 1,664 um outline until the freeze is agreed, since it also holds the margin that repair and the tree take (the lane placed at 63.1%).
 
 Pins. ``tdc_*`` on the lane's south edge and everything else on its north edge. At the top: ``tdcN_*`` south under lane N, ``mir_*`` east, ``pt_*`` north by the queue, ring, clock, reset, scan and ``test_mode`` west.
 

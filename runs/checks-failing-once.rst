@@ -1,7 +1,7 @@
 Own checks on their bad inputs
 ==============================
 
-Run: each check's failing case at 19:36 on commit f9e43ba (the four-state case again at 19:50 after its patch was regenerated; the strict antenna case at 21:47 on commit fde1536), the commands as the Makefile names them. CI runs the first four of these and antenna-strict-bad at every landing.
+Run: each check's failing case at 2026-12-20 19:36 on commit f9e43ba (the four-state case again at 2026-12-20 19:50 after its patch was regenerated; the strict antenna case at 2026-12-20 21:47 on commit fde1536), the commands as the Makefile names them. CI runs the first four of these and antenna-strict-bad at every landing.
 
 Every check that the project writes was run once on a deliberate bad input and failed as it must:
 

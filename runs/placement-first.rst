@@ -1,7 +1,7 @@
 First placement of both levels
 ==============================
 
-Run: ``make layout PNR_THREADS=4`` on the netlists synthesized at 17:21 (the RTL between commits c22b74f and 24c0b02), placement only. Figures from ``build/pnr/<level>/placed.rpt``, the global-route check and ``scripts/check_floorplan.py``.
+Run: ``make layout PNR_THREADS=4`` on the netlists synthesized at 2026-12-20 17:21 (the RTL between commits c22b74f and 24c0b02), placement only. Figures from ``build/pnr/<level>/placed.rpt``, the global-route check and ``scripts/check_floorplan.py``.
 
 Both levels were placed at full size on the planned floorplan: outline 4,160 x 1,664 um (2.5:1, 6.92 mm2), lanes 999.84 x 1,338.12 um at a pitch of 1,039.68 um with 39.84 um channels, lanes' pins on the top's routing tracks.
 

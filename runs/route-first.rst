@@ -1,7 +1,7 @@
 First clock tree and routing of both levels
 ===========================================
 
-Run: ``make layout PNR_THREADS=8`` at about 18:40 with the flow of commit 4b2d4b6 (netlists of 24c0b02), to GDS and the lane's views at both levels, about five minutes. Figures from ``build/pnr/<level>/final.rpt`` and ``congestion.rpt``, and from the sign-off runs named.
+Run: ``make layout PNR_THREADS=8`` at about 2026-12-20 18:40 with the flow of commit 4b2d4b6 (netlists of 24c0b02), to GDS and the lane's views at both levels, about five minutes. Figures from ``build/pnr/<level>/final.rpt`` and ``congestion.rpt``, and from the sign-off runs named.
 
 =================================================  ==================  ==================
 Figure                                             Lane                Top

@@ -3,32 +3,32 @@ Runs
 
 One row per run that decided something. Slack in ns at the slow corner (setup) and the fast corner (hold); overflow in global-route tracks; area is standard-cell area.
 
-=====================  ==========  =====================  ========  ========  ========  ========  ==========  ============  ================================
-Run                    Level       Stage reached          WNS       TNS       Hold      Overflow  DRC         Area (um2)    Record
-=====================  ==========  =====================  ========  ========  ========  ========  ==========  ============  ================================
-synth c22b74f          lane        synthesis              -0.802    n/a       n/a       n/a       n/a         287,196       rtl-long-paths
-synth c22b74f          top         synthesis              -0.735    n/a       n/a       n/a       n/a         248,135       rtl-long-paths
-synth 24c0b02          lane        synthesis              +0.350    0         n/a       n/a       n/a         323,847       synthesis-trial
-synth 24c0b02          top         synthesis              +0.423    0         n/a       n/a       n/a         252,591       synthesis-trial
-place 17:21            lane        placement              -0.059    -0.059    -0.455    11        n/a         n/a           placement-first
-place 17:21            top         placement              +0.246    0         -0.632    9         n/a         n/a           placement-first
-route 18:40            lane        GDS and views          +0.972    0         +0.064    12        0           404,328       route-first
-route 18:40            top         GDS                    +0.147    0         +0.040    11        0           327,755       route-first
-signoff 18:19          lane        whole sign-off         +1.186    0         +0.061    n/a       0           405,809       signoff-lane-1
-signoff 19:07          lane        whole sign-off         +0.972    0         +0.064    n/a       0           404,328       signoff-lane-2
-signoff 19:55          top         whole, stopped in DRC    +0.147    0         +0.040    n/a       n/a         327,755       signoff-top-1
-flat 20:10             both        flat timing            +0.350    0         +0.036    n/a       n/a         n/a           flat-timing
-signoff 20:54          lane        signed off (PASS)      +0.972    0         +0.064    n/a       0           404,328       signoff-lane-3
-signoff 21:39          top         whole, stopped in DRC  n/a       n/a       n/a       n/a       n/a         327,755       signoff-top-2
-route 22:01            top         GDS, corner-RC views   +0.730    0         +0.114    n/a       n/a         n/a           route-second
-signoff 22:03          top         whole, stopped         n/a       n/a       n/a       n/a       n/a         n/a           signoff-top-2
-route 22:10            top         GDS, chain ends        +0.811    0         +0.066    14        0           n/a           route-second
-antenna 21:43          lane        strict antenna         n/a       n/a       n/a       n/a       0           n/a           antenna-strict
-signoff 22:12          top         signed off (PASS)      +0.832    0         +0.049    14        0           331,966       signoff-top-2
-antenna 22:12          top         strict antenna         n/a       n/a       n/a       n/a       0           n/a           antenna-strict
-flat 22:17             both        flat timing (failed)   +0.852    0         -0.158    n/a       n/a         n/a           flat-timing
-flat 23:00             both        flat timing            +0.783    0         +0.033    n/a       n/a         n/a           flat-timing
-mutants 23:47          both        bench, mutants         n/a       n/a       n/a       n/a       n/a         n/a           signoff-top-3
-signoff 23:51          lane        signed off (PASS)      +0.972    0         +0.064    n/a       0           404,328       signoff-lane-4
-signoff 00:17          top         signed off (PASS)      +0.832    0         +0.049    14        0           331,966       signoff-top-3
-=====================  ==========  =====================  ========  ========  ========  ========  ==========  ============  ================================
+=========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
+Run                        Level       Stage reached           WNS       TNS       Hold      Overflow   DRC         Area (um2)    Record
+=========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
+synth c22b74f              lane        synthesis               -0.802    n/a       n/a       n/a        n/a         287,196       rtl-long-paths
+synth c22b74f              top         synthesis               -0.735    n/a       n/a       n/a        n/a         248,135       rtl-long-paths
+synth 24c0b02              lane        synthesis               +0.350    0         n/a       n/a        n/a         323,847       synthesis-trial
+synth 24c0b02              top         synthesis               +0.423    0         n/a       n/a        n/a         252,591       synthesis-trial
+place 2026-12-20 17:21     lane        placement               -0.059    -0.059    -0.455    11         n/a         n/a           placement-first
+place 2026-12-20 17:21     top         placement               +0.246    0         -0.632    9          n/a         n/a           placement-first
+route 2026-12-20 18:40     lane        GDS and views           +0.972    0         +0.064    12         0           404,328       route-first
+route 2026-12-20 18:40     top         GDS                     +0.147    0         +0.040    11         0           327,755       route-first
+signoff 2026-12-20 18:19   lane        whole sign-off          +1.186    0         +0.061    n/a        0           405,809       signoff-lane-1
+signoff 2026-12-20 19:07   lane        whole sign-off          +0.972    0         +0.064    n/a        0           404,328       signoff-lane-2
+signoff 2026-12-20 19:55   top         whole, stopped in DRC   +0.147    0         +0.040    n/a        n/a         327,755       signoff-top-1
+flat 2026-12-20 20:10      both        flat timing             +0.350    0         +0.036    n/a        n/a         n/a           flat-timing
+signoff 2026-12-20 20:54   lane        signed off (PASS)       +0.972    0         +0.064    n/a        0           404,328       signoff-lane-3
+signoff 2026-12-20 21:39   top         whole, stopped in DRC   n/a       n/a       n/a       n/a        n/a         327,755       signoff-top-2
+route 2026-12-20 22:01     top         GDS, corner-RC views    +0.730    0         +0.114    n/a        n/a         n/a           route-second
+signoff 2026-12-20 22:03   top         whole, stopped          n/a       n/a       n/a       n/a        n/a         n/a           signoff-top-2
+route 2026-12-20 22:10     top         GDS, chain ends         +0.811    0         +0.066    14         0           n/a           route-second
+antenna 2026-12-20 21:43   lane        strict antenna          n/a       n/a       n/a       n/a        0           n/a           antenna-strict
+signoff 2026-12-20 22:12   top         signed off (PASS)       +0.832    0         +0.049    14         0           331,966       signoff-top-2
+antenna 2026-12-20 22:12   top         strict antenna          n/a       n/a       n/a       n/a        0           n/a           antenna-strict
+flat 2026-12-20 22:17      both        flat timing (failed)    +0.852    0         -0.158    n/a        n/a         n/a           flat-timing
+flat 2026-12-20 23:00      both        flat timing             +0.783    0         +0.033    n/a        n/a         n/a           flat-timing
+mutants 2026-12-20 23:47   both        bench, mutants          n/a       n/a       n/a       n/a        n/a         n/a           signoff-top-3
+signoff 2026-12-20 23:51   lane        signed off (PASS)       +0.972    0         +0.064    n/a        0           404,328       signoff-lane-4
+signoff 2026-12-21 00:17   top         signed off (PASS)       +0.832    0         +0.049    14         0           331,966       signoff-top-3
+=========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============

@@ -1,7 +1,7 @@
 First whole sign-off of the lane
 ================================
 
-Run: ``signoff run signoff/hst_lane.toml`` at 18:19 on the lane routed by the flow at that time (netlist from commit 24c0b02; the filter's rewrite at 6ee0965 gives a byte-identical netlist). About 25 minutes, most of it DRC.
+Run: ``signoff run signoff/hst_lane.toml`` at 2026-12-20 18:19 on the lane routed by the flow at that time (netlist from commit 24c0b02; the filter's rewrite at 6ee0965 gives a byte-identical netlist). About 25 minutes, most of it DRC.
 
 What passed: lock, design, size, placement, grid, antenna, macros, electrical, corners, slack, constrained, exceptions, clocks, sdc, routing, lvs and drc. Timing at sign-off with extracted parasitics:
 

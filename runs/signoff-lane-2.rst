@@ -1,7 +1,7 @@
 Second whole sign-off of the lane
 =================================
 
-Run: ``signoff run signoff/hst_lane.toml --record`` at 19:07, on the lane routed at 19:00 from commit f859158 (scan-enable tree named apart), about 25 minutes. It wrote ``runs/signoff.csv`` for the lane.
+Run: ``signoff run signoff/hst_lane.toml --record`` at 2026-12-20 19:07, on the lane routed at 2026-12-20 19:00 from commit f859158 (scan-enable tree named apart), about 25 minutes. It wrote ``runs/signoff.csv`` for the lane.
 
 26 checks passed, among them bench, coverage, gatesim (RTL and both netlists, random and all-ones starts), equiv, rtl, structure, parasitics, slack, clocks, electrical, power, ir, routing, lvs and drc. Two failed:
 
@@ -31,4 +31,4 @@ Excerpt::
             fail unlisted/func: 37 crossings with no [[crossing]] entry: ...
     FAIL  mutants      1 of 2 items passed, 529 s
 
-The lane was routed again at 19:49 after a fix to the port-buffer hook (below, in the top's record); equivalence of that layout with the RTL was proved by ``make eqcheck-final``, but the whole run was not repeated on it.
+The lane was routed again at 2026-12-20 19:49 after a fix to the port-buffer hook (below, in the top's record); equivalence of that layout with the RTL was proved by ``make eqcheck-final``, but the whole run was not repeated on it.

@@ -1,7 +1,7 @@
 Lane signed off
 ===============
 
-Run: ``signoff run signoff/hst_lane.toml --record`` at 20:54 on the lane routed at 19:49 (commit 1003c32's flow, port buffers kept on their ports' nets), with the configuration of commit 5922ab4 (crossings listed, the lane-level bench as an extra bench). About 27 minutes, half of it DRC.
+Run: ``signoff run signoff/hst_lane.toml --record`` at 2026-12-20 20:54 on the lane routed at 2026-12-20 19:49 (commit 1003c32's flow, port buffers kept on their ports' nets), with the configuration of commit 5922ab4 (crossings listed, the lane-level bench as an extra bench). About 27 minutes, half of it DRC.
 
 Verdict: ``SIGNOFF PASS hst_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record``.
 

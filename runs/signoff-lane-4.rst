@@ -1,9 +1,9 @@
 Lane signed off again with the stronger bench
 =============================================
 
-Run: ``signoff run signoff/hst_lane.toml --record`` at 23:51 on the lane routed at 19:49, with the bench of commit f4cf1e7. About 25 minutes, 17 of them DRC.
+Run: ``signoff run signoff/hst_lane.toml --record`` at 2026-12-20 23:51 on the lane routed at 2026-12-20 19:49, with the bench of commit f4cf1e7. About 25 minutes, 17 of them DRC.
 
-Verdict: ``SIGNOFF PASS hst_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record``. Every figure equals the run of 20:54 (runs/signoff-lane-3.rst): setup +0.972 ns, hold +0.064 ns, skew 0.205 ns, port skew 0.062 ns, power 20.09 mW, IR drop 0.022%, DRC 0, coverage 99.3% of lines and 98.7% of branches.
+Verdict: ``SIGNOFF PASS hst_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record``. Every figure equals the run of 2026-12-20 20:54 (runs/signoff-lane-3.rst): setup +0.972 ns, hold +0.064 ns, skew 0.205 ns, port skew 0.062 ns, power 20.09 mW, IR drop 0.022%, DRC 0, coverage 99.3% of lines and 98.7% of branches.
 
 Excerpt::
 

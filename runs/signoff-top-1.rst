@@ -1,7 +1,7 @@
 Whole sign-off of the top
 =========================
 
-Runs: ``signoff run signoff/hst_top.toml`` with every check but DRC at 19:35 on the top routed at 19:03, then the whole run with ``--record`` at 19:55 on the top routed at 19:52 (commit 1003c32), stopped in DRC at 20:53.
+Runs: ``signoff run signoff/hst_top.toml`` with every check but DRC at 2026-12-20 19:35 on the top routed at 2026-12-20 19:03, then the whole run with ``--record`` at 2026-12-20 19:55 on the top routed at 2026-12-20 19:52 (commit 1003c32), stopped in DRC at 2026-12-20 20:53.
 
 The first run passed 25 checks and failed equiv, rtl, structure and levels. Three outputs, ``pt_tdata[63:61]``, showed a loop and two drivers in the netlist written from the layout. The port-buffer hook had moved each port to a new net and left the tie-driven net with the port's name, so the netlist writer joined them. The hook now moves the driver instead and keeps the port on its own net. It also clears and restores ``dont_touch`` on a driver that an earlier step held, which stopped the first retry (ODB-0370). The three bits are zero by the interface, and are listed as allowed constant outputs.
 

@@ -1,7 +1,7 @@
 Top signed off
 ==============
 
-Run: ``signoff run signoff/hst_top.toml --record`` at 22:12 on the top routed at 22:10 (flow of commit 1a9a8ba, lane views of 22:01 at each corner's RC), with the lane's passing run of 20:54. About 46 minutes, 29 of them DRC with the kit's extra rules.
+Run: ``signoff run signoff/hst_top.toml --record`` at 2026-12-20 22:12 on the top routed at 2026-12-20 22:10 (flow of commit 1a9a8ba, lane views of 2026-12-20 22:01 at each corner's RC), with the lane's passing run of 2026-12-20 20:54. About 46 minutes, 29 of them DRC with the kit's extra rules.
 
 Verdict: ``SIGNOFF PASS hst_top: 30 passed; not applicable: frozen, rebuilt, faults, record``.
 
@@ -36,8 +36,8 @@ Excerpt::
 
 Runs stopped on the way:
 
-- 21:39, on the top of 19:52. Every check up to LVS passed, levels and LVS inside the lane included, now that the lane's own run passes. We stopped it in DRC after 10 minutes, since the lane's views were to be written at each corner's RC and the top laid out again on them.
-- 22:03, on the top laid out again on the new views. ``crossings`` failed: ``u_segment.status_ring[94] (ring_clk) to scan_out[2] (core_clk)``. Placement had moved a ring_clk flop to the end of chain 2, and functional mode times ``scan_out`` against core_clk. The stitcher now ends every chain on a core_clk flop (chain 2 ends on ``u_segment/status_hold[93]``), and a chain that can't stops the flow. We stopped the run and laid the top out again; the lane's chains needed no move and its routed DEF is unchanged.
+- 2026-12-20 21:39, on the top of 2026-12-20 19:52. Every check up to LVS passed, levels and LVS inside the lane included, now that the lane's own run passes. We stopped it in DRC after 10 minutes, since the lane's views were to be written at each corner's RC and the top laid out again on them.
+- 2026-12-20 22:03, on the top laid out again on the new views. ``crossings`` failed: ``u_segment.status_ring[94] (ring_clk) to scan_out[2] (core_clk)``. Placement had moved a ring_clk flop to the end of chain 2, and functional mode times ``scan_out`` against core_clk. The stitcher now ends every chain on a core_clk flop (chain 2 ends on ``u_segment/status_hold[93]``), and a chain that can't stops the flow. We stopped the run and laid the top out again; the lane's chains needed no move and its routed DEF is unchanged.
 
 Mutant survivors in the passing run (the bars are met; each stands as a listed weakness of the bench):
 
@@ -46,4 +46,4 @@ Mutant survivors in the passing run (the bars are met; each stands as a listed w
 - all 18: ``hst_clock_gate.sv:9``, a clock gate's scan enable inverted: scan mode again.
 - control 94, 103, 110: the peak finder's rank compare stuck at 1, the tracker's ``above_second`` stuck at 0, and the centroid's ``index`` without its reset.
 
-IR drop was computed with the top fed over its 28 TopMetal2 pin shapes a rail, that is, by the chip's grid over the block's straps. No bump or pad plan was given; with lane and top together the drop is 0.09% against 3% (``make check-targets``, 23:00).
+IR drop was computed with the top fed over its 28 TopMetal2 pin shapes a rail, that is, by the chip's grid over the block's straps. No bump or pad plan was given; with lane and top together the drop is 0.09% against 3% (``make check-targets``, 2026-12-20 23:00).
