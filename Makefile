@@ -30,7 +30,7 @@ signoff:
 	status=0; \
 	signoff run signoff/hst_lane.toml || status=1; \
 	signoff run signoff/hst_top.toml || status=1; \
-	for target in eqcheck-final checks xcheck antenna-strict; do \
+	for target in equivalence-final checks xcheck antenna-strict; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -81,9 +81,9 @@ ci-function: macros
 
 ci-flow: macros
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory eqcheck-final
+	$(MAKE) --no-print-directory equivalence-final
 	$(MAKE) --no-print-directory check-flow
 	$(MAKE) --no-print-directory check-withdrawn
 	$(MAKE) --no-print-directory xcheck

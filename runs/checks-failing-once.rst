@@ -19,7 +19,7 @@ flat-timing-bad          a lane SPEF that covers one net                        
 clock-arrival-bad        a small lane with one flop clocked from a tie cell         ``FAIL hst_lane func flop1_1/CLK is reached by no clock``
 check-targets-bad        a 3:1 outline with 60 um channels, a lane at 1.8% drop,    ``outline ratio 3.000:1 FAIL``, ``channel ... 59.84 um FAIL``,
                          a top report without an IR figure                          ``IR drop hst_lane VDD 1.80% FAIL``
-eqcheck-final-bad        the lane's routed netlist with one nand2 made a nor2       ``Verdict: NOT-EQUIVALENT (exit 1)``, naming that gate
+equivalence-final-bad    the lane's routed netlist with one nand2 made a nor2       ``Verdict: NOT-EQUIVALENT (exit 1)``, naming that gate
 antenna-strict-bad       a gate on 80 um2 of Metal1 with no diode, and one whose    ``fail: Ant.b_Metal1 ... ratio 307.4 over 220.0`` for both;
                          diode joins only on Metal2 (the kit's deck passes it)      the diode joined on Metal1 passes
 =======================  =========================================================  ===============================================================

@@ -31,4 +31,4 @@ Excerpt::
             fail unlisted/func: 37 crossings with no [[crossing]] entry: ...
     FAIL  mutants      1 of 2 items passed, 529 s
 
-The lane was routed again at 2026-12-20 19:49 after a fix to the port-buffer hook (below, in the top's record); equivalence of that layout with the RTL was proved by ``make eqcheck-final``, but the whole run was not repeated on it.
+The lane was routed again at 2026-12-20 19:49 after a fix to the port-buffer hook (below, in the top's record); equivalence of that layout with the RTL was proved by the equivalence check (``make equivalence-final``), but the whole run was not repeated on it.
