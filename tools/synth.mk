@@ -5,7 +5,7 @@ RTL_DIR ?= rtl
 RTL_SOURCES = $(wildcard $(RTL_DIR)/*.sv)
 LANE_LIB ?=
 
-.PHONY: synth synth-lane synth-top eqcheck eqcheck-lane eqcheck-top
+.PHONY: synth synth-lane synth-top equivalence equivalence-lane equivalence-top
 synth: synth-lane synth-top
 synth-lane: $(SYNTH_DIR)/hst_lane/synth.v
 synth-top: $(SYNTH_DIR)/hst_top/synth.v
@@ -18,29 +18,29 @@ $(SYNTH_DIR)/%/synth.v: $(RTL_SOURCES) constraints/%.func.sdc tools/synth.tcl bu
 	python3 scripts/check_withdrawn.py $@ build/macros/lef
 
 # EQUIVALENCE
-eqcheck: eqcheck-lane eqcheck-top
-eqcheck-lane: $(SYNTH_DIR)/hst_lane/synth.v
+equivalence: equivalence-lane equivalence-top
+equivalence-lane: $(SYNTH_DIR)/hst_lane/synth.v
 	tools/eqcheck.sh hst_lane $< $(RTL_DIR)
-eqcheck-top: $(SYNTH_DIR)/hst_top/synth.v
+equivalence-top: $(SYNTH_DIR)/hst_top/synth.v
 	tools/eqcheck.sh hst_top $< $(RTL_DIR)
 
 # The routed netlists, written from each level's final DEF, against the RTL in functional mode.
 EQCHECK_FINAL_DIR ?= build/eqcheck_final
-.PHONY: eqcheck-final eqcheck-final-hst_lane eqcheck-final-hst_top eqcheck-final-bad
-eqcheck-final: eqcheck-final-hst_lane eqcheck-final-hst_top
-eqcheck-final-hst_lane eqcheck-final-hst_top: eqcheck-final-%:
+.PHONY: equivalence-final equivalence-final-hst_lane equivalence-final-hst_top equivalence-final-bad
+equivalence-final: equivalence-final-hst_lane equivalence-final-hst_top
+equivalence-final-hst_lane equivalence-final-hst_top: equivalence-final-%:
 	SYNTH_DIR=$(SYNTH_DIR) RTL_DIR=$(RTL_DIR) EQCHECK_FINAL_OUT=$(EQCHECK_FINAL_DIR)/$* tools/eqcheck_final.sh $*
 
 # A copy of the routed lane netlist with its first NAND made a NOR must fail with a difference.
-eqcheck-final-bad: eqcheck-final-hst_lane
+equivalence-final-bad: equivalence-final-hst_lane
 	mkdir -p $(EQCHECK_FINAL_DIR)/bad
 	sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQCHECK_FINAL_DIR)/hst_lane/final.v > $(EQCHECK_FINAL_DIR)/bad/final.v
 	@diff $(EQCHECK_FINAL_DIR)/hst_lane/final.v $(EQCHECK_FINAL_DIR)/bad/final.v | grep '^>'
 	status=0; SYNTH_DIR=$(SYNTH_DIR) RTL_DIR=$(RTL_DIR) EQCHECK_FINAL_OUT=$(EQCHECK_FINAL_DIR)/bad \
 		tools/eqcheck_final.sh hst_lane $(EQCHECK_FINAL_DIR)/bad/final.v > $(EQCHECK_FINAL_DIR)/bad/run.log 2>&1 || status=$$?; \
 		grep -E 'Verdict|diagnosis' $(EQCHECK_FINAL_DIR)/bad/work/eqcheck.log; \
-		test $$status -eq 1 || { echo "eqcheck-final-bad: exit $$status, where a difference (1) was due" >&2; exit 1; }
-	@echo "eqcheck-final-bad: the changed gate is found"
+		test $$status -eq 1 || { echo "equivalence-final-bad: exit $$status, where a difference (1) was due" >&2; exit 1; }
+	@echo "equivalence-final-bad: the changed gate is found"
 
 # Each tool's make include adds its own commands here.
 .PHONY: tools-present
