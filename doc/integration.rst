@@ -1,0 +1,314 @@
+Integration notes
+=================
+
+Newark-HST is one hard block, ``hst_top``, that holds four hardened lanes (``hst_lane``) side by side along its south edge and the top's own logic, the region map and the point queue in a strip along its north edge. The chip sees only ``hst_top``. It runs on one supply pair (VDD and VSS, with the SRAMs' VDDARRAY on VDD), a 130 MHz core clock and an asynchronous 20 MHz register ring clock. The cycle-level behaviour of its ports is specified in the interface document (Interface).
+
+Figures named with a run come from the layouts that were signed off on the first outline (4,160 x 1,664 um), the top laid out at 2026-12-20 22:10 and the lane at 2026-12-20 19:49. The block is now being laid out on the RTL-freeze outline below, and those figures will be taken again from its final sign-off run.
+
+Outline and pins
+----------------
+
+The outline at RTL freeze sizes each lane so that its netlist starts at 62% utilization. The lane's height and its column of SRAMs stay as planned, so only the lane's east strip narrows.
+
+=================================  ==================================================
+Item                               Value
+=================================  ==================================================
+Block outline                      4,044 x 1,664 um, 6,729,216 um2 (2.43:1)
+Lane outline                       971.04 x 1,338.12 um, 62% starting utilization
+Lanes, west edge x                 20.16, 1,031.04, 2,041.92 and 3,052.80 um
+Lanes, south edge y                34.02 um
+Plain channels between lanes       39.84 um
+TDC band under the lanes           y = 3.78 to 34.02 um
+Top strip                          y = 1,372.14 to 1,659.42 um
+Region map (512x64)                flush north at the east end, 784.5 x 191.3 um
+Point queue (256x64)               flush north near the middle, 784.5 x 118.8 um
+Standard-cell core                 x = 0.96 to 4,043.04 um, y = 3.78 to 1,659.42 um
+=================================  ==================================================
+
+Every pin is a signal pin on the outline's edge, on the router's tracks. The pins face the units that use them, so the chip should bring each interface to its own edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 48
+
+   * - Pins, in order along the edge
+     - Edge
+     - Layer
+     - Place
+   * - ``tdcN_valid``, ``tdcN_bin[10:0]``, ``tdcN_shot_end``
+     - south
+     - Metal4
+     - under lane N (N = 0 to 3 from west to east), west to east, 1.92 um apart, about 352 to 375 um east of the lane's west edge
+   * - ``mir_settled``, ``mir_az[7:0]``, ``mir_el[5:0]``, ``mir_cmd_valid``, ``mir_cmd_step``
+     - east
+     - Metal5
+     - south to north from about y = 1,378 um, 1.68 um apart, beside the dwell controller and the map
+   * - ``pt_tready``, ``pt_tvalid``, ``pt_tlast``, ``pt_tdata[63:0]``
+     - north
+     - Metal4
+     - west to east, 1.92 um apart, ending about 12 um west of the queue (about x = 1,491 to 1,618 um)
+   * - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_en``, ``ring_sdi``, ``ring_sdo``, ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - west
+     - Metal5
+     - south to north, 1.68 um apart, centred on the strip (about y = 1,475 to 1,555 um)
+   * - VDD, VSS
+     - whole block
+     - TopMetal2
+     - horizontal straps across the core (see Supply)
+
+The places are those of the layout of 2026-12-20 22:10, moved with the queue and the east edge for the narrower outline. The block's LEF gives each pin exactly.
+
+Layers over the block
+---------------------
+
+The block uses every routing layer of the kit over its whole outline and leaves none free. Its abstract is written with every layer that it occupies, Metal1 to TopMetal2, obstructed across the outline, so the chip can't route over the block. It joins the block only at its edge pins and at the TopMetal2 supply straps.
+
+============  ==========================================  ===================================================
+Layer         Lanes                                       Top
+============  ==========================================  ===================================================
+Metal1        cell rails                                  cell rails
+Metal2        signals                                     signals
+Metal3        signals                                     signals
+Metal4        signals, the SRAMs' supply pins             signals, the SRAMs' supply pins
+Metal5        signals, supply straps over the SRAMs       signals, supply straps over the SRAMs
+TopMetal1     supply straps (the lane's supply pins)      signals, and supply straps outside the lanes
+TopMetal2     not used                                    supply straps across the block (its supply pins)
+============  ==========================================  ===================================================
+
+Port budgets
+------------
+
+The budgets are the chip's share of the cycle outside the pins: the time from the clock edge to the data at an input pin, and the time that the chip needs after an output pin up to its capturing register. Each counts from the clock edge at the block's reference register, not from the clock pin. The reference is the top register whose clock arrival is nearest the mean arrival over the top's own registers, found with the lanes as views. In the layout of 2026-12-20 22:10 the references were ``u_dwell/word_carry[132]`` (core_clk) and ``u_segment/shift_bits[100]`` (ring_clk) in functional mode, and ``u_dwell/tested_separation[1]`` in shift. The mean core_clk arrival at slow was 3.051 ns after the clock pin (sign-off run of 2026-12-21 00:17). The chip's tree should therefore balance the registers that talk to the block against that point. The hand-off SDC names the reference pins of its own layout, so any timer reads it directly.
+
+Sign-off drove every input from an ``sg13g2_buf_4`` and loaded every output with 10 fF. The chip should drive the pins at least that well and put its first buffer beside each output pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 30 26
+
+   * - Ports
+     - Dir
+     - Functional mode, max / min
+     - Shift mode, max / min
+   * - ``tdcN_valid``, ``tdcN_bin``, ``tdcN_shot_end``
+     - in
+     - 3.1 / 0 ns, core_clk
+     - 22.5 / 0 ns, core_clk
+   * - ``mir_az``, ``mir_el``, ``mir_settled``
+     - in
+     - 5.0 / 0 ns, core_clk
+     - 22.5 / 0 ns, core_clk
+   * - ``mir_cmd_valid``, ``mir_cmd_step``
+     - out
+     - 5.0 / 0 ns, core_clk
+     - 22.5 / 0 ns, core_clk
+   * - ``pt_tready``
+     - in
+     - 3.85 / 0 ns, core_clk
+     - 22.5 / 0 ns, core_clk
+   * - ``pt_tvalid``, ``pt_tdata``, ``pt_tlast``
+     - out
+     - 3.85 / 0 ns, core_clk
+     - 22.5 / 0 ns, core_clk
+   * - ``ring_en``, ``ring_sdi``
+     - in
+     - 22.5 / 0 ns (45% of 50 ns), ring_clk
+     - 22.5 / 0 ns, core_clk
+   * - ``ring_sdo``
+     - out
+     - 22.5 / 0 ns (45% of 50 ns), ring_clk
+     - 22.5 / 0 ns, core_clk
+   * - ``scan_in``
+     - in
+     - 3.461 / 0 ns (45% of 7.692 ns), core_clk
+     - 22.5 / 0 ns, core_clk
+   * - ``scan_out``
+     - out
+     - 3.461 / 0 ns (45% of 7.692 ns), core_clk
+     - 22.5 / 0 ns, core_clk
+   * - ``scan_en``
+     - in
+     - held low
+     - held high
+   * - ``test_mode``
+     - in
+     - held low
+     - held high
+   * - ``core_rst_n``, ``ring_rst_n``
+     - in
+     - asynchronous, see Clocks and resets
+     - held high
+
+In shift mode every clock runs at 50 ns, ``ring_clk`` is held low and the ring shifts on core_clk, so the ring ports count from core_clk too. In functional mode ``scan_out`` still carries the last register of each chain, so those pins toggle.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (7.692 ns) clocks the datapath and the SRAMs. ``ring_clk`` (50 ns) clocks only the ring segments' shift and shadow registers and is asynchronous to ``core_clk``, so the chip may take it from any source with no phase relation. Every transfer between the two crosses as a toggle through a two-flop synchronizer that loads a word held stable, and both directions were checked by the sign-off's crossing check. The block gates its own clocks inside, and the chip sees no gated or divided clock at the pins.
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in each partition and domain. A domain acts from the third rising edge of its own clock at which its reset is sampled high, so its clock must run for a release to take effect. The release needs no timing relation to either clock. Inside the block every synchronizer is reached within one core period of the reset pins, so the partitions leave reset within one core cycle of each other.
+
+A reset of one domain alone does the following:
+
+- Core reset: every core register clears, the queue empties, ``mir_cmd_valid`` and ``pt_tvalid`` stay low and no stamp is taken. After it each lane clears its histogram banks for 512 cycles, and the configuration returns from the ring without a frame within 8 ring cycles and 80 core cycles. The region map keeps its contents, and the ring keeps shifting.
+- Ring reset: the ring segments take their reset values, ``ring_sdo`` is low and frames are ignored. The core keeps its configuration and runs on.
+
+The specification sets no order between the two resets. Each domain tracks the other's reset through a synchronizer of its own, so either may be asserted or released while the other is in reset or running. The testbench applies both at the start and each alone in mid-traffic. Three points follow for the chip:
+
+- Both resets must be asserted at power-up. Power-up without reset was not checked.
+- After a core reset the configuration comes back only if ``ring_clk`` runs and the ring is out of reset. With both in reset every register takes its reset value, and the dwell controller stays disabled until a frame enables it.
+- The SRAM contents are undefined at power-up. The region map must be written over the ring before the controller is enabled.
+
+The interface document gives each port's behaviour in reset (Interface, section Resets).
+
+Test
+----
+
+``test_mode`` high puts the ring registers on ``core_clk`` through a clock mux and makes the reset synchronizers pass the raw resets, so the tester controls every register from the pins. Shift runs at 20 MHz (50 ns) with ``test_mode`` and ``scan_en`` high, both resets high and ``ring_clk`` low. The 18 SRAMs are outside the chains, their BIST inputs are tied off and their select is held low while ``scan_en`` is high. Scan reaches them only through the registers at their pins.
+
+Sign-off holds ``scan_en`` constant in each mode. The layout flow timed it from the pin against the core period with no delay outside the pin, and built its tree to every scan flop to meet that. The tester should therefore switch ``scan_en`` only with the clocks at the shift period, no earlier than a ``core_clk`` edge at the reference register and at least one core period (7.692 ns) before the edge at which it is to act.
+
+There are 20 chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the west edge. Chains 0 to 3 hold the top's own flops. Chain 4 + 4N + j runs through lane N's chain j and holds no top flop. Each chain ends on a ``core_clk`` flop and never on the first stage of a synchronizer. The flops are stitched by location after global placement, so the lengths and the order of flops change with every layout. We take them from the routed netlists: ``make scan-chains`` traces every chain and writes each one's length and first and last flop (``build/checks/scan/hst_top/chains.json``, and the lane's beside it), and ``make scan-check`` shifts a random pattern through every chain in the simulator.
+
+==========  ======================  ==========================
+Chains      Flops                   Length in flops
+==========  ======================  ==========================
+0 to 3      top                     633, 634, 634, 634
+4 to 7      lane 0, chains 0 to 3   770, 771, 770, 771
+8 to 11     lane 1, chains 0 to 3   770, 771, 770, 771
+12 to 15    lane 2, chains 0 to 3   770, 771, 770, 771
+16 to 19    lane 3, chains 0 to 3   770, 771, 770, 771
+==========  ======================  ==========================
+
+These lengths were traced by ``make checks`` at 2026-12-21 01:04 on the routed netlists of the lane laid out at 2026-12-20 19:49 and the top laid out at 2026-12-20 22:10, 14,863 scan flops in all. The longest chain then takes 771 shift cycles, 38.6 us a load at 20 MHz.
+
+Register ring
+-------------
+
+The ring is one shift register from ``ring_sdi`` through the top's segment (108 bits) and then the segments of lanes 0 to 3 (25 bits each) to ``ring_sdo``, 208 bits in all. A frame is one capture, 208 shifts and one update, and frames must be at least 16 ring cycles apart (from one update to the next capture). The ring's master drives ``ring_en`` and ``ring_sdi`` and samples ``ring_sdo`` on ``ring_clk`` within the budgets above. The frame's bit order, the fields of each segment and the timing of an update in the core are in the interface document (Interface, section Register ring).
+
+Supply
+------
+
+The block's supply pins are its TopMetal2 straps. They run horizontally across the whole core, VDD and VSS alternating, and the top joins each lane where a strap crosses the lane's TopMetal1 straps.
+
+=============================  ====================================================================
+Item                           Value
+=============================  ====================================================================
+Width                          6.0 um
+Pitch                          60.0 um between straps of one net, VDD and VSS 30 um apart
+Offset                         20.0 um, from the core's south edge to the first VSS strap's centre
+Length                         the core's width, 0.96 um inside the west and east edges
+Straps a rail                  28
+Centres                        VSS at y = 23.78 + 60k um (k = 0 to 27), VDD at y = 53.78 + 60k um
+                               (k = 0 to 26) and y = 10.0 um
+=============================  ====================================================================
+
+The centres are those of the layout of 2026-12-20 22:10. The new outline keeps the block's height and core rows, so they are expected to stay.
+
+The sign-off's static IR-drop check fed every strap of each rail as an ideal supply over its whole length. For its figures to hold, the chip's grid must join every one of the 28 VDD and 28 VSS straps and hold each along its length. A chip that feeds the straps only at their ends adds the drop along up to 4 mm of TopMetal2, which no run has measured.
+
+The specification gives at most 3% static drop per rail and shares it out as 1.5% inside a lane and 1.5% in the top, since the drops of the levels add. The drop in the chip's grid up to the straps adds to these. The block's measured drop is 0.022% in the lane (VDD and VSS, sign-off run of 2026-12-20 23:51) and 0.063% (VDD) and 0.060% (VSS) in the top (sign-off run of 2026-12-21 00:17), about 0.09% together. If the chip counts the 3% from its supply to the cells, about 2.9% is left to the chip's grid on these figures. That share rests on the measured drops, not on the levels' limits, which alone would leave nothing.
+
+Edges and antennas
+------------------
+
+The block asks for no halo of its own. Its cells stand at least 0.96 um inside the west and east edges, 3.78 um inside the south edge and 4.58 um inside the north edge. The obstructions of the abstract written from the layout of 2026-12-20 22:10 reach 0.36 um beyond the outline. No run placed anything beside the block, so the chip's DRC must cover the edge. The chip needs room at the edges for its Metal4 wires to the south and north pins, its Metal5 wires to the east and west pins, and its TopMetal2 joints to the supply straps.
+
+Every signal input has an ``sg13g2_antennanp`` diode beside its pin inside the block, and every output is driven by a port buffer. A chip wire on a signal pin is therefore joined to diffusion in the block as soon as it reaches the pin's layer. Below that layer the chip's gates see only the chip's own metal. The clock inputs ``core_clk`` and ``ring_clk`` have no diode, since the diodes go only on signal nets, and the chip must protect its own wires to them. The lane's abstract of 2026-12-20 22:01 gives gate area and no diffusion area on its clock pins, which agrees.
+
+Inside the block, both levels passed the kit's antenna check at sign-off. The strict antenna check, which counts a diode only from the layer at which its net joins it, found no marker on the lane's GDS (2026-12-20 21:43) nor on the top's GDS with its four lanes (2026-12-20 22:12). That check fails on any marker except a cumulative metal ratio between the kit's limit of 200 and 220, which it lists. It judges the lanes' edges inside the block, not the block's own edge with the chip.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into one folder, with a manifest of every file's size, SHA-256 digest and write time, the commit and whether the checkout had changes. The lane's views are those that the top was built and signed off on, and the top's GDS holds the lanes.
+
+=========  ===================  ========================================================================
+Corner     Supply, temperature  Libraries and RC
+=========  ===================  ========================================================================
+slow       1.08 V, 125 C        cells and SRAMs at 1.08 V 125 C, capacitance 1.12 times nominal
+typical    1.20 V, 25 C         cells and SRAMs at 1.20 V 25 C, nominal capacitance
+fast       1.32 V, -40 C        cells at 1.32 V -40 C, SRAMs at 1.32 V -55 C, capacitance 0.88 times
+=========  ===================  ========================================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - View
+     - Levels, corners
+     - Checked against
+   * - GDS
+     - lane, top
+     - The sign-off's DRC with the kit's extra rules and LVS at each level, the top with the lanes as black boxes that passed their own run. The strict antenna check on both.
+   * - LEF abstract
+     - lane, top
+     - The lane's: the top was placed, routed and signed off on it. The top's: written from the routed top for the hand-off and read by no check yet.
+   * - Liberty
+     - lane, top, each corner at its own RC
+     - Written from an SDC without driving cells, with the built clock tree. The lane's: the top's sign-off timed the lanes with them, and flat timing with the lanes' netlists and parasitics in their place passed (2026-12-20 23:00, and again 2026-12-21 01:04). The top's: written with the lanes' views of the same corner and compared with no timing run yet.
+   * - Routed netlist
+     - lane, top
+     - Netlists written from the same routed layouts were proved equal to the RTL in functional mode, simulated with the testbench at gate level and compared with the layout by LVS. The hand-off file itself, the flow's netlist of that layout, was not compared with them.
+   * - SPEF
+     - lane, top, each corner
+     - The flow's extraction with its one RC model, scaled in capacitance to the corner. The sign-off extracted its own parasitics for its checks, and these files were not compared with them.
+   * - SDC
+     - lane, top, func and shift
+     - The committed constraints that sign-off read, written out from the routed level at slow with the driving cells and with each port reference resolved to its register pin. Sign-off has not read the written files.
+   * - Manifest
+     - all
+     - Lists the files above.
+
+Figures at sign-off
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Lane
+     - Top
+     - Flat, lanes inside the top
+   * - Setup slack, worst mode and corner
+     - +0.972 ns
+     - +0.832 ns (func, slow)
+     - +0.783 ns (func, slow)
+   * - Hold slack, worst mode and corner
+     - +0.064 ns (shift, fast)
+     - +0.049 ns (shift, fast)
+     - +0.033 ns (shift, fast)
+   * - core_clk latency at slow
+     - 1.886 ns
+     - 3.051 ns
+     - n/a
+   * - Power at the workload, typical
+     - 20.09 mW
+     - 97.46 mW, four lanes in
+     - n/a
+   * - Static IR drop, VDD / VSS
+     - 0.022% / 0.022%
+     - 0.063% / 0.060%
+     - n/a
+
+The lane's figures come from its sign-off run of 2026-12-20 23:51, the top's from its run of 2026-12-21 00:17 and the flat ones from ``make checks`` at 2026-12-20 23:00, repeated at 2026-12-21 01:04 with the same figures. Power was measured on the testbench's sustained workload with glitches not counted.
+
+What was not checked
+--------------------
+
+- Power-up without reset. Every run starts from a reset.
+- Glitches. Neither the power figure nor the equivalence proof counts them.
+- Scan mode in equivalence. The routed netlists were proved equal to the RTL with ``scan_en`` and ``test_mode`` low. Shift was checked only by simulating a pattern through every chain, and capture with ``test_mode`` high was neither simulated nor timed, since sign-off times only functional and shift modes.
+- Four-state behaviour on the netlists. The four-state check of the control outputs after reset runs on the RTL only, where an unknown condition takes the ``else`` branch. The sign-off's gate-level runs from random and all-ones starts cover that case on the netlists.
+- The block's edge with the chip: DRC, antennas and IR drop with the chip's own grid.
+- The top's LEF and Liberty, and the hand-off netlists and SPEFs against what sign-off read (see Views).
+
+Open weaknesses
+---------------
+
+- IR drop was measured with every strap fed as an ideal supply. No bump or pad plan was given, and such a feed shows little.
+- In flat timing the lanes' registers are clocked about 0.45 ns before the top's at slow and 0.2 ns at fast, because the top's tree balances to the lane views' clock-tree path. Every path across a lane's edge keeps at least 0.947 ns of setup and 0.242 ns of hold (flat timing of 2026-12-20 23:00).
+- The lane meets its mutant bar only with its lane-level bench. The design's own testbench alone catches 73.3% of the mutants over all modules (90.0% of control), under the bar that binds at a release (lane sign-off run of 2026-12-20 23:51).
+- The block is not yet laid out on the freeze outline above. Both levels' outline goals stay open until it is, and every figure named with a run will be taken again from that layout.
