@@ -17,9 +17,10 @@ TRACK_Y = 0.42
 PIN_PITCH = 4              # tracks between neighbouring pins
 
 # TARGETS OF THE SPECIFICATION AND THE PLAN
-ASPECT = 2.5
 AREA_MAX = 7.0e6
-LANE_WIDTH = 1000.0
+START_UTILIZATION = 0.62   # lane cells with scan flops over the lane's free area
+FIRST_LANE_WIDTH = 1000.0  # the first floorplan's lane, from which the width at the start utilization is derived
+DIE_HEIGHT = 1664.0        # the planned height: TDC band, lanes and the strip that holds the map and the queue
 CHANNEL_MAX = 40.0
 EDGE = 20.0
 TDC_BAND = 30.0
@@ -94,16 +95,16 @@ def area(b):
 
 # OUTLINE SHARED BY BOTH LEVELS
 
-def outline():
-    die_width = 2 * EDGE + 4 * LANE_WIDTH + 3 * CHANNEL_MAX
-    die_height = die_width / ASPECT
+def outline(lane_width):
+    # Lanes repeat on the site grid, so their pins fall on the top's tracks.
+    lane_width = down(lane_width, SITE)
+    lane_pitch = lane_width + down(CHANNEL_MAX, SITE)
+    lane_x0 = up(EDGE, SITE)
+    die_width = 2 * lane_x0 + 4 * lane_width + 3 * (lane_pitch - lane_width)
+    die_height = DIE_HEIGHT
     if die_width * die_height > AREA_MAX:
         raise SystemExit(f"outline {die_width} x {die_height} exceeds {AREA_MAX / 1e6} mm2")
 
-    # Lanes repeat on the site grid, so their pins fall on the top's tracks.
-    lane_width = down(LANE_WIDTH, SITE)
-    lane_pitch = down(LANE_WIDTH + CHANNEL_MAX, SITE)
-    lane_x0 = up(EDGE, SITE)
     top_core = box(2 * SITE, ROW, down(die_width - 2 * SITE, SITE), ROW * math.floor((die_height - ROW) / ROW))
     lane_y0 = top_core[1] + up(TDC_BAND, ROW)
     lane_height = down(LANE_HEIGHT, ROW)
@@ -324,6 +325,20 @@ def utilization_by_region(plan, areas):
     return result
 
 
+def lane_width_at_start(sizes, bank_pins, netlist, outputs):
+    """Lane width at which the netlist starts at the specification's utilization.
+
+    Only the strip and the two bands reach the east edge, so the free area changes by the core's
+    height for each micron of width, and the macro column and the channels stay as they are.
+    """
+    first = lane_plan(outline(FIRST_LANE_WIDTH), sizes, bank_pins, netlist, outputs)
+    cells = first["utilization"]["lane"]["cell_area"]
+    free = first["utilization"]["lane"]["free_area"]
+    core_height = first["core"][3] - first["core"][1]
+    width = first["die"][2] + (cells / START_UTILIZATION - free) / core_height
+    return up(width, SITE), first["die"][2], first["utilization"]["lane"]["utilization"]
+
+
 # TOP
 
 def top_plan(shape, sizes, lane, netlist):
@@ -487,14 +502,23 @@ def main():
     bank_lef = next(path for path in args.lef if BANK in Path(path).name)
     bank_pins = lef_pins(bank_lef, BANK)
     outputs = liberty_outputs(args.liberty)
-    shape = outline()
 
+    # OUTLINE FROM THE LANE NETLIST
+    lane_netlist = args.netlist if args.level == "hst_lane" else args.lane_netlist
+    if not lane_netlist:
+        raise SystemExit("the lane's netlist is needed for the lane width")
+    lane_netlist = Netlist(lane_netlist, "hst_lane")
+    lane_width, first_width, first_utilization = lane_width_at_start(sizes, bank_pins, lane_netlist, outputs)
+    shape = outline(lane_width)
+    print(f"floorplan: lane {first_width:.2f} um wide starts at {100 * first_utilization:.2f}%;"
+          f" at {100 * START_UTILIZATION:.0f}% it is {lane_width:.2f} um, and the block"
+          f" {shape['die'][2]:.2f} x {shape['die'][3]:.2f} um")
+
+    lane = lane_plan(shape, sizes, bank_pins, lane_netlist, outputs)
     if args.level == "hst_lane":
-        netlist = Netlist(args.netlist, "hst_lane") if args.netlist else None
-        plan = lane_plan(shape, sizes, bank_pins, netlist, outputs)
+        netlist = lane_netlist
+        plan = lane
     else:
-        lane_netlist = Netlist(args.lane_netlist, "hst_lane") if args.lane_netlist else None
-        lane = lane_plan(shape, sizes, bank_pins, lane_netlist, outputs)
         netlist = Netlist(args.netlist, "hst_top") if args.netlist else None
         plan = top_plan(shape, sizes, lane, netlist)
     plan["outline"] = shape

@@ -9,7 +9,10 @@ from pathlib import Path
 
 # TARGETS
 LANE_UTILIZATION = 0.62        # starting utilization of a lane, the specification's
-REGION_SLACK = 0.05            # repair buffers and legalization over a starting utilization
+START_TOLERANCE = 0.005        # the lane's outline is rounded to the site grid
+# Placement adds ties for the reset-less flops, the scan-enable tree, and port and repair buffers:
+# 8.3% of the starting cell area at both the first outline and the freeze outline.
+PLACED_GROWTH = 1.10
 KEEP_PLAIN = 10.0              # least halo on a macro's plain sides
 KEEP_PIN = 20.0                # least halo on its pin side
 CHAINS = 4
@@ -215,7 +218,7 @@ def check_utilization(plan, design, lefs, failures):
         rows.append((region, measured, planned))
         # A region may fill to the lane's starting utilization, or to its own planned figure where the
         # netlist's area by unit gives it more.
-        limit = max(LANE_UTILIZATION, planned or 0.0) + REGION_SLACK
+        limit = max(LANE_UTILIZATION, planned or 0.0) * PLACED_GROWTH
         failures.check(measured <= limit, f"region {region}: {100 * measured:.1f}% over {100 * limit:.1f}%")
     overall = total / free_total if free_total else 0.0
     if plan["level"] == "hst_lane":
@@ -223,10 +226,11 @@ def check_utilization(plan, design, lefs, failures):
         # the placed lane may exceed it by the repair buffers and ties.
         starting = plan.get("utilization", {}).get("lane", {}).get("utilization")
         if failures.check(starting is not None, "the plan gives no starting utilization"):
-            failures.check(starting <= LANE_UTILIZATION,
-                           f"starting utilization {100 * starting:.1f}% over {100 * LANE_UTILIZATION:.0f}%")
-        failures.check(overall <= LANE_UTILIZATION + REGION_SLACK,
-                       f"placed utilization {100 * overall:.1f}% over {100 * (LANE_UTILIZATION + REGION_SLACK):.0f}%")
+            failures.check(abs(starting - LANE_UTILIZATION) <= START_TOLERANCE,
+                           f"starting utilization {100 * starting:.2f}% is not {100 * LANE_UTILIZATION:.0f}%"
+                           f" within {100 * START_TOLERANCE:.1f} points")
+        failures.check(overall <= LANE_UTILIZATION * PLACED_GROWTH,
+                       f"placed utilization {100 * overall:.1f}% over {100 * LANE_UTILIZATION * PLACED_GROWTH:.1f}%")
     return rows, overall
 
 
@@ -379,6 +383,9 @@ def main():
     for region, measured, planned in rows:
         planned_text = f"{100 * planned:5.1f}%" if planned is not None else "    -"
         print(f"check_floorplan: region {region:10s} {100 * measured:5.1f}% (plan {planned_text})")
+    starting = plan.get("utilization", {}).get("lane", {}).get("utilization")
+    if plan["level"] == "hst_lane" and starting is not None:
+        print(f"check_floorplan: hst_lane starts at {100 * starting:.2f}% with its scan flops")
     print(f"check_floorplan: {plan['level']} {100 * overall:.1f}% of its free area")
     if lengths:
         print(f"check_floorplan: chains {lengths}")

@@ -110,7 +110,7 @@ def main():
         rows, overall = check_floorplan.check_utilization(plan, design, lefs, failures)
         for region, measured, planned in rows:
             failed = [item for item in failures.items if item.startswith(f"region {region}:")]
-            limit = max(check_floorplan.LANE_UTILIZATION, planned or 0.0) + check_floorplan.REGION_SLACK
+            limit = max(check_floorplan.LANE_UTILIZATION, planned or 0.0) * check_floorplan.PLACED_GROWTH
             table.add(f"utilization {plan['level']} {region}", f"{100 * measured:.1f}%", f"{100 * limit:.1f}%",
                       not failed)
         others = [item for item in failures.items if not item.startswith("region ")]
