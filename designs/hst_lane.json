@@ -44,38 +44,20 @@
     }
   ],
   "bench": {
-    "top": "hst_tb",
+    "top": "hst_lane_tb",
     "files": [
-      "rtl/hst_sram_1p512x64.sv",
-      "rtl/hst_sram_1p256x64.sv",
-      "rtl/hst_lane_hop.sv",
-      "rtl/hst_threshold_product.sv",
-      "rtl/hst_dwell.sv",
-      "rtl/hst_region_map.sv",
-      "rtl/hst_point_path.sv",
-      "rtl/hst_point_queue.sv",
-      "rtl/hst_top.sv",
-      "tb/hst_tb.sv"
+      "tb/hst_lane_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 20,
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=same_bin",
-      "+test=dwell",
-      "+test=points",
-      "+test=ring",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=reset_ring",
-      "+test=release",
-      "+test=lowlight",
-      "+test=limits",
-      "+test=restart +verilator+rand+reset+1"
+      "+test=sequence +seed=1",
+      "+test=sequence +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_core",
+      "+test=reset_core +seed=3 +ring_ns=100",
+      "+test=reset_ring"
     ]
   },
   "spec": "doc/spec.rst",

@@ -22,15 +22,6 @@ lib = { slow = "build/macros/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C
 # Our own model: a read that meets a same-row write on the other port returns X.
 model = ["rtl/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
-# The top's SRAMs, for the top's bench that tests the lane where it stands.
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["build/macros/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "build/macros/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["build/macros/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v", "build/macros/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
 # PORT BUDGETS
 # The lane's ports are internal to the block; their budgets are derived in the constraints.
 [[timing.port]]
@@ -116,11 +107,3 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the raw core reset reaches only the reset synchronizers of the core and ring domains"
-
-# LANE BENCH
-# Drives the lane at its own ports: confidence words, a release while busy, returns under held
-# ready, and reloads after core resets, which the top's ports reach only in part.
-[[extra_bench]]
-top = "hst_lane_tb"
-files = ["tb/hst_lane_tb.sv"]
-plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]

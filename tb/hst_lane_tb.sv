@@ -11,6 +11,9 @@ module hst_lane_tb;
   localparam logic [24:0] LOW_THR = 25'd1000;
   localparam logic [24:0] MID_THR = 25'd2000;
   localparam logic [24:0] HIGH_THR = 25'd3000;
+  localparam logic [24:0] WORK_THR = 25'd3000;
+  localparam int WORK_SIGNAL = 120;            // of 256 stamps, on the three targets
+  localparam int SHOT_CYCLES = 150;
 
   // DUT PORTS
   logic core_clk;
@@ -92,10 +95,15 @@ module hst_lane_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // The ring clock is asynchronous to the core. One run takes it slower than its 50 ns, so that
+  // the core's first reload request after a core reset reaches a ring side still settling.
+  real ring_ns;
+
   initial begin
+    if (!$value$plusargs("ring_ns=%f", ring_ns)) ring_ns = 50.0;
     ring_clk = 1'b0;
     #4.1;
-    forever #25.0 ring_clk = ~ring_clk;
+    forever #(ring_ns / 2.0) ring_clk = ~ring_clk;
   end
 
   // ERRORS
@@ -123,6 +131,8 @@ module hst_lane_tb;
   logic clear_wait;              // waiting for the fall of sweep_busy that ends the clear
   longint clear_from;            // first judged edge after a core reset
   logic fresh_reset;             // no release since the core reset
+  longint acting_edge;           // first edge after a core reset at which the logic acts
+  logic reset_seen;              // the power-on reset has acted
   int releases_taken;
   int releases_ignored;
 
@@ -260,6 +270,25 @@ module hst_lane_tb;
     logic [76:0] ret_now;
     edge_no = edge_no + 1;
 
+    // the logic acts from the third edge that samples core_rst_n high, and the clear starts
+    if (!judge && edge_no == acting_edge) begin
+      judge = 1'b1;
+      reset_seen = 1'b1;
+      clear_from = edge_no;
+      clear_wait = 1'b1;
+      fresh_reset = 1'b1;
+      busy_state = 1'b1;
+      busy_hist[0] = 1'b1;
+      busy_hist[1] = 1'b1;
+      busy_known = 1'b1;
+    end
+
+    // no transfer while the core is in reset
+    if (reset_seen && !judge) begin
+      if (conf_valid !== 1'b0) fail("conf_valid is not low while the core is in reset");
+      if (ret_valid !== 1'b0) fail("ret_valid is not low while the core is in reset");
+    end
+
     // end of the bank clear: stamps count from the first one sampled with sweep_busy low
     if (judge && clear_wait && sweep_busy === 1'b0 && edge_no >= clear_from + 500) begin
       clear_wait = 1'b0;
@@ -375,13 +404,14 @@ module hst_lane_tb;
   logic [31:0] ready_rng;
   int ready_wait;
   logic ready_on;
+  logic ready_half;              // ready on half of the cycles
 
   always @(negedge core_clk) begin
     ready_rng = ready_rng ^ (ready_rng << 13);
     ready_rng = ready_rng ^ (ready_rng >> 17);
     ready_rng = ready_rng ^ (ready_rng << 5);
     if (ret_valid === 1'b1 && ready_wait > 0) ready_wait--;
-    ret_ready = ready_on && ready_wait == 0 && (ready_rng[2:0] != 3'd0);
+    ret_ready = ready_on && ready_wait == 0 && (ready_half ? ready_rng[0] : (ready_rng[2:0] != 3'd0));
   end
 
   // STIMULUS
@@ -402,6 +432,15 @@ module hst_lane_tb;
     tdc_bin = 11'(b);
     tdc_shot_end = shot_end;
     release_req = 1'b0;
+  endtask
+
+  task automatic drive(input logic valid, input int b, input logic shot_end, input logic release_now, input int shot);
+    @(negedge core_clk);
+    tdc_valid = valid;
+    tdc_bin = 11'(b);
+    tdc_shot_end = shot_end;
+    release_req = release_now;
+    release_shot = 2'(shot);
   endtask
 
   task automatic idle(input int n);
@@ -503,6 +542,7 @@ module hst_lane_tb;
   task automatic wait_sweep_end(input int limit);
     int n;
     n = 0;
+    idle(1);
     while ((busy_state || busy_hist[1]) && n < limit) begin
       idle(1);
       n++;
@@ -520,18 +560,21 @@ module hst_lane_tb;
     model_clear();
   endtask
 
+  // called after the inputs of the next edge are driven, which is the first to sample it high
+  task automatic core_reset_end();
+    core_rst_n = 1'b1;
+    acting_edge = edge_no + 3;
+  endtask
+
   task automatic core_reset_release();
     idle(1);
-    core_rst_n = 1'b1;
+    core_reset_end();
     idle(5);
-    judge = 1'b1;
-    clear_from = edge_no;
-    clear_wait = 1'b1;
-    fresh_reset = 1'b1;
-    busy_state = 1'b1;
-    busy_hist[0] = 1'b1;
-    busy_hist[1] = 1'b1;
-    busy_known = 1'b1;
+  endtask
+
+  task automatic wait_clear_end();
+    while (clear_wait) idle(1);
+    idle(2);
   endtask
 
   // stamps and markers during the clear are not counted, and the markers give zero words
@@ -575,6 +618,83 @@ module hst_lane_tb;
     repeat (4) @(negedge ring_clk);
   endtask
 
+  // a frame that a ring reset cuts after some shifts
+  task automatic ring_frame_start(input logic [24:0] value, input int shifts);
+    @(negedge ring_clk);
+    ring_en = 1'b1;
+    for (int i = 0; i < shifts; i++) begin
+      @(negedge ring_clk);
+      ring_sdi = value[i];
+    end
+  endtask
+
+  // Ring reset: ring_sdo stays low and a frame inside the reset is ignored. The task returns
+  // after the first edge that samples ring_rst_n high, so a frame started next is captured at
+  // the third, the first at which the ring acts.
+  task automatic ring_reset(input int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge ring_clk);
+      if (ring_sdo !== 1'b0) fail("ring_sdo is not low while the ring is in reset");
+      ring_en = i >= 1 && i < cycles - 1;
+      ring_sdi = 1'b1;
+    end
+    ring_sdi = 1'b0;
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    if (ring_sdo !== 1'b0) fail("ring_sdo is not low after the ring reset");
+  endtask
+
+  // stamps to random bins every cycle, a marker every period
+  task automatic stream(input int n, input int period);
+    for (int i = 0; i < n; i++) cycle(1'b1, next_random(BINS), i % period == period - 1);
+  endtask
+
+  // release with a stamp in the same cycle, the deciding shot already ended
+  task automatic release_in_stream();
+    drive(1'b1, next_random(BINS), 1'b0, 1'b1, (shot_no + 3) % 4);
+  endtask
+
+  // WORKLOAD: a stamp every cycle, part of them on three targets of the cell
+  int target_centre [3];
+  int target_spread [3];
+
+  function automatic int work_bin();
+    int r;
+    int t;
+    r = next_random(256);
+    if (r >= WORK_SIGNAL) return next_random(BINS);
+    r = next_random(256);
+    t = r < 110 ? 0 : (r < 190 ? 1 : 2);
+    return target_centre[t] + next_random(target_spread[t]);
+  endfunction
+
+  // A spread of two bins puts the peak's right neighbour above its left one. The long cell gives
+  // a few hundred stamps a bin, so that the difference passes 4,096 and sets the top bit of the
+  // low part of the centroid's subtraction.
+  task automatic work_cell(input int shots, input int spread);
+    for (int t = 0; t < 3; t++) begin
+      target_spread[t] = spread > 0 ? spread : 1 + next_random(4);
+      target_centre[t] = 8 + next_random(BINS - 16);
+    end
+    for (int s = 0; s < shots; s++) begin
+      for (int k = 0; k < SHOT_CYCLES; k++) cycle(1'b1, work_bin(), k == SHOT_CYCLES - 1);
+    end
+  endtask
+
+  task automatic work_release(input logic shot_open);
+    int n;
+    for (int k = 0; k < 12; k++) cycle(1'b1, work_bin(), 1'b0);
+    n = 0;
+    while (busy_state && n < 2000) begin
+      cycle(1'b1, work_bin(), n % SHOT_CYCLES == SHOT_CYCLES - 1);
+      n++;
+    end
+    if (busy_state) fail("the sweep before the release did not end");
+    drive(1'b1, work_bin(), 1'b0, 1'b1, shot_open ? shot_no % 4 : (shot_no + 3) % 4);
+  endtask
+
   // WATCHDOG
   initial begin
     #2ms;
@@ -582,50 +702,10 @@ module hst_lane_tb;
     $fatal(1, "watchdog");
   end
 
-  // SEQUENCE
-  initial begin
-    int seed;
+  // TESTS
+  // cells, releases, a release while busy, thresholds through the ring and core resets mid-sweep
+  task automatic run_sequence();
     int released_shot;
-    errors = 0;
-    edge_no = 0;
-    judge = 1'b0;
-    model_thr = RESET_THR;
-    releases_taken = 0;
-    releases_ignored = 0;
-    returns_seen = 0;
-    words_seen = 0;
-    clear_wait = 1'b0;
-    fresh_reset = 1'b0;
-    clear_from = 0;
-    model_clear();
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    rng = 32'(seed) * 32'h9E3779B9 + 32'd1;
-    ready_rng = rng ^ 32'h5A5A1234;
-    ready_on = 1'b0;
-    ready_wait = 0;
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    ring_en = 1'b0;
-    ring_sdi = 1'b0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
-    tdc_valid = 1'b0;
-    tdc_bin = '0;
-    tdc_shot_end = 1'b0;
-    release_req = 1'b0;
-    release_shot = '0;
-    ret_ready = 1'b0;
-    #1;
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    #120;
-    ring_rst_n = 1'b1;
-    core_reset_assert();
-    idle(4);
-    core_reset_release();
-
-    // power-up: clear with markers
     clear_phase();
 
     // cell 1: targets into buffer 0
@@ -696,9 +776,15 @@ module hst_lane_tb;
     cycle(1'b1, 5, 1'b0);
     cycle(1'b0, 0, 1'b1);
 
-    // buffer 1 again after the reset, with three targets of graded height
-    make_graded();
-    send_stamps(70);
+    // buffer 1 again after the reset, with three targets of graded height, while a frame that
+    // writes the same threshold shifts through the segment during the sweep
+    fork
+      ring_frame(LOW_THR, LOW_THR);
+      begin
+        make_graded();
+        send_stamps(70);
+      end
+    join
     wait_sweep_end(1500);
 
     // a new threshold taken after the reload
@@ -725,11 +811,228 @@ module hst_lane_tb;
     wait_sweep_end(1500);
     ring_frame(HIGH_THR, HIGH_THR);
     idle(20);
+  endtask
+
+  // continuous traffic: a stamp every cycle, a marker every 150 cycles, a release every seven
+  // shots, returns taken on half of the cycles
+  task automatic run_workload();
+    ready_on = 1'b1;
+    ready_half = 1'b1;
+    fork
+      begin
+        ring_frame(WORK_THR, RESET_THR);
+        model_thr = WORK_THR;
+      end
+      clear_phase();
+    join
+    for (int c = 0; c < 12; c++) begin
+      work_cell(c == 9 ? 40 : 7, c == 9 ? 2 : 0);
+      work_release(c % 4 == 3);
+    end
+    work_cell(7, 0);
+    while (busy_state || busy_hist[1]) cycle(1'b1, work_bin(), 1'b0);
+    cycle(1'b1, work_bin(), 1'b1);
+    idle(20);
+  endtask
+
+  // core reset alone with the lane idle, in mid-traffic, and with stamps, markers and a release
+  // at the edges around its end
+  task automatic run_reset_core();
+    int hold;
+    ready_on = 1'b1;
+    clear_phase();
+    ring_frame(LOW_THR, RESET_THR);
+    model_thr = LOW_THR;
+
+    // alone, lane idle: the threshold comes back without a frame, and the ring kept it
+    idle(20);
+    core_reset_assert();
+    idle(8);
+    core_reset_release();
+    wait_clear_end();
+    make_graded();
+    send_stamps(70);
+    idle(14);
+    send_release((shot_no + 3) % 4, 1'b0, 0);
+    wait_sweep_end(1500);
+    ring_frame(LOW_THR, LOW_THR);
+
+    // mid-traffic: stamps every cycle, a word in flight, a return held by ret_ready low, and a
+    // frame shifting across the reset
+    make_targets();
+    send_stamps(90);
+    idle(14);
+    ready_on = 1'b1;
+    ready_wait = 1000;
+    send_release((shot_no + 3) % 4, 1'b1, 33);
+    hold = 0;
+    while (ret_valid !== 1'b1 && hold < 1500) begin
+      cycle(1'b1, next_random(BINS), hold % 97 == 96);
+      hold++;
+    end
+    if (ret_valid !== 1'b1) fail("no return offered before the reset");
+    fork
+      begin
+        ring_frame(MID_THR, LOW_THR);
+        model_thr = MID_THR;
+      end
+      begin
+        stream(40, 20);
+        cycle(1'b1, 7, 1'b1);
+        cycle(1'b1, 8, 1'b0);
+        core_reset_assert();
+        ready_wait = 0;
+
+        // in reset, stamps and markers are ignored
+        for (int i = 0; i < 30; i++) cycle(1'b1, next_random(BINS), i % 7 == 3);
+
+        // the edges after: two more in reset, then the first acting edge with a stamp, a marker
+        // and a release, which the clear ignores
+        cycle(1'b1, 11, 1'b1);
+        core_reset_end();
+        cycle(1'b1, 12, 1'b1);
+        drive(1'b1, 13, 1'b1, 1'b1, 0);
+        cycle(1'b1, 14, 1'b1);
+        stream(200, 16);
+      end
+    join
+    if (acting_edge + 8 > edge_no) fail("the first acting edge was not reached");
+    wait_clear_end();
+
+    // the frame's threshold after the reset
+    make_graded();
+    send_stamps(70);
+    idle(14);
+    send_release((shot_no + 3) % 4, 1'b0, 0);
+    make_sparse(6);
+    send_stamps(3);
+    wait_sweep_end(1500);
+    ring_frame(MID_THR, MID_THR);
+    idle(20);
+  endtask
+
+  // ring reset alone with the lane idle, in mid-traffic cutting a frame, and a frame at the
+  // first ring edge after it ends
+  task automatic run_reset_ring();
+    ready_on = 1'b1;
+    clear_phase();
+    ring_frame(LOW_THR, RESET_THR);
+    model_thr = LOW_THR;
+
+    // alone, lane idle: the core keeps its threshold, the ring reads its reset value
+    idle(20);
+    ring_reset(8);
+    repeat (4) @(negedge ring_clk);
+    make_graded();
+    send_stamps(70);
+    idle(14);
+    send_release((shot_no + 3) % 4, 1'b0, 0);
+    wait_sweep_end(1500);
+    ring_frame(LOW_THR, RESET_THR);
+
+    // mid-traffic: a frame cut by the reset during a sweep, with stamps every cycle
+    make_targets();
+    send_stamps(90);
+    idle(14);
+    ready_on = 1'b1;
+    ready_wait = 30;
+    release_in_stream();
+    fork
+      begin
+        ring_frame_start(HIGH_THR, 12);
+        ring_reset(6);
+      end
+      stream(700, 150);
+    join
+    wait_sweep_end(1500);
+    make_graded();
+    send_stamps(70);
+    idle(14);
+    send_release((shot_no + 3) % 4, 1'b0, 0);
+    wait_sweep_end(1500);
+
+    // a frame captured at the first ring edge after the reset, with stamps every cycle
+    fork
+      begin
+        ring_reset(6);
+        ring_frame(MID_THR, RESET_THR);
+        model_thr = MID_THR;
+      end
+      stream(600, 150);
+    join
+    make_graded();
+    send_stamps(70);
+    idle(14);
+    send_release((shot_no + 3) % 4, 1'b0, 0);
+    make_sparse(6);
+    send_stamps(3);
+    wait_sweep_end(1500);
+    ring_frame(MID_THR, MID_THR);
+    idle(20);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    int seed;
+    string test_name;
+    errors = 0;
+    edge_no = 0;
+    judge = 1'b0;
+    reset_seen = 1'b0;
+    acting_edge = -1;
+    model_thr = RESET_THR;
+    releases_taken = 0;
+    releases_ignored = 0;
+    returns_seen = 0;
+    words_seen = 0;
+    clear_wait = 1'b0;
+    fresh_reset = 1'b0;
+    clear_from = 0;
+    model_clear();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "sequence";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng = 32'(seed) * 32'h9E3779B9 + 32'd1;
+    ready_rng = rng ^ 32'h5A5A1234;
+    ready_on = 1'b0;
+    ready_half = 1'b0;
+    ready_wait = 0;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    ring_en = 1'b0;
+    ring_sdi = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    tdc_valid = 1'b0;
+    tdc_bin = '0;
+    tdc_shot_end = 1'b0;
+    release_req = 1'b0;
+    release_shot = '0;
+    ret_ready = 1'b0;
+
+    // power-on: both resets, the ring's released first
+    #1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #120;
+    ring_rst_n = 1'b1;
+    core_reset_assert();
+    idle(4);
+    core_reset_release();
+
+    case (test_name)
+      "sequence": run_sequence();
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
     judge = 1'b0;
 
-    $display("core edges %0d, words %0d, releases %0d, ignored %0d, returns taken %0d",
-             edge_no, words_seen, releases_taken, releases_ignored, returns_seen);
+    $display("run %s: core edges %0d, words %0d, releases %0d, ignored %0d, returns taken %0d",
+             test_name, edge_no, words_seen, releases_taken, releases_ignored, returns_seen);
     if (word_count != 0) fail("confidence words still expected at the end");
+    if (releases_taken < 2) fail("fewer than two releases taken");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
