@@ -145,3 +145,74 @@ Power
 - Lane: Metal1 rails, Metal5 straps crossing the SRAMs' Metal4 supply pins, and TopMetal1 straps as the lane's supply pins. Signals stay on Metal1 to Metal5.
 - Top: TopMetal2 straps across the die, joined to the lanes' TopMetal1 straps. Signals use up to TopMetal1.
 - Static IR drop is budgeted at 1.5% inside a lane and 1.5% in the top, 3% per rail in all, since the drops of the two levels add. The nets are VDD and VSS, with the SRAMs' VDDARRAY on VDD.
+
+Verification
+------------
+
+Each level has a self-checking testbench of its own, and its sign-off runs it on the RTL, on the synthesized netlist and on the final netlist. A bench has at most twelve runs that take under 40 s together, stops on a watchdog, and judges no output before the power-on reset has acted.
+
+- ``hst_tb`` drives ``hst_top`` from the programs in tests/cases, for which the reference model gives the expected mirror commands, points and ring captures. It is the top's bench.
+- ``hst_lane_tb`` drives one ``hst_lane`` at its own ports and carries its own model of the lane: counts, the two tracked peaks, confidence words, the matched filter, the peak finder and the fractions. It is the lane's bench.
+
+Choice of the lane's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We test the lane at its own ports rather than where it stands in the top, because several of its behaviours cannot be seen at the top's ports. The controller never releases a busy lane, the top reads no bin field of a confidence word, ``released_total`` is written at every swap before a return uses it, and the first stamp counted after the clear is not tied to a cycle there. With the top's bench the lane caught 22 of 30 mutants over all modules (73.3%, under the 85% that binds at a release) and 18 of 20 in control logic (the lane run of 2026-12-20 23:51). With ``hst_lane_tb`` it catches 27 of 30 and 19 of 20 (the run of 2026-12-21 02:31). The top's bench still runs all four lanes inside the top.
+
+The lane's bench has these runs, each with ``core_clk`` at 7.692 ns:
+
+==========================================  ====================================================================================================
+Run                                         Stimulus
+==========================================  ====================================================================================================
+``+test=workload``                          A stamp every cycle, a marker every 150 cycles and a release every seven shots, with one cell of 40
+                                            shots. Returns are taken on half of the cycles. Its activity gives the lane's power.
+``+test=sequence +seed=1``                  Graded, sparse and edge targets, a release while busy, settling shots, thresholds through the ring,
+                                            a frame during a sweep, core resets in a sweep and across a frame.
+``+test=sequence +seed=2``                  The same from random register values.
+``+test=reset_core``                        The core reset cases below.
+``+test=reset_core +seed=3 +ring_ns=100``   The same with ``ring_clk`` at 100 ns.
+``+test=reset_ring``                        The ring reset cases below.
+==========================================  ====================================================================================================
+
+Every run checks each confidence word in its cycle, each return with its fraction, amplitude and total, ``sweep_busy`` in every cycle, and the threshold read by each ring capture. The ring clock is asynchronous, so one run takes it at 100 ns. The core's first reload request after a core reset then reaches a ring side that is still settling, is dropped, and must be sent again before the threshold comes back.
+
+Resets
+~~~~~~
+
+A domain's logic acts from the third rising edge of its clock that samples its reset high. The lane's bench models that edge exactly for the core reset, and starts a frame on it for the ring reset.
+
+=============================  ==============================================================  ==============================================================
+Case                           Lane bench: run and check                                       Top bench: run and check
+=============================  ==============================================================  ==============================================================
+Core reset alone               ``reset_core``, lane idle. A frame after the reset captures     ``reset_core``: frames shift through a core reset of 3,000
+                               the threshold set before it, and the first release after the    cycles. Ring captures, mirror commands and points against the
+                               clear gives the returns of that threshold, reloaded without a   model, with the configuration reloaded.
+                               frame.
+Core reset in mid-traffic      ``reset_core``: stamps every cycle, a word in flight, a return  ``reset_core`` (in a sweep, in a shot, and while every lane
+                               held by ``ret_ready`` low, a frame across the reset.            counts a stamp a cycle) and ``restart``: ``mir_cmd_valid`` and
+                               ``conf_valid`` and ``ret_valid`` low in reset, return outputs   ``pt_tvalid`` low in reset, then every command and point
+                               zero after it, no word or return that the model does not        against the model.
+                               expect, the frame's threshold in force after the clear. Also
+                               ``sequence``, a reset in a sweep.
+Core reset, first cycle after  ``reset_core``: stamps and markers at the two edges still in    ``reset_core``: the mirror position changes at the first
+                               reset and at the first acting edge, with a release there.       acting edge after three resets, and every lane has a stamp
+                               Words come exactly from the markers at the first acting edge    there after the fourth. Commands and points against the model.
+                               on, with zero counts and tags from 0, and the release is
+                               ignored during the clear.
+Ring reset alone               ``reset_ring``, lane idle. ``ring_sdo`` low and a frame         ``reset_ring``, and the ring reset of ``reset_core``:
+                               ignored in reset. The first release after it gives the returns  ``ring_sdo`` low in reset, reset values in a later capture,
+                               of the threshold set before it, and a later frame captures      commands and points of the kept configuration against the
+                               4,096.                                                          model.
+Ring reset in mid-traffic      ``reset_ring``: a frame cut by the reset after 12 shifts,       ``reset_ring``: ring resets in traffic after one, two and
+                               during a sweep with stamps every cycle. The sweep's returns     three frames. Commands and points against the model.
+                               and the next cell's keep the threshold from before, and every
+                               word comes in its cycle.
+Ring reset, first cycle after  ``reset_ring``: a frame captured at the first acting ring       ``reset_ring``: a frame captured at the first acting ring edge
+                               edge, with stamps every cycle. The capture reads 4,096 and the  after each of three resets, compared with the model's capture.
+                               frame's threshold is in force for the next release.
+=============================  ==============================================================  ==============================================================
+
+Mutants
+~~~~~~~
+
+The lane's four surviving mutants stand with their reasons in runs/bench-release.rst. They were judged by reasoning and by runs from random register values, and none was proved. Three leave a register without its reset or an idle channel's clock gate open, which no output shows, because the gates stay open in reset and an idle channel is written again before use. The fourth only brings the reload after a core reset forward, inside the time that the interface allows.

@@ -31,4 +31,6 @@ flat 2026-12-20 23:00      both        flat timing             +0.783    0      
 mutants 2026-12-20 23:47   both        bench, mutants          n/a       n/a       n/a       n/a        n/a         n/a           signoff-top-3
 signoff 2026-12-20 23:51   lane        signed off (PASS)       +0.972    0         +0.064    n/a        0           404,328       signoff-lane-4
 signoff 2026-12-21 00:17   top         signed off (PASS)       +0.832    0         +0.049    14         0           331,966       signoff-top-3
+mutants 2026-12-21 02:31   lane        own bench, mutants      n/a       n/a       n/a       n/a        n/a         n/a           bench-release
+mutants 2026-12-21 02:35   top         bench, mutants          n/a       n/a       n/a       n/a        n/a         n/a           bench-release
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
