@@ -165,3 +165,5 @@ pnr-check-case:
 	grep -q "FAIL supply pins on" $(PNR_DIR)/check_case.log
 	grep -q "FAIL chain 0" $(PNR_DIR)/check_case.log
 	@echo "check_floorplan: the bad lane fails as it must"
+
+include $(PROJECT_DIR)/flow/handoff.mk
