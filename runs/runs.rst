@@ -33,4 +33,6 @@ signoff 2026-12-20 23:51   lane        signed off (PASS)       +0.972    0      
 signoff 2026-12-21 00:17   top         signed off (PASS)       +0.832    0         +0.049    14         0           331,966       signoff-top-3
 mutants 2026-12-21 02:31   lane        own bench, mutants      n/a       n/a       n/a       n/a        n/a         n/a           bench-release
 mutants 2026-12-21 02:35   top         bench, mutants          n/a       n/a       n/a       n/a        n/a         n/a           bench-release
+handoff 2026-12-21 03:02   lane        views read back         +0.894    n/a       +0.097    n/a        n/a         n/a           handoff
+handoff 2026-12-21 03:02   top         views read back         +0.831    n/a       +0.079    n/a        n/a         n/a           handoff
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
