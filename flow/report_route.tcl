@@ -5,6 +5,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(HST_SDC_FILE)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/kit_vias.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file rootname $::env(PNR_REPORT)].spef

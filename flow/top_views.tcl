@@ -13,6 +13,7 @@ set_propagated_clock [all_clocks]
 
 # EXTRACTION AT THE CORNER'S RC
 # One nominal RC model, scaled in capacitance to the corner as for the lane's views.
+source $::env(FLOW_DIR)/kit_vias.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef_file $::env(PNR_VIEWS)/hst_top_$corner.spef
