@@ -6,6 +6,15 @@ source $::env(HST_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 3
+
+# LANE CLOCK PINS
+# The tree builder balances a lane's clock pin against the top's registers only to within about
+# 0.2 ns. Each lane whose port registers come early against the top's registers that face them
+# gets buffers in front of its clock pin, one at a time, until it lies within half a step of the
+# aim. A lane that comes late is reported; the tree would have to reach its pin sooner.
+if { [info exists ::env(HST_LANE_TREE_FILE)] } {
+  source $::env(FLOW_DIR)/hooks/lane_clock.tcl
+}
 repair_timing_helper
 source $::env(FLOW_DIR)/hooks/port_buffers.tcl
 detailed_placement

@@ -12,6 +12,13 @@ export ADDITIONAL_GDS += $(LANE_VIEWS)/hst_lane.gds
 export ADDITIONAL_SLOW_LIBS += $(LANE_VIEWS)/hst_lane_slow.lib
 export ADDITIONAL_FAST_LIBS += $(LANE_VIEWS)/hst_lane_fast.lib
 export ADDITIONAL_TYP_LIBS += $(LANE_VIEWS)/hst_lane_typ.lib
+# Port registers' mean clock arrival inside the lane at slow, which the tree hook aligns the top's
+# facing registers to.
+export HST_LANE_TREE_FILE = $(LANE_VIEWS)/hst_lane_tree_slow.txt
+# From the tree's placement estimate to sign-off's extraction the top's registers moved 0.10 to
+# 0.15 ns later against the lanes' port registers (top laid out at 2026-12-21 03:18), so the tree
+# hook aims each lane that much late.
+export HST_LANE_CLOCK_AIM = 0.12
 
 # FLOORPLAN
 # Signals reach TopMetal1; TopMetal2 carries the grid across the lanes.
