@@ -23,6 +23,10 @@ CHECK_TOP_NETLIST = $(CHECK_DIR)/placed/hst_top.v
 CHECK_TREE = 0
 endif
 
+# The lanes' port registers and the top's registers that face them are clocked within this much of
+# each other at the slow corner in flat timing.
+export CHECK_OFFSET_NS = 0.1
+
 # LIBRARIES BY CORNER
 CHECK_CORNERS = slow fast
 CHECK_LIBS_slow = $(CHECK_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wildcard build/macros/lib/*_slow_1p08V_125C.lib)

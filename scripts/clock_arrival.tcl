@@ -91,4 +91,75 @@ if { $unclocked } {
   puts "clock_arrival: $level $mode FAIL, $unclocked clock pins reached by no clock"
   exit 1
 }
-puts "clock_arrival: $level $mode PASS, every clock pin reached"
+
+# OFFSET ACROSS THE LANE EDGES
+# In a flat top, each lane's port registers (those that its data ports reach or that drive them)
+# against the top's registers on the other end of those paths, on the core clock. At the slow
+# corner the two means must lie within CHECK_OFFSET_NS of each other.
+proc core_clock_mean { pins corner } {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    set at [string first "(core_clk ^) r " $text]
+    if { $at < 0 } { continue }
+    if { [scan [string range $text [expr { $at + 15 }] end] %f:%f early late] != 2 } { continue }
+    set sum [expr { $sum + ($early + $late) / 2 }]
+    incr count
+  }
+  return [list $count [expr { $count ? $sum / $count : 0.0 }]]
+}
+
+if { $level eq "flat" && $mode eq "func" } {
+  set limit $::env(CHECK_OFFSET_NS)
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set offset_failed 0
+  foreach lane [lsort [lsearch -all -inline -regexp [lmap cell [get_cells -quiet u_lane*] { get_full_name $cell }] {^u_lane\d+$}]] {
+    set lane_side {}
+    set top_side {}
+    foreach pin [get_pins $lane/*] {
+      set port [get_property $pin name]
+      if { [regexp {^(core_clk|ring_clk|core_rst_n|ring_rst_n|scan_en|test_mode)$} $port] } { continue }
+      if { [get_property $pin direction] eq "input" } {
+        set inside [get_fanout -from $pin -endpoints_only -only_cells]
+        set outside [get_fanin -to $pin -startpoints_only -only_cells]
+      } else {
+        set inside [get_fanin -to $pin -startpoints_only -only_cells]
+        set outside [get_fanout -from $pin -endpoints_only -only_cells]
+      }
+      foreach cell $inside {
+        set name [get_full_name $cell]
+        if { [dict exists $registers $name] && [string match $lane/* $name] } { lappend lane_side $name }
+      }
+      foreach cell $outside {
+        set name [get_full_name $cell]
+        if { [dict exists $registers $name] && ![string match u_lane* $name] } { lappend top_side $name }
+      }
+    }
+    set lane_pins [get_pins -quiet -of_objects [get_cells [lsort -unique $lane_side]] -filter "is_clock"]
+    set top_pins [get_pins -quiet -of_objects [get_cells [lsort -unique $top_side]] -filter "is_clock"]
+    foreach corner $::env(CHECK_CORNERS) {
+      lassign [core_clock_mean $lane_pins $corner] lane_count lane_mean
+      lassign [core_clock_mean $top_pins $corner] top_count top_mean
+      if { !$lane_count || !$top_count } {
+        puts "clock_arrival: FAIL flat $lane $corner no core-clock registers on one side of the lane's ports"
+        set offset_failed 1
+        continue
+      }
+      set offset [expr { $lane_mean - $top_mean }]
+      puts [format "clock_arrival: flat func %-4s %s offset %+.3f ns: %d port registers, mean %.3f; %d facing top registers, mean %.3f" \
+        $corner $lane $offset $lane_count $lane_mean $top_count $top_mean]
+      if { $corner eq "slow" && abs($offset) > $limit } {
+        puts [format "clock_arrival: FAIL flat %s offset %+.3f ns at slow, over %.3f ns" $lane $offset $limit]
+        set offset_failed 1
+      }
+    }
+  }
+  if { $offset_failed } {
+    exit 1
+  }
+}
+puts "clock_arrival: $level $mode PASS, every clock pin reached[expr { $level eq "flat" && $mode eq "func" ? ", lanes within $::env(CHECK_OFFSET_NS) ns at slow" : "" }]"
