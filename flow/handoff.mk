@@ -13,18 +13,19 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(l
 
 # LAYOUT RESULTS
 # The views are taken from the layout as it stands. A missing result runs the layout first; after a
-# change, run make layout ahead of make handoff, as make signoff does. The lane's fast view is left out of this list because its own rule would write the lane's
-# views again, newer than the top that was built on them.
+# change, run make layout ahead of make handoff, as make signoff does. The check is made in the
+# recipe, since the flow's own rules already name these files as prerequisites.
 HANDOFF_LAYOUT = $(foreach level,$(HANDOFF_LEVELS),$(call pnr_results,$(level))/6_final.odb $(PNR_DIR)/$(level)/final.gds) \
 	$(LANE_VIEWS_DIR)/hst_lane.lef $(LANE_VIEWS_DIR)/hst_lane_slow.lib $(LANE_VIEWS_DIR)/hst_lane_typ.lib \
 	$(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS_DIR)/hst_lane_$(corner).spef)
-$(HANDOFF_LAYOUT) &:
-	$(MAKE) --no-print-directory layout
 
 .PHONY: handoff handoff-views handoff-check handoff-check-bad
 
 # Every view is written again, so that the manifest's run and commit are those of every file.
-handoff: $(HANDOFF_LAYOUT)
+handoff:
+	for file in $(HANDOFF_LAYOUT); do \
+		[ -f $$file ] || { $(MAKE) --no-print-directory layout && break; } || exit 1; \
+	done
 	mkdir -p $(HANDOFF_DIR)/logs
 	rm -f $(HANDOFF_FILES) $(HANDOFF_DIR)/manifest.json
 	$(MAKE) --no-print-directory handoff-views
@@ -51,7 +52,7 @@ $(HANDOFF_LANE_VIEWS) &: $(LANE_VIEWS_DIR)/hst_lane.lef $(LANE_VIEWS_DIR)/hst_la
 HANDOFF_TOP_VIEWS = $(HANDOFF_DIR)/hst_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hst_top_$(corner).lib $(HANDOFF_DIR)/hst_top_$(corner).spef)
 $(HANDOFF_TOP_VIEWS) &: $(call pnr_results,hst_top)/6_final.odb $(LANE_VIEWS_DIR)/hst_lane.lef \
-		$(PROJECT_DIR)/flow/top_views.tcl $(PROJECT_DIR)/constraints/hst_top.func.sdc
+		$(PROJECT_DIR)/flow/top_views.tcl $(PROJECT_DIR)/flow/kit_vias.tcl $(PROJECT_DIR)/constraints/hst_top.func.sdc
 	mkdir -p $(HANDOFF_DIR)/logs
 	$(foreach corner,$(HANDOFF_CORNERS),$(call pnr_flow,hst_top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top_views.tcl \
 		RUN_LOG_NAME_STEM=hst_top_views_$(corner) LOG_DIR=$(HANDOFF_DIR)/logs CORNERS=$(corner) \
