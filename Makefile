@@ -20,17 +20,19 @@ endif
 
 # FULL SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command at each level (the lane first,
-# since the top reads its run), then the project's own scripts. It runs outside CI. Every step runs
-# even after a failure, and the target fails if any step did.
+# since the top reads its run), then the project's own scripts and the hand-off views. It runs
+# outside CI. Every step runs even after a failure, and the target fails if any step did. A release
+# is run as make signoff SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 ifneq ($(wildcard flow/flow.mk),)
 signoff:
 	$(MAKE) --no-print-directory macros
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout
 	status=0; \
-	signoff run signoff/hst_lane.toml || status=1; \
-	signoff run signoff/hst_top.toml || status=1; \
-	for target in equivalence-final checks xcheck antenna-strict; do \
+	signoff run signoff/hst_lane.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/hst_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	for target in equivalence-final checks xcheck antenna-strict handoff handoff-check; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
