@@ -109,18 +109,33 @@ Clocks, resets and test
 Floorplan
 ---------
 
-Utilization is placed standard-cell area, with scan flops, before clock tree and repair, over the core area less macros and their halos.
+Utilization is placed standard-cell area, with scan flops, before clock tree and repair, over the core area less macros and their halos. The lane starts at 62%, and its width follows from that.
 
-- Outline 4,160 x 1,664 um (6.92 mm2, 2.5:1), under the 7 mm2 allocation.
-- Lanes sit side by side along the south at x = 20 + 1,040k um, each 1,000 um wide and about 1,340 um tall, with plain 40 um channels between them: 4 x 1,000 + 3 x 40 + 2 x 20 = 4,160 um.
-- A 30 um band of top rows under the lanes holds the TDC port buffers, and the top strip of about 245 um runs along the north.
+- Outline 4,044 x 1,664 um (6,729,216 um2, 2.43:1), under the 7 mm2 allocation. The height of the planned 4,160 x 1,664 um outline stays, since the top strip holds the two top macros and the top's logic.
+- Lanes sit side by side along the south at x = 20.16 + 1,010.88k um, each 971.04 x 1,338.12 um, with plain 39.84 um channels between them: 2 x 20.16 + 4 x 971.04 + 3 x 39.84 = 4,044.00 um.
+- A 30 um band of top rows under the lanes holds the TDC port buffers, and the top strip of 287 um runs along the north.
 - The map macro is flush north at the east end beside the controller and the mirror pins, and the queue is flush north near the middle by the ``pt_`` pins. Both face their pins south.
 - In a lane the four SRAMs form a column on the west side. A0 (MX, pins up) sits under A1 (R0, pins down) with a 120 um channel between them for buffer A's read capture, select, forwarding, increment and write drive, each bit's pins aligned across the channel. Pair B repeats this above, with A1 and B0 back to back. The column is about 1,140 um tall.
-- The input stage lies in a band along the south of the lane. The tracker, ring segment, return port, kept peaks, divider and north pins lie in a band along the north. The east strip of about 290 um holds only what scales with W: sweep path, filter and peak compares.
+- The input stage lies in a band along the south of the lane. The tracker, ring segment, return port, kept peaks, divider and north pins lie in a band along the north. The east strip of 274 um holds only what scales with W: sweep path, filter and peak compares.
 
-Lane area. The four macros take 4 x 685.5 x 219.8 = 602,700 um2 of the lane's 1,340,000 um2. At 62% of the rest, less halos, the lane holds about 0.44 mm2 of cells, which fits the estimate of 27,000 cells. Each region gets its own utilization from the trial netlist's area by unit (R9), and the floorplan check reports it.
+Lane area. The four macros take 4 x 685.5 x 219.8 = 602,700 um2 of the first plan's 1,340,000 um2 lane. At 62% of the rest, less halos, the lane holds about 0.44 mm2 of cells, which fits the estimate of 27,000 cells.
 
-Outline at RTL freeze. The trial netlist placed the lane at 58.25% at the start: 368,661 um2 of cells with scan flops over 632,942 um2 of free area (floorplan plan of the layout built at 2026-12-20 18:58 from the netlists of commit 24c0b02). At the planned 62% the lane needs 368,661 / 0.62 = 594,615 um2, 38,327 um2 less. The macro column and the bands keep the lane's height of 1,338.12 um (1,330.56 um of core), so the east strip narrows by 38,327 / 1,330.56 = 28.8 um, and the lane becomes 971.04 um wide on the 0.48 um track pitch. The outline is then 2 x 20.16 + 4 x 971.04 + 3 x 39.84 = 4,044.00 um by 1,664 um, 6,729,216 um2 (2.43:1). We keep the planned 4,160 x 1,664 um outline until the freeze is agreed, since it also holds the margin that repair and the tree take (the lane placed at 63.1%).
+Lane width. The floorplan script derives it from the synthesized lane netlist. The netlist has 368,661 um2 of cells with scan flops, which filled the first plan's 999.84 um wide lane to 58.25% of its 632,942 um2 of free area. At 62% the lane needs 594,615 um2. Only the strip and the south and north bands reach the east edge, so each micron of width moves the free area by the core's height of 1,330.56 um, and the lane narrows by 38,327 / 1,330.56 = 28.8 um to 971.04 um on the 0.48 um site grid. It starts at 62.00%, and the floorplan check holds that to half a point.
+
+Regions (R9). The 28.8 um can only come out of the east strip and the east ends of the two bands, because the macro column, its pair channels and the south band have fixed heights and the column's width is the macros'. The pair channels keep 120 um, the width that the first global route routed without overflow at their pin rows, and the south band keeps its eight rows under the TDC pins. The strip and the north band split the remaining area so that both plan at the same utilization:
+
+==============  =================  =================
+Region          First plan         Freeze outline
+==============  =================  =================
+South band      13.1%              13.5%
+Channel A       43.0%              43.0%
+Channel B       43.1%              43.1%
+East strip      64.4%              69.8%
+North band      64.5%              69.8%
+Lane            58.25%             62.00%
+==============  =================  =================
+
+The regions are not fences. The placer spreads the strip's logic into the east ends of the channels and the south band, which are light in the plan, so the channels, the strip and the north band placed at 67 to 69% and the south band at 47% (run record "Placement at the freeze outline", with the congestion by region).
 
 Pins. ``tdc_*`` on the lane's south edge and everything else on its north edge. At the top: ``tdcN_*`` south under lane N, ``mir_*`` east, ``pt_*`` north by the queue, ring, clock, reset, scan and ``test_mode`` west.
 
