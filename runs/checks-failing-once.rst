@@ -3,7 +3,7 @@ Own checks on their bad inputs
 
 Run: each check's failing case at 2026-12-20 19:36 on commit f9e43ba (the four-state case again at 2026-12-20 19:50 after its patch was regenerated; the strict antenna case at 2026-12-20 21:47 on commit fde1536), the commands as the Makefile names them. CI runs the first four of these and antenna-strict-bad at every landing.
 
-Every check that the project writes was run once on a deliberate bad input and failed as it must:
+Every check that the project writes was run once on a deliberate bad input and failed as it must. The lane-offset part of clock-arrival was run at 2026-12-21 02:40 on the outputs of the earlier layout, which is no longer built, and the starting-utilization check at 2026-12-21 02:30 on commit 8b5d6b9:
 
 =======================  =========================================================  ===============================================================
 Target                   Bad input                                                  What it printed
@@ -22,6 +22,9 @@ check-targets-bad        a 3:1 outline with 60 um channels, a lane at 1.8% drop,
 equivalence-final-bad    the lane's routed netlist with one nand2 made a nor2       ``Verdict: NOT-EQUIVALENT (exit 1)``, naming that gate
 antenna-strict-bad       a gate on 80 um2 of Metal1 with no diode, and one whose    ``fail: Ant.b_Metal1 ... ratio 307.4 over 220.0`` for both;
                          diode joins only on Metal2 (the kit's deck passes it)      the diode joined on Metal1 passes
+clock-arrival (offset)   the layout of 2026-12-20 22:10 with the sign-off's         ``FAIL flat u_lane0 offset -0.458 ns at slow, over 0.100 ns``,
+                         parasitics of 2026-12-20 23:51 and 2026-12-21 00:17        and the same for lanes 1 to 3 (-0.447, -0.499, -0.468)
+pnr-check-case (start)   the bad lane plan of pnr-check-case, starting at 52.47%    ``FAIL starting utilization 52.47% is not 62% within 0.5 points``
 =======================  =========================================================  ===============================================================
 
 The four-state check's patch had stopped applying after the queue's RTL changed, and the target failed for that reason rather than on the check. The patch is regenerated, and CI now runs the bad cases so that a stale one shows at once.

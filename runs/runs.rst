@@ -35,4 +35,13 @@ mutants 2026-12-21 02:31   lane        own bench, mutants      n/a       n/a    
 mutants 2026-12-21 02:35   top         bench, mutants          n/a       n/a       n/a       n/a        n/a         n/a           bench-release
 handoff 2026-12-21 03:02   lane        views read back         +0.894    n/a       +0.097    n/a        n/a         n/a           handoff
 handoff 2026-12-21 03:02   top         views read back         +0.831    n/a       +0.079    n/a        n/a         n/a           handoff
+place 2026-12-21 02:16     lane        placement, check fail   -0.019    -0.095    -0.355    n/a        n/a         n/a           placement-freeze
+route 2026-12-21 02:20     lane        GDS and views           +0.745    0         +0.078    7          0           n/a           placement-freeze
+signoff 2026-12-21 02:28   lane        whole (goals, record)   +1.011    0         +0.049    n/a        0           406,870       clock-offset
+signoff 2026-12-21 02:36   top         timing only             +0.939    0         +0.080    n/a        n/a         n/a           clock-offset
+signoff 2026-12-21 02:47   top         timing only             +0.350    0         +0.084    n/a        n/a         n/a           clock-offset
+signoff 2026-12-21 02:55   top         timing only             +0.112    0         +0.096    n/a        n/a         n/a           clock-offset
+signoff 2026-12-21 03:04   top         timing only             +0.168    0         +0.108    n/a        n/a         n/a           clock-offset
+signoff 2026-12-21 03:17   top         timing only             +0.168    0         +0.090    n/a        n/a         n/a           clock-offset
+flat 2026-12-21 03:18      both        flat timing, offsets    +0.139    0         +0.063    n/a        n/a         n/a           clock-offset
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
