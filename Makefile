@@ -21,8 +21,8 @@ endif
 # FULL SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command at each level (the lane first,
 # since the top reads its run), then the project's own scripts and the hand-off views. It runs
-# outside CI. Every step runs even after a failure, and the target fails if any step did. A release
-# is run as make signoff SIGNOFF_FLAGS="--release --record".
+# outside CI. Every step runs even after a failure, and the target fails if any step did. The record
+# of figures is renewed by make signoff SIGNOFF_FLAGS=--record; a release run then compares with it.
 SIGNOFF_FLAGS ?=
 ifneq ($(wildcard flow/flow.mk),)
 signoff:
