@@ -1,6 +1,33 @@
 Flat timing across the levels
 =============================
 
+Run: ``make checks`` inside the release run (``make signoff SIGNOFF_FLAGS=--record`` from 2026-12-21 03:36 on a clean checkout of commit cb4e018), on the final netlists and parasitics of the lane's sign-off of 2026-12-21 04:04 and the top's of 2026-12-21 04:50. Each lane instance read the lane's SPEF with ``-path``. The top's port budgets count from the reference registers that a session of the top with the lanes as views chose: ``u_dwell/word_peak1[57]`` (core_clk) and ``u_segment/shift_bits[102]`` (ring_clk) in func, ``u_dwell/word_carry[132]`` in shift.
+
+=============  ==========  ==========  ================================  ===========
+Mode, corner   Setup WNS   Hold WNS    Into / out of the lanes (worst)   Result
+=============  ==========  ==========  ================================  ===========
+func, slow     +0.139      +0.251      +0.529 / +1.173 (setup)           pass
+func, fast     +1.842      +0.063      +0.102 / +0.289 (hold)            pass
+shift, slow    +18.775     +0.251      +0.355 / +0.684 (hold)            pass
+shift, fast    +24.182     +0.063      +0.093 / +0.292 (hold)            pass
+=============  ==========  ==========  ================================  ===========
+
+Clock offset between each lane's port registers and the top's registers that face them (``make clock-arrival``, same run; lane minus top, in ns; the check holds the slow corner to 0.1 ns):
+
+======  ===========  ===========
+Lane    Slow         Fast
+======  ===========  ===========
+0       -0.002       +0.044
+1       +0.083       +0.071
+2       -0.036       +0.048
+3       +0.034       +0.100
+======  ===========  ===========
+
+The offsets before the fix were -0.447 to -0.499 ns at slow (runs of 2026-12-20 23:51 and 2026-12-21 00:17); how they were brought in, run by run, is in the record on the clock offset between the lanes and the top. The paths across the lane edges keep at least +0.529 ns of setup at slow and +0.102 ns of hold at fast, against +0.947 and +0.292 ns on the layouts of 2026-12-20. The worst setup overall (+0.139 ns) is the top's own port path from ``scan_in[3]`` to the ring segment's first scan flop.
+
+Earlier runs
+------------
+
 Run: ``make checks`` at 2026-12-20 23:00 on commit 3dbdbf3, on the final netlists and parasitics of the lane's whole run of 2026-12-20 20:54 (layout of 2026-12-20 19:49) and the top's whole run of 2026-12-20 22:12 (layout of 2026-12-20 22:10). Each lane instance read the lane's SPEF with ``-path``. ``make checks`` at 2026-12-21 01:04, on the outputs of the whole runs of 2026-12-20 23:51 (lane) and 2026-12-21 00:17 (top) on the same layouts, gave the same figures. The top's port budgets count from the reference registers that a session of the top with the lanes as views chose: ``u_dwell/word_carry[132]`` (core_clk) and ``u_segment/shift_bits[100]`` (ring_clk) in func, ``u_dwell/tested_separation[1]`` in shift.
 
 =============  ==========  ==========  ================================  ===========
