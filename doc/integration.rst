@@ -3,7 +3,7 @@ Integration notes
 
 Newark-HST is one hard block, ``hst_top``, that holds four hardened lanes (``hst_lane``) side by side along its south edge and the top's own logic, the region map and the point queue in a strip along its north edge. The chip sees only ``hst_top``. It runs on one supply pair (VDD and VSS, with the SRAMs' VDDARRAY on VDD), a 130 MHz core clock and an asynchronous 20 MHz register ring clock. The cycle-level behaviour of its ports is specified in the interface document (Interface).
 
-Figures named with a run come from the layouts that were signed off on the first outline (4,160 x 1,664 um), the top laid out at 2026-12-20 22:10 and the lane at 2026-12-20 19:49. The block is now being laid out on the RTL-freeze outline below, and those figures will be taken again from its final sign-off run.
+Figures come from the release run of 2026-12-21 03:36 (commit cb4e018), a ``make signoff`` from a clean checkout that laid out both levels on the outline below, ran the sign-off at each level and then the project's own checks, or from the layout of that run. Both levels gave SIGNOFF PASS in it, and every one of those checks passed.
 
 Outline and pins
 ----------------
@@ -56,7 +56,7 @@ Every pin is a signal pin on the outline's edge, on the router's tracks. The pin
      - TopMetal2
      - horizontal straps across the core (see Supply)
 
-The places are those of the layout of 2026-12-20 22:10, moved with the queue and the east edge for the narrower outline. The block's LEF gives each pin exactly.
+The places are those of the layout of the release run of 2026-12-21 03:36 (commit cb4e018). The block's LEF gives each pin exactly.
 
 Layers over the block
 ---------------------
@@ -78,7 +78,7 @@ TopMetal2     not used                                    supply straps across t
 Port budgets
 ------------
 
-The budgets are the chip's share of the cycle outside the pins: the time from the clock edge to the data at an input pin, and the time that the chip needs after an output pin up to its capturing register. Each counts from the clock edge at the block's reference register, not from the clock pin. The reference is the top register whose clock arrival is nearest the mean arrival over the top's own registers, found with the lanes as views. In the layout of 2026-12-20 22:10 the references were ``u_dwell/word_carry[132]`` (core_clk) and ``u_segment/shift_bits[100]`` (ring_clk) in functional mode, and ``u_dwell/tested_separation[1]`` in shift. The mean core_clk arrival at slow was 3.051 ns after the clock pin (sign-off run of 2026-12-21 00:17). The chip's tree should therefore balance the registers that talk to the block against that point. The hand-off SDC names the reference pins of its own layout, so any timer reads it directly.
+The budgets are the chip's share of the cycle outside the pins: the time from the clock edge to the data at an input pin, and the time that the chip needs after an output pin up to its capturing register. Each counts from the clock edge at the block's reference register, not from the clock pin. The reference is the top register whose clock arrival is nearest the mean arrival over the top's own registers, found with the lanes as views. In the layout of the release run of 2026-12-21 03:36 (commit cb4e018) the references were ``u_dwell/word_peak1[57]`` (core_clk) and ``u_segment/shift_bits[102]`` (ring_clk) in functional mode, and ``u_dwell/word_carry[132]`` in shift, as that run's ``make checks`` found them. The mean core_clk arrival over the top's registers at slow was 2.647 ns after the clock pin in the top's sign-off in the release run of 2026-12-21 03:36 (commit cb4e018). The chip's tree should therefore balance the registers that talk to the block against that point. The hand-off SDC names the reference pins of its own layout, so any timer reads it directly.
 
 Sign-off drove every input from an ``sg13g2_buf_4`` and loaded every output with 10 fF. The chip should drive the pins at least that well and put its first buffer beside each output pin.
 
@@ -146,6 +146,8 @@ Clocks and resets
 
 ``core_clk`` (7.692 ns) clocks the datapath and the SRAMs. ``ring_clk`` (50 ns) clocks only the ring segments' shift and shadow registers and is asynchronous to ``core_clk``, so the chip may take it from any source with no phase relation. Every transfer between the two crosses as a toggle through a two-flop synchronizer that loads a word held stable, and both directions were checked by the sign-off's crossing check. The block gates its own clocks inside, and the chip sees no gated or divided clock at the pins.
 
+The lanes' clock is aligned with the top's registers that face them. Each lane's timing view gives the tree path of ``core_clk`` as the mean clock arrival of the lane's port registers (1.743 ns at slow in the layout of the release run of 2026-12-21 03:36, commit cb4e018), and the top's tree is balanced against it. After the tree is built, ``sg13g2_buf_2`` cells are placed in front of the clock pin of each lane that the tree reaches early (instances ``clock_step_u_laneN*``). That layout has one before lanes 0, 2 and 3 and two before lane 1. In flat timing each lane's port registers must be clocked within 0.1 ns of the facing top registers at slow, which ``make clock-arrival`` checks. In the release run the offsets, lane minus top, were -0.002, +0.083, -0.036 and +0.034 ns for lanes 0 to 3 at slow, and +0.044, +0.071, +0.048 and +0.100 ns at fast, where no bound is set.
+
 Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in each partition and domain. A domain acts from the third rising edge of its own clock at which its reset is sampled high, so its clock must run for a release to take effect. The release needs no timing relation to either clock. Inside the block every synchronizer is reached within one core period of the reset pins, so the partitions leave reset within one core cycle of each other.
 
 A reset of one domain alone does the following:
@@ -180,7 +182,7 @@ Chains      Flops                   Length in flops
 16 to 19    lane 3, chains 0 to 3   770, 771, 770, 771
 ==========  ======================  ==========================
 
-These lengths were traced by ``make checks`` at 2026-12-21 01:04 on the routed netlists of the lane laid out at 2026-12-20 19:49 and the top laid out at 2026-12-20 22:10, 14,863 scan flops in all. The longest chain then takes 771 shift cycles, 38.6 us a load at 20 MHz.
+These lengths were traced by ``make checks`` in the release run of 2026-12-21 03:36 (commit cb4e018) on its routed netlists, 14,863 scan flops in all, and the shift simulation passed on all 20 chains. The longest chain takes 771 shift cycles, 38.6 us a load at 20 MHz.
 
 Register ring
 -------------
@@ -204,25 +206,27 @@ Centres                        VSS at y = 23.78 + 60k um (k = 0 to 27), VDD at y
                                (k = 0 to 26) and y = 10.0 um
 =============================  ====================================================================
 
-The centres are those of the layout of 2026-12-20 22:10. The new outline keeps the block's height and core rows, so they are expected to stay.
+The centres are those of the layout of the release run of 2026-12-21 03:36 (commit cb4e018).
 
 The sign-off's static IR-drop check fed every strap of each rail as an ideal supply over its whole length. For its figures to hold, the chip's grid must join every one of the 28 VDD and 28 VSS straps and hold each along its length. A chip that feeds the straps only at their ends adds the drop along up to 4 mm of TopMetal2, which no run has measured.
 
-The specification gives at most 3% static drop per rail and shares it out as 1.5% inside a lane and 1.5% in the top, since the drops of the levels add. The drop in the chip's grid up to the straps adds to these. The block's measured drop is 0.022% in the lane (VDD and VSS, sign-off run of 2026-12-20 23:51) and 0.063% (VDD) and 0.060% (VSS) in the top (sign-off run of 2026-12-21 00:17), about 0.09% together. If the chip counts the 3% from its supply to the cells, about 2.9% is left to the chip's grid on these figures. That share rests on the measured drops, not on the levels' limits, which alone would leave nothing.
+The specification gives at most 3% static drop per rail and shares it out as 1.5% inside a lane and 1.5% in the top, since the drops of the levels add. The drop in the chip's grid up to the straps adds to these. In the release run of 2026-12-21 03:36 (commit cb4e018) the measured drop was 0.026% (VDD) and 0.025% (VSS) in the lane and 0.0745% (VDD) and 0.069% (VSS) in the top, about 0.1% together. If the chip counts the 3% from its supply to the cells, about 2.9% is left to the chip's grid on these figures. That share rests on the measured drops, not on the levels' limits, which alone would leave nothing.
 
 Edges and antennas
 ------------------
 
-The block asks for no halo of its own. Its cells stand at least 0.96 um inside the west and east edges, 3.78 um inside the south edge and 4.58 um inside the north edge. The obstructions of the abstract written from the layout of 2026-12-20 22:10 reach 0.36 um beyond the outline. No run placed anything beside the block, so the chip's DRC must cover the edge. The chip needs room at the edges for its Metal4 wires to the south and north pins, its Metal5 wires to the east and west pins, and its TopMetal2 joints to the supply straps.
+The block asks for no halo of its own. Its cells stand at least 0.96 um inside the west and east edges, 3.78 um inside the south edge and 4.58 um inside the north edge. The pin shapes of the layout of the release run and the obstructions of the top's abstract from its ``make handoff`` reach 0.36 um beyond the outline. No run placed anything beside the block, so the chip's DRC must cover the edge. The chip needs room at the edges for its Metal4 wires to the south and north pins, its Metal5 wires to the east and west pins, and its TopMetal2 joints to the supply straps.
 
-Every signal input has an ``sg13g2_antennanp`` diode beside its pin inside the block, and every output is driven by a port buffer. A chip wire on a signal pin is therefore joined to diffusion in the block as soon as it reaches the pin's layer. Below that layer the chip's gates see only the chip's own metal. The clock inputs ``core_clk`` and ``ring_clk`` have no diode, since the diodes go only on signal nets, and the chip must protect its own wires to them. The lane's abstract of 2026-12-20 22:01 gives gate area and no diffusion area on its clock pins, which agrees.
+Every signal input has an ``sg13g2_antennanp`` diode beside its pin inside the block, and every output is driven by a port buffer. A chip wire on a signal pin is therefore joined to diffusion in the block as soon as it reaches the pin's layer. Below that layer the chip's gates see only the chip's own metal. The clock inputs ``core_clk`` and ``ring_clk`` have no diode, since the diodes go only on signal nets, and the chip must protect its own wires to them. The lane's abstract from the layout of the release run gives gate area and no diffusion area on its two clock pins and diffusion area on each of its other 195 signal pins, which agrees.
 
-Inside the block, both levels passed the kit's antenna check at sign-off. The strict antenna check, which counts a diode only from the layer at which its net joins it, found no marker on the lane's GDS (2026-12-20 21:43) nor on the top's GDS with its four lanes (2026-12-20 22:12). That check fails on any marker except a cumulative metal ratio between the kit's limit of 200 and 220, which it lists. It judges the lanes' edges inside the block, not the block's own edge with the chip.
+Inside the block, both levels passed the kit's antenna check at sign-off. The strict antenna check, which counts a diode only from the layer at which its net joins it, found no marker on the lane's GDS nor on the top's GDS with its four lanes in the release run of 2026-12-21 03:36 (commit cb4e018). That check fails on any marker except a cumulative metal ratio between the kit's limit of 200 and 220, which it lists. It judges the lanes' edges inside the block, not the block's own edge with the chip.
 
 Views
 -----
 
-``make handoff`` writes the views of both levels into one folder, with a manifest of every file's size, SHA-256 digest and write time, the commit and whether the checkout had changes. The lane's views are those that the top was built and signed off on, and the top's GDS holds the lanes.
+``make handoff`` writes the views of both levels into one folder (``build/handoff``), with a manifest of every file's size, SHA-256 digest and write time, the commit and whether the checkout had changes. It takes them from the layout as it stands, so ``make layout`` must come first after any change. The lane's views are those that the top was built and signed off on, and the top's GDS holds the lanes.
+
+``make handoff-check`` reads every view back with the kit's and the SRAMs' views of the same corner. Each netlist is read with its SDCs and SPEFs, the top's netlist with the lane's abstract and Liberty views in place of the lanes, and the top's abstract and Liberty views under a wrapper with the ports of the top's netlist. Each GDS is compared with its abstract's size and with the netlist's cells, and the manifest with the folder. ``make signoff`` runs both targets at its end. In the release run of 2026-12-21 03:36 (commit cb4e018) they ran at 05:24 and every session of the read-back passed. The manifest names commit c8d8820, which differs from cb4e018 only in the table of runs.
 
 =========  ===================  ========================================================================
 Corner     Supply, temperature  Libraries and RC
@@ -244,10 +248,10 @@ fast       1.32 V, -40 C        cells at 1.32 V -40 C, SRAMs at 1.32 V -55 C, ca
      - The sign-off's DRC with the kit's extra rules and LVS at each level, the top with the lanes as black boxes that passed their own run. The strict antenna check on both.
    * - LEF abstract
      - lane, top
-     - The lane's: the top was placed, routed and signed off on it. The top's: written from the routed top for the hand-off and read by no check yet.
+     - The lane's: the top was placed, routed and signed off on it. The top's: written from the routed top for the hand-off. ``make handoff-check`` compares its pins with the top's netlist and Liberty views, and no other check reads it.
    * - Liberty
      - lane, top, each corner at its own RC
-     - Written from an SDC without driving cells, with the built clock tree. The lane's: the top's sign-off timed the lanes with them, and flat timing with the lanes' netlists and parasitics in their place passed (2026-12-20 23:00, and again 2026-12-21 01:04). The top's: written with the lanes' views of the same corner and compared with no timing run yet.
+     - Written from an SDC without driving cells, with the built clock tree. The lane's: the top's sign-off timed the lanes with them, and flat timing with the lanes' netlists and parasitics in their place passed in the release run's ``make checks``. The top's: written with the lanes' views of the same corner and compared with no timing run.
    * - Routed netlist
      - lane, top
      - Netlists written from the same routed layouts were proved equal to the RTL in functional mode, simulated with the testbench at gate level and compared with the layout by LVS. The hand-off file itself, the flow's netlist of that layout, was not compared with them.
@@ -256,7 +260,7 @@ fast       1.32 V, -40 C        cells at 1.32 V -40 C, SRAMs at 1.32 V -55 C, ca
      - The flow's extraction with its one RC model, scaled in capacitance to the corner. The sign-off extracted its own parasitics for its checks, and these files were not compared with them.
    * - SDC
      - lane, top, func and shift
-     - The committed constraints that sign-off read, written out from the routed level at slow with the driving cells and with each port reference resolved to its register pin. Sign-off has not read the written files.
+     - The committed constraints that sign-off read, written out from the routed level at slow with the driving cells and with each port reference resolved to its register pin. ``make handoff-check`` reads them with the netlists. Sign-off has not read the written files.
    * - Manifest
      - all
      - Lists the files above.
@@ -273,27 +277,27 @@ Figures at sign-off
      - Top
      - Flat, lanes inside the top
    * - Setup slack, worst mode and corner
-     - +0.972 ns
-     - +0.832 ns (func, slow)
-     - +0.783 ns (func, slow)
+     - +1.011 ns (func, slow)
+     - +0.168 ns (func, slow)
+     - +0.139 ns (func, slow)
    * - Hold slack, worst mode and corner
-     - +0.064 ns (shift, fast)
      - +0.049 ns (shift, fast)
-     - +0.033 ns (shift, fast)
+     - +0.090 ns (func and shift, fast)
+     - +0.063 ns (func and shift, fast)
    * - core_clk latency at slow
-     - 1.886 ns
-     - 3.051 ns
+     - 1.876 ns
+     - 2.647 ns
      - n/a
    * - Power at the workload, typical
-     - 20.09 mW
-     - 97.46 mW, four lanes in
+     - 25.84 mW
+     - 120.3 mW, four lanes in
      - n/a
    * - Static IR drop, VDD / VSS
-     - 0.022% / 0.022%
-     - 0.063% / 0.060%
+     - 0.026% / 0.025%
+     - 0.0745% / 0.069%
      - n/a
 
-The lane's figures come from its sign-off run of 2026-12-20 23:51, the top's from its run of 2026-12-21 00:17 and the flat ones from ``make checks`` at 2026-12-20 23:00, repeated at 2026-12-21 01:04 with the same figures. Power was measured on the testbench's sustained workload with glitches not counted.
+Every figure comes from the release run of 2026-12-21 03:36 (commit cb4e018): the lane's and the top's from their sign-off runs in it, and the flat ones from its ``make checks``. Power was measured on each level's own testbench workload with glitches not counted. The lane's figure comes from the lane's own bench, and the top's counts each lane with that figure. The top's worst setup path runs in functional mode from ``scan_in[3]`` to the scan input of ``u_segment/status_ring[67]``, whose input budget is 3.461 ns.
 
 What was not checked
 --------------------
@@ -309,6 +313,5 @@ Open weaknesses
 ---------------
 
 - IR drop was measured with every strap fed as an ideal supply. No bump or pad plan was given, and such a feed shows little.
-- In flat timing the lanes' registers are clocked about 0.45 ns before the top's at slow and 0.2 ns at fast, because the top's tree balances to the lane views' clock-tree path. Every path across a lane's edge keeps at least 0.947 ns of setup and 0.242 ns of hold (flat timing of 2026-12-20 23:00).
-- The lane meets its mutant bar only with its lane-level bench. The design's own testbench alone catches 73.3% of the mutants over all modules (90.0% of control), under the bar that binds at a release (lane sign-off run of 2026-12-20 23:51).
-- The block is not yet laid out on the freeze outline above. Both levels' outline goals stay open until it is, and every figure named with a run will be taken again from that layout.
+- The top's tree now delays each lane's clock to meet the facing top registers, which takes hold margin from the paths out of the top into the lanes. In the flat timing of the release run every path across a lane's edge keeps at least 0.529 ns of setup (into a lane, functional mode at slow) and 0.093 ns of hold (into a lane, shift mode at fast). The offset is bounded only at slow, and at fast the lanes were clocked 0.044 to 0.100 ns after the top.
+- Four of the lane's mutants survive its own bench, which catches 27 of 30 over all modules (90.0%, limit 85%) and 19 of 20 in control (95.0%, limit 70%) in the release run. The surviving mutants remove the reset of two registers, hold the test enable of one clock gate high and hold the ring side's copy of the core reset released. Each was judged harmless by reasoning and by runs from random register values, and none was proved.

@@ -17,23 +17,24 @@ Each buffer's even words go to bank 0 and its odd words to bank 1 (bin b at half
 Macros in the final netlists
 ----------------------------
 
-Counted in the netlists that sign-off wrote from the routed layouts (lane run of 2026-12-20 20:54, top run of 2026-12-20 19:55):
+Counted by shape in the final netlists that the sign-off wrote from the routed layouts in the release run of 2026-12-21 03:36 (commit cb4e018). The top's netlist holds the four lanes as instances of ``hst_lane``, so the whole block is four times the lane plus the top level.
 
-==========================================  ==========  ==========  =====================  ========
+==========================================  ==========  ==========  =====================  ==============
 Shape                                       Per lane    Top level   Whole block            Size (um)
-==========================================  ==========  ==========  =====================  ========
+==========================================  ==========  ==========  =====================  ==============
 ``RM_IHPSG13_2P_512x32_c2_bm_bist``         4           0           16                     685.5 x 219.8
 ``RM_IHPSG13_1P_512x64_c2_bm_bist``         0           1           1                      784.5 x 191.3
 ``RM_IHPSG13_1P_256x64_c2_bm_bist``         0           1           1                      784.5 x 118.8
 ``RM_IHPSG13_2P_1024x32_c2_bm_bist``        0           0           0                      withdrawn
-==========================================  ==========  ==========  =====================  ========
+All shapes                                  4           2           18
+==========================================  ==========  ==========  =====================  ==============
 
 The build assembles the SRAM views from the PDK without the withdrawn macro, and a check fails the build if its name or its shape appears in a netlist, DEF or LEF.
 
 Measured latencies
 ------------------
 
-From the top-level testbench, in the top's sign-off bench check of 2026-12-20 19:55 (all runs):
+From the top-level testbench in the top's sign-off of the release run of 2026-12-21 03:36 (commit cb4e018). Each figure was the same in every run of the bench.
 
 ==========================  ============  ==================
 Figure                      Measured      Specification
@@ -48,4 +49,4 @@ The dwell loop is counted from the edge that samples the last lane's shot-end ma
 Hand-off views
 --------------
 
-``make layout`` builds the lane's GDS, LEF abstract and Liberty views at slow, typical and fast (each corner written in a session of its own, from its own extraction with the capacitance of that corner's RC: 1.12, 1.0 and 0.88 times nominal), the top's GDS, and each level's routed DEF, netlist and SPEF under ``build/pnr/``. Both levels are signed off: the lane at 2026-12-20 20:54 and the top at 2026-12-20 22:12 (see the README).
+The hand-off views are built with ``make handoff`` from the release commit named in the README. It writes each level's GDS, LEF abstract and routed netlist, its Liberty views and SPEFs at slow, typical and fast (each corner at its own RC: 1.12, 1.0 and 0.88 times the nominal capacitance) and its SDC for functional and shift mode into ``build/handoff``, with a manifest of every file's size and SHA-256 digest and the commit. ``make handoff-check`` reads every view back. In the release run of 2026-12-21 03:36 (commit cb4e018), ``make signoff`` gave SIGNOFF PASS at both levels and then ran both targets, and every session of the read-back passed.
