@@ -1,6 +1,29 @@
 Hand-off views and their read-back
 ==================================
 
+Release run
+-----------
+
+``make handoff`` and ``make handoff-check`` ran at the end of the release run (``make signoff SIGNOFF_FLAGS=--record`` from 2026-12-21 03:36 on a clean checkout of commit cb4e018), on the final layouts of both levels, at 2026-12-21 05:24. The manifest names commit c8d8820, which the checkout had taken during the run and which changes only ``runs/signoff.csv``; the views come from the layout built at cb4e018.
+
+==============  ==================================================  ==================  ==================  ==================
+Session         What it showed                                      Slow                Typical             Fast
+==============  ==================================================  ==================  ==================  ==================
+lane, func      197 ports equal the abstract's pins                 +0.969 / +0.225     +1.960 / +0.143     +2.533 / +0.064
+top, func       4 lanes bound to their Liberty views                +0.127 / +0.348     +1.527 / +0.191     +1.849 / +0.095
+top abstract    185 pins equal the netlist's and each Liberty's     -1.498 / -2.197     -0.006 / -1.407     +0.844 / -0.961
+lane, shift     SDC read with no unmatched object                   +23.332 / +0.225    n/a                 n/a
+top, shift      SDC read with no unmatched object                   +18.893 / +0.349    n/a                 n/a
+lane GDS        one top cell, 246 cells, boundary equal to SIZE     n/a                 n/a                 n/a
+top GDS         one top cell, 372 cells, boundaries equal to SIZE   n/a                 n/a                 n/a
+manifest        22 of 22 files match                                n/a                 n/a                 n/a
+==============  ==================================================  ==================  ==================  ==================
+
+Slack is worst setup / worst hold in ns. The lane's abstract is 971.04 x 1,338.12 um with 184 pin shapes on the north edge and 13 on the south edge, all on Metal4, and 19 VDD and 20 VSS shapes on TopMetal1. The top's is 4,044 x 1,664 um with 49 pins on the west edge and 17 on the east edge on Metal5, 67 on the north edge and 52 on the south edge on Metal4, and 28 VDD and 28 VSS shapes on TopMetal2. The top's functional read-back (+0.127 ns at slow) is close to its sign-off (+0.168 ns); the abstract under a wrapper times every port against an ideal clock, so its negative figures are no timing result, as explained below. The views were not run through DRC or LVS on their own; the sign-off did both on the same GDS files.
+
+First build, on the earlier layout
+----------------------------------
+
 Runs: ``make handoff``, ``make handoff-check`` and ``make handoff-check-bad`` in the run of 2026-12-21 03:02, with ``PNR_THREADS=4``. The checkout was at commit 184f714, with the hand-off scripts of commit afca818 not yet committed and other work in progress. ``PNR_DIR`` and ``MACRO_DIR`` named a copy of the layout of 2026-12-20, the one signed off before the 62% outline: the lane routed at 19:49 with its corner-RC views of 22:01, and the top routed at 22:10. ``build/pnr`` was being laid out again at the time, so it was neither read nor written. The views went to a scratch ``HANDOFF_DIR``. All of it must be repeated on the final layout.
 
 Views
