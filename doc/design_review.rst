@@ -59,7 +59,7 @@ First round
      - The 290 um east strip gets two thirds of 27,000 cells: 78% before tree and repair against 44% elsewhere in the lane.
      - serious
      - Regions get their own utilization from the trial netlist's area by unit, and logic that does not scale with W moves to the north band.
-     - lane placement, floorplan check
+     - lane placement on the first plan and at the freeze outline, floorplan check
    * - R10
      - Two cells with minimum shots of 1: the second is ready about 134 cycles after the first release while the sweep runs about 600, so a normal release waits and breaks the 14-cycle loop.
      - serious

@@ -49,4 +49,4 @@ The dwell loop is counted from the edge that samples the last lane's shot-end ma
 Hand-off views
 --------------
 
-The hand-off views are built with ``make handoff`` from the release commit named in the README. It writes each level's GDS, LEF abstract and routed netlist, its Liberty views and SPEFs at slow, typical and fast (each corner at its own RC: 1.12, 1.0 and 0.88 times the nominal capacitance) and its SDC for functional and shift mode into ``build/handoff``, with a manifest of every file's size and SHA-256 digest and the commit. ``make handoff-check`` reads every view back. In the release run of 2026-12-21 03:36 (commit cb4e018), ``make signoff`` gave SIGNOFF PASS at both levels and then ran both targets, and every session of the read-back passed.
+Release 1.0 is commit c8d8820, whose code is that of commit cb4e018. The hand-off views are built from it with ``make handoff``. It writes each level's GDS, LEF abstract and routed netlist, its Liberty views and SPEFs at slow, typical and fast (each corner at its own RC: 1.12, 1.0 and 0.88 times the nominal capacitance) and its SDC for functional and shift mode into ``build/handoff``, with a manifest of every file's size and SHA-256 digest and the commit. ``make handoff-check`` reads every view back. In the release run of 2026-12-21 03:36 (commit cb4e018), ``make signoff`` gave SIGNOFF PASS at both levels and then ran both targets, and every session of the read-back passed.
