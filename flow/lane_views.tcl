@@ -53,23 +53,8 @@ close $tree_file
 
 
 # RC CORNER OF EACH VIEW
-# The rules file holds one nominal RC model. The sign-off times the slow corner at maximum RC and the
-# fast corner at minimum RC: its extracted SPEFs at those corners carry capacitance units of 1.12 and
-# 0.88 pF with resistance unchanged. Each view is written at its own corner's capacitance the same
-# way, so that the top reads the lanes' paths as the sign-off times them.
-set c_unit [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 set spef_file $::env(PNR_VIEWS)/hst_lane_$corner.spef
-set in [open $spef_file r]
-set text [read $in]
-close $in
-if { [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $c_unit PF" text] != 1 } {
-  error "lane views: no '*C_UNIT 1 PF' line in $spef_file"
-}
-set out [open $spef_file w]
-puts -nonewline $out $text
-close $out
-puts "lane views: $corner at a capacitance unit of $c_unit pF"
-read_spef $spef_file
+source $::env(FLOW_DIR)/corner_spef.tcl
 
 # The views keep the tree's insertion delay, which the top's tree balances; the source latency
 # of the lane's clock ports is the top's.

@@ -12,24 +12,12 @@ read_sdc $::env(PROJECT_DIR)/constraints/hst_top.func.sdc
 set_propagated_clock [all_clocks]
 
 # EXTRACTION AT THE CORNER'S RC
-# One nominal RC model, scaled in capacitance to the corner as for the lane's views.
 source $::env(FLOW_DIR)/kit_vias.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef_file $::env(PNR_VIEWS)/hst_top_$corner.spef
 write_spef $spef_file
-set c_unit [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-set in [open $spef_file r]
-set text [read $in]
-close $in
-if { [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $c_unit PF" text] != 1 } {
-  error "top views: no '*C_UNIT 1 PF' line in $spef_file"
-}
-set out [open $spef_file w]
-puts -nonewline $out $text
-close $out
-puts "top views: $corner at a capacitance unit of $c_unit pF"
-read_spef $spef_file
+source $::env(FLOW_DIR)/corner_spef.tcl
 
 # TIMING MODEL AND ABSTRACT
 set_clock_latency -source 0 [all_clocks]

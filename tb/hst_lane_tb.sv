@@ -530,6 +530,14 @@ module hst_lane_tb;
     shuffle_stamps(0);
   endtask
 
+  // a graded cell of 70 stamps, then a release of the shot before it
+  task automatic graded_cell();
+    make_graded();
+    send_stamps(70);
+    idle(14);
+    send_release((shot_no + 3) % 4, 1'b0, 0);
+  endtask
+
   // isolated stamps: no bin reaches even the low threshold
   task automatic make_sparse(input int n);
     stamp_count = 0;
@@ -802,10 +810,7 @@ module hst_lane_tb;
     model_thr = HIGH_THR;
     core_reset_release();
     clear_phase();
-    make_graded();
-    send_stamps(70);
-    idle(14);
-    send_release((shot_no + 3) % 4, 1'b0, 0);
+    graded_cell();
     make_sparse(6);
     send_stamps(3);
     wait_sweep_end(1500);
@@ -850,10 +855,7 @@ module hst_lane_tb;
     idle(8);
     core_reset_release();
     wait_clear_end();
-    make_graded();
-    send_stamps(70);
-    idle(14);
-    send_release((shot_no + 3) % 4, 1'b0, 0);
+    graded_cell();
     wait_sweep_end(1500);
     ring_frame(LOW_THR, LOW_THR);
 
@@ -900,10 +902,7 @@ module hst_lane_tb;
     wait_clear_end();
 
     // the frame's threshold after the reset
-    make_graded();
-    send_stamps(70);
-    idle(14);
-    send_release((shot_no + 3) % 4, 1'b0, 0);
+    graded_cell();
     make_sparse(6);
     send_stamps(3);
     wait_sweep_end(1500);
@@ -923,10 +922,7 @@ module hst_lane_tb;
     idle(20);
     ring_reset(8);
     repeat (4) @(negedge ring_clk);
-    make_graded();
-    send_stamps(70);
-    idle(14);
-    send_release((shot_no + 3) % 4, 1'b0, 0);
+    graded_cell();
     wait_sweep_end(1500);
     ring_frame(LOW_THR, RESET_THR);
 
@@ -945,10 +941,7 @@ module hst_lane_tb;
       stream(700, 150);
     join
     wait_sweep_end(1500);
-    make_graded();
-    send_stamps(70);
-    idle(14);
-    send_release((shot_no + 3) % 4, 1'b0, 0);
+    graded_cell();
     wait_sweep_end(1500);
 
     // a frame captured at the first ring edge after the reset, with stamps every cycle
@@ -960,10 +953,7 @@ module hst_lane_tb;
       end
       stream(600, 150);
     join
-    make_graded();
-    send_stamps(70);
-    idle(14);
-    send_release((shot_no + 3) % 4, 1'b0, 0);
+    graded_cell();
     make_sparse(6);
     send_stamps(3);
     wait_sweep_end(1500);
