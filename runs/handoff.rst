@@ -47,7 +47,7 @@ View                       How it is made
 
 Both Liberty views are written from the SDC without its driving cells. Their sessions keep the flow's setting that leaves scan_en free, as the lane's views always have, so the models carry the scan paths too. The hand-off SDCs drop that setting and hold scan_en low in functional mode, as the sign-off does.
 
-The constraint files find each port budget's reference register by clock arrival, through the sign-off's helper. A timer at chip level has neither, so each hand-off SDC is written from a session of the routed level at slow, with the register pin that it chose. The top's functional SDC counts from ``u_dwell/word_sum[18]$_DFF_PP0_/CLK`` for core_clk and from ``u_segment/shift_bits[16]$_DFFE_PP0P_/CLK`` for ring_clk.
+The constraint files find each port budget's reference register by clock arrival, through the sign-off's own SDC procedures. A timer at chip level has neither, so each hand-off SDC is written from a session of the routed level at slow, with the register pin that it chose. The top's functional SDC counts from ``u_dwell/word_sum[18]$_DFF_PP0_/CLK`` for core_clk and from ``u_segment/shift_bits[16]$_DFFE_PP0P_/CLK`` for ring_clk.
 
 Netlist against SPEF
 --------------------

@@ -50,4 +50,5 @@ flat 2026-12-21 04:52      both        flat timing, offsets    +0.139    0      
 handoff 2026-12-21 05:24   both        views read back         +0.127    n/a       +0.064    n/a        n/a         n/a           handoff
 release 2026-12-21 05:03   lane        release bars (PASS)     +1.011    0         +0.049    n/a        0           406,868       signoff-release
 release 2026-12-21 05:22   top         release bars (PASS)     +0.168    0         +0.090    0          0           319,099       signoff-release
+check 2026-12-21 05:48     lane        bench and views again   n/a       n/a       n/a       n/a        n/a         n/a           signoff-release
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============

@@ -109,3 +109,9 @@ Survivors
 ---------
 
 The lane's survivors, each by reasoning and probes and not proved (runs/bench-release.rst gives the detail): 6, ``capture_stamp`` never reset, which takes a value through the open clock gate before its only reader leaves reset; 11, a bank clock gate's test enable stuck at 1, which only adds clock edges to an idle, drained channel; 14, the ring side's copy of the core reset released early, which moves the reload after a core reset earlier with the same value, inside what the interface allows; 90, the peak finder's ``done`` never reset, which takes a reset value at the first edge through the open gate. The top's survivors are as in the run of 2026-12-21 00:17: 18 inverts a bank clock gate's test enable, which only adds clock edges to an idle channel whose registers are written again before use; 110 leaves the centroid's ``index`` without its reset, but the clock gate stays open during reset, so the register takes a reset value at the first edge.
+
+After the release
+-----------------
+
+A later commit changes only the form of the view scripts and of the lane's bench: the SPEF scaling that the lane's and the top's views shared now stands once in ``flow/corner_spef.tcl``, and a bench step that ``tb/hst_lane_tb.sv`` repeated six times is now one task. At 2026-12-21 05:48 the lane's views written with it equalled the release run's byte for byte, and so did the top's Liberty, SPEF and abstract written from the release layout. ``signoff run signoff/hst_lane.toml --only bench,coverage,mutants,gatesim`` gave the release run's figures: lines 99.3%, branches 98.2%, mutants 27 of 30 and 19 of 20 with the same four survivors, and 12 of 12 netlist runs passing.
+
