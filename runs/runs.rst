@@ -44,6 +44,7 @@ signoff 2026-12-21 02:55   top         timing only             +0.112    0      
 signoff 2026-12-21 03:04   top         timing only             +0.168    0         +0.108    n/a        n/a         n/a           clock-offset
 signoff 2026-12-21 03:17   top         timing only             +0.168    0         +0.090    n/a        n/a         n/a           clock-offset
 flat 2026-12-21 03:18      both        flat timing, offsets    +0.139    0         +0.063    n/a        n/a         n/a           clock-offset
+signoff 2026-12-21 03:24   both        refused, flags          n/a       n/a       n/a       n/a        n/a         n/a           signoff-release
 signoff 2026-12-21 04:04   lane        signed off (PASS)       +1.011    0         +0.049    n/a        0           406,868       signoff-release
 signoff 2026-12-21 04:50   top         signed off (PASS)       +0.168    0         +0.090    0          0           319,099       signoff-release
 flat 2026-12-21 04:52      both        flat timing, offsets    +0.139    0         +0.063    n/a        n/a         n/a           flat-timing
