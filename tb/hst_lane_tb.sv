@@ -547,6 +547,13 @@ module hst_lane_tb;
     end
   endtask
 
+  // a cell of 90 stamps on the three targets, and the gap before its release
+  task automatic targets_cell();
+    make_targets();
+    send_stamps(90);
+    idle(14);
+  endtask
+
   task automatic wait_sweep_end(input int limit);
     int n;
     n = 0;
@@ -624,6 +631,17 @@ module hst_lane_tb;
     ring_sdi = 1'b0;
     if (seen !== expect_capture) fail($sformatf("ring capture read peak_thr %0d, expected %0d", seen, expect_capture));
     repeat (4) @(negedge ring_clk);
+  endtask
+
+  // a graded cell swept at the model's threshold, a sparse cell that ends the sweep, and a frame
+  // that reads the lane's threshold back as thr and writes it again
+  task automatic threshold_read_back(input logic [24:0] thr);
+    graded_cell();
+    make_sparse(6);
+    send_stamps(3);
+    wait_sweep_end(1500);
+    ring_frame(thr, thr);
+    idle(20);
   endtask
 
   // a frame that a ring reset cuts after some shifts
@@ -717,9 +735,7 @@ module hst_lane_tb;
     clear_phase();
 
     // cell 1: targets into buffer 0
-    make_targets();
-    send_stamps(90);
-    idle(14);
+    targets_cell();
 
     // release 1 at the reset threshold, deciding shot already ended
     released_shot = (shot_no + 3) % 4;
@@ -776,9 +792,7 @@ module hst_lane_tb;
     clear_phase();
 
     // the same targets after the reset: the ring's threshold is reloaded without a frame
-    make_targets();
-    send_stamps(90);
-    idle(14);
+    targets_cell();
     ready_wait = 40;
     send_release((shot_no + 3) % 4, 1'b1, 1300);
     cycle(1'b1, 5, 1'b0);
@@ -810,12 +824,7 @@ module hst_lane_tb;
     model_thr = HIGH_THR;
     core_reset_release();
     clear_phase();
-    graded_cell();
-    make_sparse(6);
-    send_stamps(3);
-    wait_sweep_end(1500);
-    ring_frame(HIGH_THR, HIGH_THR);
-    idle(20);
+    threshold_read_back(HIGH_THR);
   endtask
 
   // continuous traffic: a stamp every cycle, a marker every 150 cycles, a release every seven
@@ -861,9 +870,7 @@ module hst_lane_tb;
 
     // mid-traffic: stamps every cycle, a word in flight, a return held by ret_ready low, and a
     // frame shifting across the reset
-    make_targets();
-    send_stamps(90);
-    idle(14);
+    targets_cell();
     ready_on = 1'b1;
     ready_wait = 1000;
     send_release((shot_no + 3) % 4, 1'b1, 33);
@@ -902,12 +909,7 @@ module hst_lane_tb;
     wait_clear_end();
 
     // the frame's threshold after the reset
-    graded_cell();
-    make_sparse(6);
-    send_stamps(3);
-    wait_sweep_end(1500);
-    ring_frame(MID_THR, MID_THR);
-    idle(20);
+    threshold_read_back(MID_THR);
   endtask
 
   // ring reset alone with the lane idle, in mid-traffic cutting a frame, and a frame at the
@@ -927,9 +929,7 @@ module hst_lane_tb;
     ring_frame(LOW_THR, RESET_THR);
 
     // mid-traffic: a frame cut by the reset during a sweep, with stamps every cycle
-    make_targets();
-    send_stamps(90);
-    idle(14);
+    targets_cell();
     ready_on = 1'b1;
     ready_wait = 30;
     release_in_stream();
@@ -953,12 +953,7 @@ module hst_lane_tb;
       end
       stream(600, 150);
     join
-    graded_cell();
-    make_sparse(6);
-    send_stamps(3);
-    wait_sweep_end(1500);
-    ring_frame(MID_THR, MID_THR);
-    idle(20);
+    threshold_read_back(MID_THR);
   endtask
 
   // SEQUENCE
