@@ -129,7 +129,7 @@ LANE_VIEWS_DIR = $(PNR_DIR)/hst_lane/views
 pnr-views-hst_lane: $(LANE_VIEWS_DIR)/hst_lane_fast.lib
 
 $(LANE_VIEWS_DIR)/hst_lane_fast.lib: $(call pnr_results,hst_lane)/6_final.odb $(PNR_DIR)/hst_lane/final.gds \
-		$(PROJECT_DIR)/flow/lane_views.tcl $(PROJECT_DIR)/flow/kit_vias.tcl $(PROJECT_DIR)/flow/corner_spef.tcl $(PROJECT_DIR)/constraints/hst_lane.func.sdc
+		$(PROJECT_DIR)/flow/lane_views.tcl $(PROJECT_DIR)/flow/view_session.tcl $(PROJECT_DIR)/flow/kit_vias.tcl $(PROJECT_DIR)/flow/corner_spef.tcl $(PROJECT_DIR)/constraints/hst_lane.func.sdc
 	mkdir -p $(dir $@)
 	$(call pnr_flow,hst_lane) run RUN_SCRIPT=$(PROJECT_DIR)/flow/lane_views.tcl RUN_LOG_NAME_STEM=views_slow \
 		CORNERS=slow PNR_VIEWS=$(dir $@) PNR_VIEW_LEF=1

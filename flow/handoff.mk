@@ -52,7 +52,7 @@ $(HANDOFF_LANE_VIEWS) &: $(LANE_VIEWS_DIR)/hst_lane.lef $(LANE_VIEWS_DIR)/hst_la
 HANDOFF_TOP_VIEWS = $(HANDOFF_DIR)/hst_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hst_top_$(corner).lib $(HANDOFF_DIR)/hst_top_$(corner).spef)
 $(HANDOFF_TOP_VIEWS) &: $(call pnr_results,hst_top)/6_final.odb $(LANE_VIEWS_DIR)/hst_lane.lef \
-		$(PROJECT_DIR)/flow/top_views.tcl $(PROJECT_DIR)/flow/kit_vias.tcl $(PROJECT_DIR)/flow/corner_spef.tcl $(PROJECT_DIR)/constraints/hst_top.func.sdc
+		$(PROJECT_DIR)/flow/top_views.tcl $(PROJECT_DIR)/flow/view_session.tcl $(PROJECT_DIR)/flow/kit_vias.tcl $(PROJECT_DIR)/flow/corner_spef.tcl $(PROJECT_DIR)/constraints/hst_top.func.sdc
 	mkdir -p $(HANDOFF_DIR)/logs
 	$(foreach corner,$(HANDOFF_CORNERS),$(call pnr_flow,hst_top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top_views.tcl \
 		RUN_LOG_NAME_STEM=hst_top_views_$(corner) LOG_DIR=$(HANDOFF_DIR)/logs CORNERS=$(corner) \

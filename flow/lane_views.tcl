@@ -1,21 +1,8 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# The lane's SDC is read again without its driving cells, which would count into every arc, and
-# against the built tree. Each session loads one corner, so that no view takes another corner's
-# delays.
-set ::env(HST_SDC_VIEWS) 1
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/hst_lane.func.sdc
-set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/kit_vias.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set corner [lindex $::env(CORNERS) 0]
-write_spef $::env(PNR_VIEWS)/hst_lane_$corner.spef
-read_spef $::env(PNR_VIEWS)/hst_lane_$corner.spef
+# THE LANE'S TIMING VIEWS
+# One corner a session, started by view_session.tcl; the SPEF is first read at the rules' nominal RC,
+# at which the top's tree is built, for the port registers' clock arrival.
+source $::env(FLOW_DIR)/view_session.tcl
+read_spef $spef_file
 
 # CLOCK ARRIVAL AT THE PORT REGISTERS
 # Core-clock registers that the lane's data ports reach or that drive them, and the mean of their
@@ -53,7 +40,6 @@ close $tree_file
 
 
 # RC CORNER OF EACH VIEW
-set spef_file $::env(PNR_VIEWS)/hst_lane_$corner.spef
 source $::env(FLOW_DIR)/corner_spef.tcl
 
 # The views keep the tree's insertion delay, which the top's tree balances; the source latency
