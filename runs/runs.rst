@@ -52,4 +52,10 @@ handoff 2026-12-21 05:24   both        views read back         +0.127    n/a    
 release 2026-12-21 05:03   lane        release bars (PASS)     +1.011    0         +0.049    n/a        0           406,868       signoff-release
 release 2026-12-21 05:22   top         release bars (PASS)     +0.168    0         +0.090    0          0           319,099       signoff-release
 check 2026-12-21 05:48     lane        bench and views again   n/a       n/a       n/a       n/a        n/a         n/a           signoff-release
+ci 2026-12-21 06:08        both        CI on 24dafee (pass)    n/a       n/a       n/a       n/a        n/a         n/a           signoff-release
+ci 2026-12-21 06:23        both        CI on c8d8820 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           signoff-release
+check 2026-12-21 06:43     lane        bench same, f7ac05c     n/a       n/a       n/a       n/a        n/a         n/a           signoff-release
+check 2026-12-21 06:47     both        views same, e2ac188     n/a       n/a       n/a       n/a        n/a         n/a           signoff-release
+release 2026-12-21 06:55   lane        release bars (PASS)     +1.011    0         +0.049    n/a        0           406,868       signoff-release
+release 2026-12-21 07:13   top         release bars (PASS)     +0.168    0         +0.090    0          0           319,099       signoff-release
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============

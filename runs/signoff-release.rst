@@ -115,3 +115,16 @@ After the release
 
 A later commit changes only the form of the view scripts and of the lane's bench: the SPEF scaling that the lane's and the top's views shared now stands once in ``flow/corner_spef.tcl``, and a bench step that ``tb/hst_lane_tb.sv`` repeated six times is now one task. At 2026-12-21 05:48 the lane's views written with it equalled the release run's byte for byte, and so did the top's Liberty, SPEF and abstract written from the release layout. ``signoff run signoff/hst_lane.toml --only bench,coverage,mutants,gatesim`` gave the release run's figures: lines 99.3%, branches 98.2%, mutants 27 of 30 and 19 of 20 with the same four survivors, and 12 of 12 netlist runs passing.
 
+Two further commits change only form again: the bench's targets cell and its threshold read-back after a graded sweep are one task each (commit f7ac05c), and one script, ``flow/view_session.tcl``, starts every timing-view session of both levels (commit e2ac188). On a layout rebuilt from an empty build folder with ``make macros synth layout PNR_THREADS=8``, from 2026-12-21 06:39 to 06:45, on commit 24dafee (f7ac05c changes no input of the layout):
+
+- ``signoff run signoff/hst_lane.toml --only lock,design,bench,coverage,mutants`` before and after the bench change gave the same output line for line in all six bench runs (only the line of ``$finish`` and the wall time differ), the same verdict for every mutant (27 of 30, 19 of 20, the same four survivors) and the same uncovered points.
+- The lane's views, and all 22 hand-off views from ``make handoff``, written before and after the view-script change, are the same byte for byte; only the manifest's note of uncommitted files differs.
+
+Then, on that build at commit e2ac188, ``signoff run --release`` at the lane (2026-12-21 06:47 to 06:55) and the top (06:55 to 07:13) gave SIGNOFF PASS again, 30 and 31 checks, with the record compared and the same figures (lane setup +1.011 ns, hold +0.049 ns, 25.84 mW; top setup +0.168 ns, hold +0.090 ns, 120.27 mW)::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS hst_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hst_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on the release commit c8d8820 at 2026-12-21 06:23 to 06:39, and on commit 24dafee at 06:08 to 06:23.
