@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -18,8 +19,19 @@ def main():
 
     technology = db.Technology()
     technology.load(args.tech)
+
+    # The technology names its LEFs relative to the DEF's folder; one that is not there leaves the
+    # wires without their widths, without an error from the reader.
+    base = os.path.dirname(os.path.abspath(args.def_file))
+    options = technology.load_layout_options
+    missing = [path for path in options.lefdef_config.lef_files
+               if not os.path.exists(os.path.join(base, path))]
+    for path in missing:
+        print(f"merge_gds: LEF {os.path.normpath(os.path.join(base, path))} is missing", file=sys.stderr)
+    if missing:
+        sys.exit(1)
     layout = db.Layout()
-    layout.read(args.def_file, technology.load_layout_options)
+    layout.read(args.def_file, options)
     top = layout.cell(args.top)
 
     # The cells that the DEF places stand empty, to be filled by the first file that holds them.
