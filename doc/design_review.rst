@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, working concrete cases through it. Findings R1 to R11 came from that round. S1 to S5 came from a second reading of the plan against the requirements. Each row gives the failing case, its severity, the fix, and the bench run (``+test=NAME``) or layout run that covers it.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, working concrete cases through it. Findings R1 to R11 came from that round. S1 to S5 came from a second reading of the plan against the requirements, and E1 to E5 from the review of the release 1.1 change. Each row gives the failing case, its severity, the fix, and the bench run (``+test=NAME``) or layout run that covers it.
 
 First round
 -----------
@@ -108,3 +108,43 @@ Second reading
      - serious
      - Words carry a tag of buffer and shot number, and the controller drops a word whose tag is not the expected one. With the release each lane gets the deciding shot's number, and a lane that has not ended that shot discards through one more marker.
      - ``release``, ``restart`` (shot numbers 2 and 3)
+
+Release 1.1 change
+------------------
+
+Findings E1 to E5 concern the empty point of release 1.1. The common release cases, a full queue with ``pt_tready`` low, the place of ``pt_tlast``, two releases close together, the flop count and the queue macro's DOUT timing held. Each finding was checked against the RTL of release 1.0 before the plan was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release N-1 ends with point P and release N has no return. The pending register still holds P's word after its flush, so pushing the empty word in the cycle that lane 3's last transfer resolves needs a 61-bit select at the queue's input with a fanout of 61, about 75 cells with buffers, far over the ECO's cell budget.
+     - serious
+     - The empty word loads the pending register like a point, with lane and index forced to zero, and the flush of release 1.0 pushes it a cycle later. Range and intensity resolve to zero, since the lane sends bin, fraction and amplitude as zero with ``ret_none``.
+     - top bench of release 1.1, ``+test=release``: a release with no return right after one that ends on lane 3, index 2, with nonzero range and intensity; every field of the empty point is compared
+   * - E2
+     - A new flop drives its chain neighbour's scan input from a clock leaf about 0.15 ns earlier than the neighbour's, so shift hold fails at fast. The reservation term also lengthens the path from ``turn`` to ``ret_ready``, logic that gave the top's tightest path before the flow's repair took a setup margin of 0.2 ns.
+     - moderate
+     - New flops hang on their neighbours' ``core_clk`` leaf buffer. The ECO stage repairs setup and hold on every new and touched endpoint in both modes at slow and fast with the flow's margins, and writes its results only when those paths meet timing.
+     - the ECO's run record (runs/eco-empty-point.rst), with the touched paths before and after, and the sign-off of the ECO top (``hst_top_eco``)
+   * - E3
+     - SRAM bit 61 and ``pt_tdata[61]`` are driven by tie cells in release 1.0. Removing them fails the frozen placement check, which allows no cell of the starting database to go, and dropping the clock tree from the frozen table leaves the existing tree unchecked.
+     - moderate
+     - Placement and clock tree stay frozen. Only the new flops and the freed ties stand under ``except``, each with its reason.
+     - the frozen check in the sign-off of the ECO top (``hst_top_eco``), and the ECO's run record
+   * - E4
+     - Lane 3's last ``ret_none`` transfer is taken at edge T and a core reset asserts at T+2. The point path and the queue clear and no empty point appears, although the plan said it was never dropped.
+     - moderate
+     - The interface states that a core reset loses the empty point with every other point in flight, as in release 1.0.
+     - top bench of release 1.1, ``+test=reset_core`` (both seeds): core resets 5, 7 and 9 cycles ahead of the empty point's edge at the port, between lane 3's last transfer and the push, and at 2 and 12 cycles on either side; no point may appear, and the releases after each clear give correct points
+   * - E5
+     - With ``release_has_point`` stuck at 0 and returns only in lane 0, lane 3's last transfer reserves a slot that the last-point stage never uses. One slot is lost a release, and the queue deadlocks after 256 such releases while every port check passes.
+     - moderate
+     - No change to the design. The two stages stay separate, and the bench measures the queue's exact capacity where a lost slot would show.
+     - top bench of release 1.1, ``+test=points``: with ``pt_tready`` low, 258 points (256 in the queue and two in the output stage) go in without holding a lane right after a release with returns only in lane 0, and again after one with returns only in lanes 1 and 2. The sign-off of the ECO top plants the flag stuck at 0 as a fault (``release_has_point_stuck_low``), and this run must fail on it.

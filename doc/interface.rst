@@ -3,6 +3,8 @@ Interface
 
 This is what Newark-HST shows at its ports and in its ring registers, cycle by cycle, for the testbench and the integrator. Edges are rising edges of ``core_clk`` unless the ring is named. "Sampled at edge E" means the value present just before E; "registered at E" means the output changes just after E.
 
+The document describes release 1.1. Release 1.0 differs only on the point stream, as given under "Points".
+
 Top ports
 ---------
 
@@ -129,7 +131,9 @@ The released buffer x[0..2047] is filtered, with x[m] = 0 outside 0 to 2,047:
 Points
 ------
 
-The top turns each release's returns into points, lane 0 first, each lane's returns in rank order. ``pt_tlast`` marks the release's last point. A release without returns gives no point.
+The top turns each release's returns into points, lane 0 first, each lane's returns in rank order. ``pt_tlast`` marks the release's last point.
+
+A release in which every lane's sweep ends with ``ret_none`` gives exactly one point, the empty point. It has ``empty`` high, range, intensity, lane and index zero, the az and el of the released cell, and ``pt_tlast`` high. A release with at least one return gives its return points only, each with ``empty`` low. Every released cell therefore shows on the stream, with exactly one ``pt_tlast``.
 
 =======  ==========  ==========================================================
 Bits     Field       Value
@@ -140,12 +144,18 @@ Bits     Field       Value
 56:51    el          elevation of the released cell
 58:57    lane        lane of the return
 60:59    index       rank of the return
-63:61    zero
+61       empty       1 for the empty point, 0 for a return
+63:62    zero
 =======  ==========  ==========================================================
 
 The released cell's position is the last position sampled with ``mir_settled`` high at or before the release decision.
 
-The point stream is AXI4-Stream: once ``pt_tvalid`` is high it stays high, with ``pt_tdata`` and ``pt_tlast`` stable, until sampled with ``pt_tready``. Points are never dropped. The queue holds 256 points ahead of a two-entry output stage. When it is full the top stops taking returns, the lanes hold theirs and ``sweep_busy`` stays high, so the next release waits and is counted as contention.
+The point stream is AXI4-Stream: once ``pt_tvalid`` is high it stays high, with ``pt_tdata`` and ``pt_tlast`` stable, until sampled with ``pt_tready``. Points leave in the order of their releases. The queue holds 256 points ahead of a two-entry output stage, and the empty point takes a slot like any other. When the queue is full the top stops taking returns, the lanes hold theirs and ``sweep_busy`` stays high, so the next release waits and is counted as contention. Lane 3's last transfer of a release without returns is held the same way until a slot is free. Outside a core reset no point is dropped. A core reset loses every point that has not been taken at the port, the empty point included.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 has no empty point. Bit 61 is constant zero, so bits 63:61 are zero, and a release in which every lane's sweep ends with ``ret_none`` gives no point and no ``pt_tlast``. A host then cannot tell such a cell from a lost one without a timer. Every other behaviour in this document is the same in both releases, including the dwell loop, the same-bin interval, the throughput, the port budgets, the queue depth and the lanes.
 
 Register ring
 -------------
@@ -220,6 +230,11 @@ Map lookup and ring access in one cycle                         the lookup goes 
 Ring write to the current region                                the entry is read again before the next decision
 Queue full with pt_tready low                                   returns held in the lanes, none lost, release waits
 Core reset during a sweep                                       the sweep ends, points in flight are lost, buffers cleared
+No return in any lane                                           one empty point with pt_tlast high (release 1.0: no point)
+Returns in lane 0 only, lane 3 only, or lanes 1 and 2 only      those points, pt_tlast on the last, no empty point, and the queue still holds 256 points
+Empty point with pt_tready low and the queue full               lane 3's last transfer waits for a slot, the empty point follows the queued points, none lost, release waits
+Empty point right after a release whose last point is held      the empty point follows it, with pt_tlast high and none of its range, intensity, lane or index
+Core reset after lane 3's last transfer of an empty release     no empty point, the queue empties, and later releases give their points
 =============================================================  ===================================================================
 
 Lane ports
@@ -265,4 +280,4 @@ ret_last            out    1       last return of this lane's sweep
 ret_none            out    1       no return: the only transfer of a sweep without peaks
 ==================  =====  ======  ===========================================================
 
-A lane's sweep ends with one transfer that has ``ret_last`` high; a sweep without peaks sends one transfer with ``ret_none`` and ``ret_last`` high, which the top takes without making a point.
+A lane's sweep ends with one transfer that has ``ret_last`` high. A sweep without peaks sends one transfer with ``ret_none`` and ``ret_last`` high, which the top takes without making a point of its own. Lane 3's such transfer gives the empty point when no lane of the release had a return (release 1.1 only).

@@ -118,7 +118,7 @@ Utilization is placed standard-cell area, with scan flops, before clock tree and
 - In a lane the four SRAMs form a column on the west side. A0 (MX, pins up) sits under A1 (R0, pins down) with a 120 um channel between them for buffer A's read capture, select, forwarding, increment and write drive, each bit's pins aligned across the channel. Pair B repeats this above, with A1 and B0 back to back. The column is about 1,140 um tall.
 - The input stage lies in a band along the south of the lane. The tracker, ring segment, return port, kept peaks, divider and north pins lie in a band along the north. The east strip of 274 um holds only what scales with W: sweep path, filter and peak compares.
 
-Lane area. The four macros take 4 x 685.5 x 219.8 = 602,700 um2 of the first plan's 1,340,000 um2 lane. At 62% of the rest, less halos, the lane holds about 0.44 mm2 of cells, which fits the estimate of 27,000 cells.
+Lane area. The four macros take 4 x 685.5 x 219.8 = 602,700 um2 of the first plan's 1,340,000 um2 lane, and at 62% of the rest, less halos, that plan held about 0.44 mm2 of cells. The planned size is the measured one. In the release run of 2026-12-21 03:36 (commit cb4e018) a lane has 20,801 logic cells (buffers and ties aside) and the top's own logic 15,067, so the four lanes and the top hold 98,271 at W = 4, the top of its range. That is about a quarter under the estimate of 130,000 (27,000 a lane and 22,000 in the top). Trial synthesis, counting every cell, was 21% under for the same reason (run record "Trial synthesis and the sweep width"): the estimate assumed a heavier filter, while ours builds its products from the differences between successive coefficients, so the logic that scales with W is smaller. No logic was added to reach the estimate, and the lane's width follows from its own netlist. As placed, with the clock tree, repair buffers and ties, the routed layouts hold 26,097 cells a lane and 20,053 in the top, 124,441 in all (the sign-off at commit e2ac188 of the lane from 2026-12-21 06:47 and the top from 06:55, which repeated the release run's figures).
 
 Lane width. The floorplan script derives it from the synthesized lane netlist. The netlist has 368,661 um2 of cells with scan flops, which filled the first plan's 999.84 um wide lane to 58.25% of its 632,942 um2 of free area. At 62% the lane needs 594,615 um2. Only the strip and the south and north bands reach the east edge, so each micron of width moves the free area by the core's height of 1,330.56 um, and the lane narrows by 38,327 / 1,330.56 = 28.8 um to 971.04 um on the 0.48 um site grid. It starts at 62.00%, and the floorplan check holds that to half a point.
 
