@@ -23,6 +23,7 @@ netlist=${2:-build/synth/$level/synth.v}
 rtl_dir=${3:-rtl}
 stages=${stages:-$(dirname "$netlist")/stages}
 work=${work:-build/eqcheck/$level}
+threads=${EQCHECK_THREADS:-8}
 case $level in
   hst_lane) boxes=() ;;
   hst_top) boxes=(--blackbox hst_lane) ;;
@@ -103,7 +104,7 @@ lib_flags=()
 for lib in "${libs[@]}"; do
   lib_flags+=(--lib "$lib")
 done
-gatesyn ref --top "$level" "${lib_flags[@]}" "${boxes[@]}" "${ref_flags[@]}" --threads 8 \
+gatesyn ref --top "$level" "${lib_flags[@]}" "${boxes[@]}" "${ref_flags[@]}" --threads "$threads" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}"
 
 # An x in the RTL (a constant x, or a read past the end of an array) may take any value in the netlist,
@@ -138,7 +139,7 @@ fi
   echo "hints: ['in/stages']"
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
-  echo "threads: 8"
+  echo "threads: $threads"
   echo "budget_wall_s: ${EQCHECK_BUDGET_S:-3600}"
 } > "$work/job.yaml"
 

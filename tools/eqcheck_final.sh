@@ -12,7 +12,8 @@ case $level in
   hst_top) extra_lefs=("$pnr_dir/hst_lane/views/hst_lane.lef") ;;
   *) echo "usage, from the repository root: tools/eqcheck_final.sh hst_lane|hst_top [NETLIST]" >&2; exit 2 ;;
 esac
-def=$pnr_dir/$level/final.def
+layout=${EQCHECK_FINAL_LAYOUT:-$pnr_dir/$level}
+def=$layout/final.def
 synth=$synth_dir/$level/synth.v
 
 # NETLIST OF THE ROUTED LEVEL

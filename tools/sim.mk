@@ -1,6 +1,7 @@
 # FOUR-STATE RESET CHECK
 # Poppy runs hst_top from an unknown state, memories at X, and fails on an unknown control output.
 XCHECK_RTL ?= rtl
+XCHECK_TB ?= tb
 XCHECK_OUT ?= build/xcheck
 XCHECK_FILES = $(patsubst rtl/%,$(XCHECK_RTL)/%,$(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))"))
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -14,7 +15,7 @@ xcheck: build/macros/manifest.json
 	@mkdir -p $(XCHECK_OUT)
 	poppy sim -nospecify --threads 2 --cache $(XCHECK_OUT) +define+FUNCTIONAL \
 		$(XCHECK_FILES) $(XCHECK_MACROS) -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v \
-		tb/hst_xcheck_tb.sv --top hst_xcheck_tb --seed 1 > $(XCHECK_OUT)/xcheck.log 2>&1 || { tail -20 $(XCHECK_OUT)/xcheck.log; exit 1; }
+		$(XCHECK_TB)/hst_xcheck_tb.sv --top hst_xcheck_tb --seed 1 > $(XCHECK_OUT)/xcheck.log 2>&1 || { tail -20 $(XCHECK_OUT)/xcheck.log; exit 1; }
 	@grep -q '^XCHECK PASS' $(XCHECK_OUT)/xcheck.log || { tail -20 $(XCHECK_OUT)/xcheck.log; exit 1; }
 	@grep '^XCHECK' $(XCHECK_OUT)/xcheck.log
 
