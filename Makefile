@@ -11,6 +11,7 @@ check-withdrawn: build/macros/manifest.json
 include tools/synth.mk
 include tools/sim.mk
 include checks.mk
+include eco.mk
 
 ifeq ($(wildcard flow/flow.mk),)
 layout views signoff:
@@ -19,11 +20,14 @@ endif
 -include flow/flow.mk
 
 # FULL SIGN-OFF
-# Every level from the committed files to GDS, the sign-off command at each level (the lane first,
-# since the top reads its run), then the project's own scripts and the hand-off views. It runs
+# Both levels of release 1.0 from the committed files to GDS, the sign-off command at each level (the
+# lane first, since the top reads its run), then the ECO of release 1.1 on the routed top and its own
+# sign-off, the project's own scripts on both tops, and the hand-off views of release 1.1. It runs
 # outside CI. Every step runs even after a failure, and the target fails if any step did. The record
 # of figures is renewed by make signoff SIGNOFF_FLAGS=--record; a release run then compares with it.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS = equivalence-final checks xcheck antenna-strict \
+	equivalence-final-hst_top_eco checks-eco xcheck-eco antenna-strict-eco handoff handoff-check
 ifneq ($(wildcard flow/flow.mk),)
 signoff:
 	$(MAKE) --no-print-directory macros
@@ -32,8 +36,11 @@ signoff:
 	status=0; \
 	signoff run signoff/hst_lane.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/hst_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in equivalence-final checks xcheck antenna-strict handoff handoff-check; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	$(MAKE) --no-print-directory eco-synth || status=1; \
+	$(MAKE) --no-print-directory eco-layout || status=1; \
+	signoff run signoff/hst_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory -k $$target || status=1; \
 	done; \
 	exit $$status
 endif
@@ -48,11 +55,18 @@ flow_def = $(firstword $(wildcard build/pnr/$(1)/final.def) build/pnr/$(1)/place
 flow_gate = mkdir -p build/ci/flow-$(1) && FLOW_LEVEL=$(1) FLOW_OUT=build/ci/flow-$(1) FLOW_RC=$(FLOW_PLATFORM)/setRC.tcl \
 	FLOW_LEFS="$(FLOW_CELL_LEFS) $(2)" FLOW_LIBS="$(FLOW_SLOW_LIBS) $(3)" FLOW_DEF=$(4) FLOW_SDC=$(5) \
 	FLOW_ROUTED=$(if $(findstring final.def,$(4)),1,0) FLOW_SPEF=$(dir $(4))final.spef openroad -no_init -exit scripts/check_flow.tcl
+FLOW_LANE_LEF = build/pnr/hst_lane/views/hst_lane.lef
+FLOW_LANE_LIB = build/pnr/hst_lane/views/hst_lane_slow.lib
 
-.PHONY: check-flow check-flow-bad
+.PHONY: check-flow check-flow-eco check-flow-bad
 check-flow:
 	$(call flow_gate,hst_lane,,,$(call flow_def,hst_lane),constraints/hst_lane.func.sdc)
-	$(call flow_gate,hst_top,build/pnr/hst_lane/views/hst_lane.lef,build/pnr/hst_lane/views/hst_lane_slow.lib,$(call flow_def,hst_top),constraints/hst_top.func.sdc)
+	$(call flow_gate,hst_top,$(FLOW_LANE_LEF),$(FLOW_LANE_LIB),$(call flow_def,hst_top),constraints/hst_top.func.sdc)
+
+# The ECO top is held to the same gate.
+check-flow-eco:
+	@$(call eco_needs,$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.spef,make eco-layout writes it)
+	$(call flow_gate,hst_top_eco,$(FLOW_LANE_LEF),$(FLOW_LANE_LIB),$(ECO_LAYOUT)/final.def,constraints/hst_top.func.sdc)
 
 # A constraint on a port that the lane lacks must fail the gate.
 check-flow-bad:
@@ -60,8 +74,9 @@ check-flow-bad:
 	@grep 'check_flow: FAIL' build/ci/flow-bad.log
 
 # CONTINUOUS INTEGRATION
-# The bench, coverage and mutants at both levels, then the flow at full size as far as it goes, the gates on its layout,
-# equivalence, the early sign-off of each placed level, and the four-state reset check.
+# The bench, coverage and mutants at both levels and on the ECO's patched sources, then the flow at full size as far
+# as it goes, the gates on its layout, equivalence and the four-state reset check, the same for the ECO stage on the
+# routed top, the early sign-off of each placed level, and each project check on its bad input.
 .PHONY: ci ci-function ci-flow ci-early ci-bad check-withdrawn-bad
 ci: ci-function ci-flow ci-early ci-bad
 
@@ -80,6 +95,8 @@ check-withdrawn-bad:
 ci-function: macros
 	signoff run signoff/hst_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-hst_lane
 	signoff run signoff/hst_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-hst_top
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/hst_top_eco.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff-hst_top_eco
 
 ci-flow: macros
 	$(MAKE) --no-print-directory synth
@@ -89,6 +106,11 @@ ci-flow: macros
 	$(MAKE) --no-print-directory check-flow
 	$(MAKE) --no-print-directory check-withdrawn
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory equivalence-eco
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory equivalence-final-hst_top_eco
+	$(MAKE) --no-print-directory check-flow-eco
+	$(MAKE) --no-print-directory xcheck-eco
 
 ci-early:
 	signoff run signoff/hst_lane.toml --early build/pnr/hst_lane/placed.def --out build/ci/early-hst_lane
@@ -101,4 +123,6 @@ run-pictures:
 	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_lane/final.def PNR_PICTURE=runs/hst_lane.png PNR_PICTURE_WIDTH=480 \
 		PNR_LEFS="$(PICTURE_LEFS)" openroad -no_init -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_top/final.def PNR_PICTURE=runs/hst_top.png PNR_PICTURE_WIDTH=640 \
+		PNR_LEFS="$(PICTURE_LEFS) build/pnr/hst_lane/views/hst_lane.lef" openroad -no_init -exit scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_top_eco/final.def PNR_PICTURE=runs/hst_top_eco.png PNR_PICTURE_WIDTH=640 \
 		PNR_LEFS="$(PICTURE_LEFS) build/pnr/hst_lane/views/hst_lane.lef" openroad -no_init -exit scripts/picture.tcl

@@ -8,14 +8,17 @@ CHECK_SIGNOFF_DIR ?= build/signoff
 CHECK_PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_LANE_DEF ?= $(CHECK_PNR_DIR)/hst_lane/placed.def
 CHECK_TOP_DEF ?= $(CHECK_PNR_DIR)/hst_top/placed.def
+CHECK_TOP_PLAN ?= $(CHECK_PNR_DIR)/hst_top/plan/plan.json
 CHECK_LANE_VIEWS ?= $(CHECK_PNR_DIR)/hst_lane/views
 CHECK_MACRO_LEFS = $(wildcard build/macros/lef/*.lef)
 
+# The top's sign-off run: hst_top, or the ECO's own run.
+CHECK_TOP_RUN ?= hst_top
 check_final = $(CHECK_SIGNOFF_DIR)/$(1)/layout/final.v
-CHECK_STAGE ?= $(if $(and $(wildcard $(call check_final,hst_lane)),$(wildcard $(call check_final,hst_top))),final,placed)
+CHECK_STAGE ?= $(if $(and $(wildcard $(call check_final,hst_lane)),$(wildcard $(call check_final,$(CHECK_TOP_RUN)))),final,placed)
 ifeq ($(CHECK_STAGE),final)
 CHECK_LANE_NETLIST = $(call check_final,hst_lane)
-CHECK_TOP_NETLIST = $(call check_final,hst_top)
+CHECK_TOP_NETLIST = $(call check_final,$(CHECK_TOP_RUN))
 CHECK_TREE = 1
 else
 CHECK_LANE_NETLIST = $(CHECK_DIR)/placed/hst_lane.v
@@ -38,7 +41,7 @@ check_spef = $(firstword $(wildcard $(CHECK_SIGNOFF_DIR)/$(1)/parasitics/$(2).sp
 	$(wildcard $(CHECK_SIGNOFF_DIR)/$(1)/parasitics/*$(2)*.spef) $(CHECK_SIGNOFF_DIR)/$(1)/parasitics/$(2).spef)
 ifeq ($(CHECK_STAGE),final)
 CHECK_SPEFS_hst_lane = $(foreach corner,$(CHECK_CORNERS),$(corner) - $(call check_spef,hst_lane,$(corner)))
-CHECK_SPEFS_hst_top = $(foreach corner,$(CHECK_CORNERS),$(corner) - $(call check_spef,hst_top,$(corner)))
+CHECK_SPEFS_hst_top = $(foreach corner,$(CHECK_CORNERS),$(corner) - $(call check_spef,$(CHECK_TOP_RUN),$(corner)))
 CHECK_SPEFS_flat = $(CHECK_SPEFS_hst_top) $(foreach corner,$(CHECK_CORNERS),$(foreach lane,0 1 2 3,\
 	$(corner) u_lane$(lane) $(call check_spef,hst_lane,$(corner))))
 endif
@@ -72,9 +75,9 @@ scan-chains: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 CHECK_TARGET_LEFS = $(CHECK_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_MACRO_LEFS) $(CHECK_LANE_VIEWS)/hst_lane.lef
 check-targets:
 	python3 scripts/check_targets.py --top-def $(CHECK_TOP_DEF) --lane-def $(CHECK_LANE_DEF) \
-		--top-plan $(CHECK_PNR_DIR)/hst_top/plan/plan.json --lane-plan $(CHECK_PNR_DIR)/hst_lane/plan/plan.json \
+		--top-plan $(CHECK_TOP_PLAN) --lane-plan $(CHECK_PNR_DIR)/hst_lane/plan/plan.json \
 		--lef $(CHECK_TARGET_LEFS) \
-		--top-report $(CHECK_SIGNOFF_DIR)/hst_top/report.json --lane-report $(CHECK_SIGNOFF_DIR)/hst_lane/report.json
+		--top-report $(CHECK_SIGNOFF_DIR)/$(CHECK_TOP_RUN)/report.json --lane-report $(CHECK_SIGNOFF_DIR)/hst_lane/report.json
 
 # A top 3:1 and 6.75 mm2 with 60 um channels, a lane over its IR share and a top report without
 # the figure must fail on the ratio, both channels, the lane's drop and the top's missing figure.
@@ -100,11 +103,12 @@ check-targets-bad:
 .PHONY: antenna-strict antenna-strict-bad
 ANTENNA_THREADS ?= 4
 CHECK_PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+# $(1): layout folder, $(2): its top cell
+antenna_strict = python3 scripts/antenna_strict.py --gds $(CHECK_PNR_DIR)/$(1)/final.gds --top $(2) \
+	--out $(CHECK_DIR)/antenna/$(1) --threads $(ANTENNA_THREADS)
 antenna-strict:
-	python3 scripts/antenna_strict.py --gds $(CHECK_PNR_DIR)/hst_lane/final.gds --top hst_lane \
-		--out $(CHECK_DIR)/antenna/hst_lane --threads $(ANTENNA_THREADS)
-	python3 scripts/antenna_strict.py --gds $(CHECK_PNR_DIR)/hst_top/final.gds --top hst_top \
-		--out $(CHECK_DIR)/antenna/hst_top --threads $(ANTENNA_THREADS)
+	$(call antenna_strict,hst_lane,hst_lane)
+	$(call antenna_strict,hst_top,hst_top)
 
 # A gate on 80 um2 of Metal1 without a diode, and one whose diode joins only on Metal2 (which the
 # kit's deck passes), must fail on Metal1; the same diode joined on Metal1 must pass.

@@ -1,7 +1,15 @@
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty at each corner, routed netlist, SPEF at each corner's RC and the SDC of each
-# mode, for the lane and for the top, in one folder with a manifest.
-HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
+# mode, for the lane and for the top, in one folder with a manifest. Release 1.1 takes its top from
+# the ECO layout. Release 1.0's views are built by make handoff-1.0 into a folder of their own.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_TOP_LAYOUT_1.0 = hst_top
+HANDOFF_TOP_LAYOUT_1.1 = hst_top_eco
+HANDOFF_TOP_LAYOUT = $(HANDOFF_TOP_LAYOUT_$(HANDOFF_RELEASE))
+ifeq ($(HANDOFF_TOP_LAYOUT),)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): the views are built for release 1.0 or 1.1)
+endif
+HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff$(if $(filter-out 1.1,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 HANDOFF_LEVELS = hst_lane hst_top
@@ -11,32 +19,52 @@ handoff_level_files = $(HANDOFF_DIR)/$(1).gds $(HANDOFF_DIR)/$(1).lef $(HANDOFF_
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1).$(mode).sdc)
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level)))
 
-# LAYOUT RESULTS
-# The views are taken from the layout as it stands. A missing result runs the layout first; after a
-# change, run make layout ahead of make handoff, as make signoff does. The check is made in the
-# recipe, since the flow's own rules already name these files as prerequisites.
-HANDOFF_LAYOUT = $(foreach level,$(HANDOFF_LEVELS),$(call pnr_results,$(level))/6_final.odb $(PNR_DIR)/$(level)/final.gds) \
-	$(LANE_VIEWS_DIR)/hst_lane.lef $(LANE_VIEWS_DIR)/hst_lane_slow.lib $(LANE_VIEWS_DIR)/hst_lane_typ.lib \
-	$(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS_DIR)/hst_lane_$(corner).spef)
+# Each level's layout folder, its results and the flow run in that folder.
+handoff_layout = $(if $(filter hst_top,$(1)),$(HANDOFF_TOP_LAYOUT),$(1))
+handoff_results = $(PNR_DIR)/$(call handoff_layout,$(1))/results/ihp-sg13g2/$(1)/base
+handoff_flow = $(call pnr_flow,$(1)) WORK_HOME=$(PNR_DIR)/$(call handoff_layout,$(1))
 
-.PHONY: handoff handoff-views handoff-check handoff-check-bad
+# LAYOUT RESULTS
+# The views are taken from the layouts as they stand. A missing result runs the layout first, and a
+# missing ECO result the ECO stage; after a change, run make layout and make eco-layout ahead of make
+# handoff, as make signoff does. The check is made in the recipe, since the flow's own rules already
+# name these files as prerequisites.
+HANDOFF_LAYOUT = $(call handoff_results,hst_lane)/6_final.odb $(PNR_DIR)/hst_lane/final.gds \
+	$(LANE_VIEWS_DIR)/hst_lane.lef $(LANE_VIEWS_DIR)/hst_lane_slow.lib $(LANE_VIEWS_DIR)/hst_lane_typ.lib \
+	$(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS_DIR)/hst_lane_$(corner).spef) \
+	$(if $(filter hst_top,$(HANDOFF_TOP_LAYOUT)),$(call handoff_results,hst_top)/6_final.odb $(PNR_DIR)/hst_top/final.gds)
+HANDOFF_ECO_LAYOUT = $(if $(filter-out hst_top,$(HANDOFF_TOP_LAYOUT)),\
+	$(call handoff_results,hst_top)/6_final.odb $(PNR_DIR)/$(HANDOFF_TOP_LAYOUT)/final.gds)
+
+.PHONY: handoff handoff-views handoff-check handoff-check-bad handoff-1.0 handoff-check-1.0
 
 # Every view is written again, so that the manifest's run and commit are those of every file.
 handoff:
 	for file in $(HANDOFF_LAYOUT); do \
 		[ -f $$file ] || { $(MAKE) --no-print-directory layout && break; } || exit 1; \
 	done
+	for file in $(HANDOFF_ECO_LAYOUT); do \
+		[ -f $$file ] || { $(MAKE) --no-print-directory eco-layout && break; } || exit 1; \
+	done
 	mkdir -p $(HANDOFF_DIR)/logs
 	rm -f $(HANDOFF_FILES) $(HANDOFF_DIR)/manifest.json
 	$(MAKE) --no-print-directory handoff-views
 	$(PYTHON) $(PROJECT_DIR)/flow/handoff_manifest.py --dir $(HANDOFF_DIR) --repo $(PROJECT_DIR) \
-		--layout $(PNR_DIR) --out $(HANDOFF_DIR)/manifest.json $(notdir $(HANDOFF_FILES))
+		--release $(HANDOFF_RELEASE) --layout $(PNR_DIR) --top-layout $(HANDOFF_TOP_LAYOUT) \
+		--out $(HANDOFF_DIR)/manifest.json $(notdir $(HANDOFF_FILES))
 
 handoff-views: $(HANDOFF_FILES)
 
+# RELEASE 1.0
+handoff-1.0 handoff-check-1.0: %-1.0:
+	$(MAKE) --no-print-directory $* HANDOFF_RELEASE=1.0
+
 # LAYOUTS
-$(HANDOFF_DIR)/%.gds: $(PNR_DIR)/%/final.gds
-	cp $< $@
+define handoff_gds_rule
+$(HANDOFF_DIR)/$(1).gds: $(PNR_DIR)/$(call handoff_layout,$(1))/final.gds
+	cp $$< $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_gds_rule,$(level))))
 
 # LANE VIEWS
 # The abstract, the Liberty and the SPEFs that the top was built on, each corner's written in a
@@ -51,18 +79,18 @@ $(HANDOFF_LANE_VIEWS) &: $(LANE_VIEWS_DIR)/hst_lane.lef $(LANE_VIEWS_DIR)/hst_la
 # comes with the slow one.
 HANDOFF_TOP_VIEWS = $(HANDOFF_DIR)/hst_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hst_top_$(corner).lib $(HANDOFF_DIR)/hst_top_$(corner).spef)
-$(HANDOFF_TOP_VIEWS) &: $(call pnr_results,hst_top)/6_final.odb $(LANE_VIEWS_DIR)/hst_lane.lef \
+$(HANDOFF_TOP_VIEWS) &: $(call handoff_results,hst_top)/6_final.odb $(LANE_VIEWS_DIR)/hst_lane.lef \
 		$(PROJECT_DIR)/flow/top_views.tcl $(PROJECT_DIR)/flow/view_session.tcl $(PROJECT_DIR)/flow/kit_vias.tcl $(PROJECT_DIR)/flow/corner_spef.tcl $(PROJECT_DIR)/constraints/hst_top.func.sdc
 	mkdir -p $(HANDOFF_DIR)/logs
-	$(foreach corner,$(HANDOFF_CORNERS),$(call pnr_flow,hst_top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top_views.tcl \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_flow,hst_top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top_views.tcl \
 		RUN_LOG_NAME_STEM=hst_top_views_$(corner) LOG_DIR=$(HANDOFF_DIR)/logs CORNERS=$(corner) \
 		PNR_VIEWS=$(HANDOFF_DIR) PNR_VIEW_LEF=$(if $(filter slow,$(corner)),1,0) &&) true
 
 # NETLISTS
 define handoff_netlist_rule
-$(HANDOFF_DIR)/$(1).v: $(call pnr_results,$(1))/6_final.odb $(PROJECT_DIR)/flow/handoff_netlist.tcl
+$(HANDOFF_DIR)/$(1).v: $(call handoff_results,$(1))/6_final.odb $(PROJECT_DIR)/flow/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
-	$$(call pnr_flow,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_netlist.tcl RUN_LOG_NAME_STEM=$(1)_netlist \
+	$$(call handoff_flow,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_netlist.tcl RUN_LOG_NAME_STEM=$(1)_netlist \
 		LOG_DIR=$(HANDOFF_DIR)/logs CORNERS=slow PNR_VIEWS=$(HANDOFF_DIR)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_netlist_rule,$(level))))
@@ -70,10 +98,10 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_netlist_rule,$(level))))
 # CONSTRAINTS
 # Each mode's SDC as written from a session of the routed level at the slow corner.
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(1).$(2).sdc: $(call pnr_results,$(1))/6_final.odb $(PROJECT_DIR)/constraints/$(1).$(2).sdc \
+$(HANDOFF_DIR)/$(1).$(2).sdc: $(call handoff_results,$(1))/6_final.odb $(PROJECT_DIR)/constraints/$(1).$(2).sdc \
 		$(PROJECT_DIR)/flow/handoff_sdc.tcl $(HANDOFF_DIR)/$(1)_slow.spef
 	mkdir -p $(HANDOFF_DIR)/logs
-	$$(call pnr_flow,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=$(1)_sdc_$(2) \
+	$$(call handoff_flow,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=$(1)_sdc_$(2) \
 		LOG_DIR=$(HANDOFF_DIR)/logs CORNERS=slow PNR_VIEWS=$(HANDOFF_DIR) PNR_SPEF=$(HANDOFF_DIR)/$(1)_slow.spef \
 		PNR_MODE=$(2)
 endef
@@ -111,18 +139,20 @@ handoff-check:
 	$(call handoff_check_gds,hst_lane) || status=1; \
 	$(call handoff_check_gds,hst_top,$(HANDOFF_CHECK_DIR)/hst_lane.lef) || status=1; \
 	$(PYTHON) $(PROJECT_DIR)/flow/handoff_manifest.py --check --dir $(HANDOFF_CHECK_DIR) \
-		--out $(HANDOFF_CHECK_DIR)/manifest.json || status=1; \
+		--release $(HANDOFF_RELEASE) --out $(HANDOFF_CHECK_DIR)/manifest.json || status=1; \
 	exit $$status
 
-# The read-back on a copy of the views with the lane's abstract cut short and the top's fast
-# Liberty taken away must fail on both.
+# The read-back on a copy of the views with the lane's abstract cut short, the top's fast Liberty
+# taken away and a manifest of another release must fail on all three.
 HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)-bad
 handoff-check-bad:
 	rm -rf $(HANDOFF_BAD_DIR)
 	mkdir -p $(HANDOFF_BAD_DIR)/logs
-	ln -s $(filter-out %/hst_lane.lef %/hst_top_fast.lib,$(HANDOFF_FILES)) $(HANDOFF_DIR)/manifest.json $(HANDOFF_BAD_DIR)/
+	ln -s $(filter-out %/hst_lane.lef %/hst_top_fast.lib,$(HANDOFF_FILES)) $(HANDOFF_BAD_DIR)/
 	cp $(PROJECT_DIR)/tests/cases/handoff/hst_lane_truncated.lef $(HANDOFF_BAD_DIR)/hst_lane.lef
+	sed 's/"release": "[^"]*"/"release": "0.0"/' $(HANDOFF_DIR)/manifest.json > $(HANDOFF_BAD_DIR)/manifest.json
 	! $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_BAD_DIR) > $(HANDOFF_BAD_DIR)/logs/check.log 2>&1
 	grep "FAIL .*hst_lane.lef does not end with END hst_lane" $(HANDOFF_BAD_DIR)/logs/check.log
 	grep "FAIL .*hst_top_fast.lib is missing" $(HANDOFF_BAD_DIR)/logs/check.log
-	@echo "handoff check: the cut abstract and the missing Liberty fail as they must"
+	grep "FAIL the views are of release 0.0, not $(HANDOFF_RELEASE)" $(HANDOFF_BAD_DIR)/logs/check.log
+	@echo "handoff check: the cut abstract, the missing Liberty and the other release fail as they must"
