@@ -5,6 +5,18 @@ Newark-HST is one hard block, ``hst_top``, that holds four hardened lanes (``hst
 
 Figures come from the release run of 2026-12-21 03:36 (commit cb4e018), a ``make signoff`` from a clean checkout that laid out both levels on the outline below, ran the sign-off at each level and then the project's own checks, or from the layout of that run. Both levels gave SIGNOFF PASS in it, and every one of those checks passed.
 
+Release 1.1
+-----------
+
+Release 1.1 gives a released cell without a return one point on the stream, the empty point, with ``pt_tdata[61]`` high (interface document, "Points"). It was made as an ECO on the routed top of release 1.0, so for an integrator:
+
+- ``pt_tdata[61]`` is no longer constant. It switches with the rest of ``pt_tdata`` and has the same output budget. Bits 63:62 stay zero.
+- Outline, pins, pin order, supply pins, the lanes and the placement of every 1.0 cell are unchanged; the sign-off of the ECO top checks this against the 1.0 top (its frozen check). The top's LEF abstract is the same file as in release 1.0. Its SDC files name other reference registers for the port budgets (``u_point_path/capture_frac[5]`` and ``u_dwell/word_sum[116]`` in place of ``capture_frac[7]`` and ``word_sum[103]``), because the new flops move the top's mean clock arrival; the budgets themselves are unchanged.
+- The top's GDS, netlist, Liberty views and SPEFs are new. ``make handoff`` builds the views of release 1.1 (the lane and the ECO top) into ``build/handoff``, with a manifest that names the release and the commit; ``make handoff-1.0`` builds those of release 1.0 into ``build/handoff-1.0``.
+- The ECO top's sign-off in the release run of 1.1 (2026-12-21 11:04, commit 20ef913) gave setup +0.167 ns (release 1.0: +0.168 ns, the same ``scan_in[3]`` path), hold +0.091 ns (+0.090 ns), 120.32 mW at the workload (120.27 mW) and 0.0744% static IR drop on VDD (0.0745%). Flat timing with the lanes gave the same worst slacks as release 1.0 (+0.139 ns setup, +0.063 ns hold), and the lanes' clock offsets at slow were -0.002, +0.083, -0.035 and +0.034 ns. The top's scan chains hold 2,540 flops, five more than in release 1.0, in chains of 634, 638, 634 and 634.
+
+The rest of this document gives release 1.0's figures, which release 1.1 keeps unless this section says otherwise.
+
 Outline and pins
 ----------------
 
@@ -297,7 +309,7 @@ Figures at sign-off
      - 0.0745% / 0.069%
      - n/a
 
-Every figure comes from the release run of 2026-12-21 03:36 (commit cb4e018): the lane's and the top's from their sign-off runs in it, and the flat ones from its ``make checks``. Power was measured on each level's own testbench workload with glitches not counted. The lane's figure comes from the lane's own bench, and the top's counts each lane with that figure. The top's worst setup path runs in functional mode from ``scan_in[3]`` to the scan input of ``u_segment/status_ring[67]``, whose input budget is 3.461 ns.
+Every figure comes from the release run of 2026-12-21 03:36 (commit cb4e018): the lane's and the top's from their sign-off runs in it, and the flat ones from its ``make checks``. Power was measured on each level's own testbench workload with glitches not counted. The lane's figure comes from the lane's own bench, and the top's counts each lane with that figure. The top's worst setup path runs in functional mode from ``scan_in[3]`` to the scan input of ``u_segment/status_ring[67]``, whose input budget is 3.461 ns. It crosses from ``core_clk`` to ``ring_clk`` under the one-period max delay, and its input delay counts from the reference register's clock edge (2.78 ns after the pin at slow with the late derate) while the max delay ignores clock latency, so it loses the whole latency. The top's worst path that ends on ``core_clk`` in functional mode is ``scan_in[16]`` into ``u_lane3/scan_in[0]`` at +0.574 ns, and the worst between two registers ``u_point_path/ret_ready[2]`` to ``u_point_path/capture_frac[1]`` at +0.809 ns (the top's sign-off at commit e2ac188 from 2026-12-21 06:55, with the release run's figures).
 
 What was not checked
 --------------------

@@ -50,3 +50,49 @@ Hand-off views
 --------------
 
 Release 1.0 is commit c8d8820, whose code is that of commit cb4e018. The hand-off views are built from it with ``make handoff``. It writes each level's GDS, LEF abstract and routed netlist, its Liberty views and SPEFs at slow, typical and fast (each corner at its own RC: 1.12, 1.0 and 0.88 times the nominal capacitance) and its SDC for functional and shift mode into ``build/handoff``, with a manifest of every file's size and SHA-256 digest and the commit. ``make handoff-check`` reads every view back. In the release run of 2026-12-21 03:36 (commit cb4e018), ``make signoff`` gave SIGNOFF PASS at both levels and then ran both targets, and every session of the read-back passed.
+
+Release 1.1
+-----------
+
+Release 1.1 closes every released cell on the point stream. A release in which every lane's sweep ends with ``ret_none`` gives one point, the empty point, with bit 61 (``empty``) high, range, intensity, lane and index zero, the az and el of the released cell, and ``pt_tlast`` high. A release with a return gives its points as in release 1.0, with bit 61 low. The empty point takes a queue slot like any point, and a core reset loses it with every other point in flight. The interface document gives the behaviour and what differs from release 1.0.
+
+The change was taken as a functional ECO on the routed top of release 1.0. The lanes, the outline, the pins, the placement of every 1.0 cell and the clock tree are unchanged, and the ECO top's sign-off checks this against the 1.0 top. The record of the ECO lists every cell added, removed and reconnected (runs/eco-empty-point.rst).
+
+==========================================  ====================  ====================
+Figure (release run of 1.1, 2026-12-21)     Top, release 1.0      ECO top, release 1.1
+==========================================  ====================  ====================
+Cells added, removed, moved                 n/a                   24, 2, 0 (goals 24, 2, 0)
+Nets rerouted                               n/a                   70 (goal at most 80)
+Setup slack, functional at slow             +0.168 ns             +0.167 ns
+Hold slack, worst (fast)                    +0.090 ns             +0.091 ns
+Power at the workload, typical              120.27 mW             120.32 mW
+Static IR drop, VDD                         0.0745%               0.0744%
+==========================================  ====================  ====================
+
+The top's worst setup in both releases, +0.168 ns and +0.167 ns at slow, runs from ``scan_in[3]`` to the ring segment's first scan flop in functional mode, where ``scan_en`` is low and the flop never takes that input. It is a crossing from ``core_clk`` to ``ring_clk`` under the one-period max delay, and the port's input delay counts from the reference register's clock edge, 2.78 ns after the clock pin at slow with the late derate, while the max delay ignores clock latency at the capture end. In release 1.0's top, the worst path that ends on ``core_clk`` in functional mode is ``scan_in[16]`` into lane 3's ``scan_in[0]`` at +0.574 ns, and the worst between two registers is ``u_point_path/ret_ready[2]`` to ``u_point_path/capture_frac[1]`` at +0.809 ns (the top's sign-off at commit e2ac188 from 2026-12-21 06:55, which gave the release run's figures again).
+
+Macros in the final netlists of release 1.1, counted by shape in the netlists that the sign-off wrote from the routed layouts in the release run of 1.1 (2026-12-21 11:04, commit 20ef913):
+
+==========================================  ==========  ==========  =====================  ==============
+Shape                                       Per lane    Top level   Whole block            Size (um)
+==========================================  ==========  ==========  =====================  ==============
+``RM_IHPSG13_2P_512x32_c2_bm_bist``         4           0           16                     685.5 x 219.8
+``RM_IHPSG13_1P_512x64_c2_bm_bist``         0           1           1                      784.5 x 191.3
+``RM_IHPSG13_1P_256x64_c2_bm_bist``         0           1           1                      784.5 x 118.8
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``        0           0           0                      withdrawn
+All shapes                                  4           2           18
+==========================================  ==========  ==========  =====================  ==============
+
+The ECO top's netlist holds the four lanes as instances of ``hst_lane``, as in release 1.0, and the change added no macro.
+
+Measured from the patched top testbench in the ECO top's sign-off of the same run, each the same in every run of the bench:
+
+==========================  ============  ==================
+Figure                      Measured      Specification
+==========================  ============  ==================
+Dwell loop                  12 cycles     at most 14 cycles
+Same-bin interval           1 cycle       1 cycle
+Stamps a cycle, four lanes  4.0           4.0
+==========================  ============  ==================
+
+``make handoff`` now builds the views of release 1.1, the lane's as before and the ECO top's, with a manifest that names the release and the commit. ``make handoff-1.0`` builds release 1.0's views into a folder of their own. In the release run of 1.1, ``make handoff handoff-check`` ran at 13:28 and every session of the read-back passed; the manifest names release 1.1 and commit b5dc873. Against the views of release 1.0 from the same build (``make handoff-1.0`` at 13:31), the lane's eleven views and the top's LEF abstract are the same file for file. The top's GDS, netlist, Liberty views and SPEFs are new, and its SDC files name other reference registers for the port budgets (``u_point_path/capture_frac[5]`` and ``u_dwell/word_sum[116]`` in place of ``capture_frac[7]`` and ``word_sum[103]``), since the new flops move the top's mean clock arrival.

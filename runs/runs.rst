@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack in ns at the slow corner (setup) and the fast corner (hold); overflow in global-route tracks; area is standard-cell area.
+One row per run that decided something. Slack in ns at the slow corner (setup) and the fast corner (hold); overflow in global-route tracks; area is standard-cell area. For an ECO stage the slacks are the whole top's in the router's report after the stage, with its own extraction; "pass" is a sign-off check that passed in a run stopped before its report.
 
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
 Run                        Level       Stage reached           WNS       TNS       Hold      Overflow   DRC         Area (um2)    Record
@@ -58,4 +58,18 @@ check 2026-12-21 06:43     lane        bench same, f7ac05c     n/a       n/a    
 check 2026-12-21 06:47     both        views same, e2ac188     n/a       n/a       n/a       n/a        n/a         n/a           signoff-release
 release 2026-12-21 06:55   lane        release bars (PASS)     +1.011    0         +0.049    n/a        0           406,868       signoff-release
 release 2026-12-21 07:13   top         release bars (PASS)     +0.168    0         +0.090    0          0           319,099       signoff-release
+eco 2026-12-21 09:58       eco top     ECO, setup miss         -0.573    n/a       n/a       n/a        0           n/a           eco-empty-point
+eco 2026-12-21 10:02       eco top     ECO written             +0.286    0         +0.079    n/a        0           n/a           eco-empty-point
+signoff 2026-12-21 10:04   eco top     layout, fail, stopped   pass      n/a       pass      n/a        n/a         n/a           eco-empty-point
+eco 2026-12-21 10:26       eco top     ECO written (final)     +0.285    0         +0.079    n/a        0           n/a           eco-empty-point
+bench 2026-12-21 10:26     eco top     bench, mutants          n/a       n/a       n/a       n/a        n/a         n/a           eco-empty-point
+signoff 2026-12-21 10:27   eco top     layout, stopped in DRC  pass      n/a       pass      n/a        n/a         n/a           eco-empty-point
+ci 2026-12-21 11:04        all         CI on 20ef913 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-1.1
+signoff 2026-12-21 11:27   lane        signed off (PASS)       +1.011    0         +0.049    n/a        0           406,868       release-1.1
+signoff 2026-12-21 12:05   top         signed off (PASS)       +0.168    0         +0.090    0          0           319,099       release-1.1
+eco 2026-12-21 12:07       eco top     ECO written             +0.285    0         +0.079    n/a        0           n/a           release-1.1
+signoff 2026-12-21 12:45   eco top     signed off (PASS)       +0.167    0         +0.091    0          0           319,594       release-1.1
+release 2026-12-21 12:55   lane        release bars (PASS)     +1.011    0         +0.049    n/a        0           406,868       release-1.1
+release 2026-12-21 13:11   top         release bars (PASS)     +0.168    0         +0.090    0          0           319,099       release-1.1
+flat 2026-12-21 13:12      eco top     flat timing, offsets    +0.139    0         +0.063    n/a        n/a         n/a           release-1.1
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============

@@ -91,6 +91,8 @@ Lines, branches covered    99.3%, 98.2%          99.6%, 99.2%
 Mutants, all and control   27 of 30, 19 of 20    29 of 30, 19 of 20
 =========================  ====================  ====================
 
+The top's +0.168 ns is ``scan_in[3]`` to the SCD pin of ``u_segment/status_ring[67]`` in functional mode at slow, a crossing from ``core_clk`` to ``ring_clk`` timed by the one-period max delay. Its 3.461 ns input delay counts from the reference register ``u_segment/status_hold[90]``, whose clock arrives 2.780 ns after the pin with the late derate (2.647 ns without it), while the max delay ignores clock latency at the capture end. In the top's sign-off at commit e2ac188 from 06:55, with the same figures as this run, the worst path that ends on ``core_clk`` in functional mode is ``scan_in[16]`` to ``u_lane3/scan_in[0]`` at +0.574 ns, and the worst between two registers is ``u_point_path/ret_ready[2]`` to ``u_point_path/capture_frac[1]`` at +0.809 ns.
+
 The lane's power now comes from its own bench's sustained workload (a stamp every cycle), not from the top's workload at ``u_lane0`` as before (20.09 mW in the run of 2026-12-20 23:51). The top counts each lane with that figure.
 
 Project checks
