@@ -27,7 +27,7 @@ eco-step:
 eco-layout: $(ECO_PNR)/final.def
 
 $(ECO_PNR)/final.def: $(ECO_START) $(PROJECT_DIR)/flow/eco_empty_point.tcl $(PROJECT_DIR)/flow/eco_procs.tcl \
-		$(PROJECT_DIR)/flow/eco_report.tcl $(PROJECT_DIR)/flow/eco_paths.py \
+		$(PROJECT_DIR)/flow/eco_report.tcl $(PROJECT_DIR)/flow/eco_session.tcl $(PROJECT_DIR)/flow/eco_paths.py \
 		$(PROJECT_DIR)/flow/hst_top/config.mk $(PROJECT_DIR)/flow/common.mk $(PROJECT_DIR)/constraints/hst_top.func.sdc
 	rm -rf $(ECO_RESULTS) $(ECO_PNR)/final.*
 	mkdir -p $(ECO_RESULTS)

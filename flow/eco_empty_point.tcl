@@ -1,14 +1,7 @@
 # LOAD
-# The routed top of release 1.0 with both corners, its flow constraints (scan enable free, so that
-# shift paths are timed as well) and the tree as built.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_START)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(HST_SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/kit_vias.tcl
+# The routed top of release 1.0.
+set session_db $::env(ECO_START)
+source $::env(FLOW_DIR)/eco_session.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 
 set block [ord::get_db_block]

@@ -1,14 +1,8 @@
 # SLACK ON THE CHANGE
 # Setup and hold at each endpoint that the ECO reached, on a routed and extracted top: the 1.0 start
 # or the ECO's result. An endpoint that the database lacks is reported as new.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_REPORT_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(HST_SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/kit_vias.tcl
+set session_db $::env(ECO_REPORT_DB)
+source $::env(FLOW_DIR)/eco_session.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(ECO_REPORT_OUT).spef
