@@ -91,3 +91,16 @@ CI
 --
 
 ``.ci/run`` (test command ``make ci``) on a clean clone of commit 20ef913 with an empty HOME, 2026-12-21 11:04 to 11:28 (23 minutes): exit 0, with the ECO's bench, coverage, mutants and faults, the patched synthesis and its equivalence, the ECO stage through its incremental route, the equivalence of its routed netlist, the flow gate on it and the four-state check on the patched RTL.
+
+A CI run on a clean clone of commit 4357c8c, the records and documents of this release, 2026-12-21 13:32 to 13:52 (20 minutes): exit 0.
+
+Earlier runs in the working build
+---------------------------------
+
+A dry run of ``make signoff`` (``make -n``) in the working build at 10:29 ran the recipe's sign-off lines for real, since they call make. It signed off the lane there (PASS, 10:49, the same figures) and had started the top when it was stopped by its process id at about 11:01. Neither run read or wrote the release run's build, which started afterwards in a clean checkout.
+
+After the release
+-----------------
+
+The ECO stage and its slack report now start their sessions from one script (``flow/eco_session.tcl``), which holds the seven lines that both repeated; nothing else changed. Run on the working build's 1.0 top at 2026-12-21 13:54, the stage gave ``eco_changes.txt``, ``eco_paths.rpt``, ``congestion.rpt``, ``final.def`` and ``final.rpt`` byte for byte equal to the release run's. The flow's routed report of the 1.0 top (``flow/report_route.tcl``) keeps its own copy of those lines, since it builds release 1.0.
+

@@ -72,4 +72,12 @@ signoff 2026-12-21 12:45   eco top     signed off (PASS)       +0.167    0      
 release 2026-12-21 12:55   lane        release bars (PASS)     +1.011    0         +0.049    n/a        0           406,868       release-1.1
 release 2026-12-21 13:11   top         release bars (PASS)     +0.168    0         +0.090    0          0           319,099       release-1.1
 flat 2026-12-21 13:12      eco top     flat timing, offsets    +0.139    0         +0.063    n/a        n/a         n/a           release-1.1
+faults 2026-12-21 10:36    eco top     faults caught (PASS)    n/a       n/a       n/a       n/a        n/a         n/a           eco-empty-point
+signoff 2026-12-21 10:29   lane        whole, working build    +1.011    0         +0.049    n/a        0           406,868       release-1.1
+signoff 2026-12-21 10:49   top         working build, stopped  n/a       n/a       n/a       n/a        n/a         n/a           release-1.1
+release 2026-12-21 13:24   eco top     release bars (PASS)     +0.167    0         +0.091    0          0           319,594       release-1.1
+handoff 2026-12-21 13:28   both        1.1 views read back     n/a       n/a       n/a       n/a        n/a         n/a           release-1.1
+handoff 2026-12-21 13:31   both        1.0 views, compared     n/a       n/a       n/a       n/a        n/a         n/a           release-1.1
+ci 2026-12-21 13:32        all         CI on 4357c8c (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-1.1
+eco 2026-12-21 13:54       eco top     ECO, session script     +0.285    0         +0.079    n/a        0           n/a           release-1.1
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
