@@ -19,7 +19,9 @@ PIN_PITCH = 4              # tracks between neighbouring pins
 # TARGETS OF THE SPECIFICATION AND THE PLAN
 AREA_MAX = 7.0e6
 START_UTILIZATION = 0.62   # lane cells with scan flops over the lane's free area
-FIRST_LANE_WIDTH = 1000.0  # the first floorplan's lane, from which the width at the start utilization is derived
+# The lane's width was derived from its netlist at the start utilization in release 1.0 and is now
+# fixed, so that the outline, the pins and their order stay those of the chip's floorplan.
+LANE_WIDTH = 971.04
 DIE_HEIGHT = 1664.0        # the planned height: TDC band, lanes and the strip that holds the map and the queue
 CHANNEL_MAX = 40.0
 EDGE = 20.0
@@ -68,6 +70,24 @@ LANE_MACROS = {
     "B1": r"g_channel\W*1\W.*u_bank1(?!\w)",
 }
 TOP_MACROS = {"map": r"u_region_map(?!\w)", "queue": r"u_point_queue(?!\w)"}
+
+# SPARE CELLS
+# One cluster for about 40,000 um2 of free area, on a staggered grid over the standard-cell regions.
+# A cluster takes two rows of 41.28 um: the flops and inverters below, the other gates above, each
+# row with the tie cells that hold its inputs. The top's TDC band and channels take none.
+SPARE_AREA_PER_CLUSTER = 40000.0
+SPARE_CLUSTER = {
+    "sg13g2_sdfrbpq_1": 2, "sg13g2_inv_2": 2, "sg13g2_nand2_2": 2, "sg13g2_nor2_2": 2,
+    "sg13g2_a21oi_2": 1, "sg13g2_o21ai_1": 1, "sg13g2_mux2_2": 1, "sg13g2_xor2_1": 1,
+    "sg13g2_buf_4": 1, "sg13g2_dlygate4sd3_1": 1,
+}
+SPARE_TIES = {"sg13g2_tielo": 4, "sg13g2_tiehi": 1}
+SPARE_WIDTH = 41.28
+SPARE_ROWS = 2
+SPARE_MARGIN = 12.0        # from a keep-out
+SPARE_STAGGER_HEIGHT = 200.0  # a region this tall takes at least two rows of clusters
+SPARE_SINGLE = {"hst_lane": ["channel_a", "channel_b"], "hst_top": []}
+SPARE_REGIONS = {"hst_lane": ["south", "channel_a", "channel_b", "strip", "north"], "hst_top": ["strip"]}
 
 # Synchronizer modules, whose first stage must end no scan chain.
 SYNCHRONIZER = r"hst_(reset_)?sync(\$\d+)?"
@@ -325,20 +345,6 @@ def utilization_by_region(plan, areas):
     return result
 
 
-def lane_width_at_start(sizes, bank_pins, netlist, outputs):
-    """Lane width at which the netlist starts at the specification's utilization.
-
-    Only the strip and the two bands reach the east edge, so the free area changes by the core's
-    height for each micron of width, and the macro column and the channels stay as they are.
-    """
-    first = lane_plan(outline(FIRST_LANE_WIDTH), sizes, bank_pins, netlist, outputs)
-    cells = first["utilization"]["lane"]["cell_area"]
-    free = first["utilization"]["lane"]["free_area"]
-    core_height = first["core"][3] - first["core"][1]
-    width = first["die"][2] + (cells / START_UTILIZATION - free) / core_height
-    return up(width, SITE), first["die"][2], first["utilization"]["lane"]["utilization"]
-
-
 # TOP
 
 def top_plan(shape, sizes, lane, netlist):
@@ -425,6 +431,77 @@ def top_plan(shape, sizes, lane, netlist):
     }
 
 
+# SPARE CLUSTERS
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def inside(a, b):
+    return a[0] >= b[0] and a[1] >= b[1] and a[2] <= b[2] and a[3] <= b[3]
+
+
+def spare_sites(plan):
+    """Lower-left corners of the spare clusters, region by region, west to east and south to north.
+
+    Each region box gets one cluster for each 40,000 um2 of its area outside the keep-outs, laid in
+    rows whose points are shifted by a quarter pitch from one row to the next. A point whose cluster
+    would touch a keep-out drops below it, or is left out where it can't.
+    """
+    core, level = plan["core"], plan["level"]
+    height = SPARE_ROWS * ROW
+    keepouts = plan["keepouts"] + [box(m["x"], m["y"], m["x"] + m["size"][0], m["y"] + m["size"][1])
+                                   for m in list(plan["macros"].values()) + list(plan.get("lanes", {}).values())]
+    sites = []
+    for region in SPARE_REGIONS[level]:
+        for b in plan["regions"][region]:
+            width, tall = b[2] - b[0], b[3] - b[1]
+            free = area(b) - sum(area(box(max(b[0], k[0]), max(b[1], k[1]), min(b[2], k[2]), min(b[3], k[3])))
+                                 for k in plan["keepouts"] if overlaps(b, k))
+            count = max(1, round(free / SPARE_AREA_PER_CLUSTER))
+            if region in SPARE_SINGLE[level]:
+                count = 1
+            rows = max(1, min(count, round(math.sqrt(count * tall / width))))
+            if tall >= SPARE_STAGGER_HEIGHT and count > 1:
+                rows = max(rows, 2)
+            for row in range(rows):
+                in_row = (row + 1) * count // rows - row * count // rows
+                shift = 0.25 if row % 2 else -0.25
+                if in_row == 1 and rows == 1:
+                    shift = 0.0
+                y = b[1] + tall * (row + 0.5) / rows
+                for k in range(in_row):
+                    x = b[0] + width * min(max(k + 0.5 + shift, 0.25), in_row - 0.25) / in_row
+                    site = place_spare(x, y, b, keepouts, core, height)
+                    if site:
+                        sites.append(site)
+    return [{"name": f"{n:02d}", "x": x, "y": y} for n, (x, y) in enumerate(sites)]
+
+
+def place_spare(x, y, region, keepouts, core, height):
+    x = down(x - SPARE_WIDTH / 2, SITE)
+    y = core[1] + down(y - height / 2 - core[1], ROW)
+    for _ in range(2):
+        footprint = box(x - SPARE_MARGIN, y - SPARE_MARGIN, x + SPARE_WIDTH + SPARE_MARGIN, y + height + SPARE_MARGIN)
+        hits = [k for k in keepouts if overlaps(footprint, k)]
+        if not hits:
+            break
+        y = core[1] + down(min(k[1] for k in hits) - SPARE_MARGIN - height - core[1], ROW)
+    footprint = box(x, y, x + SPARE_WIDTH, y + height)
+    grown = box(x - SPARE_MARGIN, y - SPARE_MARGIN, x + SPARE_WIDTH + SPARE_MARGIN, y + height + SPARE_MARGIN)
+    if not inside(footprint, region) or any(overlaps(grown, k) for k in keepouts):
+        return None
+    return r3(x), r3(y)
+
+
+def spare_plan(plan, sizes):
+    clusters = spare_sites(plan)
+    cells = sum(count * sizes[m][0] * sizes[m][1] for m, count in SPARE_CLUSTER.items())
+    ties = sum(count * sizes[m][0] * sizes[m][1] for m, count in SPARE_TIES.items())
+    return {"cluster": SPARE_CLUSTER, "ties": SPARE_TIES, "clusters": clusters, "rows": SPARE_ROWS,
+            "width": SPARE_WIDTH, "cell_area": r3(cells * len(clusters)), "tie_area": r3(ties * len(clusters))}
+
+
 # WRITERS
 
 def tcl_list(items):
@@ -460,6 +537,12 @@ def tcl_text(plan):
     lines.append("set plan_synchronizers {")
     for name in plan.get("synchronizers", []):
         lines.append(f"  {{{name}}}")
+    lines.append("}")
+    lines.append("")
+    lines.append("# SPARE CLUSTERS: number, lower-left x and y")
+    lines.append("set plan_spares {")
+    for cluster in plan["spares"]["clusters"]:
+        lines.append(f"  {{{cluster['name']} {cluster['x']} {cluster['y']}}}")
     lines.append("}")
     lines.append("")
     lines.append("# PINS: port, layer, x, y")
@@ -503,18 +586,15 @@ def main():
     bank_pins = lef_pins(bank_lef, BANK)
     outputs = liberty_outputs(args.liberty)
 
-    # OUTLINE FROM THE LANE NETLIST
+    # FIXED OUTLINE
     lane_netlist = args.netlist if args.level == "hst_lane" else args.lane_netlist
     if not lane_netlist:
-        raise SystemExit("the lane's netlist is needed for the lane width")
+        raise SystemExit("the lane's netlist is needed for the lane's regions and pins")
     lane_netlist = Netlist(lane_netlist, "hst_lane")
-    lane_width, first_width, first_utilization = lane_width_at_start(sizes, bank_pins, lane_netlist, outputs)
-    shape = outline(lane_width)
-    print(f"floorplan: lane {first_width:.2f} um wide starts at {100 * first_utilization:.2f}%;"
-          f" at {100 * START_UTILIZATION:.0f}% it is {lane_width:.2f} um, and the block"
-          f" {shape['die'][2]:.2f} x {shape['die'][3]:.2f} um")
-
+    shape = outline(LANE_WIDTH)
     lane = lane_plan(shape, sizes, bank_pins, lane_netlist, outputs)
+    print(f"floorplan: lane {LANE_WIDTH:.2f} um wide starts at {100 * lane['utilization']['lane']['utilization']:.2f}%"
+          f" against {100 * START_UTILIZATION:.0f}%, and the block {shape['die'][2]:.2f} x {shape['die'][3]:.2f} um")
     if args.level == "hst_lane":
         netlist = lane_netlist
         plan = lane
@@ -522,6 +602,13 @@ def main():
         netlist = Netlist(args.netlist, "hst_top") if args.netlist else None
         plan = top_plan(shape, sizes, lane, netlist)
     plan["outline"] = shape
+    plan["spares"] = spare_plan(plan, sizes)
+    spare_area = plan["spares"]["cell_area"] + plan["spares"]["tie_area"]
+    print(f"floorplan: {len(plan['spares']['clusters'])} spare clusters, {spare_area:.0f} um2 with their ties")
+    if "utilization" in plan:
+        free = plan["utilization"]["lane"]["free_area"]
+        plan["utilization"]["spares"] = {"cell_area": r3(spare_area), "free_area": free,
+                                         "utilization": round(spare_area / free, 4)}
     plan["synchronizers"] = sorted(name for name, module in (netlist.blocks.items() if netlist else [])
                                    if re.fullmatch(SYNCHRONIZER, module))
 

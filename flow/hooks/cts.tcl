@@ -15,6 +15,18 @@ report_clock_skew -digits 3
 if { [info exists ::env(HST_LANE_TREE_FILE)] } {
   source $::env(FLOW_DIR)/hooks/lane_clock.tcl
 }
+
+# SPARE FLOPS
+# The tree has taken the spare flops as sinks, so from here on they are kept from repair like the
+# spare gates.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spares: $spare_flops flops kept from repair"
 repair_timing_helper
 source $::env(FLOW_DIR)/hooks/port_buffers.tcl
 detailed_placement

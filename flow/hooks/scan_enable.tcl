@@ -65,14 +65,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repeaters left without loads go, from the leaves up.
+# Repeaters left without loads go, from the leaves up. Spare cells are kept.
 set removed 0
 set changed 1
 while { $changed } {
   set changed 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if { ![regexp {^sg13g2_(buf|inv)_} $name] } { continue }
+    if { ![regexp {^sg13g2_(buf|inv)_} $name] || [$inst isDoNotTouch] } { continue }
     set output [$inst findITerm [expr { [string match *inv* $name] ? "Y" : "X" }]]
     set net [$output getNet]
     if { $net == "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0) } {

@@ -132,16 +132,21 @@ foreach chain $order_all {
 }
 
 # CHAIN ENDS
-# A chain whose last flop is not on the core clock takes the core-clock flop nearest its end as its
-# last, leaving synchronizer pairs together.
+# A chain whose last flop is not on the core clock, or is a spare, takes the nearest core-clock flop
+# of the design before its end as its last, leaving synchronizer pairs together. A spare's data is
+# tied low, so a chain that ended on one would drive its scan_out constant in functional mode.
 set end_moves 0
 for { set k 0 } { $k < $chains } { incr k } {
   set chain [lindex $ordered $k]
-  if { [scan_functional_clock [[[lindex $chain end] findITerm CLK] getNet] 0] eq "core_clk" } { continue }
+  set last [lindex $chain end]
+  if { ![string match spare_* [$last getName]] && [scan_functional_clock [[$last findITerm CLK] getNet] 0] eq "core_clk" } {
+    continue
+  }
   set pick -1
   for { set i [expr [llength $chain] - 1] } { $i >= 0 } { incr i -1 } {
     set inst [lindex $chain $i]
     if { [dict exists $moved [$inst getName]] || [dict exists $follower [$inst getName]] } { continue }
+    if { [string match spare_* [$inst getName]] } { continue }
     if { [scan_functional_clock [[$inst findITerm CLK] getNet] 0] eq "core_clk" } {
       set pick $i
       break
@@ -192,6 +197,9 @@ for { set k 0 } { $k < $chains } { incr k } {
   set last [lindex $chain end]
   if { [scan_first_stage $last $plan_synchronizers] } {
     utl::error FLW 9144 "chain $k ends on synchronizer stage [$last getName]"
+  }
+  if { [string match spare_* [$last getName]] } {
+    utl::error FLW 9147 "chain $k ends on spare flop [$last getName]"
   }
   set last_clock [scan_functional_clock [[$last findITerm CLK] getNet] 0]
   if { $last_clock ne "core_clk" } {
