@@ -12,7 +12,7 @@ CHECK_TOP_PLAN ?= $(CHECK_PNR_DIR)/hst_top/plan/plan.json
 CHECK_LANE_VIEWS ?= $(CHECK_PNR_DIR)/hst_lane/views
 CHECK_MACRO_LEFS = $(wildcard build/macros/lef/*.lef)
 
-# The top's sign-off run: hst_top, or the ECO's own run.
+# The top's sign-off run.
 CHECK_TOP_RUN ?= hst_top
 check_final = $(CHECK_SIGNOFF_DIR)/$(1)/layout/final.v
 CHECK_STAGE ?= $(if $(and $(wildcard $(call check_final,hst_lane)),$(wildcard $(call check_final,$(CHECK_TOP_RUN)))),final,placed)
@@ -29,6 +29,10 @@ endif
 # The lanes' port registers and the top's registers that face them are clocked within this much of
 # each other at the slow corner in flat timing.
 export CHECK_OFFSET_NS = 0.1
+# The top's mean core-clock arrival over its own registers at slow, as published with release 1.1,
+# and how far a layout may move it.
+export CHECK_MEAN_ARRIVAL_NS = 2.647
+export CHECK_MEAN_BOUND_NS = 0.1
 
 # LIBRARIES BY CORNER
 CHECK_CORNERS = slow fast
@@ -94,6 +98,33 @@ check-targets-bad:
 	grep -q "IR drop hst_top .*missing.* FAIL" $(CHECK_DIR)/targets_bad.log
 	@grep FAIL $(CHECK_DIR)/targets_bad.log
 	@echo "check_targets: the bad outline and reports fail as they must"
+
+# SPARE CELLS
+# Each level's spare clusters are counted by master against its plan and held to their ties, clock,
+# scan enable and chain. SPARE_STAGE=final reads the routed layouts.
+.PHONY: spare-report spare-report-bad
+SPARE_STAGE ?= final
+SPARE_LEFS_hst_lane = $(CHECK_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_MACRO_LEFS)
+SPARE_LEFS_hst_top = $(SPARE_LEFS_hst_lane) $(CHECK_LANE_VIEWS)/hst_lane.lef
+spare_report = python3 scripts/spare_report.py --def $(CHECK_PNR_DIR)/$(1)/$(SPARE_STAGE).def --lef $(SPARE_LEFS_$(1)) \
+	--plan $(CHECK_PNR_DIR)/$(1)/plan/plan.json --level $(1) --out $(CHECK_DIR)/spares/$(1).$(SPARE_STAGE).json
+spare-report:
+	mkdir -p $(CHECK_DIR)/spares
+	$(call spare_report,hst_lane)
+	$(call spare_report,hst_top)
+
+# A cluster without its xor2, with one spare only PLACED and a tie net of fanout 9 must fail on
+# each of the three and on nothing else.
+spare-report-bad:
+	mkdir -p $(CHECK_DIR)/spares
+	! python3 scripts/spare_report.py --def tests/cases/spares/lane_bad.def --lef $(CHECK_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		--plan tests/cases/spares/plan.json --level hst_lane --out $(CHECK_DIR)/spares/bad.json > $(CHECK_DIR)/spares/bad.log
+	grep -q "FAIL cluster 00 is incomplete: 0 of 1 sg13g2_xor2_1$$" $(CHECK_DIR)/spares/bad.log
+	grep -q "FAIL spare spare_00_nor2_2_1 is PLACED, not FIXED$$" $(CHECK_DIR)/spares/bad.log
+	grep -q "FAIL tie net spare_00_low_0 of spare_00_tielo_0 feeds 9 pins, over 8$$" $(CHECK_DIR)/spares/bad.log
+	test $$(grep -c "spare_report: FAIL" $(CHECK_DIR)/spares/bad.log) -eq 3
+	@grep FAIL $(CHECK_DIR)/spares/bad.log
+	@echo "spare_report: the bad cluster fails as it must"
 
 # STRICT ANTENNA CHECK
 # The kit's antenna deck counts a diffusion that only a higher metal joins, so wires across a lane's

@@ -30,6 +30,18 @@ foreach lib $::env(FLOW_LIBS) {
 }
 read_def $::env(FLOW_DEF)
 
+# FLAT NAMES
+# The DEF writes the netlist's flat names (u_tracker/_0818_) with a bare divider, and OpenDB keeps
+# them so, where the netlist reader keeps them escaped (u_tracker\/_0818_). The SPEF reader then looks
+# for an instance u_tracker and leaves such nets without parasitics, so every name is escaped first.
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string first / $name] >= 0} {
+    $object rename [regsub -all {\\?/} $name {\\/}]
+  }
+}
+
 # CONSTRAINTS
 # A pattern that matches nothing is only a warning while the SDC is read, so the warnings are counted.
 # After the tree the port delays count from the registers' mean clock arrival, as in the flow.
@@ -65,7 +77,6 @@ if {[regexp -nocase {unconstrained|no clock|combinational loop} $text]} {
 }
 
 # MACROS AND PLACEMENT
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -130,18 +141,102 @@ if {$routed} {
   }
 }
 
-# SLACK
+# PARASITICS
 # Before the tree: ideal clocks and the platform's wire values. After routing: propagated clocks and
 # the flow's own extraction. This gates a landing; sign-off times the level with its own extraction.
 source $::env(FLOW_RC)
 if {$routed} {
   set_propagated_clock [all_clocks]
 }
-if {$routed && [info exists ::env(FLOW_SPEF)] && [file exists $::env(FLOW_SPEF)]} {
-  read_spef $::env(FLOW_SPEF)
-} else {
+if {!$routed} {
   estimate_parasitics -placement
+} elseif {![info exists ::env(FLOW_SPEF)] || ![file isfile $::env(FLOW_SPEF)]} {
+  set spef [expr {[info exists ::env(FLOW_SPEF)] ? $::env(FLOW_SPEF) : "(FLOW_SPEF unset)"}]
+  finding ${level}_flow_parasitics "routed layout without its SPEF $spef, slack below from placement estimates"
+  estimate_parasitics -placement
+} else {
+  set spef_log [file join $::env(FLOW_OUT) read_spef.log]
+  sta::redirect_file_begin $spef_log
+  set status [catch {read_spef $::env(FLOW_SPEF)} message]
+  sta::redirect_file_end
+  if {$status} {
+    finding ${level}_flow_parasitics "read_spef stopped: $message"
+  }
+  set file [open $spef_log]
+  set warnings [lsearch -all -inline -regexp [split [read $file] "\n"] {WARNING|ERROR}]
+  close $file
+
+  # Names not found
+  # The reader stops each message after 1000 lines, so a capped count is given as a floor.
+  set capped [expr {[llength [lsearch -all $warnings "*message limit*"]] ? "at least " : ""}]
+  set missing [lsearch -all -inline $warnings "* not found*"]
+  if {[llength $missing]} {
+    set names [lmap line [lrange $missing 0 4] {regsub {^.*line \d+, (.*) not found.*$} $line {\1}}]
+    finding ${level}_flow_parasitics "read_spef: $capped[llength $missing] names not found, such as [join $names {, }]"
+  }
+  set others [lsearch -all -inline -not -regexp $warnings {not found|message limit}]
+  if {[llength $others]} {
+    finding ${level}_flow_parasitics "read_spef: [llength $others] other warnings, such as [lindex $others 0]"
+  }
+
+  # Unannotated nets
+  # A driver without a load, such as an unused SRAM output, has no wire and nothing to annotate.
+  set annotation_report [file join $::env(FLOW_OUT) parasitic_annotation.rpt]
+  sta::redirect_file_begin $annotation_report
+  report_parasitic_annotation -report_unannotated
+  sta::redirect_file_end
+  set file [open $annotation_report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set counts {}
+  set unannotated {}
+  set unloaded 0
+  set kind ""
+  foreach line $lines {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+      dict set counts $kind $count
+      continue
+    }
+    if {![regexp {^ (\S+)$} $line -> pin]} {
+      continue
+    }
+    set net NULL
+    set open 0
+    if {[regexp {^(.*[^\\])/([^/]+)$} $pin -> inst_name term_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [set iterm [$inst findITerm $term_name]] ne "NULL"} {
+        set net [$iterm getNet]
+        set open [expr {$net eq "NULL"}]
+      }
+    } elseif {[set bterm [$block findBTerm $pin]] ne "NULL"} {
+      set net [$bterm getNet]
+    }
+    # An output pin on no net at all, such as a spare gate's, drives nothing.
+    if {$open && $kind eq "unannotated"} {
+      incr unloaded
+    } elseif {$net eq "NULL"} {
+      lappend unannotated $pin
+    } elseif {$kind eq "unannotated" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      incr unloaded
+    } else {
+      lappend unannotated [$net getName]
+    }
+  }
+  set listed [expr {[llength $unannotated] + $unloaded}]
+  if {[dict size $counts] != 2} {
+    finding ${level}_flow_parasitics "no driver counts in $annotation_report"
+  } elseif {$listed != [tcl::mathop::+ {*}[dict values $counts]]} {
+    finding ${level}_flow_parasitics "$annotation_report lists $listed drivers against its counts $counts"
+  }
+  if {[llength $unannotated]} {
+    finding ${level}_flow_parasitics \
+      "[llength $unannotated] nets with a load lack parasitics, such as [join [lrange $unannotated 0 4] {, }]"
+  }
+  puts "check_flow: $level parasitics from $::env(FLOW_SPEF): [llength $unannotated] nets with a load\
+    unannotated, $unloaded drivers without a load"
 }
+
+# SLACK
 set setup [sta::worst_slack -max]
 if {$setup < 0} {
   finding ${level}_flow_setup [format "worst setup slack %.3f ns" $setup]

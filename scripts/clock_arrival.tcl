@@ -68,6 +68,9 @@ foreach corner $::env(CHECK_CORNERS) {
         incr count
       }
       if { $count == 0 } { continue }
+      if { $level eq "hst_top" && $corner eq "slow" && $clock_name eq "core_clk" && $group eq "own registers" } {
+        set top_mean [expr { $sum / $count }]
+      }
       puts [format "clock_arrival: %-8s %-5s %-4s %-8s %-15s %5d pins  min %6.3f  max %6.3f  mean %6.3f  spread %6.3f" \
         $level $mode $corner $clock_name $group $count $early_min $late_max [expr { $sum / $count }] \
         [expr { $late_max - $early_min }]]
@@ -90,6 +93,25 @@ dict for {group pins} $sinks {
 if { $unclocked } {
   puts "clock_arrival: $level $mode FAIL, $unclocked clock pins reached by no clock"
   exit 1
+}
+
+# MEAN ARRIVAL AT THE TOP
+# The chip balances its tree against the top's mean core-clock arrival over its own registers at
+# slow, so each layout keeps it within CHECK_MEAN_BOUND_NS of the published CHECK_MEAN_ARRIVAL_NS.
+if { $level eq "hst_top" } {
+  set published $::env(CHECK_MEAN_ARRIVAL_NS)
+  set bound $::env(CHECK_MEAN_BOUND_NS)
+  if { !$check_tree || ![info exists top_mean] } {
+    puts "clock_arrival: FAIL hst_top $mode no tree or no core-clock registers to judge the mean arrival by"
+    exit 1
+  }
+  set shift [expr { $top_mean - $published }]
+  puts [format "clock_arrival: hst_top %-5s mean core_clk arrival %.3f ns at slow, %+.3f ns from %.3f" \
+    $mode $top_mean $shift $published]
+  if { abs($shift) > $bound } {
+    puts [format "clock_arrival: FAIL hst_top %s mean arrival %.3f ns, over %.3f ns from %.3f" $mode $top_mean $bound $published]
+    exit 1
+  }
 }
 
 # OFFSET ACROSS THE LANE EDGES
