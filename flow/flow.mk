@@ -109,6 +109,7 @@ pnr-route-$(1): pnr-place-$(1)
 PNR_STAGE ?= placed
 pnr-picture-$(1):
 	QT_QPA_PLATFORM=offscreen PNR_DEF=$(PNR_DIR)/$(1)/$$(PNR_STAGE).def PNR_PICTURE=$(PNR_DIR)/$(1)/$$(PNR_STAGE).png \
+		$(if $(3),PNR_PICTURE_STRIP=$(PNR_DIR)/$(1)/$$(PNR_STAGE)_strip.png) \
 		PNR_LEFS="$(PNR_PICTURE_LEFS) $(3)" \
 		openroad -no_init -exit $(PROJECT_DIR)/scripts/picture.tcl
 endef
@@ -167,4 +168,3 @@ pnr-check-case:
 	@echo "check_floorplan: the bad lane fails as it must"
 
 include $(PROJECT_DIR)/flow/handoff.mk
-include $(PROJECT_DIR)/flow/eco.mk
