@@ -97,3 +97,13 @@ clock-arrival-bad:
 	mkdir -p $(CHECK_TIMING_DIR)
 	! ( $(call check_timing,hst_lane,func,scripts/clock_arrival.tcl,tests/cases/timing/lane_unclocked.v,) )
 	grep -q 'FAIL hst_lane func flop1_1/CLK is reached by no clock' $(CHECK_TIMING_DIR)/hst_lane.func.clock_arrival.log
+
+# The placed top, timed as if its tree were built, clocks its registers straight from the port, so
+# its mean arrival must fail the bound.
+.PHONY: clock-mean-bad
+clock-mean-bad: CHECK_TIMING_DIR = $(CHECK_DIR)/timing-mean-bad
+clock-mean-bad: CHECK_TREE = 1
+clock-mean-bad: $(CHECK_DIR)/placed/hst_top.v
+	mkdir -p $(CHECK_TIMING_DIR)
+	! ( $(call check_timing,hst_top,func,scripts/clock_arrival.tcl,$(CHECK_DIR)/placed/hst_top.v,) )
+	grep 'FAIL hst_top func mean arrival' $(CHECK_TIMING_DIR)/hst_top.func.clock_arrival.log
