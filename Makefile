@@ -11,34 +11,32 @@ check-withdrawn: build/macros/manifest.json
 include tools/synth.mk
 include tools/sim.mk
 include checks.mk
-include eco.mk
 
 ifeq ($(wildcard flow/flow.mk),)
 layout views signoff:
 	@echo "$@: the layout flow (flow/flow.mk) is not in this checkout" >&2; exit 1
 endif
 -include flow/flow.mk
+-include flow/start.mk
 
 # FULL SIGN-OFF
-# Both levels of release 1.0 from the committed files to GDS, the sign-off command at each level (the
-# lane first, since the top reads its run), then the ECO of release 1.1 on the routed top and its own
-# sign-off, the project's own scripts on both tops, and the hand-off views of release 1.1. It runs
-# outside CI. Every step runs even after a failure, and the target fails if any step did. The record
-# of figures is renewed by make signoff SIGNOFF_FLAGS=--record; a release run then compares with it.
+# Both levels of release 2.0 from the committed files to GDS, the start of the drop-in comparison
+# built from release 1.1's commit, the sign-off command at each level (the lane first, since the
+# top reads its run), then the project's own checks on the final layout and the hand-off views. It
+# runs outside CI. Every step runs even after a failure, and the target fails if any step did. The
+# record of figures is renewed by make signoff SIGNOFF_FLAGS=--record; a release run then compares
+# with it.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = equivalence-final checks xcheck antenna-strict \
-	equivalence-final-hst_top_eco checks-eco xcheck-eco antenna-strict-eco handoff handoff-check
+SIGNOFF_CHECKS = equivalence-final checks xcheck antenna-strict spare-report handoff handoff-check
 ifneq ($(wildcard flow/flow.mk),)
 signoff:
 	$(MAKE) --no-print-directory macros
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory frozen-start
 	status=0; \
 	signoff run signoff/hst_lane.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/hst_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-synth || status=1; \
-	$(MAKE) --no-print-directory eco-layout || status=1; \
-	signoff run signoff/hst_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory -k $$target || status=1; \
 	done; \
@@ -58,25 +56,40 @@ flow_gate = mkdir -p build/ci/flow-$(1) && FLOW_LEVEL=$(1) FLOW_OUT=build/ci/flo
 FLOW_LANE_LEF = build/pnr/hst_lane/views/hst_lane.lef
 FLOW_LANE_LIB = build/pnr/hst_lane/views/hst_lane_slow.lib
 
-.PHONY: check-flow check-flow-eco check-flow-bad
+.PHONY: check-flow check-flow-bad
 check-flow:
 	$(call flow_gate,hst_lane,,,$(call flow_def,hst_lane),constraints/hst_lane.func.sdc)
 	$(call flow_gate,hst_top,$(FLOW_LANE_LEF),$(FLOW_LANE_LIB),$(call flow_def,hst_top),constraints/hst_top.func.sdc)
-
-# The ECO top is held to the same gate.
-check-flow-eco:
-	@$(call eco_needs,$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.spef,make eco-layout writes it)
-	$(call flow_gate,hst_top_eco,$(FLOW_LANE_LEF),$(FLOW_LANE_LIB),$(ECO_LAYOUT)/final.def,constraints/hst_top.func.sdc)
 
 # A constraint on a port that the lane lacks must fail the gate.
 check-flow-bad:
 	! ( $(call flow_gate,bad,,,build/pnr/hst_lane/placed.def,tests/cases/flow_unmatched.sdc) ) > build/ci/flow-bad.log 2>&1
 	@grep 'check_flow: FAIL' build/ci/flow-bad.log
 
+# A routed lane whose SPEF lacks one net's section and names a net that the lane lacks must fail
+# the gate on both nets, and so must the same lane without its SPEF.
+FLOW_SPEF_BAD = build/ci/flow-spef-bad
+FLOW_SPEF_NONE = build/ci/flow-spef-none
+.PHONY: check-flow-spef-bad
+check-flow-spef-bad:
+	mkdir -p $(FLOW_SPEF_BAD) $(FLOW_SPEF_NONE)
+	ln -sf $(abspath build/pnr/hst_lane/final.def) $(FLOW_SPEF_BAD)/final.def
+	ln -sf $(abspath build/pnr/hst_lane/final.def) $(FLOW_SPEF_NONE)/final.def
+	rm -f $(FLOW_SPEF_NONE)/final.spef
+	python3 tests/cases/flow_spef_bad.py build/pnr/hst_lane/final.spef $(FLOW_SPEF_BAD)/final.spef > $(FLOW_SPEF_BAD).nets
+	! ( $(call flow_gate,spef-bad,,,$(FLOW_SPEF_BAD)/final.def,constraints/hst_lane.func.sdc) ) > $(FLOW_SPEF_BAD).log 2>&1
+	grep "check_flow: FAIL spef-bad_flow_parasitics: read_spef: 1 names not found, such as net $$(sed -n 2p $(FLOW_SPEF_BAD).nets)_absent$$" $(FLOW_SPEF_BAD).log
+	grep "check_flow: FAIL spef-bad_flow_parasitics: 2 nets with a load lack parasitics" $(FLOW_SPEF_BAD).log > $(FLOW_SPEF_BAD).unannotated
+	while read net; do grep -qF " $$net" $(FLOW_SPEF_BAD).unannotated || exit 1; done < $(FLOW_SPEF_BAD).nets
+	! ( $(call flow_gate,spef-none,,,$(FLOW_SPEF_NONE)/final.def,constraints/hst_lane.func.sdc) ) > $(FLOW_SPEF_NONE).log 2>&1
+	grep "check_flow: FAIL spef-none_flow_parasitics: routed layout without its SPEF" $(FLOW_SPEF_NONE).log
+	@echo "check_flow: the lane with a bad SPEF and without one fails as it must"
+
 # CONTINUOUS INTEGRATION
-# The bench, coverage and mutants at both levels and on the ECO's patched sources, then the flow at full size as far
-# as it goes, the gates on its layout, equivalence and the four-state reset check, the same for the ECO stage on the
-# routed top, the early sign-off of each placed level, and each project check on its bad input.
+# The bench, coverage, mutants and faults at both levels, then the flow at full size through detailed
+# routing with the spare cells, the gates on its layout, the spare report, equivalence and the
+# four-state reset check, the early sign-off of each placed level, and each project check on its bad
+# input.
 .PHONY: ci ci-function ci-flow ci-early ci-bad check-withdrawn-bad
 ci: ci-function ci-flow ci-early ci-bad
 
@@ -85,8 +98,10 @@ ci-bad:
 	$(MAKE) --no-print-directory check-withdrawn-bad
 	$(MAKE) --no-print-directory xcheck-bad
 	$(MAKE) --no-print-directory check-flow-bad
+	$(MAKE) --no-print-directory check-flow-spef-bad
 	$(MAKE) --no-print-directory pnr-check-case
 	$(MAKE) --no-print-directory antenna-strict-bad
+	$(MAKE) --no-print-directory spare-report-bad
 
 check-withdrawn-bad:
 	! python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
@@ -94,9 +109,7 @@ check-withdrawn-bad:
 
 ci-function: macros
 	signoff run signoff/hst_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-hst_lane
-	signoff run signoff/hst_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-hst_top
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/hst_top_eco.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff-hst_top_eco
+	signoff run signoff/hst_top.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff-hst_top
 
 ci-flow: macros
 	$(MAKE) --no-print-directory synth
@@ -105,12 +118,8 @@ ci-flow: macros
 	$(MAKE) --no-print-directory equivalence-final
 	$(MAKE) --no-print-directory check-flow
 	$(MAKE) --no-print-directory check-withdrawn
+	$(MAKE) --no-print-directory spare-report SPARE_STAGE=placed
 	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory equivalence-eco
-	$(MAKE) --no-print-directory eco-layout
-	$(MAKE) --no-print-directory equivalence-final-hst_top_eco
-	$(MAKE) --no-print-directory check-flow-eco
-	$(MAKE) --no-print-directory xcheck-eco
 
 ci-early:
 	signoff run signoff/hst_lane.toml --early build/pnr/hst_lane/placed.def --out build/ci/early-hst_lane
@@ -123,6 +132,5 @@ run-pictures:
 	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_lane/final.def PNR_PICTURE=runs/hst_lane.png PNR_PICTURE_WIDTH=480 \
 		PNR_LEFS="$(PICTURE_LEFS)" openroad -no_init -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_top/final.def PNR_PICTURE=runs/hst_top.png PNR_PICTURE_WIDTH=640 \
-		PNR_LEFS="$(PICTURE_LEFS) build/pnr/hst_lane/views/hst_lane.lef" openroad -no_init -exit scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_top_eco/final.def PNR_PICTURE=runs/hst_top_eco.png PNR_PICTURE_WIDTH=640 \
+		PNR_PICTURE_STRIP=runs/hst_top_strip.png PNR_PICTURE_STRIP_WIDTH=1600 \
 		PNR_LEFS="$(PICTURE_LEFS) build/pnr/hst_lane/views/hst_lane.lef" openroad -no_init -exit scripts/picture.tcl

@@ -1,15 +1,10 @@
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty at each corner, routed netlist, SPEF at each corner's RC and the SDC of each
-# mode, for the lane and for the top, in one folder with a manifest. Release 1.1 takes its top from
-# the ECO layout. Release 1.0's views are built by make handoff-1.0 into a folder of their own.
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_TOP_LAYOUT_1.0 = hst_top
-HANDOFF_TOP_LAYOUT_1.1 = hst_top_eco
-HANDOFF_TOP_LAYOUT = $(HANDOFF_TOP_LAYOUT_$(HANDOFF_RELEASE))
-ifeq ($(HANDOFF_TOP_LAYOUT),)
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE): the views are built for release 1.0 or 1.1)
-endif
-HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff$(if $(filter-out 1.1,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
+# mode, for the lane and for the top, in one folder with a manifest. Releases 1.0 and 1.1 are built
+# from their own commits.
+HANDOFF_RELEASE ?= 2.0
+HANDOFF_TOP_LAYOUT = hst_top
+HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 HANDOFF_LEVELS = hst_lane hst_top
@@ -25,26 +20,20 @@ handoff_results = $(PNR_DIR)/$(call handoff_layout,$(1))/results/ihp-sg13g2/$(1)
 handoff_flow = $(call pnr_flow,$(1)) WORK_HOME=$(PNR_DIR)/$(call handoff_layout,$(1))
 
 # LAYOUT RESULTS
-# The views are taken from the layouts as they stand. A missing result runs the layout first, and a
-# missing ECO result the ECO stage; after a change, run make layout and make eco-layout ahead of make
-# handoff, as make signoff does. The check is made in the recipe, since the flow's own rules already
-# name these files as prerequisites.
+# The views are taken from the layouts as they stand, and a missing result runs the layout first.
+# After a change, run make layout ahead of make handoff, as make signoff does. The check is made in
+# the recipe, since the flow's own rules already name these files as prerequisites.
 HANDOFF_LAYOUT = $(call handoff_results,hst_lane)/6_final.odb $(PNR_DIR)/hst_lane/final.gds \
 	$(LANE_VIEWS_DIR)/hst_lane.lef $(LANE_VIEWS_DIR)/hst_lane_slow.lib $(LANE_VIEWS_DIR)/hst_lane_typ.lib \
 	$(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS_DIR)/hst_lane_$(corner).spef) \
-	$(if $(filter hst_top,$(HANDOFF_TOP_LAYOUT)),$(call handoff_results,hst_top)/6_final.odb $(PNR_DIR)/hst_top/final.gds)
-HANDOFF_ECO_LAYOUT = $(if $(filter-out hst_top,$(HANDOFF_TOP_LAYOUT)),\
-	$(call handoff_results,hst_top)/6_final.odb $(PNR_DIR)/$(HANDOFF_TOP_LAYOUT)/final.gds)
+	$(call handoff_results,hst_top)/6_final.odb $(PNR_DIR)/hst_top/final.gds
 
-.PHONY: handoff handoff-views handoff-check handoff-check-bad handoff-1.0 handoff-check-1.0
+.PHONY: handoff handoff-views handoff-check handoff-check-bad
 
 # Every view is written again, so that the manifest's run and commit are those of every file.
 handoff:
 	for file in $(HANDOFF_LAYOUT); do \
 		[ -f $$file ] || { $(MAKE) --no-print-directory layout && break; } || exit 1; \
-	done
-	for file in $(HANDOFF_ECO_LAYOUT); do \
-		[ -f $$file ] || { $(MAKE) --no-print-directory eco-layout && break; } || exit 1; \
 	done
 	mkdir -p $(HANDOFF_DIR)/logs
 	rm -f $(HANDOFF_FILES) $(HANDOFF_DIR)/manifest.json
@@ -54,10 +43,6 @@ handoff:
 		--out $(HANDOFF_DIR)/manifest.json $(notdir $(HANDOFF_FILES))
 
 handoff-views: $(HANDOFF_FILES)
-
-# RELEASE 1.0
-handoff-1.0 handoff-check-1.0: %-1.0:
-	$(MAKE) --no-print-directory $* HANDOFF_RELEASE=1.0
 
 # LAYOUTS
 define handoff_gds_rule

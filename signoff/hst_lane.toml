@@ -6,6 +6,13 @@ synth = "build/synth/hst_lane/synth.v"
 def = "build/pnr/hst_lane/final.def"
 gds = "build/pnr/hst_lane/final.gds"
 
+# DROP-IN AGAINST RELEASE 1.1
+# make frozen-start builds the start from release 1.1's commit: the lane as routed in release 1.1. The
+# outline and the pins must be unchanged; the cells are laid out anew.
+[frozen]
+start = "build/start-1.1/hst_lane.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hst_lane.func.sdc"]
