@@ -17,10 +17,17 @@
 #   elsewhere the bench does not judge it.
 # - The queue takes 256 points behind a two-entry output stage, so with pt_tready low
 #   from an empty state the lanes are held once more than 258 points are waiting.
+# - A release in which no lane finds a return gives one empty point (bit 61), which
+#   counts against the queue like any point.
 # - sweep_busy is bounded only with pt_tready high. A release decision within
 #   MIN_DWELL + 200 cycles of the last release is only expected with pt_tready held
 #   high since that release, and the held returns of a full queue may take up to 800
 #   cycles after pt_tready rises.
+# - The interface gives no cycle for a release's first point. A core reset that must
+#   fall between a lane's transfer and the port is placed by the bench inside a window
+#   whose edges count from the release command and back from the edge that would first
+#   sample the point, which the probe release just before gives (Probe, TimedCoreReset).
+#   The model only checks that the two releases match.
 # - Events whose spec timing is a bound (ring crossings, lookups, the bank clear) are
 #   given windows; a scenario in which a checked outcome depends on where inside a
 #   window the event falls is refused (Ambiguous).
@@ -53,6 +60,7 @@ TOTAL_MAX = 2048 * 65535
 TEMPLATE = [2, 9, 24, 45, 64, 72, 68, 58, 46, 35, 26, 18, 12, 8, 5, 2]
 TAP_PEAK = 5
 RANGE_SCALE = 19187
+EMPTY_BIT = 61
 QUEUE_POINTS = 256 + 2
 FRAME_BITS = 208
 TOP_BITS = 108
@@ -284,6 +292,37 @@ class CoreReset(Op):
         return [(self.code << 56) | self.length]
 
 
+class TimedCoreReset(Op):
+    """idle cycles with a core reset inside a window of the last release, which ends with the op.
+    window is a pair of edges that first sample the reset low, each made by from_command or
+    ahead_of_point; the reset falls after_first cycles after the first or ahead_of_last cycles
+    ahead of the last"""
+    code = 0x15
+
+    def __init__(self, cycles, window, after_first=None, ahead_of_last=None):
+        assert (after_first is None) != (ahead_of_last is None)
+        place = after_first if ahead_of_last is None else ahead_of_last
+        assert 0 <= place < (1 << 15) and 0 < cycles < (1 << 16)
+        self.cycles = cycles
+        self.first, self.last = window
+        self.place = place if ahead_of_last is None else (1 << 15) | place
+
+    def words(self):
+        return [(self.code << 56) | (self.place << 16) | self.cycles, (self.last << 16) | self.first]
+
+
+def from_command(cycles):
+    """a window edge this many cycles after the edge that registers the release command"""
+    assert 0 <= cycles < (1 << 15)
+    return cycles
+
+
+def ahead_of_point(cycles):
+    """a window edge this many cycles ahead of the edge that would first sample the point"""
+    assert 0 <= cycles < (1 << 15)
+    return (1 << 15) | cycles
+
+
 class RingSync(Op):
     """the bench checks that the ring is idle and its last event is this old"""
     code = 0x13
@@ -313,6 +352,15 @@ class NoteSameBin(Op):
 
     def words(self):
         return [(self.code << 56) | (self.release << 16) | self.spacing]
+
+
+class Probe(Op):
+    """the bench watches the next release: its command and the edge that first samples its first
+    point; the timed core reset of the release after it is placed from the two"""
+    code = 0x22
+
+    def words(self):
+        return [self.code << 56]
 
 
 class TestShift(Op):
@@ -374,14 +422,15 @@ LANE_MASK_ALL = (1 << 100) - 1
 # RETURNS
 
 def filter_buffer(x):
+    # y[n] = sum of TEMPLATE[k] x[n + k - TAP_PEAK], spread from the bins that hold counts
     y = [0] * BINS
-    for n in range(BINS):
-        acc = 0
+    for m, count in enumerate(x):
+        if not count:
+            continue
         for k in range(16):
-            m = n + k - TAP_PEAK
-            if 0 <= m < BINS:
-                acc += TEMPLATE[k] * x[m]
-        y[n] = acc
+            n = m - k + TAP_PEAK
+            if 0 <= n < BINS:
+                y[n] += TEMPLATE[k] * count
     return y
 
 
@@ -413,6 +462,10 @@ def point_word(ret, total, az, el, lane):
     if inten < 0:
         inten = 0
     return (rng & 0x3FFFF) | (inten << 18) | (az << 43) | (el << 51) | (lane << 57) | (ret["rank"] << 59)
+
+
+def empty_point_word(az, el):
+    return (1 << EMPTY_BIT) | (az << 43) | (el << 51)
 
 
 # LANE
@@ -500,6 +553,9 @@ class Model:
         self.last_tready_high_from = 0
         self.tready_not_high = []             # edges where pt_tready left constant high
         self.tready_mode_at_decision = 1
+        self.tready_history = [(0, 1)]        # (edge, pt_tready mode from there)
+        self.probe_armed = False
+        self.probe_release = None             # the release that the bench last watched
         self.controller_reset()
 
     def fail(self, text):
@@ -582,6 +638,15 @@ class Model:
                 elif isinstance(op, CoreReset):
                     self.core_reset(e, op.length)
                     reset_low_until = e + op.length - 1
+                elif isinstance(op, TimedCoreReset):
+                    self.timed_core_reset(e, op)
+                    reset_low_until = e + op.cycles - 1
+                    cur_op = op
+                    op_left = op.cycles
+                elif isinstance(op, Probe):
+                    if self.probe_armed:
+                        self.fail("Probe at %d while one is armed" % e)
+                    self.probe_armed = True
                 elif isinstance(op, RingSync):
                     if e < self.ring_last_event + op.age or e < self.ring_free_at:
                         self.fail("RingSync at %d: ring event at %d, free at %d"
@@ -708,6 +773,8 @@ class Model:
         self.end_edge = e
         if self.open or self.pending_release or self.words_in_flight:
             self.fail("activity left at the end of the program")
+        if self.probe_armed:
+            self.fail("Probe with no release after it")
         for key, v in self.measured.items():
             if v:
                 self.fail("measured stamps in lane %d buffer %d were never released" % key)
@@ -724,6 +791,7 @@ class Model:
 
     # PT_TREADY PHASES
     def tready_change(self, e, old, new, duty):
+        self.tready_history.append((e, new))
         if new != 1:
             self.tready_not_high.append(e)
         if new == 2 and duty < 32:
@@ -758,11 +826,14 @@ class Model:
         return False
 
     # CORE RESET
-    def core_reset(self, e, length):
+    def core_reset(self, e, length, target=None):
         for c in self.commands:
             if c["D"] >= e - 8:
                 self.fail("core reset at %d too close to the decision at %d" % (e, c["D"]))
         for r in self.releases:
+            if r is target:
+                r["lost"] = True
+                continue
             if r["lost"]:
                 continue
             age = e - r["t"]
@@ -793,6 +864,47 @@ class Model:
             lo, hi = self.ring_busy_update
             if lo <= acting + RELOAD_DELAY and hi >= e - 200:
                 self.fail("ring update near the core reset at %d" % e)
+
+    def tready_high_over(self, lo, hi):
+        mode = 1
+        for (edge, m) in self.tready_history:
+            if edge <= lo:
+                mode = m
+            elif edge <= hi:
+                return False
+        return mode == 1
+
+    def timed_core_reset(self, e, op):
+        """The bench asserts the reset inside the op, before the last release's first point reaches
+        the port, so that release is lost whole. It places the reset from the probe release just
+        before, which must be of the same kind: as many returns in every lane, and pt_tready
+        high. Each probe serves one reset."""
+        if not self.releases:
+            self.fail("timed core reset at %d with no release" % e)
+        target = self.releases[-1]
+        calibrated = self.probe_release
+        self.probe_release = None
+        if calibrated is None or calibrated["index"] != target["index"] - 1 or calibrated["lost"]:
+            self.fail("timed core reset at %d without a probe of the release before it" % e)
+        target["probe"] = calibrated["index"]
+        if calibrated["shape"] != target["shape"]:
+            self.fail("timed core reset at %d: releases %d and %d differ in their returns"
+                      % (e, calibrated["index"], target["index"]))
+        for r in (calibrated, target):
+            if r["queue_busy"]:
+                self.fail("timed core reset at %d: release %d met points still queued"
+                          % (e, r["index"]))
+        if not self.tready_high_over(calibrated["t"] - 300, calibrated["t"] + MIN_DWELL + 200):
+            self.fail("pt_tready not high around the probe release %d" % calibrated["index"])
+        if not self.tready_high_over(target["t"] - 300, e):
+            self.fail("pt_tready not high before the timed core reset at %d" % e)
+        if e < target["D"] + 8 or e > target["t"] + SWEEP_MIN:
+            self.fail("timed core reset at %d is not inside the sweep of release %d"
+                      % (e, target["index"]))
+        if e + op.cycles < target["t"] + MIN_DWELL + 150:
+            self.fail("timed core reset at %d ends before release %d may reach the port"
+                      % (e, target["index"]))
+        self.core_reset(e, op.cycles, target)
 
     # RING
     def ring_op(self, op, e):
@@ -1052,10 +1164,19 @@ class Model:
         for (lo, hi, old, new) in self.config_windows:
             if lo <= t <= hi and old["peak_thr"] != new["peak_thr"]:
                 self.fail("peak_thr in doubt at the release edge %d" % t)
+        empty = not points
+        if empty:
+            points.append(empty_point_word(az, el))
+        queue_busy = any(not r["lost"] and r["t"] + MIN_DWELL + 100 > t + SWEEP_MIN
+                         for r in self.releases)
         self.sweeps.append((t, t + 2048 // SWEEP_BINS + 200, index))
         self.releases.append({"index": index, "t": t, "D": D, "points": points,
                               "measured": measured, "lost": False, "az": az, "el": el,
-                              "returns": returns})
+                              "returns": returns, "empty": empty, "queue_busy": queue_busy,
+                              "shape": tuple(len(rets) for rets, _ in returns)})
+        if self.probe_armed:
+            self.probe_armed = False
+            self.probe_release = self.releases[-1]
         if self.hold is not None:
             self.hold[1] += len(points)
             if self.hold[1] > QUEUE_POINTS:

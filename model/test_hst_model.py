@@ -7,6 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import hst_model as hm
 import gen_cases as gc
 from hst_model import CoreReset, MirrorSet, Cycle, Shot, Idle, End, make_entry
+from hst_model import TimedCoreReset, Probe, from_command, ahead_of_point
 
 
 def test_xorshift():
@@ -221,6 +222,120 @@ def test_map_data_reads_zero_after_core_reset():
     m = hm.Model(b.finish(200), "t").run()
     assert "map_data" in after.expect_names and after.expect_top["map_data"] == 0
     assert m.rings[2].expect_top["map_data"] == make_entry(1, 1, 0, 0)
+
+
+def test_empty_point_word():
+    w = hm.empty_point_word(21, 2)
+    assert w >> 61 == 1 and (w >> 43) & 0xFF == 21 and (w >> 51) & 0x3F == 2
+    assert w & ((1 << 43) - 1) == 0 and (w >> 57) & 0xF == 0
+
+
+MARKERS = [(0, 1, 0)] * 4
+
+
+def test_release_without_return_gives_one_empty_point():
+    m, first = small_run([MARKERS], make_entry(1, 1, 0, 0), CFG)
+    r = m.releases[0]
+    assert r["empty"] and r["points"] == [hm.empty_point_word(1, 1)]
+    assert m.expected_points() == [(hm.empty_point_word(1, 1), 1, 0)]
+
+
+def test_stamps_under_the_threshold_give_the_empty_point():
+    cycles = [[(1, 0, 100 + 50 * k)] * 4 for k in range(6)] + [MARKERS]
+    m, _ = small_run(cycles, make_entry(1, 1, 0, 0), CFG)
+    assert m.releases[0]["empty"] and m.releases[0]["returns"][0][1] == 6
+    assert m.expected_points() == [(hm.empty_point_word(1, 1), 1, 0)]
+
+
+def test_returns_in_one_lane_give_no_empty_point():
+    for lane in (0, 3):
+        cycles = [[(1, 0, 500) if n == lane else (0, 0, 0) for n in range(4)]] * 10 + [MARKERS]
+        m, _ = small_run(cycles, make_entry(1, 1, 0, 0), CFG)
+        points = m.expected_points()
+        assert len(points) == 1 and not m.releases[0]["empty"]
+        assert points[0][0] >> 61 == 0 and (points[0][0] >> 57) & 3 == lane and points[0][1] == 1
+
+
+def test_empty_point_takes_a_queue_slot():
+    m = hm.Model([], "t")
+    m.pos_changes = [(0, 4, 2, 1)]
+    m.hold = [0, hm.QUEUE_POINTS - 1]
+    m.release_lanes(100, 0, 97)
+    assert m.hold[1] == hm.QUEUE_POINTS and not m.blocked
+    m.release_lanes(800, 0, 797)
+    assert m.hold[1] == hm.QUEUE_POINTS + 1 and m.blocked
+
+
+def two_releases(probe=True, stamps=False, first_stamps=False, between=False, reset=None):
+    """two releases 700 cycles apart, without returns unless stamped, the first probed; between
+    puts another release without returns between them; reset is an op placed 30 cycles after the
+    last decision"""
+    b = gc.Builder("t")
+    gc.start(b, CFG, {0: make_entry(1, 1, 0, 0)}, 1, 1)
+    if probe:
+        b.add(Probe())
+    if first_stamps:
+        for _ in range(10):
+            b.cycle([(1, 0, 500)] * 4)
+    b.cycle(MARKERS)
+    for _ in range(2 if between else 1):
+        b.idle(700)
+        b.cycle(MARKERS)                       # settling marker
+        b.idle(100)
+        if stamps:
+            for _ in range(10):
+                b.cycle([(1, 0, 500)] * 4)
+        b.cycle(MARKERS)
+    b.idle(40)
+    if reset is not None:
+        b.add(reset)
+    b.idle(1500)
+    return hm.Model(b.finish(200), "t").run()
+
+
+WINDOW = (from_command(537), ahead_of_point(5))
+
+
+def test_timed_core_reset_words():
+    op = TimedCoreReset(760, WINDOW, ahead_of_last=2)
+    assert op.words() == [(0x15 << 56) | (((1 << 15) | 2) << 16) | 760, (((1 << 15) | 5) << 16) | 537]
+    assert TimedCoreReset(760, WINDOW, after_first=3).words()[0] == (0x15 << 56) | (3 << 16) | 760
+
+
+def test_core_reset_early_in_the_sweep_loses_the_empty_point():
+    m = two_releases(probe=False, reset=CoreReset(20))
+    assert [r["lost"] for r in m.releases] == [False, True]
+    assert len(m.expected_points()) == 1
+
+
+def test_timed_core_reset_loses_the_empty_point():
+    m = two_releases(reset=TimedCoreReset(760, WINDOW, after_first=2))
+    assert m.releases[1]["probe"] == 0 and m.probe_release is None
+    assert [r["lost"] for r in m.releases] == [False, True]
+    assert m.expected_points() == [(hm.empty_point_word(1, 1), 1, 0)]
+    assert m.acting == m.core_resets[-1][0] + 760 + 2
+
+
+def test_timed_core_reset_loses_every_point_of_a_release():
+    window = (from_command(545), ahead_of_point(5))
+    m = two_releases(stamps=True, first_stamps=True, reset=TimedCoreReset(760, window, after_first=5))
+    assert [r["lost"] for r in m.releases] == [False, True]
+    assert [p[2] for p in m.expected_points()] == [0] * 4 and not m.releases[1]["empty"]
+
+
+def test_timed_core_reset_needs_a_matching_probe_just_before():
+    for kw in (dict(probe=False), dict(stamps=True), dict(first_stamps=True), dict(between=True)):
+        try:
+            two_releases(reset=TimedCoreReset(760, WINDOW, after_first=0), **kw)
+        except hm.Ambiguous:
+            continue
+        assert False, kw
+    try:
+        two_releases(reset=TimedCoreReset(400, WINDOW, after_first=0))
+    except hm.Ambiguous as exc:
+        assert "ends before" in str(exc)
+    else:
+        assert False
 
 
 TESTS = [v for k, v in sorted(globals().items()) if k.startswith("test_")]

@@ -23,7 +23,7 @@ module hst_point_path
 
   // point queue
   output logic                                push_valid,
-  output logic [60:0]                         push_word,
+  output logic [61:0]                         push_word,     // bit 61: the empty point
   output logic                                push_last,
   input  logic                                queue_read
 );
@@ -79,10 +79,26 @@ module hst_point_path
   logic [RESERVED_BITS-1:0] reserved;
   logic [RESERVED_BITS-1:0] reserved_next;
 
+  // A release whose sweeps all end with ret_none gives one empty point. Lane 3's final transfer
+  // reserves its queue slot when no transfer of the release carried a point.
+  logic                     transfer_final;
+  logic                     transfer_empty;
+  logic                     release_has_point;
+
   assign transfer = ret_valid[turn] & ret_ready[turn];
   assign transfer_point = transfer & ~ret_none[turn];
+  assign transfer_final = transfer & ret_last[turn] & (turn == 2'(LANES - 1));
+  assign transfer_empty = transfer_final & ret_none[turn] & ~release_has_point;
   assign turn_next = (transfer && ret_last[turn]) ? turn + 1'b1 : turn;
-  assign reserved_next = reserved + RESERVED_BITS'(transfer_point) - RESERVED_BITS'(queue_read);
+  assign reserved_next = reserved + RESERVED_BITS'(transfer_point | transfer_empty) - RESERVED_BITS'(queue_read);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_has_point <= 1'b0;
+    end else begin
+      release_has_point <= ~transfer_final & (release_has_point | transfer_point);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -378,27 +394,33 @@ module hst_point_path
 
   // LAST POINT OF A RELEASE
   // A point is held until the next transfer shows whether it is the
-  // release's last one.
+  // release's last one. A final ret_none transfer that finds no point held
+  // loads the empty point, with lane and index zero, and is pushed next cycle.
   logic        pending_valid;
   logic        pending_final;
+  logic        pending_empty;
   logic [60:0] pending_word;
+  logic        pending_load;
   logic        flush;
 
+  assign pending_load = resolved_valid && (resolved_point || (resolved_final && !pending_valid));
   assign flush = pending_valid && (pending_final || (resolved_valid && (resolved_point || resolved_final)));
 
   assign push_valid = flush;
-  assign push_word = pending_word;
+  assign push_word = {pending_empty, pending_word};
   assign push_last = pending_final || (resolved_valid && !resolved_point && resolved_final);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_final <= 1'b0;
+      pending_empty <= 1'b0;
       pending_word <= '0;
-    end else if (resolved_valid && resolved_point) begin
+    end else if (pending_load) begin
       pending_valid <= 1'b1;
       pending_final <= resolved_final;
-      pending_word <= point_word;
+      pending_empty <= ~resolved_point;
+      pending_word <= {point_word[60:57] & {4{resolved_point}}, point_word[56:0]};
     end else if (flush) begin
       pending_valid <= 1'b0;
       pending_final <= 1'b0;

@@ -9,7 +9,7 @@ module hst_point_queue
 
   // points from the point path
   input  logic        push_valid,
-  input  logic [60:0] push_word,
+  input  logic [61:0] push_word,     // bit 61: the empty point
   input  logic        push_last,
   output logic        queue_read,
 
@@ -55,7 +55,8 @@ module hst_point_queue
   end
 
   // PORT REGISTERS
-  // Bit 63 of a stored word, a zero bit of the point word, carries pt_tlast.
+  // Bit 63 of a stored word, a zero bit of the point word, carries pt_tlast; bit 61 is the empty
+  // point's flag.
   logic                          port_enable;
   logic                          port_write;
   logic                          port_read;
@@ -75,7 +76,7 @@ module hst_point_queue
       port_write <= push_valid;
       port_read <= read_start;
       port_address <= push_valid ? write_pointer : read_pointer;
-      port_data <= {push_last, 2'b00, push_word};
+      port_data <= {push_last, 1'b0, push_word};
     end
   end
 
@@ -92,9 +93,9 @@ module hst_point_queue
 
   // READ CAPTURE
   // verilator lint_off UNUSEDSIGNAL
-  logic [63:0] captured_data;                          // bits 62:61 are stored as zero
+  logic [63:0] captured_data;                          // bit 62 is stored as zero
   // verilator lint_on UNUSEDSIGNAL
-  logic [61:0] captured_point;
+  logic [62:0] captured_point;                         // {empty, last, point word}
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,16 +112,16 @@ module hst_point_queue
     captured_data <= macro_data;
   end
 
-  assign captured_point = {captured_data[63], captured_data[60:0]};
+  assign captured_point = {captured_data[61], captured_data[63], captured_data[60:0]};
 
   // OUTPUT STAGE
   // pt_tready reaches only the head register's load and the two valid bits. The second entry loads
   // every captured point, which is harmless while it is empty, and the head's data select depends
   // on the stage alone.
   logic        head_valid;
-  logic [61:0] head_word;
+  logic [62:0] head_word;
   logic        next_valid;
-  logic [61:0] next_word;
+  logic [62:0] next_word;
   logic        pop;
   logic        head_load;
 
@@ -179,7 +180,7 @@ module hst_point_queue
   );
 
   assign pt_tvalid = head_valid;
-  assign pt_tdata = {3'b000, head_word[60:0]};
+  assign pt_tdata = {2'b00, head_word[62], head_word[60:0]};
   assign pt_tlast = head_word[61];
 
 endmodule

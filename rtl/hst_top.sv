@@ -454,7 +454,7 @@ module hst_top
 
   // POINTS
   logic        push_valid;
-  logic [60:0] push_word;
+  logic [61:0] push_word;
   logic        push_last;
   logic        queue_read;
 

@@ -27,8 +27,10 @@ module hst_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h12;
   localparam logic [7:0] OP_RING_SYNC = 8'h13;
   localparam logic [7:0] OP_TEST_SHIFT = 8'h14;
+  localparam logic [7:0] OP_CORE_RESET_TIMED = 8'h15;
   localparam logic [7:0] OP_MEASURE = 8'h20;
   localparam logic [7:0] OP_NOTE_SAME_BIN = 8'h21;
+  localparam logic [7:0] OP_PROBE = 8'h22;
   localparam logic [7:0] OP_END = 8'h30;
 
   // DUT PORTS
@@ -151,6 +153,22 @@ module hst_tb;
   longint core_reset_until;      // last edge that samples core_rst_n low
   logic core_quiet;              // outputs are judged from the first acting edge
 
+  // core resets placed in windows of a release
+  logic probe_armed;             // the next release is watched
+  int probe_release;
+  longint probe_launch;          // its release command
+  longint probe_point;           // the edge that first samples its first point
+  int releases_seen;
+  longint last_release_launch;
+  longint timed_reset_at;
+  longint timed_reset_until;
+  longint window_first;
+  longint window_last;
+  longint point_due;
+  int reset_shift;               // +reset_shift=N moves every timed reset by N cycles
+  int timed_resets;
+  int resets_in_window;
+
   // checks
   int cmd_idx;
   int pt_idx;
@@ -165,6 +183,7 @@ module hst_tb;
   logic prev_stall;
   logic [63:0] prev_data;
   logic prev_last;
+  int empty_points;
 
   // stamps_per_cycle
   logic measure;
@@ -210,12 +229,21 @@ module hst_tb;
   endtask
 
   function automatic string point_text(input logic [63:0] p);
-    return $sformatf("range %0d intensity %0d az %0d el %0d lane %0d index %0d",
+    string kind;
+    kind = p[61] ? "empty point, " : "";
+    return $sformatf("%srange %0d intensity %0d az %0d el %0d lane %0d index %0d", kind,
                      p[17:0], p[42:18], p[50:43], p[56:51], p[58:57], p[60:59]);
+  endfunction
+
+  // An edge of a timed reset's window: bit 15 counts it back from the point's due edge, else on
+  // from the release command.
+  function automatic longint window_edge(input logic [15:0] term);
+    return term[15] ? point_due - longint'(term[14:0]) : last_release_launch + longint'(term[14:0]);
   endfunction
 
   // START: port values, case files, and the inputs of the first edge
   initial begin
+    string cases;
     string base;
     errors = 0;
     core_rst_n = 1'b1;
@@ -266,6 +294,21 @@ module hst_tb;
     core_reset_from = 1;
     core_reset_until = 1 << 30;
     core_quiet = 1'b1;
+    probe_armed = 1'b0;
+    probe_release = -1;
+    probe_launch = -1;
+    probe_point = -1;
+    releases_seen = 0;
+    last_release_launch = -1;
+    timed_reset_at = -1;
+    timed_reset_until = -1;
+    window_first = -1;
+    window_last = -1;
+    point_due = -1;
+    timed_resets = 0;
+    resets_in_window = 0;
+    if (!$value$plusargs("reset_shift=%d", reset_shift)) reset_shift = 0;
+    empty_points = 0;
     cmd_idx = 0;
     pt_idx = 0;
     cmds_matched = 0;
@@ -304,7 +347,8 @@ module hst_tb;
       $display("BENCH FAIL: no +test=NAME given");
       $fatal(1, "no test");
     end
-    base = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    base = {cases, "/", test_name};
     $readmemh({base, ".prog.hex"}, prog);
     $readmemh({base, ".cmd.hex"}, cmds);
     $readmemh({base, ".pt.hex"}, points);
@@ -312,6 +356,10 @@ module hst_tb;
     if (prog[0][63:40] != 24'h485354) begin
       $display("BENCH FAIL: %s.prog.hex is missing or not a program", base);
       $fatal(1, "no program");
+    end
+    if (prog[0][39:32] != 8'd3) begin
+      $display("BENCH FAIL: %s.prog.hex has format %0d, not 3 (the empty point, reset windows)", base, prog[0][39:32]);
+      $fatal(1, "old cases");
     end
     if (prog[0][31:16] != 16'(MIN_DWELL) || prog[0][15:0] != 16'(SWEEP_BINS)) begin
       $display("BENCH FAIL: cases made for MIN_DWELL %0d, SWEEP_BINS %0d; the package has %0d, %0d",
@@ -421,6 +469,12 @@ module hst_tb;
                        mir_cmd_step, launch, exp_c));
       end
       if (mir_cmd_step === 1'b1) begin
+        last_release_launch = launch;
+        releases_seen = releases_seen + 1;
+        if (probe_armed && probe_launch < 0) begin
+          probe_launch = launch;
+          probe_release = releases_seen - 1;
+        end
         for (int i = 0; i < 3; i++) mirror_at[i] = edge_no + mirror_delay[i];
         for (int n = 0; n < 4; n++) settling[n] = 1'b1;
         settle_from = edge_no + 2;
@@ -433,11 +487,27 @@ module hst_tb;
     end
 
     // POINT STREAM
+    if (probe_armed && probe_launch >= 0 && pt_tvalid === 1'b1) begin
+      probe_point = edge_no;
+      probe_armed = 1'b0;
+      if (pt_idx < n_points && int'(points[2 * pt_idx + 2][47:32]) != probe_release)
+        fail($sformatf("the point sampled at edge %0d after the probe's command belongs to release %0d, not %0d",
+                       edge_no, points[2 * pt_idx + 2][47:32], probe_release));
+      $display("PROBE release %0d: command at edge %0d, first point sampled at edge %0d, %0d cycles on",
+               probe_release, probe_launch, probe_point, probe_point - probe_launch);
+    end
     if (prev_stall) begin
       assert (pt_tvalid === 1'b1 && pt_tdata === prev_data && pt_tlast === prev_last)
       else fail("AXI4-Stream: pt_tvalid dropped or pt_tdata/pt_tlast changed before pt_tready");
     end
     if (pt_tvalid === 1'b1 && pt_tready === 1'b1) begin
+      if (pt_tdata[63:62] !== 2'b00) fail($sformatf("point %h has bits 63:62 set", pt_tdata));
+      if (pt_tdata[61] === 1'b1) begin
+        empty_points = empty_points + 1;
+        if (pt_tdata[17:0] !== '0 || pt_tdata[42:18] !== '0 || pt_tdata[60:57] !== '0 || pt_tlast !== 1'b1)
+          fail($sformatf("empty point %h last %b (%s): range, intensity, lane and index must be zero and pt_tlast high",
+                         pt_tdata, pt_tlast, point_text(pt_tdata)));
+      end
       if (pt_idx < n_points) begin
         rel = int'(points[2 * pt_idx + 2][47:32]);
         rel_seen[rel] = rel_seen[rel] + 1;
@@ -569,6 +639,44 @@ module hst_tb;
           prev_stall = 1'b0;
           pc = pc + 1;
         end
+        OP_CORE_RESET_TIMED: begin
+          // The window's edges count from the last release's command and back from the edge
+          // that would first sample its point, which is that command plus the probe's latency.
+          cur_op = pc;
+          op_left = int'(w[15:0]);
+          op_cycle = 0;
+          timed_reset_until = p + longint'(w[15:0]) - 1;
+          timed_reset_at = -1;
+          if (probe_point < 0 || probe_release != releases_seen - 2) begin
+            fail("timed core reset without a probe of the release before it");
+          end else begin
+            longint place;
+            point_due = last_release_launch + probe_point - probe_launch;
+            window_first = window_edge(prog[pc + 1][15:0]);
+            window_last = window_edge(prog[pc + 1][31:16]);
+            place = w[31] ? window_last - longint'(w[30:16]) : window_first + longint'(w[30:16]);
+            place = place + longint'(reset_shift);
+            if (place >= window_first && place <= window_last)
+              resets_in_window = resets_in_window + 1;
+            else
+              fail($sformatf("timed core reset at edge %0d does not land in its window, edges %0d to %0d (release %0d, command at %0d, point due at %0d)",
+                             place, window_first, window_last, releases_seen - 1, last_release_launch, point_due));
+            if (place < p || place > timed_reset_until - 1)
+              fail($sformatf("timed core reset at edge %0d falls outside its op (edges %0d to %0d)",
+                             place, p, timed_reset_until));
+            else
+              timed_reset_at = place;
+          end
+          probe_point = -1;
+          pc = pc + 2;
+        end
+        OP_PROBE: begin
+          if (probe_armed) fail("probe armed twice");
+          probe_armed = 1'b1;
+          probe_launch = -1;
+          probe_point = -1;
+          pc = pc + 1;
+        end
         OP_RING_SYNC: begin
           if (ring_req || ring_busy || p < ring_last_event + longint'(w[31:0]))
             fail($sformatf("ring schedule: at edge %0d the ring is %s, last event at %0d",
@@ -616,6 +724,16 @@ module hst_tb;
     if (ended && p > end_at) begin
       finish_run();
       return;
+    end
+
+    if (p == timed_reset_at) begin
+      core_rst_n <= 1'b0;
+      core_reset_from = p;
+      core_reset_until = timed_reset_until;
+      prev_stall = 1'b0;
+      timed_resets = timed_resets + 1;
+      $display("TIMED core reset of release %0d sampled from edge %0d to %0d, window %0d to %0d, point due at %0d",
+               releases_seen - 1, p, timed_reset_until, window_first, window_last, point_due);
     end
 
     if (cur_op >= 0 && op_left > 0) begin
@@ -840,19 +958,24 @@ module hst_tb;
     if (ring_req || ring_busy) fail("ring op still running at the end");
     if (cmd_idx != n_cmds) fail($sformatf("%0d of %0d commands seen", cmd_idx, n_cmds));
     if (pt_idx != n_points) fail($sformatf("%0d of %0d points seen", pt_idx, n_points));
-    // releases whose points all matched show that their stamps were counted
+    // releases whose points all matched show that their stamps were counted; an empty point
+    // shows none
     counted = 0;
     pass_rel = 0;
     for (int r = 0; r < n_rels; r++) begin
       rel_npts = int'(rels[r + 2][63:48]);
       if (rel_ok[r] && rel_seen[r] == rel_npts && rel_npts > 0) begin
-        counted = counted + longint'(rels[r + 2][31:0]);
+        if (!rels[r + 2][46]) counted = counted + longint'(rels[r + 2][31:0]);
         pass_rel = pass_rel + 1;
       end
     end
     $display("CHECKED commands %0d/%0d, points %0d/%0d, releases with every point right %0d/%0d",
              cmds_matched, n_cmds, points_matched, n_points, pass_rel, n_rels);
     $display("CHECKED ring frames %0d (%0d captured bits compared)", frames_checked, frame_bits_checked);
+    $display("CHECKED empty points %0d", empty_points);
+    if (probe_armed) fail("a probe release brought no point");
+    if (timed_resets > 0)
+      $display("CHECKED %0d of %0d timed core resets inside their windows", resets_in_window, timed_resets);
     if (meas_cycles > 0 || model_meas_cycles > 0) begin
       if (meas_cycles != model_meas_cycles)
         fail($sformatf("bench counted %0d measured cycles, the model %0d", meas_cycles, model_meas_cycles));
@@ -863,7 +986,8 @@ module hst_tb;
       best_spacing = 0;
       for (int i = 0; i < n_notes; i++) begin
         rel_npts = int'(rels[note_release[i] + 2][63:48]);
-        if (rel_ok[note_release[i]] && rel_seen[note_release[i]] == rel_npts && rel_npts > 0)
+        if (rel_ok[note_release[i]] && rel_seen[note_release[i]] == rel_npts && rel_npts > 0 &&
+            !rels[note_release[i] + 2][46])
           if (best_spacing == 0 || note_spacing[i] < best_spacing) best_spacing = note_spacing[i];
       end
       if (best_spacing > 0) $display("FIGURE same_bin_cycles %0d", best_spacing);
