@@ -26,5 +26,33 @@ xcheck-bad: build/macros/manifest.json
 	! $(MAKE) --no-print-directory xcheck XCHECK_RTL=build/xcheck-bad/rtl XCHECK_OUT=build/xcheck-bad/out
 	@grep -m3 'XCHECK FAIL' build/xcheck-bad/out/xcheck.log
 
+# TIMED CORE RESET WINDOWS
+# The top bench's reset_core run must pass as it stands, and fail on a reset outside its window
+# when every timed core reset is moved one cycle later or one cycle earlier.
+WINDOW_OUT ?= build/reset-window
+WINDOW_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+WINDOW_MACROS = rtl/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	build/macros/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	build/macros/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	build/macros/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+window_sim = poppy sim -nospecify --threads 2 --cache $(WINDOW_OUT)/cache +define+FUNCTIONAL \
+	$(WINDOW_FILES) $(WINDOW_MACROS) -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v \
+	tb/hst_tb.sv --top hst_tb --seed 1 +test=reset_core $(1) > $(WINDOW_OUT)/$(2).log 2>&1
+
+.PHONY: reset-window-bad
+reset-window-bad: build/macros/manifest.json
+	@rm -rf $(WINDOW_OUT) && mkdir -p $(WINDOW_OUT)
+	@$(call window_sim,,unshifted) || { tail -20 $(WINDOW_OUT)/unshifted.log; exit 1; }
+	@grep -q '^BENCH PASS' $(WINDOW_OUT)/unshifted.log || { tail -20 $(WINDOW_OUT)/unshifted.log; exit 1; }
+	@grep -E '^CHECKED .* timed core resets|^BENCH PASS' $(WINDOW_OUT)/unshifted.log
+	@for shift in 1 -1; do \
+		if $(call window_sim,+reset_shift=$$shift,shift_$$shift); then \
+			echo "$@: the run with +reset_shift=$$shift passed" >&2; exit 1; fi; \
+		grep -q 'does not land in its window' $(WINDOW_OUT)/shift_$$shift.log && \
+			grep -q '^BENCH FAIL' $(WINDOW_OUT)/shift_$$shift.log || \
+			{ tail -20 $(WINDOW_OUT)/shift_$$shift.log; exit 1; }; \
+		grep -E 'does not land in its window|^BENCH FAIL' $(WINDOW_OUT)/shift_$$shift.log; \
+	done
+
 tools-present::
 	@command -v poppy > /dev/null || { echo "poppy is not installed" >&2; exit 1; }
