@@ -102,6 +102,7 @@ ci-bad:
 	$(MAKE) --no-print-directory pnr-check-case
 	$(MAKE) --no-print-directory antenna-strict-bad
 	$(MAKE) --no-print-directory spare-report-bad
+	$(MAKE) --no-print-directory reset-window-bad
 
 check-withdrawn-bad:
 	! python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
