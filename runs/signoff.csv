@@ -1,48 +1,31 @@
 name,figure,value
-hst_lane,cell_area_um2,406868
+hst_lane,cell_area_um2,415302
 hst_lane,core_area_um2,1.28947e+06
 hst_lane,die_area_um2,1.29937e+06
-hst_lane,excepted_endpoints,188
+hst_lane,excepted_endpoints,192
 hst_lane,exceptions,11
-hst_lane,hold_slack_ns,0.048505
+hst_lane,hold_slack_ns,0.061855
 hst_lane,max_delays_ns,7.692
 hst_lane,period_ns,7.692
-hst_lane,power_mw,25.8356
-hst_lane,setup_slack_ns,1.01081
+hst_lane,power_mw,26.3991
+hst_lane,setup_slack_ns,0.766704
 hst_lane,synth_cells,21680
-hst_lane,timed_endpoints,13492
-hst_lane,wire_length_um,1.27502e+06
+hst_lane,timed_endpoints,13552
+hst_lane,wire_length_um,1.3071e+06
 hst_top,bench_cycles,15211
 hst_top,bench_dwell_loop_cycles,12
 hst_top,bench_same_bin_cycles,1
 hst_top,bench_stamps_per_cycle,4
-hst_top,cell_area_um2,319099
+hst_top,cell_area_um2,324928
 hst_top,core_area_um2,6.69223e+06
 hst_top,die_area_um2,6.72922e+06
-hst_top,excepted_endpoints,766
+hst_top,excepted_endpoints,862
 hst_top,exceptions,11
-hst_top,hold_slack_ns,0.090477
+hst_top,hold_slack_ns,0.110069
 hst_top,max_delays_ns,7.692
 hst_top,period_ns,7.692
-hst_top,power_mw,120.273
-hst_top,setup_slack_ns,0.168435
-hst_top,synth_cells,16279
-hst_top,timed_endpoints,12618
-hst_top,wire_length_um,1.42868e+06
-hst_top_eco,bench_cycles,15211
-hst_top_eco,bench_dwell_loop_cycles,12
-hst_top_eco,bench_same_bin_cycles,1
-hst_top_eco,bench_stamps_per_cycle,4
-hst_top_eco,cell_area_um2,319594
-hst_top_eco,core_area_um2,6.69223e+06
-hst_top_eco,die_area_um2,6.72922e+06
-hst_top_eco,excepted_endpoints,766
-hst_top_eco,exceptions,11
-hst_top_eco,hold_slack_ns,0.090534
-hst_top_eco,max_delays_ns,7.692
-hst_top_eco,period_ns,7.692
-hst_top_eco,power_mw,120.317
-hst_top_eco,setup_slack_ns,0.166781
-hst_top_eco,synth_cells,16267
-hst_top_eco,timed_endpoints,12646
-hst_top_eco,wire_length_um,1.43384e+06
+hst_top,power_mw,122.859
+hst_top,setup_slack_ns,0.536397
+hst_top,synth_cells,16267
+hst_top,timed_endpoints,12734
+hst_top,wire_length_um,1.53019e+06
