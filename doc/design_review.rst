@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, working concrete cases through it. Findings R1 to R11 came from that round. S1 to S5 came from a second reading of the plan against the requirements, and E1 to E5 from the review of the release 1.1 change. Each row gives the failing case, its severity, the fix, and the bench run (``+test=NAME``) or layout run that covers it.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, working concrete cases through it. Findings R1 to R11 came from that round. Q1 to Q5 came from a second reading of the plan against the requirements, E1 to E5 from the review of the release 1.1 change, and S1 to S7 from the review of the release 2.0 plan. Each row gives the failing case, its severity, the fix, and the bench run (``+test=NAME``) or layout run that covers it.
 
 First round
 -----------
@@ -83,27 +83,27 @@ Second reading
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - Q1
      - After power-up the core's reload request leaves its toggle at 1. A ring reset alone then returns the ring's reference to 0, it takes the old request as new and answers with its defaults. With an even count the test passes.
      - serious
      - After its own reset each receiver takes the settled synchronized toggle as its reference without acting on it.
      - ``reset_ring`` (ring reset alone after one, two and three transfers)
-   * - S2
+   * - Q2
      - A core reset alone with the mirror in region 0: the kept index resets to 0, equals the current region, and no lookup runs, so the cell uses the reset entry.
      - serious
      - The kept entry has a valid bit that a core reset clears. A lookup runs while it is clear, and no release is decided until it is set.
      - ``reset_core`` (mirror in region 0)
-   * - S3
+   * - Q3
      - A core reset asserted 0.3 ns after the map samples a write clears its address and data inside the SRAM's hold window and damages a row that is used again.
      - moderate
      - The map's request and port registers take a synchronous reset from a core reset synchronized at assertion and release.
      - by construction; RTL simulation has no hold window, and static timing does not check a reset's assertion against SRAM hold
-   * - S4
+   * - Q4
      - The unit of peak separation (counts or bins) and the four-lane combine (all or any) were open, and each reading gives another release.
      - moderate
      - Separation is peak 1 - peak 2 in counts, passing at equality. A release needs ``lanes_needed`` confident lanes (ring register, 4 after reset).
      - ``dwell``, ``limits``
-   * - S5
+   * - Q5
      - A lane that ends its shot after the timeout counts its settling shot while the mirror moves, and its late word is taken as a new shot.
      - serious
      - Words carry a tag of buffer and shot number, and the controller drops a word whose tag is not the expected one. With the release each lane gets the deciding shot's number, and a lane that has not ended that shot discards through one more marker.
@@ -142,9 +142,59 @@ Findings E1 to E5 concern the empty point of release 1.1. The common release cas
      - Lane 3's last ``ret_none`` transfer is taken at edge T and a core reset asserts at T+2. The point path and the queue clear and no empty point appears, although the plan said it was never dropped.
      - moderate
      - The interface states that a core reset loses the empty point with every other point in flight, as in release 1.0.
-     - top bench of release 1.1, ``+test=reset_core`` (both seeds): core resets 5, 7 and 9 cycles ahead of the empty point's edge at the port, between lane 3's last transfer and the push, and at 2 and 12 cycles on either side; no point may appear, and the releases after each clear give correct points
+     - top bench, ``+test=reset_core`` (both seeds): seven core resets, each placed inside a window of its own release. A window's edges count from the release command and back from the edge that would first sample the release's point, which the bench takes from a probe release of the same kind run just before the reset. Three resets fall between lane 3's last transfer and the push (its first edge, two cycles on, and the push edge), one after the push, one before lane 3's transfer and two while lane 0's returns are on the way. No point may appear, and the releases after each clear give correct points. A reset outside its window fails the run, as ``make reset-window-bad`` shows with every reset moved one cycle either way (run of 2026-12-21 15:35). In release 1.1 the resets were placed from a depth measured once.
    * - E5
      - With ``release_has_point`` stuck at 0 and returns only in lane 0, lane 3's last transfer reserves a slot that the last-point stage never uses. One slot is lost a release, and the queue deadlocks after 256 such releases while every port check passes.
      - moderate
      - No change to the design. The two stages stay separate, and the bench measures the queue's exact capacity where a lost slot would show.
-     - top bench of release 1.1, ``+test=points``: with ``pt_tready`` low, 258 points (256 in the queue and two in the output stage) go in without holding a lane right after a release with returns only in lane 0, and again after one with returns only in lanes 1 and 2. The sign-off of the ECO top plants the flag stuck at 0 as a fault (``release_has_point_stuck_low``), and this run must fail on it.
+     - top bench, ``+test=points``: with ``pt_tready`` low, 258 points (256 in the queue and two in the output stage) go in without holding a lane right after a release with returns only in lane 0, and again after one with returns only in lanes 1 and 2. The top's sign-off plants the flag stuck at 0 as a fault (``release_has_point_stuck_low``), and this run must fail on it.
+
+Release 2.0 plan
+----------------
+
+Findings S1 to S7 concern the spare cells and the new base layer of release 2.0. Each was worked through the plan before the flow was written, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare clusters in the TDC band put about 20 spare flops at the south edge, 1,340 um from every other top sink through the channels' keep-outs. The tree either delays every top sink, and the top's worst setup path (+0.167 ns on ``scan_in[3]``) counts from the mean arrival, or leaves the band skewed with hold repair on every scan link to it. The chip balances against the published mean arrival of 2.647 ns, so the block would no longer drop in.
+     - serious
+     - No cluster in the TDC band or the channels. The top's mean ``core_clk`` arrival over its own registers at slow is a release figure, held within 0.1 ns of 2.647 ns.
+     - ``make clock-arrival`` in the release run, which fails beyond the bound (shown failing on the placed top without its tree, ``make clock-mean-bad``). Open: the release run of 2.0 (2026-12-21 15:37) gave 2.894 ns, since the spare flops inside each level also lengthen the trees (runs/release-2.0.rst)
+   * - S2
+     - 24 clusters of about 310 um2 add 1.25 points to a lane that placed at 67.1%, so 68.35% against the floorplan check's 68.2% (62% x 1.10), and pair channel A also goes over. The outline is frozen, and one cluster per 40,000 um2 of the lane's 594,615 um2 of free area is 15, not 24.
+     - moderate
+     - 15 clusters a lane, exactly one in each pair channel. The spares' area is stated beside the logic's 62.00% as a term of its own.
+     - the floorplan check on the placed lane with its spares (67.9% against 68.2%), and the spare report at each level
+   * - S3
+     - Spare flops are registers that neither the RTL nor the synthesized netlist contains, and how the sign-off's equivalence pairs them was not known.
+     - moderate
+     - A layout of each level with spares goes through the sign-off's equivalence, structure and scan-related checks before closure.
+     - the ``--only`` trial recorded in the run record of the spare cells (2026-12-21 15:06 and 15:08): both levels passed, and the spare flops stand outside every compared cone
+   * - S4
+     - Global placement's buffer removal and the repair steps can delete or resize the unloaded spare buffers and delay cells.
+     - moderate
+     - Spares carry a don't-touch, and the spare report counts them by master in the final layout.
+     - the spare report on the final layout of each level (release run of 2.0, 17:06): every cluster complete, by master as planned
+   * - S5
+     - A spare flop at the end of a chain has its data tied low, so its scan output is constant in functional mode and the structure check's constant-output rule can flag it.
+     - moderate
+     - A spare flop is never a chain's last flop. The scan stitch moves a design flop to the end, and stops the flow if a chain still ends on a spare.
+     - the scan shift check through all 20 chains and the sign-off's structure check, both passing in the release run of 2.0
+   * - S6
+     - The top's floorplan reads the lane's abstract, so a start for the drop-in ``[frozen]`` check needs release 1.1's lane laid out as well.
+     - low
+     - ``make frozen-start`` builds the start from release 1.1's commit: the routed lane, and the top through its floorplan.
+     - the ``[frozen]`` items (ports, pins, pin order, outline) in the sign-off of both levels, passing in the release run of 2.0
+   * - S7
+     - The lanes' clock-pin aim of 0.12 ns late rests on one measured layout. Lane 1 sits at +0.083 ns of the 0.1 ns bound, and a new layout may move it past.
+     - low
+     - The aim is checked again on the new layout.
+     - ``make clock-arrival`` in the release run. Open: in the release run of 2.0 lanes 0 and 1 came 0.122 and 0.113 ns early at slow (runs/release-2.0.rst)

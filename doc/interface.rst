@@ -3,7 +3,7 @@ Interface
 
 This is what Newark-HST shows at its ports and in its ring registers, cycle by cycle, for the testbench and the integrator. Edges are rising edges of ``core_clk`` unless the ring is named. "Sampled at edge E" means the value present just before E; "registered at E" means the output changes just after E.
 
-The document describes release 1.1. Release 1.0 differs only on the point stream, as given under "Points".
+The document describes releases 1.1 and 2.0, which behave alike at every port. Release 1.0 differs only on the point stream, as given under "Points".
 
 Top ports
 ---------
@@ -280,4 +280,4 @@ ret_last            out    1       last return of this lane's sweep
 ret_none            out    1       no return: the only transfer of a sweep without peaks
 ==================  =====  ======  ===========================================================
 
-A lane's sweep ends with one transfer that has ``ret_last`` high. A sweep without peaks sends one transfer with ``ret_none`` and ``ret_last`` high, which the top takes without making a point of its own. Lane 3's such transfer gives the empty point when no lane of the release had a return (release 1.1 only).
+A lane's sweep ends with one transfer that has ``ret_last`` high. A sweep without peaks sends one transfer with ``ret_none`` and ``ret_last`` high, which the top takes without making a point of its own. Lane 3's such transfer gives the empty point when no lane of the release had a return (releases 1.1 and 2.0).

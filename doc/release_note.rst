@@ -96,3 +96,35 @@ Stamps a cycle, four lanes  4.0           4.0
 ==========================  ============  ==================
 
 ``make handoff`` now builds the views of release 1.1, the lane's as before and the ECO top's, with a manifest that names the release and the commit. ``make handoff-1.0`` builds release 1.0's views into a folder of their own. In the release run of 1.1, ``make handoff handoff-check`` ran at 13:28 and every session of the read-back passed; the manifest names release 1.1 and commit b5dc873. Against the views of release 1.0 from the same build (``make handoff-1.0`` at 13:31), the lane's eleven views and the top's LEF abstract are the same file for file. The top's GDS, netlist, Liberty views and SPEFs are new, and its SDC files name other reference registers for the port budgets (``u_point_path/capture_frac[5]`` and ``u_dwell/word_sum[116]`` in place of ``capture_frac[7]`` and ``word_sum[103]``), since the new flops move the top's mean clock arrival.
+
+Release 2.0 (not released)
+--------------------------
+
+Release 2.0 is a new base layer with the function of release 1.1. The empty point is now in the RTL, and both levels were laid out again from it with clusters of spare cells, so that the next change can be made in the metal layers alone. The outline, the pins, their layers and order, the port budgets, the clocks and modes, the dwell loop and the lanes' logic are unchanged, and the sign-off of each level checks the outline and pins against release 1.1's layout. Its release run (2026-12-21 15:37, commit 81a96fa) signed off both levels, but the top's mean clock arrival and two lanes' clock offsets missed their bounds, so it is not released (runs/release-2.0.rst).
+
+- ``rtl/``, ``tb/`` and ``model/`` hold release 1.1's change, and the lane's RTL is unchanged. The bench's core resets around the empty point's push are placed in windows that follow the point path's depth, and a reset outside its window fails the run.
+- Each lane holds 15 spare clusters and the top 22, none in the TDC band or the channels. The lane's logic still starts at 62.00% of its free area, and the spares add 0.78 points.
+- The flow gate now annotates every net of the routed level from its SPEF and fails on any that it can't.
+
+Spare cells by master in the final layouts of the release run, from the spare report (17:06):
+
+==========================  ==========  ==========  ===========
+Master                      Per lane    Top level   Whole block
+==========================  ==========  ==========  ===========
+``sg13g2_sdfrbpq_1``        30          44          164
+``sg13g2_inv_2``            30          44          164
+``sg13g2_nand2_2``          30          44          164
+``sg13g2_nor2_2``           30          44          164
+``sg13g2_a21oi_2``          15          22          82
+``sg13g2_o21ai_1``          15          22          82
+``sg13g2_dlygate4sd3_1``    15          22          82
+``sg13g2_mux2_2``           15          22          82
+``sg13g2_xor2_1``           15          22          82
+``sg13g2_buf_4``            15          22          82
+``sg13g2_tielo``            60          88          328
+``sg13g2_tiehi``            15          22          82
+All                         285         418         1,558
+==========================  ==========  ==========  ===========
+
+The macros in the final netlists of that run are those of release 1.1: four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` a lane, one ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the top, 18 in all, and no withdrawn shape. The top testbench in the top's sign-off of the same run measured a dwell loop of 12 cycles, a same-bin interval of 1 cycle and 4.0 stamps a cycle over four lanes, each the same in every run of the bench.
+

@@ -109,7 +109,7 @@ Clocks, resets and test
 Floorplan
 ---------
 
-Utilization is placed standard-cell area, with scan flops, before clock tree and repair, over the core area less macros and their halos. The lane starts at 62%, and its width follows from that.
+Utilization is placed standard-cell area, with scan flops, before clock tree and repair, over the core area less macros and their halos. The lane started at 62% in release 1.0, and its width followed from that. Since release 2.0 the outline is fixed, so that the block stays a drop-in for the chip, and the spare cells are counted as a term of their own beside the logic.
 
 - Outline 4,044 x 1,664 um (6,729,216 um2, 2.43:1), under the 7 mm2 allocation. The height of the planned 4,160 x 1,664 um outline stays, since the top strip holds the two top macros and the top's logic.
 - Lanes sit side by side along the south at x = 20.16 + 1,010.88k um, each 971.04 x 1,338.12 um, with plain 39.84 um channels between them: 2 x 20.16 + 4 x 971.04 + 3 x 39.84 = 4,044.00 um.
@@ -120,7 +120,7 @@ Utilization is placed standard-cell area, with scan flops, before clock tree and
 
 Lane area. The four macros take 4 x 685.5 x 219.8 = 602,700 um2 of the first plan's 1,340,000 um2 lane, and at 62% of the rest, less halos, that plan held about 0.44 mm2 of cells. The planned size is the measured one. In the release run of 2026-12-21 03:36 (commit cb4e018) a lane has 20,801 logic cells (buffers and ties aside) and the top's own logic 15,067, so the four lanes and the top hold 98,271 at W = 4, the top of its range. That is about a quarter under the estimate of 130,000 (27,000 a lane and 22,000 in the top). Trial synthesis, counting every cell, was 21% under for the same reason (run record "Trial synthesis and the sweep width"): the estimate assumed a heavier filter, while ours builds its products from the differences between successive coefficients, so the logic that scales with W is smaller. No logic was added to reach the estimate, and the lane's width follows from its own netlist. As placed, with the clock tree, repair buffers and ties, the routed layouts hold 26,097 cells a lane and 20,053 in the top, 124,441 in all (the sign-off at commit e2ac188 of the lane from 2026-12-21 06:47 and the top from 06:55, which repeated the release run's figures).
 
-Lane width. The floorplan script derives it from the synthesized lane netlist. The netlist has 368,661 um2 of cells with scan flops, which filled the first plan's 999.84 um wide lane to 58.25% of its 632,942 um2 of free area. At 62% the lane needs 594,615 um2. Only the strip and the south and north bands reach the east edge, so each micron of width moves the free area by the core's height of 1,330.56 um, and the lane narrows by 38,327 / 1,330.56 = 28.8 um to 971.04 um on the 0.48 um site grid. It starts at 62.00%, and the floorplan check holds that to half a point.
+Lane width. The floorplan script derived it from the synthesized lane netlist up to release 1.1, and now holds it at the result, 971.04 um. The netlist has 368,661 um2 of cells with scan flops, which filled the first plan's 999.84 um wide lane to 58.25% of its 632,942 um2 of free area. At 62% the lane needs 594,615 um2. Only the strip and the south and north bands reach the east edge, so each micron of width moves the free area by the core's height of 1,330.56 um, and the lane narrows by 38,327 / 1,330.56 = 28.8 um to 971.04 um on the 0.48 um site grid. It starts at 62.00%, and the floorplan check holds that to half a point. The lane's netlist is unchanged in release 2.0, so the fixed outline still starts it at 62.00%.
 
 Regions (R9). The 28.8 um can only come out of the east strip and the east ends of the two bands, because the macro column, its pair channels and the south band have fixed heights and the column's width is the macros'. The pair channels keep 120 um, the width that the first global route routed without overflow at their pin rows, and the south band keeps its eight rows under the TDC pins. The strip and the north band split the remaining area so that both plan at the same utilization:
 
@@ -138,6 +138,37 @@ Lane            58.25%             62.00%
 The regions are not fences. The placer spreads the strip's logic into the east ends of the channels and the south band, which are light in the plan, so the channels, the strip and the north band placed at 67 to 69% and the south band at 47% (run record "Placement at the freeze outline", with the congestion by region).
 
 Pins. ``tdc_*`` on the lane's south edge and everything else on its north edge. At the top: ``tdcN_*`` south under lane N, ``mir_*`` east, ``pt_*`` north by the queue, ring, clock, reset, scan and ``test_mode`` west.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that the next change can be made in the metal layers alone. A cluster holds 14 logic cells in two rows of 41.28 um:
+
+=========================  =====  ==============================================
+Master                     Count  Inputs held by
+=========================  =====  ==============================================
+``sg13g2_sdfrbpq_1``       2      D by ``low_0``, RESET_B by ``high``
+``sg13g2_nand2_2``         2      ``low_1``
+``sg13g2_nor2_2``          2      ``low_1``
+``sg13g2_a21oi_2``         1      ``low_2``
+``sg13g2_o21ai_1``         1      ``low_2``
+``sg13g2_dlygate4sd3_1``   1      ``low_2``
+``sg13g2_mux2_2``          1      ``low_3``
+``sg13g2_xor2_1``          1      ``low_3``
+``sg13g2_buf_4``           1      ``low_3``
+``sg13g2_inv_2``           2      ``low_3``
+``sg13g2_tielo``           4      drives ``low_0`` to ``low_3``
+``sg13g2_tiehi``           1      drives ``high``
+=========================  =====  ==============================================
+
+- Names are ``spare_<nn>_<cell>_<i>``, with ``nn`` the cluster's number at its level, ``cell`` the master without the kit's prefix and ``i`` the copy within the cluster (``spare_07_nand2_2_1``). The tie nets are ``spare_<nn>_low_<k>`` and ``spare_<nn>_high``. A lane's spares belong to the lane's one layout, so an ECO that uses one changes all four lanes alike.
+- Every gate input is tied low and every gate output is left open. Each tie sits among the pins that it holds, with at most eight loads, the kit's fanout limit. A cluster takes 310.3 um2, 36.3 um2 of it in ties.
+- The flops take ``core_clk`` as sinks of the tree and ``scan_en`` on their scan enable, and are stitched into the level's chains by location. A spare flop is never the last flop of a chain, since its data is tied low and the chain's ``scan_out`` would then be constant in functional mode. Scan shift tests the spare flops with the rest.
+- The clusters lie on a staggered grid over the standard-cell regions, one for each 40,000 um2 of a region's free area, in rows that are offset by a quarter of the pitch from each other. A pair channel takes exactly one. A lane has 15: one in the south band, one in each pair channel, eight in the east strip, one at the strip's north end and three in the north band. The top has 22 in its strip and none in the TDC band or the channels, which would pull a branch of the top's tree 1,340 um south.
+- The floorplan's last step inserts them, after the rows are cut around the macros and before the power grid and global placement, at the grid's sites, fixed. Gates and ties carry a don't-touch from the start. The flops take theirs once the tree has joined them, because the tree and the scan stitch reconnect their clock, scan enable and scan input.
+- The 15 clusters take 4,654 um2 of a lane, 0.78 points of its 594,622 um2 of free area, beside the logic's 62.00%. The 22 of the top take 6,826 um2.
+
+A metal-only ECO uses a spare by cutting its inputs from the tie net and joining them to the new logic, and by joining its output to the loads. A spare flop changes only its D and Q nets, and its scan connection stays. Long new nets into a spare's inputs are protected from antenna damage by a jump to a higher layer, since no diode can be added in the metal layers. The procedures of release 1.1's ECO stage stay as the project's ECO library: ``flow/eco_procs.tcl`` (lookups that check a cell's master and inputs before an edit, new nets and cells, flops on a neighbour's clock leaf), ``flow/eco_session.tcl`` (the session's start), ``flow/eco_report.tcl`` and ``flow/eco_paths.py`` (slack of the touched endpoints before and after). A metal-only change adds no cell, so it takes spares by name instead of ``eco_make``, and its sign-off keeps ``base_layers`` in the ``[frozen]`` table.
 
 Timing plan
 -----------

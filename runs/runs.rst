@@ -80,4 +80,27 @@ handoff 2026-12-21 13:28   both        1.1 views read back     n/a       n/a    
 handoff 2026-12-21 13:31   both        1.0 views, compared     n/a       n/a       n/a       n/a        n/a         n/a           release-1.1
 ci 2026-12-21 13:32        all         CI on 4357c8c (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-1.1
 eco 2026-12-21 13:54       eco top     ECO, session script     +0.285    0         +0.079    n/a        0           n/a           release-1.1
+place 2026-12-21 14:58     lane        placement, stopped      n/a       n/a       n/a       n/a        n/a         n/a           spare-cells
+place 2026-12-21 15:00     lane        placement, stopped      n/a       n/a       n/a       n/a        n/a         n/a           spare-cells
+place 2026-12-21 15:01     lane        placement, spares       -0.004    -0.004    -0.421    n/a        n/a         n/a           spare-cells
+route 2026-12-21 15:04     lane        GDS and views           +0.654    0         +0.065    34         0           n/a           spare-cells
+place 2026-12-21 15:05     top         placement, spares       +0.265    0         -0.677    n/a        n/a         n/a           spare-cells
+route 2026-12-21 15:08     top         GDS                     +0.834    0         +0.096    18         0           n/a           spare-cells
+trial 2026-12-21 15:06     lane        --only logic checks     n/a       n/a       n/a       n/a        n/a         n/a           spare-cells
+trial 2026-12-21 15:08     top         --only logic checks     n/a       n/a       n/a       n/a        n/a         n/a           spare-cells
+signoff 2026-12-21 15:08   lane        whole, fail on record   +0.767    0         +0.062    n/a        0           415,302       release-2.0
+bench 2026-12-21 15:13     top         bench, mutants, faults  n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+bench 2026-12-21 15:27     lane        bench, mutants          n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+check 2026-12-21 15:35     top         reset windows fail      n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+signoff 2026-12-21 15:22   top         whole, stopped in DRC   pass      n/a       pass      n/a        n/a         n/a           release-2.0
+ci 2026-12-21 15:36        all         CI on 62984f2 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+signoff 2026-12-21 15:46   lane        signed off (PASS)       +0.767    0         +0.062    n/a        0           415,302       release-2.0
+signoff 2026-12-21 16:03   top         signed off (PASS)       +0.536    0         +0.110    18         0           324,928       release-2.0
+flat 2026-12-21 16:39      both        flat timing             +0.534    0         +0.059    n/a        n/a         n/a           release-2.0
+clocks 2026-12-21 16:40    both        clock arrival (FAIL)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+release 2026-12-21 16:40   lane        release bars (PASS)     +0.767    0         +0.062    n/a        0           415,302       release-2.0
+tree 2026-12-21 16:43      both        spares off tree, fail   +0.338    n/a       -0.550    n/a        n/a         n/a           release-2.0
+tree 2026-12-21 16:52      both        cluster buffers, fail   +0.115    n/a       -0.512    n/a        n/a         n/a           release-2.0
+tree 2026-12-21 17:01      top         register leaves, stop   n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+spares 2026-12-21 17:06    both        spare report (PASS)     n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============

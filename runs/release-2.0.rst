@@ -1,0 +1,104 @@
+Release run of 2.0: both levels signed off, the top's clock arrival missed
+==========================================================================
+
+Run: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit 81a96fa with an empty build folder, started at 2026-12-21 15:37:32. It synthesized both levels, laid them out with their spare cells, built the drop-in start from release 1.1's commit and signed off the lane and the top, both with SIGNOFF PASS. The project's checks that followed passed but for the clock arrival check, which failed on the top's mean arrival and on two lanes' clock offsets. We stopped the run at 16:53, in the strict antenna check of the top, once the cause was clear and a new layout was needed. On commit 4299a21 (the record of this run added, no other file changed) ``signoff run --release`` passed at the lane; the other steps below were run by hand on the same build. Release 2.0 is therefore not released, and release 1.1 stays the block's release.
+
+Timeline
+--------
+
+====================================  ===========  ===========  ===========================================
+Step                                  Start        End          Result
+====================================  ===========  ===========  ===========================================
+Synthesis and layout, both levels     15:37        15:43        routed, views written, floorplan checks pass
+Drop-in start from commit b5dc873     15:43        15:46        lane routed, top floorplanned
+Lane sign-off, ``--record``           15:46        16:03        SIGNOFF PASS, 30 passed
+Top sign-off, ``--record``            16:03        16:39        SIGNOFF PASS, 32 passed
+Equivalence of both routed netlists   16:39        16:39        both EQUIVALENT
+Scan shift, 20 chains                 16:39        16:39        SCAN PASS at both levels
+Flat timing                           16:39        16:40        PASS in both modes
+Clock arrival                         16:40        16:41        FAIL: top mean arrival, lanes 0 and 1
+Targets, four-state check             16:41        16:41        PASS, 0 of 24 rows failed; XCHECK PASS
+Strict antenna, lane                  16:41        16:48        0 markers
+Strict antenna, top                   16:48        16:53        stopped
+Lane sign-off, ``--release``          16:40        16:47        SIGNOFF PASS, 31 passed
+Spare report on the final layout      17:06        17:06        PASS at both levels
+====================================  ===========  ===========  ===========================================
+
+Times are of 2026-12-21. The layouts of this run are byte for byte those of the working build of 15:02 to 15:08 (runs/spare-cells.rst), and the lane's sign-off gave the working build's figures line for line.
+
+Excerpts
+--------
+
+::
+
+    SIGNOFF PASS hst_lane: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS hst_top: 32 passed; not applicable: rebuilt, record
+    PASS  frozen       4 of 4 items passed, 169 s
+    SCAN PASS 20 chains, 906 shifts
+    flat_timing: func  slow setup wns   0.534 tns     0.000 failing     0 of  35866 endpoints
+    flat_timing: shift fast hold  wns   0.059 tns     0.000 failing     0 of  29828 endpoints
+    clock_arrival: FAIL hst_top func mean arrival 2.894 ns, over 0.100 ns from 2.647
+    clock_arrival: FAIL flat u_lane0 offset -0.122 ns at slow, over 0.100 ns
+    clock_arrival: FAIL flat u_lane1 offset -0.113 ns at slow, over 0.100 ns
+    check_targets: PASS, 0 of 24 rows failed
+    spare_report: hst_lane PASS
+    spare_report: hst_top PASS
+    SIGNOFF PASS hst_lane: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 2.0 against release 1.1
+-------------------------------
+
+Release 1.1's figures are those of its release run (lane and ECO top, runs/release-1.1.rst). Setup is at slow and hold at fast, the worst mode of each.
+
+==========================================  ==============================  ==============================
+Figure                                      Release 2.0 (this run)          Release 1.1
+==========================================  ==============================  ==============================
+Setup, lane / top / flat                    +0.767 / +0.536 / +0.534 ns     +1.011 / +0.167 / +0.139 ns
+Hold, lane / top / flat                     +0.062 / +0.110 / +0.059 ns     +0.049 / +0.091 / +0.063 ns
+Top's worst core_clk register to register   +0.536 ns, ``u_region_map/``    +0.779 ns, ``u_point_path/``
+                                            ``snr_thr_triple[16]`` to       ``ret_ready[2]`` to
+                                            ``u_dwell/word_sum[29]``        ``capture_frac[1]``
+Power at the workload, top / lane           122.86 / 26.40 mW               120.32 / 25.84 mW
+Static IR drop on VDD, lane / top           0.074% / 0.078%                 0.026% / 0.074%
+Cells placed, lane, with / without spares   26,597 / 26,312                 26,097
+Cells placed, top, with / without spares    20,370 / 19,952                 20,075
+Logic cells from synthesis, lane / top      20,801 / 15,133                 20,801 / 15,133
+Registers, lane / top (with spare flops)    3,112 / 2,584                   3,082 / 2,540
+Wire length, lane / top                     1,307 / 1,530 mm                1,275 / 1,434 mm
+Clock sinks, lane / top                     3,128 / 2,588                   3,098 / 2,544
+Mean core_clk arrival at slow, top          2.894 ns                        2.647 ns
+core_clk latency at slow, lane              1.976 ns                        1.876 ns
+Lanes' clock offsets at slow, lanes 0 to 3  -0.122, -0.113, -0.046,         -0.002, +0.083, -0.035,
+                                            -0.072 ns                       +0.034 ns
+==========================================  ==============================  ==============================
+
+Clock sinks are the register and SRAM clock pins of each level alone, from the clock arrival check. The top's worst path is now between two registers. In release 1.1 it was ``scan_in[3]``, whose input delay counts from the reference register and moves with it.
+
+Why the clock arrival missed
+----------------------------
+
+The top's tree balances its registers against the lanes' port registers, which sit at a lane's clock pin plus the lane's own latency. The lanes' pins already come as early as the tree can reach them, so a later lane moves every top register with it.
+
+- The spare flops are sinks of the lane's tree like any flop. The 15 clusters lie where the plan's grid puts them, some away from the lane's other flops (the south band, the west ends of the pair channels and the north band), and the tree builder reaches each with branches of its own. The lane's tree grew from 67.5 to 74.4 mm of wire and from 15 to 16 levels, and its latency at the tree from 1.879 to 2.042 ns at the latest sink. At sign-off the lane's mean latency rose from 1.876 to 1.976 ns.
+- The top's registers followed: 2.542 ns against the lanes at the tree (2.453 in release 1.1), and 2.894 ns at sign-off, 0.247 ns over release 1.1's 2.647. The rise from the tree's estimate to the sign-off's extraction was also larger than in release 1.1 (0.35 against 0.19 ns), which we have not explained.
+- The lane clock hook aims each lane 0.12 ns late from the tree's estimate. With the larger rise at the top, lanes 0 and 1 ended 0.122 and 0.113 ns early against the top's facing registers (review row S7).
+
+Review row S1 covered the TDC band. The same effect from clusters inside a level was not foreseen in the plan.
+
+What was tried after the run
+----------------------------
+
+On the working build, from the tree stage, the spare flops were taken off the tree while it was built and joined to it afterwards:
+
+- Each flop on the nearest leaf with a load to spare (16:43): the lane's tree came back to 1.925 ns at its latest sink and 70.8 mm, but a sign-off of the clocks and slack (16:48) found clock slews up to 337 ps at spare flops (limit 150 ps) and a shift-mode hold miss of -0.550 ns at the top, from a spare flop on a leaf of the clock mux into a ring segment flop.
+- A buffer for each cluster, fed from the nearest leaf with a load to spare (16:52): the lane's slews failed at 250.7 ps on a leaf that now also fed a distant cluster, the top's hold missed by -0.512 ns on the same kind of path, and the top's mean arrival was 2.830 ns, still 0.18 ns over.
+- The same with leaves that drive only registers (17:01): the top's register leaves all carry eight loads, and the stage stopped.
+
+None of these converged, so the committed flow keeps the spare flops as ordinary sinks of the tree, as signed off in this run. A fix needs the clusters placed where the tree already reaches, or a leaf of their own that the tree builder balances at the level's mean, and a layout that brings the top's mean arrival back to within 0.1 ns of 2.647 ns.
+
+What was not run or is open
+---------------------------
+
+- The clock arrival check failed. It holds the top's mean arrival, which the chip balances against, and the lanes' offsets, so the block of this run is not a drop-in for a chip balanced to release 1.1.
+- The strict antenna check of the top was stopped. ``signoff run --release`` at the top ran afterwards on the same build (runs table). The hand-off views were built and read back by hand on the same build (runs table); their manifest names commit 4299a21.
+- CI ran on commit 62984f2, whose code is that of this run (runs table).
