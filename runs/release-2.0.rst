@@ -22,6 +22,7 @@ Strict antenna, lane                  16:41        16:48        0 markers
 Strict antenna, top                   16:48        16:53        stopped
 Lane sign-off, ``--release``          16:40        16:47        SIGNOFF PASS, 31 passed
 Spare report on the final layout      17:06        17:06        PASS at both levels
+Hand-off views, read-back             17:06        17:08        22 views; every read-back PASS
 ====================================  ===========  ===========  ===========================================
 
 Times are of 2026-12-21. The layouts of this run are byte for byte those of the working build of 15:02 to 15:08 (runs/spare-cells.rst), and the lane's sign-off gave the working build's figures line for line.
@@ -79,7 +80,7 @@ Why the clock arrival missed
 
 The top's tree balances its registers against the lanes' port registers, which sit at a lane's clock pin plus the lane's own latency. The lanes' pins already come as early as the tree can reach them, so a later lane moves every top register with it.
 
-- The spare flops are sinks of the lane's tree like any flop. The 15 clusters lie where the plan's grid puts them, some away from the lane's other flops (the south band, the west ends of the pair channels and the north band), and the tree builder reaches each with branches of its own. The lane's tree grew from 67.5 to 74.4 mm of wire and from 15 to 16 levels, and its latency at the tree from 1.879 to 2.042 ns at the latest sink. At sign-off the lane's mean latency rose from 1.876 to 1.976 ns.
+- The spare flops are sinks of the lane's tree like any flop. The 15 clusters lie where the plan's grid puts them, some away from the lane's other flops (the south band, the west ends of the pair channels and the north band), and the tree builder reaches each with branches of its own. The lane's tree grew from 67.5 to 74.4 mm of wire and from 15 to 16 levels, and its latency at the tree from 1.879 to 2.042 ns at the latest sink. At sign-off the lane's mean latency rose from 1.876 to 1.976 ns. The spare flops are not the tree's latest sinks: in the lane's sign-off netlist they are clocked at 2.03 to 2.11 ns at slow, and the latest are channel B's sweep registers at 2.235 ns. They lengthen the tree through its extra branches and level, which delay every sink.
 - The top's registers followed: 2.542 ns against the lanes at the tree (2.453 in release 1.1), and 2.894 ns at sign-off, 0.247 ns over release 1.1's 2.647. The rise from the tree's estimate to the sign-off's extraction was also larger than in release 1.1 (0.35 against 0.19 ns), which we have not explained.
 - The lane clock hook aims each lane 0.12 ns late from the tree's estimate. With the larger rise at the top, lanes 0 and 1 ended 0.122 and 0.113 ns early against the top's facing registers (review row S7).
 
@@ -100,5 +101,5 @@ What was not run or is open
 ---------------------------
 
 - The clock arrival check failed. It holds the top's mean arrival, which the chip balances against, and the lanes' offsets, so the block of this run is not a drop-in for a chip balanced to release 1.1.
-- The strict antenna check of the top was stopped. ``signoff run --release`` at the top ran afterwards on the same build (runs table). The hand-off views were built and read back by hand on the same build (runs table); their manifest names commit 4299a21.
+- The strict antenna check of the top was stopped. ``signoff run --release`` at the top ran afterwards on the same build (runs table). The hand-off views were built and read back by hand on the same build from 17:06 to 17:08, and every session passed; their manifest names release 2.0 and commit 4299a21.
 - CI ran on commit 62984f2, whose code is that of this run (runs table).

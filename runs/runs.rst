@@ -103,4 +103,5 @@ tree 2026-12-21 16:43      both        spares off tree, fail   +0.338    n/a    
 tree 2026-12-21 16:52      both        cluster buffers, fail   +0.115    n/a       -0.512    n/a        n/a         n/a           release-2.0
 tree 2026-12-21 17:01      top         register leaves, stop   n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 spares 2026-12-21 17:06    both        spare report (PASS)     n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+handoff 2026-12-21 17:06   both        2.0 views read back     n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
