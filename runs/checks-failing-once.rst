@@ -3,7 +3,7 @@ Own checks on their bad inputs
 
 Run: each check's failing case at 2026-12-20 19:36 on commit f9e43ba (the four-state case again at 2026-12-20 19:50 after its patch was regenerated; the strict antenna case at 2026-12-20 21:47 on commit fde1536), the commands as the Makefile names them. CI runs the first four of these and antenna-strict-bad at every landing.
 
-Every check that the project writes was run once on a deliberate bad input and failed as it must. The lane-offset part of clock-arrival was run at 2026-12-21 02:40 on the outputs of the earlier layout, which is no longer built, and the starting-utilization check at 2026-12-21 02:30 on commit 8b5d6b9:
+Every check that the project writes was run once on a deliberate bad input and failed as it must. The lane-offset part of clock-arrival was run at 2026-12-21 02:40 on the outputs of the earlier layout, which is no longer built, and the starting-utilization check at 2026-12-21 02:30 on commit 8b5d6b9. The checks of release 2.0 were run on 2026-12-21 in the working build (spare report 15:14, SPEF gate 15:20, mean arrival 15:18, reset windows 15:35), and CI runs all of them but clock-mean-bad at every landing (CI of commit 62984f2, 15:36):
 
 =======================  =========================================================  ===============================================================
 Target                   Bad input                                                  What it printed
@@ -25,6 +25,15 @@ antenna-strict-bad       a gate on 80 um2 of Metal1 with no diode, and one whose
 clock-arrival (offset)   the layout of 2026-12-20 22:10 with the sign-off's         ``FAIL flat u_lane0 offset -0.458 ns at slow, over 0.100 ns``,
                          parasitics of 2026-12-20 23:51 and 2026-12-21 00:17        and the same for lanes 1 to 3 (-0.447, -0.499, -0.468)
 pnr-check-case (start)   the bad lane plan of pnr-check-case, starting at 52.47%    ``FAIL starting utilization 52.47% is not 62% within 0.5 points``
+spare-report-bad         a one-cluster lane without its xor2, with one spare only   ``FAIL cluster 00 is incomplete: 0 of 1 sg13g2_xor2_1``,
+                         placed and a tie net of fanout 9                           ``FAIL spare spare_00_nor2_2_1 is PLACED, not FIXED``,
+                                                                                    ``FAIL tie net spare_00_low_0 ... feeds 9 pins, over 8``
+check-flow-spef-bad      the routed lane's SPEF without one net's section and       ``FAIL ..._flow_parasitics: read_spef: 1 names not found``,
+                         with a net the lane lacks, and the lane without a SPEF     ``2 nets with a load lack parasitics``, ``routed layout without
+                                                                                    its SPEF``
+clock-mean-bad           the placed top timed as if its tree were built             ``FAIL hst_top func mean arrival 7.067 ns, over 0.100 ns from 2.647``
+reset-window-bad         the top bench's reset_core with every timed core reset     ``timed core reset at edge 45579 does not land in its window``,
+                         moved one cycle later, and one cycle earlier               ``BENCH FAIL``
 =======================  =========================================================  ===============================================================
 
 The four-state check's patch had stopped applying after the queue's RTL changed, and the target failed for that reason rather than on the check. The patch is regenerated, and CI now runs the bad cases so that a stale one shows at once.
