@@ -95,7 +95,9 @@ On the working build, from the tree stage, the spare flops were taken off the tr
 - A buffer for each cluster, fed from the nearest leaf with a load to spare (16:52): the lane's slews failed at 250.7 ps on a leaf that now also fed a distant cluster, the top's hold missed by -0.512 ns on the same kind of path, and the top's mean arrival was 2.830 ns, still 0.18 ns over.
 - The same with leaves that drive only registers (17:01): the top's register leaves all carry eight loads, and the stage stopped.
 
-None of these converged, so the committed flow keeps the spare flops as ordinary sinks of the tree, as signed off in this run. A fix needs the clusters placed where the tree already reaches, or a leaf of their own that the tree builder balances at the level's mean, and a layout that brings the top's mean arrival back to within 0.1 ns of 2.647 ns.
+- A copy of the nearest register leaf's driver for each cluster, fed from that driver's input (17:15): the lane's tree came out at 1.925 ns at its latest sink again, but its port registers' mean at the tree was 1.870 ns, no better than with the spares on the tree (1.854 ns). The run was stopped before the top.
+
+The same flow without any spare cells (17:10) gave release 1.1's lane tree exactly (1.879 ns at the latest sink, 67.5 mm, port registers at 1.743 ns), so the whole change comes from the spares. Taking the flops off the tree removes the extra branches, but the clusters' cells still move the lane's placement and its tree, by up to 0.13 ns at the port registers in these runs. None of these converged, so the committed flow keeps the spare flops as ordinary sinks of the tree, as signed off in this run. A fix needs the clusters placed where the tree already reaches, or a leaf of their own that the tree builder balances at the level's mean, and a layout that brings the top's mean arrival back to within 0.1 ns of 2.647 ns.
 
 What was not run or is open
 ---------------------------

@@ -104,4 +104,6 @@ tree 2026-12-21 16:52      both        cluster buffers, fail   +0.115    n/a    
 tree 2026-12-21 17:01      top         register leaves, stop   n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 spares 2026-12-21 17:06    both        spare report (PASS)     n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 handoff 2026-12-21 17:06   both        2.0 views read back     n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+tree 2026-12-21 17:10      lane        no spares, tree of 1.1  n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+tree 2026-12-21 17:15      lane        leaf copies, stopped    +0.567    n/a       +0.082    n/a        n/a         n/a           release-2.0
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
