@@ -1,7 +1,7 @@
 Release run of 2.0: both levels signed off, the top's clock arrival missed
 ==========================================================================
 
-Run: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit 81a96fa with an empty build folder, started at 2026-12-21 15:37:32. It synthesized both levels, laid them out with their spare cells, built the drop-in start from release 1.1's commit and signed off the lane and the top, both with SIGNOFF PASS. The project's checks that followed passed but for the clock arrival check, which failed on the top's mean arrival and on two lanes' clock offsets. We stopped the run at 16:53, in the strict antenna check of the top, once the cause was clear and a new layout was needed. On commit 4299a21 (the record of this run added, no other file changed) ``signoff run --release`` passed at the lane; the other steps below were run by hand on the same build. Release 2.0 is therefore not released, and release 1.1 stays the block's release.
+Run: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit 81a96fa with an empty build folder, started at 2026-12-21 15:37:32. It synthesized both levels, laid them out with their spare cells, built the drop-in start from release 1.1's commit and signed off the lane and the top, both with SIGNOFF PASS. The project's checks that followed passed but for the clock arrival check, which failed on the top's mean arrival and on two lanes' clock offsets. We stopped the run at 16:53, in the strict antenna check of the top, once the cause was clear and a new layout was needed. On commit 4299a21 (the record of this run added, no other file changed) ``signoff run --release`` passed at the lane and at the top; these and the other steps after 16:53 below were run by hand on the same build. Release 2.0 is therefore not released, and release 1.1 stays the block's release.
 
 Timeline
 --------
@@ -23,6 +23,7 @@ Strict antenna, top                   16:48        16:53        stopped
 Lane sign-off, ``--release``          16:40        16:47        SIGNOFF PASS, 31 passed
 Spare report on the final layout      17:06        17:06        PASS at both levels
 Hand-off views, read-back             17:06        17:08        22 views; every read-back PASS
+Top sign-off, ``--release``           17:05        17:24        SIGNOFF PASS, 33 passed
 ====================================  ===========  ===========  ===========================================
 
 Times are of 2026-12-21. The layouts of this run are byte for byte those of the working build of 15:02 to 15:08 (runs/spare-cells.rst), and the lane's sign-off gave the working build's figures line for line.
@@ -45,6 +46,7 @@ Excerpts
     spare_report: hst_lane PASS
     spare_report: hst_top PASS
     SIGNOFF PASS hst_lane: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS hst_top: 33 passed; not applicable: rebuilt
 
 Release 2.0 against release 1.1
 -------------------------------
@@ -103,5 +105,5 @@ What was not run or is open
 ---------------------------
 
 - The clock arrival check failed. It holds the top's mean arrival, which the chip balances against, and the lanes' offsets, so the block of this run is not a drop-in for a chip balanced to release 1.1.
-- The strict antenna check of the top was stopped. ``signoff run --release`` at the top ran afterwards on the same build (runs table). The hand-off views were built and read back by hand on the same build from 17:06 to 17:08, and every session passed; their manifest names release 2.0 and commit 4299a21.
-- CI ran on commit 62984f2, whose code is that of this run (runs table).
+- The strict antenna check of the top was stopped and not run again on this layout. The hand-off views were built and read back by hand on the same build from 17:06 to 17:08, and every session passed; their manifest names release 2.0 and commit 4299a21.
+- CI passed on clean clones of commit 62984f2 (15:36 to 15:54), whose code is that of this run, and of commit 6ff6019 (17:09 to 17:28), which adds only records and documents.

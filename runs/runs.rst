@@ -106,4 +106,6 @@ spares 2026-12-21 17:06    both        spare report (PASS)     n/a       n/a    
 handoff 2026-12-21 17:06   both        2.0 views read back     n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 tree 2026-12-21 17:10      lane        no spares, tree of 1.1  n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 tree 2026-12-21 17:15      lane        leaf copies, stopped    +0.567    n/a       +0.082    n/a        n/a         n/a           release-2.0
+release 2026-12-21 17:05   top         release bars (PASS)     +0.536    0         +0.110    18         0           324,928       release-2.0
+ci 2026-12-21 17:09        all         CI on 6ff6019 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
