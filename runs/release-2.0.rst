@@ -84,6 +84,7 @@ The top's tree balances its registers against the lanes' port registers, which s
 
 - The spare flops are sinks of the lane's tree like any flop. The 15 clusters lie where the plan's grid puts them, some away from the lane's other flops (the south band, the west ends of the pair channels and the north band), and the tree builder reaches each with branches of its own. The lane's tree grew from 67.5 to 74.4 mm of wire and from 15 to 16 levels, and its latency at the tree from 1.879 to 2.042 ns at the latest sink. At sign-off the lane's mean latency rose from 1.876 to 1.976 ns. The spare flops are not the tree's latest sinks: in the lane's sign-off netlist they are clocked at 2.03 to 2.11 ns at slow, and the latest are channel B's sweep registers at 2.235 ns. They lengthen the tree through its extra branches and level, which delay every sink.
 - The top's registers followed: 2.542 ns against the lanes at the tree (2.453 in release 1.1), and 2.894 ns at sign-off, 0.247 ns over release 1.1's 2.647. The rise from the tree's estimate to the sign-off's extraction was also larger than in release 1.1 (0.35 against 0.19 ns), which we have not explained.
+- The clock path to one of the top's registers facing the lanes (``u_dwell/word_carry[0]``) in the two sign-off netlists at slow shows where the top's trunk lost its time. Release 1.1 reaches that register through 11 stages at 2.750 ns; release 2.0 through 12 at 2.973 ns, with an extra ``sg13g2_buf_16`` in the trunk (``clkbuf_leaf_6_core_clk``, a leaf buffer of the tree builder that also drives the clock mux) and a weaker inverter at the fifth stage (``inv_1`` against ``inv_2``, 0.838 against 0.700 ns at its output). We traced no other register and did not find why the builder chose this trunk.
 - The lane clock hook aims each lane 0.12 ns late from the tree's estimate. With the larger rise at the top, lanes 0 and 1 ended 0.122 and 0.113 ns early against the top's facing registers (review row S7).
 
 Review row S1 covered the TDC band. The same effect from clusters inside a level was not foreseen in the plan.
