@@ -96,8 +96,9 @@ if { $unclocked } {
 }
 
 # MEAN ARRIVAL AT THE TOP
-# The chip balances its tree against the top's mean core-clock arrival over its own registers at
-# slow, so each layout keeps it within CHECK_MEAN_BOUND_NS of the published CHECK_MEAN_ARRIVAL_NS.
+# The chip balances its functional tree against the top's mean core-clock arrival over its own
+# registers at slow, so each layout keeps it within CHECK_MEAN_BOUND_NS of the published
+# CHECK_MEAN_ARRIVAL_NS in functional mode. Shift mode runs at 50 ns and is only reported.
 if { $level eq "hst_top" } {
   set published $::env(CHECK_MEAN_ARRIVAL_NS)
   set bound $::env(CHECK_MEAN_BOUND_NS)
@@ -108,7 +109,7 @@ if { $level eq "hst_top" } {
   set shift [expr { $top_mean - $published }]
   puts [format "clock_arrival: hst_top %-5s mean core_clk arrival %.3f ns at slow, %+.3f ns from %.3f" \
     $mode $top_mean $shift $published]
-  if { abs($shift) > $bound } {
+  if { $mode eq "func" && abs($shift) > $bound } {
     puts [format "clock_arrival: FAIL hst_top %s mean arrival %.3f ns, over %.3f ns from %.3f" $mode $top_mean $bound $published]
     exit 1
   }

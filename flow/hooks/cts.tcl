@@ -7,6 +7,23 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
+# TRUNK DRIVE
+# The tree builder leaves single- and double-strength cells in the core clock's trunk, each worth
+# about 0.2 ns at slow. Every non-leaf buffer and inverter of the trunk takes at least the drive
+# that HST_CLOCK_TRUNK_DRIVE gives for the level.
+set drive $::env(HST_CLOCK_TRUNK_DRIVE)
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { ![string match clkbuf_*_core_clk $name] || [string match clkbuf_leaf_* $name] } { continue }
+  if { [regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind strength] && $strength < $drive } {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$drive]
+    incr upsized
+  }
+}
+puts "clock: $upsized trunk cells of core_clk raised to drive $drive"
+estimate_parasitics -placement
+
 # LANE CLOCK PINS
 # The tree builder balances a lane's clock pin against the top's registers only to within about
 # 0.2 ns. Each lane whose port registers come early against the top's registers that face them

@@ -13,3 +13,9 @@ export MAX_ROUTING_LAYER = Metal5
 # PLACE
 # The placer cannot fence units without closing their rows to every other cell, so PLACE_DENSITY
 # comes from the plan: the fullest region's planned utilization with a small margin.
+
+# CLOCK TREE
+# The lane's trunk takes eight times the drive, which keeps the lane's clock latency at that of
+# release 1.1 (1.74 ns to the port registers at the tree) with the spare flops among its sinks; the
+# top's tree is balanced against that latency.
+export HST_CLOCK_TRUNK_DRIVE = 8

@@ -30,3 +30,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 # The top's logic fills about a third of the strip, so a lower density spreads it along the strip
 # towards the lanes' pins.
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+# The top's trunk takes four times the drive. With eight the top's registers came 0.13 ns ahead of
+# release 1.1's mean arrival, and with the builder's own cells 0.25 ns behind it.
+export HST_CLOCK_TRUNK_DRIVE = 4
