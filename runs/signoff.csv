@@ -1,31 +1,31 @@
 name,figure,value
-hst_lane,cell_area_um2,415302
+hst_lane,cell_area_um2,417635
 hst_lane,core_area_um2,1.28947e+06
 hst_lane,die_area_um2,1.29937e+06
 hst_lane,excepted_endpoints,192
 hst_lane,exceptions,11
-hst_lane,hold_slack_ns,0.061855
+hst_lane,hold_slack_ns,0.03375
 hst_lane,max_delays_ns,7.692
 hst_lane,period_ns,7.692
-hst_lane,power_mw,26.3991
-hst_lane,setup_slack_ns,0.766704
+hst_lane,power_mw,26.5531
+hst_lane,setup_slack_ns,0.628837
 hst_lane,synth_cells,21680
 hst_lane,timed_endpoints,13552
-hst_lane,wire_length_um,1.3071e+06
+hst_lane,wire_length_um,1.30686e+06
 hst_top,bench_cycles,15211
 hst_top,bench_dwell_loop_cycles,12
 hst_top,bench_same_bin_cycles,1
 hst_top,bench_stamps_per_cycle,4
-hst_top,cell_area_um2,324928
+hst_top,cell_area_um2,325846
 hst_top,core_area_um2,6.69223e+06
 hst_top,die_area_um2,6.72922e+06
-hst_top,excepted_endpoints,862
+hst_top,excepted_endpoints,826
 hst_top,exceptions,11
-hst_top,hold_slack_ns,0.110069
+hst_top,hold_slack_ns,0.056075
 hst_top,max_delays_ns,7.692
 hst_top,period_ns,7.692
-hst_top,power_mw,122.859
-hst_top,setup_slack_ns,0.536397
+hst_top,power_mw,123.567
+hst_top,setup_slack_ns,0.209909
 hst_top,synth_cells,16267
 hst_top,timed_endpoints,12734
-hst_top,wire_length_um,1.53019e+06
+hst_top,wire_length_um,1.53111e+06
