@@ -30,10 +30,16 @@ if { [llength $check_spefs] } {
   if { ![regexp {unannotated[^\n]*?(\d+)|(\d+)[^\n]*unannotated} $annotation -> first second] } {
     lappend failures "parasitic annotation report not read"
   } elseif { [string trim "$first$second"] ne "0" } {
-    # An output pin left open (an SRAM's unused read port) drives no net and has nothing to
-    # annotate, so the SRAMs' outputs that drive no input are counted and taken off.
+    # An output pin left open (an SRAM's unused read port, a spare gate's output) drives no net
+    # and has nothing to annotate, so the SRAMs' and spare cells' outputs that drive no input are
+    # counted and taken off.
     set open 0
-    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
+    set open_cells [dict create]
+    foreach cell [concat [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*"] \
+        [get_cells -hierarchical -quiet spare_*]] {
+      dict set open_cells [get_full_name $cell] $cell
+    }
+    foreach cell [dict values $open_cells] {
       foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
         set net [get_nets -quiet -of_objects $pin]
         if { ![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 } {
@@ -42,7 +48,7 @@ if { [llength $check_spefs] } {
       }
     }
     set loaded [expr { [string trim "$first$second"] - $open }]
-    puts $report "unannotated drivers: [string trim $first$second], SRAM outputs that drive nothing: $open"
+    puts $report "unannotated drivers: [string trim $first$second], SRAM and spare outputs that drive nothing: $open"
     if { $loaded != 0 } {
       with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
       puts $report $unannotated
