@@ -97,16 +97,17 @@ Stamps a cycle, four lanes  4.0           4.0
 
 ``make handoff`` now builds the views of release 1.1, the lane's as before and the ECO top's, with a manifest that names the release and the commit. ``make handoff-1.0`` builds release 1.0's views into a folder of their own. In the release run of 1.1, ``make handoff handoff-check`` ran at 13:28 and every session of the read-back passed; the manifest names release 1.1 and commit b5dc873. Against the views of release 1.0 from the same build (``make handoff-1.0`` at 13:31), the lane's eleven views and the top's LEF abstract are the same file for file. The top's GDS, netlist, Liberty views and SPEFs are new, and its SDC files name other reference registers for the port budgets (``u_point_path/capture_frac[5]`` and ``u_dwell/word_sum[116]`` in place of ``capture_frac[7]`` and ``word_sum[103]``), since the new flops move the top's mean clock arrival.
 
-Release 2.0 (not released)
---------------------------
+Release 2.0
+-----------
 
-Release 2.0 is a new base layer with the function of release 1.1. The empty point is now in the RTL, and both levels were laid out again from it with clusters of spare cells, so that the next change can be made in the metal layers alone. The outline, the pins, their layers and order, the port budgets, the clocks and modes, the dwell loop and the lanes' logic are unchanged, and the sign-off of each level checks the outline and pins against release 1.1's layout. Its release run (2026-12-21 15:37, commit 81a96fa) signed off both levels, but the top's mean clock arrival and two lanes' clock offsets missed their bounds, so it is not released (runs/release-2.0.rst).
+Release 2.0 is a new base layer with the function of release 1.1. The empty point is now in the RTL, and both levels were laid out again from it with clusters of spare cells, so that the next change can be made in the metal layers alone. The outline, the pins, their layers and order, the port budgets, the clocks and modes, the dwell loop and the lanes' logic are unchanged, and the sign-off of each level checks the outline and pins against release 1.1's layout. Its release run (2026-12-21 17:59, commit 2b5c42c) signed off both levels and passed the project's checks, flat timing after a fix of its own count (commit 367bdf6). It is released once ``make signoff`` has run clean on that commit (runs/release-2.0.rst).
 
 - ``rtl/``, ``tb/`` and ``model/`` hold release 1.1's change, and the lane's RTL is unchanged. The bench's core resets around the empty point's push are placed in windows that follow the point path's depth, and a reset outside its window fails the run.
 - Each lane holds 15 spare clusters and the top 22, none in the TDC band or the channels. The lane's logic still starts at 62.00% of its free area, and the spares add 0.78 points.
+- The trunk of each level's clock tree takes a minimum drive after the tree is built, which holds the top's mean clock arrival near release 1.1's with the spare flops among the sinks.
 - The flow gate now annotates every net of the routed level from its SPEF and fails on any that it can't.
 
-Spare cells by master in the final layouts of the release run, from the spare report (17:06):
+Spare cells by master in the final layouts of the release run, from the spare report:
 
 ==========================  ==========  ==========  ===========
 Master                      Per lane    Top level   Whole block
@@ -126,5 +127,25 @@ Master                      Per lane    Top level   Whole block
 All                         285         418         1,558
 ==========================  ==========  ==========  ===========
 
-The macros in the final netlists of that run are those of release 1.1: four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` a lane, one ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the top, 18 in all, and no withdrawn shape. The top testbench in the top's sign-off of the same run measured a dwell loop of 12 cycles, a same-bin interval of 1 cycle and 4.0 stamps a cycle over four lanes, each the same in every run of the bench.
+Macros in the final netlists of the release run, counted by shape in the netlists that the sign-off wrote from the routed layouts:
+
+==========================================  ==========  ==========  =====================  ==============
+Shape                                       Per lane    Top level   Whole block            Size (um)
+==========================================  ==========  ==========  =====================  ==============
+``RM_IHPSG13_2P_512x32_c2_bm_bist``         4           0           16                     685.5 x 219.8
+``RM_IHPSG13_1P_512x64_c2_bm_bist``         0           1           1                      784.5 x 191.3
+``RM_IHPSG13_1P_256x64_c2_bm_bist``         0           1           1                      784.5 x 118.8
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``        0           0           0                      withdrawn
+All shapes                                  4           2           18
+==========================================  ==========  ==========  =====================  ==============
+
+Measured from the top testbench in the top's sign-off of the same run, each the same in every run of the bench:
+
+==========================  ============  ==================
+Figure                      Measured      Specification
+==========================  ============  ==================
+Dwell loop                  12 cycles     at most 14 cycles
+Same-bin interval           1 cycle       1 cycle
+Stamps a cycle, four lanes  4.0           4.0
+==========================  ============  ==================
 

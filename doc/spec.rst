@@ -164,6 +164,7 @@ Master                     Count  Inputs held by
 - Names are ``spare_<nn>_<cell>_<i>``, with ``nn`` the cluster's number at its level, ``cell`` the master without the kit's prefix and ``i`` the copy within the cluster (``spare_07_nand2_2_1``). The tie nets are ``spare_<nn>_low_<k>`` and ``spare_<nn>_high``. A lane's spares belong to the lane's one layout, so an ECO that uses one changes all four lanes alike.
 - Every gate input is tied low and every gate output is left open. Each tie sits among the pins that it holds, with at most eight loads, the kit's fanout limit. A cluster takes 310.3 um2, 36.3 um2 of it in ties.
 - The flops take ``core_clk`` as sinks of the tree and ``scan_en`` on their scan enable, and are stitched into the level's chains by location. A spare flop is never the last flop of a chain, since its data is tied low and the chain's ``scan_out`` would then be constant in functional mode. Scan shift tests the spare flops with the rest.
+- The spare flops add branches and a level to the lane's tree, about 0.1 ns on every sink, which the top's registers follow, since the top balances them against the lanes' port registers. The trunk of each level's core-clock tree therefore takes a minimum drive after the tree is built: eight times in the lane, which keeps the lane's latency at that of release 1.1, and four times at the top, which places the top's mean arrival within 0.1 ns of release 1.1's 2.647 ns (run record of release 2.0).
 - The clusters lie on a staggered grid over the standard-cell regions, one for each 40,000 um2 of a region's free area, in rows that are offset by a quarter of the pitch from each other. A pair channel takes exactly one. A lane has 15: one in the south band, one in each pair channel, eight in the east strip, one at the strip's north end and three in the north band. The top has 22 in its strip and none in the TDC band or the channels, which would pull a branch of the top's tree 1,340 um south.
 - The floorplan's last step inserts them, after the rows are cut around the macros and before the power grid and global placement, at the grid's sites, fixed. Gates and ties carry a don't-touch from the start. The flops take theirs once the tree has joined them, because the tree and the scan stitch reconnect their clock, scan enable and scan input.
 - The 15 clusters take 4,654 um2 of a lane, 0.78 points of its 594,622 um2 of free area, beside the logic's 62.00%. The 22 of the top take 6,826 um2.

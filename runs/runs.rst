@@ -108,4 +108,17 @@ tree 2026-12-21 17:10      lane        no spares, tree of 1.1  n/a       n/a    
 tree 2026-12-21 17:15      lane        leaf copies, stopped    +0.567    n/a       +0.082    n/a        n/a         n/a           release-2.0
 release 2026-12-21 17:05   top         release bars (PASS)     +0.536    0         +0.110    18         0           324,928       release-2.0
 ci 2026-12-21 17:09        all         CI on 6ff6019 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+tree 2026-12-21 17:32      both        trunk drive 4 and 4     pass      n/a       pass      n/a        n/a         n/a           release-2.0
+tree 2026-12-21 17:43      both        trunk drive 8 and 8     +0.318    n/a       +0.034    n/a        n/a         n/a           release-2.0
+tree 2026-12-21 17:52      both        trunk drive 8 and 4     +0.210    n/a       +0.034    n/a        n/a         n/a           release-2.0
+ci 2026-12-21 17:59        all         CI on 2b5c42c (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+signoff 2026-12-21 18:07   lane        signed off (PASS)       +0.629    0         +0.034    n/a        0           417,635       release-2.0
+signoff 2026-12-21 18:26   top         signed off (PASS)       +0.210    0         +0.056    n/a        0           325,846       release-2.0
+flat 2026-12-21 19:05      both        flat timing (FAIL)      +0.189    0         +0.034    n/a        n/a         n/a           release-2.0
+clocks 2026-12-21 19:06    both        clock arrival (PASS)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+release 2026-12-21 19:07   lane        release bars (PASS)     +0.629    0         +0.034    n/a        0           417,635       release-2.0
+flat 2026-12-21 19:32      both        367bdf6, flat (PASS)    +0.189    0         +0.034    n/a        n/a         n/a           release-2.0
+release 2026-12-21 19:13   top         release bars (PASS)     +0.210    0         +0.056    n/a        0           325,846       release-2.0
+antenna 2026-12-21 19:13   both        strict antenna (PASS)   n/a       n/a       n/a       n/a        0           n/a           release-2.0
+handoff 2026-12-21 19:29   both        2.0 views read back     n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============

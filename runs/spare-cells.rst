@@ -54,4 +54,4 @@ Neither the RTL nor the synthesized netlist has the spare flops, so before closu
 
 Scan shift through the spare flops is not covered by these checks, since the equivalence holds ``scan_en`` at 0. The project's scan shift check in the release run covers it.
 
-The spare flops are sinks of each level's tree, and the release run of 2.0 showed that the clusters lengthen the lane's tree by about 0.1 ns, which the top's registers follow. That run's record (runs/release-2.0.rst) gives the figures and what was tried.
+The spare flops are sinks of each level's tree, and the first release run of 2.0 showed that the clusters lengthen the lane's tree by about 0.1 ns, which the top's registers follow. The record of the release runs (runs/release-2.0.rst) gives the figures, what was tried, and the drive of the clock trunk that brought the top's mean arrival back.
