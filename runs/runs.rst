@@ -96,7 +96,7 @@ signoff 2026-12-21 15:22   top         whole, stopped in DRC   pass      n/a    
 ci 2026-12-21 15:36        all         CI on 62984f2 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 signoff 2026-12-21 15:46   lane        signed off (PASS)       +0.767    0         +0.062    n/a        0           415,302       release-2.0
 signoff 2026-12-21 16:03   top         signed off (PASS)       +0.536    0         +0.110    18         0           324,928       release-2.0
-flat 2026-12-21 16:39      both        flat timing             +0.534    0         +0.059    n/a        n/a         n/a           release-2.0
+flat 2026-12-21 16:39      both        flat timing (FAIL)      +0.534    0         +0.059    n/a        n/a         n/a           release-2.0
 clocks 2026-12-21 16:40    both        clock arrival (FAIL)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 release 2026-12-21 16:40   lane        release bars (PASS)     +0.767    0         +0.062    n/a        0           415,302       release-2.0
 tree 2026-12-21 16:43      both        spares off tree, fail   +0.338    n/a       -0.550    n/a        n/a         n/a           release-2.0
