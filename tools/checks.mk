@@ -107,3 +107,23 @@ clock-mean-bad: $(CHECK_DIR)/placed/hst_top.v
 	mkdir -p $(CHECK_TIMING_DIR)
 	! ( $(call check_timing,hst_top,func,scripts/clock_arrival.tcl,$(CHECK_DIR)/placed/hst_top.v,) )
 	grep 'FAIL hst_top func mean arrival' $(CHECK_TIMING_DIR)/hst_top.func.clock_arrival.log
+
+# CLOCK RISE (a report)
+# laypnr times the routed top's clock tree from its layout database with the placement estimate and
+# with the sign-off's slow extraction; scripts/clock_rise.py splits the rise of the mean arrival into
+# the tree's stages. Any layout with its SPEF can be given, release 1.1's ECO top among them.
+CLOCK_RISE_DIR ?= $(CHECK_DIR)/clock-rise
+CLOCK_RISE_ODB ?= $(CHECK_PNR_DIR)/hst_top/results/ihp-sg13g2/hst_top/base/6_final.odb
+CLOCK_RISE_SPEF ?= $(call check_spef,hst_top,slow)
+.PHONY: clock-rise
+clock-rise:
+	mkdir -p $(CLOCK_RISE_DIR)
+	for parasitics in estimate extracted; do \
+		RISE_PARASITICS=$$parasitics RISE_ODB=$(CLOCK_RISE_ODB) RISE_SPEF=$(CLOCK_RISE_SPEF) RISE_CLOCK=core_clk \
+		RISE_SDC=constraints/hst_top.func.sdc RISE_LIBS="$(CHECK_LIBS_slow) $(CHECK_LANE_VIEWS)/hst_lane_slow.lib" \
+		RISE_RC=$(CHECK_PLATFORM_DIR)/setRC.tcl RISE_OUT=$(CLOCK_RISE_DIR)/edges \
+		laypnr -no_init -exit scripts/clock_rise.tcl > $(CLOCK_RISE_DIR)/clock_rise.$$parasitics.log 2>&1 \
+		|| { grep -h -m5 -i 'error' $(CLOCK_RISE_DIR)/clock_rise.$$parasitics.log; exit 1; }; \
+		grep -h '^clock_rise:' $(CLOCK_RISE_DIR)/clock_rise.$$parasitics.log; \
+	done
+	python3 scripts/clock_rise.py --prefix $(CLOCK_RISE_DIR)/edges | tee $(CLOCK_RISE_DIR)/clock_rise.rpt
