@@ -167,7 +167,7 @@ Findings S1 to S7 concern the spare cells and the new base layer of release 2.0.
      - Spare clusters in the TDC band put about 20 spare flops at the south edge, 1,340 um from every other top sink through the channels' keep-outs. The tree either delays every top sink, and the top's worst setup path (+0.167 ns on ``scan_in[3]``) counts from the mean arrival, or leaves the band skewed with hold repair on every scan link to it. The chip balances against the published mean arrival of 2.647 ns, so the block would no longer drop in.
      - serious
      - No cluster in the TDC band or the channels. The top's mean ``core_clk`` arrival over its own registers at slow is a release figure, held within 0.1 ns of 2.647 ns.
-     - ``make clock-arrival`` in the release run, which fails beyond the bound (shown failing on the placed top without its tree, ``make clock-mean-bad``). The first release run of 2.0 (2026-12-21 15:37) gave 2.894 ns, since the spare flops inside each level also lengthen the trees; with the clock trunk's drive raised, the release run (17:59) gave 2.742 ns (runs/release-2.0.rst)
+     - ``make clock-arrival`` in the release run, which fails beyond the bound (shown failing on the placed top without its tree, ``make clock-mean-bad``). The first release run of 2.0 (2026-12-21 15:37) gave 2.894 ns, since the spare flops inside each level also lengthen the trees; with the clock trunk's drive raised, the second run (17:59) and the release run (20:10) gave 2.742 ns (runs/release-2.0.rst)
    * - S2
      - 24 clusters of about 310 um2 add 1.25 points to a lane that placed at 67.1%, so 68.35% against the floorplan check's 68.2% (62% x 1.10), and pair channel A also goes over. The outline is frozen, and one cluster per 40,000 um2 of the lane's 594,615 um2 of free area is 15, not 24.
      - moderate
@@ -182,7 +182,7 @@ Findings S1 to S7 concern the spare cells and the new base layer of release 2.0.
      - Global placement's buffer removal and the repair steps can delete or resize the unloaded spare buffers and delay cells.
      - moderate
      - Spares carry a don't-touch, and the spare report counts them by master in the final layout.
-     - the spare report on the final layout of each level (both release runs of 2.0): every cluster complete, by master as planned
+     - the spare report on the final layout of each level (every release run of 2.0): every cluster complete, by master as planned
    * - S5
      - A spare flop at the end of a chain has its data tied low, so its scan output is constant in functional mode and the structure check's constant-output rule can flag it.
      - moderate
@@ -197,4 +197,4 @@ Findings S1 to S7 concern the spare cells and the new base layer of release 2.0.
      - The lanes' clock-pin aim of 0.12 ns late rests on one measured layout. Lane 1 sits at +0.083 ns of the 0.1 ns bound, and a new layout may move it past.
      - low
      - The aim is checked again on the new layout.
-     - ``make clock-arrival`` in the release run. In the first release run of 2.0 lanes 0 and 1 came 0.122 and 0.113 ns early at slow; in the release run (17:59) the offsets were -0.027, -0.020, +0.091 and +0.094 ns (runs/release-2.0.rst)
+     - ``make clock-arrival`` in the release run. In the first release run of 2.0 lanes 0 and 1 came 0.122 and 0.113 ns early at slow; in the second run (17:59) and the release run (20:10) the offsets were -0.027, -0.020, +0.091 and +0.094 ns (runs/release-2.0.rst)

@@ -8,11 +8,11 @@ Figures come from the release run of 2026-12-21 03:36 (commit cb4e018), a ``make
 Release 2.0
 -----------
 
-Release 2.0 is the next base layer. It waits for one clean run of ``make signoff`` on main's commit before it is released, and until then release 1.1 is the release to integrate. Release 2.0 has the function of release 1.1, the empty point now in the RTL, and both levels are laid out again with clusters of spare cells (specification, "Spare cells"). For an integrator:
+Release 2.0 (commit ba2dd65) is the next base layer and the release to integrate. It has the function of release 1.1, the empty point now in the RTL, and both levels are laid out again with clusters of spare cells (specification, "Spare cells"). For an integrator:
 
 - Outline, pins, pin layers, pin order, supply pins and port budgets are those of releases 1.0 and 1.1. The sign-off of each level checks ports, pin shapes, pin order and outline against release 1.1's layout built again from its commit.
 - The scan chains are longer: each lane chain holds 778 flops (770 or 771 before) and each top chain 646 (633 to 638), 20 chains as before. A spare flop's data is tied low, and no chain ends on one.
-- The top's mean ``core_clk`` arrival over its own registers at slow is 2.742 ns in functional mode in the layout of the release run (2026-12-21 17:59), within 0.1 ns of release 1.1's 2.647 ns, and the lanes' port registers lie within 0.1 ns of the top's registers that face them (-0.027, -0.020, +0.091 and +0.094 ns). The lane's clock latency at slow is 1.970 ns (1.876 ns in release 1.1).
+- The top's mean ``core_clk`` arrival over its own registers at slow is 2.742 ns in functional mode in the layout of the release run (2026-12-21 20:10, commit ba2dd65), within 0.1 ns of release 1.1's 2.647 ns, and the lanes' port registers lie within 0.1 ns of the top's registers that face them (-0.027, -0.020, +0.091 and +0.094 ns). The lane's clock latency at slow is 1.970 ns (1.876 ns in release 1.1).
 - Every view is new: both GDS files, the abstracts (the same pins and outline), the netlists with the spare cells, the Liberty views, the SPEFs and the SDC files. Their reference registers for the port budgets are ``spare_07_sdfrbpq_1_0`` (core_clk, a spare flop, the top register clocked nearest the mean) and ``u_segment/shift_bits[21]`` (ring_clk). ``make handoff`` builds the views into ``build/handoff``, with a manifest that names release 2.0 and its commit.
 - A metal-only change uses the spares (``spare_<nn>_<cell>_<i>``) on the block's own layouts and is checked by its sign-off; the chip sees new views with the same pins.
 

@@ -100,7 +100,7 @@ Stamps a cycle, four lanes  4.0           4.0
 Release 2.0
 -----------
 
-Release 2.0 is a new base layer with the function of release 1.1. The empty point is now in the RTL, and both levels were laid out again from it with clusters of spare cells, so that the next change can be made in the metal layers alone. The outline, the pins, their layers and order, the port budgets, the clocks and modes, the dwell loop and the lanes' logic are unchanged, and the sign-off of each level checks the outline and pins against release 1.1's layout. Its release run (2026-12-21 17:59, commit 2b5c42c) signed off both levels and passed the project's checks, flat timing after a fix of its own count (commit 367bdf6). It is released once ``make signoff`` has run clean on that commit (runs/release-2.0.rst).
+Release 2.0 is a new base layer with the function of release 1.1. The empty point is now in the RTL, and both levels were laid out again from it with clusters of spare cells, so that the next change can be made in the metal layers alone. The outline, the pins, their layers and order, the port budgets, the clocks and modes, the dwell loop and the lanes' logic are unchanged, and the sign-off of each level checks the outline and pins against release 1.1's layout. Release 2.0 is commit ba2dd65. Its release run, ``make signoff`` on a clean checkout of that commit (2026-12-21 20:10 to 21:36), signed off both levels and passed every project check, and ``signoff run --release`` then passed at both levels (runs/release-2.0.rst).
 
 - ``rtl/``, ``tb/`` and ``model/`` hold release 1.1's change, and the lane's RTL is unchanged. The bench's core resets around the empty point's push are placed in windows that follow the point path's depth, and a reset outside its window fails the run.
 - Each lane holds 15 spare clusters and the top 22, none in the TDC band or the channels. The lane's logic still starts at 62.00% of its free area, and the spares add 0.78 points.

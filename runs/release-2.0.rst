@@ -1,7 +1,9 @@
 Release runs of 2.0
 ===================
 
-Release 2.0 took two release runs. The first, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit 81a96fa from 2026-12-21 15:37, signed off both levels but missed the top's mean clock arrival and two lanes' clock offsets, and is recorded further below with what was tried after it. Commit 2b5c42c then raised the drive of each level's clock trunk. The release run is the second, the same command on a clean checkout of commit 2b5c42c with an empty build folder, started at 2026-12-21 17:59:26 and ended at 19:31 with exit 1. Every step passed but flat timing, which counted the spare gates' open outputs as drivers without parasitics (the first run had failed the same way, unnoticed). Commit 367bdf6 takes them off like the SRAMs' unused outputs, and flat timing then passed on the same build at 19:32. Then, on the same build and a checkout of commit 1b82b6a (the record of this run added, no other file changed), ``signoff run --release`` at the lane and the top, each into a folder of its own. The sign-off reads none of the scripts that commit 367bdf6 changes. A clean ``make signoff`` on commit 367bdf6 has not been run.
+Release 2.0 took three release runs. The release run is the third: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit ba2dd65 with an empty build folder, started at 2026-12-21 20:10:36 and ended at 21:36:42 with exit 0 (86 minutes, every step passed). Its record of figures, runs/signoff.csv, came out byte for byte as committed, so the checkout stayed clean and commit ba2dd65 is the release commit. Then, on the same build and checkout, ``signoff run --release`` at the lane and the top, each into a folder of its own.
+
+The second run, the same command on a clean checkout of commit 2b5c42c from 17:59, gave the same layouts and figures, but its flat timing failed: the check counted the spare gates' open outputs as drivers without parasitics. Commit 367bdf6 takes them off like the SRAMs' unused outputs. The first run, on commit 81a96fa from 15:37, signed off both levels but missed the top's mean clock arrival and two lanes' clock offsets; commit 2b5c42c then raised the drive of each level's clock trunk. Both are recorded further below.
 
 The release run
 ---------------
@@ -9,42 +11,41 @@ The release run
 ==================================  ===========  ===========  ===========================================
 Step                                Start        End          Result
 ==================================  ===========  ===========  ===========================================
-Synthesis and layout, both levels   17:59        18:04        routed, views written, floorplan checks pass
-Drop-in start from commit b5dc873   18:04        18:07        lane routed, top floorplanned
-Lane sign-off, ``--record``         18:07        18:26        SIGNOFF PASS, 30 passed
-Top sign-off, ``--record``          18:26        19:04        SIGNOFF PASS, 32 passed
-Project checks, spare report,       19:04        19:31        all pass but flat timing (984 open
-hand-off and read-back                                        spare outputs); strict antenna 0 markers
-                                                              at both levels; 22 views read back
-Flat timing, commit 367bdf6         19:32        19:32        PASS in both modes, same build
-Lane sign-off, ``--release``        19:07        19:13        SIGNOFF PASS, 31 passed
-Top sign-off, ``--release``         19:13        19:27        SIGNOFF PASS, 33 passed
+Synthesis and layout, both levels   20:10        20:14        routed, views written, floorplan checks pass
+Drop-in start from commit b5dc873   20:14        20:17        lane routed, top floorplanned
+Lane sign-off, ``--record``         20:17        20:34        SIGNOFF PASS, 30 passed
+Top sign-off, ``--record``          20:34        21:09        SIGNOFF PASS, 32 passed
+Project checks, spare report,       21:09        21:36        every step passes; strict antenna 0
+hand-off and read-back                                        markers at both levels; 22 views read back
+Lane sign-off, ``--release``        21:11        21:18        SIGNOFF PASS, 31 passed
+Top sign-off, ``--release``         21:18        21:32        SIGNOFF PASS, 33 passed
 ==================================  ===========  ===========  ===========================================
 
-Times are of 2026-12-21. The layouts are byte for byte those of the working build of 17:52 to 17:56, on which the sign-off's clocks and slack and the clock arrival check gave the same figures.
+Times are of 2026-12-21. Both levels' routed DEF files are byte for byte those of the second run and of the working build of 17:52 to 17:56; the GDS files differ only in their time stamps. Every line of the sign-off's and the project checks' summaries below is that of the second run, but for flat timing, which now passes, and the hand-off manifest's commit and time.
 
 ::
 
     SIGNOFF PASS hst_lane: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS hst_top: 32 passed; not applicable: rebuilt, record
     PASS  frozen       4 of 4 items passed, 156 s
+    PASS  frozen       4 of 4 items passed, 140 s
     SCAN PASS 20 chains, 906 shifts
+    flat_timing: func  slow setup wns   0.189 tns     0.000 failing     0 of  35866 endpoints, lane boundary into 0.189, out_of 0.763
+    flat_timing: shift fast hold  wns   0.034 tns     0.000 failing     0 of  29828 endpoints, lane boundary into 0.081, out_of 0.440
+    flat_timing: func PASS, report build/checks/timing/flat.func.rpt
+    flat_timing: shift PASS, report build/checks/timing/flat.shift.rpt
     clock_arrival: hst_top func  mean core_clk arrival 2.742 ns at slow, +0.095 ns from 2.647
     clock_arrival: flat func PASS, every clock pin reached, lanes within 0.1 ns at slow
-    flat_timing: FAIL func 984 drivers without parasitics
     check_targets: PASS, 0 of 24 rows failed
     XCHECK PASS 700 cycles after reset
     antenna-strict: 31 rules read, 0 markers, 0 listed within 220.0, 0 failing
-    handoff manifest: release 2.0, 22 of 22 files match, run of 2026-12-21 19:29 UTC, commit 1b82b6a53667 clean
+    spare_report: hst_lane PASS
+    spare_report: hst_top PASS
+    handoff manifest: release 2.0, 22 of 22 files match, run of 2026-12-21 21:35 UTC, commit ba2dd655663b clean
     SIGNOFF PASS hst_lane: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS hst_top: 33 passed; not applicable: rebuilt
 
-and flat timing with commit 367bdf6 on the same build, at 19:32:
-
-::
-
-    flat_timing: func PASS, report build/checks/timing/flat.func.rpt
-    flat_timing: shift PASS, report build/checks/timing/flat.shift.rpt
+The two ``frozen`` lines are the lane's and the top's. Both routed netlists were proved EQUIVALENT to the RTL (21:09). The strict antenna line stands once for each level.
 
 Release 2.0 against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -94,6 +95,33 @@ Run          Lane drive  Top drive  Lane port registers,   Top facing registers,
 
 Eight in both put the top's registers 0.13 ns ahead of 2.647 ns and lane 3 late, and four in both left them 0.15 ns behind. The third pair holds both bounds, with little to spare. In shift mode the top's mean was 2.748 ns, 0.101 ns from 2.647 ns, so the check's bound now applies in functional mode only, whose tree the chip balances against. Shift mode runs at 50 ns, and its figure is reported.
 
+
+Second release run: flat timing's count failed
+----------------------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit 2b5c42c with an empty build folder, started at 2026-12-21 17:59:26 and ended at 19:31 with exit 1. Every step passed but flat timing, which counted the spare gates' open outputs as drivers without parasitics (the first run had failed the same way, unnoticed). Commit 367bdf6 takes them off, and flat timing then passed on the same build at 19:32. On commit 1b82b6a, which added this run's record of figures (the record that the release run renewed unchanged), ``signoff run --release`` passed at both levels on the same build.
+
+==================================  ===========  ===========  ===========================================
+Step                                Start        End          Result
+==================================  ===========  ===========  ===========================================
+Synthesis and layout, both levels   17:59        18:04        routed, views written, floorplan checks pass
+Drop-in start from commit b5dc873   18:04        18:07        lane routed, top floorplanned
+Lane sign-off, ``--record``         18:07        18:26        SIGNOFF PASS, 30 passed
+Top sign-off, ``--record``          18:26        19:04        SIGNOFF PASS, 32 passed
+Project checks, spare report,       19:04        19:31        all pass but flat timing (984 open
+hand-off and read-back                                        spare outputs); strict antenna 0 markers
+                                                              at both levels; 22 views read back
+Flat timing, commit 367bdf6         19:32        19:32        PASS in both modes, same build
+Lane sign-off, ``--release``        19:07        19:13        SIGNOFF PASS, 31 passed
+Top sign-off, ``--release``         19:13        19:27        SIGNOFF PASS, 33 passed
+==================================  ===========  ===========  ===========================================
+
+::
+
+    flat_timing: FAIL func 984 drivers without parasitics
+    handoff manifest: release 2.0, 22 of 22 files match, run of 2026-12-21 19:29 UTC, commit 1b82b6a53667 clean
+    SIGNOFF PASS hst_lane: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS hst_top: 33 passed; not applicable: rebuilt
 
 First release run: both levels signed off, the top's clock arrival missed
 -------------------------------------------------------------------------
@@ -181,7 +209,7 @@ Why the clock arrival missed
 The top's tree balances its registers against the lanes' port registers, which sit at a lane's clock pin plus the lane's own latency. The lanes' pins already come as early as the tree can reach them, so a later lane moves every top register with it.
 
 - The spare flops are sinks of the lane's tree like any flop. The 15 clusters lie where the plan's grid puts them, some away from the lane's other flops (the south band, the west ends of the pair channels and the north band), and the tree builder reaches each with branches of its own. The lane's tree grew from 67.5 to 74.4 mm of wire and from 15 to 16 levels, and its latency at the tree from 1.879 to 2.042 ns at the latest sink. At sign-off the lane's mean latency rose from 1.876 to 1.976 ns. The spare flops are not the tree's latest sinks: in the lane's sign-off netlist they are clocked at 2.03 to 2.11 ns at slow, and the latest are channel B's sweep registers at 2.235 ns. They lengthen the tree through its extra branches and level, which delay every sink.
-- The top's registers followed: 2.542 ns against the lanes at the tree (2.453 in release 1.1), and 2.894 ns at sign-off, 0.247 ns over release 1.1's 2.647. The rise from the tree's estimate to the sign-off's extraction was also larger than in release 1.1 (0.35 against 0.19 ns), which we have not explained.
+- The top's registers followed: 2.542 ns against the lanes at the tree (2.453 in release 1.1), and 2.894 ns at sign-off, 0.247 ns over release 1.1's 2.647. The rise from the tree's estimate to the sign-off's extraction was also larger than in release 1.1 (0.35 against 0.19 ns); on the release layout its cause is one long trunk net (below).
 - The clock path to one of the top's registers facing the lanes (``u_dwell/word_carry[0]``) in the two sign-off netlists at slow shows where the top's trunk lost its time. Release 1.1 reaches that register through 11 stages at 2.750 ns; release 2.0 through 12 at 2.973 ns, with an extra ``sg13g2_buf_16`` in the trunk (``clkbuf_leaf_6_core_clk``, a leaf buffer of the tree builder that also drives the clock mux) and a weaker inverter at the fifth stage (``inv_1`` against ``inv_2``, 0.838 against 0.700 ns at its output). We traced no other register and did not find why the builder chose this trunk.
 - The lane clock hook aims each lane 0.12 ns late from the tree's estimate. With the larger rise at the top, lanes 0 and 1 ended 0.122 and 0.113 ns early against the top's facing registers (review row S7).
 
@@ -208,9 +236,29 @@ What was not run or is open
 - The strict antenna check of the top was stopped and not run again on this layout. The hand-off views were built and read back by hand on the same build from 17:06 to 17:08, and every session passed; their manifest names release 2.0 and commit 4299a21.
 - CI passed on clean clones of commit 62984f2 (15:36 to 15:54), whose code is that of this run, and of commit 6ff6019 (17:09 to 17:28), which adds only records and documents.
 
+The rise of the top's clock arrival from the tree to the extraction
+-------------------------------------------------------------------
+
+Runs: ``make clock-rise`` (scripts/clock_rise.tcl and scripts/clock_rise.py) at 2026-12-21 20:32, on the layout of 2.0 (the routed top's layout database in the working build, whose DEF is byte for byte the release run's, with the slow SPEF of the second release run's top sign-off, from the same layout), and on release 1.1's ECO top, laid out again in a clean checkout of commit b5dc873 with ``make macros synth layout PNR_THREADS=4`` and then ``make eco-synth eco-layout PNR_THREADS=4``, from 20:16 to 20:22, and extracted by ``signoff run signoff/hst_top_eco.toml --only clocks`` at 20:26 (13 of 13 clock items passed). Each timing of the tree is a session of its own at slow in functional mode on the routed layout, once with the placement estimate of wire parasitics that the tree stage uses and once with the extraction. The report splits the mean arrival of the top's own register clock pins into the tree's stages: each stage adds the rise from its driver's input to its load pin, weighted by the registers below it, and the parts add up to the whole. Given a SPEF of another layout it stops on the first tree net without parasitics (run at 20:32 with a one-net SPEF of the test cases).
+
+==================================================  =================  =================
+Mean core_clk arrival of the top's registers, slow  Release 2.0        Release 1.1
+==================================================  =================  =================
+Register clock pins on the tree                     2,290              2,246
+Tree estimate                                       2.475 ns           2.463 ns
+Extraction                                          2.743 ns           2.648 ns
+Rise                                                +0.268 ns          +0.185 ns
+Of it, the two trunk nets into clkbuf_4_0_0         +0.127 ns          +0.017 ns
+Of it, every other stage                            +0.141 ns          +0.168 ns
+==================================================  =================  =================
+
+The extraction's means agree with the clock arrival check's (2.742 and 2.647 ns) to 1 ps. At both releases every register clock pin of the top on the tree hangs below one branch of the trunk, ``clknet_2_0_0_core_clk`` to ``clkbuf_3_1__f_core_clk`` and on through ``clknet_3_1__f_core_clk`` to ``clkbuf_4_0_0_core_clk``. The estimate gives the same arrival at both releases, within 12 ps. In release 2.0 that branch is longer: ``clknet_2_0_0_core_clk`` is routed over 2.02 mm, mostly on Metal5, from a ``buf_16`` on the strip's south edge to inverters 0.72 mm west and 1.04 mm east of it, where release 1.1 routed 1.35 mm. It carries 0.302 pF extracted against 0.217 pF estimated (0.226 and 0.199 pF in release 1.1), and on one register's path (``u_dwell/word_sum[172]``) the transition at the far inverter is 0.28 ns extracted against 0.16 ns estimated. That inverter is an ``inv_8`` (an ``inv_16`` in release 1.1), and the slower edge costs it and the next net 0.073 ns on top of the 0.054 ns of the long net's own stage. The wire lengths, loads and transitions in this paragraph were read in separate sessions of the same layouts and SPEFs (the path of that register in full clock detail, and each trunk net's routed length by layer), which the report does not print. The rest of the tree, the spare flops' branches among them, rises a little less than in release 1.1 (0.141 against 0.168 ns). The larger rise therefore comes from one long trunk net whose resistance and load the tree's estimate underrates.
+
+A tree that bounds the trunk's net length, or a stronger stage after that net, would bring the estimate closer to the extraction, from which the lane clock hook's aim and the trunk drives were judged. Neither was tried: the release holds its bounds as it is (the release run's clock arrival check), and a change of the tree changes the layout.
+
 What is open
 ------------
 
-- A clean ``make signoff`` on commit 367bdf6, which the release needs, has not been run.
-- The top's SDC takes a spare flop (``spare_07_sdfrbpq_1_0``) as the reference register of the core-clock port budgets, since the reference is the top register clocked nearest the mean. Its clock stays if a later ECO uses it, so the budgets hold, but the choice should leave spares out.
+- The top's SDC takes a spare flop (``spare_07_sdfrbpq_1_0``) as the reference register of the core-clock port budgets, since the reference is the top register clocked nearest the mean, as the sign-off's SDC helper that the SDC calls chooses it. Its clock stays if a later ECO uses it, so the budgets hold, but the choice should leave spares out.
 - The mean arrival and lanes 2 and 3 pass with 5 to 9 ps to spare, and the drive of each level's trunk was chosen from the three layouts above.
+- The tree's estimate of the top's mean arrival is 0.268 ns under the extraction, against 0.185 ns in release 1.1, mostly on one trunk net (above); the flow does not bound it.

@@ -121,4 +121,14 @@ flat 2026-12-21 19:32      both        367bdf6, flat (PASS)    +0.189    0      
 release 2026-12-21 19:13   top         release bars (PASS)     +0.210    0         +0.056    n/a        0           325,846       release-2.0
 antenna 2026-12-21 19:13   both        strict antenna (PASS)   n/a       n/a       n/a       n/a        0           n/a           release-2.0
 handoff 2026-12-21 19:29   both        2.0 views read back     n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+signoff 2026-12-21 20:17   lane        signed off (PASS)       +0.629    0         +0.034    n/a        0           417,635       release-2.0
+signoff 2026-12-21 20:34   top         signed off (PASS)       +0.210    0         +0.056    n/a        0           325,846       release-2.0
+layout 2026-12-21 20:16    top         1.1 ECO top, rebuilt    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+clocks 2026-12-21 20:32    top         clock rise 2.0, 1.1     n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+flat 2026-12-21 21:09      both        flat timing (PASS)      +0.189    0         +0.034    n/a        n/a         n/a           release-2.0
+clocks 2026-12-21 21:10    both        clock arrival (PASS)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+release 2026-12-21 21:11   lane        release bars (PASS)     +0.629    0         +0.034    n/a        0           417,635       release-2.0
+release 2026-12-21 21:18   top         release bars (PASS)     +0.210    0         +0.056    n/a        0           325,846       release-2.0
+antenna 2026-12-21 21:18   both        strict antenna (PASS)   n/a       n/a       n/a       n/a        0           n/a           release-2.0
+handoff 2026-12-21 21:35   both        2.0 views read back     n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
