@@ -1,7 +1,7 @@
 Release runs of 2.0
 ===================
 
-Release 2.0 took three release runs. The release run is the third: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit ba2dd65 with an empty build folder, started at 2026-12-21 20:10:36 and ended at 21:36:42 with exit 0 (86 minutes, every step passed). Its record of figures, runs/signoff.csv, came out byte for byte as committed, so the checkout stayed clean and commit ba2dd65 is the release commit. Then, on the same build and checkout, ``signoff run --release`` at the lane and the top, each into a folder of its own.
+Release 2.0 took three release runs. The release run is the third: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit ba2dd65 with an empty build folder, started at 2026-12-21 20:10:36 and ended at 21:36:42 with exit 0 (86 minutes, every step passed). Its record of figures, runs/signoff.csv, came out byte for byte as committed, so the checkout stayed clean and commit ba2dd65 is the release commit. Then, on the same build and checkout, ``signoff run --release`` at the lane and the top, each into a folder of its own. CI (``.ci/run`` on a clean clone with an empty HOME) passed on commit ba2dd65 from 21:44 to 22:01, and on commit 65f7173, which adds the clock rise report and these records, from 22:02 to 22:18.
 
 The second run, the same command on a clean checkout of commit 2b5c42c from 17:59, gave the same layouts and figures, but its flat timing failed: the check counted the spare gates' open outputs as drivers without parasitics. Commit 367bdf6 takes them off like the SRAMs' unused outputs. The first run, on commit 81a96fa from 15:37, signed off both levels but missed the top's mean clock arrival and two lanes' clock offsets; commit 2b5c42c then raised the drive of each level's clock trunk. Both are recorded further below.
 

@@ -131,4 +131,6 @@ release 2026-12-21 21:11   lane        release bars (PASS)     +0.629    0      
 release 2026-12-21 21:18   top         release bars (PASS)     +0.210    0         +0.056    n/a        0           325,846       release-2.0
 antenna 2026-12-21 21:18   both        strict antenna (PASS)   n/a       n/a       n/a       n/a        0           n/a           release-2.0
 handoff 2026-12-21 21:35   both        2.0 views read back     n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+ci 2026-12-21 21:44        all         CI on ba2dd65 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+ci 2026-12-21 22:02        all         CI on 65f7173 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
