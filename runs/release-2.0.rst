@@ -259,6 +259,6 @@ A tree that bounds the trunk's net length, or a stronger stage after that net, w
 What is open
 ------------
 
-- The top's SDC takes a spare flop (``spare_07_sdfrbpq_1_0``) as the reference register of the core-clock port budgets, since the reference is the top register clocked nearest the mean, as the sign-off's SDC helper that the SDC calls chooses it. Its clock stays if a later ECO uses it, so the budgets hold, but the choice should leave spares out.
+- The top's SDC takes a spare flop (``spare_07_sdfrbpq_1_0``) as the reference register of the core-clock port budgets, since the reference is the top register clocked nearest the mean, as the sign-off's SDC procedure ``at_mean_arrival``, which the SDC calls, chooses it. Its clock stays if a later ECO uses it, so the budgets hold, but the choice should leave spares out.
 - The mean arrival and lanes 2 and 3 pass with 5 to 9 ps to spare, and the drive of each level's trunk was chosen from the three layouts above.
 - The tree's estimate of the top's mean arrival is 0.268 ns under the extraction, against 0.185 ns in release 1.1, mostly on one trunk net (above); the flow does not bound it.
