@@ -100,31 +100,98 @@ check-targets-bad:
 	@echo "check_targets: the bad outline and reports fail as they must"
 
 # SPARE CELLS
-# Each level's spare clusters are counted by master against its plan and held to their ties, clock,
-# scan enable and chain. SPARE_STAGE=final reads the routed layouts.
-.PHONY: spare-report spare-report-bad
+# Each level's spare clusters are counted by master against its plan, used and free, and held to
+# their ties, clock, scan enable, chain, place and don't-touch. The marks and the reference registers
+# that the SDCs choose come from the level's layout database (tools/checks.mk). Release 2.0 uses
+# no spare at either level. SPARE_STAGE=placed reads the placed layouts, whose spare flops take
+# their mark only with the clock tree.
+.PHONY: spare-report spare-report-eco spare-report-bad spare-report-used-bad
 SPARE_STAGE ?= final
+SPARE_DIR ?= $(CHECK_DIR)/spares
+SPARE_MODES = func shift
+SPARE_THREADS ?= 4
 SPARE_LEFS_hst_lane = $(CHECK_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_MACRO_LEFS)
 SPARE_LEFS_hst_top = $(SPARE_LEFS_hst_lane) $(CHECK_LANE_VIEWS)/hst_lane.lef
-spare_report = python3 scripts/spare_report.py --def $(CHECK_PNR_DIR)/$(1)/$(SPARE_STAGE).def --lef $(SPARE_LEFS_$(1)) \
-	--plan $(CHECK_PNR_DIR)/$(1)/plan/plan.json --level $(1) --out $(CHECK_DIR)/spares/$(1).$(SPARE_STAGE).json
+# SPARE_UNUSED_hst_lane, _hst_top and _hst_top_eco name spares that must stay unused besides the
+# reference registers.
+
+# $(1): layout folder, $(2): level
+spare_odb = $(1)/results/ihp-sg13g2/$(2)/base/$(if $(filter placed,$(SPARE_STAGE)),3_place,6_final).odb
+# $(1): report, $(2): mode
+spare_list = $(SPARE_DIR)/$(1).$(SPARE_STAGE).$(2).dont_touch
+# $(1): layout folder, $(2): level, $(3): report, $(4): more options
+spare_report = python3 scripts/spare_report.py --def $(1)/$(SPARE_STAGE).def --lef $(SPARE_LEFS_$(2)) \
+	--plan $(CHECK_PNR_DIR)/$(2)/plan/plan.json --level $(2) --stage $(SPARE_STAGE) \
+	--dont-touch $(foreach mode,$(SPARE_MODES),$(call spare_list,$(3),$(mode))) \
+	$(if $(SPARE_UNUSED_$(3)),--unused $(SPARE_UNUSED_$(3))) --out $(SPARE_DIR)/$(3).$(SPARE_STAGE).json $(4)
+
 spare-report:
-	mkdir -p $(CHECK_DIR)/spares
-	$(call spare_report,hst_lane)
-	$(call spare_report,hst_top)
+	mkdir -p $(SPARE_DIR)
+	$(call spare_dont_touch,$(CHECK_PNR_DIR)/hst_lane,hst_lane,hst_lane)
+	$(call spare_report,$(CHECK_PNR_DIR)/hst_lane,hst_lane,hst_lane,--no-used)
+	$(call spare_dont_touch,$(CHECK_PNR_DIR)/hst_top,hst_top,hst_top)
+	$(call spare_report,$(CHECK_PNR_DIR)/hst_top,hst_top,hst_top,--no-used)
+
+# The metal-only ECO top is judged against the routed 2.0 top that it started from: the same spares
+# in the same places, each flop on its clock, scan enable and scan input nets, and the 2.0 marks on
+# every cell but the spares that it uses. The 2.0 top's reference registers stay unused too.
+SPARE_ECO_DIR ?= $(CHECK_PNR_DIR)/hst_top_eco
+spare-report-eco: SPARE_STAGE = final
+spare-report-eco:
+	mkdir -p $(SPARE_DIR)
+	$(call spare_dont_touch,$(CHECK_PNR_DIR)/hst_top,hst_top,hst_top)
+	$(call spare_dont_touch,$(SPARE_ECO_DIR),hst_top,hst_top_eco)
+	$(call spare_report,$(SPARE_ECO_DIR),hst_top,hst_top_eco,--base-def $(CHECK_PNR_DIR)/hst_top/final.def \
+		--base-dont-touch $(foreach mode,$(SPARE_MODES),$(call spare_list,hst_top,$(mode))))
 
 # A cluster without its xor2, with one spare only PLACED and a tie net of fanout 9 must fail on
 # each of the three and on nothing else.
-spare-report-bad:
-	mkdir -p $(CHECK_DIR)/spares
+spare-report-bad: spare-report-used-bad
+	mkdir -p $(SPARE_DIR)
 	! python3 scripts/spare_report.py --def tests/cases/spares/lane_bad.def --lef $(CHECK_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-		--plan tests/cases/spares/plan.json --level hst_lane --out $(CHECK_DIR)/spares/bad.json > $(CHECK_DIR)/spares/bad.log
-	grep -q "FAIL cluster 00 is incomplete: 0 of 1 sg13g2_xor2_1$$" $(CHECK_DIR)/spares/bad.log
-	grep -q "FAIL spare spare_00_nor2_2_1 is PLACED, not FIXED$$" $(CHECK_DIR)/spares/bad.log
-	grep -q "FAIL tie net spare_00_low_0 of spare_00_tielo_0 feeds 9 pins, over 8$$" $(CHECK_DIR)/spares/bad.log
-	test $$(grep -c "spare_report: FAIL" $(CHECK_DIR)/spares/bad.log) -eq 3
-	@grep FAIL $(CHECK_DIR)/spares/bad.log
+		--plan tests/cases/spares/plan.json --level hst_lane --no-used --no-dont-touch \
+		--out $(SPARE_DIR)/bad.json > $(SPARE_DIR)/bad.log
+	grep -q "FAIL cluster 00 is incomplete: 0 of 1 sg13g2_xor2_1$$" $(SPARE_DIR)/bad.log
+	grep -q "FAIL spare spare_00_nor2_2_1 is PLACED, not FIXED$$" $(SPARE_DIR)/bad.log
+	grep -q "FAIL tie net spare_00_low_0 of spare_00_tielo_0 feeds 9 pins, over 8$$" $(SPARE_DIR)/bad.log
+	test $$(grep -c "spare_report: FAIL" $(SPARE_DIR)/bad.log) -eq 3
+	@grep FAIL $(SPARE_DIR)/bad.log
 	@echo "spare_report: the bad cluster fails as it must"
+
+# A cluster that uses a nand2, an inverter and a flop passes with the right marks. With the used
+# nand2 still marked, the free xor2 unmarked, an inverter of the logic marked, the used flop as the
+# SDC's reference register and the used inverter named to stay unused, it must fail on each of the
+# five. Against a base layout with the buffer elsewhere and one port buffer unmarked, it must fail
+# on the move and the mark.
+SPARE_CASE = python3 scripts/spare_report.py --def tests/cases/spares/lane_used.def \
+	--lef $(CHECK_PLATFORM_DIR)/lef/sg13g2_stdcell.lef --plan tests/cases/spares/plan.json --level hst_lane
+spare-report-used-bad:
+	mkdir -p $(SPARE_DIR)
+	$(SPARE_CASE) --dont-touch tests/cases/spares/lane_used.dont_touch --unused spare_00_sdfrbpq_1_1 \
+		--out $(SPARE_DIR)/used.json > $(SPARE_DIR)/used.log
+	grep -q "^spare_report: hst_lane: 3 spares used, 11 free$$" $(SPARE_DIR)/used.log
+	! $(SPARE_CASE) --dont-touch tests/cases/spares/lane_used_bad.dont_touch --unused spare_00_inv_2_0 \
+		--out $(SPARE_DIR)/used_bad.json > $(SPARE_DIR)/used_bad.log
+	grep -q "FAIL used spare spare_00_nand2_2_0 keeps its don't-touch$$" $(SPARE_DIR)/used_bad.log
+	grep -q "FAIL free spare spare_00_xor2_1_0 has no don't-touch$$" $(SPARE_DIR)/used_bad.log
+	grep -q "FAIL instance u_core/next_inv (sg13g2_inv_1) has a don't-touch and is neither a spare nor a port buffer$$" \
+		$(SPARE_DIR)/used_bad.log
+	grep -q "FAIL spare spare_00_sdfrbpq_1_0 must stay unused (the SDC's func reference register of core_clk), but D is off its tie" \
+		$(SPARE_DIR)/used_bad.log
+	grep -q "FAIL spare spare_00_inv_2_0 must stay unused (named on the command line), but A is off its tie" \
+		$(SPARE_DIR)/used_bad.log
+	test $$(grep -c "spare_report: FAIL" $(SPARE_DIR)/used_bad.log) -eq 5
+	sed 's/spare_00_buf_4_0 sg13g2_buf_4 + SOURCE USER + FIXED ( 84480 /spare_00_buf_4_0 sg13g2_buf_4 + SOURCE USER + FIXED ( 84960 /' \
+		tests/cases/spares/lane_used.def > $(SPARE_DIR)/used_base.def
+	grep -v '^instance port_buffer_1 ' tests/cases/spares/lane_used.dont_touch > $(SPARE_DIR)/used_base.dont_touch
+	! $(SPARE_CASE) --dont-touch tests/cases/spares/lane_used.dont_touch --base-def $(SPARE_DIR)/used_base.def \
+		--base-dont-touch $(SPARE_DIR)/used_base.dont_touch --out $(SPARE_DIR)/used_eco.json > $(SPARE_DIR)/used_eco.log
+	grep -q "FAIL spare spare_00_buf_4_0 has moved: (84.480, 30.240) N, (84.960, 30.240) N in the base layout$$" \
+		$(SPARE_DIR)/used_eco.log
+	grep -q "FAIL instance port_buffer_1 has a don't-touch that it lacks in the base layout$$" $(SPARE_DIR)/used_eco.log
+	test $$(grep -c "spare_report: FAIL" $(SPARE_DIR)/used_eco.log) -eq 2
+	@grep -h FAIL $(SPARE_DIR)/used_bad.log $(SPARE_DIR)/used_eco.log
+	@echo "spare_report: the used cluster passes with its marks and fails as it must without them"
 
 # STRICT ANTENNA CHECK
 # The kit's antenna deck counts a diffusion that only a higher metal joins, so wires across a lane's

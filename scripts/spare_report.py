@@ -23,6 +23,9 @@ TIES = {TIE_LOW: "L_LO", TIE_HIGH: "L_HI"}
 TIE_FANOUT = 8                 # the kit's fanout limit for a tie net
 FLOP = "sg13g2_sdfrbpq_1"
 SPARE_NAME = re.compile(r"^spare_(\d{2})_(.+)_(\d+)$")
+TIE_NET = re.compile(r"^spare_\d{2}_(low_\d+|high)$")
+FLOP_KEPT = ("CLK", "SCE", "SCD")   # a used spare flop keeps these nets
+PLACE_TOLERANCE = 0.001             # um
 
 # LEVEL
 CLOCK_PORT = "core_clk"
@@ -31,6 +34,15 @@ SCAN_FLOP = check_floorplan.SCAN_FLOP
 REPEATER = check_floorplan.REPEATER
 FILLER = re.compile(r"fill|decap|tap|antenna")
 PLACED = ("PLACED", "FIXED", "FIRM", "COVER")
+
+# DON'T-TOUCH
+# The flow keeps each port's own buffer from the repairs with a don't-touch, as it keeps the spares.
+# Their names come from the steps that made them.
+PORT_BUFFER = re.compile(r"^sg13g2_buf_")
+PORT_BUFFER_NAMES = [(re.compile(pattern), label) for pattern, label in (
+    (r"^port_buffer_\d+$", "port_buffer_N"), (r"^input\d+$", "inputN"), (r"^output\d+$", "outputN"),
+    (r"^(.*/)?hold\d+$", "holdN"), (r"^(.*/)?rebuffer\d+$", "rebufferN"),
+    (r"^(.*/)?load_slew\d+$", "load_slewN"), (r"^(.*/)?max_cap\d+$", "max_capN"))]
 
 
 class Failures(check_floorplan.Failures):
@@ -56,8 +68,11 @@ def lef_pins(paths):
 
 def check_def_sections(path, design, failures):
     """Every entry of the sections that the report reads must have been parsed. Returns the ports'
-    directions, which the floorplan check's reader does not keep."""
+    directions, which the floorplan check's reader does not keep, and keeps the design's name."""
     text = Path(path).read_text()
+    name = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    design["name"] = name.group(1) if name else None
+    failures.check(name is not None, f"DEF {path} names no design")
     parsed = {"COMPONENTS": len(design["components"]) + len(design["unplaced"]),
               "NETS": len(design["nets"]),
               "PINS": sum(len(shapes) for shapes in design["pins"].values())}
@@ -247,7 +262,68 @@ def check_clusters(plan_cluster, plan_clusters, spares, design, lefs, failures):
     return results, ties_planned
 
 
-def check_connections(spares, connections, failures):
+def signal_pins(connections, master, direction):
+    return [pin for pin, info in connections.pins.get(master, {}).items()
+            if info["use"] == "SIGNAL" and info["direction"] == direction]
+
+
+def chain_loads(connections, ahead):
+    """The loads past repeaters that continue a scan chain: a scan flop's scan input, a lane's scan
+    input or a scan output port."""
+    chain = []
+    for inst, pin, inversions in ahead:
+        master = connections.masters.get(inst, "")
+        if inversions % 2 == 0 and (
+                (inst == "PIN" and pin.startswith("scan_out"))
+                or (inst != "PIN" and SCAN_FLOP.match(master) and pin == "SCD")
+                or (inst != "PIN" and pin.startswith("scan_in") and not master.startswith(KIT_PREFIX))):
+            chain.append((inst, pin, inversions))
+    return chain
+
+
+def classify(spares, connections):
+    """A gate is used when an input is off its tie or its output has a load. A flop is used when
+    its D is off its tie or its Q reaches more than the scan chain. Ties are neither."""
+    def input_state(name, pin):
+        net = connections.pin_net.get((name, pin))
+        drivers = connections.drivers(net) if net else []
+        if not drivers:
+            return "open"
+        if len(drivers) == 1 and drivers[0][0] in spares and spares[drivers[0][0]]["master"] in TIES:
+            return "tied"
+        return "logic"
+
+    usage = {}
+    for name, spare in spares.items():
+        master = spare["master"]
+        if master in TIES:
+            net = connections.pin_net.get((name, TIES[master]))
+            usage[name] = {"state": "tie", "loads": len(connections.loads(net)) if net else 0, "why": None}
+            continue
+        inputs = {pin: input_state(name, pin) for pin in signal_pins(connections, master, "INPUT")}
+        why = [f"{pin} is {'open' if state == 'open' else 'off its tie'}" for pin, state in sorted(inputs.items())
+               if state != "tied"]
+        if master == FLOP:
+            why = [reason for reason in why if reason.startswith("D ")]
+            ahead = connections.sinks(connections.pin_net.get((name, "Q")))
+            chain = chain_loads(connections, ahead)
+            logic = [(inst, pin) for inst, pin, inversions in ahead if (inst, pin, inversions) not in chain]
+        else:
+            logic = []
+            for pin in signal_pins(connections, master, "OUTPUT"):
+                net = connections.pin_net.get((name, pin))
+                logic += [c for c in connections.nets.get(net, []) if c != (name, pin)]
+        if logic:
+            plural = "s" if len(logic) > 1 else ""
+            why.append(f"its output reaches {len(logic)} load{plural}, such as {' '.join(logic[0])}")
+        usage[name] = {"state": "used" if why else "free", "inputs": inputs, "logic_loads": len(logic),
+                       "why": "; ".join(why) if why else None}
+    return usage
+
+
+def check_connections(spares, usage, connections, all_free, failures):
+    """Free spares sit on their ties as inserted. A used gate has every input driven and its output
+    loaded; a used flop keeps its clock, scan enable and place in its chain."""
     tie_nets = {}
     for name, spare in sorted(spares.items()):
         master, number = spare["master"], spare["cluster"]
@@ -256,14 +332,23 @@ def check_connections(spares, connections, failures):
             continue
         if not failures.check(pins, f"no pins known for {master} of spare {name}"):
             continue
+        free = all_free or usage[name]["state"] == "free"
+        if all_free and usage[name]["state"] == "used":
+            failures.fail(f"spare {name} is used ({usage[name]['why']}), and no spare may be used at this level")
 
-        def tied(pin, tie_master):
+        def tied(pin, tie_masters):
             net = connections.pin_net.get((name, pin))
             drivers = connections.drivers(net) if net else []
-            ok = len(drivers) == 1 and drivers[0][0] in spares and spares[drivers[0][0]]["master"] == tie_master \
+            ok = len(drivers) == 1 and drivers[0][0] in spares and spares[drivers[0][0]]["master"] in tie_masters \
                 and spares[drivers[0][0]]["cluster"] == number
             failures.check(ok, f"spare {name} pin {pin} is on {net or 'no net'}, "
-                               f"not on a {tie_master} of cluster {number}")
+                               f"not on a {' or '.join(tie_masters)} of cluster {number}")
+
+        def driven(pin):
+            state = usage[name]["inputs"].get(pin)
+            if state == "tied":
+                tied(pin, (TIE_LOW, TIE_HIGH))
+            failures.check(state != "open", f"used spare {name} pin {pin} is open")
 
         if master != FLOP:
             for pin, info in pins.items():
@@ -271,14 +356,27 @@ def check_connections(spares, connections, failures):
                     continue
                 net = connections.pin_net.get((name, pin))
                 if info["direction"] == "INPUT":
-                    tied(pin, TIE_LOW)
-                elif info["direction"] == "OUTPUT" and net is not None:
-                    others = [c for c in connections.nets[net] if c != (name, pin)]
-                    failures.check(not others, f"spare {name} output {pin} is connected to {len(others)} pins on {net}")
+                    if free:
+                        tied(pin, (TIE_LOW,))
+                    else:
+                        driven(pin)
+                elif info["direction"] == "OUTPUT":
+                    others = [c for c in connections.nets.get(net, []) if c != (name, pin)] if net else []
+                    if free:
+                        failures.check(not others,
+                                       f"spare {name} output {pin} is connected to {len(others)} pins on {net}")
+                    else:
+                        failures.check(others, f"used spare {name} output {pin} drives nothing")
+                        failures.check(len(connections.drivers(net)) <= 1,
+                                       f"used spare {name} output {pin} shares {net} with another driver")
             continue
 
-        tied("D", TIE_LOW)
-        tied("RESET_B", TIE_HIGH)
+        if free:
+            tied("D", (TIE_LOW,))
+            tied("RESET_B", (TIE_HIGH,))
+        else:
+            driven("D")
+            driven("RESET_B")
         for pin, port in (("CLK", CLOCK_PORT), ("SCE", SCAN_ENABLE_PORT)):
             inst, source, inversions, problem = connections.source(connections.pin_net.get((name, pin)))
             failures.check(problem is None and (inst, source) == ("PIN", port) and inversions % 2 == 0,
@@ -296,15 +394,16 @@ def check_connections(spares, connections, failures):
         failures.check(chained, f"spare {name} pin SCD is not in a scan chain: "
                                 f"{problem or f'driven by {inst} {source}, {inversions} inversions'}")
         ahead = connections.sinks(connections.pin_net.get((name, "Q")))
-        following = [(inst, pin) for inst, pin, inversions in ahead if inversions % 2 == 0 and inst != "PIN" and (
-            (SCAN_FLOP.match(connections.masters.get(inst, "")) and pin == "SCD")
-            or (pin.startswith("scan_in") and not connections.masters.get(inst, "").startswith(KIT_PREFIX)))]
+        following = [(inst, pin) for inst, pin, inversions in chain_loads(connections, ahead) if inst != "PIN"]
         # A spare flop at a chain's end would hold its scan output constant in functional mode.
-        if any(inst == "PIN" for inst, _, _ in ahead):
+        if any(inst == "PIN" and pin.startswith("scan_out") for inst, pin, _ in ahead):
             failures.fail(f"spare {name} is the last flop of a chain")
-        else:
+        elif free:
             failures.check(len(following) == 1 and len(ahead) == 1,
                            f"spare {name} pin Q reaches {len(ahead)} pins, {len(following)} of them scan inputs")
+        else:
+            failures.check(len(following) == 1, f"used spare {name} pin Q reaches {len(following)} scan inputs, not 1")
+            failures.check(usage[name]["logic_loads"] > 0, f"used spare {name} pin Q reaches only the scan chain")
 
     # Tie nets
     for name, spare in sorted(spares.items()):
@@ -319,6 +418,265 @@ def check_connections(spares, connections, failures):
         failures.check(not foreign, f"tie net {net} of {name} feeds pins outside its cluster: {' '.join(foreign[:3])}")
         tie_nets[name] = {"net": net, "fanout": len(loads)}
     return tie_nets
+
+
+def check_places(plan_clusters, spares, components, failures):
+    """Every cluster is inserted alike from its plan point, so a spare whose offset from that point
+    differs from the other clusters' copies has moved. A lone cluster is held to its corner only."""
+    planned = {c["name"]: (c["x"], c["y"]) for c in plan_clusters}
+    offsets = defaultdict(dict)
+    corners = defaultdict(list)
+    for name, spare in spares.items():
+        if name not in components or spare["cluster"] not in planned:
+            continue
+        x, y = planned[spare["cluster"]]
+        c = components[name]
+        offsets[name[len("spare_00_"):]][spare["cluster"]] = (round(c["x"] - x, 3), round(c["y"] - y, 3))
+        corners[spare["cluster"]].append((c["x"], c["y"]))
+    for number, points in sorted(corners.items()):
+        x, y = planned[number]
+        low = (min(p[0] for p in points), min(p[1] for p in points))
+        failures.check(abs(low[0] - x) <= PLACE_TOLERANCE and abs(low[1] - y) <= PLACE_TOLERANCE,
+                       f"cluster {number} starts at ({low[0]:.3f}, {low[1]:.3f}), "
+                       f"not at its plan point ({x:.3f}, {y:.3f})")
+    for suffix, by_cluster in sorted(offsets.items()):
+        if len(by_cluster) < 2:
+            continue
+        common, count = Counter(by_cluster.values()).most_common(1)[0]
+        if not failures.check(2 * count > len(by_cluster),
+                              f"spare copies *_{suffix} lie at {len(set(by_cluster.values()))} different offsets "
+                              f"from their plan points, none in most clusters"):
+            continue
+        for number, offset in sorted(by_cluster.items()):
+            failures.check(offset == common, f"spare spare_{number}_{suffix} has moved: it lies at {offset} um from "
+                                             f"its plan point, the other clusters' copies at {common}")
+
+
+def check_base(spares, design, connections, base, base_connections, failures):
+    """A later layout of the level keeps every spare of the base layout in place, with its master,
+    and each flop on the clock, scan enable and scan input nets that it had there."""
+    base_spares = {name for name in base["components"] if name.startswith("spare_")}
+    base_spares |= {name for name, _ in base["unplaced"] if name.startswith("spare_")}
+    for name in sorted(base_spares - set(spares)):
+        failures.fail(f"spare {name} of the base layout is not in this one")
+    for name, spare in sorted(spares.items()):
+        if name not in base_spares:
+            failures.fail(f"spare {name} is not in the base layout")
+            continue
+        was = base["components"].get(name)
+        now = design["components"].get(name)
+        if was is None or now is None:
+            continue
+        failures.check(was["master"] == now["master"],
+                       f"spare {name} is a {now['master']}, a {was['master']} in the base layout")
+        failures.check((was["x"], was["y"], was["orient"]) == (now["x"], now["y"], now["orient"]),
+                       f"spare {name} has moved: ({now['x']:.3f}, {now['y']:.3f}) {now['orient']}, "
+                       f"({was['x']:.3f}, {was['y']:.3f}) {was['orient']} in the base layout")
+        if spare["master"] == FLOP:
+            for pin in FLOP_KEPT:
+                before, after = base_connections.pin_net.get((name, pin)), connections.pin_net.get((name, pin))
+                failures.check(before == after, f"spare {name} pin {pin} is on {after}, on {before} in the base layout")
+
+
+# DON'T-TOUCH LISTS
+
+def read_marks(path, failures):
+    """A list that scripts/dont_touch.tcl writes from a layout database."""
+    marks = {"path": str(path), "design": None, "spares": {}, "instances": {}, "nets": set(), "counts": {},
+             "references": []}
+    if not failures.check(Path(path).is_file(), f"missing don't-touch list {path}"):
+        return None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        kind = fields[0] if fields else ""
+        if kind == "design" and len(fields) == 2:
+            marks["design"] = fields[1]
+        elif kind == "spare" and len(fields) == 4 and fields[3] in ("0", "1"):
+            marks["spares"][fields[1]] = {"master": fields[2], "mark": fields[3] == "1"}
+        elif kind == "instance" and len(fields) == 3:
+            marks["instances"][fields[1]] = fields[2]
+        elif kind == "net" and len(fields) == 2:
+            marks["nets"].add(fields[1])
+        elif kind == "count" and len(fields) == 4 and fields[1] in ("instances", "nets") \
+                and fields[2].isdigit() and fields[3].isdigit():
+            marks["counts"][fields[1]] = (int(fields[2]), int(fields[3]))
+        elif kind == "reference" and len(fields) == 4:
+            marks["references"].append({"mode": fields[1], "clock": fields[2], "pin": fields[3]})
+        else:
+            failures.fail(f"don't-touch list {path} line {number} is not understood: {line.strip()[:80]}")
+    failures.check(set(marks["counts"]) == {"instances", "nets"}, f"don't-touch list {path} has no counts at its end")
+    failures.check(marks["references"], f"don't-touch list {path} names no reference register, not even none")
+    return marks
+
+
+def read_mark_lists(paths, failures):
+    """The lists of one layout, one a timing mode: the marks must agree, the references add up."""
+    lists = [read_marks(path, failures) for path in paths]
+    if not lists or None in lists:
+        return None
+    first = lists[0]
+    for other in lists[1:]:
+        failures.check(all(other[key] == first[key] for key in ("design", "spares", "instances", "nets", "counts")),
+                       f"don't-touch lists {first['path']} and {other['path']} differ")
+    return {**first, "paths": [m["path"] for m in lists], "references": [r for m in lists for r in m["references"]]}
+
+
+def port_buffer(name, master, connections):
+    """A buffer between a port and the logic: its input on an input port's net or its output on an
+    output port's net ("direct"), or reaching the port through other repeaters that a later repair
+    put in front of it ("behind")."""
+    if not PORT_BUFFER.match(master):
+        return None
+    for pin, direction in (("A", "INPUT"), ("X", "OUTPUT")):
+        net = connections.pin_net.get((name, pin))
+        if any(inst == "PIN" and connections.ports.get(port) == direction
+               for inst, port in connections.nets.get(net, [])):
+            return "direct"
+    inst, port, _, problem = connections.source(connections.pin_net.get((name, "A")))
+    if problem is None and inst == "PIN" and connections.ports.get(port) == "INPUT":
+        return "behind"
+    if any(inst == "PIN" and connections.ports.get(port) == "OUTPUT"
+           for inst, port, _ in connections.sinks(connections.pin_net.get((name, "X")))):
+        return "behind"
+    return None
+
+
+def check_marks(stage, spares, usage, design, connections, marks, base_marks, all_free, failures):
+    """Free spares and every tie carry the don't-touch, used spares do not, and no other cell or net
+    does but the port buffers and the tie nets. Before the tree the spare flops carry none, since
+    the tree and the scan stitch still reconnect them. A later layout of the level keeps the base
+    layout's marks on every other cell."""
+    names = [*design["components"], *(name for name, _ in design["unplaced"])]
+    by_plain = {check_floorplan.plain(name): name for name in names}
+    instances, marked = marks["counts"].get("instances", (0, 0))
+    failures.check(marks["design"] == design.get("name"),
+                   f"the don't-touch list is of {marks['design']}, the DEF of {design.get('name')}")
+    failures.check(instances == len(by_plain),
+                   f"the don't-touch list counts {instances} instances, the DEF holds {len(by_plain)}")
+    plain_spares = {check_floorplan.plain(name): name for name in spares}
+    for name in sorted(set(marks["spares"]) ^ set(plain_spares)):
+        failures.fail(f"spare {name} is in {'the list' if name in marks['spares'] else 'the DEF'} only")
+
+    states = Counter()
+    for plain_name, entry in sorted(marks["spares"].items()):
+        name = plain_spares.get(plain_name)
+        if name is None:
+            continue
+        master = spares[name]["master"]
+        failures.check(entry["master"] == master,
+                       f"spare {name} is a {entry['master']} in the database, a {master} in the DEF")
+        state = usage[name]["state"]
+        if state == "tie":
+            want, message = True, f"tie {name} has no don't-touch"
+        elif master == FLOP and stage == "placed":
+            want = False
+            message = f"spare flop {name} carries a don't-touch before the clock tree, which stops the tree builder"
+        elif state == "free" or all_free:
+            want, message = True, f"{'free ' if state == 'free' else ''}spare {name} has no don't-touch"
+        else:
+            want, message = False, f"used spare {name} keeps its don't-touch"
+        failures.check(entry["mark"] == want, message)
+        kind = "ties" if state == "tie" else f"{state} {'flops' if master == FLOP else 'gates'}"
+        states[(kind, entry["mark"])] += 1
+
+    port_buffers = Counter()
+    behind = []
+    others = {}
+    for plain_name, master in sorted(marks["instances"].items()):
+        name = by_plain.get(plain_name)
+        if not failures.check(name is not None, f"instance {plain_name} of the don't-touch list is not in the DEF"):
+            continue
+        kind = port_buffer(name, master, connections)
+        if kind:
+            label = next((label for pattern, label in PORT_BUFFER_NAMES if pattern.match(plain_name)), "other names")
+            port_buffers[label] += 1
+            if kind == "behind":
+                behind.append(plain_name)
+        else:
+            others[plain_name] = master
+    # Against a base layout the marks must be the base's, so a port buffer that a change has freed
+    # keeps its mark.
+    if base_marks is None:
+        for name, master in others.items():
+            failures.fail(f"instance {name} ({master}) has a don't-touch and is neither a spare nor a port buffer")
+    else:
+        for name in sorted(set(marks["instances"]) - set(base_marks["instances"])):
+            failures.fail(f"instance {name} has a don't-touch that it lacks in the base layout")
+        for name in sorted(set(base_marks["instances"]) - set(marks["instances"])):
+            failures.fail(f"instance {name} has lost the don't-touch of the base layout")
+
+    tie_nets = {connections.pin_net.get((name, TIES[spare["master"]])) for name, spare in spares.items()
+                if spare["master"] in TIES} - {None}
+    for net in sorted(marks["nets"] - tie_nets):
+        failures.fail(f"net {net} has a don't-touch and is no spare tie net")
+    for net in sorted(tie_nets - marks["nets"]):
+        failures.fail(f"spare tie net {net} has no don't-touch")
+    failures.check(all(TIE_NET.match(net) for net in tie_nets),
+                   f"spare tie nets are not named spare_<nn>_low_<k> or spare_<nn>_high: "
+                   f"{' '.join(sorted(n for n in tie_nets if not TIE_NET.match(n))[:3])}")
+    return {"lists": marks["paths"], "stage": stage, "instances": instances, "marked": marked,
+            "nets": marks["counts"].get("nets", (0, 0))[0], "marked_nets": len(marks["nets"]),
+            "spares": {f"{kind} {'marked' if mark else 'unmarked'}": n for (kind, mark), n in sorted(states.items())},
+            "port_buffers": dict(port_buffers.most_common()), "behind": behind, "others": others,
+            "base": base_marks["paths"] if base_marks else None}
+
+
+def check_unused(names, spares, usage, failures):
+    """Spares that must stay unused, each with its reason."""
+    plain_spares = {check_floorplan.plain(name): name for name in spares}
+    reasons = {}
+    for name, reason in names:
+        reasons.setdefault(name, []).append(reason)
+    held = []
+    for name, reason in ((name, " and ".join(found)) for name, found in reasons.items()):
+        spare = plain_spares.get(name)
+        if not failures.check(spare is not None, f"spare {name}, {reason}, is not in the layout"):
+            continue
+        state = usage[spare]["state"]
+        failures.check(state != "used", f"spare {name} must stay unused ({reason}), but {usage[spare]['why']}")
+        held.append({"spare": name, "reason": reason, "state": state})
+    return held
+
+
+def reference_spares(marks, origin):
+    """The spares among the reference registers that the lists name, and the other references."""
+    names, others = [], []
+    for reference in marks["references"] if marks else []:
+        if reference["pin"] == "none":
+            others.append(f"{reference['clock']} ({reference['mode']}, {origin}): none")
+            continue
+        instance = reference["pin"].rsplit("/", 1)[0]
+        reason = f"the {origin} {reference['mode']} reference register of {reference['clock']}"
+        if instance.startswith("spare_"):
+            names.append((instance, reason))
+        else:
+            others.append(f"{reference['clock']} ({reference['mode']}, {origin}): {reference['pin']}")
+    return names, others
+
+
+def usage_tables(plan_cluster, plan_clusters, spares, usage):
+    """Used and free spares by master and by cluster, with each cluster's count by master."""
+    masters = {master: {"plan": count * len(plan_clusters), "found": 0, "used": 0, "free": 0}
+               for master, count in plan_cluster.items() if master not in TIES}
+    clusters = {c["name"]: {"used": [], "free": 0, "masters": {}} for c in plan_clusters}
+    ties = {"found": 0, "holding": 0, "freed": 0}
+    for name, spare in sorted(spares.items()):
+        master, state = spare["master"], usage[name]["state"]
+        if state == "tie":
+            ties["found"] += 1
+            ties["holding" if usage[name]["loads"] else "freed"] += 1
+            continue
+        row = masters.setdefault(master, {"plan": None, "found": 0, "used": 0, "free": 0})
+        row["found"] += 1
+        row[state] += 1
+        cluster = clusters.setdefault(spare["cluster"], {"used": [], "free": 0, "masters": {}})
+        counts = cluster["masters"].setdefault(master, {"used": 0, "free": 0})
+        counts[state] += 1
+        if state == "used":
+            cluster["used"].append(check_floorplan.plain(name))
+        else:
+            cluster["free"] += 1
+    return {"masters": dict(sorted(masters.items())), "clusters": dict(sorted(clusters.items())), "ties": ties}
 
 
 def utilization(plan, design, lefs, spares):
@@ -382,7 +740,9 @@ def report(level, result, failures):
     if "clusters" in result:
         out(f"{level}: {len(found)} clusters found of {len(clusters)} in the plan")
     if found:
-        out(f"{'cluster':8s} {'region':10s} {'logic':>6s} {'ties':>5s} {'box (um)':>14s} {'plan point off (um)':>20s}")
+        usage_clusters = result.get("usage", {}).get("clusters", {})
+        out(f"{'cluster':8s} {'region':10s} {'logic':>6s} {'ties':>5s} {'box (um)':>14s} {'plan point off (um)':>20s} "
+            f"{'used':>5s} {'free':>5s}  used spares")
         for c in clusters:
             if not c["found"]:
                 out(f"{c['name']:8s} missing")
@@ -392,12 +752,44 @@ def report(level, result, failures):
             box = c["box"]
             size = f"{box[2] - box[0]:.1f} x {box[3] - box[1]:.1f}" if box else "unplaced"
             off = f"{point_to_box(c['plan'], box):.1f}" if box else "-"
-            out(f"{c['name']:8s} {c['region']:10s} {logic:6d} {ties:5d} {size:>14s} {off:>20s}")
+            row = usage_clusters.get(c["name"], {"used": [], "free": 0})
+            out(f"{c['name']:8s} {c['region']:10s} {logic:6d} {ties:5d} {size:>14s} {off:>20s} "
+                f"{len(row['used']):5d} {row['free']:5d}  {' '.join(row['used']) or '-'}")
     totals = result.get("masters", {})
+    usage = result.get("usage")
+    if usage:
+        used = sum(row["used"] for row in usage["masters"].values())
+        free = sum(row["free"] for row in usage["masters"].values())
+        out(f"{level}: {used} spares used, {free} free")
     if totals:
-        out(f"{'master':22s} {'plan':>5s} {'found':>6s}")
+        out(f"{'master':22s} {'plan':>5s} {'found':>6s} {'used':>5s} {'free':>5s}")
         for master, row in totals.items():
-            out(f"{master:22s} {row['plan'] if row['plan'] is not None else '-':>5} {row['found']:6d}")
+            counts = usage["masters"].get(master) if usage else None
+            used, free = (f"{counts['used']:5d}", f"{counts['free']:5d}") if counts else ("    -", "    -")
+            out(f"{master:22s} {row['plan'] if row['plan'] is not None else '-':>5} {row['found']:6d} {used} {free}")
+    if usage:
+        ties = usage["ties"]
+        out(f"ties: {ties['found']} found, {ties['holding']} holding spare inputs, {ties['freed']} freed")
+    for note in result.get("notes", []):
+        out(f"note: {note}")
+    marks = result.get("dont_touch")
+    if marks:
+        out(f"don't-touch ({marks['stage']}): {marks['marked']} of {marks['instances']} instances, "
+            f"{marks['marked_nets']} of {marks['nets']} nets")
+        for key, count in marks["spares"].items():
+            out(f"  spares {key:18s} {count:5d}")
+        buffers = ", ".join(f"{count} {label}" for label, count in marks["port_buffers"].items())
+        out(f"  port buffers {sum(marks['port_buffers'].values())}{': ' + buffers if buffers else ''}")
+        if marks["behind"]:
+            out(f"  port buffers behind a later repeater {len(marks['behind'])}: {' '.join(marks['behind'][:5])}")
+        if marks["others"]:
+            out(f"  other cells {len(marks['others'])}: {' '.join(list(marks['others'])[:5])}")
+        if marks["base"]:
+            out(f"  other cells held to the base layout's marks ({' '.join(marks['base'])})")
+    for held in result.get("unused", []):
+        out(f"held unused: {held['spare']} ({held['reason']}), {held['state']}")
+    for reference in result.get("other_references", []):
+        out(f"reference register {reference}")
     if result.get("ties_in_plan") is False:
         out("the plan gives no tie count: ties are held to their fanout and cluster only")
     area = result.get("area")
@@ -423,7 +815,8 @@ def report(level, result, failures):
 
 
 def run(args, result, failures):
-    missing = [path for path in (args.def_file, args.plan, *args.lef) if not Path(path).is_file()]
+    inputs = [args.def_file, args.plan, *args.lef, *(args.dont_touch or []), *(args.base_dont_touch or [])]
+    missing = [path for path in [*inputs, *([args.base_def] if args.base_def else [])] if not Path(path).is_file()]
     for path in missing:
         failures.fail(f"missing input {path}")
     if missing:
@@ -451,7 +844,45 @@ def run(args, result, failures):
     result["clusters"] = clusters
     result["regions"] = list(plan["regions"])
     result["ties_in_plan"] = ties_planned
-    result["tie_nets"] = check_connections(spares, connections, failures)
+    check_places(plan_clusters, spares, design["components"], failures)
+    usage = classify(spares, connections)
+    result["tie_nets"] = check_connections(spares, usage, connections, args.no_used, failures)
+    result["usage"] = usage_tables(plan_cluster, plan_clusters, spares, usage)
+    result["spares"] = {check_floorplan.plain(name): {"cluster": spare["cluster"], "master": spare["master"],
+                                                      "state": usage[name]["state"], "why": usage[name]["why"]}
+                        for name, spare in sorted(spares.items())}
+
+    # Base layout
+    if args.base_def:
+        base = check_floorplan.read_def(args.base_def)
+        base_ports = check_def_sections(args.base_def, base, failures)
+        check_base(spares, design, connections, base, Connections(base, pins, base_ports), failures)
+        result["base_def"] = args.base_def
+
+    # Don't-touch and the spares held unused
+    notes = []
+    marks = read_mark_lists(args.dont_touch, failures) if args.dont_touch else None
+    base_marks = read_mark_lists(args.base_dont_touch, failures) if args.base_dont_touch else None
+    if args.no_dont_touch:
+        notes.append("no don't-touch list was given, so the marks are unchecked")
+    elif marks is not None:
+        if args.stage == "placed":
+            notes.append("placed layout: the spare flops take their don't-touch once the tree has joined them, "
+                         "so here they must lack it")
+        result["dont_touch"] = check_marks(args.stage, spares, usage, design, connections, marks, base_marks,
+                                           args.no_used, failures)
+    held, others = reference_spares(marks, "SDC's")
+    base_held, base_others = reference_spares(base_marks, "base layout's SDC's")
+    if marks is not None and not held and all(r["pin"] == "none" for r in marks["references"]):
+        notes.append("the SDC names no reference register on this layout, since its clocks are ideal before the tree")
+    unused = [(name, "named on the command line") for name in args.unused or []] + held + base_held
+    result["unused"] = check_unused(unused, spares, usage, failures)
+    result["other_references"] = others + base_others
+    result["notes"] = notes
+    if marks is not None:
+        for plain_name, entry in marks["spares"].items():
+            if plain_name in result["spares"]:
+                result["spares"][plain_name]["dont_touch"] = entry["mark"]
 
     found = Counter(spare["master"] for spare in spares.values())
     masters = {}
@@ -478,6 +909,14 @@ def main():
     parser.add_argument("--plan", required=True, help="plan.json of the level")
     parser.add_argument("--level", required=True, choices=["hst_lane", "hst_top"])
     parser.add_argument("--out", required=True, help="JSON report")
+    parser.add_argument("--stage", choices=["placed", "final"], default="final", help="layout stage of the DEF")
+    marks = parser.add_mutually_exclusive_group(required=True)
+    marks.add_argument("--dont-touch", nargs="+", help="don't-touch lists of the layout's database, one a mode")
+    marks.add_argument("--no-dont-touch", action="store_true", help="leave the marks unchecked (test DEFs alone)")
+    parser.add_argument("--no-used", action="store_true", help="every spare must be free (a layout before any ECO)")
+    parser.add_argument("--unused", nargs="+", help="spares that must stay unused")
+    parser.add_argument("--base-def", help="DEF of the layout that a metal-only change started from")
+    parser.add_argument("--base-dont-touch", nargs="+", help="don't-touch lists of that base layout")
     args = parser.parse_args()
 
     failures = Failures()
