@@ -127,3 +127,18 @@ clock-rise:
 		grep -h '^clock_rise:' $(CLOCK_RISE_DIR)/clock_rise.$$parasitics.log; \
 	done
 	python3 scripts/clock_rise.py --prefix $(CLOCK_RISE_DIR)/edges | tee $(CLOCK_RISE_DIR)/clock_rise.rpt
+
+# SPARE DON'T-TOUCH
+# laypnr reads a level's layout database once for each mode and lists its don't-touch marks, which
+# the DEF lacks, with the reference registers that the mode's SDC chooses on that layout.
+# $(1): layout folder, $(2): level, $(3): report
+spare_dont_touch = for mode in $(SPARE_MODES); do \
+	list=$(call spare_list,$(3),$$mode); rm -f $$list; \
+	SPARE_ODB=$(call spare_odb,$(1),$(2)) SPARE_LIST=$$list SPARE_MODE=$$mode SPARE_SDC=constraints/$(2).$$mode.sdc \
+	SPARE_TREE=$(if $(filter final,$(SPARE_STAGE)),1,0) SPARE_CORNERS="$(CHECK_CORNERS)" \
+	$(foreach corner,$(CHECK_CORNERS),SPARE_LIBS_$(corner)="$(CHECK_LIBS_$(corner)) \
+		$(if $(filter hst_top,$(2)),$(CHECK_LANE_VIEWS)/hst_lane_$(corner).lib)") \
+	laypnr -no_init -threads $(SPARE_THREADS) -exit scripts/dont_touch.tcl > $$list.log 2>&1 \
+	|| { grep -h -m5 -i 'error' $$list.log; echo "spare_dont_touch: FAIL $(3) $$mode"; exit 1; }; \
+	grep -h '^dont_touch:' $$list.log; \
+	done
