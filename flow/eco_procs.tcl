@@ -757,3 +757,243 @@ proc eco_write { out } {
   write_sdc $out/6_final.sdc
   puts "eco: written to $out"
 }
+
+# SPARES
+# A metal-only change takes every gate from the spare clusters. A spare is taken where it stands:
+# the free spare of the master nearest the point given, its don't-touch lifted, and its inputs
+# moved off their ties. A tie net keeps its don't-touch and the rest of its loads.
+set ::eco_spares_used {}
+set ::eco_spare_partner [dict create]
+set ::eco_spares_kept {}
+
+proc eco_spare_free { master } {
+  set free {}
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if { ![regexp {^spare_\d+_} $name] || [[$inst getMaster] getName] ne "sg13g2_$master" } {
+      continue
+    }
+    if { [lsearch -exact $::eco_spares_used $inst] >= 0 || [lsearch -exact $::eco_spares_kept $name] >= 0 } {
+      continue
+    }
+    lappend free $inst
+  }
+  return $free
+}
+
+proc eco_point { anchor } {
+  if { [llength $anchor] == 2 } {
+    return $anchor
+  }
+  return [[eco_inst $anchor] getLocation]
+}
+
+proc eco_take { master anchor partner } {
+  lassign [eco_point $anchor] x y
+  set best ""
+  set best_distance 0
+  foreach inst [eco_spare_free $master] {
+    lassign [$inst getLocation] sx sy
+    set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    eco_fail "no free spare $master is left for $partner"
+  }
+  $best setDoNotTouch 0
+  lappend ::eco_spares_used $best
+  dict set ::eco_spare_partner [$best getName] $partner
+  puts "eco: spare [$best getName] for $partner, [format %.1f [expr { $best_distance / 1000.0 }]] um from its anchor"
+  return $best
+}
+
+# A pin of a used spare leaves its tie, whose don't-touch is lifted for the move alone.
+proc eco_spare_connect { inst pin net } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    eco_fail "[$inst getName] has no pin $pin"
+  }
+  set old [$iterm getNet]
+  if { $old ne "NULL" } {
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $kept
+    eco_touch $old
+    lappend ::eco_reconnected [list [$inst getName] $pin [$old getName] [$net getName]]
+  } else {
+    lappend ::eco_reconnected [list [$inst getName] $pin - [$net getName]]
+  }
+  $iterm connect $net
+  eco_touch $net
+}
+
+# The output of a used spare gate drives a new net.
+proc eco_spare_output { inst pin name } {
+  set net [eco_new_net $name]
+  eco_spare_connect $inst $pin $net
+  return $net
+}
+
+# A net that already drives eight loads hands the new load to another net of its buffer tree.
+proc eco_with_room { net anchor } {
+  if { [lsearch -exact $::eco_new_nets $net] >= 0 || [eco_load_count $net] < 8 } {
+    return $net
+  }
+  lassign [eco_point $anchor] x y
+  set best ""
+  foreach sibling [eco_tree_nets $net] {
+    if { [eco_load_count $sibling] >= 8 } {
+      continue
+    }
+    set driver [eco_driver $sibling]
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr { abs($dx - $x) + abs($dy - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $sibling
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    eco_fail "[$net getName] and its buffer tree are full"
+  }
+  return $best
+}
+
+# A used spare flop keeps its clock, scan input, scan enable and its Q net, which goes on to the
+# next scan input. Its data comes later, once the gate in front of it is taken.
+proc eco_spare_flop { partner anchor reset } {
+  set inst [eco_take sdfrbpq_1 $anchor $partner]
+  set q [[$inst findITerm Q] getNet]
+  if { $q eq "NULL" } {
+    eco_fail "spare flop [$inst getName] drives no scan net"
+  }
+  eco_touch $q
+  if { $reset ne "" } {
+    set net [eco_spare_net $inst RESET_B [eco_pin_net $reset RESET_B]]
+    eco_spare_connect $inst RESET_B $net
+  }
+  return $inst
+}
+
+proc eco_nearest { master anchor } {
+  lassign [eco_point $anchor] x y
+  set best ""
+  set best_distance 0
+  foreach inst [eco_spare_free $master] {
+    lassign [$inst getLocation] sx sy
+    set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# A 2:1 select is a spare mux2_2 unless the nearest one lies farther than the given distance and a
+# nearer cluster holds a nand2_2, an o21ai_1 and an inv_2: S ? A1 : A0 is then
+# ~((S | ~A0) & ~(S & A1)).
+proc eco_select { partner anchor zero one select output reach } {
+  lassign [eco_nearest mux2_2 $anchor] mux mux_distance
+  lassign [eco_nearest o21ai_1 $anchor] gate gate_distance
+  if { $mux ne "" && ($mux_distance <= $reach || $gate eq "" || $mux_distance <= $gate_distance) } {
+    return [eco_spare_gate mux2_2 "$partner select" $anchor [list X $output] [list A0 $zero A1 $one S $select]]
+  }
+  if { $gate eq "" } {
+    eco_fail "no free mux2_2 or o21ai_1 is left for $partner"
+  }
+  set at [$gate getLocation]
+  set zero_n [eco_spare_gate inv_2 "$partner select, inverted A0" $at [list Y "${output}_zero_n"] [list A $zero]]
+  set one_n [eco_spare_gate nand2_2 "$partner select, S and A1" $at [list Y "${output}_one_n"] [list A $select B $one]]
+  return [eco_spare_gate o21ai_1 "$partner select" $at [list Y $output] [list A1 $select A2 $zero_n B1 $one_n]]
+}
+
+proc eco_spare_gate { master partner anchor output connections } {
+  set inst [eco_take $master $anchor $partner]
+  foreach {pin net} $connections {
+    eco_spare_connect $inst $pin [eco_with_room $net [$inst getLocation]]
+  }
+  return [eco_spare_output $inst [lindex $output 0] [lindex $output 1]]
+}
+
+# A 2.0 flop whose data input is tied takes the new data; its tie stays in place.
+proc eco_rewire_tied { name pin net } {
+  set inst [eco_inst $name]
+  set old [eco_pin_net $name $pin]
+  set driver [eco_driver $old]
+  if { $driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+    eco_fail "$name/$pin is not tied"
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  eco_spare_connect $inst $pin $net
+  $inst setDoNotTouch $kept
+}
+
+# HOLD ON SPARES
+# A new flop input that misses the hold margin at fast takes the free spare delay cell nearest it.
+proc eco_spare_hold_round { margin } {
+  set added 0
+  foreach name $::eco_endpoints {
+    set slack [eco_slack $name min]
+    if { $slack >= $margin } {
+      continue
+    }
+    if { ![regexp {^(.*)/D$} $name -> inst_name] } {
+      puts "eco: hold [format %.3f $slack] ns at $name, which takes no delay cell"
+      continue
+    }
+    set pin_name D
+    set inst [eco_inst [string map {\\ {}} $inst_name]]
+    set net [[$inst findITerm $pin_name] getNet]
+    set delay [eco_take dlygate4sd3_1 [$inst getLocation] "hold at $name"]
+    eco_spare_connect $delay A $net
+    set delayed [eco_spare_output $delay X "[$delay getName]_out"]
+    $inst setDoNotTouch 0
+    eco_spare_connect $inst $pin_name $delayed
+    puts "eco: hold [format %.3f $slack] ns at $name, [$delay getName] in front"
+    incr added
+  }
+  return $added
+}
+
+# ROUTE OF THE CHANGED NETS
+# The changed nets lose their wires and are routed again on Metal2 to Metal5, clear of the top
+# metals; every other net keeps its wiring. Antenna faults are cured by bridges to a higher layer,
+# since no diode can be added.
+proc eco_route_changed {} {
+  set names {}
+  foreach net $::eco_touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    lappend names [$net getName]
+  }
+  set ::eco_rerouted [llength $names]
+  set_net_routing -layers Metal2-Metal5 [get_nets $names]
+
+  global_route -end_incremental
+  detailed_route -bridge_antennas -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  set antennas [check_antennas]
+  if { $antennas } {
+    puts "eco: $antennas antenna violations after routing, cured by bridges"
+    repair_antennas -jumper_only
+    detailed_route -bridge_antennas -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
+}
+
+proc eco_write_spares { out } {
+  set table [open $out/eco_spares.txt w]
+  foreach inst $::eco_spares_used {
+    set name [$inst getName]
+    regexp {^spare_(\d+)_} $name -> cluster
+    lassign [$inst getLocation] x y
+    puts $table "$cluster $name [[$inst getMaster] getName] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] [dict get $::eco_spare_partner $name]"
+  }
+  close $table
+}

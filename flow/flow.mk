@@ -168,3 +168,5 @@ pnr-check-case:
 	@echo "check_floorplan: the bad lane fails as it must"
 
 include $(PROJECT_DIR)/flow/handoff.mk
+include $(PROJECT_DIR)/flow/base_layers.mk
+include $(PROJECT_DIR)/flow/eco.mk
