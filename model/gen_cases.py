@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import hst_model as hm
 from hst_model import (Idle, Shot, Cycle, Run, Profile, Seed, MirrorSet, MirrorPush, MirrorTiming,
                        Tready, Ring, CoreReset, RingSync, Measure, NoteSameBin, End, TestShift,
-                       TimedCoreReset, Probe, from_command, ahead_of_point, make_entry, region_of,
+                       TimedCoreReset, Probe, ahead_of_point, make_entry, region_of,
                        MIN_DWELL)
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -644,31 +644,45 @@ def reset_core_probes(b):
 
 
 # WINDOWS OF THE TIMED CORE RESETS
-# Each edge is the first to sample the reset low. Edges on the lanes' side count from the edge
-# that registers the release command: in an empty release lane 0 takes its ret_none transfer at
-# command + 533 and lane 3 its final one at + 536, and with returns in lane 0 alone its first return
-# is taken at + 544. Edges on the queue's side count back from the edge that would first sample
-# the release's first point, 5 cycles after its push. These offsets were read once on the RTL of
-# release 1.1 with the point path's signals printed, since the bench sees none of those edges. It
-# takes the point's edge from the probe release just before each reset, so a change of depth
-# between the transfer and the push moves the push and every reset placed from it, and a window
-# too small for its reset fails the run. A change of the lanes' sweep or of the queue's latency is
-# not followed.
+# Each edge is the first to sample the reset low, and each counts back from the edge that would
+# first sample the release's first point, which the bench takes from the probe release of the same
+# kind just before each reset. No port shows a lane's transfer, so the transfers are placed from
+# that point through the depth of the point path: a return is held until the next transfer and
+# pushed FLUSH_DEPTH cycles after it, the empty point is pushed EMPTY_DEPTH cycles after lane 3's
+# final transfer, and the queue offers a point PUSH_TO_PORT cycles after its push. These were read
+# on the RTL of release 1.1 and are taken as given. Each lane's transfer takes a cycle of its own,
+# so in an empty release lane 0's comes at least three cycles before lane 3's, and a return comes
+# at least a cycle before the one that pushes it. A change in the lanes' sweep therefore moves every
+# window with the point. An edge marked at_transfer is a lane's transfer, which the bench names
+# when a reset falls outside its window.
+PUSH_TO_PORT = 5                   # the push to the edge that first samples the point
+FLUSH_DEPTH = 4                    # a transfer to the push of the point held before it
+EMPTY_DEPTH = FLUSH_DEPTH + 1      # lane 3's final transfer to the push of the empty point
+
+
+def at_transfer(edge):
+    return edge | (1 << 14)
+
+
+PUSH = ahead_of_point(PUSH_TO_PORT)
+EMPTY_FINAL = ahead_of_point(PUSH_TO_PORT + EMPTY_DEPTH)      # lane 3's final transfer
+FIRST_FLUSH = ahead_of_point(PUSH_TO_PORT + FLUSH_DEPTH)      # lane 0's second return
 EMPTY_WINDOWS = [
     # pushed, not yet at the port
-    ((ahead_of_point(4), ahead_of_point(1)), dict(ahead_of_last=1)),
+    ((ahead_of_point(PUSH_TO_PORT - 1), ahead_of_point(1)), dict(ahead_of_last=1)),
     # lane 3's final transfer taken, the empty point not yet pushed
-    ((from_command(537), ahead_of_point(5)), dict(ahead_of_last=0)),
-    ((from_command(537), ahead_of_point(5)), dict(after_first=2)),
-    ((from_command(537), ahead_of_point(5)), dict(after_first=0)),
+    ((at_transfer(EMPTY_FINAL - 1), PUSH), dict(ahead_of_last=0)),
+    ((at_transfer(EMPTY_FINAL - 1), PUSH), dict(after_first=2)),
+    ((at_transfer(EMPTY_FINAL - 1), PUSH), dict(after_first=0)),
     # lane 0's transfer taken, lane 3's not
-    ((from_command(534), from_command(536)), dict(after_first=0)),
+    ((at_transfer(EMPTY_FINAL + 2), at_transfer(EMPTY_FINAL)), dict(after_first=0)),
+    ((at_transfer(EMPTY_FINAL + 2), at_transfer(EMPTY_FINAL)), dict(ahead_of_last=0)),
 ]
 LANE0_WINDOWS = [
     # the first point queued, lane 0's later returns and lane 3's final transfer still to come
-    ((ahead_of_point(4), ahead_of_point(1)), dict(after_first=0)),
-    # lane 0's first return taken, nothing pushed
-    ((from_command(545), ahead_of_point(5)), dict(after_first=5)),
+    ((ahead_of_point(PUSH_TO_PORT - 1), ahead_of_point(1)), dict(after_first=0)),
+    # lane 0's first return taken and its second not, nothing pushed
+    ((at_transfer(FIRST_FLUSH), PUSH), dict(after_first=0)),
 ]
 
 

@@ -164,6 +164,8 @@ module hst_tb;
   longint timed_reset_until;
   longint window_first;
   longint window_last;
+  string window_first_side;
+  string window_last_side;
   longint point_due;
   int reset_shift;               // +reset_shift=N moves every timed reset by N cycles
   int timed_resets;
@@ -236,9 +238,13 @@ module hst_tb;
   endfunction
 
   // An edge of a timed reset's window: bit 15 counts it back from the point's due edge, else on
-  // from the release command.
+  // from the release command. Bit 14 marks the edge of a lane's transfer.
   function automatic longint window_edge(input logic [15:0] term);
-    return term[15] ? point_due - longint'(term[14:0]) : last_release_launch + longint'(term[14:0]);
+    return term[15] ? point_due - longint'(term[13:0]) : last_release_launch + longint'(term[13:0]);
+  endfunction
+
+  function automatic string edge_side(input logic [15:0] term);
+    return term[14] ? "a lane's transfer" : "the queue's side";
   endfunction
 
   // START: port values, case files, and the inputs of the first edge
@@ -654,13 +660,18 @@ module hst_tb;
             point_due = last_release_launch + probe_point - probe_launch;
             window_first = window_edge(prog[pc + 1][15:0]);
             window_last = window_edge(prog[pc + 1][31:16]);
+            window_first_side = edge_side(prog[pc + 1][15:0]);
+            window_last_side = edge_side(prog[pc + 1][31:16]);
             place = w[31] ? window_last - longint'(w[30:16]) : window_first + longint'(w[30:16]);
             place = place + longint'(reset_shift);
             if (place >= window_first && place <= window_last)
               resets_in_window = resets_in_window + 1;
             else
-              fail($sformatf("timed core reset at edge %0d does not land in its window, edges %0d to %0d (release %0d, command at %0d, point due at %0d)",
-                             place, window_first, window_last, releases_seen - 1, last_release_launch, point_due));
+              fail($sformatf("timed core reset at edge %0d does not land in its window, edges %0d to %0d, %s the %s edge at %s (release %0d, command at %0d, point due at %0d)",
+                             place, window_first, window_last, place < window_first ? "before" : "after",
+                             place < window_first ? "first" : "last",
+                             edge_side(place < window_first ? prog[pc + 1][15:0] : prog[pc + 1][31:16]),
+                             releases_seen - 1, last_release_launch, point_due));
             if (place < p || place > timed_reset_until - 1)
               fail($sformatf("timed core reset at edge %0d falls outside its op (edges %0d to %0d)",
                              place, p, timed_reset_until));
@@ -732,8 +743,9 @@ module hst_tb;
       core_reset_until = timed_reset_until;
       prev_stall = 1'b0;
       timed_resets = timed_resets + 1;
-      $display("TIMED core reset of release %0d sampled from edge %0d to %0d, window %0d to %0d, point due at %0d",
-               releases_seen - 1, p, timed_reset_until, window_first, window_last, point_due);
+      $display("TIMED core reset of release %0d sampled from edge %0d to %0d, window %0d to %0d (%s to %s), point due at %0d",
+               releases_seen - 1, p, timed_reset_until, window_first, window_last, window_first_side,
+               window_last_side, point_due);
     end
 
     if (cur_op >= 0 && op_left > 0) begin
