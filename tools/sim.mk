@@ -28,7 +28,8 @@ xcheck-bad: build/macros/manifest.json
 
 # TIMED CORE RESET WINDOWS
 # The top bench's reset_core run must pass as it stands, and fail on a reset outside its window
-# when every timed core reset is moved one cycle later or one cycle earlier.
+# when every timed core reset is moved one cycle later or one cycle earlier. Each way, one reset
+# must cross an edge at a lane's transfer and one an edge on the queue's side.
 WINDOW_OUT ?= build/reset-window
 WINDOW_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 WINDOW_MACROS = rtl/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -46,12 +47,15 @@ reset-window-bad: build/macros/manifest.json
 	@grep -q '^BENCH PASS' $(WINDOW_OUT)/unshifted.log || { tail -20 $(WINDOW_OUT)/unshifted.log; exit 1; }
 	@grep -E '^CHECKED .* timed core resets|^BENCH PASS' $(WINDOW_OUT)/unshifted.log
 	@for shift in 1 -1; do \
+		log=$(WINDOW_OUT)/shift_$$shift.log; \
 		if $(call window_sim,+reset_shift=$$shift,shift_$$shift); then \
 			echo "$@: the run with +reset_shift=$$shift passed" >&2; exit 1; fi; \
-		grep -q 'does not land in its window' $(WINDOW_OUT)/shift_$$shift.log && \
-			grep -q '^BENCH FAIL' $(WINDOW_OUT)/shift_$$shift.log || \
-			{ tail -20 $(WINDOW_OUT)/shift_$$shift.log; exit 1; }; \
-		grep -E 'does not land in its window|^BENCH FAIL' $(WINDOW_OUT)/shift_$$shift.log; \
+		grep -q '^BENCH FAIL' $$log || { tail -20 $$log; exit 1; }; \
+		for side in "a lane's transfer" "the queue's side"; do \
+			grep -q "does not land in its window.* edge at $$side" $$log || \
+				{ echo "$@: with +reset_shift=$$shift no reset crossed an edge at $$side" >&2; tail -20 $$log; exit 1; }; \
+		done; \
+		grep -E 'does not land in its window|^BENCH FAIL' $$log; \
 	done
 
 tools-present::
