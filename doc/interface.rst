@@ -3,7 +3,7 @@ Interface
 
 This is what Newark-HST shows at its ports and in its ring registers, cycle by cycle, for the testbench and the integrator. Edges are rising edges of ``core_clk`` unless the ring is named. "Sampled at edge E" means the value present just before E; "registered at E" means the output changes just after E.
 
-The document describes releases 1.1 and 2.0, which behave alike at every port. Release 1.0 differs only on the point stream, as given under "Points".
+The document describes release 2.1. Releases 2.0 and 1.1 differ from it only in bit 62 of the point word, and release 1.0 also in the empty point, as given under "Points".
 
 Top ports
 ---------
@@ -103,6 +103,8 @@ Decision. With n the shot count of the cell including this shot (saturating at 6
 
 Every shot gives exactly one command: ``mir_cmd_valid`` high for one cycle with ``mir_cmd_step`` = release. A release clears the shot count, toggles the current buffer and sets the expected shot number to 0. A hold increments the expected shot number. While the controller is disabled every shot is held.
 
+Each decision is taken afresh from its own shot. A shot that is held because a lane is busy passes nothing to the next decision but the shot count.
+
 Release and settling shot
 -------------------------
 
@@ -145,17 +147,25 @@ Bits     Field       Value
 58:57    lane        lane of the return
 60:59    index       rank of the return
 61       empty       1 for the empty point, 0 for a return
-63:62    zero
+62       forced      1 when the release was forced, 0 otherwise
+63       zero
 =======  ==========  ==========================================================
 
 The released cell's position is the last position sampled with ``mir_settled`` high at or before the release decision.
 
+A release is forced when its deciding shot had fewer confident lanes than ``lanes_needed`` (k < lanes_needed, with k and the configuration as in the decision). Such a release was wanted only because the shot count reached ``max_shots``, so a host can weight its points lower. A lane whose word was missing at the timeout counts as not confident. A release at ``max_shots`` with k >= lanes_needed is not forced, and while ``lanes_needed`` is 0 no release is forced. Every point of a release carries the release's flag, the empty point included, and the order of the points and their ``pt_tlast`` do not depend on it.
+
 The point stream is AXI4-Stream: once ``pt_tvalid`` is high it stays high, with ``pt_tdata`` and ``pt_tlast`` stable, until sampled with ``pt_tready``. Points leave in the order of their releases. The queue holds 256 points ahead of a two-entry output stage, and the empty point takes a slot like any other. When the queue is full the top stops taking returns, the lanes hold theirs and ``sweep_busy`` stays high, so the next release waits and is counted as contention. Lane 3's last transfer of a release without returns is held the same way until a slot is free. Outside a core reset no point is dropped. A core reset loses every point that has not been taken at the port, the empty point included.
+
+Releases 2.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Bit 62 is constant zero in releases 2.0 and 1.1, so a forced release cannot be told from another. Every other behaviour in this document is the same as in release 2.1, including the dwell loop, the same-bin interval, the throughput, the port budgets, the queue depth and the lanes.
 
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 has no empty point. Bit 61 is constant zero, so bits 63:61 are zero, and a release in which every lane's sweep ends with ``ret_none`` gives no point and no ``pt_tlast``. A host then cannot tell such a cell from a lost one without a timer. Every other behaviour in this document is the same in both releases, including the dwell loop, the same-bin interval, the throughput, the port budgets, the queue depth and the lanes.
+Release 1.0 has no empty point and no forced flag. Bits 63:61 are zero, and a release in which every lane's sweep ends with ``ret_none`` gives no point and no ``pt_tlast``. A host then cannot tell such a cell from a lost one without a timer. Every other behaviour is that of release 2.0.
 
 Register ring
 -------------
@@ -235,6 +245,18 @@ Returns in lane 0 only, lane 3 only, or lanes 1 and 2 only      those points, pt
 Empty point with pt_tready low and the queue full               lane 3's last transfer waits for a slot, the empty point follows the queued points, none lost, release waits
 Empty point right after a release whose last point is held      the empty point follows it, with pt_tlast high and none of its range, intensity, lane or index
 Core reset after lane 3's last transfer of an empty release     no empty point, the queue empties, and later releases give their points
+Forced release right after a confident one, points queued      the confident release's points, still queued, keep flag 0 and the
+                                                               forced release's carry 1, in release order, each with its pt_tlast
+Confident release right after a forced one, points queued      the forced release's queued points keep flag 1 and the confident
+                                                               release's carry 0, in release order, each with its pt_tlast
+Confident shot held by a busy lane, then k < lanes_needed      the later shots before max_shots are held, and the release at
+                                                               max_shots is forced
+Shots at max_shots held by a busy lane with k < lanes_needed   the release at the first shot with k >= lanes_needed and no busy
+                                                               lane is not forced
+Lane missing at the timeout of the deciding shot               the lane is not confident, so a release at max_shots is forced when
+                                                               the other lanes give k < lanes_needed
+Core reset with a forced release's points in flight            those points are lost with every other point, and later releases
+                                                               carry their own flags
 =============================================================  ===================================================================
 
 Lane ports

@@ -51,3 +51,46 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 77
+
+# FAULTS
+# The flag follows the release from the controller through the point path and the queue. Each
+# fault reads it where it should not, and the bench sees the wrong flag on some point: the flag
+# from the shot limit alone, which marks a release at max_shots with enough confident lanes; the
+# controller's one-cycle release register read at capture, at the resolved stage or at the
+# last-point stage; and in the queue, the second entry or the head taking the port register's bit,
+# or the port taking the second entry's, while the output stage holds points of a forced and a
+# confident release side by side.
+[[fault]]
+name = "forced_from_max_shots"
+build = "sed -i -e 's/decision_forced <= release_now & ~enough_lanes;/decision_forced <= release_now \\& reach_max;/' build/eco/forced_flag/src/rtl/hst_dwell.sv"
+fails = "bench"
+
+[[fault]]
+name = "capture_flag_from_controller"
+build = "sed -i -e 's/capture_forced <= released_forced;/capture_forced <= release_forced;/' build/eco/forced_flag/src/rtl/hst_point_path.sv"
+fails = "bench"
+
+[[fault]]
+name = "resolved_flag_from_controller"
+build = "sed -i -e 's/resolved_forced <= product_forced;/resolved_forced <= release_forced;/' build/eco/forced_flag/src/rtl/hst_point_path.sv"
+fails = "bench"
+
+[[fault]]
+name = "pending_flag_from_controller"
+build = "sed -i -e 's/pending_forced <= resolved_forced;/pending_forced <= release_forced;/' build/eco/forced_flag/src/rtl/hst_point_path.sv"
+fails = "bench"
+
+[[fault]]
+name = "second_entry_flag_from_port_register"
+build = "sed -i -e 's/next_forced <= captured_data\\[62\\];/next_forced <= port_data[62];/' build/eco/forced_flag/src/rtl/hst_point_queue.sv"
+fails = "bench"
+
+[[fault]]
+name = "head_flag_from_port_register"
+build = "sed -i -e 's/head_forced <= next_valid ? next_forced : captured_data\\[62\\];/head_forced <= next_valid ? next_forced : port_data[62];/' build/eco/forced_flag/src/rtl/hst_point_queue.sv"
+fails = "bench"
+
+[[fault]]
+name = "port_flag_from_second_entry"
+build = "sed -i -e 's/head_forced, head_word\\[62\\]/next_forced, head_word[62]/' build/eco/forced_flag/src/rtl/hst_point_queue.sv"
+fails = "bench"
