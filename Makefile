@@ -99,7 +99,8 @@ check-flow-spef-bad:
 	@echo "check_flow: the lane with a bad SPEF and without one fails as it must"
 
 # CONTINUOUS INTEGRATION
-# The bench, coverage, mutants and faults at both levels and on the patched sources of release 2.1,
+# The bench, coverage and faults at both levels and on the patched sources of release 2.1, with
+# the lane's mutants and the top's on the patched sources, which hold release 2.0's top as well;
 # then the flow at full size through detailed routing with the spare cells, the gates on its
 # layout, the spare report, equivalence and the four-state reset check; the ECO stage of release
 # 2.1 on the routed top with its base-layer check, its gate, its equivalence and its spare report;
@@ -119,6 +120,7 @@ ci-bad:
 	$(MAKE) --no-print-directory reset-window-bad
 	$(MAKE) --no-print-directory base-layers-bad
 	$(MAKE) --no-print-directory eco-layout-bad
+	$(MAKE) --no-print-directory eco-paths-bad
 
 check-withdrawn-bad:
 	! python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
@@ -126,7 +128,7 @@ check-withdrawn-bad:
 
 ci-function: macros
 	signoff run signoff/hst_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-hst_lane
-	signoff run signoff/hst_top.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff-hst_top
+	signoff run signoff/hst_top.toml --only lock,design,bench,coverage,faults --out build/ci/signoff-hst_top
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/hst_top_eco.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff-hst_top_eco
 

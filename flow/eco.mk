@@ -21,8 +21,10 @@ eco-step:
 # THE STAGE
 # The edit on the spares, the hold cells taken from them and the route of the changed nets run in
 # one session, which writes the database, DEF, netlist and parasitics only once the route is clean
-# and complete and the change meets timing. The GDS, the timing report and the picture are then
-# made as for the 2.0 top, and the spares used and pins reconnected are kept beside them.
+# and complete and the change meets timing with the flow's constraints. The endpoints that the
+# change reaches are then timed on the start and on the result in each mode, and the result is
+# taken back if any misses. The GDS, the timing report and the picture are made as for the 2.0
+# top, and the spares used and pins reconnected are kept beside them.
 # The start's DEF and GDS, from the same run as its database, are first held to the base layers
 # recorded from the release build of 2.0.
 ECO_BASE_DEF ?= $(PNR_DIR)/hst_top/final.def
@@ -52,20 +54,26 @@ $(ECO_PNR)/final.def: $(ECO_START) $(ECO_BASE_DEF) $(ECO_BASE_GDS) $(wildcard $(
 		--out $(ECO_PNR)/final.gds
 	$(eco_flow) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route \
 		PNR_REPORT=$(ECO_PNR)/final.rpt
-	for side in before after; do \
-		database=$(ECO_START); [ $$side = after ] && database=$(ECO_RESULTS)/6_final.odb; \
-		$(eco_flow) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=eco_report_$$side \
-			ECO_REPORT_DB=$$database ECO_ENDPOINTS=$(ECO_RESULTS)/eco_endpoints.txt \
-			ECO_REPORT_OUT=$(ECO_PNR)/eco_slack_$$side.txt > /dev/null || exit 1; \
+	for mode in func shift; do \
+		for side in before after; do \
+			database=$(ECO_START); [ $$side = after ] && database=$(ECO_RESULTS)/6_final.odb; \
+			$(eco_flow) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=eco_report_$${mode}_$$side \
+				HST_SDC_FILE=$(PROJECT_DIR)/constraints/hst_top.$$mode.sdc ECO_REPORT_DB=$$database \
+				ECO_ENDPOINTS=$(ECO_RESULTS)/eco_endpoints.txt ECO_REPORT_OUT=$(ECO_PNR)/eco_slack_$${mode}_$$side.txt \
+				> /dev/null || exit 1; \
+		done; \
+		$(PYTHON) $(PROJECT_DIR)/flow/eco_paths.py --check $(ECO_PNR)/eco_slack_$${mode}_before.txt \
+			$(ECO_PNR)/eco_slack_$${mode}_after.txt > $(ECO_PNR)/eco_paths.$$mode.rpt; \
+		status=$$?; cat $(ECO_PNR)/eco_paths.$$mode.rpt; \
+		[ $$status -eq 0 ] || { rm -f $(ECO_RESULTS)/6_final.*; exit 1; }; \
 	done
-	$(PYTHON) $(PROJECT_DIR)/flow/eco_paths.py $(ECO_PNR)/eco_slack_before.txt $(ECO_PNR)/eco_slack_after.txt \
-		| tee $(ECO_PNR)/eco_paths.rpt
 	$(PYTHON) $(PROJECT_DIR)/flow/congestion.py \
 		--segments $(ECO_PNR)/reports/ihp-sg13g2/hst_top/base/eco_grt.segments \
 		--plan $(PNR_DIR)/hst_top/plan/plan.json --tech-lef $(PNR_PLATFORM_DIR)/lef/sg13g2_tech.lef \
 		--fastroute $(PROJECT_DIR)/flow/hooks/fastroute.tcl --max-layer TopMetal1 \
 		--out $(ECO_PNR)/congestion.json | tee $(ECO_PNR)/congestion.rpt
 	QT_QPA_PLATFORM=offscreen PNR_DEF=$(ECO_RESULTS)/6_final.def PNR_PICTURE=$(ECO_PNR)/final.png \
+		PNR_PICTURE_STRIP=$(ECO_PNR)/final_strip.png PNR_PICTURE_CHANGES=$(ECO_RESULTS)/eco_picture.txt \
 		PNR_LEFS="$(PNR_PICTURE_LEFS) $(PNR_DIR)/hst_lane/views/hst_lane.lef" \
 		openroad -no_init -exit $(PROJECT_DIR)/scripts/picture.tcl
 	cp $(ECO_RESULTS)/6_final.def $@
@@ -132,3 +140,12 @@ masks-changed-eco:
 		BASE_LAYERS_COMPARE=base BASE_LAYERS_DIR=$(ECO_DIR)/base-layers
 	$(MAKE) --no-print-directory masks-changed GDS=$(ECO_LAYOUT)/final.gds MASKS_OUT=$(ECO_DIR)/masks/hst_top.rst
 	cat $(ECO_DIR)/masks/hst_top.rst
+
+# A result whose only change misses hold by 20 ps must fail the endpoint check.
+.PHONY: eco-paths-bad
+eco-paths-bad:
+	mkdir -p $(PNR_DIR)
+	! $(PYTHON) $(PROJECT_DIR)/flow/eco_paths.py --check $(PROJECT_DIR)/tests/cases/eco/slack_before.txt \
+		$(PROJECT_DIR)/tests/cases/eco/slack_after.txt > $(PNR_DIR)/eco_paths_bad.log 2>&1
+	grep -q "eco_paths: FAIL the change misses hold -0.020 ns" $(PNR_DIR)/eco_paths_bad.log
+	@echo "eco_paths: the hold miss fails as it must"

@@ -996,4 +996,16 @@ proc eco_write_spares { out } {
     puts $table "$cluster $name [[$inst getMaster] getName] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] [dict get $::eco_spare_partner $name]"
   }
   close $table
+
+  # For the picture: the spares used and the nets routed, tie nets aside.
+  set picture [open $out/eco_picture.txt w]
+  foreach inst $::eco_spares_used {
+    puts $picture "inst [$inst getName]"
+  }
+  foreach net $::eco_touched {
+    if { ![regexp {^spare_\d+_(low|high)} [$net getName]] } {
+      puts $picture "net [$net getName]"
+    }
+  }
+  close $picture
 }

@@ -32,6 +32,27 @@ if {$spare_cells == 0} {
   puts "picture: $design has $spare_cells spare cells ($spare_pattern), drawn in magenta"
 }
 
+# CHANGE OF AN ECO
+# A list of the cells that an ECO used and the nets that it routed ("inst NAME" or "net NAME" a line)
+# is drawn over the spares, the nets in group 0 and the cells in group 1.
+set change_insts {}
+set change_nets {}
+if {[info exists ::env(PNR_PICTURE_CHANGES)]} {
+  set stream [open $::env(PNR_PICTURE_CHANGES)]
+  while {[gets $stream line] >= 0} {
+    lassign $line kind name
+    if {$kind eq "inst" && [$block findInst $name] ne "NULL"} {
+      lappend change_insts $name
+    } elseif {$kind eq "net" && [$block findNet $name] ne "NULL"} {
+      lappend change_nets $name
+    } else {
+      error "picture: $::env(PNR_PICTURE_CHANGES) names $kind $name, which $design lacks"
+    }
+  }
+  close $stream
+  puts "picture: [llength $change_insts] cells and [llength $change_nets] nets of the change drawn over the spares"
+}
+
 # AREAS
 # The whole die with a margin for the pin marks, and at a level with hardened blocks the strip
 # above them, with the blocks cut a quarter of the strip's height below its lower edge.
@@ -97,6 +118,13 @@ proc draw {} {
     select -type Inst -name $::spare_pattern -highlight 3
     gui::clear_selections
   }
+  foreach name $::change_nets {
+    select -type Net -name $name -highlight 0
+  }
+  foreach name $::change_insts {
+    select -type Inst -name $name -highlight 1
+  }
+  gui::clear_selections
 
   set width 1200
   if {[info exists ::env(PNR_PICTURE_WIDTH)]} {
