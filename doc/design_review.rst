@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, working concrete cases through it. Findings R1 to R11 came from that round. Q1 to Q5 came from a second reading of the plan against the requirements, E1 to E5 from the review of the release 1.1 change, and S1 to S7 from the review of the release 2.0 plan. Each row gives the failing case, its severity, the fix, and the bench run (``+test=NAME``) or layout run that covers it.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, working concrete cases through it. Findings R1 to R11 came from that round. Q1 to Q5 came from a second reading of the plan against the requirements, E1 to E5 from the review of the release 1.1 change, S1 to S7 from the review of the release 2.0 plan, and M1 to M5 from the review of the release 2.1 plan. Each row gives the failing case, its severity, the fix, and the bench run (``+test=NAME``) or layout run that covers it.
 
 First round
 -----------
@@ -198,3 +198,43 @@ Findings S1 to S7 concern the spare cells and the new base layer of release 2.0.
      - low
      - The aim is checked again on the new layout.
      - ``make clock-arrival`` in the release run. In the first release run of 2.0 lanes 0 and 1 came 0.122 and 0.113 ns early at slow; in the second run (17:59) and the release run (20:10) the offsets were -0.027, -0.020, +0.091 and +0.094 ns (runs/release-2.0.rst)
+
+Release 2.1 plan
+----------------
+
+Findings M1 to M5 concern the forced-release flag of release 2.1 and its metal-only ECO on the spare cells of the routed 2.0 top. Each was worked through the plan before the patches and the stage were written, and the plan was changed or made explicit for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The ``[frozen]`` start is 2.0 rebuilt from main in the same build. A tool update, another thread count or a later flow change moves one cell or fill shape, ``base_layers`` still passes against the rebuild, and the 2.1 metal masks fit base layers that were never made.
+     - serious
+     - The base layers of release 2.0 (each level's cells with their places, the fill and a digest of each GDS layer) are recorded once from the release build of commit ba2dd65 and committed with their generator (``flow/base_layers/``). The ECO stage stops unless the rebuilt 2.0 top matches the record on every layer, and the list of changed masks is taken against it.
+     - the start check at the head of every ECO stage run; ``make eco-layout-bad``, where a start with one cell moved by a site stops the stage before any edit; ``make base-layers-bad`` (runs/base-layers.rst)
+   * - M2
+     - A release held for ``sweep_busy`` at a confident shot and fired at a later shot with k < ``lanes_needed`` would be marked forced without reaching ``max_shots``.
+     - low
+     - No change to the logic. The controller decides afresh at every shot end, and a held shot carries nothing to the next, so the flag is that of the deciding shot alone.
+     - ``+test=points``: a confident shot contended at shots 9 to 11, held at shots 12 and 13 with k = 1, then released forced at shot 14, and the reverse with k = 0 then k = 4; every point checked against the model
+   * - M3
+     - A stage that reads an earlier stage's flag without a bit of its own, on the strength of a bench assertion, takes the next release's flag while the last point of the release before is still in the resolve stages.
+     - moderate
+     - Every point path stage and every queue stage has its own flag bit with that stage's enable.
+     - ``+test=points`` with the queue full, forced and confident releases side by side in both fill phases; the ECO netlist's equivalence to the patched RTL. Working the case through the RTL showed that the next release latches 7 cycles after lane 3's last transfer and the release before pushes its last point 5 cycles after it, so a fault that reads an earlier point path stage's flag does not show at the ports. Such faults are not listed; the faults of the ECO read the controller's release register instead
+   * - M4
+     - In 2.0 the sign-off's equivalence set the spare flops aside. In 2.1 a used spare keeps its ``spare_`` name while the patched RTL names ``released_forced`` and the queue's registers, so the proof may find no partner and fail, or treat the flag's state as free.
+     - moderate
+     - The mapping table names each used spare's register in the patched RTL. On the first ECO database the sign-off's equivalence, structure and scan-related checks run with ``--only``, and the record shows how the used spares are paired and the unused ones set aside.
+     - the ``--only`` trial of 2026-12-21 23:16 (runs/eco-forced-flag.rst): ``equiv`` and ``rtl`` proved 2,551 of 2,551 registers, the 2,540 of 2.0 and the 11 new ones; the ECO top's sign-off and ``make equivalence-final-hst_top_eco``
+   * - M5
+     - The plan reused flops kept with a tied input along the whole bit-62 path and offered an equal nand pair for a select. Only a flop with a tied input may be reused, the read capture, second entry and head have none in 2.0, and a 2:1 select from nand gates needs three ``nand2_2`` and an inverter, more than one cluster holds.
+     - low
+     - 12 flops and 9 selects. Only the port register of stored bit 62, tied low in 2.0, is rewired; the other 11 flops are spares. A select without a ``mux2_2`` within 250 um of its flop is built from a ``nand2_2``, an ``o21ai_1`` and an ``inv_2`` of one nearer cluster.
+     - the mapping table by cluster in runs/eco-forced-flag.rst, and the spare report's used and free counts on the ECO top

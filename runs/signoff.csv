@@ -29,3 +29,20 @@ hst_top,setup_slack_ns,0.209909
 hst_top,synth_cells,16267
 hst_top,timed_endpoints,12734
 hst_top,wire_length_um,1.53111e+06
+hst_top_eco,bench_cycles,15211
+hst_top_eco,bench_dwell_loop_cycles,12
+hst_top_eco,bench_same_bin_cycles,1
+hst_top_eco,bench_stamps_per_cycle,4
+hst_top_eco,cell_area_um2,325846
+hst_top_eco,core_area_um2,6.69223e+06
+hst_top_eco,die_area_um2,6.72922e+06
+hst_top_eco,excepted_endpoints,826
+hst_top_eco,exceptions,11
+hst_top_eco,hold_slack_ns,0.056283
+hst_top_eco,max_delays_ns,7.692
+hst_top_eco,period_ns,7.692
+hst_top_eco,power_mw,123.564
+hst_top_eco,setup_slack_ns,0.200502
+hst_top_eco,synth_cells,16294
+hst_top_eco,timed_endpoints,12770
+hst_top_eco,wire_length_um,1.53948e+06
