@@ -111,10 +111,12 @@ checks-eco scan-check-eco flat-timing-eco clock-arrival-eco check-targets-eco: %
 	@$(call eco_needs,$(LANE_RUN_FILES),signoff run signoff/hst_lane.toml writes it)
 	$(MAKE) --no-print-directory $* $(ECO_CHECKS)
 
-# The ECO top's GDS holds the lanes, so one run covers both sides of each lane edge.
+# The lane as released, and the ECO top, whose GDS holds the lanes, so that its run covers both
+# sides of each lane edge.
 antenna-strict-eco: CHECK_DIR = $(ECO_CHECK_DIR)
 antenna-strict-eco:
 	@$(call eco_needs,$(ECO_LAYOUT)/final.gds,make eco-layout writes it)
+	$(call antenna_strict,hst_lane,hst_lane)
 	$(call antenna_strict,hst_top_eco,hst_top)
 
 # The stage on a start with one cell moved by a site must stop at its first step and write nothing.
