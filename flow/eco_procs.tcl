@@ -763,6 +763,7 @@ proc eco_write { out } {
 # the free spare of the master nearest the point given, its don't-touch lifted, and its inputs
 # moved off their ties. A tie net keeps its don't-touch and the rest of its loads.
 set ::eco_spares_used {}
+set ::eco_pins_lost {}
 set ::eco_spare_partner [dict create]
 set ::eco_spares_kept {}
 
@@ -823,6 +824,9 @@ proc eco_spare_connect { inst pin net } {
     $iterm disconnect
     $old setDoNotTouch $kept
     eco_touch $old
+    if { [lsearch -exact $::eco_pins_lost $old] < 0 } {
+      lappend ::eco_pins_lost $old
+    }
     lappend ::eco_reconnected [list [$inst getName] $pin [$old getName] [$net getName]]
   } else {
     lappend ::eco_reconnected [list [$inst getName] $pin - [$net getName]]
@@ -962,20 +966,25 @@ proc eco_spare_hold_round { margin } {
 }
 
 # ROUTE OF THE CHANGED NETS
-# The changed nets lose their wires and are routed again on Metal2 to Metal5, clear of the top
-# metals; every other net keeps its wiring. Antenna faults are cured by bridges to a higher layer,
-# since no diode can be added.
+# A net that lost a pin loses its wires and is routed again; a net that only gained pins keeps its
+# wires, and the router adds the new branches. New wires stay on Metal2 and Metal3, below the clock
+# trunk on Metal4 and Metal5 and clear of the top metals, so that they add no coupling to the
+# trunk. Every other net keeps its wiring. Antenna faults are cured by bridges, since no diode can
+# be added.
 proc eco_route_changed {} {
   set names {}
+  set rerouted 0
   foreach net $::eco_touched {
     set wire [$net getWire]
-    if { $wire ne "NULL" } {
+    if { $wire ne "NULL" && [lsearch -exact $::eco_pins_lost $net] >= 0 } {
       odb::dbWire_destroy $wire
+      incr rerouted
     }
     lappend names [$net getName]
   }
   set ::eco_rerouted [llength $names]
-  set_net_routing -layers Metal2-Metal5 [get_nets $names]
+  puts "eco: [llength $names] nets changed, $rerouted of them routed anew"
+  set_net_routing -layers Metal2-Metal4 [get_nets $names]
 
   global_route -end_incremental
   detailed_route -bridge_antennas -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1

@@ -38,11 +38,11 @@ hst_top_eco,core_area_um2,6.69223e+06
 hst_top_eco,die_area_um2,6.72922e+06
 hst_top_eco,excepted_endpoints,826
 hst_top_eco,exceptions,11
-hst_top_eco,hold_slack_ns,0.056283
+hst_top_eco,hold_slack_ns,0.055989
 hst_top_eco,max_delays_ns,7.692
 hst_top_eco,period_ns,7.692
-hst_top_eco,power_mw,123.564
-hst_top_eco,setup_slack_ns,0.200502
+hst_top_eco,power_mw,123.562
+hst_top_eco,setup_slack_ns,0.208767
 hst_top_eco,synth_cells,16294
 hst_top_eco,timed_endpoints,12770
-hst_top_eco,wire_length_um,1.53948e+06
+hst_top_eco,wire_length_um,1.53966e+06

@@ -27,30 +27,37 @@ proc endpoint_slacks { side corner } {
 if { [llength $check_spefs] } {
   with_output_to_variable annotation { report_parasitic_annotation }
   puts $report $annotation
-  if { ![regexp {unannotated[^\n]*?(\d+)|(\d+)[^\n]*unannotated} $annotation -> first second] } {
+  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count] ||
+       ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count] } {
     lappend failures "parasitic annotation report not read"
-  } elseif { [string trim "$first$second"] ne "0" } {
-    # An output pin left open (an SRAM's unused read port, a spare gate's output) drives no net
-    # and has nothing to annotate, so the SRAMs' and spare cells' outputs that drive no input are
-    # counted and taken off.
+  } elseif { $unannotated_count + $partial_count != 0 } {
+    # An output pin whose net has no load (an SRAM's unused read port, a spare gate's output, a tie
+    # that an ECO freed) has nothing to annotate. Each unannotated driver is looked up, and only
+    # those with a load, or that can't be found, count.
+    with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
     set open 0
-    set open_cells [dict create]
-    foreach cell [concat [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*"] \
-        [get_cells -hierarchical -quiet spare_*]] {
-      dict set open_cells [get_full_name $cell] $cell
-    }
-    foreach cell [dict values $open_cells] {
-      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set loaded 0
+    set listed 0
+    foreach line [split $unannotated "\n"] {
+      if { ![regexp {^\s+(\S+)\s*$} $line -> name] } {
+        continue
+      }
+      incr listed
+      set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
+      if { [llength $pin] == 1 } {
         set net [get_nets -quiet -of_objects $pin]
         if { ![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 } {
           incr open
+          continue
         }
       }
+      incr loaded
     }
-    set loaded [expr { [string trim "$first$second"] - $open }]
-    puts $report "unannotated drivers: [string trim $first$second], SRAM and spare outputs that drive nothing: $open"
+    if { $listed != $unannotated_count + $partial_count } {
+      lappend failures "the annotation report lists $listed drivers of $unannotated_count unannotated and $partial_count partially unannotated"
+    }
+    puts $report "unannotated drivers: $unannotated_count, partially: $partial_count, outputs that drive nothing: $open"
     if { $loaded != 0 } {
-      with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
       puts $report $unannotated
       lappend failures "$loaded drivers without parasitics"
     }
