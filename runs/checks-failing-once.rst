@@ -15,7 +15,9 @@ check-flow-bad           a false path from a port the lane does not have        
 pnr-check-case           a lane DEF with an MX macro upside down, a cell in a       ``FAIL macro A1 is MX``, ``FAIL 1 cells stand in keep-outs``,
                          keep-out, a TDC pin on the north edge, a broken chain      ``FAIL port tdc_valid ... not on the south edge``, ``FAIL chain 0``
 scan-check-bad           a small lane with one scan flop's enable tied low          ``SCAN FAIL chain 2 length 3: 68 of 129 bits wrong``
-flat-timing-bad          a lane SPEF that covers one net                            ``FAIL func 122316 drivers without parasitics``
+flat-timing-bad          a lane SPEF that covers one net                            ``FAIL func 122316 drivers without parasitics``; with the
+                                                                                    ECO top, after the count of open outputs changed, ``FAIL func
+                                                                                    126008 drivers without parasitics`` (run of 2026-12-22 00:55)
 clock-arrival-bad        a small lane with one flop clocked from a tie cell         ``FAIL hst_lane func flop1_1/CLK is reached by no clock``
 check-targets-bad        a 3:1 outline with 60 um channels, a lane at 1.8% drop,    ``outline ratio 3.000:1 FAIL``, ``channel ... 59.84 um FAIL``,
                          a top report without an IR figure                          ``IR drop hst_lane VDD 1.80% FAIL``
@@ -32,8 +34,23 @@ check-flow-spef-bad      the routed lane's SPEF without one net's section and   
                          with a net the lane lacks, and the lane without a SPEF     ``2 nets with a load lack parasitics``, ``routed layout without
                                                                                     its SPEF``
 clock-mean-bad           the placed top timed as if its tree were built             ``FAIL hst_top func mean arrival 7.067 ns, over 0.100 ns from 2.647``
-reset-window-bad         the top bench's reset_core with every timed core reset     ``timed core reset at edge 45579 does not land in its window``,
-                         moved one cycle later, and one cycle earlier               ``BENCH FAIL``
+reset-window-bad         the top bench's reset_core with every timed core reset     ``timed core reset at edge 45579 does not land in its window,
+                         moved one cycle later, and one cycle earlier; each way     edges 45574 to 45578, after the last edge at the queue's side``,
+                         one reset must cross an edge at a lane's transfer and      ``... after the last edge at a lane's transfer``, ``BENCH FAIL``
+                         one an edge on the queue's side                            (run of 2026-12-22 01:03)
+spare-report-used-bad    a one-cluster lane that uses a nand2, an inverter and a    ``FAIL used spare spare_00_nand2_2_0 keeps its don't-touch``,
+                         flop, with wrong marks, a used reference register, a       ``FAIL free spare spare_00_xor2_1_0 has no don't-touch``, ``FAIL
+                         moved spare and a mark that the base layout lacks          spare spare_00_sdfrbpq_1_0 must stay unused``, ``FAIL spare
+                                                                                    spare_00_buf_4_0 has moved`` (7 in all, run of 2026-12-21 23:23)
+base-layers-bad          the top with one cell moved by a site, one Activ shape     ``FAIL cell u_dwell/_08850_ moved: 2730240 1538460 N -> 2730720
+                         moved in a kit cell, a stray layer and a missing GDS       1538460 N``, ``FAIL layer Activ.drawing 1/0 changed:
+                                                                                    sg13g2_xnor2_1 shapes differ (5)``, ``has layers that the kit's
+                                                                                    layer table does not name: 255/99``, ``missing.gds is missing``
+                                                                                    (run of 2026-12-21 23:21)
+eco-layout-bad           the ECO stage on a start with one cell moved by a site     ``eco-layout: FAIL the start is not the recorded release 2.0``,
+                                                                                    no database written (run of 2026-12-21 23:28)
+eco-paths-bad            an ECO result whose one changed endpoint misses hold by    ``eco_paths: FAIL the change misses hold -0.020 ns``
+                         20 ps                                                      (run of 2026-12-21 23:44)
 =======================  =========================================================  ===============================================================
 
 The four-state check's patch had stopped applying after the queue's RTL changed, and the target failed for that reason rather than on the check. The patch is regenerated, and CI now runs the bad cases so that a stale one shows at once.

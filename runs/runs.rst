@@ -133,4 +133,13 @@ antenna 2026-12-21 21:18   both        strict antenna (PASS)   n/a       n/a    
 handoff 2026-12-21 21:35   both        2.0 views read back     n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 ci 2026-12-21 21:44        all         CI on ba2dd65 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
 ci 2026-12-21 22:02        all         CI on 65f7173 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.0
+eco 2026-12-21 23:12        top         ECO, neighbour moved    +0.399    0         +0.054    n/a        0           325,846       eco-forced-flag
+logic 2026-12-21 23:16      top         M4 trial (PASS)         n/a       n/a       n/a       n/a        n/a         n/a           eco-forced-flag
+base 2026-12-21 23:21       both        base layers (PASS)      n/a       n/a       n/a       n/a        n/a         n/a           base-layers
+eco 2026-12-21 23:30        top         ECO, 77 nets            +0.397    0         +0.055    n/a        0           325,846       eco-forced-flag
+signoff 2026-12-21 23:33    lane        signed off (PASS)       +0.629    0         +0.034    n/a        0           417,635       eco-forced-flag
+signoff 2026-12-22 00:06    top ECO     signed off (PASS)       +0.201    0         +0.056    n/a        0           325,846       eco-forced-flag
+clocks 2026-12-22 00:43     both        mean 2.749 (FAIL)       n/a       n/a       n/a       n/a        n/a         n/a           eco-forced-flag
+eco 2026-12-22 00:49        top         ECO, Metal2 to Metal4   +0.402    0         +0.055    n/a        0           325,846       eco-forced-flag
+clocks 2026-12-22 00:51     both        mean 2.742 (PASS)       +0.209    0         +0.056    n/a        n/a         n/a           eco-forced-flag
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
