@@ -153,6 +153,7 @@ ci-early:
 	signoff run signoff/hst_top.toml --early build/pnr/hst_top/placed.def --out build/ci/early-hst_top
 
 # PICTURES FOR THE RECORDS
+# The ECO top's pictures draw the spares used and the nets routed over the spare clusters.
 PICTURE_LEFS = $(FLOW_CELL_LEFS)
 .PHONY: run-pictures
 run-pictures:
@@ -160,4 +161,8 @@ run-pictures:
 		PNR_LEFS="$(PICTURE_LEFS)" openroad -no_init -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_top/final.def PNR_PICTURE=runs/hst_top.png PNR_PICTURE_WIDTH=640 \
 		PNR_PICTURE_STRIP=runs/hst_top_strip.png PNR_PICTURE_STRIP_WIDTH=1600 \
+		PNR_LEFS="$(PICTURE_LEFS) build/pnr/hst_lane/views/hst_lane.lef" openroad -no_init -exit scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_top_eco/final.def PNR_PICTURE=runs/hst_top_eco.png PNR_PICTURE_WIDTH=640 \
+		PNR_PICTURE_STRIP=runs/hst_top_eco_strip.png PNR_PICTURE_STRIP_WIDTH=1600 \
+		PNR_PICTURE_CHANGES=build/pnr/hst_top_eco/results/ihp-sg13g2/hst_top/base/eco_picture.txt \
 		PNR_LEFS="$(PICTURE_LEFS) build/pnr/hst_lane/views/hst_lane.lef" openroad -no_init -exit scripts/picture.tcl
