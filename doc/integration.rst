@@ -5,10 +5,22 @@ Newark-HST is one hard block, ``hst_top``, that holds four hardened lanes (``hst
 
 Figures come from the release run of 2026-12-21 03:36 (commit cb4e018), a ``make signoff`` from a clean checkout that laid out both levels on the outline below, ran the sign-off at each level and then the project's own checks, or from the layout of that run. Both levels gave SIGNOFF PASS in it, and every one of those checks passed.
 
+Release 2.1
+-----------
+
+Release 2.1 marks the points of a release whose deciding shot had fewer than ``lanes_needed`` confident lanes: ``pt_tdata[62]`` (``forced``) is high on every point of such a release, the empty point included, and low otherwise (interface document, "Points"). It was made as a metal-only ECO on the spare cells of the routed 2.0 top, so for an integrator:
+
+- ``pt_tdata[62]`` is no longer constant. It switches with the rest of ``pt_tdata``, through its 2.0 port buffer, and has the same output budget. Bit 63 stays zero.
+- Outline, pins, pin layers, pin order, supply pins, port budgets and the lanes are those of release 2.0. Every cell of the top keeps its master and place, the fill and the clock tree are unchanged, and TopMetal1 and TopMetal2 carry no new wire; the ECO top's sign-off checks all of this against the 2.0 top (its frozen check). The lane's views are those of release 2.0, file for file.
+- The top's GDS, netlist, Liberty views, SPEFs and SDC files are new; its LEF abstract is release 2.0's file. The lane's views are release 2.0's, file for file but for the GDS, whose content is the same. The hand-off SDC files of the top name ``u_hop3/conf_total[12]`` (core_clk), ``u_segment/shift_bits[65]`` (ring_clk) and ``u_segment/status_timer[1]`` (shift mode) as the reference registers of the port budgets, each a register clocked near the mean, where 2.0's named ``u_segment/status_hold[93]``, ``u_segment/shadow[31]`` and ``u_dwell/word_carry[69]``; the budgets themselves are unchanged. ``make handoff`` builds the views of release 2.1 (the lane and the ECO top) into ``build/handoff``, with a manifest that names the release and its commit (in the release run of 2026-12-22: release 2.1, commit 370ee3b, clean, 22 files read back).
+- The masks to order are those of the metal layers that change against release 2.0: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 (Metal5 and Via4 only lose shapes). The front-end layers, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 2.0's.
+- In the release run of 2.1 (2026-12-22 00:56, commit 370ee3b) the ECO top's sign-off gave setup +0.209 ns (2.0: +0.210 ns), hold +0.056 ns, 123.56 mW at the workload and 0.067% static IR drop on VDD. The top's mean ``core_clk`` arrival at slow stays at 2.742 ns, the lanes' offsets are -0.027, -0.020, +0.090 and +0.093 ns, and flat timing with the lanes gives +0.186 ns setup and +0.034 ns hold.
+- The scan chains keep their lengths (646 a top chain). Eleven spare flops now carry the flag, each in its 2.0 place in its chain.
+
 Release 2.0
 -----------
 
-Release 2.0 (commit ba2dd65) is the next base layer and the release to integrate. It has the function of release 1.1, the empty point now in the RTL, and both levels are laid out again with clusters of spare cells (specification, "Spare cells"). For an integrator:
+Release 2.0 (commit ba2dd65) is the base layer of release 2.1. It has the function of release 1.1, the empty point now in the RTL, and both levels are laid out again with clusters of spare cells (specification, "Spare cells"). For an integrator:
 
 - Outline, pins, pin layers, pin order, supply pins and port budgets are those of releases 1.0 and 1.1. The sign-off of each level checks ports, pin shapes, pin order and outline against release 1.1's layout built again from its commit.
 - The scan chains are longer: each lane chain holds 778 flops (770 or 771 before) and each top chain 646 (633 to 638), 20 chains as before. A spare flop's data is tied low, and no chain ends on one.

@@ -149,3 +149,68 @@ Same-bin interval           1 cycle       1 cycle
 Stamps a cycle, four lanes  4.0           4.0
 ==========================  ============  ==================
 
+
+Release 2.1
+-----------
+
+Release 2.1 marks the points of a release whose deciding shot had fewer than ``lanes_needed`` confident lanes. Bit 62 of the point word (``forced``) is 1 on every point of such a release, the empty point included, and 0 on every other release and always while ``lanes_needed`` is 0; bit 63 stays zero (interface document, "Points"). The host can then weight points released on the shot limit rather than on confidence. The lanes, ports, port budgets, clocks, modes, the dwell loop and the queue depth are those of release 2.0.
+
+Release 2.1 is commit 370ee3b. Its release run, ``make signoff`` on a clean checkout of that commit (2026-12-22 00:56 to 03:05), signed off the lane, the 2.0 top and the ECO top and passed every project check on the 2.1 layout, and ``signoff run --release`` then passed at all three (runs/release-2.1.rst). The figures below come from that run.
+
+The change is a metal-only ECO on the spare cells of the routed 2.0 top (runs/eco-forced-flag.rst). The dwell controller registers the forced decision beside the release and carries it beside ``release_valid``; every point path stage and every queue stage holds its own flag bit with that stage's enable, and the SRAM's bit 62, written from a tie in 2.0, stores it. The 12 registers are 11 spare flops and the 2.0 port register of stored bit 62, whose input was tied. No cell is added, removed, moved or resized, the fill and the clock tree are unchanged, and 77 nets are routed. The ECO top's sign-off holds this against the 2.0 top, and the stage first checks its start against the base layers recorded from the release build of 2.0.
+
+Masks that change, from the comparison of the ECO top's GDS with the recorded 2.0 base layers:
+
+==========================  ======================================================
+Layers                      Release 2.1
+==========================  ======================================================
+Front end, through Cont     unchanged (release 2.0's)
+Metal1, Via1                changed (landings at the spares' pins)
+Metal2, Via2, Metal3, Via3  changed
+Metal4                      changed
+Via4, Metal5                changed, shapes removed only
+TopVia1, TopMetal1          unchanged
+TopVia2, TopMetal2          unchanged
+==========================  ======================================================
+
+Spares of the top, used and free by master:
+
+==========================  ==========  ==========  ==========
+Master                      Placed      Used        Free
+==========================  ==========  ==========  ==========
+``sg13g2_sdfrbpq_1``        44          11          33
+``sg13g2_mux2_2``           22          6           16
+``sg13g2_inv_2``            44          3           41
+``sg13g2_nand2_2``          44          3           41
+``sg13g2_o21ai_1``          22          3           19
+``sg13g2_nor2_2``           44          1           43
+``sg13g2_buf_4``            22          1           21
+``sg13g2_a21oi_2``          22          0           22
+``sg13g2_dlygate4sd3_1``    22          0           22
+``sg13g2_xor2_1``           22          0           22
+All logic spares            308         28          280
+==========================  ==========  ==========  ==========
+
+The lanes' 210 logic spares each are all free.
+
+Macros in the final netlists, counted by shape in the netlists that the sign-off wrote from the lane and the ECO top (the ECO top holds the four lanes as instances of ``hst_lane``):
+
+==========================================  ==========  ==========  =====================  ==============
+Shape                                       Per lane    Top level   Whole block            Size (um)
+==========================================  ==========  ==========  =====================  ==============
+``RM_IHPSG13_2P_512x32_c2_bm_bist``         4           0           16                     685.5 x 219.8
+``RM_IHPSG13_1P_512x64_c2_bm_bist``         0           1           1                      784.5 x 191.3
+``RM_IHPSG13_1P_256x64_c2_bm_bist``         0           1           1                      784.5 x 118.8
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``        0           0           0                      withdrawn
+All shapes                                  4           2           18
+==========================================  ==========  ==========  =====================  ==============
+
+Measured from the patched top testbench in the ECO top's sign-off, each the same in every run of the bench:
+
+==========================  ============  ==================
+Figure                      Measured      Specification
+==========================  ============  ==================
+Dwell loop                  12 cycles     at most 14 cycles
+Same-bin interval           1 cycle       1 cycle
+Stamps a cycle, four lanes  4.0           4.0
+==========================  ============  ==================

@@ -168,6 +168,7 @@ Master                     Count  Inputs held by
 - The clusters lie on a staggered grid over the standard-cell regions, one for each 40,000 um2 of a region's free area, in rows that are offset by a quarter of the pitch from each other. A pair channel takes exactly one. A lane has 15: one in the south band, one in each pair channel, eight in the east strip, one at the strip's north end and three in the north band. The top has 22 in its strip and none in the TDC band or the channels, which would pull a branch of the top's tree 1,340 um south.
 - The floorplan's last step inserts them, after the rows are cut around the macros and before the power grid and global placement, at the grid's sites, fixed. Gates and ties carry a don't-touch from the start. The flops take theirs once the tree has joined them, because the tree and the scan stitch reconnect their clock, scan enable and scan input.
 - The 15 clusters take 4,654 um2 of a lane, 0.78 points of its 594,622 um2 of free area, beside the logic's 62.00%. The 22 of the top take 6,826 um2.
+- A metal-only change takes its gates from the spares. A used spare leaves its ties and loses its don't-touch; a used flop keeps its clock, scan input, scan enable and place, and its Q still feeds the next scan input. Ties stay in place, with or without loads. A spare that an SDC chooses as a reference register (``spare_07_sdfrbpq_1_0`` and ``spare_04_sdfrbpq_1_0`` at the top, ``spare_13_sdfrbpq_1_1`` in the lane) stays unused. The spare report reads the marks from each level's layout database, since the DEF does not carry them.
 
 A metal-only ECO uses a spare by cutting its inputs from the tie net and joining them to the new logic, and by joining its output to the loads. A spare flop changes only its D and Q nets, and its scan connection stays. Long new nets into a spare's inputs are protected from antenna damage by a jump to a higher layer, since no diode can be added in the metal layers. The procedures of release 1.1's ECO stage stay as the project's ECO library: ``flow/eco_procs.tcl`` (lookups that check a cell's master and inputs before an edit, new nets and cells, flops on a neighbour's clock leaf), ``flow/eco_session.tcl`` (the session's start), ``flow/eco_report.tcl`` and ``flow/eco_paths.py`` (slack of the touched endpoints before and after). A metal-only change adds no cell, so it takes spares by name instead of ``eco_make``, and its sign-off keeps ``base_layers`` in the ``[frozen]`` table.
 

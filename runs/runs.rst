@@ -142,4 +142,17 @@ signoff 2026-12-22 00:06    top ECO     signed off (PASS)       +0.201    0     
 clocks 2026-12-22 00:43     both        mean 2.749 (FAIL)       n/a       n/a       n/a       n/a        n/a         n/a           eco-forced-flag
 eco 2026-12-22 00:49        top         ECO, Metal2 to Metal4   +0.402    0         +0.055    n/a        0           325,846       eco-forced-flag
 clocks 2026-12-22 00:51     both        mean 2.742 (PASS)       +0.209    0         +0.056    n/a        n/a         n/a           eco-forced-flag
+ci 2026-12-22 00:57         all         CI on 370ee3b (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.1
+base 2026-12-22 01:04       both        base layers (PASS)      n/a       n/a       n/a       n/a        n/a         n/a           release-2.1
+eco 2026-12-22 01:05        top         ECO, 77 nets            +0.402    0         +0.055    n/a        0           325,846       release-2.1
+signoff 2026-12-22 01:06    lane        signed off (PASS)       +0.629    0         +0.034    n/a        0           417,635       release-2.1
+signoff 2026-12-22 01:22    top         signed off (PASS)       +0.210    0         +0.056    n/a        0           325,846       release-2.1
+signoff 2026-12-22 01:59    top ECO     signed off (PASS)       +0.209    0         +0.056    n/a        0           325,846       release-2.1
+flat 2026-12-22 02:36       both        flat timing (PASS)      +0.186    0         +0.034    n/a        n/a         n/a           release-2.1
+clocks 2026-12-22 02:37     both        clock arrival (PASS)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.1
+antenna 2026-12-22 02:37    both        strict antenna (PASS)   n/a       n/a       n/a       n/a        0           n/a           release-2.1
+handoff 2026-12-22 03:03    both        2.1 views read back     n/a       n/a       n/a       n/a        n/a         n/a           release-2.1
+release 2026-12-22 03:06    lane        release bars (PASS)     +0.629    0         +0.034    n/a        0           417,635       release-2.1
+release 2026-12-22 03:13    top         release bars (PASS)     +0.210    0         +0.056    n/a        0           325,846       release-2.1
+release 2026-12-22 03:27    top ECO     release bars (PASS)     +0.209    0         +0.056    n/a        0           325,846       release-2.1
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============

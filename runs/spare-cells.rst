@@ -55,3 +55,32 @@ Neither the RTL nor the synthesized netlist has the spare flops, so before closu
 Scan shift through the spare flops is not covered by these checks, since the equivalence holds ``scan_en`` at 0. The project's scan shift check in the release run covers it.
 
 The spare flops are sinks of each level's tree, and the first release run of 2.0 showed that the clusters lengthen the lane's tree by about 0.1 ns, which the top's registers follow. The record of the release runs (runs/release-2.0.rst) gives the figures, what was tried, and the drive of the clock trunk that brought the top's mean arrival back.
+
+Release 2.1: spares used, and the marks from the database
+---------------------------------------------------------
+
+Runs: the spare report on release 2.0's final layouts in the working build (2026-12-21 23:23) and on the ECO top of release 2.1 (2026-12-22 00:57), ``make spare-report`` and ``make spare-report-eco``.
+
+The report now counts each spare as used or free. A gate is used when an input has left its tie or its output has a load; a flop when its D has left its tie or its Q reaches more than the next scan input. The don't-touch marks, which the DEF does not carry, come from a session on the level's layout database for each mode, which also lists the reference registers that the mode's SDC chooses on that layout. A free spare and every tie must keep the mark, a used spare must not, and no other cell may carry one but the port buffers. On the ECO top every other mark must equal the 2.0 top's, each spare must keep its 2.0 place and master, and each used flop its clock, scan enable and scan input nets.
+
+- Release 2.0 passes at both levels with every spare free and marked: 210 logic spares and 75 ties in the lane, 308 and 110 at the top. Besides the spares, the lane marks 195 port buffers and the top 183.
+- The reference registers that the SDCs choose are spares in three places: ``spare_07_sdfrbpq_1_0`` (top, functional), ``spare_04_sdfrbpq_1_0`` (top, shift) and ``spare_13_sdfrbpq_1_1`` (lane, functional). Each must stay unused, and the report holds them.
+- The ECO top uses 28 spares in 9 clusters and leaves 280 free. The marks are lifted on exactly those 28 (573 marked cells against 601 in 2.0), and every other mark is 2.0's. Six ties are left with no load; they stay in place.
+
+=========================  ====  ====  ====
+Master (ECO top)           Plan  Used  Free
+=========================  ====  ====  ====
+``sg13g2_sdfrbpq_1``       44    11    33
+``sg13g2_mux2_2``          22    6     16
+``sg13g2_inv_2``           44    3     41
+``sg13g2_nand2_2``         44    3     41
+``sg13g2_o21ai_1``         22    3     19
+``sg13g2_nor2_2``          44    1     43
+``sg13g2_buf_4``           22    1     21
+``sg13g2_a21oi_2``         22    0     22
+``sg13g2_dlygate4sd3_1``   22    0     22
+``sg13g2_xor2_1``          22    0     22
+All logic spares           308   28    280
+=========================  ====  ====  ====
+
+``make spare-report-used-bad`` shows the report passing a small used cluster with its right marks and failing on a used spare that keeps its mark, a free spare without one, a marked logic cell, a used reference register, a spare named to stay unused, a moved spare and a port buffer's mark that the base layout lacks. At the placed stage the spare flops carry no mark yet (they take it in the clock tree hook), and the report checks the gates' and ties' marks there.
