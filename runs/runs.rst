@@ -155,4 +155,5 @@ handoff 2026-12-22 03:03    both        2.1 views read back     n/a       n/a   
 release 2026-12-22 03:06    lane        release bars (PASS)     +0.629    0         +0.034    n/a        0           417,635       release-2.1
 release 2026-12-22 03:13    top         release bars (PASS)     +0.210    0         +0.056    n/a        0           325,846       release-2.1
 release 2026-12-22 03:27    top ECO     release bars (PASS)     +0.209    0         +0.056    n/a        0           325,846       release-2.1
+ci 2026-12-22 03:44         all         CI on 3272b85 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.1
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
