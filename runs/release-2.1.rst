@@ -3,6 +3,8 @@ Release 2.1: the release run
 
 Run: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit 370ee3b with an empty build folder, started at 2026-12-22 00:56:55 and ended at 03:05:09 with exit 0 (every step passed). It renewed the record of figures, runs/signoff.csv, byte for byte as committed, so the checkout stayed clean and commit 370ee3b is the release commit. Then, on the same build and checkout, ``signoff run --release`` at the lane, the 2.0 top and the ECO top, each into a folder of its own. CI (``.ci/run`` on a clean clone with an empty HOME) passed on commit 370ee3b from 00:57 to 01:21, and on commit 3272b85, which adds these records, the pictures and their make target, from 03:44 to 04:06.
 
+A first release run, on commit 1abd445 from 00:42, was stopped at 00:46 while it built the drop-in start, once the trial's clock arrival check on the working build had failed (2.749 ns against 2.747, runs/eco-forced-flag.rst, "The clock trunk"); commit 370ee3b holds the fix. Nothing of that run was kept.
+
 The run rebuilt release 2.0 at both levels from main, checked both against the base layers recorded from the release build of 2.0, built release 1.1's start for the drop-in check, made the patched sources and their synthesis, ran the ECO stage on the routed 2.0 top, and signed off the lane, the 2.0 top and the ECO top. The project's checks then ran on the 2.1 layout: the lane as released and the ECO top.
 
 Steps

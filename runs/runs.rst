@@ -140,6 +140,7 @@ eco 2026-12-21 23:30        top         ECO, 77 nets            +0.397    0     
 signoff 2026-12-21 23:33    lane        signed off (PASS)       +0.629    0         +0.034    n/a        0           417,635       eco-forced-flag
 signoff 2026-12-22 00:06    top ECO     signed off (PASS)       +0.201    0         +0.056    n/a        0           325,846       eco-forced-flag
 clocks 2026-12-22 00:43     both        mean 2.749 (FAIL)       n/a       n/a       n/a       n/a        n/a         n/a           eco-forced-flag
+release 2026-12-22 00:42    all         stopped in its start    n/a       n/a       n/a       n/a        n/a         n/a           release-2.1
 eco 2026-12-22 00:49        top         ECO, Metal2 to Metal4   +0.402    0         +0.055    n/a        0           325,846       eco-forced-flag
 clocks 2026-12-22 00:51     both        mean 2.742 (PASS)       +0.209    0         +0.056    n/a        n/a         n/a           eco-forced-flag
 ci 2026-12-22 00:57         all         CI on 370ee3b (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.1
