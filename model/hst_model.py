@@ -19,6 +19,10 @@
 #   from an empty state the lanes are held once more than 258 points are waiting.
 # - A release in which no lane finds a return gives one empty point (bit 61), which
 #   counts against the queue like any point.
+# - A release is forced (bit 62 of each of its points, the empty point included) when k, the
+#   number of confident lanes of its deciding shot, is below the lanes_needed in force at that
+#   decision. Nothing of a held shot carries to the next. A decision whose flag would differ
+#   between a pending configuration or map change and the one in force is refused.
 # - sweep_busy is bounded only with pt_tready high. A release decision within
 #   MIN_DWELL + 200 cycles of the last release is only expected with pt_tready held
 #   high since that release, and the held returns of a full queue may take up to 800
@@ -61,6 +65,7 @@ TEMPLATE = [2, 9, 24, 45, 64, 72, 68, 58, 46, 35, 26, 18, 12, 8, 5, 2]
 TAP_PEAK = 5
 RANGE_SCALE = 19187
 EMPTY_BIT = 61
+FORCED_BIT = 62
 QUEUE_POINTS = 256 + 2
 FRAME_BITS = 208
 TOP_BITS = 108
@@ -455,17 +460,18 @@ def find_returns(x, peak_thr):
     return returns
 
 
-def point_word(ret, total, az, el, lane):
+def point_word(ret, total, az, el, lane, forced=0):
     r = 256 * ret["bin"] + ret["frac"]
     rng = 0 if r <= 0 else (r * RANGE_SCALE) >> 16
     inten = ret["amp"] - ((total * 494) >> 11)
     if inten < 0:
         inten = 0
-    return (rng & 0x3FFFF) | (inten << 18) | (az << 43) | (el << 51) | (lane << 57) | (ret["rank"] << 59)
+    return ((rng & 0x3FFFF) | (inten << 18) | (az << 43) | (el << 51) | (lane << 57) | (ret["rank"] << 59)
+            | (forced << FORCED_BIT))
 
 
-def empty_point_word(az, el):
-    return (1 << EMPTY_BIT) | (az << 43) | (el << 51)
+def empty_point_word(az, el, forced=0):
+    return (1 << EMPTY_BIT) | (forced << FORCED_BIT) | (az << 43) | (el << 51)
 
 
 # LANE
@@ -739,7 +745,7 @@ class Model:
                     lane.shot = (lane.shot + 1) % 4
             for pr in [p for p in self.pending_release if p[0] == e]:
                 self.pending_release.remove(pr)
-                self.release_lanes(e, pr[1], pr[2])
+                self.release_lanes(e, pr[1], pr[2], pr[3])
 
             # MAP AND CONFIGURATION EVENTS
             self.apply_pending(e)
@@ -1096,8 +1102,11 @@ class Model:
                     wanted = False
                 results.append((wanted, k, entry, cfg))
         wanted, k, entry, cfg = results[0]
+        forced = int(k < cfg["lanes_needed"])
         if allowed and len({r[0] for r in results}) > 1:
             self.fail("decision at %d depends on a pending configuration or map change" % D)
+        if allowed and wanted and len({r[1] < r[3]["lanes_needed"] for r in results}) > 1:
+            self.fail("forced flag at %d depends on a pending configuration or map change" % D)
         if allowed and any(r[3]["enable"] for r in results):
             if entries is None or None in entries:
                 self.fail("decision at %d has no written map entry" % D)
@@ -1117,14 +1126,16 @@ class Model:
         self.commands.append({"D": D, "C": D + 1, "step": int(release), "e0": max(marks),
                               "loop": int(not timeout and not (wanted and allowed and busy)),
                               "n": n, "k": k, "timeout": timeout,
-                              "contended": int(wanted and allowed and busy)})
+                              "contended": int(wanted and allowed and busy),
+                              "forced": int(release) & forced,
+                              "max": entry_fields(entry)["max"] if entry is not None else None})
         s = self.exp_shot
         if release:
             self.shot_count = 0
             self.exp_buf ^= 1
             self.exp_shot = 0
             self.last_release = D
-            self.pending_release.append((D + 3, s, D))
+            self.pending_release.append((D + 3, s, D, forced))
         else:
             self.shot_count = n
             self.exp_shot = (self.exp_shot + 1) % 4
@@ -1143,7 +1154,7 @@ class Model:
         self.fail("release at %d with no settled position" % D)
 
     # RELEASE
-    def release_lanes(self, t, s, D):
+    def release_lanes(self, t, s, D, forced=0):
         az, el = self.position_at(D)
         index = len(self.releases)
         points = []
@@ -1156,7 +1167,7 @@ class Model:
             rets = find_returns(lane.bufs[old], self.config["peak_thr"][n])
             returns.append((rets, lane.total))
             for ret in rets:
-                points.append(point_word(ret, lane.total, az, el, n))
+                points.append(point_word(ret, lane.total, az, el, n, forced))
             lane.bufs[old] = [0] * BINS
             lane.cur ^= 1
             lane.clear_tracker()
@@ -1166,13 +1177,14 @@ class Model:
                 self.fail("peak_thr in doubt at the release edge %d" % t)
         empty = not points
         if empty:
-            points.append(empty_point_word(az, el))
+            points.append(empty_point_word(az, el, forced))
         queue_busy = any(not r["lost"] and r["t"] + MIN_DWELL + 100 > t + SWEEP_MIN
                          for r in self.releases)
         self.sweeps.append((t, t + 2048 // SWEEP_BINS + 200, index))
         self.releases.append({"index": index, "t": t, "D": D, "points": points,
                               "measured": measured, "lost": False, "az": az, "el": el,
                               "returns": returns, "empty": empty, "queue_busy": queue_busy,
+                              "forced": forced,
                               "shape": tuple(len(rets) for rets, _ in returns)})
         if self.probe_armed:
             self.probe_armed = False

@@ -234,7 +234,7 @@ MARKERS = [(0, 1, 0)] * 4
 
 
 def test_release_without_return_gives_one_empty_point():
-    m, first = small_run([MARKERS], make_entry(1, 1, 0, 0), CFG)
+    m, first = small_run([MARKERS], make_entry(1, 1, 0, 0), dict(CFG, lanes_needed=0))
     r = m.releases[0]
     assert r["empty"] and r["points"] == [hm.empty_point_word(1, 1)]
     assert m.expected_points() == [(hm.empty_point_word(1, 1), 1, 0)]
@@ -253,7 +253,7 @@ def test_returns_in_one_lane_give_no_empty_point():
         m, _ = small_run(cycles, make_entry(1, 1, 0, 0), CFG)
         points = m.expected_points()
         assert len(points) == 1 and not m.releases[0]["empty"]
-        assert points[0][0] >> 61 == 0 and (points[0][0] >> 57) & 3 == lane and points[0][1] == 1
+        assert (points[0][0] >> 61) & 1 == 0 and (points[0][0] >> 57) & 3 == lane and points[0][1] == 1
 
 
 def test_empty_point_takes_a_queue_slot():
@@ -312,7 +312,7 @@ def test_timed_core_reset_loses_the_empty_point():
     m = two_releases(reset=TimedCoreReset(760, WINDOW, after_first=2))
     assert m.releases[1]["probe"] == 0 and m.probe_release is None
     assert [r["lost"] for r in m.releases] == [False, True]
-    assert m.expected_points() == [(hm.empty_point_word(1, 1), 1, 0)]
+    assert m.expected_points() == [(hm.empty_point_word(1, 1, 1), 1, 0)]
     assert m.acting == m.core_resets[-1][0] + 760 + 2
 
 
@@ -334,6 +334,112 @@ def test_timed_core_reset_needs_a_matching_probe_just_before():
         two_releases(reset=TimedCoreReset(400, WINDOW, after_first=0))
     except hm.Ambiguous as exc:
         assert "ends before" in str(exc)
+    else:
+        assert False
+
+
+def stamped(lanes, bins=(500, 700, 900, 1100), count=10):
+    """count stamps to one bin in each listed lane, then a marker in every lane"""
+    return [[(1, 0, bins[n]) if n in lanes else (0, 0, 0) for n in range(4)]] * count + [MARKERS]
+
+
+def forced_bits(m):
+    return [[(p >> hm.FORCED_BIT) & 1 for p in r["points"]] for r in m.releases]
+
+
+def test_forced_at_max_with_too_few_confident_lanes():
+    # released at max_shots 1 with lanes 0 and 1 confident, lanes_needed 4
+    m, _ = small_run(stamped((0, 1)), make_entry(1, 1, 0, 0), CFG)
+    assert m.commands[0]["k"] == 2 and m.commands[0]["step"] == 1
+    assert m.releases[0]["forced"] == 1 and forced_bits(m) == [[1, 1]]
+    assert all(p[0] >> 63 == 0 for p in m.expected_points())
+
+
+def test_forced_empty_point():
+    m, _ = small_run([MARKERS], make_entry(1, 1, 0, 0), CFG)
+    assert m.releases[0]["empty"] and forced_bits(m) == [[1]]
+    assert m.expected_points() == [(hm.empty_point_word(1, 1, 1), 1, 0)]
+    assert hm.empty_point_word(1, 1, 1) == hm.empty_point_word(1, 1) | (1 << 62)
+
+
+def test_not_forced_at_max_with_enough_lanes():
+    m, _ = small_run(stamped((0, 1)), make_entry(1, 1, 0, 0), dict(CFG, lanes_needed=2))
+    assert m.commands[0]["n"] == 1 and m.releases[0]["forced"] == 0 and forced_bits(m) == [[0, 0]]
+
+
+def test_never_forced_while_lanes_needed_is_zero():
+    m, _ = small_run([MARKERS], make_entry(1, 1, 0, 0), dict(CFG, lanes_needed=0))
+    assert m.commands[0]["k"] == 0 and forced_bits(m) == [[0]]
+
+
+def test_confident_release_before_max_is_not_forced():
+    m, _ = small_run(stamped((0, 1, 2, 3)), make_entry(1, 9, 0, 0), CFG)
+    assert m.commands[0]["n"] == 1 and m.commands[0]["k"] == 4 and forced_bits(m) == [[0] * 4]
+
+
+def test_timed_out_lane_is_not_confident():
+    # lane 3 stamps its bin but marks only after the timeout: k is 3 of 4, so the release at
+    # max_shots is forced; on time the same stamps give k = 4 and no flag
+    late = stamped((0, 1, 2, 3))
+    late[-1] = [(0, 1, 0)] * 3 + [(0, 0, 0)]
+    late += [None] * 40 + [[(0, 0, 0)] * 3 + [(0, 1, 0)]]
+    m, _ = small_run(late, make_entry(1, 1, 0, 0), CFG)
+    assert m.commands[0]["timeout"] and m.commands[0]["k"] == 3 and forced_bits(m) == [[1] * 4]
+    m, _ = small_run(stamped((0, 1, 2, 3)), make_entry(1, 1, 0, 0), CFG)
+    assert not m.commands[0]["timeout"] and forced_bits(m) == [[0] * 4]
+
+
+def held_run(busy_shots, cycles, entry, config):
+    """small_run in which the first busy_shots wanted and allowed decisions meet a busy lane"""
+    b = gc.Builder("t")
+    gc.start(b, config, {0: entry}, 1, 1)
+    for lanes in cycles:
+        if lanes is None:
+            b.idle(150)
+        else:
+            b.cycle(lanes)
+    b.idle(1200)
+    m = hm.Model(b.finish(200), "t")
+    left = [busy_shots]
+
+    def busy_at(D):
+        left[0] -= 1
+        return left[0] >= 0
+    m.busy_at = busy_at
+    return m.run()
+
+
+def test_held_shot_carries_nothing_to_the_next():
+    # a confident shot held for a busy lane, then a shot below the separation before max_shots
+    # (held, not wanted), then max_shots: forced
+    entry = make_entry(1, 3, 0, 5)
+    two_bins = [[(1, 0, 500)] * 4] * 10 + [MARKERS, None] + [[(1, 0, 900)] * 4] * 8 + [MARKERS, None, MARKERS]
+    m = held_run(1, two_bins, entry, dict(CFG, lanes_needed=2))
+    steps = [(c["step"], c["contended"], c["k"], c["n"]) for c in m.commands]
+    assert steps == [(0, 1, 4, 1), (0, 0, 0, 2), (1, 0, 0, 3)], steps
+    assert forced_bits(m) == [[1] * 8]
+    # the reverse: shots at max_shots held with no confident lane, then a confident one
+    entry = make_entry(1, 1, 0, 0)
+    late = [MARKERS, None, MARKERS, None] + [[(1, 0, 500)] * 4] * 10 + [MARKERS]
+    m = held_run(2, late, entry, dict(CFG, lanes_needed=2))
+    steps = [(c["step"], c["contended"], c["k"]) for c in m.commands]
+    assert steps == [(0, 1, 0), (0, 1, 0), (1, 0, 4)], steps
+    assert forced_bits(m) == [[0] * 4]
+
+
+def test_forced_flag_in_doubt_is_refused():
+    # a frame that lowers lanes_needed is pending at the decision: the flag would differ
+    b = gc.Builder("t")
+    gc.start(b, CFG, {0: make_entry(1, 1, 0, 0)}, 1, 1)
+    b.ring(lanes_needed=2)
+    b.idle(hm.RING_START[1] + hm.RING_FRAME)
+    for lanes in stamped((0, 1)):
+        b.cycle(lanes)
+    b.idle(1200)
+    try:
+        hm.Model(b.finish(200), "t").run()
+    except hm.Ambiguous as exc:
+        assert "forced flag" in str(exc)
     else:
         assert False
 

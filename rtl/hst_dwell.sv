@@ -35,6 +35,7 @@ module hst_dwell
   // release, first hop towards the lanes (D+1)
   output logic                                   release_valid,
   output logic [1:0]                             release_shot,
+  output logic                                   release_forced,  // released with too few confident lanes
 
   // status
   output logic [15:0]                            contention,
@@ -293,16 +294,19 @@ module hst_dwell
 
   logic       decision_valid;
   logic       decision_release;
+  logic       decision_forced;
   logic [1:0] decision_shot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision_valid <= 1'b0;
       decision_release <= 1'b0;
+      decision_forced <= 1'b0;
       decision_shot <= '0;
     end else begin
       decision_valid <= close;
       decision_release <= release_now;
+      decision_forced <= release_now & ~enough_lanes;
       if (close) begin
         decision_shot <= shot_number;
       end
@@ -316,11 +320,13 @@ module hst_dwell
       mir_cmd_step <= 1'b0;
       release_valid <= 1'b0;
       release_shot <= '0;
+      release_forced <= 1'b0;
     end else begin
       mir_cmd_valid <= decision_valid;
       mir_cmd_step <= decision_release;
       release_valid <= decision_release;
       release_shot <= decision_shot;
+      release_forced <= decision_forced;
     end
   end
 

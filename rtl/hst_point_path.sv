@@ -18,12 +18,13 @@ module hst_point_path
 
   // position of the released cell
   input  logic                                release_latch,
+  input  logic                                release_forced,
   input  logic [AZ_BITS-1:0]                  position_az,
   input  logic [EL_BITS-1:0]                  position_el,
 
   // point queue
   output logic                                push_valid,
-  output logic [61:0]                         push_word,     // bit 61: the empty point
+  output logic [62:0]                         push_word,     // bit 62: forced release, bit 61: empty point
   output logic                                push_last,
   input  logic                                queue_read
 );
@@ -56,16 +57,23 @@ module hst_point_path
   endfunction
 
   // RELEASED POSITION
+  // The forced flag travels with the position through every stage, each stage with a bit of its
+  // own. The next release latches 7 cycles after lane 3's last transfer of the one before, and
+  // the last point of that release is pushed into the queue 5 cycles after the same transfer, so
+  // no point of an earlier release is still in these stages when the flag is latched again.
   logic [AZ_BITS-1:0] released_az;
   logic [EL_BITS-1:0] released_el;
+  logic               released_forced;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       released_az <= '0;
       released_el <= '0;
+      released_forced <= 1'b0;
     end else if (release_latch) begin
       released_az <= position_az;
       released_el <= position_el;
+      released_forced <= release_forced;
     end
   end
 
@@ -126,6 +134,7 @@ module hst_point_path
   logic [TOTAL_BITS-1:0] capture_total;
   logic [AZ_BITS-1:0]    capture_az;
   logic [EL_BITS-1:0]    capture_el;
+  logic                  capture_forced;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,6 +149,7 @@ module hst_point_path
       capture_total <= '0;
       capture_az <= '0;
       capture_el <= '0;
+      capture_forced <= 1'b0;
     end else begin
       capture_valid <= transfer;
       if (transfer) begin
@@ -153,6 +163,7 @@ module hst_point_path
         capture_total <= ret_total[turn];
         capture_az <= released_az;
         capture_el <= released_el;
+        capture_forced <= released_forced;
       end
     end
   end
@@ -184,6 +195,7 @@ module hst_point_path
   logic                           scaled_difference_in;
   logic [AZ_BITS-1:0]             scaled_az;
   logic [EL_BITS-1:0]             scaled_el;
+  logic                           scaled_forced;
 
   assign positive = (capture_bin != '0) | (~capture_frac[8] & (capture_frac[7:0] != '0));
 
@@ -218,6 +230,7 @@ module hst_point_path
       scaled_difference_in <= 1'b0;
       scaled_az <= '0;
       scaled_el <= '0;
+      scaled_forced <= 1'b0;
     end else begin
       scaled_valid <= capture_valid;
       if (capture_valid) begin
@@ -231,6 +244,7 @@ module hst_point_path
         scaled_difference_in <= ~floor_low[11];
         scaled_az <= capture_az;
         scaled_el <= capture_el;
+        scaled_forced <= capture_forced;
       end
     end
   end
@@ -261,6 +275,7 @@ module hst_point_path
   logic [DIFFERENCE_BITS-DIFFERENCE_SPLIT-1:0] product_difference_high;
   logic [AZ_BITS-1:0]             product_az;
   logic [EL_BITS-1:0]             product_el;
+  logic                           product_forced;
 
   assign term[0] = TERM_BITS'(scaled_radius) << 14;
   assign term[1] = TERM_BITS'(scaled_radius) << 11;
@@ -305,6 +320,7 @@ module hst_point_path
       product_difference_high <= '0;
       product_az <= '0;
       product_el <= '0;
+      product_forced <= 1'b0;
     end else begin
       product_valid <= scaled_valid;
       if (scaled_valid) begin
@@ -318,6 +334,7 @@ module hst_point_path
         product_difference_high <= difference_high;
         product_az <= scaled_az;
         product_el <= scaled_el;
+        product_forced <= scaled_forced;
       end
     end
   end
@@ -341,6 +358,7 @@ module hst_point_path
   logic [INTENSITY_BITS-1:0]      resolved_intensity;
   logic [AZ_BITS-1:0]             resolved_az;
   logic [EL_BITS-1:0]             resolved_el;
+  logic                           resolved_forced;
 
   assign range_low = {1'b0, product_range_sum[15:0]} + {1'b0, product_range_carry[15:0]};
   assign range_middle = {1'b0, product_range_sum[RANGE_SPLIT-1:16]}
@@ -364,6 +382,7 @@ module hst_point_path
       resolved_intensity <= '0;
       resolved_az <= '0;
       resolved_el <= '0;
+      resolved_forced <= 1'b0;
     end else begin
       resolved_valid <= product_valid;
       if (product_valid) begin
@@ -377,6 +396,7 @@ module hst_point_path
         resolved_intensity <= difference[DIFFERENCE_BITS-1] ? '0 : difference[INTENSITY_BITS-1:0];
         resolved_az <= product_az;
         resolved_el <= product_el;
+        resolved_forced <= product_forced;
       end
     end
   end
@@ -399,6 +419,7 @@ module hst_point_path
   logic        pending_valid;
   logic        pending_final;
   logic        pending_empty;
+  logic        pending_forced;
   logic [60:0] pending_word;
   logic        pending_load;
   logic        flush;
@@ -407,7 +428,7 @@ module hst_point_path
   assign flush = pending_valid && (pending_final || (resolved_valid && (resolved_point || resolved_final)));
 
   assign push_valid = flush;
-  assign push_word = {pending_empty, pending_word};
+  assign push_word = {pending_forced, pending_empty, pending_word};
   assign push_last = pending_final || (resolved_valid && !resolved_point && resolved_final);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -415,11 +436,13 @@ module hst_point_path
       pending_valid <= 1'b0;
       pending_final <= 1'b0;
       pending_empty <= 1'b0;
+      pending_forced <= 1'b0;
       pending_word <= '0;
     end else if (pending_load) begin
       pending_valid <= 1'b1;
       pending_final <= resolved_final;
       pending_empty <= ~resolved_point;
+      pending_forced <= resolved_forced;
       pending_word <= {point_word[60:57] & {4{resolved_point}}, point_word[56:0]};
     end else if (flush) begin
       pending_valid <= 1'b0;

@@ -9,7 +9,7 @@ module hst_point_queue
 
   // points from the point path
   input  logic        push_valid,
-  input  logic [61:0] push_word,     // bit 61: the empty point
+  input  logic [62:0] push_word,     // bit 62: forced release, bit 61: empty point
   input  logic        push_last,
   output logic        queue_read,
 
@@ -55,8 +55,8 @@ module hst_point_queue
   end
 
   // PORT REGISTERS
-  // Bit 63 of a stored word, a zero bit of the point word, carries pt_tlast; bit 61 is the empty
-  // point's flag.
+  // Bit 63 of a stored word, a zero bit of the point word, carries pt_tlast; bits 62 and 61 are the
+  // forced release and the empty point.
   logic                          port_enable;
   logic                          port_write;
   logic                          port_read;
@@ -76,7 +76,7 @@ module hst_point_queue
       port_write <= push_valid;
       port_read <= read_start;
       port_address <= push_valid ? write_pointer : read_pointer;
-      port_data <= {push_last, 1'b0, push_word};
+      port_data <= {push_last, push_word};
     end
   end
 
@@ -92,9 +92,7 @@ module hst_point_queue
   );
 
   // READ CAPTURE
-  // verilator lint_off UNUSEDSIGNAL
-  logic [63:0] captured_data;                          // bit 62 is stored as zero
-  // verilator lint_on UNUSEDSIGNAL
+  logic [63:0] captured_data;
   logic [62:0] captured_point;                         // {empty, last, point word}
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,8 +118,10 @@ module hst_point_queue
   // on the stage alone.
   logic        head_valid;
   logic [62:0] head_word;
+  logic        head_forced;
   logic        next_valid;
   logic [62:0] next_word;
+  logic        next_forced;
   logic        pop;
   logic        head_load;
 
@@ -131,16 +131,20 @@ module hst_point_queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_word <= '0;
+      head_forced <= 1'b0;
     end else if (head_load) begin
       head_word <= next_valid ? next_word : captured_point;
+      head_forced <= next_valid ? next_forced : captured_data[62];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_word <= '0;
+      next_forced <= 1'b0;
     end else if (captured_valid) begin
       next_word <= captured_point;
+      next_forced <= captured_data[62];
     end
   end
 
@@ -180,7 +184,7 @@ module hst_point_queue
   );
 
   assign pt_tvalid = head_valid;
-  assign pt_tdata = {2'b00, head_word[62], head_word[60:0]};
+  assign pt_tdata = {1'b0, head_forced, head_word[62], head_word[60:0]};
   assign pt_tlast = head_word[61];
 
 endmodule

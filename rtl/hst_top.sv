@@ -295,6 +295,7 @@ module hst_top
   logic [LANES-1:0]                    hop_sweep_busy;
   logic                                release_valid;
   logic [1:0]                          release_shot;
+  logic                                release_forced;
 
   hst_lane_hop u_hop0 (
     .clk               (core_clk),
@@ -448,35 +449,37 @@ module hst_top
     .mir_cmd_step   (mir_cmd_step),
     .release_valid  (release_valid),
     .release_shot   (release_shot),
+    .release_forced (release_forced),
     .contention     (contention),
     .lane_timeout   (lane_timeout)
   );
 
   // POINTS
   logic        push_valid;
-  logic [61:0] push_word;
+  logic [62:0] push_word;
   logic        push_last;
   logic        queue_read;
 
   hst_point_path u_point_path (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n_sync),
-    .ret_valid     (ret_valid),
-    .ret_ready     (ret_ready),
-    .ret_bin       (ret_bin),
-    .ret_frac      (ret_frac),
-    .ret_amp       (ret_amp),
-    .ret_total     (ret_total),
-    .ret_index     (ret_index),
-    .ret_last      (ret_last),
-    .ret_none      (ret_none),
-    .release_latch (release_valid),
-    .position_az   (position_az),
-    .position_el   (position_el),
-    .push_valid    (push_valid),
-    .push_word     (push_word),
-    .push_last     (push_last),
-    .queue_read    (queue_read)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n_sync),
+    .ret_valid      (ret_valid),
+    .ret_ready      (ret_ready),
+    .ret_bin        (ret_bin),
+    .ret_frac       (ret_frac),
+    .ret_amp        (ret_amp),
+    .ret_total      (ret_total),
+    .ret_index      (ret_index),
+    .ret_last       (ret_last),
+    .ret_none       (ret_none),
+    .release_latch  (release_valid),
+    .release_forced (release_forced),
+    .position_az    (position_az),
+    .position_el    (position_el),
+    .push_valid     (push_valid),
+    .push_word      (push_word),
+    .push_last      (push_last),
+    .queue_read     (queue_read)
   );
 
   hst_point_queue u_point_queue (
