@@ -92,6 +92,18 @@ SPARE_REGIONS = {"hst_lane": ["south", "channel_a", "channel_b", "strip", "north
 # Synchronizer modules, whose first stage must end no scan chain.
 SYNCHRONIZER = r"hst_(reset_)?sync(\$\d+)?"
 
+# CORE CLOCK TRUNK OF THE TOP
+TRUNK_DRIVER = "sg13g2_inv_16"
+TRUNK_ROW = 1              # rows above the lanes' edge: the taps' delay cells, then the trunk drivers
+TRUNK_GAP = 0.96           # between the two drivers of one split
+# The top's registers hang below a delay stage from their tap, which brings them to release 1.1's
+# mean arrival, and the SRAMs' clock pins below a shorter one, which clocks them ahead of the
+# registers by about their own clock insertion. The lanes' clock pins sit on the taps themselves,
+# since the taps already come at the time that the lanes' port registers need.
+TRUNK_LANE_DELAY = []
+TRUNK_LEAF_DELAY = ["sg13g2_dlygate4sd3_1", "sg13g2_dlygate4sd3_1", "sg13g2_buf_8"]
+TRUNK_MACRO_DELAY = ["sg13g2_dlygate4sd3_1"]
+
 
 def down(value, pitch):
     return math.floor(value / pitch + 1e-6) * pitch
@@ -431,6 +443,76 @@ def top_plan(shape, sizes, lane, netlist):
     }
 
 
+# CORE CLOCK TRUNK
+
+def trunk_plan(shape, sizes, lane, core, macro_pins):
+    """Cells and nets of the core clock's trunk at the top, from the lanes' clock pins.
+
+    A tap lies over each lane's clock pin. A repeater halfway from the west pin drives the split at
+    the taps' centre, whose two drivers feed an arm each; a repeater at the middle of each arm
+    drives the quarter point between two taps, where one driver feeds each tap. Every tap sees four
+    inverters and the same wire.
+    """
+    pin = next(p for p in lane["pins"] if p["name"] == "core_clk")
+    taps = [r3(x + pin["x"]) for x in shape["lane_x"]]
+    edge = shape["lane_y"] + shape["lane_size"][1]
+    tap_row = core[1] + up(edge + ROW_HALO_TOP - core[1], ROW) + (TRUNK_ROW - 1) * ROW
+    trunk_row = tap_row + ROW
+    centre = sum(taps) / len(taps)
+    quarters = [(taps[0] + taps[1]) / 2, (taps[2] + taps[3]) / 2]
+    arms = [(centre + quarters[0]) / 2, (centre + quarters[1]) / 2]
+    width = sizes[TRUNK_DRIVER][0]
+
+    def at(x_centre, cell_width):
+        return r3(down(x_centre - cell_width / 2, SITE))
+
+    # Cells and nets never share a name, which the parasitics' node names could not tell apart.
+    cells = [("clock_trunk_repeater", TRUNK_DRIVER, at(centre / 2, width), trunk_row, "core_clk", "clock_trunk_centre")]
+    for side, name in enumerate(["west", "east"]):
+        offset = -(width + TRUNK_GAP) / 2 if side == 0 else (width + TRUNK_GAP) / 2
+        cells.append((f"clock_trunk_split_{name}", TRUNK_DRIVER, at(centre + offset, width), trunk_row,
+                      "clock_trunk_centre", f"clock_trunk_arm_{name}"))
+        cells.append((f"clock_trunk_middle_{name}", TRUNK_DRIVER, at(arms[side], width), trunk_row,
+                      f"clock_trunk_arm_{name}", f"clock_trunk_quarter_{name}"))
+        for index in (2 * side, 2 * side + 1):
+            offset = -(width + TRUNK_GAP) / 2 if index % 2 == 0 else (width + TRUNK_GAP) / 2
+            cells.append((f"clock_trunk_quarter_{index}", TRUNK_DRIVER, at(quarters[side] + offset, width), trunk_row,
+                          f"clock_trunk_quarter_{name}", f"clock_tap_{index}"))
+
+    bounds = [(taps[k] + taps[k + 1]) / 2 for k in range(len(taps) - 1)]
+    macro_quarters = sorted({sum(x >= b for b in bounds) for x in macro_pins})
+    lanes = []
+    for index, tap in enumerate(taps):
+        chain = [("leaf", TRUNK_LEAF_DELAY, f"clock_leaf_{index}"), ("lane", TRUNK_LANE_DELAY, f"clock_lane_{index}")]
+        if index in macro_quarters:
+            chain.append(("macro", TRUNK_MACRO_DELAY, f"clock_macro_{index}"))
+        total = sum(sizes[m][0] for _, masters, _ in chain for m in masters)
+        x = down(tap - total / 2, SITE)
+        for role, masters, last in chain:
+            net = f"clock_tap_{index}"
+            for step, master in enumerate(masters):
+                out = last if step == len(masters) - 1 else f"clock_{role}_{index}_{step}"
+                cells.append((f"clock_{role}_delay_{index}_{step}", master, r3(x), tap_row, net, out))
+                net = out
+                x += sizes[master][0]
+        lanes.append((f"u_lane{index}", f"clock_lane_{index}" if TRUNK_LANE_DELAY else f"clock_tap_{index}"))
+    return {
+        "taps": taps,
+        "centre": r3(centre),
+        "quarters": [r3(q) for q in quarters],
+        "arms": [r3(a) for a in arms],
+        "rows": [r3(tap_row), r3(trunk_row)],
+        "cells": [{"name": n, "master": m, "x": x, "y": r3(y), "input": i, "output": o} for n, m, x, y, i, o in cells],
+        "lanes": [{"instance": i, "net": n} for i, n in lanes],
+        "leaves": [f"clock_leaf_{k}" for k in range(len(taps))],
+        "early": [f"clock_leaf_{k}_{len(TRUNK_LEAF_DELAY) - 2}" for k in range(len(taps))],
+        "macro_nets": {str(k): f"clock_macro_{k}" for k in macro_quarters},
+        "bounds": [r3(b) for b in bounds],
+        "trunk_nets": ["core_clk", "clock_trunk_centre", "clock_trunk_arm_west", "clock_trunk_arm_east",
+                       "clock_trunk_quarter_west", "clock_trunk_quarter_east"] + [f"clock_tap_{k}" for k in range(len(taps))],
+    }
+
+
 # SPARE CLUSTERS
 
 def overlaps(a, b):
@@ -544,6 +626,25 @@ def tcl_text(plan):
     for cluster in plan["spares"]["clusters"]:
         lines.append(f"  {{{cluster['name']} {cluster['x']} {cluster['y']}}}")
     lines.append("}")
+    if "trunk" in plan:
+        trunk = plan["trunk"]
+        lines.append("")
+        lines.append("# CORE CLOCK TRUNK: cell, master, lower-left x and y, input net, output net")
+        lines.append("set plan_trunk_cells {")
+        for cell in trunk["cells"]:
+            lines.append(f"  {{{cell['name']} {cell['master']} {cell['x']} {cell['y']} {cell['input']} {cell['output']}}}")
+        lines.append("}")
+        lines.append("# lane instance and the net at its clock pin")
+        lines.append("set plan_trunk_lanes {")
+        for lane in trunk["lanes"]:
+            lines.append(f"  {{{lane['instance']} {lane['net']}}}")
+        lines.append("}")
+        lines.append(f"set plan_trunk_nets {tcl_list(trunk['trunk_nets'])}")
+        lines.append(f"set plan_trunk_leaves {tcl_list(trunk['leaves'])}")
+        lines.append(f"set plan_trunk_early {tcl_list(trunk['early'])}")
+        lines.append("# quarter and the net of the SRAM clock pins in it")
+        lines.append(f"set plan_trunk_macros {tcl_list(f'{{{k} {n}}}' for k, n in trunk['macro_nets'].items())}")
+        lines.append(f"set plan_trunk_bounds {tcl_list(trunk['bounds'])}")
     lines.append("")
     lines.append("# PINS: port, layer, x, y")
     lines.append("set plan_pins {")
@@ -601,6 +702,11 @@ def main():
     else:
         netlist = Netlist(args.netlist, "hst_top") if args.netlist else None
         plan = top_plan(shape, sizes, lane, netlist)
+        clock_pins = []
+        for macro in plan["macros"].values():
+            pins = lef_pins(next(path for path in args.lef if macro["master"] in Path(path).name), macro["master"])
+            clock_pins.append(macro["x"] + (pins["A_CLK"][1] + pins["A_CLK"][3]) / 2)
+        plan["trunk"] = trunk_plan(shape, sizes, lane, plan["core"], clock_pins)
     plan["outline"] = shape
     plan["spares"] = spare_plan(plan, sizes)
     spare_area = plan["spares"]["cell_area"] + plan["spares"]["tie_area"]

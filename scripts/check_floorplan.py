@@ -193,6 +193,28 @@ def check_cells(plan, design, lefs, failures):
     failures.check(blocked == 0, f"{blocked} cells stand in keep-outs")
 
 
+def check_trunk(plan, design, failures):
+    """Trunk drivers and delay cells at their planned places, fixed, on the planned nets."""
+    trunk = plan.get("trunk")
+    if not trunk:
+        return
+    pins = defaultdict(set)
+    for net, terms in design["nets"].items():
+        for inst, _ in terms:
+            pins[plain(inst)].add(plain(net))
+    for cell in trunk["cells"]:
+        c = design["components"].get(cell["name"])
+        if not failures.check(c is not None, f"trunk cell {cell['name']} is missing"):
+            continue
+        failures.check(c["master"] == cell["master"], f"trunk cell {cell['name']} is a {c['master']}, the plan has {cell['master']}")
+        failures.check(abs(c["x"] - cell["x"]) < 0.001 and abs(c["y"] - cell["y"]) < 0.001 and c["status"] in ("FIXED", "FIRM"),
+                       f"trunk cell {cell['name']} stands {c['status']} at {c['x']} {c['y']}, the plan has {cell['x']} {cell['y']} fixed")
+        failures.check({cell["input"], cell["output"]} <= pins[cell["name"]],
+                       f"trunk cell {cell['name']} is not between {cell['input']} and {cell['output']}")
+    for lane in trunk["lanes"]:
+        failures.check(lane["net"] in pins[lane["instance"]], f"lane {lane['instance']}'s clock pin is not on {lane['net']}")
+
+
 def check_utilization(plan, design, lefs, failures):
     hard = [b["box"] for b in design["blockages"] if not b["soft"] and b["partial"] is None]
     cell_area = defaultdict(float)
@@ -375,6 +397,7 @@ def main():
     check_macros(plan, design, lefs, failures)
     check_lanes(plan, design, failures)
     check_cells(plan, design, lefs, failures)
+    check_trunk(plan, design, failures)
     rows, overall = check_utilization(plan, design, lefs, failures)
     check_pins(plan, design, failures)
     check_layers(plan, design, settings, limits, failures)

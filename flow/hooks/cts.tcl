@@ -9,28 +9,34 @@ report_clock_skew -digits 3
 
 # TRUNK DRIVE
 # The tree builder leaves single- and double-strength cells in the core clock's trunk, each worth
-# about 0.2 ns at slow. Every non-leaf buffer and inverter of the trunk takes at least the drive
-# that HST_CLOCK_TRUNK_DRIVE gives for the level.
-set drive $::env(HST_CLOCK_TRUNK_DRIVE)
-set upsized 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if { ![string match clkbuf_*_core_clk $name] || [string match clkbuf_leaf_* $name] } { continue }
-  if { [regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind strength] && $strength < $drive } {
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$drive]
-    incr upsized
+# about 0.2 ns at slow. In the lane, every non-leaf buffer and inverter of the trunk takes at least
+# the drive that HST_CLOCK_TRUNK_DRIVE gives. The top's trunk is placed by the floorplan instead.
+if { [info exists ::env(HST_CLOCK_TRUNK_DRIVE)] } {
+  set drive $::env(HST_CLOCK_TRUNK_DRIVE)
+  set upsized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![string match clkbuf_*_core_clk $name] || [string match clkbuf_leaf_* $name] } { continue }
+    if { [regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind strength] && $strength < $drive } {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$drive]
+      incr upsized
+    }
   }
+  puts "clock: $upsized trunk cells of core_clk raised to drive $drive"
+  estimate_parasitics -placement
 }
-puts "clock: $upsized trunk cells of core_clk raised to drive $drive"
-estimate_parasitics -placement
 
 # LANE CLOCK PINS
-# The tree builder balances a lane's clock pin against the top's registers only to within about
-# 0.2 ns. Each lane whose port registers come early against the top's registers that face them
-# gets buffers in front of its clock pin, one at a time, until it lies within half a step of the
-# aim. A lane that comes late is reported; the tree would have to reach its pin sooner.
+# Each lane's port registers are reported against the top's registers that face them. Where
+# HST_LANE_CLOCK_AIM is given, a lane that comes early gets buffers in front of its clock pin, one
+# at a time, until it lies within half a step of the aim; a lane that comes late is reported.
 if { [info exists ::env(HST_LANE_TREE_FILE)] } {
   source $::env(FLOW_DIR)/hooks/lane_clock.tcl
+}
+source $::env(PLAN_TCL)
+if { [info exists plan_trunk_leaves] } {
+  source $::env(FLOW_DIR)/hooks/ring_gate.tcl
+  source $::env(FLOW_DIR)/hooks/trunk_arrivals.tcl
 }
 
 # SPARE FLOPS
@@ -45,6 +51,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "spares: $spare_flops flops kept from repair"
 repair_timing_helper
+if { [info exists ::env(HST_SHIFT_SDC_FILE)] } {
+  source $::env(FLOW_DIR)/hooks/shift_hold.tcl
+}
 source $::env(FLOW_DIR)/hooks/port_buffers.tcl
 detailed_placement
 estimate_parasitics -placement

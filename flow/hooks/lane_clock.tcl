@@ -3,7 +3,8 @@ set lane_tree [string trim [read $tree_file]]
 close $tree_file
 set step_cell sg13g2_buf_2
 set step 0.12
-set target $::env(HST_LANE_CLOCK_AIM)
+set stepped [info exists ::env(HST_LANE_CLOCK_AIM)]
+set target [expr { $stepped ? $::env(HST_LANE_CLOCK_AIM) : 0.0 }]
 
 proc ::lane_clock_mean { pins } {
   set sum 0.0
@@ -49,12 +50,12 @@ foreach lane [get_cells -filter "ref_name == hst_lane"] {
     set offset [expr { $pin_arrival + $lane_tree - $facing_mean }]
     puts [format "lane clock: %s pin %.3f ns, port registers %.3f ns, %d facing registers %.3f ns, offset %+.3f ns" \
       $lane_name $pin_arrival [expr { $pin_arrival + $lane_tree }] [llength $facing_pins] $facing_mean $offset]
-    if { $offset >= $target - $step / 2 } { break }
+    if { !$stepped || $offset >= $target - $step / 2 } { break }
     insert_buffer -buffer_cell $step_cell -load_pins $clock_pin \
       -buffer_name clock_step_${lane_name} -net_name clock_step_${lane_name}
     estimate_parasitics -placement
   }
-  if { $offset > $target + $step } {
+  if { $stepped && $offset > $target + $step } {
     puts [format "lane clock: %s comes %.3f ns late; the tree reaches its pin too late to align it" $lane_name $offset]
   }
 }

@@ -6,3 +6,6 @@ foreach keepout $plan_keepouts {
   create_blockage -region $keepout
 }
 source $::env(FLOW_DIR)/hooks/spare_cells.tcl
+if { [info exists plan_trunk_cells] } {
+  source $::env(FLOW_DIR)/hooks/clock_trunk.tcl
+}

@@ -12,13 +12,9 @@ export ADDITIONAL_GDS += $(LANE_VIEWS)/hst_lane.gds
 export ADDITIONAL_SLOW_LIBS += $(LANE_VIEWS)/hst_lane_slow.lib
 export ADDITIONAL_FAST_LIBS += $(LANE_VIEWS)/hst_lane_fast.lib
 export ADDITIONAL_TYP_LIBS += $(LANE_VIEWS)/hst_lane_typ.lib
-# Port registers' mean clock arrival inside the lane at slow, which the tree hook aligns the top's
-# facing registers to.
+# Port registers' mean clock arrival inside the lane at slow, against which the tree stage reports
+# each lane's offset from the top's registers that face it.
 export HST_LANE_TREE_FILE = $(LANE_VIEWS)/hst_lane_tree_slow.txt
-# From the tree's placement estimate to sign-off's extraction the top's registers moved 0.10 to
-# 0.15 ns later against the lanes' port registers (top laid out at 2026-12-21 03:18), so the tree
-# hook aims each lane that much late.
-export HST_LANE_CLOCK_AIM = 0.12
 
 # FLOORPLAN
 # Signals reach TopMetal1; TopMetal2 carries the grid across the lanes.
@@ -32,6 +28,14 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
-# The top's trunk takes four times the drive. With eight the top's registers came 0.13 ns ahead of
-# release 1.1's mean arrival, and with the builder's own cells 0.25 ns behind it.
-export HST_CLOCK_TRUNK_DRIVE = 4
+# The core clock's trunk is placed with the floorplan (flow/hooks/clock_trunk.tcl). Before the tree
+# is built, the top's sinks move below the taps, and the tree builder makes only the leaf trees and
+# the ring clock's tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/clock_leaves.tcl
+# Shift hold is repaired once more against the shift constraints after the functional repair.
+export HST_SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/hst_top.shift.sdc
+
+# ROUTE
+# The trunk's nets take their rule and layers before global routing, and again before detailed routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/trunk_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/trunk_detail.tcl
