@@ -101,7 +101,7 @@ TRUNK_GAP = 0.96           # between the two drivers of one split
 # registers by about their own clock insertion. The lanes' clock pins sit on the taps themselves,
 # since the taps already come at the time that the lanes' port registers need.
 TRUNK_LANE_DELAY = []
-TRUNK_LEAF_DELAY = ["sg13g2_dlygate4sd3_1", "sg13g2_dlygate4sd3_1", "sg13g2_buf_8"]
+TRUNK_LEAF_DELAY = ["sg13g2_dlygate4sd3_1", "sg13g2_dlygate4sd3_1", "sg13g2_buf_16"]
 TRUNK_MACRO_DELAY = ["sg13g2_dlygate4sd3_1"]
 
 
