@@ -11,7 +11,6 @@ check-withdrawn: build/macros/manifest.json
 include tools/synth.mk
 include tools/sim.mk
 include checks.mk
-include eco.mk
 
 ifeq ($(wildcard flow/flow.mk),)
 layout views signoff:
@@ -21,17 +20,18 @@ endif
 -include flow/start.mk
 
 # FULL SIGN-OFF
-# Both levels of release 2.0 from the committed files to GDS and the start of the drop-in comparison
-# built from release 1.1's commit; then release 2.1: the 2.0 layouts checked against the recorded base
-# layers of release 2.0, the patched sources and their synthesis, and the metal-only ECO stage on the
-# routed 2.0 top. The sign-off command runs at each level (the lane first, since the tops read its
-# run), on the 2.0 top and on the ECO top, then the project's own checks on the 2.1 layout, the
-# spare report of each level and the 2.1 hand-off views. It runs outside CI. Every step runs even
-# after a failure, and the target fails if any step did. The record of figures is renewed by make
-# signoff SIGNOFF_FLAGS=--record; a release run then compares with it.
+# Both levels of release 3.0 from the committed files to GDS, and the start of the drop-in
+# comparison, release 2.1 built from its commit. The sign-off command runs at each level (the lane
+# first, since the top reads its run), then the project's own checks on the 3.0 layout and the 3.0
+# hand-off views. It runs outside CI. Every step runs even after a failure, and the target fails
+# if any step did. The record of figures is renewed by make signoff SIGNOFF_FLAGS=--record; a
+# release run then compares with it.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = equivalence-final equivalence-final-hst_top_eco checks-eco xcheck-eco antenna-strict-eco \
-	spare-report spare-report-eco masks-changed-eco handoff handoff-check
+# The checks' make is named through a variable, so that make -n signoff prints the sign-off runs
+# and the checks rather than running them: a recipe line that names $(MAKE) itself runs even then.
+signoff_check = $(MAKE) --no-print-directory -k
+SIGNOFF_CHECKS = equivalence-final checks xcheck antenna-strict spare-report trunk-report \
+	base-layers-lane masks-changed handoff handoff-check lane-views-same spare-report-covered-bad trunk-report-bad
 ifneq ($(wildcard flow/flow.mk),)
 signoff:
 	$(MAKE) --no-print-directory macros
@@ -39,14 +39,10 @@ signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory frozen-start
 	status=0; \
-	$(MAKE) --no-print-directory base-layers-check || status=1; \
-	$(MAKE) --no-print-directory eco-synth || status=1; \
-	$(MAKE) --no-print-directory eco-layout || status=1; \
 	signoff run signoff/hst_lane.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/hst_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/hst_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory -k $$target || status=1; \
+	  $(signoff_check) $$target || status=1; \
 	done; \
 	exit $$status
 endif
@@ -64,15 +60,10 @@ flow_gate = mkdir -p build/ci/flow-$(1) && FLOW_LEVEL=$(1) FLOW_OUT=build/ci/flo
 FLOW_LANE_LEF = build/pnr/hst_lane/views/hst_lane.lef
 FLOW_LANE_LIB = build/pnr/hst_lane/views/hst_lane_slow.lib
 
-.PHONY: check-flow check-flow-eco check-flow-bad
+.PHONY: check-flow check-flow-bad
 check-flow:
 	$(call flow_gate,hst_lane,,,$(call flow_def,hst_lane),constraints/hst_lane.func.sdc)
 	$(call flow_gate,hst_top,$(FLOW_LANE_LEF),$(FLOW_LANE_LIB),$(call flow_def,hst_top),constraints/hst_top.func.sdc)
-
-# The ECO top is held to the same gate.
-check-flow-eco:
-	@$(call eco_needs,$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.spef,make eco-layout writes it)
-	$(call flow_gate,hst_top_eco,$(FLOW_LANE_LEF),$(FLOW_LANE_LIB),$(ECO_LAYOUT)/final.def,constraints/hst_top.func.sdc)
 
 # A constraint on a port that the lane lacks must fail the gate.
 check-flow-bad:
@@ -99,12 +90,12 @@ check-flow-spef-bad:
 	@echo "check_flow: the lane with a bad SPEF and without one fails as it must"
 
 # CONTINUOUS INTEGRATION
-# The bench, coverage and faults at both levels and on the patched sources of release 2.1, with
-# the lane's mutants and the top's on the patched sources, which hold release 2.0's top as well;
-# then the flow at full size through detailed routing with the spare cells, the gates on its
-# layout, the spare report, equivalence and the four-state reset check; the ECO stage of release
-# 2.1 on the routed top with its base-layer check, its gate, its equivalence and its spare report;
-# the early sign-off of each placed level, and each project check on its bad input.
+# The bench, coverage and mutants at both levels and the top's faults; the flow at full size
+# through detailed routing with the spare cells, its floorplan check and the gates on its layout,
+# the spare report, the trunk report on the flow's own extraction, equivalence and the four-state
+# reset check; the early sign-off of each placed level, and each project check on its bad input.
+# The drop-in start of release 2.1, and the bad cases that read its layouts, are left to make
+# signoff.
 .PHONY: ci ci-function ci-flow ci-early ci-bad check-withdrawn-bad
 ci: ci-function ci-flow ci-early ci-bad
 
@@ -119,8 +110,9 @@ ci-bad:
 	$(MAKE) --no-print-directory spare-report-bad
 	$(MAKE) --no-print-directory reset-window-bad
 	$(MAKE) --no-print-directory base-layers-bad
-	$(MAKE) --no-print-directory eco-layout-bad
-	$(MAKE) --no-print-directory eco-paths-bad
+	$(MAKE) --no-print-directory lane-views-same-bad
+	$(MAKE) --no-print-directory spare-report-place-bad
+	$(MAKE) --no-print-directory trunk-spacing-bad
 
 check-withdrawn-bad:
 	! python3 scripts/check_withdrawn.py tests/cases/withdrawn_macro.v
@@ -128,9 +120,7 @@ check-withdrawn-bad:
 
 ci-function: macros
 	signoff run signoff/hst_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-hst_lane
-	signoff run signoff/hst_top.toml --only lock,design,bench,coverage,faults --out build/ci/signoff-hst_top
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/hst_top_eco.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff-hst_top_eco
+	signoff run signoff/hst_top.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff-hst_top
 
 ci-flow: macros
 	$(MAKE) --no-print-directory synth
@@ -139,21 +129,15 @@ ci-flow: macros
 	$(MAKE) --no-print-directory equivalence-final
 	$(MAKE) --no-print-directory check-flow
 	$(MAKE) --no-print-directory check-withdrawn
-	$(MAKE) --no-print-directory spare-report SPARE_STAGE=placed
+	$(MAKE) --no-print-directory spare-report
+	$(MAKE) --no-print-directory trunk-report TRUNK_SPEF=build/pnr/hst_top/final.spef
 	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory equivalence-eco
-	$(MAKE) --no-print-directory eco-layout
-	$(MAKE) --no-print-directory equivalence-final-hst_top_eco
-	$(MAKE) --no-print-directory check-flow-eco
-	$(MAKE) --no-print-directory spare-report-eco
-	$(MAKE) --no-print-directory xcheck-eco
 
 ci-early:
 	signoff run signoff/hst_lane.toml --early build/pnr/hst_lane/placed.def --out build/ci/early-hst_lane
 	signoff run signoff/hst_top.toml --early build/pnr/hst_top/placed.def --out build/ci/early-hst_top
 
 # PICTURES FOR THE RECORDS
-# The ECO top's pictures draw the spares used and the nets routed over the spare clusters.
 PICTURE_LEFS = $(FLOW_CELL_LEFS)
 .PHONY: run-pictures
 run-pictures:
@@ -161,8 +145,4 @@ run-pictures:
 		PNR_LEFS="$(PICTURE_LEFS)" openroad -no_init -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_top/final.def PNR_PICTURE=runs/hst_top.png PNR_PICTURE_WIDTH=640 \
 		PNR_PICTURE_STRIP=runs/hst_top_strip.png PNR_PICTURE_STRIP_WIDTH=1600 \
-		PNR_LEFS="$(PICTURE_LEFS) build/pnr/hst_lane/views/hst_lane.lef" openroad -no_init -exit scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_top_eco/final.def PNR_PICTURE=runs/hst_top_eco.png PNR_PICTURE_WIDTH=640 \
-		PNR_PICTURE_STRIP=runs/hst_top_eco_strip.png PNR_PICTURE_STRIP_WIDTH=1600 \
-		PNR_PICTURE_CHANGES=build/pnr/hst_top_eco/results/ihp-sg13g2/hst_top/base/eco_picture.txt \
 		PNR_LEFS="$(PICTURE_LEFS) build/pnr/hst_lane/views/hst_lane.lef" openroad -no_init -exit scripts/picture.tcl

@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty at each corner, routed netlist, SPEF at each corner's RC and the SDC of each
-# mode, for the lane and for the top, in one folder with a manifest. Release 2.1 takes its top from
-# the ECO layout. Releases 2.0, 1.1 and 1.0 are built from their own commits.
-HANDOFF_RELEASE ?= 2.1
-HANDOFF_TOP_LAYOUT = hst_top_eco
+# mode, for the lane and for the top, in one folder with a manifest. Releases 2.1, 2.0, 1.1 and 1.0
+# are built from their own commits.
+HANDOFF_RELEASE ?= 3.0
+HANDOFF_TOP_LAYOUT = hst_top
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
@@ -20,9 +20,9 @@ handoff_results = $(PNR_DIR)/$(call handoff_layout,$(1))/results/ihp-sg13g2/$(1)
 handoff_flow = $(call pnr_flow,$(1)) WORK_HOME=$(PNR_DIR)/$(call handoff_layout,$(1))
 
 # LAYOUT RESULTS
-# The views are taken from the layouts as they stand, and a missing result runs the layout and the
-# ECO stage first. After a change, run both ahead of make handoff, as make signoff does. The check is made in
-# the recipe, since the flow's own rules already name these files as prerequisites.
+# The views are taken from the layouts as they stand, and a missing result runs the layout first.
+# After a change, run it ahead of make handoff, as make signoff does. The check is made in the
+# recipe, since the flow's own rules already name these files as prerequisites.
 HANDOFF_LAYOUT = $(call handoff_results,hst_lane)/6_final.odb $(PNR_DIR)/hst_lane/final.gds \
 	$(LANE_VIEWS_DIR)/hst_lane.lef $(LANE_VIEWS_DIR)/hst_lane_slow.lib $(LANE_VIEWS_DIR)/hst_lane_typ.lib \
 	$(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS_DIR)/hst_lane_$(corner).spef) \
@@ -33,7 +33,7 @@ HANDOFF_LAYOUT = $(call handoff_results,hst_lane)/6_final.odb $(PNR_DIR)/hst_lan
 # Every view is written again, so that the manifest's run and commit are those of every file.
 handoff:
 	for file in $(HANDOFF_LAYOUT); do \
-		[ -f $$file ] || { $(MAKE) --no-print-directory layout && $(MAKE) --no-print-directory eco-layout && break; } || exit 1; \
+		[ -f $$file ] || { $(MAKE) --no-print-directory layout && break; } || exit 1; \
 	done
 	mkdir -p $(HANDOFF_DIR)/logs
 	rm -f $(HANDOFF_FILES) $(HANDOFF_DIR)/manifest.json

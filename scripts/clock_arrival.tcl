@@ -109,6 +109,11 @@ if { $level eq "hst_top" } {
   set shift [expr { $top_mean - $published }]
   puts [format "clock_arrival: hst_top %-5s mean core_clk arrival %.3f ns at slow, %+.3f ns from %.3f" \
     $mode $top_mean $shift $published]
+  if { [info exists ::env(CHECK_MEAN_BEFORE_NS)] } {
+    set before $::env(CHECK_MEAN_BEFORE_NS)
+    puts [format "clock_arrival: hst_top %-5s mean core_clk arrival %.3f ns beside %.3f in release %s, %+.3f ns" \
+      $mode $top_mean $before $::env(CHECK_MEAN_BEFORE_RELEASE) [expr { $top_mean - $before }]]
+  }
   if { $mode eq "func" && abs($shift) > $bound } {
     puts [format "clock_arrival: FAIL hst_top %s mean arrival %.3f ns, over %.3f ns from %.3f" $mode $top_mean $bound $published]
     exit 1

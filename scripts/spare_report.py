@@ -26,6 +26,17 @@ SPARE_NAME = re.compile(r"^spare_(\d{2})_(.+)_(\d+)$")
 TIE_NET = re.compile(r"^spare_\d{2}_(low_\d+|high)$")
 FLOP_KEPT = ("CLK", "SCE", "SCD")   # a used spare flop keeps these nets
 PLACE_TOLERANCE = 0.001             # um
+COVER_LAYERS = ("Metal1", "Metal2")  # overlaps here are counted for information
+
+# VIA1 LANDING
+# A metal-only change reaches a spare's pin with a Via1 from Metal2. The router's Via1 in the routed
+# DEFs are Via1_XY and Via1_YY, so a landing is tried with both. The technology LEF gives a 0.19 um
+# cut, a Metal1 enclosure of 0.29 x 0.21 (XY) or 0.21 x 0.29 (YY), a Metal2 pad of 0.20 x 0.29 in
+# both, 0.22 um between Via1 cuts and the Metal2 spacing table. Its 0.21 um holds for every width,
+# because a pad runs at most 0.29 um beside another shape. The values are read from the LEF on every
+# run. The 0.29 um rule for three adjacent cuts is not applied.
+LANDING_VIAS = ("Via1_XY", "Via1_YY")
+LANDING_STEP = 10              # nm, grid of the via centres
 
 # LEVEL
 CLOCK_PORT = "core_clk"
@@ -90,6 +101,344 @@ def check_def_sections(path, design, failures):
                 direction = re.search(r"\+ DIRECTION (\w+)", block)
                 ports[block.split()[0]] = direction.group(1) if direction else None
     return ports
+
+
+# ROUTED WIRES
+
+ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+
+
+def place_rect(rect, orient, width, height):
+    """A rectangle of a master of the given size, in the frame of its placed lower-left corner."""
+    def point(x, y):
+        return {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+                "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}[orient]
+    (ax, ay), (bx, by) = point(rect[0], rect[1]), point(rect[2], rect[3])
+    return (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))
+
+
+def lef_pin_shapes(paths):
+    """Each master's signal pin rectangles by layer, in um from the master's origin."""
+    shapes = {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                if re.search(r"USE (POWER|GROUND)", pin_body):
+                    continue
+                layer = None
+                for line in pin_body.splitlines():
+                    found = re.match(r"\s*LAYER (\S+)", line)
+                    if found:
+                        layer = found.group(1)
+                    rect = re.match(r"\s*RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", line)
+                    if rect and layer:
+                        shapes.setdefault(name, {}).setdefault(pin, []).append(
+                            (layer, tuple(float(v) for v in rect.groups())))
+    return shapes
+
+
+def lef_wiring(paths):
+    """Default widths of the routing layers and the shapes of the fixed vias, in um."""
+    widths, vias = {}, {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for name, body in re.findall(r"^LAYER (\S+)\s*$(.*?)^END \1", text, re.S | re.M):
+            width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+            if re.search(r"TYPE\s+ROUTING", body) and width:
+                widths[name] = float(width.group(1))
+        for name, body in re.findall(r"^VIA\s+(\S+)[^\n]*$(.*?)^\s*END \1", text, re.S | re.M | re.I):
+            shapes, layer = [], None
+            for line in body.splitlines():
+                found = re.match(r"\s*LAYER (\S+)", line)
+                if found:
+                    layer = found.group(1)
+                rect = re.match(r"\s*RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", line)
+                if rect and layer:
+                    shapes.append((layer, tuple(float(v) for v in rect.groups())))
+            vias[name] = shapes
+    return widths, vias
+
+
+def lef_layer_shapes(paths, layers):
+    """Each master's pin and obstruction rectangles on the given layers, in um from its origin, with
+    the pin's name or None for an obstruction."""
+    shapes = {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            parts = re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.S | re.M)
+            parts += [(None, obs) for obs in re.findall(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)]
+            for pin, part in parts:
+                layer = None
+                for line in part.splitlines():
+                    found = re.match(r"\s*LAYER (\S+)", line)
+                    if found:
+                        layer = found.group(1)
+                    rect = re.match(r"\s*RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", line)
+                    if rect and layer in layers:
+                        shapes.setdefault(name, []).append((pin, layer, tuple(float(v) for v in rect.groups())))
+    return shapes
+
+
+def lef_landing_rules(paths, failures):
+    """The landing vias' Metal1, Via1 and Metal2 rectangles in nm, the Metal2 spacing table and the
+    Via1 cut spacing, from the technology LEF."""
+    _, vias = lef_wiring(paths)
+    text = "\n".join(Path(path).read_text(errors="replace") for path in paths)
+    layers = dict(re.findall(r"^LAYER (\S+)\s*$(.*?)^END \1", text, re.S | re.M))
+    rules = {"vias": {}, "metal2": None, "via1": None}
+    for name in LANDING_VIAS:
+        shapes = {layer: rect for layer, rect in vias.get(name, [])}
+        if failures.check(len(vias.get(name, [])) == 3 and set(shapes) == {"Metal1", "Via1", "Metal2"},
+                          f"the technology LEF has no single-cut {name} on Metal1, Via1 and Metal2"):
+            rules["vias"][name] = {layer: tuple(round(v * 1000) for v in rect) for layer, rect in shapes.items()}
+
+    metal2 = layers.get("Metal2", "")
+    table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([\d.\s]+?)((?:\s*WIDTH[\d.\s]+)+);", metal2)
+    plain = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", metal2, re.M)
+    if table:
+        lengths = [round(float(v) * 1000) for v in table.group(1).split()]
+        rows = []
+        for row in table.group(2).split("WIDTH")[1:]:
+            values = [round(float(v) * 1000) for v in row.split()]
+            if failures.check(len(values) == len(lengths) + 1, f"Metal2 spacing table row WIDTH{row} not understood"):
+                rows.append((values[0], values[1:]))
+        rules["metal2"] = (lengths, rows) if rows else None
+    elif plain:
+        rules["metal2"] = ([0], [(0, [round(float(plain.group(1)) * 1000)])])
+    failures.check(rules["metal2"] is not None, "the technology LEF gives no Metal2 spacing")
+
+    spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", layers.get("Via1", ""), re.M)
+    if failures.check(spacing is not None, "the technology LEF gives no Via1 cut spacing"):
+        rules["via1"] = round(float(spacing.group(1)) * 1000)
+    return rules
+
+
+def table_spacing(table, width, length):
+    """The spacing that a spacing table asks between shapes of the given width and parallel run, in nm.
+    The first row and column apply from zero."""
+    lengths, rows = table
+    column = max([i for i, value in enumerate(lengths) if value <= length] or [0])
+    spacings = [values for row_width, values in rows if row_width <= width] or [rows[0][1]]
+    return spacings[-1][column]
+
+
+def def_section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}\s*$", text, re.S | re.M)
+    return match.group(1) if match else None
+
+
+def def_vias(text, units, unparsed):
+    """The DEF's own vias, from a via rule's cut array or from rectangles, in um."""
+    vias = {}
+    for statement in re.split(r";\s*$", def_section(text, "VIAS") or "", flags=re.M):
+        tokens = statement.split()
+        if len(tokens) < 2 or tokens[0] != "-":
+            if tokens:
+                unparsed.append(f"VIAS: {' '.join(tokens)[:80]}")
+            continue
+        name, fields, shapes = tokens[1], {}, []
+        index = 2
+        while index < len(tokens):
+            if tokens[index] != "+":
+                unparsed.append(f"VIAS {name}: {tokens[index]}")
+                break
+            key = tokens[index + 1]
+            if key == "RECT":
+                layer = tokens[index + 2]
+                values = [int(v) / units for v in tokens[index + 3:index + 11] if v not in "()"]
+                shapes.append((layer, tuple(values)))
+                index += 11
+                continue
+            size = {"VIARULE": 1, "CUTSIZE": 2, "LAYERS": 3, "CUTSPACING": 2, "ENCLOSURE": 4, "ROWCOL": 2,
+                    "ORIGIN": 2, "OFFSET": 4, "PATTERN": 1}.get(key)
+            if size is None:
+                unparsed.append(f"VIAS {name}: + {key}")
+                break
+            fields[key] = tokens[index + 2:index + 2 + size]
+            index += 2 + size
+        if "VIARULE" in fields:
+            cut_x, cut_y = (int(v) / units for v in fields["CUTSIZE"])
+            space_x, space_y = (int(v) / units for v in fields["CUTSPACING"])
+            rows, cols = (int(v) for v in fields["ROWCOL"])
+            bottom_x, bottom_y, top_x, top_y = (int(v) / units for v in fields["ENCLOSURE"])
+            origin_x, origin_y = (int(v) / units for v in fields.get("ORIGIN", ["0", "0"]))
+            offsets = [int(v) / units for v in fields.get("OFFSET", ["0"] * 4)]
+            half_x = (cols * cut_x + (cols - 1) * space_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            bottom, cut, top = fields["LAYERS"]
+            for layer, (ex, ey), (ox, oy) in ((bottom, (bottom_x, bottom_y), offsets[:2]), (cut, (0.0, 0.0), (0.0, 0.0)),
+                                              (top, (top_x, top_y), offsets[2:])):
+                shapes.append((layer, (origin_x + ox - half_x - ex, origin_y + oy - half_y - ey,
+                                       origin_x + ox + half_x + ex, origin_y + oy + half_y + ey)))
+        vias[name] = shapes
+    return vias
+
+
+def def_rules(text, units):
+    """Wire widths of the DEF's non-default rules, by rule and layer, in um."""
+    rules = {}
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);", def_section(text, "NONDEFAULTRULES") or "", re.S | re.M):
+        rules[name] = {layer: int(width) / units for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", body)}
+    return rules
+
+
+def read_wiring(path, lef_paths, nets=None):
+    """The routed wiring of a DEF: for each net (or only those named) its wire and via shapes and its
+    wire length by layer (centre lines between the routing points, without end extensions or patches),
+    with its vias counted by name. Anything that the reader does not know is listed as unparsed."""
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    widths, vias = lef_wiring(lef_paths)
+    unparsed = []
+    vias.update(def_vias(text, units, unparsed))
+    rules = def_rules(text, units)
+    wiring = {}
+    for section, special in (("NETS", False), ("SPECIALNETS", True)):
+        body = def_section(text, section)
+        if body is None:
+            if not special:
+                unparsed.append("no NETS section")
+            continue
+        for statement in re.split(r";\s*$", body, flags=re.M):
+            tokens = statement.split()
+            if not tokens:
+                continue
+            if tokens[0] != "-" or len(tokens) < 2:
+                unparsed.append(f"{section}: {' '.join(tokens)[:80]}")
+                continue
+            name = tokens[1]
+            if nets is not None and check_floorplan.plain(name) not in nets:
+                continue
+            net = {"special": special, "shapes": [], "length": Counter(), "vias": Counter(), "rule": None,
+                   "use": None, "routed": False}
+            wiring[name] = net
+            read_net(tokens, net, units, widths, vias, rules, unparsed)
+    return wiring, unparsed
+
+
+def read_net(tokens, net, units, widths, vias, rules, unparsed):
+    name, index, count = tokens[1], 2, len(tokens)
+    while index < count and tokens[index] == "(":
+        close = tokens.index(")", index)
+        index = close + 1
+    while index < count:
+        if tokens[index] != "+" or index + 1 >= count:
+            unparsed.append(f"net {name}: {' '.join(tokens[index:index + 6])}")
+            return
+        key = tokens[index + 1]
+        if key in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            index = read_route(tokens, index + 2, net, units, widths, vias, rules, unparsed)
+            if index is None:
+                return
+        elif key in ("USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "SHAPE", "PATTERN", "ORIGINAL", "SHIELDNET",
+                     "VOLTAGE", "FIXEDBUMP", "FREQUENCY", "ESTCAP"):
+            if key == "USE":
+                net["use"] = tokens[index + 2]
+            elif key == "NONDEFAULTRULE":
+                net["rule"] = tokens[index + 2]
+            index += 3
+        elif key == "PROPERTY":
+            index += 4
+        else:
+            unparsed.append(f"net {name}: + {key}")
+            return
+
+
+def read_route(tokens, index, net, units, widths, vias, rules, unparsed):
+    """One ROUTED statement with its NEW elements, from the first layer name. Returns the index of the
+    token after it, or None on a token that the reader does not know."""
+    name, count = tokens[1], len(tokens)
+    net["routed"] = True
+    rule = rules.get(net["rule"], {})
+    while True:
+        layer = tokens[index]
+        index += 1
+        width = None
+        taper = False
+        if net["special"]:
+            width = int(tokens[index]) / units
+            index += 1
+        while index < count:
+            if tokens[index] == "TAPER":
+                taper = True
+                index += 1
+            elif tokens[index] in ("TAPERRULE", "STYLE", "MASK"):
+                taper = taper or tokens[index] == "TAPERRULE"
+                index += 2
+            elif tokens[index] == "+" and index + 1 < count and tokens[index + 1] in ("SHAPE", "STYLE", "MASK"):
+                index += 3
+            else:
+                break
+        if width is None or width == 0:
+            width = widths.get(layer) if taper or layer not in rule else rule[layer]
+        current = None
+        while index < count and tokens[index] not in ("NEW", "+"):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                if len(values) not in (2, 3):
+                    unparsed.append(f"net {name}: point ( {' '.join(values)} )")
+                    return None
+                x = current[0] if values[0] == "*" else int(values[0]) / units
+                y = current[1] if values[1] == "*" else int(values[1]) / units
+                extension = int(values[2]) / units if len(values) == 3 else None
+                if current is not None:
+                    if not wire(net, layer, width, current, (x, y), extension, name, unparsed):
+                        return None
+                current = (x, y, extension)
+                index = close + 1
+            elif token == "RECT" and current is not None and tokens[index + 1] == "(":
+                dx1, dy1, dx2, dy2 = (int(v) / units for v in tokens[index + 2:index + 6])
+                net["shapes"].append((layer, (current[0] + dx1, current[1] + dy1, current[0] + dx2, current[1] + dy2)))
+                index += 7
+            elif token == "VIRTUAL":
+                close = tokens.index(")", index)
+                values = tokens[index + 2:close]
+                current = (current[0] if values[0] == "*" else int(values[0]) / units,
+                           current[1] if values[1] == "*" else int(values[1]) / units, None)
+                index = close + 1
+            elif token == "MASK":
+                index += 2
+            elif token in vias and current is not None:
+                orient = tokens[index + 1] if index + 1 < count and tokens[index + 1] in ORIENTS else "N"
+                for via_layer, rect in vias[token]:
+                    rect = place_rect(rect, orient, 0.0, 0.0)
+                    net["shapes"].append((via_layer, (current[0] + rect[0], current[1] + rect[1],
+                                                      current[0] + rect[2], current[1] + rect[3])))
+                net["vias"][token] += 1
+                index += 2 if orient != "N" or (index + 1 < count and tokens[index + 1] == "N") else 1
+            else:
+                unparsed.append(f"net {name}: {' '.join(tokens[index:index + 6])}")
+                return None
+        if index >= count or tokens[index] == "+":
+            return index
+        index += 1
+
+
+def wire(net, layer, width, start, end, extension, name, unparsed):
+    """A straight segment between two routing points, extended by half its width at each end unless
+    the point gives its own extension."""
+    if width is None:
+        unparsed.append(f"net {name}: no width for {layer}")
+        return False
+    (x1, y1, ext1), (x2, y2) = start, end
+    if x1 != x2 and y1 != y2:
+        unparsed.append(f"net {name}: diagonal wire on {layer} ({x1}, {y1}) to ({x2}, {y2})")
+        return False
+    half = width / 2
+    ext1 = half if ext1 is None else ext1
+    ext2 = half if extension is None else extension
+    (ax, ay, ea), (bx, by, eb) = sorted([(x1, y1, ext1), (x2, y2, ext2)])
+    if ay == by:
+        rect = (ax - ea, ay - half, bx + eb, ay + half)
+    else:
+        rect = (ax - half, ay - ea, ax + half, by + eb)
+    net["shapes"].append((layer, rect))
+    net["length"][layer] += abs(x2 - x1) + abs(y2 - y1)
+    return True
 
 
 def read_spare_plan(plan, level, failures):
@@ -478,6 +827,279 @@ def check_base(spares, design, connections, base, base_connections, failures):
                 failures.check(before == after, f"spare {name} pin {pin} is on {after}, on {before} in the base layout")
 
 
+def check_cover(spares, usage, design, connections, wiring, pin_shapes, lefs, failures):
+    """The input pins of free spares that other nets' wires and vias overlap on Metal1 or Metal2, for
+    information. Most such crossings leave room for a Via1 beside them, so the landing test judges
+    the input pins. A used spare flop keeps its clock, scan enable and scan input, so only its D and reset
+    count. The pin's own net and the spare's own tie nets may cover it."""
+    bucket = 10.0  # um
+    grid = defaultdict(list)
+    pins = 0
+    for name, spare in spares.items():
+        master, place = spare["master"], design["components"].get(name)
+        if usage[name]["state"] != "free" or place is None:
+            continue
+        width, height = lefs[master]["size"]
+        ties = {connections.pin_net.get((name, pin)) for pin in signal_pins(connections, master, "INPUT")
+                if usage[name]["inputs"].get(pin) == "tied"}
+        for pin in signal_pins(connections, master, "INPUT"):
+            if master == FLOP and pin in FLOP_KEPT:
+                continue
+            own = ties | {connections.pin_net.get((name, pin))}
+            pins += 1
+            for layer, rect in pin_shapes.get(master, {}).get(pin, []):
+                x1, y1, x2, y2 = place_rect(rect, place["orient"], width, height)
+                placed = (place["x"] + x1, place["y"] + y1, place["x"] + x2, place["y"] + y2)
+                entry = (name, pin, own, placed)
+                for i in range(int(placed[0] // bucket), int(placed[2] // bucket) + 1):
+                    for j in range(int(placed[1] // bucket), int(placed[3] // bucket) + 1):
+                        grid[(i, j)].append(entry)
+    failures.check(pins > 0, "no spare input pins were found to check for covering wires")
+
+    covered = {}
+    for net, routing in wiring.items():
+        for layer, rect in routing["shapes"]:
+            if layer not in COVER_LAYERS:
+                continue
+            for i in range(int(rect[0] // bucket), int(rect[2] // bucket) + 1):
+                for j in range(int(rect[1] // bucket), int(rect[3] // bucket) + 1):
+                    for name, pin, own, placed in grid.get((i, j), ()):
+                        if net in own:
+                            continue
+                        dx = min(rect[2], placed[2]) - max(rect[0], placed[0])
+                        dy = min(rect[3], placed[3]) - max(rect[1], placed[1])
+                        if dx > 1e-6 and dy > 1e-6:
+                            key = (name, pin, layer, net)
+                            covered[key] = max(covered.get(key, 0.0), dx * dy)
+    rows = [{"spare": check_floorplan.plain(name), "pin": pin, "layer": layer, "net": check_floorplan.plain(net),
+             "area": round(area, 4)} for (name, pin, layer, net), area in sorted(covered.items())]
+    return {"pins": pins, "spares": len({row["spare"] for row in rows}), "covered": rows}
+
+
+def rect_gap(a, b):
+    dx = max(a[0] - b[2], b[0] - a[2], 0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0)
+    return math.hypot(dx, dy)
+
+
+def covered_by(box, rects):
+    """Whether a rectangle lies inside the union of others."""
+    touching = [r for r in rects if r[0] < box[2] and r[2] > box[0] and r[1] < box[3] and r[3] > box[1]]
+    if any(r[0] <= box[0] and r[1] <= box[1] and r[2] >= box[2] and r[3] >= box[3] for r in touching):
+        return True
+    if len(touching) < 2:
+        return False
+    edges = sorted({box[0], box[2], *(min(max(v, box[0]), box[2]) for r in touching for v in (r[0], r[2]))})
+    for left, right in zip(edges, edges[1:]):
+        reach = box[1]
+        for low, high in sorted((r[1], r[3]) for r in touching if r[0] <= left and r[2] >= right):
+            if low > reach:
+                break
+            reach = max(reach, high)
+        if reach < box[3]:
+            return False
+    return True
+
+
+def blocker_place(blocker):
+    return "over the pin" if blocker["gap"] == 0 else f"{blocker['gap']:.3f} um from the pin"
+
+
+def landing_centres(rects, enclosure):
+    """Via centres on the landing grid whose Metal1 enclosure lies inside the pin's shapes, in nm."""
+    low_x = math.ceil((min(r[0] for r in rects) - enclosure[0]) / LANDING_STEP) * LANDING_STEP
+    low_y = math.ceil((min(r[1] for r in rects) - enclosure[1]) / LANDING_STEP) * LANDING_STEP
+    high_x = max(r[2] for r in rects) - enclosure[2]
+    high_y = max(r[3] for r in rects) - enclosure[3]
+    for x in range(low_x, high_x + 1, LANDING_STEP):
+        for y in range(low_y, high_y + 1, LANDING_STEP):
+            if covered_by((x + enclosure[0], y + enclosure[1], x + enclosure[2], y + enclosure[3]), rects):
+                yield x, y
+
+
+def check_reach(spares, usage, design, connections, wiring, pin_shapes, cell_shapes, lefs, rules, failures):
+    """Every input pin of a free spare that a metal change may rewire must take a Via1 whose Metal1
+    enclosure lies inside the pin shape, whose Metal2 pad keeps the Metal2 spacing to every other
+    net's Metal2 (wires, vias, cell pins and obstructions) and whose cut keeps the Via1 spacing to
+    other nets' cuts. Output pins are tried the same way and listed for information only, because
+    the specification holds the inputs alone. A used spare flop keeps its clock, scan enable and
+    scan input, so those are not counted. The pin's own net and the spare's own tie nets may come as
+    close as they like."""
+    def nm(rect):
+        return tuple(round(v * 1000) for v in rect)
+
+    vias, table, cut_spacing = rules["vias"], rules["metal2"], rules["via1"]
+    if len(vias) != len(LANDING_VIAS) or table is None or cut_spacing is None:
+        return None
+    largest = max(max(values) for _, values in table[1])
+    margin = max(abs(v) for via in vias.values() for v in via["Metal2"] + via["Via1"]) + max(largest, cut_spacing)
+
+    # Pins to reach
+    bucket = 10000  # nm
+    targets, grid = [], defaultdict(list)
+    for name, spare in sorted(spares.items()):
+        master, place = spare["master"], design["components"].get(name)
+        if usage[name]["state"] != "free" or place is None:
+            continue
+        width, height = lefs[master]["size"]
+        ties = {connections.pin_net.get((name, pin)) for pin in signal_pins(connections, master, "INPUT")
+                if usage[name]["inputs"].get(pin) == "tied"}
+        pins = [(pin, "input") for pin in signal_pins(connections, master, "INPUT")]
+        pins += [(pin, "output") for pin in signal_pins(connections, master, "OUTPUT")]
+        for pin, direction in pins:
+            if master == FLOP and pin in FLOP_KEPT:
+                continue
+            rects = []
+            for layer, rect in pin_shapes.get(master, {}).get(pin, []):
+                if layer == "Metal1":
+                    x1, y1, x2, y2 = place_rect(rect, place["orient"], width, height)
+                    rects.append(nm((place["x"] + x1, place["y"] + y1, place["x"] + x2, place["y"] + y2)))
+            if not failures.check(rects, f"spare {name} pin {pin} has no Metal1 shape in its LEF"):
+                continue
+            box = (min(r[0] for r in rects) - margin, min(r[1] for r in rects) - margin,
+                   max(r[2] for r in rects) + margin, max(r[3] for r in rects) + margin)
+            own = (ties | {connections.pin_net.get((name, pin))}) - {None}
+            target = {"spare": name, "pin": pin, "direction": direction, "own": own,
+                      "rects": rects, "box": box, "near": {}}
+            targets.append(target)
+            for i in range(box[0] // bucket, box[2] // bucket + 1):
+                for j in range(box[1] // bucket, box[3] // bucket + 1):
+                    grid[(i, j)].append(target)
+    failures.check(any(t["direction"] == "input" for t in targets),
+                   "no spare input pins were found to check for a Via1 landing")
+
+    # Other nets' Metal2 and Via1 near them
+    def near(net, label, layer, rect):
+        rect = nm(rect)
+        for i in range(rect[0] // bucket, rect[2] // bucket + 1):
+            for j in range(rect[1] // bucket, rect[3] // bucket + 1):
+                for target in grid.get((i, j), ()):
+                    box = target["box"]
+                    if net not in target["own"] and rect[0] < box[2] and rect[2] > box[0] \
+                            and rect[1] < box[3] and rect[3] > box[1]:
+                        target["near"][(label, layer, rect)] = None
+
+    for net, routing in wiring.items():
+        for layer, rect in routing["shapes"]:
+            if layer in ("Metal2", "Via1"):
+                near(net, check_floorplan.plain(net), layer, rect)
+    for inst, place in design["components"].items():
+        master = place["master"]
+        if master not in cell_shapes or master not in lefs:
+            continue
+        width, height = lefs[master]["size"]
+        for pin, layer, rect in cell_shapes[master]:
+            net = connections.pin_net.get((inst, pin)) if pin else None
+            owner = check_floorplan.plain(inst)
+            if net:
+                label = check_floorplan.plain(net)
+            else:
+                label = f"pin {owner}/{pin}" if pin else f"obstruction of {owner}"
+            x1, y1, x2, y2 = place_rect(rect, place["orient"], width, height)
+            near(net, label, layer, (place["x"] + x1, place["y"] + y1, place["x"] + x2, place["y"] + y2))
+
+    # Landings
+    rows = []
+    for target in targets:
+        shapes = list(target["near"])
+        landings, blocked, reached = 0, Counter(), False
+        for via in vias.values():
+            enclosure, cut, pad = via["Metal1"], via["Via1"], via["Metal2"]
+            pad_width, pad_length = sorted((pad[2] - pad[0], pad[3] - pad[1]))
+            keepouts = []
+            for label, layer, rect in shapes:
+                if layer == "Metal2":
+                    shape_width, shape_length = sorted((rect[2] - rect[0], rect[3] - rect[1]))
+                    spacing = table_spacing(table, max(pad_width, shape_width), min(pad_length, shape_length))
+                    offset = pad
+                else:
+                    spacing, offset = cut_spacing, cut
+                keepouts.append((label, (rect[0] - offset[2], rect[1] - offset[3], rect[2] - offset[0],
+                                         rect[3] - offset[1]), spacing))
+            for x, y in landing_centres(target["rects"], enclosure):
+                landings += 1
+                against = {label for label, keepout, spacing in keepouts if rect_gap((x, y, x, y), keepout) < spacing}
+                if not against:
+                    reached = True
+                    break
+                blocked.update(against)
+            if reached:
+                break
+        if reached:
+            continue
+        blockers = []
+        for label in sorted(blocked, key=lambda item: (-blocked[item], item)):
+            gap, layer, rect = min((rect_gap(rect, pin_rect), layer, rect) for item, layer, rect in shapes
+                                   if item == label for pin_rect in target["rects"])
+            blockers.append({"net": label, "layer": layer, "gap": round(gap / 1000, 4),
+                             "rect": [v / 1000 for v in rect], "landings": blocked[label]})
+        rows.append({"spare": check_floorplan.plain(target["spare"]), "pin": target["pin"],
+                     "direction": target["direction"], "landings": landings,
+                     "pin_rects": [[v / 1000 for v in r] for r in target["rects"]], "blockers": blockers})
+
+    # Judged inputs, outputs for information
+    inputs = [row for row in rows if row["direction"] == "input"]
+    outputs = [row for row in rows if row["direction"] == "output"]
+    for row in inputs:
+        if not row["landings"]:
+            why = "no Via1 enclosure fits inside the pin shape"
+        else:
+            why = "blocked by " + ", ".join(f"{b['net']} ({b['layer']}, {blocker_place(b)})" for b in row["blockers"])
+        failures.fail(f"spare {row['spare']} pin {row['pin']} has no Via1 landing: {why}")
+    return {"pins": sum(t["direction"] == "input" for t in targets), "spares": len({row["spare"] for row in inputs}),
+            "unreachable": inputs, "output_pins": sum(t["direction"] == "output" for t in targets),
+            "output_spares": len({row["spare"] for row in outputs}), "unreachable_outputs": outputs,
+            "vias": list(vias), "step_um": LANDING_STEP / 1000}
+
+
+def read_record(path, failures):
+    """The components of a base-layer record (scripts/base_layers.py), as read_def gives them."""
+    components = {}
+    units = None
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "design" and len(fields) == 7:
+            units = int(fields[2])
+        elif fields[0] == "component" and len(fields) == 7 and units:
+            name, master, x, y, orient, _ = fields[1:]
+            components[name] = {"master": master, "x": int(x) / units, "y": int(y) / units, "orient": orient}
+        elif fields[0] == "component":
+            failures.fail(f"record {path}: component line not understood: {line}")
+    failures.check(units and components, f"record {path} gives no design units or no components")
+    return {"components": components, "unplaced": []}
+
+
+def check_reference(spares, design, reference, path, failures):
+    """Every spare of the reference layout stays in this one with its master, place and orientation."""
+    def spare_places(layout):
+        places = {name: (c["master"], c["x"], c["y"], c["orient"]) for name, c in layout["components"].items()
+                  if name.startswith("spare_")}
+        places.update({name: (master, None, None, "UNPLACED") for name, master in layout["unplaced"]
+                       if name.startswith("spare_")})
+        return places
+
+    def where(place):
+        return "unplaced" if place[1] is None else f"({place[1]:.3f}, {place[2]:.3f}) {place[3]}"
+
+    here, there = spare_places(design), spare_places(reference)
+    failures.check(there, f"the reference layout {path} holds no spares")
+    for name in sorted(set(there) - set(here)):
+        failures.fail(f"spare {name} of the reference layout is not in this one")
+    for name in sorted(set(here) - set(there)):
+        failures.fail(f"spare {name} is not in the reference layout")
+    moved = 0
+    for name in sorted(set(here) & set(there)):
+        if here[name][0] != there[name][0]:
+            failures.fail(f"spare {name} is a {here[name][0]}, a {there[name][0]} in the reference layout")
+        elif here[name] != there[name]:
+            failures.fail(f"spare {name} is not at its reference place: {where(here[name])}, "
+                          f"{where(there[name])} in the reference layout")
+        else:
+            continue
+        moved += 1
+    return {"def": path, "spares": len(there), "same": len(set(here) & set(there)) - moved, "differ": moved}
+
+
 # DON'T-TOUCH LISTS
 
 def read_marks(path, failures):
@@ -786,6 +1408,36 @@ def report(level, result, failures):
             out(f"  other cells {len(marks['others'])}: {' '.join(list(marks['others'])[:5])}")
         if marks["base"]:
             out(f"  other cells held to the base layout's marks ({' '.join(marks['base'])})")
+    def unreachable(label, row):
+        if not row["blockers"]:
+            out(f"  {label} {row['spare']:24s} {row['pin']:8s} no Via1 enclosure fits inside the pin shape")
+        for blocker in row["blockers"]:
+            out(f"  {label} {row['spare']:24s} {row['pin']:8s} {blocker['net']} {blocker['layer']} "
+                f"{blocker_place(blocker)}, {blocker['landings']} of {row['landings']} landings")
+
+    reach = result.get("reach")
+    if reach:
+        out(f"{level}: {reach['spares']} free spares with an input pin that no Via1 can reach, judged, must be 0 "
+            f"({len(reach['unreachable'])} pins of {reach['pins']} input pins, {' and '.join(reach['vias'])} "
+            f"on a {reach['step_um']:.2f} um grid)")
+        for row in reach["unreachable"]:
+            unreachable("unreachable input ", row)
+        out(f"{level}: {reach['output_spares']} free spares with an output pin that no Via1 can reach, "
+            f"for information, not judged ({len(reach['unreachable_outputs'])} pins of {reach['output_pins']} "
+            f"output pins)")
+        for row in reach["unreachable_outputs"]:
+            unreachable("unreachable output", row)
+    cover = result.get("cover")
+    if cover:
+        out(f"{level}: {cover['spares']} free spares with input pins under other nets' wires on "
+            f"{' or '.join(COVER_LAYERS)} ({len(cover['covered'])} pins covered of {cover['pins']} input pins, "
+            f"for information)")
+        for row in cover["covered"]:
+            out(f"  covered {row['spare']:24s} {row['pin']:8s} {row['layer']:7s} {row['net']}")
+    reference = result.get("reference")
+    if reference:
+        out(f"{level}: {reference['same']} of {reference['spares']} spares at their places in {reference['def']}, "
+            f"{reference['differ']} differ")
     for held in result.get("unused", []):
         out(f"held unused: {held['spare']} ({held['reason']}), {held['state']}")
     for reference in result.get("other_references", []):
@@ -815,8 +1467,10 @@ def report(level, result, failures):
 
 
 def run(args, result, failures):
-    inputs = [args.def_file, args.plan, *args.lef, *(args.dont_touch or []), *(args.base_dont_touch or [])]
-    missing = [path for path in [*inputs, *([args.base_def] if args.base_def else [])] if not Path(path).is_file()]
+    inputs = [args.def_file, args.plan, *args.lef, *(args.dont_touch or []), *(args.base_dont_touch or []),
+              *(args.tech_lef or []), *([args.base_def] if args.base_def else []),
+              *([args.reference_def] if args.reference_def else [])]
+    missing = [path for path in inputs if not Path(path).is_file()]
     for path in missing:
         failures.fail(f"missing input {path}")
     if missing:
@@ -852,6 +1506,35 @@ def run(args, result, failures):
                                                       "state": usage[name]["state"], "why": usage[name]["why"]}
                         for name, spare in sorted(spares.items())}
 
+    # Via1 landings on the spares' pins
+    notes = []
+    if args.no_routing:
+        notes.append("no routing was read, so the spares' pins are unchecked for a Via1 landing")
+    elif args.stage == "placed":
+        notes.append("placed layout: no routing yet, so the spares' pins are unchecked for a Via1 landing")
+    elif failures.check(args.tech_lef, "no technology LEF was given for the routed wires and the vias"):
+        wiring, unparsed = read_wiring(args.def_file, [*args.tech_lef, *args.lef])
+        for line in unparsed[:10]:
+            failures.fail(f"DEF wiring not understood: {line}")
+        failures.check(len(unparsed) <= 10, f"{len(unparsed)} DEF wiring statements not understood in all")
+        failures.check(any(net["routed"] for net in wiring.values() if not net["special"]),
+                       f"the {args.stage} DEF has no routed nets")
+        pin_shapes = lef_pin_shapes(args.lef)
+        result["cover"] = check_cover(spares, usage, design, connections, wiring, pin_shapes, lefs, failures)
+        rules = lef_landing_rules(args.tech_lef, failures)
+        result["landing_rules"] = {"vias": rules["vias"], "metal2_spacing_nm": rules["metal2"],
+                                   "via1_spacing_nm": rules["via1"]}
+        result["reach"] = check_reach(spares, usage, design, connections, wiring, pin_shapes,
+                                      lef_layer_shapes(args.lef, ("Metal2", "Via1")), lefs, rules, failures)
+
+    # Reference places
+    if args.reference_def:
+        reference = check_floorplan.read_def(args.reference_def)
+        result["reference"] = check_reference(spares, design, reference, args.reference_def, failures)
+    if args.reference_record:
+        reference = read_record(args.reference_record, failures)
+        result["reference_record"] = check_reference(spares, design, reference, args.reference_record, failures)
+
     # Base layout
     if args.base_def:
         base = check_floorplan.read_def(args.base_def)
@@ -860,7 +1543,6 @@ def run(args, result, failures):
         result["base_def"] = args.base_def
 
     # Don't-touch and the spares held unused
-    notes = []
     marks = read_mark_lists(args.dont_touch, failures) if args.dont_touch else None
     base_marks = read_mark_lists(args.base_dont_touch, failures) if args.base_dont_touch else None
     if args.no_dont_touch:
@@ -915,6 +1597,12 @@ def main():
     marks.add_argument("--no-dont-touch", action="store_true", help="leave the marks unchecked (test DEFs alone)")
     parser.add_argument("--no-used", action="store_true", help="every spare must be free (a layout before any ECO)")
     parser.add_argument("--unused", nargs="+", help="spares that must stay unused")
+    parser.add_argument("--tech-lef", nargs="+", help="technology LEF with the layers' widths and the vias")
+    parser.add_argument("--no-routing", action="store_true",
+                        help="leave the pins' Via1 landings unchecked (test DEFs alone)")
+    parser.add_argument("--reference-def", help="DEF whose spares must stay at their places and orientations")
+    parser.add_argument("--reference-record", help="base-layer record whose spares must stay at their places and "
+                                                   "orientations")
     parser.add_argument("--base-def", help="DEF of the layout that a metal-only change started from")
     parser.add_argument("--base-dont-touch", nargs="+", help="don't-touch lists of that base layout")
     args = parser.parse_args()

@@ -6,12 +6,14 @@ synth = "build/synth/hst_lane/synth.v"
 def = "build/pnr/hst_lane/final.def"
 gds = "build/pnr/hst_lane/final.gds"
 
-# DROP-IN AGAINST RELEASE 1.1
-# make frozen-start builds the start from release 1.1's commit: the lane as routed in release 1.1. The
-# outline and the pins must be unchanged; the cells are laid out anew.
+# THE LANE OF RELEASE 2.1
+# make frozen-start builds the start from release 2.1's commit: the lane as routed in release 2.1,
+# which is release 2.0's. Release 3.0 lays the lane out again from the same sources and settings,
+# so its cells, places, fill and clock tree must be those of the start as well as its outline and
+# pins. The sign-off refuses a start that is the final layout byte for byte (signoff/pending).
 [frozen]
-start = "build/start-1.1/hst_lane.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/start-2.1/hst_lane.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 
 [[mode]]
 name = "func"

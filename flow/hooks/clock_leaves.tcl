@@ -78,7 +78,7 @@ foreach net $early_nets {
   foreach iterm [$net getITerms] {
     if { [[[$iterm getInst] getMaster] getName] ne "sg13g2_mux2_1" } { continue }
     set driver [[$net getFirstOutput] getInst]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_ring_branch_$branch]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_ring_buffer_$branch]
     set location [$driver getLocation]
     $buffer setLocation [lindex $location 0] [expr [lindex $location 1] + 2 * [[$driver getMaster] getHeight]]
     $buffer setPlacementStatus PLACED
