@@ -302,4 +302,4 @@ ret_last            out    1       last return of this lane's sweep
 ret_none            out    1       no return: the only transfer of a sweep without peaks
 ==================  =====  ======  ===========================================================
 
-A lane's sweep ends with one transfer that has ``ret_last`` high. A sweep without peaks sends one transfer with ``ret_none`` and ``ret_last`` high, which the top takes without making a point of its own. Lane 3's such transfer gives the empty point when no lane of the release had a return (releases 1.1 and 2.0).
+The confidence word's fields hold the last word until the next ``conf_valid``. A lane's sweep ends with one transfer that has ``ret_last`` high. A sweep without peaks sends one transfer with ``ret_none`` and ``ret_last`` high, which the top takes without making a point of its own. Lane 3's such transfer gives the empty point when no lane of the release had a return (releases 1.1 and 2.0).

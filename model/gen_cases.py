@@ -616,6 +616,7 @@ def run_reset_core():
     b.idle(100)
     reset_core_probes(b)
     reset_core_timed(b)
+    reset_core_entries(b)
     return b
 
 
@@ -676,6 +677,8 @@ def reset_core_probes(b):
     cells = [[[(100 + 230 * i + 3 * n + i % 4, c) for i, c in enumerate(counts)] for n in range(4)]
              for counts in ([8, 12, 7, 15, 9, 11, 20, 10], [9, 14], [11])]
     cells.append([[(200, 7), (1000, 12), (1006, 10)]] * 4)
+    # two peaks in one sweep block, the lower bin the larger (y 864 at bin 1004, 836 at 1007)
+    cells.append([[(1002, 4), (1003, 4), (1007, 4), (1008, 4), (1009, 4)]] * 4)
     for plans in cells:
         b.idle(90)
         lane_runs(b, plans, markers=0xF)
@@ -685,6 +688,62 @@ def reset_core_probes(b):
     b.ring()
     b.sync(200)
     b.idle(100)
+
+
+def reset_core_entries(b):
+    """after the timed resets: kept peaks where a slot moves down or takes a candidate and the next
+    block's peak passes it; region 0's kept entry while another region is read; single-bin cells
+    at the SNR bound, with totals whose radix-4 digits are all 2 and 3, passing by the total at
+    32,767 with every lane needed and failing at equality at 32,768 with one lane needed; and a
+    dwell of 130 shots"""
+    def cell(plans):
+        b.idle(90)
+        lane_runs(b, plans, markers=0xF)
+        release_now(b, b.now)
+        b.shot(700, mask=0)
+
+    def released_at():
+        return [c["n"] for c in b.predict().commands if c["step"]][-1]
+
+    cell([[(200, 20), (600, 12), (1000, 16), (1006, 14)]] * 4)
+    cell([[(200, 20), (1000, 12), (1006, 17)]] * 4)
+    # trains of spikes seven bins apart, their heights in a fixed pseudo-random order
+    value = 0x2545F491
+    for train in range(2):
+        plans = []
+        for n in range(4):
+            plan = []
+            for i in range(24):
+                value = (value * 1103515245 + 12345) & 0x7FFFFFFF
+                plan.append((300 + 500 * train + 7 * i + n, 8 + (value >> 16) % 13))
+            plans.append(plan)
+        cell(plans)
+
+    # the other region's entry would hold the release to its third shot, and at 32,768 a total
+    # of 9 (radix-4 digits 1 and 2) is not confident
+    b.ring(map_write=(77, make_entry(3, 200, 32768, 9)))
+    b.sync(150)
+    b.ring(map_read=77)
+    b.sync(150)
+    cell([[(900, 9)]] * 4)
+    assert [c["k"] for c in b.predict().commands if c["step"]][-1] == 4
+
+    totals = [(11, 14, 42, 63), (170, 187, 238, 255), (11, 187, 750, 3003), (14, 238, 955, 3822),
+              (63, 170, 1023, 2730)]
+    for snr, needed in ((32767, 4), (32768, 1)):
+        b.ring(map_write=(0, make_entry(1, 2, snr, 9)), lanes_needed=needed)
+        b.sync(150)
+        release_now(b, b.now)
+        b.shot(700, mask=0)
+        for lanes in totals:
+            cell([[(300 + 100 * n, t)] for n, t in enumerate(lanes)])
+            assert [c["k"] for c in b.predict().commands if c["step"]][-1] == (4 if snr < 32768 else 0)
+
+    b.ring(map_write=(0, make_entry(1, 130, 1280, 9)), lanes_needed=1)
+    b.sync(150)
+    b.shots(140, 24, mask=0)
+    assert released_at() == 130
+    b.idle(200)
 
 
 # WINDOWS OF THE TIMED CORE RESETS

@@ -5,13 +5,14 @@ module hst_lane_tb;
   import hst_pkg::*;
 
   localparam int MAX_ERRORS = 20;
-  localparam int MAX_STAMPS = 1024;
+  localparam int MAX_STAMPS = 32768;
   localparam int QUEUE_WORDS = 16;
   localparam logic [24:0] RESET_THR = 25'd4096;
   localparam logic [24:0] LOW_THR = 25'd1000;
   localparam logic [24:0] MID_THR = 25'd2000;
   localparam logic [24:0] HIGH_THR = 25'd3000;
   localparam logic [24:0] WORK_THR = 25'd3000;
+  localparam logic [24:0] FINE_THR = 25'd20;
   localparam int WORK_SIGNAL = 120;            // of 256 stamps, on the three targets
   localparam int SHOT_CYCLES = 150;
 
@@ -149,8 +150,12 @@ module hst_lane_tb;
   int ret_exp_count;             // 0 means one ret_none transfer
   int ret_taken;
   int returns_seen;
+  longint release_edge;          // edge that took the running sweep's release
+  logic ret_offered;             // the running sweep has offered a return
+  int first_return_max;
   int words_seen;
   logic ret_pending;
+  logic [108:0] last_word;       // the word shown, held until the next one
   logic prev_stall;
   logic [76:0] prev_ret;
 
@@ -206,8 +211,12 @@ module hst_lane_tb;
     end
     ret_taken = 0;
     ret_pending = 1'b1;
+    ret_offered = 1'b0;
+    release_edge = edge_no;
     $display("release %0d: buffer %0d total %0d, %0d peaks over %0d, %0d returns",
              releases_taken, released, total[released], found, model_thr, ret_exp_count);
+    for (int i = 0; i < ret_exp_count; i++)
+      $display("  return %0d: bin %0d frac %0d amp %0d", i, ret_exp_bin[i], ret_exp_frac[i], ret_exp_amp[i]);
   endtask
 
   // MODEL RESET
@@ -233,6 +242,7 @@ module hst_lane_tb;
     ret_pending = 1'b0;
     ret_exp_count = 0;
     ret_taken = 0;
+    last_word = '0;
     prev_stall = 1'b0;
     prev_ret = '0;
   endtask
@@ -317,8 +327,11 @@ module hst_lane_tb;
         word_head = (word_head + 1) % QUEUE_WORDS;
         word_count--;
       end
+      seen = {conf_peak1, conf_bin1, conf_peak2, conf_bin2, conf_total, conf_tag, 25'd0};
+      if (conf_valid === 1'b0 && seen !== last_word)
+        fail($sformatf("confidence word changed to %s between words, held %s", word_text(seen), word_text(last_word)));
+      last_word = seen;
       if (conf_valid === 1'b1) begin
-        seen = {conf_peak1, conf_bin1, conf_peak2, conf_bin2, conf_total, conf_tag, 25'd0};
         if (word_count == 0 || word_due[word_head] != edge_no) begin
           fail($sformatf("unexpected confidence word %s", word_text(seen)));
         end else begin
@@ -339,6 +352,16 @@ module hst_lane_tb;
       if (prev_stall && (ret_valid !== 1'b1 || ret_now !== prev_ret))
         fail("a return changed or was withdrawn while ret_ready was low");
       if (ret_valid === 1'b1 && !ret_pending) fail("ret_valid high with no sweep expecting a return");
+
+      // A sweep must fit in the minimum dwell, so its first return is offered within it.
+      if (ret_pending && !ret_offered) begin
+        if (ret_valid === 1'b1) begin
+          ret_offered = 1'b1;
+          if (int'(edge_no - release_edge) > first_return_max) first_return_max = int'(edge_no - release_edge);
+        end else if (edge_no - release_edge == longint'(MIN_DWELL)) begin
+          fail($sformatf("no return offered %0d cycles after the release at edge %0d", MIN_DWELL, release_edge));
+        end
+      end
       if (ret_valid === 1'b1 && ret_ready && ret_pending) begin
         returns_seen++;
         if (ret_exp_count == 0) begin
@@ -630,7 +653,12 @@ module hst_lane_tb;
     @(negedge ring_clk);
     ring_sdi = 1'b0;
     if (seen !== expect_capture) fail($sformatf("ring capture read peak_thr %0d, expected %0d", seen, expect_capture));
-    repeat (4) @(negedge ring_clk);
+
+    // the update and the idle ring cycles after it shift nothing
+    for (int i = 0; i < 5; i++) begin
+      if (ring_sdo !== value[0]) fail($sformatf("ring_sdo changed %0d ring cycles after the update", i + 1));
+      if (i < 4) @(negedge ring_clk);
+    end
   endtask
 
   // a graded cell swept at the model's threshold, a sparse cell that ends the sweep, and a frame
@@ -719,6 +747,159 @@ module hst_lane_tb;
     end
     if (busy_state) fail("the sweep before the release did not end");
     drive(1'b1, work_bin(), 1'b0, 1'b1, shot_open ? shot_no % 4 : (shot_no + 3) % 4);
+  endtask
+
+  // FINE PEAKS
+  // Small clusters swept at a low threshold, so that the centroid divides by small sums. Clusters
+  // 2 2 1 and 1 0 5 give fractions of -12 and -13, whose third quotient digit is 3, and 1 1 8,
+  // 4 6 1 and 1 3 6 2 also leave a remainder after that digit whose bit 6 decides the last one.
+  // Clusters 2 1 0 1 and 2 2 0 0 1 give sums of 745 and 909, where bit 3 of the sum moves the
+  // fraction.
+  localparam int FINE_SHAPES = 7;
+  localparam int FINE_SHAPE [FINE_SHAPES][5] = '{'{2, 2, 1, 0, 0}, '{1, 0, 5, 0, 0}, '{2, 1, 0, 1, 0},
+                                                 '{2, 2, 0, 0, 1}, '{1, 1, 8, 0, 0}, '{4, 6, 1, 0, 0},
+                                                 '{1, 3, 6, 2, 0}};
+
+  task automatic add_cluster(input int b, input int shape);
+    for (int j = 0; j < 5; j++) begin
+      for (int i = 0; i < FINE_SHAPE[shape][j]; i++) begin
+        stamp_list[stamp_count] = b + j;
+        stamp_count++;
+      end
+    end
+  endtask
+
+  task automatic fine_cell(input int variant);
+    int b;
+    int c;
+    stamp_count = 0;
+    add_cluster(100 + next_random(200), variant % FINE_SHAPES);
+    add_cluster(1100 + next_random(200), (variant + 3) % FINE_SHAPES);
+    b = 500 + next_random(300);
+    for (int j = 0; j < 3; j++) begin
+      c = (j == 0) ? 1 + next_random(3) : next_random(4);
+      for (int i = 0; i < c; i++) begin
+        stamp_list[stamp_count] = b + j;
+        stamp_count++;
+      end
+    end
+    shuffle_stamps(0);
+    send_stamps(12);
+    idle(14);
+    send_release((shot_no + 3) % 4, 1'b0, 0);
+    make_sparse(2);
+    send_stamps(2);
+    wait_sweep_end(1500);
+  endtask
+
+  // KEPT PEAKS
+  // Single-bin spikes at every position of a sweep block (variants 0 to 3), and in groups six bins
+  // apart in neighbouring blocks (4 to 7), in orders that make a later peak of either pair of a
+  // block pass each kept slot.
+  task automatic kept_cell(input int variant);
+    int counts [8];
+    case (variant)
+      0: counts = '{8, 12, 7, 15, 9, 11, 20, 10};
+      1: counts = '{3, 5, 9, 4, 14, 6, 16, 18};
+      2: counts = '{20, 4, 6, 18, 12, 5, 10, 16};
+      3: counts = '{2, 3, 4, 5, 6, 7, 8, 9};
+      4: counts = '{7, 12, 10, 9, 13, 11, 4, 15};
+      5: counts = '{12, 7, 10, 13, 9, 11, 15, 4};
+      6: counts = '{5, 9, 14, 14, 9, 5, 8, 16};
+      default: counts = '{10, 12, 14, 11, 7, 13, 6, 9};
+    endcase
+    stamp_count = 0;
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < counts[i]; k++) begin
+        stamp_list[stamp_count] = (variant < 4) ? 100 + 230 * i + (i + variant) % 4
+                                                : 700 + 500 * (i / 3) + 6 * (i % 3) + variant;
+        stamp_count++;
+      end
+    end
+    shuffle_stamps(0);
+    send_stamps(25);
+    idle(14);
+    send_release((shot_no + 3) % 4, 1'b0, 0);
+    wait_sweep_end(1500);
+  endtask
+
+  // HEAVY PEAKS
+  // The template scaled by whole factors and spikes of a few thousand stamps, so that the filter's
+  // sums pass 2^19 and bin counts climb through 512 with markers on the way.
+  task automatic add_scaled(input int centre, input int factor);
+    for (int k = 0; k < TAPS; k++) begin
+      for (int i = 0; i < H[k] * factor; i++) begin
+        stamp_list[stamp_count] = centre + k - TAP_PEAK;
+        stamp_count++;
+      end
+    end
+  endtask
+
+  task automatic heavy_cell();
+    int b;
+    stamp_count = 0;
+    add_scaled(200 + next_random(300), 9);
+    add_scaled(700 + next_random(300), 15);
+    b = 1200 + next_random(200);
+    for (int i = 0; i < 3000 + next_random(4000); i++) begin
+      stamp_list[stamp_count] = b;
+      stamp_count++;
+    end
+    for (int i = 0; i < 1000 + next_random(3000); i++) begin
+      stamp_list[stamp_count] = b + 1;
+      stamp_count++;
+    end
+    b = 1700 + next_random(300);
+    for (int i = 0; i < 5000 + next_random(4000); i++) begin
+      stamp_list[stamp_count] = b;
+      stamp_count++;
+    end
+    shuffle_stamps(0);
+    send_stamps(SHOT_CYCLES);
+    idle(14);
+  endtask
+
+  // Core reset asserted and released between two edges, with a marker sampled at each of the
+  // four edges before it. The synchronizer holds the lane in reset for two edges, fewer than the
+  // marker stages, so no old marker may come out after it.
+  task automatic short_core_reset();
+    for (int i = 0; i < 4; i++) cycle(1'b1, 21 + i, 1'b1);
+    @(negedge core_clk);
+    tdc_valid = 1'b0;
+    tdc_shot_end = 1'b0;
+    release_req = 1'b0;
+    #1;
+    core_rst_n = 1'b0;
+    judge = 1'b0;
+    model_clear();
+    #1;
+    core_reset_end();
+    $display("short core reset between edges %0d and %0d, acting from edge %0d", edge_no, edge_no + 1, acting_edge);
+    idle(5);
+  endtask
+
+  // TEST MODE
+  // The segment runs on core_clk, a capture and then a shift every cycle, with ring_en high to the
+  // end so that no update follows. ring_sdo shows the threshold, then each bit shifted in 25 shifts
+  // earlier.
+  task automatic test_mode_shift(input int checked);
+    logic [24:0] seen;
+    logic [63:0] bits;
+    bits = {rng, rng ^ 32'hC3A5_96E1};
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    @(negedge core_clk);
+    ring_en = 1'b1;
+    for (int s = 0; s < LANE_SEGMENT_BITS + checked; s++) begin
+      @(negedge core_clk);
+      if (s < LANE_SEGMENT_BITS) seen[s] = ring_sdo;
+      else if (ring_sdo !== bits[s - LANE_SEGMENT_BITS])
+        fail($sformatf("test mode: after shift %0d ring_sdo is %b, expected bit %0d shifted in, %b",
+                       s, ring_sdo, s - LANE_SEGMENT_BITS, bits[s - LANE_SEGMENT_BITS]));
+      ring_sdi = bits[s % 64];
+    end
+    if (seen !== model_thr) fail($sformatf("test mode capture read peak_thr %0d, expected %0d", seen, model_thr));
+    $display("CHECKED test mode shift, %0d bits through the segment", checked);
   endtask
 
   // WATCHDOG
@@ -825,6 +1006,12 @@ module hst_lane_tb;
     core_reset_release();
     clear_phase();
     threshold_read_back(HIGH_THR);
+
+    // small peaks at a low threshold
+    ring_frame(FINE_THR, HIGH_THR);
+    model_thr = FINE_THR;
+    for (int v = 0; v < FINE_SHAPES; v++) fine_cell(v);
+    for (int v = 0; v < 8; v++) kept_cell(v);
   endtask
 
   // continuous traffic: a stamp every cycle, a marker every 150 cycles, a release every seven
@@ -842,6 +1029,12 @@ module hst_lane_tb;
     for (int c = 0; c < 12; c++) begin
       work_cell(c == 9 ? 40 : 7, c == 9 ? 2 : 0);
       work_release(c % 4 == 3);
+    end
+
+    // heavy cells in both buffers
+    for (int c = 0; c < 2; c++) begin
+      heavy_cell();
+      work_release(1'b0);
     end
     work_cell(7, 0);
     while (busy_state || busy_hist[1]) cycle(1'b1, work_bin(), 1'b0);
@@ -910,6 +1103,11 @@ module hst_lane_tb;
 
     // the frame's threshold after the reset
     threshold_read_back(MID_THR);
+
+    // a reset shorter than the marker stages, markers in flight
+    short_core_reset();
+    wait_clear_end();
+    threshold_read_back(MID_THR);
   endtask
 
   // ring reset alone with the lane idle, in mid-traffic cutting a frame, and a frame at the
@@ -954,6 +1152,9 @@ module hst_lane_tb;
       stream(600, 150);
     join
     threshold_read_back(MID_THR);
+
+    // the segment on core_clk in test mode, last because no update ends it
+    test_mode_shift(32);
   endtask
 
   // SEQUENCE
@@ -969,6 +1170,9 @@ module hst_lane_tb;
     releases_taken = 0;
     releases_ignored = 0;
     returns_seen = 0;
+    first_return_max = 0;
+    ret_offered = 1'b0;
+    release_edge = 0;
     words_seen = 0;
     clear_wait = 1'b0;
     fresh_reset = 1'b0;
@@ -1016,6 +1220,8 @@ module hst_lane_tb;
 
     $display("run %s: core edges %0d, words %0d, releases %0d, ignored %0d, returns taken %0d",
              test_name, edge_no, words_seen, releases_taken, releases_ignored, returns_seen);
+    $display("CHECKED first return at most %0d cycles after its release, within the minimum dwell of %0d",
+             first_return_max, MIN_DWELL);
     if (word_count != 0) fail("confidence words still expected at the end");
     if (releases_taken < 2) fail("fewer than two releases taken");
     if (errors == 0) begin

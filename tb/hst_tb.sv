@@ -862,6 +862,7 @@ module hst_tb;
   logic [207:0] frame_mask;
   logic [207:0] frame_seen;
   logic ring_in_reset;
+  logic frame_held;              // ring_sdo holds the frame's bit 0 from the update to the next capture
 
   initial begin
     ring_state = R_IDLE;
@@ -872,6 +873,7 @@ module hst_tb;
     frame_mask = '0;
     frame_seen = '0;
     ring_in_reset = 1'b1;
+    frame_held = 1'b0;
   end
 
   function automatic logic [207:0] frame_words(input int at);
@@ -904,6 +906,8 @@ module hst_tb;
     // ring_sdo is low while the ring logic is in reset
     if (ring_in_reset && ring_edge_no >= 2 && ring_sdo !== 1'b0)
       fail("ring_sdo is not low while the ring is in reset");
+    if (frame_held && ring_sdo !== frame_in[0])
+      fail($sformatf("ring_sdo is %b after the update, expected frame bit 0, %b", ring_sdo, frame_in[0]));
     case (ring_state)
       R_IDLE: begin
         ring_en <= 1'b0;
@@ -969,6 +973,9 @@ module hst_tb;
         end
       end
       R_UPDATE: begin
+        frame_held = 1'b1;
+        if (ring_sdo !== frame_in[0])
+          fail($sformatf("ring_sdo is %b at the update, expected frame bit 0, %b", ring_sdo, frame_in[0]));
         ring_last_event = edge_no;
         if (prog[ring_pc][49]) check_frame();
         ring_state = R_GAP;
@@ -980,6 +987,7 @@ module hst_tb;
         if (ring_count == 0) begin
           ring_state = R_IDLE;
           ring_busy = 1'b0;
+          frame_held = 1'b0;
         end
       end
       default: ring_state = R_IDLE;
