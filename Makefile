@@ -138,11 +138,19 @@ ci-early:
 	signoff run signoff/hst_top.toml --early build/pnr/hst_top/placed.def --out build/ci/early-hst_top
 
 # PICTURES FOR THE RECORDS
+# The top's pictures draw the clock trunk's cells and nets, and the leaf, SRAM and ring nets behind
+# the taps, over the spare clusters.
 PICTURE_LEFS = $(FLOW_CELL_LEFS)
+PICTURE_TRUNK = build/pnr/hst_top/trunk_picture.txt
 .PHONY: run-pictures
 run-pictures:
+	python3 -c 'import json, sys; trunk = json.load(open(sys.argv[1]))["trunk"]; \
+		cells = [c["name"] for c in trunk["cells"]]; \
+		nets = sorted({n for c in trunk["cells"] for n in (c["input"], c["output"])}); \
+		print("\n".join(["inst " + c for c in cells] + ["net " + n for n in nets]))' \
+		build/pnr/hst_top/plan/plan.json > $(PICTURE_TRUNK)
 	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_lane/final.def PNR_PICTURE=runs/hst_lane.png PNR_PICTURE_WIDTH=480 \
 		PNR_LEFS="$(PICTURE_LEFS)" openroad -no_init -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PNR_DEF=build/pnr/hst_top/final.def PNR_PICTURE=runs/hst_top.png PNR_PICTURE_WIDTH=640 \
-		PNR_PICTURE_STRIP=runs/hst_top_strip.png PNR_PICTURE_STRIP_WIDTH=1600 \
+		PNR_PICTURE_STRIP=runs/hst_top_strip.png PNR_PICTURE_STRIP_WIDTH=1600 PNR_PICTURE_CHANGES=$(PICTURE_TRUNK) \
 		PNR_LEFS="$(PICTURE_LEFS) build/pnr/hst_lane/views/hst_lane.lef" openroad -no_init -exit scripts/picture.tcl

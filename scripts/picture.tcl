@@ -32,9 +32,10 @@ if {$spare_cells == 0} {
   puts "picture: $design has $spare_cells spare cells ($spare_pattern), drawn in magenta"
 }
 
-# CHANGE OF AN ECO
-# A list of the cells that an ECO used and the nets that it routed ("inst NAME" or "net NAME" a line)
-# is drawn over the spares, the nets in group 0 and the cells in group 1.
+# CELLS AND NETS DRAWN OVER THE SPARES
+# A list of cells and nets ("inst NAME" or "net NAME" a line), such as those that an ECO used and
+# routed or the top's clock trunk, is drawn over the spares, the nets in group 0 and the cells in
+# group 1.
 set change_insts {}
 set change_nets {}
 if {[info exists ::env(PNR_PICTURE_CHANGES)]} {
@@ -50,7 +51,7 @@ if {[info exists ::env(PNR_PICTURE_CHANGES)]} {
     }
   }
   close $stream
-  puts "picture: [llength $change_insts] cells and [llength $change_nets] nets of the change drawn over the spares"
+  puts "picture: [llength $change_insts] cells and [llength $change_nets] nets of the list drawn over the spares"
 }
 
 # AREAS

@@ -61,6 +61,9 @@ class Failures(check_floorplan.Failures):
         self.items.append(message)
 
 
+# Clock cells that the top's flow adds and keeps beside the planned trunk
+TRUNK_MARK_PATTERNS = [re.compile(r"clock_ring_(buffer|branch)_\d+$"), re.compile(r"shift_hold_\d+$")]
+
 # INPUTS
 
 def lef_pins(paths):
@@ -1163,7 +1166,15 @@ def port_buffer(name, master, connections):
     return None
 
 
-def check_marks(stage, spares, usage, design, connections, marks, base_marks, all_free, failures):
+def trunk_marks(plan):
+    """Cells and nets of the top's clock trunk that the flow keeps from repair: the plan's trunk
+    drivers and delay cells with their nets, the ring mux's branch buffer and the shift-hold cells."""
+    cells = {cell["name"] for cell in plan.get("trunk", {}).get("cells", [])}
+    nets = {net for cell in plan.get("trunk", {}).get("cells", []) for net in (cell["input"], cell["output"])}
+    return {"cells": cells, "nets": nets, "patterns": TRUNK_MARK_PATTERNS if cells else []}
+
+
+def check_marks(stage, spares, usage, design, connections, marks, base_marks, all_free, failures, trunk=None):
     """Free spares and every tie carry the don't-touch, used spares do not, and no other cell or net
     does but the port buffers and the tie nets. Before the tree the spare flops carry none, since
     the tree and the scan stitch still reconnect them. A later layout of the level keeps the base
@@ -1204,9 +1215,14 @@ def check_marks(stage, spares, usage, design, connections, marks, base_marks, al
     port_buffers = Counter()
     behind = []
     others = {}
+    trunk = trunk or {"cells": set(), "nets": set(), "patterns": []}
+    trunk_cells = 0
     for plain_name, master in sorted(marks["instances"].items()):
         name = by_plain.get(plain_name)
         if not failures.check(name is not None, f"instance {plain_name} of the don't-touch list is not in the DEF"):
+            continue
+        if plain_name in trunk["cells"] or any(p.match(plain_name) for p in trunk["patterns"]):
+            trunk_cells += 1
             continue
         kind = port_buffer(name, master, connections)
         if kind:
@@ -1229,14 +1245,16 @@ def check_marks(stage, spares, usage, design, connections, marks, base_marks, al
 
     tie_nets = {connections.pin_net.get((name, TIES[spare["master"]])) for name, spare in spares.items()
                 if spare["master"] in TIES} - {None}
-    for net in sorted(marks["nets"] - tie_nets):
-        failures.fail(f"net {net} has a don't-touch and is no spare tie net")
+    trunk_nets = {net for net in marks["nets"] if net in trunk["nets"] or any(p.match(net) for p in trunk["patterns"])}
+    for net in sorted(marks["nets"] - tie_nets - trunk_nets):
+        failures.fail(f"net {net} has a don't-touch and is no spare tie net or clock trunk net")
     for net in sorted(tie_nets - marks["nets"]):
         failures.fail(f"spare tie net {net} has no don't-touch")
     failures.check(all(TIE_NET.match(net) for net in tie_nets),
                    f"spare tie nets are not named spare_<nn>_low_<k> or spare_<nn>_high: "
                    f"{' '.join(sorted(n for n in tie_nets if not TIE_NET.match(n))[:3])}")
-    return {"lists": marks["paths"], "stage": stage, "instances": instances, "marked": marked,
+    return {"trunk_cells": trunk_cells, "trunk_nets": len(trunk_nets),
+            "lists": marks["paths"], "stage": stage, "instances": instances, "marked": marked,
             "nets": marks["counts"].get("nets", (0, 0))[0], "marked_nets": len(marks["nets"]),
             "spares": {f"{kind} {'marked' if mark else 'unmarked'}": n for (kind, mark), n in sorted(states.items())},
             "port_buffers": dict(port_buffers.most_common()), "behind": behind, "others": others,
@@ -1402,6 +1420,7 @@ def report(level, result, failures):
             out(f"  spares {key:18s} {count:5d}")
         buffers = ", ".join(f"{count} {label}" for label, count in marks["port_buffers"].items())
         out(f"  port buffers {sum(marks['port_buffers'].values())}{': ' + buffers if buffers else ''}")
+        out(f"  clock trunk cells {marks['trunk_cells']}, nets {marks['trunk_nets']}")
         if marks["behind"]:
             out(f"  port buffers behind a later repeater {len(marks['behind'])}: {' '.join(marks['behind'][:5])}")
         if marks["others"]:
@@ -1552,7 +1571,7 @@ def run(args, result, failures):
             notes.append("placed layout: the spare flops take their don't-touch once the tree has joined them, "
                          "so here they must lack it")
         result["dont_touch"] = check_marks(args.stage, spares, usage, design, connections, marks, base_marks,
-                                           args.no_used, failures)
+                                           args.no_used, failures, trunk_marks(plan))
     held, others = reference_spares(marks, "SDC's")
     base_held, base_others = reference_spares(base_marks, "base layout's SDC's")
     if marks is not None and not held and all(r["pin"] == "none" for r in marks["references"]):

@@ -12,14 +12,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The cells are renamed shift_hold_<n>, so that later changes and the spare report can tell them.
 set added 0
 foreach inst [$block getInsts] {
   if { ![dict exists $before [$inst getName]] } {
+    while { [$block findInst shift_hold_$added] != "NULL" } { incr added }
+    $inst rename shift_hold_$added
     $inst setDoNotTouch 1
     incr added
   }
 }
-puts "shift hold: $added cells added and kept"
+puts "shift hold: $added cells added, renamed and kept"
 
 unset_case_analysis [get_ports {test_mode scan_en ring_clk core_rst_n ring_rst_n}]
 source $::env(HST_SDC_FILE)
