@@ -7,7 +7,7 @@ hst_lane,exceptions,11
 hst_lane,hold_slack_ns,0.03375
 hst_lane,max_delays_ns,7.692
 hst_lane,period_ns,7.692
-hst_lane,power_mw,26.5531
+hst_lane,power_mw,15.1158
 hst_lane,setup_slack_ns,0.628837
 hst_lane,synth_cells,21680
 hst_lane,timed_endpoints,13552
@@ -16,19 +16,19 @@ hst_top,bench_cycles,15211
 hst_top,bench_dwell_loop_cycles,12
 hst_top,bench_same_bin_cycles,1
 hst_top,bench_stamps_per_cycle,4
-hst_top,cell_area_um2,325846
+hst_top,cell_area_um2,328746
 hst_top,core_area_um2,6.69223e+06
 hst_top,die_area_um2,6.72922e+06
-hst_top,excepted_endpoints,826
+hst_top,excepted_endpoints,762
 hst_top,exceptions,11
-hst_top,hold_slack_ns,0.056075
+hst_top,hold_slack_ns,0.070931
 hst_top,max_delays_ns,7.692
 hst_top,period_ns,7.692
-hst_top,power_mw,123.567
-hst_top,setup_slack_ns,0.209909
-hst_top,synth_cells,16267
-hst_top,timed_endpoints,12734
-hst_top,wire_length_um,1.53111e+06
+hst_top,power_mw,77.4965
+hst_top,setup_slack_ns,0.319789
+hst_top,synth_cells,16294
+hst_top,timed_endpoints,12792
+hst_top,wire_length_um,1.5385e+06
 hst_top_eco,bench_cycles,15211
 hst_top_eco,bench_dwell_loop_cycles,12
 hst_top_eco,bench_same_bin_cycles,1
