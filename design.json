@@ -55,6 +55,7 @@
   "bench": {
     "top": "hst_tb",
     "files": [
+      "tb/hst_point_depths_pkg.sv",
       "tb/hst_tb.sv"
     ],
     "inc": [],

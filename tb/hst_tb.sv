@@ -1055,6 +1055,7 @@ module hst_tb;
       end
       else fail("no uncontended dwell decision was seen");
     end
+    errors = errors + hst_point_depths_pkg::report(test_name);
     $display("FIGURE cycles %0d", edge_no);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
