@@ -36,9 +36,10 @@ WINDOW_MACROS = rtl/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	build/macros/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	build/macros/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	build/macros/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+WINDOW_BENCH = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")
 window_sim = poppy sim -nospecify --threads 2 --cache $(WINDOW_OUT)/cache +define+FUNCTIONAL \
 	$(WINDOW_FILES) $(WINDOW_MACROS) -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v \
-	tb/hst_tb.sv --top hst_tb --seed 1 +test=reset_core $(1) > $(WINDOW_OUT)/$(2).log 2>&1
+	$(WINDOW_BENCH) --top hst_tb --seed 1 +test=reset_core $(1) > $(WINDOW_OUT)/$(2).log 2>&1
 
 .PHONY: reset-window-bad
 reset-window-bad: build/macros/manifest.json
@@ -60,3 +61,36 @@ reset-window-bad: build/macros/manifest.json
 
 tools-present::
 	@command -v poppy > /dev/null || { echo "poppy is not installed" >&2; exit 1; }
+
+# POINT PATH DEPTHS
+# Every run of the top bench in design.json, with the depth monitor bound into the point path and
+# the queue. Each must pass and print its depths against tests/cases/point_depths.hex. The points
+# run must then fail when each depth is expected one cycle longer, with an error naming its constant.
+DEPTHS_OUT ?= build/point-depths
+DEPTHS_RUNS = $(shell python3 -c "import json;print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+depths_sim = poppy sim -nospecify --threads 2 --cache $(3)/cache +define+FUNCTIONAL \
+	$(WINDOW_FILES) $(WINDOW_MACROS) -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v \
+	$(WINDOW_BENCH) tb/hst_point_depths.sv --top hst_tb --seed 1 $(1) > $(3)/$(2).log 2>&1
+
+.PHONY: point-depths point-depths-bad
+point-depths: build/macros/manifest.json
+	@rm -rf $(DEPTHS_OUT) && mkdir -p $(DEPTHS_OUT)
+	@status=0; n=0; for run in $(DEPTHS_RUNS); do \
+		n=$$((n + 1)); args=$$(echo $$run | tr ',' ' '); name=$$(printf '%02d' $$n)_$$(echo $$run | sed -e 's/^+test=//' -e 's/,.*//'); \
+		$(call depths_sim,$$args,$$name,$(DEPTHS_OUT)); \
+		if grep -q '^BENCH PASS' $(DEPTHS_OUT)/$$name.log && grep -q '^DEPTHS expected' $(DEPTHS_OUT)/$$name.log; then \
+			echo "$$name: $$args"; else echo "$$name: $$args FAILED" >&2; status=1; fi; \
+		grep -E '^DEPTH|BENCH ERROR.*depth|^BENCH FAIL' $(DEPTHS_OUT)/$$name.log; \
+	done; exit $$status
+
+point-depths-bad: build/macros/manifest.json
+	@rm -rf $(DEPTHS_OUT)-bad && mkdir -p $(DEPTHS_OUT)-bad
+	@for wrong in push_to_port=6:PUSH_TO_PORT flush_depth=5:FLUSH_DEPTH empty_depth=6:EMPTY_DEPTH; do \
+		arg=$${wrong%%:*}; name=$${wrong##*:}; log=$(DEPTHS_OUT)-bad/$${arg%%=*}.log; \
+		if $(call depths_sim,+test=points +$$arg,$${arg%%=*},$(DEPTHS_OUT)-bad); then \
+			echo "$@: the run with +$$arg passed" >&2; exit 1; fi; \
+		grep -q '^BENCH FAIL' $$log || { tail -20 $$log; exit 1; }; \
+		grep -q "point path depth: .* $$name = " $$log || \
+			{ echo "$@: with +$$arg no depth error names $$name" >&2; tail -20 $$log; exit 1; }; \
+		grep -m1 "point path depth: .* $$name = " $$log; grep '^BENCH FAIL' $$log; \
+	done
