@@ -30,7 +30,7 @@ SIGNOFF_FLAGS ?=
 # The checks' make is named through a variable, so that make -n signoff prints the sign-off runs
 # and the checks rather than running them: a recipe line that names $(MAKE) itself runs even then.
 signoff_check = $(MAKE) --no-print-directory -k
-SIGNOFF_CHECKS = equivalence-final checks xcheck antenna-strict spare-report trunk-report \
+SIGNOFF_CHECKS = equivalence-final checks xcheck point-depths antenna-strict spare-report trunk-report \
 	base-layers-lane masks-changed handoff handoff-check lane-views-same spare-report-covered-bad trunk-report-bad
 ifneq ($(wildcard flow/flow.mk),)
 signoff:
@@ -90,8 +90,8 @@ check-flow-spef-bad:
 	@echo "check_flow: the lane with a bad SPEF and without one fails as it must"
 
 # CONTINUOUS INTEGRATION
-# The bench, coverage and mutants at both levels and the top's faults; the flow at full size
-# through detailed routing with the spare cells, its floorplan check and the gates on its layout,
+# The bench, coverage and mutants at both levels, the top's faults and its point path depths; the
+# flow at full size through detailed routing with the spare cells, its floorplan check and the gates on its layout,
 # the spare report, the trunk report on the flow's own extraction, equivalence and the four-state
 # reset check; the early sign-off of each placed level, and each project check on its bad input.
 # The drop-in start of release 2.1, and the bad cases that read its layouts, are left to make
@@ -109,6 +109,7 @@ ci-bad:
 	$(MAKE) --no-print-directory antenna-strict-bad
 	$(MAKE) --no-print-directory spare-report-bad
 	$(MAKE) --no-print-directory reset-window-bad
+	$(MAKE) --no-print-directory point-depths-bad
 	$(MAKE) --no-print-directory base-layers-bad
 	$(MAKE) --no-print-directory lane-views-same-bad
 	$(MAKE) --no-print-directory spare-report-place-bad
@@ -121,6 +122,7 @@ check-withdrawn-bad:
 ci-function: macros
 	signoff run signoff/hst_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-hst_lane
 	signoff run signoff/hst_top.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff-hst_top
+	$(MAKE) --no-print-directory point-depths
 
 ci-flow: macros
 	$(MAKE) --no-print-directory synth
