@@ -142,7 +142,7 @@ Findings E1 to E5 concern the empty point of release 1.1. The common release cas
      - Lane 3's last ``ret_none`` transfer is taken at edge T and a core reset asserts at T+2. The point path and the queue clear and no empty point appears, although the plan said it was never dropped.
      - moderate
      - The interface states that a core reset loses the empty point with every other point in flight, as in release 1.0.
-     - top bench, ``+test=reset_core`` (both seeds): eight core resets, each placed inside a window of its own release. Every window edge counts back from the edge that would first sample the release's first point, which the bench takes from a probe release of the same kind run just before the reset, through the point path's depths (push to port 5 cycles, a transfer to the push of the point held before it 4, lane 3's final transfer to the empty point's push 5), so a change of the lanes' sweep moves every window with the point. Resets fall between lane 3's last transfer and the push, after the push, before lane 3's transfer and while lane 0's returns are on the way. No point may appear, and the releases after each clear give correct points. A reset outside its window fails the run and names the edge it crossed, as ``make reset-window-bad`` shows with every reset moved one cycle either way, each way across an edge at a lane's transfer and one on the queue's side (run of 2026-12-22 01:03). The three depths were read on the RTL of release 1.1 and are taken as given
+     - top bench, ``+test=reset_core`` (both seeds): eight core resets, each placed inside a window of its own release. Every window edge counts back from the edge that would first sample the release's first point, which the bench takes from a probe release of the same kind run just before the reset, through the point path's depths (push to port 5 cycles, a transfer to the push of the point held before it 4, lane 3's final transfer to the empty point's push 5), so a change of the lanes' sweep moves every window with the point. Resets fall between lane 3's last transfer and the push, after the push, before lane 3's transfer and while lane 0's returns are on the way. No point may appear, and the releases after each clear give correct points. A reset outside its window fails the run and names the edge it crossed, as ``make reset-window-bad`` shows with every reset moved one cycle either way, each way across an edge at a lane's transfer and one on the queue's side (run of 2026-12-22 01:03). The three depths are measured on every event of every run by ``make point-depths`` against the generator's own values, and ``make point-depths-bad`` fails with each expected one cycle longer (runs of 2026-12-22 14:34)
    * - E5
      - With ``release_has_point`` stuck at 0 and returns only in lane 0, lane 3's last transfer reserves a slot that the last-point stage never uses. One slot is lost a release, and the queue deadlocks after 256 such releases while every port check passes.
      - moderate

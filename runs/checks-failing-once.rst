@@ -38,6 +38,10 @@ reset-window-bad         the top bench's reset_core with every timed core reset 
                          moved one cycle later, and one cycle earlier; each way     edges 45574 to 45578, after the last edge at the queue's side``,
                          one reset must cross an edge at a lane's transfer and      ``... after the last edge at a lane's transfer``, ``BENCH FAIL``
                          one an edge on the queue's side                            (run of 2026-12-22 01:03)
+point-depths-bad         the top bench's points run with each point path depth      ``the held point took 4 cycles from edge 6079, the cases were
+                         expected one cycle longer on the command line; a           written with FLUSH_DEPTH = 5``, ``BENCH FAIL``; the longer queue:
+                         scratch copy of the queue one read stage longer            ``a point pushed into an empty queue took 6 cycles ...
+                                                                                    PUSH_TO_PORT = 5`` (runs of 2026-12-22 14:34 and 14:36)
 spare-report-used-bad    a one-cluster lane that uses a nand2, an inverter and a    ``FAIL used spare spare_00_nand2_2_0 keeps its don't-touch``,
                          flop, with wrong marks, a used reference register, a       ``FAIL free spare spare_00_xor2_1_0 has no don't-touch``, ``FAIL
                          moved spare and a mark that the base layout lacks          spare spare_00_sdfrbpq_1_0 must stay unused``, ``FAIL spare

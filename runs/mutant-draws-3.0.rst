@@ -105,9 +105,61 @@ The top's bench is the only bench of its draw, and 15 of its 16 survivors over a
 Point path depths
 -----------------
 
-The timed core resets of ``reset_core`` are placed from the first point of a probe release and three depths of the point path: push to port 5 cycles, a transfer to the push of the point held before it 4, and lane 3's final transfer to the empty point's push 5. They are constants of the case generator (``PUSH_TO_PORT``, ``FLUSH_DEPTH`` and ``EMPTY_DEPTH``), read on the RTL of release 1.1, which place the window edges in the program words. The bench was not made to measure them. No top port shows a push or a lane's transfer, and every event that the ports show follows one of them through a further depth of the same pipeline, so the ports give sums of depths and differences between transfers, never one depth alone. The probe's latency from command to point, which the bench already measures, is such a sum. We traced the three depths on the current RTL instead: a transfer loads the capture stage, three more stages resolve the point, a held point is pushed at the fourth edge after its flushing transfer, an empty point is loaded at the fourth and pushed at the fifth, and the queue's port register, macro, capture and head register take five edges to the port. They are still 5, 4 and 5. ``make reset-window-bad`` (with ``WINDOW_OUT=build/h-bench30/reset-window``) was run at 06:41 on the new ``reset_core`` case: the four-state run passes with 8 of 8 timed resets inside their windows, and each shift fails with one reset across a lane-side edge and one across a queue-side edge.
+The timed core resets of ``reset_core`` are placed from the first point of a probe release and three depths of the point path: push to port, a transfer to the push of the point held before it, and lane 3's final transfer to the empty point's push. They are constants of the case generator (``PUSH_TO_PORT``, ``FLUSH_DEPTH`` and ``EMPTY_DEPTH``), which now also writes them to ``tests/cases/point_depths.hex`` whenever it writes cases. The depths are no longer taken as given: a monitor measures them against that file on every event of every run of the top bench.
+
+No top port shows a push or a lane's transfer, so the monitor (``tb/hst_point_depths.sv``) is bound into the point path and the queue. It watches the lanes' transfers (``ret_valid`` with ``ret_ready``), the push, and the port's ``pt_tvalid`` and ``pt_tready``. Every push is paired with the transfer that accounts for it and every point at the port with its push, word and ``pt_tlast`` compared, and a depth that differs from the file fails the run. We measure:
+
+- push to port, on pushes that find the queue and the output stage empty with no push in the next cycle, which would hold off the macro read. Every other push must reach the port no earlier.
+- transfer to push, from a transfer with a return, or lane 3's final transfer, to the push of the point held before it.
+- the empty point, from lane 3's final transfer of a release without returns to its push.
+- lane 3's final transfer to the push of the return it carries, which takes the empty point's path and is held to ``EMPTY_DEPTH``.
+
+At the end of a run the bench prints each depth with its event count. A kind with no event is named, and each run has a list of the kinds it must have, so a run without one of them fails. Pushes into an empty queue are missing only in ``dwell`` and ``restart``, where every point is pushed beside another. Empty points come only in ``points``, ``reset_core``, ``release`` and ``same_bin``, and ``reset_ring`` gives lane 3 no return.
+
+The sign-off's bench may not reach inside the design. With the binds in ``tb/hst_tb.sv`` its design check failed (``fail bench/inside: 2 places where the bench reaches inside the design: tb/hst_tb.sv:106 bind hst_point_path, tb/hst_tb.sv:109 bind hst_point_queue``), and its gate-level runs use flattened netlists with no point path or queue module to bind to. The binds therefore stand in the monitor's own file, which only ``make point-depths`` compiles, and that target runs all twelve runs of design.json in the simulator, in CI and in ``make signoff``. The sign-off's bench compiles the shared package alone, and every one of its runs, the gate-level ones included, prints ``NOT MEASURED point path depths: the depth monitor is not bound in this build``.
+
+Runs on commit ff53257, 2026-12-22 (UTC)::
+
+    signoff run signoff/hst_top.toml --only bench -j 2 --out build/depth/bench     14:32:56 to 14:33:29
+    signoff run signoff/hst_top.toml --only design -j 2 --out build/depth/design   14:33
+    make point-depths                                                             14:33:57 to 14:34:23
+
+The sign-off gave ``PASS bench 16 of 16 items passed`` and ``PASS design 14 of 14 items passed``. ``make point-depths`` passed all twelve runs. Each cell gives the depth in cycles and its event count, and the last column the pushes behind queued points:
+
+===================  ============  ================  ===========  ============  ====================
+Run                  Push to port  Transfer to push  Empty point  Final return  Behind a point
+===================  ============  ================  ===========  ============  ====================
+workload             5 (7)         4 (77)            none         5 (7)         6 to 13 (77)
+same_bin             5 (1)         4 (16)            5 (1)        5 (5)         6 to 15 (21)
+dwell                none          4 (83)            none         5 (12)        11 to 21 (95)
+points               5 (13)        4 (555)           5 (8)        5 (52)        5 to 25,789 (602)
+ring                 5 (8)         4 (88)            none         5 (8)         6 to 10 (88)
+reset_core, seed 1   5 (43)        4 (219)           5 (15)       5 (30)        5 to 21 (219)
+reset_core, seed 2   5 (43)        4 (219)           5 (15)       5 (30)        5 to 21 (219)
+reset_ring           5 (20)        4 (40)            none         none          5 (20)
+release              5 (14)        4 (71)            5 (5)        5 (9)         5 to 21 (71)
+lowlight             5 (3)         4 (36)            none         5 (4)         6 to 11 (37)
+limits               5 (8)         4 (194)           none         5 (32)        5 to 21 (218)
+restart              none          4 (109)           none         5 (13)        7 to 21 (122)
+===================  ============  ================  ===========  ============  ====================
+
+The depths are 5, 4 and 5, as the generator has them. In ``reset_core`` the timed resets lose 3 transfers and 2 pushes in flight, which are not measured. ``make reset-window-bad`` (with ``WINDOW_OUT=build/depth/reset-window``) was run again at 14:35 with the package in the bench and gives the same result as before.
+
+Seen failing:
+
+- ``make point-depths-bad`` (14:34): ``points`` with each depth expected one cycle longer on the command line fails each time, for example ``BENCH ERROR at core edge 6083: point path depth: the held point took 4 cycles from edge 6079, the cases were written with FLUSH_DEPTH = 5`` and ``BENCH FAIL: 555 errors in run points``. With ``+empty_depth=6`` the empty point shows ``the empty point took 5 cycles from edge 9619``.
+- A scratch copy of the RTL outside the repository with one more read stage in the queue (a third ``read_stage`` bit and a second data register before ``captured_data``), run with ``make point-depths DEPTHS_OUT=build/depth/longer-queue WINDOW_FILES=...`` at 14:36: ten runs fail, for example ``BENCH ERROR at core edge 4257: point path depth: a point pushed into an empty queue took 6 cycles from edge 4251, the cases were written with PUSH_TO_PORT = 5``. The bench's own checks pass in all twelve, ``reset_core`` with ``CHECKED 8 of 8 timed core resets inside their windows``, so before the monitor that change would have gone unseen.
+- ``dwell`` with a scratch copy of the package that lists push to port as needed: ``BENCH ERROR: point path depth: no push to port event in run dwell, which must have some``.
+- A cases folder without ``point_depths.hex``: ``BENCH FAIL: /tmp/hdepth-nodepths/point_depths.hex is missing or damaged``.
+
+Limits of the check:
+
+- The simulator runs from a four-state start. The Verilator starts that design.json gives ``reset_core`` and ``restart`` (random and all ones) do not apply to these runs.
+- The monitor is not part of the sign-off's bench, gate-level runs, coverage or mutant draws. No gate-level run was made here. That the netlists have no point path module to bind to rests on the flattened netlist in the lane's gate-level build of the release run and on a small test in which Verilator drops a bind to a module with no instance.
+- ``dwell`` and ``restart`` measure no push into an empty queue, and they pass on the longer queue. Pushes behind other points are held only to a lower bound.
+- Which push a transfer accounts for follows the point path's rule as the RTL has it: a return is held until the next return or lane 3's final transfer. A change of that rule shows as an error of the wrong point or of a push with no transfer, not as a depth.
 
 Not run
 -------
 
-Coverage, gatesim and the rest of the sign-off were not run on the new benches, and the model's unit tests were not run (pytest is not installed). The lane bench's new stimulus was not run on the netlists.
+Coverage, gatesim and the rest of the sign-off were not run on the new benches, and the model's unit tests were not run (pytest is not installed). The lane bench's new stimulus was not run on the netlists. The mutant draws do not include the point path depth monitor and were not run again after it.
