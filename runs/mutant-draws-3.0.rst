@@ -116,7 +116,7 @@ No top port shows a push or a lane's transfer, so the monitor (``tb/hst_point_de
 
 At the end of a run the bench prints each depth with its event count. A kind with no event is named, and each run has a list of the kinds it must have, so a run without one of them fails. Pushes into an empty queue are missing only in ``dwell`` and ``restart``, where every point is pushed beside another. Empty points come only in ``points``, ``reset_core``, ``release`` and ``same_bin``, and ``reset_ring`` gives lane 3 no return.
 
-The sign-off's bench may not reach inside the design. With the binds in ``tb/hst_tb.sv`` its design check failed (``fail bench/inside: 2 places where the bench reaches inside the design: tb/hst_tb.sv:106 bind hst_point_path, tb/hst_tb.sv:109 bind hst_point_queue``), and its gate-level runs use flattened netlists with no point path or queue module to bind to. The binds therefore stand in the monitor's own file, which only ``make point-depths`` compiles, and that target runs all twelve runs of design.json in the simulator, in CI and in ``make signoff``. The sign-off's bench compiles the shared package alone, and every one of its runs, the gate-level ones included, prints ``NOT MEASURED point path depths: the depth monitor is not bound in this build``.
+The sign-off's bench may not reach inside the design. With the binds in ``tb/hst_tb.sv`` its design check failed (``fail bench/inside: 2 places where the bench reaches inside the design: tb/hst_tb.sv:106 bind hst_point_path, tb/hst_tb.sv:109 bind hst_point_queue``), and its gate-level runs use flattened netlists with no point path or queue module to bind to. The binds therefore stand in the monitor's own file, which only ``make point-depths`` compiles, and that target runs all twelve runs of design.json in the simulator, in CI and in ``make signoff``. The sign-off's bench compiles the shared package alone, and each of its runs on the RTL printed ``NOT MEASURED point path depths: the depth monitor is not bound in this build``. Its gate-level runs compile the same bench files and should print the same line, but were not run.
 
 Runs on commit ff53257, 2026-12-22 (UTC)::
 
