@@ -33,13 +33,39 @@ proc rise_arrival {pin} {
   error "clock_rise: no arrival of $clock at [get_full_name $pin]"
 }
 
-# One line a load pin of a tree net: net, driving cell, load pin, load cell, load master, arrival.
-proc rise_edges {tag} {
+# TREE NETS
+# Traced from the clock port through buffers, inverters and delay cells, so that the tree builder's
+# nets and the top's placed trunk, taps and leaf stages are all read. A register, an SRAM, a lane,
+# a clock gate or a mux ends a branch.
+proc tree_nets {} {
   global clock
-  set nets [get_nets -quiet clknet_*_$clock]
-  if {![llength $nets]} {
+  set nets {}
+  set queue [list [get_nets -of_objects [get_ports $clock]]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^sg13g2_(buf|inv|dlygate|clkbuf)} [get_property $cell ref_name]]} {
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend queue [get_nets -of_objects $output]
+      }
+    }
+  }
+  if {[llength $nets] < 2} {
     error "clock_rise: no tree nets of $clock"
   }
+  return $nets
+}
+
+# One line a load pin of a tree net: net, driving cell, load pin, load cell, load master, arrival.
+proc rise_edges {tag nets} {
   set stream [open $::env(RISE_OUT).$tag.txt w]
   set count 0
   foreach net $nets {
@@ -50,7 +76,7 @@ proc rise_edges {tag} {
       }
     }
     if {$driver eq ""} {
-      error "clock_rise: tree net [get_full_name $net] has no driving cell"
+      set driver [get_full_name [get_ports -of_objects $net]]
     }
     foreach pin [get_pins -of_objects $net] {
       if {[get_property $pin direction] ne "input"} {
@@ -66,6 +92,16 @@ proc rise_edges {tag} {
   puts "clock_rise: $tag [llength $nets] tree nets, $count load pins"
 }
 
+set nets [tree_nets]
+set drivers [dict create]
+foreach net $nets {
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+
 if {$::env(RISE_PARASITICS) eq "estimate"} {
   estimate_parasitics -placement
 } elseif {$::env(RISE_PARASITICS) eq "extracted"} {
@@ -73,11 +109,11 @@ if {$::env(RISE_PARASITICS) eq "estimate"} {
   read_spef $::env(RISE_SPEF)
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   foreach line [split $text "\n"] {
-    if {[regexp "^\\s*(clkbuf_\\S*_$clock)/" $line -> cell]} {
-      error "clock_rise: tree buffer $cell drives a net without parasitics"
+    if {[regexp {^\s*(\S+)/\S+} $line -> cell] && [dict exists $drivers $cell]} {
+      error "clock_rise: tree cell $cell drives a net without parasitics"
     }
   }
 } else {
   error "clock_rise: RISE_PARASITICS is neither estimate nor extracted"
 }
-rise_edges $::env(RISE_PARASITICS)
+rise_edges $::env(RISE_PARASITICS) $nets
