@@ -30,7 +30,7 @@ SIGNOFF_FLAGS ?=
 # The checks' make is named through a variable, so that make -n signoff prints the sign-off runs
 # and the checks rather than running them: a recipe line that names $(MAKE) itself runs even then.
 signoff_check = $(MAKE) --no-print-directory -k
-SIGNOFF_CHECKS = equivalence-final checks xcheck point-depths antenna-strict spare-report trunk-report \
+SIGNOFF_CHECKS = equivalence-final checks clock-rise xcheck point-depths antenna-strict spare-report trunk-report \
 	base-layers-lane masks-changed handoff handoff-check lane-views-same spare-report-covered-bad trunk-report-bad
 ifneq ($(wildcard flow/flow.mk),)
 signoff:
