@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, working concrete cases through it. Findings R1 to R11 came from that round. Q1 to Q5 came from a second reading of the plan against the requirements, E1 to E5 from the review of the release 1.1 change, S1 to S7 from the review of the release 2.0 plan, and M1 to M5 from the review of the release 2.1 plan. Each row gives the failing case, its severity, the fix, and the bench run (``+test=NAME``) or layout run that covers it.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, working concrete cases through it. Findings R1 to R11 came from that round. Q1 to Q5 came from a second reading of the plan against the requirements, E1 to E5 from the review of the release 1.1 change, S1 to S7 from the review of the release 2.0 plan, M1 to M5 from the review of the release 2.1 plan, and T1 to T5 from the review of the release 3.0 plan. Each row gives the failing case, its severity, the fix, and the bench run (``+test=NAME``) or layout run that covers it.
 
 First round
 -----------
@@ -238,3 +238,43 @@ Findings M1 to M5 concern the forced-release flag of release 2.1 and its metal-o
      - low
      - 12 flops and 9 selects. Only the port register of stored bit 62, tied low in 2.0, is rewired; the other 11 flops are spares. A select without a ``mux2_2`` within 250 um of its flop is built from a ``nand2_2``, an ``o21ai_1`` and an ``inv_2`` of one nearer cluster.
      - the mapping table by cluster in runs/eco-forced-flag.rst, and the spare report's used and free counts on the ECO top
+
+Release 3.0 plan
+----------------
+
+Findings T1 to T5 concern the top's next base layer, with the forced-release flag in the RTL and a designed core-clock trunk. Each was worked through the plan before the trunk was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan ran the trunk east to west on TopMetal1, which is vertical in the kit and carries the top's supply straps (2.2 um, 75.6 um pitch), so the trunk would cross about 42 straps on its own layer.
+     - high
+     - The trunk runs on Metal5 with a rule of double width and double spacing, south of the SRAMs, and reaches its cells' pins through Metal4. A later metal ECO holds the trunk's wires and keeps its own wires off Metal5 within that spacing.
+     - the sign-off's routing and DRC checks; the trunk report's lengths by layer and its check that no other net's wire lies within the rule's spacing (runs/trunk-design-3.0.rst)
+   * - T2
+     - With ``buf_16`` stages the taps come at 0.80 ns or later, and the plan's fallback released late lanes.
+     - high
+     - Single ``inv_16`` stages, four to each tap. Late lanes are never released. The taps came at 0.73 to 0.74 ns in the sign-off's extraction, later than the plan's 0.42 to 0.54 ns, and the lanes' pins sit on the taps.
+     - the trunk report's tap arrivals and the clock arrival check's lane offsets in the release run
+   * - T3
+     - The lanes' clock pins lie 49.92 um from each lane's west side, so a split at the strip's centre gives unequal arms, and a split at the taps' centre gives arms of 1,010.88 um, over the 1 mm bound.
+     - medium
+     - The split stands at x = 1,586.40 um, the taps' centre, which the floorplan script derives from the lanes' pins, with a repeater in the middle of each arm and a split at each quarter point.
+     - the trunk report: every trunk net under 1 mm of routed wire, and the taps' arrivals at their drivers
+   * - T4
+     - Dropping the trunk-drive hook at both levels moves the lane's port registers by about 0.13 ns and changes its cells, so the lane's ``[frozen]`` ``base_layers`` and ``clock_tree`` fail.
+     - medium
+     - Only the top drops the trunk-drive and lane-step hooks; the lane keeps its tree and its drive of eight, keyed on the level's settings.
+     - the lane's ``[frozen]`` items against the lane of release 2.1 in the sign-off, and the lane's views compared with release 2.1's file by file
+   * - T5
+     - ``signoff/hst_top.toml`` still allowed ``pt_tdata[62]`` as a constant output, so a netlist with bit 62 tied would pass the structure check.
+     - low
+     - The top's sign-off allows only ``pt_tdata[63]``, and carries the flag's seven faults.
+     - the sign-off's structure check, and its faults, each caught by the bench

@@ -164,13 +164,26 @@ Master                     Count  Inputs held by
 - Names are ``spare_<nn>_<cell>_<i>``, with ``nn`` the cluster's number at its level, ``cell`` the master without the kit's prefix and ``i`` the copy within the cluster (``spare_07_nand2_2_1``). The tie nets are ``spare_<nn>_low_<k>`` and ``spare_<nn>_high``. A lane's spares belong to the lane's one layout, so an ECO that uses one changes all four lanes alike.
 - Every gate input is tied low and every gate output is left open. Each tie sits among the pins that it holds, with at most eight loads, the kit's fanout limit. A cluster takes 310.3 um2, 36.3 um2 of it in ties.
 - The flops take ``core_clk`` as sinks of the tree and ``scan_en`` on their scan enable, and are stitched into the level's chains by location. A spare flop is never the last flop of a chain, since its data is tied low and the chain's ``scan_out`` would then be constant in functional mode. Scan shift tests the spare flops with the rest.
-- The spare flops add branches and a level to the lane's tree, about 0.1 ns on every sink, which the top's registers follow, since the top balances them against the lanes' port registers. The trunk of each level's core-clock tree therefore takes a minimum drive after the tree is built: eight times in the lane, which keeps the lane's latency at that of release 1.1, and four times at the top, which places the top's mean arrival within 0.1 ns of release 1.1's 2.647 ns (run record of release 2.0).
+- The spare flops add branches and a level to the lane's tree, about 0.1 ns on every sink. The trunk of the lane's core-clock tree therefore takes a minimum drive of eight after the tree is built, which keeps the lane's latency at that of release 1.1. The top's core clock has a trunk of its own since release 3.0 (Core clock at the top).
 - The clusters lie on a staggered grid over the standard-cell regions, one for each 40,000 um2 of a region's free area, in rows that are offset by a quarter of the pitch from each other. A pair channel takes exactly one. A lane has 15: one in the south band, one in each pair channel, eight in the east strip, one at the strip's north end and three in the north band. The top has 22 in its strip and none in the TDC band or the channels, which would pull a branch of the top's tree 1,340 um south.
 - The floorplan's last step inserts them, after the rows are cut around the macros and before the power grid and global placement, at the grid's sites, fixed. Gates and ties carry a don't-touch from the start. The flops take theirs once the tree has joined them, because the tree and the scan stitch reconnect their clock, scan enable and scan input.
 - The 15 clusters take 4,654 um2 of a lane, 0.78 points of its 594,622 um2 of free area, beside the logic's 62.00%. The 22 of the top take 6,826 um2.
-- A metal-only change takes its gates from the spares. A used spare leaves its ties and loses its don't-touch; a used flop keeps its clock, scan input, scan enable and place, and its Q still feeds the next scan input. Ties stay in place, with or without loads. A spare that an SDC chooses as a reference register (``spare_07_sdfrbpq_1_0`` and ``spare_04_sdfrbpq_1_0`` at the top, ``spare_13_sdfrbpq_1_1`` in the lane) stays unused. The spare report reads the marks from each level's layout database, since the DEF does not carry them.
+- A metal-only change takes its gates from the spares. A used spare leaves its ties and loses its don't-touch; a used flop keeps its clock, scan input, scan enable and place, and its Q still feeds the next scan input. Ties stay in place, with or without loads. A spare flop that an SDC chooses as a reference register may be used: a metal-only change keeps a used spare's clock pin and clock net, so its clock arrival and the port budgets do not move. The spare report reads the marks from each level's layout database, since the DEF does not carry them.
 
 A metal-only ECO uses a spare by cutting its inputs from the tie net and joining them to the new logic, and by joining its output to the loads. A spare flop changes only its D and Q nets, and its scan connection stays. Long new nets into a spare's inputs are protected from antenna damage by a jump to a higher layer, since no diode can be added in the metal layers. The procedures of release 1.1's ECO stage stay as the project's ECO library: ``flow/eco_procs.tcl`` (lookups that check a cell's master and inputs before an edit, new nets and cells, flops on a neighbour's clock leaf), ``flow/eco_session.tcl`` (the session's start), ``flow/eco_report.tcl`` and ``flow/eco_paths.py`` (slack of the touched endpoints before and after). A metal-only change adds no cell, so it takes spares by name instead of ``eco_make``, and its sign-off keeps ``base_layers`` in the ``[frozen]`` table.
+
+Core clock at the top
+---------------------
+
+Since release 3.0 the top's ``core_clk`` runs on a trunk that the floorplan script places from the lanes' clock pins, and the tree builder makes only the trees below it. Each lane's clock pin is the 16th pin of the west group on its north edge, 49.92 um from the lane's west side, so the four taps lie one lane pitch apart at x = 70.08, 1,080.96, 2,091.84 and 3,102.72 um, just above the lanes' north edge.
+
+- Every stage is a single ``sg13g2_inv_16``, and every tap sees four of them and the same wire. A repeater halfway from the west pin drives the split at the taps' centre (x = 1,586.40 um), whose two inverters feed an arm each. A repeater in the middle of each arm drives the quarter point between two taps (x = 575.52 and 2,597.28 um), where one inverter feeds each tap. No trunk net is longer than 1 mm.
+- The trunk's nets run on Metal5, south of the SRAMs, with a rule of double width and double spacing, and reach their pins through Metal4. TopMetal1 carries the top's supply straps across the strip and takes no trunk. The trunk's cells are placed, fixed and kept from repair before global placement, and its nets are routed before the signal nets.
+- Each lane's clock pin sits on its tap. The taps come at about 0.74 ns at slow, and the lane's port registers sit 1.81 to 1.84 ns below the pin, so the lanes' port registers come within 0.1 ns of the top registers that face them with no delay of their own. The lane keeps its own tree and trunk drive, so its layout and views are release 2.1's.
+- Behind each tap a delay stage of fixed cells (two ``dlygate4sd3_1`` and a ``buf_16``) drives the leaf net of its quarter of the strip, split halfway between the taps. Every core-clock register of the quarter hangs on that net in a tree of the tree builder's own. The stage places the top's mean arrival near release 1.1's 2.647 ns.
+- The SRAMs' clock pins take a shorter stage (one ``dlygate4sd3_1``) from the tap of their quarter, which clocks them about 1.0 ns ahead of the registers, as their read paths need.
+- The ring clock's mux takes ``core_clk`` in test mode from a buffer on the leaf stage of its quarter, one cell before the leaf net, and the shadow registers' clock gate hangs on the ring tree's root. Shift-mode hold is repaired once against the shift constraints, and those cells are kept from later repairs.
+- A metal-only change keeps the trunk's wires and its Metal5 spacing. The SDCs' reference register may be a spare flop: a metal change keeps a used spare's clock pin and clock net, so its arrival and the port budgets do not move.
 
 Timing plan
 -----------
