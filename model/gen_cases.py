@@ -64,7 +64,7 @@ class Builder:
 
     # CONFIGURATION THROUGH THE RING
     def ring(self, wait=True, map_write=None, map_read=None, clear_status=0, reset_before=0,
-             frame=True, **changes):
+             frame=True, early=False, **changes):
         if wait:
             self.idle_until(self.ring_free)
         assert self.now >= self.ring_free, "ring busy"
@@ -79,7 +79,7 @@ class Builder:
             self.cfg["map_addr"] = map_read
             map_cmd = 2
         op = Ring(config=hm.copy_config(self.cfg), map_cmd=map_cmd, clear_status=clear_status,
-                  reset_before=reset_before, frame=frame, label=len(self.ops))
+                  reset_before=reset_before, frame=frame, label=len(self.ops), early=early)
         self.add(op)
         span = RING_SPAN if frame else hm.RING_START[1] + 120
         if reset_before:
@@ -247,6 +247,9 @@ def run_same_bin():
     b.sync(100)
     b.shots(5, 130, mask=0)
     explicit_shot(b, 160, [[1000] * 10, [1000] * 10, [1400] * 10, [1400] * 10])
+    b.shots(3, 130, mask=0)
+    # a missing marker closes its shot at the timeout of 64
+    b.shot(130, [129, 129, None, 129], mask=0)
     b.shots(3, 130, mask=0)
     b.idle(100)
     return b
@@ -577,7 +580,9 @@ def run_reset_core():
     b.add(MirrorSet(*position(0, 3, 6)))
     b.add(Tready(2, duty=100, seed=0x9E3779B9))
     b.shot(100, [None] * 4)
-    b.idle(560)
+    # a stamp a cycle to a row that the clear has passed, up to 10 cycles before the model's bound
+    lane_runs(b, [[(40 + n, 290)] for n in range(4)])
+    b.idle(270)
     b.add(Tready(1))
     b.shots(4, 160)
     b.shot(200, [100, 100, 100, 145])          # lane 3 late: the shot closes at the reloaded timeout
@@ -847,7 +852,9 @@ def run_reset_ring():
         while b.frames < transfers:
             b.ring(wait=False)
             b.shots(10, 160)
-        b.ring(reset_before=4, wait=False)      # a frame in the first ring cycle after the reset
+        # a frame in the first ring cycle after the reset, behind a capture and an update that
+        # fall on the two edges before the ring acts and must be ignored
+        b.ring(reset_before=4, wait=False, early=True)
         b.shots(10, 160)
     # reset values as captured by a later frame
     b.ring(reset_before=6, frame=False, wait=False)
@@ -1110,7 +1117,11 @@ def run_limits():
     above_b = snr_pairs(snr_below, (1, 127), totals, range(10, 250))
     assert len(equal) >= 2 and len(above) >= 2 and len(below) >= 4 and len(above_b) >= 4
     big_snr, big = big_fill_plans()
-    regions = {r_snr_eq: make_entry(5, 6, snr_eq, 0), r_snr_below: make_entry(5, 6, snr_below, 0),
+    # peak1 x 2^15 one above snr_thr x total: 1 in 7 bins at 4,681, and 7 in one bin of 125 at 1,835
+    r_pass_one, r_pass_seven = 106, 107
+    pass_one = [(1, 7, 4681), (7, 125, 1835)]
+    regions = {r_pass_one: make_entry(5, 6, 4681, 0), r_pass_seven: make_entry(5, 6, 1835, 0),
+               r_snr_eq: make_entry(5, 6, snr_eq, 0), r_snr_below: make_entry(5, 6, snr_below, 0),
                r_sep_small: make_entry(5, 6, 0, sep_small), r_sep_large: make_entry(5, 6, 0, sep_large),
                r_rank: make_entry(4, 4, 0, 0), r_big: make_entry(1, 3, big_snr, 0)}
     cfg = dict(enable=1, lanes_needed=4, timeout=40, peak_thr=[800, 800, 800, 800])
@@ -1137,6 +1148,14 @@ def run_limits():
         cells.cell(r_snr_below, (5, plans), 6, 6)
     plans = [snr_plan(*above_b[(13 * n + 1) % len(above_b)], peak_bin=30 + 25 * n) for n in range(4)]
     cells.cell(r_snr_below, (5, plans), 6, 5)
+    # SNR: every lane passes by exactly 1, where the low part of the test sums to 2^15
+    for region, (peak, total, snr) in zip((r_pass_one, r_pass_seven), pass_one):
+        if peak == 1:
+            plans = [[(40 + 300 * n, total, 1)] for n in range(4)]
+        else:
+            plans = [snr_plan(peak, total, peak_bin=1800 + 20 * n, floor_bin=200 + 300 * n) for n in range(4)]
+        assert all(snr_margin(p, snr) == 1 for p in plans)
+        cells.cell(region, (5, plans), 6, 5)
 
     # separation at equality: peak 2 updated in place, passed by a third bin, or swapped with peak 1
     def sep_plans(sep, lane_short=None, turn=0):
@@ -1287,8 +1306,9 @@ def run_restart():
     """from a start with every flop set: returns that the lanes' peak_thr decides, status after a
     clear and after a core reset, and a late lane at deciding shot numbers 2 and 3"""
     b = Builder("restart")
-    r_ret, r_late = 110, {2: 111, 3: 112}
-    regions = {r_ret: make_entry(4, 4, 0, 0), r_late[2]: make_entry(3, 100, 0, 0),
+    r_ret, r_late = 110, {0: 113, 1: 114, 2: 111, 3: 112}
+    regions = {r_ret: make_entry(4, 4, 0, 0), r_late[0]: make_entry(1, 100, 0, 0),
+               r_late[1]: make_entry(2, 100, 0, 0), r_late[2]: make_entry(3, 100, 0, 0),
                r_late[3]: make_entry(4, 100, 0, 0)}
     cfg = dict(enable=1, lanes_needed=3, timeout=30, peak_thr=[1500, 2000, 2500, 3000])
     start(b, cfg, regions, *position(r_ret, 1, 1))
@@ -1355,17 +1375,21 @@ def run_restart():
     b.ring()
     b.sync(100)
     # a lane whose marker for the deciding shot comes after the release edge
-    for s in (2, 3):
+    # The settling shot is longer before an early deciding shot, to keep the minimum dwell.
+    for s in (0, 1, 2, 3):
         for lane in range(4):
             order.append(r_late[s])
             # settling shot: stamps that the late lane must discard too
             lane_runs(b, [[(1900, 150)]] * 4)
-            b.shot(50, mask=0)
+            b.shot(50 + 200 * max(0, 2 - s), mask=0)
             lane_runs(b, [[(500 + 10 * n, 40)] for n in range(4)])
-            b.shot(160, mask=0)
-            b.shots(s - 1, 200, mask=0)
             markers = [100] * 4
             markers[lane] = 150
+            if s == 0:
+                b.shot(160, markers, mask=0)
+                continue
+            b.shot(160, mask=0)
+            b.shots(s - 1, 200, mask=0)
             b.shot(200, markers, mask=0)
     order.append(r_ret)
     return_cell(turn=9)

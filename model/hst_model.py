@@ -267,19 +267,21 @@ class Ring(Op):
     code = 0x10
 
     def __init__(self, config=None, map_cmd=0, clear_status=0, reset_before=0, frame=True,
-                 label=0):
+                 label=0, early=False):
         self.config = config
         self.map_cmd = map_cmd
         self.clear_status = clear_status
         self.reset_before = reset_before       # ring cycles of ring_rst_n low
         self.frame = frame
         self.label = label
+        self.early = early                     # ring_en pulsed at the two edges before the ring acts
         self.shift_in = 0
         self.expect = 0
         self.mask = 0
 
     def words(self):
-        flags = (1 if self.reset_before else 0) | (2 if self.mask else 0) | (0 if self.frame else 4)
+        flags = (1 if self.reset_before else 0) | (2 if self.mask else 0) | (0 if self.frame else 4) \
+            | (8 if self.early else 0)
         w = [(self.code << 56) | (flags << 48) | (self.reset_before << 40) | self.label]
         for v in (self.shift_in, self.expect, self.mask):
             for k in range(4):

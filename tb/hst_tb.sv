@@ -936,13 +936,15 @@ module hst_tb;
         ring_count = ring_count - 1;
         if (ring_count == 0) begin
           ring_rst_n <= 1'b1;
-          ring_en <= 1'b0;
+          ring_en <= prog[ring_pc][51];
           ring_state = R_RELEASE;
         end
       end
       R_RELEASE: begin
         // the ring acts from the third edge that samples ring_rst_n high
+        // A capture and an update offered on the first two edges must be ignored.
         ring_count = ring_count + 1;
+        ring_en <= 1'b0;
         if (ring_count == 2) begin
           if (prog[ring_pc][50]) begin
             ring_state = R_GAP;
