@@ -10,26 +10,34 @@ Runs, on the RTL of commit 773cc2b (the forced-release flag in the RTL, which th
 
 Runs with the new benches are in the folders ending ``-final`` (lane) and ``-new`` (top).
 
+A second pass gave the top's bench tests for the survivors that were listed as reachable, and the top's five draws were run again with it, on commit 29fdea8, four cores and one run at a time::
+
+    signoff run signoff/hst_top.toml --only bench,mutants -j 4 [--seed N] --out build/surv/top-sN
+
+Four of the five survivors answered are caught in their draws. The top still meets the bars with the default seed and seed 1 (both runs printed ``PASS  mutants``) and still misses the bar over all modules with seeds 2, 3 and 4, now at 23, 24 and 25 of 30.
+
 Results
 -------
 
 Bars: 26 of 30 over all modules and 14 of 20 in control logic. Times are UTC on 2026-12-22, from start to end of each run.
 
-=====  =======  ========================  ==============  ========================  ==============
-Level  Seed     Bench of 2.1              Run             Bench of 3.0              Run
-=====  =======  ========================  ==============  ========================  ==============
-lane   default  26/30, 19/20              05:05 to 05:07  26/30, 19/20              06:26 to 06:28
-lane   1        26/30, 15/20              05:07 to 05:10  29/30, 16/20              06:28 to 06:31
-lane   2        26/30, 17/20              05:10 to 05:13  29/30, 18/20              06:31 to 06:33
-lane   3        22/30 (fails), 18/20      05:13 to 05:16  26/30, 18/20              06:33 to 06:36
-top    default  29/30, 19/20              05:05 to 05:14  29/30, 19/20              06:00 to 06:09
-top    1        24/30 (fails), 17/20      05:14 to 05:27  26/30, 17/20              06:00 to 06:12
-top    2        22/30 (fails), 15/20      05:27 to 05:40  22/30 (fails), 17/20      06:09 to 06:23
-top    3        not run                                   22/30 (fails), 15/20      06:12 to 06:26
-top    4        not run                                   25/30 (fails), 17/20      06:28 to 06:39
-=====  =======  ========================  ==============  ========================  ==============
+=====  =======  =====================  ==============  =====================  ==============  =====================  ==============
+Level  Seed     Bench of 2.1           Run             Bench of 3.0           Run             Survivor tests         Run
+=====  =======  =====================  ==============  =====================  ==============  =====================  ==============
+lane   default  26/30, 19/20           05:05 to 05:07  26/30, 19/20           06:26 to 06:28  not run
+lane   1        26/30, 15/20           05:07 to 05:10  29/30, 16/20           06:28 to 06:31  not run
+lane   2        26/30, 17/20           05:10 to 05:13  29/30, 18/20           06:31 to 06:33  not run
+lane   3        22/30 (fails), 18/20   05:13 to 05:16  26/30, 18/20           06:33 to 06:36  not run
+top    default  29/30, 19/20           05:05 to 05:14  29/30, 19/20           06:00 to 06:09  29/30, 19/20           15:06 to 15:14
+top    1        24/30 (fails), 17/20   05:14 to 05:27  26/30, 17/20           06:00 to 06:12  26/30, 17/20           15:14 to 15:25
+top    2        22/30 (fails), 15/20   05:27 to 05:40  22/30 (fails), 17/20   06:09 to 06:23  23/30 (fails), 17/20   14:34 to 14:45
+top    3        not run                                22/30 (fails), 15/20   06:12 to 06:26  24/30 (fails), 15/20   14:45 to 14:56
+top    4        not run                                25/30 (fails), 17/20   06:28 to 06:39  25/30 (fails), 18/20   14:56 to 15:06
+=====  =======  =====================  ==============  =====================  ==============  =====================  ==============
 
 The lane's six runs take 0.6 to 0.7 s of simulation in all. The top's twelve take 18.1 s, against 14.0 s before, because ``reset_core`` grew from 76,866 to 126,198 cycles. Both are under the 40 s allowed.
+
+With the survivor tests the top's twelve runs took 13.2 s together in the seed 2 run (the sum of the walltimes in its bench logs, ``limits`` the longest at 4.6 s), inside the bench's 20 s. The machine was less loaded than at the 18.1 s figure, so the two are not a like-for-like comparison. The longer runs are now ``limits`` at 493,481 cycles, ``reset_core`` at 126,199 (unchanged, since its new stamps replace idle cycles) and ``restart`` at 55,938.
 
 Excerpt of the top's seed 2 with the new bench::
 
@@ -73,6 +81,38 @@ Shot counter, bit 7                                      top 2        ``reset_co
 
 The first-return check gave at most 542 cycles in every lane run. The new top cells also hold single-bin cells at the SNR bound, with totals from 11 to 3,822 stamps whose radix-4 digits are all 2 and 3 (thresholds 32,767 and 32,768), and two trains of 24 spikes seven bins apart. They catch none of the drawn mutants and are kept as tests of the SNR compare and of the kept-peak insertion.
 
+Survivors answered in the second pass
+-------------------------------------
+
+Excerpt of the top's seed 3 with the survivor tests::
+
+    FAIL  mutants      1 of 2 items passed, 664 s
+            fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 3 set aside); see .../surv/top-s3/mutants/mutants.csv
+            note: survivor 91 (control): rtl/hst_sweep_ctrl.sv:73: bit 0 of a constant inverted in 'CLEAR_DRAIN_WAIT: begin', in the logic of u_lane0.u_sweep.clearing
+
+Each test was first run on a hand-made copy of the RTL with its survivor's change, on the new cases and on the old ones. The copies of the first four survivors below pass the old cases and fail the new ones. The draws then give the verdicts below. Every expected output still comes from the model.
+
+=======================================================  ===========  ====================================================================  ============
+Survivor                                                 Draw         Test                                                                  Draw result
+=======================================================  ===========  ====================================================================  ============
+SNR test's low part, bit 8 of its row sum                top 2        ``limits``: every lane passes by exactly 1, once with 1 stamp in      caught
+                                                                      each of 7 bins at an SNR threshold of 4,681 and once with 7 in one
+                                                                      bin of 125 at 1,835, with all four lanes needed
+Lane 3's release shot through the hop, bit 1 stuck at 1  top 3        ``restart``: the late lane (each lane in turn) at deciding shots 0    caught
+                                                                      and 1 as well as 2 and 3
+Lane 0's ring reset synchronizer bypassed in             top 3        ``reset_ring``: a capture and an update on the two ring edges after   caught
+functional mode                                                       each reset release, before the ring acts, ahead of the frame in the
+                                                                      first ring cycle
+Shot age, bit 6 stuck at 0                               top 4        ``same_bin``: lane 2's marker missing in a held shot, closed by the   caught
+                                                                      timeout of 64
+Lane 0's ``clearing`` ended at step 3 of the clear       top 3        ``reset_core``: a stamp a cycle in every lane to a row the clear has  survives
+                                                                      passed, 100 to 390 cycles into the clear
+=======================================================  ===========  ====================================================================  ============
+
+The ring test needed a new flag in the ring op (bit 51 of its first word), which the bench reads as a ``ring_en`` pulse on the first two ring edges that sample ``ring_rst_n`` high. The interface document says that the ring acts from the third such edge, so every segment must ignore it, and the model needs no change. With the bypass, lane 0 takes the pulse as a capture and an update, and its core loads the segment's reset threshold of 4,096 until the frame's own update, so that its returns between 500 and 4,096 are lost.
+
+The ``clearing`` test does not catch its survivor, and it stays in as a test of the rule that stamps during the clear are dropped. A stamp that passes the input during the clear meets a zero write in its channel every cycle, and the channel then drops the stamp (``request_stamp`` is ``stamp_valid & ~operation_valid``), so neither the bank nor the tracker sees it. On the hand-made copy the run fails only on the channel's assertion that no stamp meets an operation, and the draw simulates Yosys's output of the RTL, which has no assertions. A stamp can count only in the four drain cycles after the clear, which the interface document gives as a bound (512 cycles, then counting from the fall of ``sweep_busy``, which the top's ports do not show), and the model refuses stamps there. We moved it to the group below.
+
 Survivors left
 --------------
 
@@ -84,23 +124,20 @@ Unreachable or harmless by reasoning:
 - Clock enables and test enables held on, at both levels. They only add edges to an idle channel whose loads are written again before use.
 - Test mode only: the reset synchronizers' bypasses in the ring segments (lane 3, top 2). The benches shift in test mode but make no reset there.
 - The reload reaching the core earlier: the ring side's copy of the core reset held released or released an edge early (lane default, top 1 and 4), ``ring_settle`` without its reset (top 2), ``config_toggle_seen`` held at 1 (top 2) and the configuration toggle's synchronizer inverted (top 3). The lanes cannot use a threshold before their 512-cycle clear, and the interface document gives the reload a bound, not a cycle. The top segment's status loaded from the held word on the cycles without a take (top 3) is only fresher than its bound.
-- The clear drain one cycle shorter (lane 1): ``sweep_busy`` falls a cycle earlier after a core reset, and the stamps that ``clear_phase`` sends to the rows cleared last still count right. ``clearing`` held at 1 in the drain state, where it is already 1 (lane 2). ``clearing`` ended at the drain's first cycle (top 3) counts stamps of the clear's last cycles, which the model takes as a bound and the top's cases never send.
+- The clear drain one cycle shorter (lane 1): ``sweep_busy`` falls a cycle earlier after a core reset, and the stamps that ``clear_phase`` sends to the rows cleared last still count right. ``clearing`` held at 1 in the drain state, where it is already 1 (lane 2). ``clearing`` ended at the drain's first cycle (top 3, lane 3) counts stamps of the clear's last cycles, which the model takes as a bound and the top's cases never send. ``clearing`` ended at step 3 of the clear (top 3, lane 0) is the same at the ports, as the second pass found (above).
 - Lane outputs that the top reads only with their valid (top 1 ``conf_total``, top 2 ``ret_none`` without reset). The lane bench checks both at the lane's ports.
 - The queue's ``port_read`` held high (top 1). The macro then also reads on write cycles, and no capture takes those reads, because a push holds off the read start of its own cycle.
 - Registers reloaded with the value they hold: the centroid's ``bin`` outside ``SELECT`` (top 1), its ``divisor`` outside ``SUM_HIGH`` (top 3) and its ``cycle`` cleared in ``SUM_LOW`` rather than ``SUM_HIGH`` (top 4). The peak finder's ``candidate_last`` not cleared at a sweep's start (top 4) takes a block flag that is already 0 by then.
 - The top segment's ``config_core`` without its reset (top 4). The configuration from before a core reset then stands until the reload instead of the reset values. A decision in that window depends on when the reload lands, which the interface document bounds, and the model refuses such a case.
-- Long counts: the threshold product's digit compare at digit 10 (top 2), which needs a total of 2^21 stamps in a lane; the SNR test's high part at bit 35 (top 1), which needs a product near 2^34; the shot counter's bit 12 (top 2), which needs 4,096 shots in one dwell; the contention counter's bit 10 (top 4), which needs 1,024 contended shots.
+- Long counts that the interface allows but the bench's 20 s cannot hold. The bench simulates about 100,000 core cycles a second, and the twelve runs already take 13 to 18 s. The threshold product's digit compare at digit 10 (top 2) needs a lane total of 2^20 stamps or more, which is over a million cycles at a stamp a cycle. The SNR test's high part at bit 35 (top 1) needs a product near 2^34, so a lane total of about 2^18 at the largest threshold, and a second fill like the ``limits`` run's large one, about 260,000 cycles. The shot counter's bit 12 (top 2) needs 4,096 shots in one dwell, and at the shortest shot the interface allows (64 cycles plus a timeout of at least 1) that is about 266,000 cycles. Each is reachable in a longer run, outside this budget.
 
 Reachable, with no test yet:
 
-- Top 2, the SNR test's low part, bit 8 of its row sum. It shows only where a lane passes by exactly 1 (peak1 x 2^15 = SNR x total + 1), for example 7 stamps in 7 bins against an SNR threshold of 4,681.
-- Top 3, lane 3's release shot through the hop with bit 1 stuck at 1. It shows at a release decided at shot 0 or 1 while lane 3's marker of that shot is still to come.
-- Top 3, lane 0's ``clearing`` ended by a wrong state compare early in the clear. It shows with stamps in the middle of the clear to rows already cleared, which the top's cases do not send.
-- Top 4, the shot age's bit 6 stuck at 0. It needs a shot that a timeout of 64 cycles or more closes, and its survival shows that no case has one.
-- Top 3, lane 0's ring reset synchronizer bypassed in functional mode. The ring then acts from the first edge after its reset, not the third, which a frame captured at that edge would show.
-- Filter and peak finder bits inside the lanes that the top's cases do not reach at a peak: the filter's compression carry (lane 3 at position 13, top 1 lane 3 at position 10), its 3x multiple (top 3, lanes 1 and 2), and the peak finder's ``select`` and ``selected`` (lane 3, top 2 lane 0, top 3 lane 2). The heavy, kept and spike-train cells were tried against them and did not catch them.
+- The contention counter's bit 10 (top 4). We listed it with the long counts, but 1,024 contended shots fit the budget: with ``pt_tready`` held low and the queue full, every wanted shot is contended, and 1,024 shots of 80 cycles with a timeout of 16 are about 82,000 cycles (about 0.9 s), with a frame's capture of ``contention`` after them. It was not added or tried in this pass, because the draws had already started on the committed bench. By the seed 2 run's rate it would take the bench to about 14 s of its 20 s.
+- Test mode only: the reset synchronizers' bypasses in the ring segments (lane 3, top 2). The interface document specifies that test mode bypasses the reset synchronizers, so a ring reset during the test-mode shift of the ``ring`` run, with the shift restarted on the first edge after it, would show them. The bench has no ring reset in test mode yet. The ring side's copy of the core reset held low in test mode (top 2 in the second pass, lane 0) survives the test-mode shift, and we did not work out what would show it.
+- Filter and peak finder bits inside the lanes that the top's cases do not reach at a peak: the filter's compression carry (lane 3 at position 13, top 1 lane 3 at position 10), its 3x multiple (top 3, lanes 1 and 2, and again lane 2 at sample 1 and lane 1 at sample 0 in the second pass), and the peak finder's ``select`` and ``selected`` (lane 3, top 2 lane 0, top 3 lane 2). The heavy, kept and spike-train cells were tried against them and did not catch them. For ``selected``, by reading the RTL: the drawn bit is taken to be a kept slot that took the previous slot 0 (or a candidate) at the last edge, so the case needs a peak above slot 0 in one sweep block and a peak between the two in the next block. None of the kept-peak cells has that. Their later peaks all lie below the first. A cell with spikes of 10 at bin 200, 16 at bin 1000 and 14 at bin 1006 would have it. It was not added or tried.
 
-The top's bench is the only bench of its draw, and 15 of its 16 survivors over all modules in seeds 2 and 3 lie in the lanes, the ring segments and the dwell's SNR arithmetic. The five of seed 4 are all in the groups above that no test can reach, so that draw cannot meet the bar with any bench. The lane bench would see several of the lane-internal ones at the lane's ports, but its runs do not count in the top's draw.
+The top's bench is the only bench of its draw. With the survivor tests, seed 2 keeps seven survivors over all modules and seed 3 six. Five of seed 2's lie in groups above that no test can reach within the budget or at the ports (the digit compare, two clock enables, ``config_toggle_seen`` and ``ret_none`` without reset), one shows in test mode only, and one is the peak finder's ``selected``. Seed 3's are the filter's 3x multiple twice, ``selected``, a clock enable, the configuration toggle's synchronizer and the centroid's ``divisor``. The five of seed 4 (the peak finder's ``candidate_last``, the centroid's ``cycle``, ``config_core`` without its reset, a clock enable and the ring-side copy of the core reset) are all in groups that no test can reach, so that draw cannot meet the bar with any bench. The lane bench would see several of the lane-internal ones at the lane's ports, but its runs do not count in the top's draw.
 
 Point path depths
 -----------------
@@ -163,3 +200,5 @@ Not run
 -------
 
 Coverage, gatesim and the rest of the sign-off were not run on the new benches, and the model's unit tests were not run (pytest is not installed). The lane bench's new stimulus was not run on the netlists. The mutant draws do not include the point path depth monitor and were not run again after it.
+
+In the second pass the lane's bench and draws were not run, because nothing that the lane's bench reads changed. The hand-made survivor copies were built with Verilator from the sources of the same commit, outside the sign-off, and each was changed by hand to match the draw's description, so a copy can differ from the drawn mutant in detail. The ``clearing`` copy was tried with the flag ended at step 3 of the clear, where the RTL's assertion fails on the old cases as well, and at step 200, where the old cases pass, the new ``reset_core`` fails on that assertion, and it passes once the assertions are taken out. Coverage, gatesim and the top's faults were not run with the survivor tests in these passes; the release run runs them.
