@@ -135,7 +135,7 @@ Reachable, with no test yet:
 
 - The contention counter's bit 10 (top 4). We listed it with the long counts, but 1,024 contended shots fit the budget: with ``pt_tready`` held low and the queue full, every wanted shot is contended, and 1,024 shots of 80 cycles with a timeout of 16 are about 82,000 cycles (about 0.9 s), with a frame's capture of ``contention`` after them. It was not added or tried in this pass, because the draws had already started on the committed bench. By the seed 2 run's rate it would take the bench to about 14 s of its 20 s.
 - Test mode only: the reset synchronizers' bypasses in the ring segments (lane 3, top 2). The interface document specifies that test mode bypasses the reset synchronizers, so a ring reset during the test-mode shift of the ``ring`` run, with the shift restarted on the first edge after it, would show them. The bench has no ring reset in test mode yet. The ring side's copy of the core reset held low in test mode (top 2 in the second pass, lane 0) survives the test-mode shift, and we did not work out what would show it.
-- Filter and peak finder bits inside the lanes that the top's cases do not reach at a peak: the filter's compression carry (lane 3 at position 13, top 1 lane 3 at position 10), its 3x multiple (top 3, lanes 1 and 2, and again lane 2 at sample 1 and lane 1 at sample 0 in the second pass), and the peak finder's ``select`` and ``selected`` (lane 3, top 2 lane 0, top 3 lane 2). The heavy, kept and spike-train cells were tried against them and did not catch them. For ``selected``, by reading the RTL: the drawn bit is taken to be a kept slot that took the previous slot 0 (or a candidate) at the last edge, so the case needs a peak above slot 0 in one sweep block and a peak between the two in the next block. None of the kept-peak cells has that. Their later peaks all lie below the first. A cell with spikes of 10 at bin 200, 16 at bin 1000 and 14 at bin 1006 would have it. It was not added or tried.
+- Filter and peak finder bits inside the lanes that the top's cases do not reach at a peak: the filter's compression carry (lane 3 at position 13, top 1 lane 3 at position 10), its 3x multiple (top 3, lanes 1 and 2, and again lane 2 at sample 1 and lane 1 at sample 0 in the second pass), and the peak finder's ``select`` and ``selected`` (lane 3, top 2 lane 0, top 3 lane 2). The heavy, kept and spike-train cells were tried against them and did not catch them. For ``selected`` (``[RETURNS][ENTRIES]``, five entries a slot) the report gives a flat bit, and we do not know which slot and entry it is. We tried a cell with spikes of 10 at bin 200, 16 at bin 1000 and 14 at bin 1006 in ``reset_core`` on two hand-made copies after the draws. With slot 1's select of entry 0 stuck at 0 the old cases already fail, so that is not the drawn bit. With slot 1's select of candidate 1 stuck at 0 the old and new cases both pass. That bit shows only when slot 1 takes the second candidate of a block and a larger peak follows in the next block, at most five bins later, and two single spikes cannot make that under this template. The cell was not kept.
 
 The top's bench is the only bench of its draw. With the survivor tests, seed 2 keeps seven survivors over all modules and seed 3 six. Five of seed 2's lie in groups above that no test can reach within the budget or at the ports (the digit compare, two clock enables, ``config_toggle_seen`` and ``ret_none`` without reset), one shows in test mode only, and one is the peak finder's ``selected``. Seed 3's are the filter's 3x multiple twice, ``selected``, a clock enable, the configuration toggle's synchronizer and the centroid's ``divisor``. The five of seed 4 (the peak finder's ``candidate_last``, the centroid's ``cycle``, ``config_core`` without its reset, a clock enable and the ring-side copy of the core reset) are all in groups that no test can reach, so that draw cannot meet the bar with any bench. The lane bench would see several of the lane-internal ones at the lane's ports, but its runs do not count in the top's draw.
 
