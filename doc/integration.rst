@@ -14,7 +14,7 @@ Release 3.0 is the top's next base layer. The forced-release flag of release 2.1
 - The lane is release 2.1's, and its views are 2.1's file for file, but for the GDS time stamps (``make lane-views-same``). Its sign-off cannot show this with its own ``[frozen]`` check, which refuses a start that is byte for byte the final layout, so that item stays open (signoff/pending, README).
 - Every view of the top is new: GDS, LEF abstract (the same pins and outline), netlist, Liberty views, SPEFs and SDC files. Every mask of the top is new; none of the lane's is.
 - The top's clock insertion changes. In the release run (runs/release-3.0.rst) the top's mean ``core_clk`` arrival at slow in functional mode is 2.610 ns (2.1: 2.742 ns, release 1.1: 2.647 ns), the lanes' clock pins come at 0.723, 0.746, 0.763 and 0.741 ns, and the lanes' port registers lie -0.058, -0.017, +0.010 and -0.058 ns from the top registers that face them (lanes 0 to 3). The SRAMs' clock pins come about 1.0 ns ahead of the registers.
-- The SDCs' reference registers for the port budgets are those that the sign-off's procedure picks near the mean: ``spare_14_sdfrbpq_1_0`` for the top's ``core_clk`` in functional mode, ``u_region_map/entry[0]`` in shift mode, ``u_segment/shift_bits[100]`` for ``ring_clk``, and ``spare_13_sdfrbpq_1_1`` in the lane. Such a register may be a spare flop: a metal-only change keeps a used spare's clock pin and clock net, so its arrival and the budgets do not move, and a later ECO need not hold it back.
+- The SDCs' reference registers for the port budgets are those that the sign-off's procedure picks near the mean: ``spare_14_sdfrbpq_1_0`` for the top's ``core_clk`` in functional mode, ``u_region_map/entry[0]`` in shift mode, ``u_segment/shift_bits[100]`` for ``ring_clk``, and ``spare_13_sdfrbpq_1_1`` in the lane. The hand-off SDC files of the top, written from a session with the extracted parasitics, name other registers near the mean: ``u_dwell/word_carry[121]`` for ``core_clk``, ``u_segment/status_ring[31]`` for ``ring_clk`` and ``u_segment/status_hold[106]`` in shift mode. A spare flop may be the reference register: a metal-only change keeps a used spare's clock pin and clock net, so its arrival and the budgets do not move, and a later ECO need not hold it back.
 - ``make handoff`` builds the views of release 3.0 into ``build/handoff``, with a manifest that names the release and its commit.
 
 Release 2.1

@@ -28,7 +28,7 @@ Behind each tap, in the row below the drivers:
 - the leaf delay stage, two ``dlygate4sd3_1`` and a ``buf_16``, which drives the leaf net of the tap's quarter (split halfway between the taps); the tree stage moves every core-clock register of the quarter onto it and the tree builder builds its tree;
 - in quarters 2 and 3, which hold the queue's and the map's clock pins, one ``dlygate4sd3_1`` that drives the SRAMs' own clock net.
 
-The ring clock's mux takes the core clock in test mode from a ``buf_8`` beside the tap of its quarter (tap 3 in these layouts), fed from the leaf stage one cell before the leaf net; the shadow registers' clock gate hangs on the ring tree's root (the mux output); and shift-mode hold is repaired once against the shift constraints, whose 160 cells are kept from the later repairs.
+The ring clock's mux takes the core clock in test mode from a ``buf_8`` beside the tap of its quarter (tap 3 in these layouts), fed from the leaf stage one cell before the leaf net; the shadow registers' clock gate hangs on the ring tree's root (the mux output); and shift-mode hold is repaired once against the shift constraints, and its cells (154 in the release layout) are kept from the later repairs.
 
 Designs tried
 -------------
