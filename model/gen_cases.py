@@ -20,6 +20,7 @@ MAX_POINTS = 4096
 MAX_RELEASES = 1024
 
 RING_SPAN = 1500
+LONG_CONTENTION = 1040             # contended shots in one count, past bit 10
 
 
 class Builder:
@@ -352,8 +353,8 @@ def releases_in(model, after=0):
 def run_points():
     """points under pt_tready backpressure, the exact queue capacity after releases that reserve
     no slot for an empty point, a full queue holding an empty point, contention, the mirror
-    moving at once; forced and confident releases queued behind each other, and contended shots
-    whose flag does not carry to the release"""
+    moving at once; forced and confident releases queued behind each other, contended shots
+    whose flag does not carry to the release, and a count of contended shots past 1,024"""
     b = Builder("points")
     r_a, r_b, r_held = 20, 21, 22
     regions = {r_a: make_entry(9, 9, 0, 0), r_b: make_entry(9, 9, 0, 0), r_held: make_entry(9, 14, 0, 5)}
@@ -459,6 +460,25 @@ def run_points():
     b.idle_until(b.ring_free + 200)
     b.ring()                                   # status cleared
     b.sync(200)
+
+    # A full queue again, then enough contended shots to carry the count through bit 10. The
+    # filling cells are not in kinds, since the queue may fill before their last release.
+    b.add(Tready(0))
+    for k in range(24):
+        b.add(Shot(24, [None] * 4))
+        random_lanes(b, 0x3779B97F + k, 256, 200, 90, 85, 1, targets)
+        b.add(Shot(length - 24, [m - 24 for m in mk]))
+        b.shots(9, length, mk)
+    random_lanes(b, 0, 0, 0, 0, 0, 0, targets)
+    b.shots(LONG_CONTENTION, length, mk)
+    drain()
+    b.shots(9, length, mk)
+    b.idle(1500)
+    long_count = b.ring()                      # status: contention past 1,024
+    b.ring(clear_status=1)
+    b.idle_until(b.ring_free + 200)
+    b.ring()                                   # status cleared
+    b.sync(200)
     b.idle(100)
 
     m = b.predict()
@@ -486,6 +506,9 @@ def run_points():
     after = [c for c in m.commands if c["D"] > max(held) and c["D"] <= waited["D"]]
     assert [(c["step"], c["contended"], c["k"]) for c in after] == [(0, 0, 1), (0, 0, 1), (1, 0, 1)], after
     assert after[-1]["n"] == after[-1]["max"] == 14 and after[0]["n"] < 14
+    # the long hold's capture shows the count, bit 10 set
+    count = getattr(long_count, "status_checked", None)
+    assert count is not None and count[0] >= LONG_CONTENTION and count[0] >> 10 & 1, count
     return b
 
 
