@@ -894,6 +894,11 @@ def run_reset_ring():
     b.idle(1600)
     b.shots(10, 160)
     b.idle(200)
+    # test mode last: a ring reset in mid-shift, the shift started again on the first edge after it
+    b.sync(200)
+    b.idle(100)
+    b.add(TestShift(0x7E57A11, reset_at=100))
+    b.idle(20)
     return b
 
 

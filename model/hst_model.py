@@ -68,6 +68,7 @@ EMPTY_BIT = 61
 FORCED_BIT = 62
 QUEUE_POINTS = 256 + 2
 FRAME_BITS = 208
+TEST_RESET_CYCLES = 4              # ring reset inside a test mode shift, as the bench holds it
 TOP_BITS = 108
 LANE_BITS = 25
 
@@ -374,13 +375,15 @@ class TestShift(Op):
     """test mode: the ring on core_clk shifts a seeded bit pattern, checked at ring_sdo 208 shifts on"""
     code = 0x14
 
-    def __init__(self, seed, checked=64):
-        assert seed != 0 and 0 < checked < 256
-        self.seed, self.checked = seed, checked
+    def __init__(self, seed, checked=64, reset_at=0):
+        assert seed != 0 and 0 < checked < 256 and 0 <= reset_at < 256 and reset_at != 1
+        self.seed, self.checked, self.reset_at = seed, checked, reset_at
         self.cycles = 2 + FRAME_BITS + checked + 1
+        if reset_at:
+            self.cycles += reset_at + TEST_RESET_CYCLES - 1
 
     def words(self):
-        return [(self.code << 56) | (self.checked << 40) | (self.seed << 8)]
+        return [(self.code << 56) | (self.checked << 40) | (self.seed << 8) | self.reset_at]
 
 
 class End(Op):

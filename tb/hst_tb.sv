@@ -11,6 +11,7 @@ module hst_tb;
   localparam int MAX_RELEASES = 1024;
   localparam int MAX_NOTES = 64;
   localparam int MAX_ERRORS = 20;
+  localparam int TEST_RESET_CYCLES = 4;      // ring reset inside a test mode shift
 
   // OPCODES
   localparam logic [7:0] OP_IDLE = 8'h01;
@@ -62,16 +63,18 @@ module hst_tb;
   logic test_shift_on;
   logic test_shift_en;
   logic test_shift_sdi;
+  logic test_shift_rst_n;
   logic [511:0] test_shift_bits;
   longint test_shift_from;       // edge that first samples test_mode high
   int test_shift_checked;
+  int test_shift_reset_at;       // op cycle of a ring reset in the shift, 0 for none
   int test_shift_seen;
 
   hst_top dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_rst_n),
+    .ring_rst_n(test_shift_on ? test_shift_rst_n : ring_rst_n),
     .ring_en(test_shift_on ? test_shift_en : ring_en),
     .ring_sdi(test_shift_on ? test_shift_sdi : ring_sdi),
     .ring_sdo(ring_sdo),
@@ -360,6 +363,8 @@ module hst_tb;
     test_shift_on = 1'b0;
     test_shift_en = 1'b0;
     test_shift_sdi = 1'b0;
+    test_shift_rst_n = 1'b1;
+    test_shift_reset_at = 0;
     test_shift_bits = '0;
     test_shift_from = -1;
     test_shift_checked = 0;
@@ -723,7 +728,9 @@ module hst_tb;
         OP_TEST_SHIFT: begin
           cur_op = pc;
           test_shift_checked = int'(w[47:40]);
+          test_shift_reset_at = int'(w[7:0]);
           op_left = 2 + 208 + test_shift_checked + 1;
+          if (test_shift_reset_at != 0) op_left = op_left + test_shift_reset_at + TEST_RESET_CYCLES - 1;
           op_cycle = 0;
           r = w[39:8];
           for (int i = 0; i < 512; i++) begin
@@ -815,14 +822,27 @@ module hst_tb;
         end
       end else if (w[63:56] == OP_TEST_SHIFT) begin
         // Test mode, a capture and then a shift every cycle. ring_en stays high to the end, so no update follows.
+        // A ring reset, where the op has one, holds ring_en low, and the shift starts again on the
+        // first edge after the release. The synchronizers are bypassed, so a late start fails the check.
+        int shift_cycle;
+        shift_cycle = op_cycle;
+        if (test_shift_reset_at != 0 && op_cycle >= test_shift_reset_at)
+          shift_cycle = op_cycle - test_shift_reset_at - TEST_RESET_CYCLES + 1;
         if (op_cycle == 0) begin
           test_mode <= 1'b1;
           test_shift_on <= 1'b1;
           test_shift_en <= 1'b0;
           test_shift_from = p;
+        end else if (shift_cycle <= 0) begin
+          test_shift_rst_n <= 1'b0;
+          test_shift_en <= 1'b0;
         end else begin
+          if (shift_cycle == 1 && op_cycle != 1) begin
+            test_shift_rst_n <= 1'b1;
+            test_shift_from = p - 1;
+          end
           test_shift_en <= 1'b1;
-          if (op_cycle >= 2) test_shift_sdi <= test_shift_bits[op_cycle - 2];
+          if (shift_cycle >= 2) test_shift_sdi <= test_shift_bits[shift_cycle - 2];
         end
       end
       op_cycle = op_cycle + 1;
