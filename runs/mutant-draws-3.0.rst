@@ -16,6 +16,12 @@ A second pass gave the top's bench tests for the survivors that were listed as r
 
 Four of the five survivors answered are caught in their draws. The top still meets the bars with the default seed and seed 1 (both runs printed ``PASS  mutants``) and still misses the bar over all modules with seeds 2, 3 and 4, now at 23, 24 and 25 of 30.
 
+A third pass gave the top's bench a test for the contention counter's bit 10 and a ring reset inside the test-mode shift. The top's draws were run again on commit 047e894, four cores and one run at a time::
+
+    signoff run signoff/hst_top.toml --only bench,mutants -j 4 [--seed N] --out build/surv2/top-sN
+
+With the default seed the top still meets the bars (the run printed ``PASS  mutants``). Seed 4 still misses the bar over all modules at 25 of 30, and its control figure rises to 19 of 20 because the contention counter's bit 10 is now caught. The draws with seeds 2 and 3 had not finished when this was written.
+
 Results
 -------
 
@@ -113,6 +119,59 @@ The ring test needed a new flag in the ring op (bit 51 of its first word), which
 
 The ``clearing`` test does not catch its survivor, and it stays in as a test of the rule that stamps during the clear are dropped. A stamp that passes the input during the clear meets a zero write in its channel every cycle, and the channel then drops the stamp (``request_stamp`` is ``stamp_valid & ~operation_valid``), so neither the bank nor the tracker sees it. On the hand-made copy the run fails only on the channel's assertion that no stamp meets an operation, and the draw simulates Yosys's output of the RTL, which has no assertions. A stamp can count only in the four drain cycles after the clear, which the interface document gives as a bound (512 cycles, then counting from the fall of ``sweep_busy``, which the top's ports do not show), and the model refuses stamps there. We moved it to the group below.
 
+Survivors answered in the third pass
+------------------------------------
+
+Excerpt of the top's seed 4 with the third pass's tests::
+
+    FAIL  mutants      1 of 2 items passed, 589 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside); see .../surv2/top-s4/mutants/mutants.csv
+            note: survivor 91 (control): rtl/hst_reset_sync.sv:20: u_segment.u_core_reset_ring_sync.rst_n_sync stuck at 1
+
+and its line for the contention counter in ``mutants.csv``::
+
+    95,control,caught,test=points,"rtl/hst_dwell.sv:360: u_dwell.contention[10] stuck at 0 in 'contention <= contention + 1'b1;', ..."
+
+=======================================================  ===========  ====================================================================  ============
+Survivor                                                 Draw         Test                                                                  Draw result
+=======================================================  ===========  ====================================================================  ============
+Contention count, bit 10 of the held value stuck at 0    top 4        ``points``: after its earlier captures and clear, 24 cells with       caught
+                                                                      ``pt_tready`` low fill the queue and 1,040 shots without stamps
+                                                                      meet it full, so the count reaches 1,060. The frame after the
+                                                                      drain captures it, and the next frame clears it
+Ring reset synchronizer bypassed in test mode            top 2,       ``reset_ring``: a ring reset of four cycles at cycle 100 of a         not drawn
+                                                         first pass   test-mode shift, the shift started again on the first edge after
+                                                                      it, 64 bits checked at ``ring_sdo``
+=======================================================  ===========  ====================================================================  ============
+
+The contention survivor lies in seed 4's control draw, so catching it moves that draw's control figure (18 to 19 of 20) and not the figure over all modules that seed 4 misses. The drawn change holds bit 10 at 0 whenever the count does not step, so a count past 1,024 loses that bit on the next cycle without a contended shot. The model gives 1,060 at the capture, 1,040 from the long hold and 20 from filling cells that met the full queue, and the case generator now fails if that capture does not show bit 10 set. The ``points`` run grew from 75,891 to 197,933 cycles.
+
+We tried it first on a copy of the RTL outside the repository with ``contention[10]`` cleared on every cycle without a step. All eleven old cases pass on it in the simulator, and the new ``points`` fails on both frames that capture the count::
+
+    BENCH ERROR at core edge 191800: ring frame 2827 captured {... contention 36 ...}, expected {... contention 1060 ...}
+    BENCH FAIL: 2 errors in run points
+
+The ring reset test needed a field in the test shift op (bits 7:0, the op cycle of the reset). While the op runs, the bench drives ``ring_rst_n`` itself, holds it low for four cycles with ``ring_en`` low, and gives the release and ``ring_en`` together, so the first edge after the release captures. The model takes the field only to give the op its length, and no expected output changes. The ``ring`` run's test shift is unchanged.
+
+The test sees the top segment's bypass only. After the release the chain shifts in step, so a segment that starts two edges late costs the checked bits nothing unless it is the first one, whose capture edge then takes an input bit. On copies of the RTL with the ring reset synchronizer's ``test_mode`` tied low, the old cases pass, and the new ``reset_ring`` gives::
+
+    all five segments   BENCH ERROR at core edge 22485: test mode: after shift 209 ring_sdo is 0, expected bit 1 shifted in, 1
+    top segment only    the same error
+    lane segments only  BENCH PASS
+
+A lane segment's late start changes only the frame captured after the reset, which the bench does not check in test mode. The two other synchronizers of each segment (the ring reset into the core side and the core reset into the ring side) were not tried against this test.
+
+The twelve runs took 11.5 s of simulation together in a bench-only run at 15:45 (the sum of the walltimes in its logs, ``limits`` 2.9 s and ``points`` 2.8 s), inside the bench's 20 s.
+
+=====  =======  =====================  ==============
+Level  Seed     Third pass             Run
+=====  =======  =====================  ==============
+top    default  29/30, 19/20           15:55 to 16:04
+top    4        25/30 (fails), 19/20   15:45 to 15:55
+top    2        running                from 16:04
+top    3        not yet run
+=====  =======  =====================  ==============
+
 Survivors left
 --------------
 
@@ -122,7 +181,7 @@ Unreachable or harmless by reasoning:
 
 - Registers without their reset that reload in reset (lane ``capture_stamp``, ``capture_pick_low``, ``done``, ``current_valid``, ``out_valid``, ``held_word``, ``marker_word``, ``marker_swap``; top ``index``). Each loads a source that its own reset holds at 0 at the first edge in reset, and the synchronizers hold every reset for two edges. A core reset between two edges, with markers at the four edges before it, was added to ``reset_core`` for ``marker_word`` and does not catch it, because the drawn flop is the last stage, which takes the reset stage before it.
 - Clock enables and test enables held on, at both levels. They only add edges to an idle channel whose loads are written again before use.
-- Test mode only: the reset synchronizers' bypasses in the ring segments (lane 3, top 2). The benches shift in test mode but make no reset there.
+- Test mode only: the reset synchronizers' bypasses in the ring segments (lane 3, top 2). The lane bench shifts in test mode but makes no reset there. The top bench's ring reset in the test-mode shift shows only the top segment's bypass (third pass, above).
 - The reload reaching the core earlier: the ring side's copy of the core reset held released or released an edge early (lane default, top 1 and 4), ``ring_settle`` without its reset (top 2), ``config_toggle_seen`` held at 1 (top 2) and the configuration toggle's synchronizer inverted (top 3). The lanes cannot use a threshold before their 512-cycle clear, and the interface document gives the reload a bound, not a cycle. The top segment's status loaded from the held word on the cycles without a take (top 3) is only fresher than its bound.
 - The clear drain one cycle shorter (lane 1): ``sweep_busy`` falls a cycle earlier after a core reset, and the stamps that ``clear_phase`` sends to the rows cleared last still count right. ``clearing`` held at 1 in the drain state, where it is already 1 (lane 2). ``clearing`` ended at the drain's first cycle (top 3, lane 3) counts stamps of the clear's last cycles, which the model takes as a bound and the top's cases never send. ``clearing`` ended at step 3 of the clear (top 3, lane 0) is the same at the ports, as the second pass found (above).
 - Lane outputs that the top reads only with their valid (top 1 ``conf_total``, top 2 ``ret_none`` without reset). The lane bench checks both at the lane's ports.
@@ -133,11 +192,12 @@ Unreachable or harmless by reasoning:
 
 Reachable, with no test yet:
 
-- The contention counter's bit 10 (top 4). We listed it with the long counts, but 1,024 contended shots fit the budget: with ``pt_tready`` held low and the queue full, every wanted shot is contended, and 1,024 shots of 80 cycles with a timeout of 16 are about 82,000 cycles (about 0.9 s), with a frame's capture of ``contention`` after them. It was not added or tried in this pass, because the draws had already started on the committed bench. By the seed 2 run's rate it would take the bench to about 14 s of its 20 s.
-- Test mode only: the reset synchronizers' bypasses in the ring segments (lane 3, top 2). The interface document specifies that test mode bypasses the reset synchronizers, so a ring reset during the test-mode shift of the ``ring`` run, with the shift restarted on the first edge after it, would show them. The bench has no ring reset in test mode yet. The ring side's copy of the core reset held low in test mode (top 2 in the second pass, lane 0) survives the test-mode shift, and we did not work out what would show it.
+- Test mode only: the lane segments' reset synchronizer bypasses. The third pass's ring reset in the test-mode shift shows the top segment's. A check of the frame captured after that reset, against the segments' reset values, would show the lanes'. The ring side's copy of the core reset held low in test mode (top 2 in the second pass, lane 0) was not tried against the new test.
 - Filter and peak finder bits inside the lanes that the top's cases do not reach at a peak: the filter's compression carry (lane 3 at position 13, top 1 lane 3 at position 10), its 3x multiple (top 3, lanes 1 and 2, and again lane 2 at sample 1 and lane 1 at sample 0 in the second pass), and the peak finder's ``select`` and ``selected`` (lane 3, top 2 lane 0, top 3 lane 2). The heavy, kept and spike-train cells were tried against them and did not catch them. For ``selected`` (``[RETURNS][ENTRIES]``, five entries a slot) the report gives a flat bit, and we do not know which slot and entry it is. We tried a cell with spikes of 10 at bin 200, 16 at bin 1000 and 14 at bin 1006 in ``reset_core`` on two hand-made copies after the draws. With slot 1's select of entry 0 stuck at 0 the old cases already fail, so that is not the drawn bit. With slot 1's select of candidate 1 stuck at 0 the old and new cases both pass. That bit shows only when slot 1 takes the second candidate of a block and a larger peak follows in the next block, at most five bins later, and two single spikes cannot make that under this template. The cell was not kept.
 
 The top's bench is the only bench of its draw. With the survivor tests, seed 2 keeps seven survivors over all modules and seed 3 six. Five of seed 2's lie in groups above that no test can reach within the budget or at the ports (the digit compare, two clock enables, ``config_toggle_seen`` and ``ret_none`` without reset), one shows in test mode only, and one is the peak finder's ``selected``. Seed 3's are the filter's 3x multiple twice, ``selected``, a clock enable, the configuration toggle's synchronizer and the centroid's ``divisor``. The five of seed 4 (the peak finder's ``candidate_last``, the centroid's ``cycle``, ``config_core`` without its reset, a clock enable and the ring-side copy of the core reset) are all in groups that no test can reach, so that draw cannot meet the bar with any bench. The lane bench would see several of the lane-internal ones at the lane's ports, but its runs do not count in the top's draw.
+
+In the third pass seed 4 keeps five survivors over all modules, the same five as above, and one in control logic, the top segment's ring-side copy of the core reset held released (``u_segment.u_core_reset_ring_sync.rst_n_sync`` stuck at 1), which lies in the group of the reload reaching the core earlier. The default seed keeps one over all modules, a lane channel's clock gate with its scan enable inverted, and one in control logic, the centroid's ``index`` without its reset.
 
 Point path depths
 -----------------
@@ -202,3 +262,5 @@ Not run
 Coverage, gatesim and the rest of the sign-off were not run on the new benches, and the model's unit tests were not run (pytest is not installed). The lane bench's new stimulus was not run on the netlists. The mutant draws do not include the point path depth monitor and were not run again after it.
 
 In the second pass the lane's bench and draws were not run, because nothing that the lane's bench reads changed. The hand-made survivor copies were built with Verilator from the sources of the same commit, outside the sign-off, and each was changed by hand to match the draw's description, so a copy can differ from the drawn mutant in detail. The ``clearing`` copy was tried with the flag ended at step 3 of the clear, where the RTL's assertion fails on the old cases as well, and at step 200, where the old cases pass, the new ``reset_core`` fails on that assertion, and it passes once the assertions are taken out. Coverage, gatesim and the top's faults were not run with the survivor tests in these passes; the release run runs them.
+
+In the third pass the lane's bench and draws were not run, as nothing that the lane's bench reads changed. The hand-made copies were run in the simulator of the point path depth check, not in the sign-off's Verilator build. ``make point-depths`` passed all twelve runs on commit 81c0fcd (15:39 to 15:40) and again on commit 047e894 (16:03), with the new cases, between the draws, and ``make reset-window-bad`` printed its ``BENCH FAIL`` lines and exited 0 at 15:40 and 16:03. The draws with seeds 2 and 3 were still running when this was written, and seed 1 was not run again. Coverage, gatesim and the rest of the sign-off were not run on the third pass's bench.
