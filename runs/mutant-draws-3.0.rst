@@ -20,7 +20,7 @@ A third pass gave the top's bench a test for the contention counter's bit 10 and
 
     signoff run signoff/hst_top.toml --only bench,mutants -j 4 [--seed N] --out build/surv2/top-sN
 
-With the default seed the top still meets the bars (the run printed ``PASS  mutants``). Seed 4 still misses the bar over all modules at 25 of 30, and its control figure rises to 19 of 20 because the contention counter's bit 10 is now caught. The draws with seeds 2 and 3 had not finished when this was written.
+With the default seed the top still meets the bars (the run printed ``PASS  mutants``). Seeds 2, 3 and 4 still miss the bar over all modules at 23, 24 and 25 of 30. Seed 4's control figure rises to 19 of 20 because the contention counter's bit 10 is now caught, and seeds 2 and 3 keep the survivors of the second pass, number for number. Seed 1 was not run again.
 
 Results
 -------
@@ -167,9 +167,9 @@ The twelve runs took 11.5 s of simulation together in a bench-only run at 15:45 
 Level  Seed     Third pass             Run
 =====  =======  =====================  ==============
 top    default  29/30, 19/20           15:55 to 16:04
+top    2        23/30 (fails), 17/20   16:04 to 16:15
+top    3        24/30 (fails), 15/20   16:15 to 16:26
 top    4        25/30 (fails), 19/20   15:45 to 15:55
-top    2        running                from 16:04
-top    3        not yet run
 =====  =======  =====================  ==============
 
 Survivors left
@@ -192,12 +192,12 @@ Unreachable or harmless by reasoning:
 
 Reachable, with no test yet:
 
-- Test mode only: the lane segments' reset synchronizer bypasses. The third pass's ring reset in the test-mode shift shows the top segment's. A check of the frame captured after that reset, against the segments' reset values, would show the lanes'. The ring side's copy of the core reset held low in test mode (top 2 in the second pass, lane 0) was not tried against the new test.
+- Test mode only: the lane segments' reset synchronizer bypasses. The third pass's ring reset in the test-mode shift shows the top segment's. A check of the frame captured after that reset, against the segments' reset values, would show the lanes'. The ring side's copy of the core reset held low in test mode (top 2 in the second pass, lane 0) survives the new test as well (seed 2, third pass), and we did not work out what would show it.
 - Filter and peak finder bits inside the lanes that the top's cases do not reach at a peak: the filter's compression carry (lane 3 at position 13, top 1 lane 3 at position 10), its 3x multiple (top 3, lanes 1 and 2, and again lane 2 at sample 1 and lane 1 at sample 0 in the second pass), and the peak finder's ``select`` and ``selected`` (lane 3, top 2 lane 0, top 3 lane 2). The heavy, kept and spike-train cells were tried against them and did not catch them. For ``selected`` (``[RETURNS][ENTRIES]``, five entries a slot) the report gives a flat bit, and we do not know which slot and entry it is. We tried a cell with spikes of 10 at bin 200, 16 at bin 1000 and 14 at bin 1006 in ``reset_core`` on two hand-made copies after the draws. With slot 1's select of entry 0 stuck at 0 the old cases already fail, so that is not the drawn bit. With slot 1's select of candidate 1 stuck at 0 the old and new cases both pass. That bit shows only when slot 1 takes the second candidate of a block and a larger peak follows in the next block, at most five bins later, and two single spikes cannot make that under this template. The cell was not kept.
 
 The top's bench is the only bench of its draw. With the survivor tests, seed 2 keeps seven survivors over all modules and seed 3 six. Five of seed 2's lie in groups above that no test can reach within the budget or at the ports (the digit compare, two clock enables, ``config_toggle_seen`` and ``ret_none`` without reset), one shows in test mode only, and one is the peak finder's ``selected``. Seed 3's are the filter's 3x multiple twice, ``selected``, a clock enable, the configuration toggle's synchronizer and the centroid's ``divisor``. The five of seed 4 (the peak finder's ``candidate_last``, the centroid's ``cycle``, ``config_core`` without its reset, a clock enable and the ring-side copy of the core reset) are all in groups that no test can reach, so that draw cannot meet the bar with any bench. The lane bench would see several of the lane-internal ones at the lane's ports, but its runs do not count in the top's draw.
 
-In the third pass seed 4 keeps five survivors over all modules, the same five as above, and one in control logic, the top segment's ring-side copy of the core reset held released (``u_segment.u_core_reset_ring_sync.rst_n_sync`` stuck at 1), which lies in the group of the reload reaching the core earlier. The default seed keeps one over all modules, a lane channel's clock gate with its scan enable inverted, and one in control logic, the centroid's ``index`` without its reset.
+In the third pass seeds 2 and 3 keep exactly the survivors of the second pass. Seed 4 keeps the same five over all modules and one in control logic, the top segment's ring-side copy of the core reset held released (``u_segment.u_core_reset_ring_sync.rst_n_sync`` stuck at 1), which lies in the group of the reload reaching the core earlier. The default seed keeps one over all modules, a lane channel's clock gate with its scan enable inverted, and one in control logic, the centroid's ``index`` without its reset.
 
 Point path depths
 -----------------
@@ -263,4 +263,4 @@ Coverage, gatesim and the rest of the sign-off were not run on the new benches, 
 
 In the second pass the lane's bench and draws were not run, because nothing that the lane's bench reads changed. The hand-made survivor copies were built with Verilator from the sources of the same commit, outside the sign-off, and each was changed by hand to match the draw's description, so a copy can differ from the drawn mutant in detail. The ``clearing`` copy was tried with the flag ended at step 3 of the clear, where the RTL's assertion fails on the old cases as well, and at step 200, where the old cases pass, the new ``reset_core`` fails on that assertion, and it passes once the assertions are taken out. Coverage, gatesim and the top's faults were not run with the survivor tests in these passes; the release run runs them.
 
-In the third pass the lane's bench and draws were not run, as nothing that the lane's bench reads changed. The hand-made copies were run in the simulator of the point path depth check, not in the sign-off's Verilator build. ``make point-depths`` passed all twelve runs on commit 81c0fcd (15:39 to 15:40) and again on commit 047e894 (16:03), with the new cases, between the draws, and ``make reset-window-bad`` printed its ``BENCH FAIL`` lines and exited 0 at 15:40 and 16:03. The draws with seeds 2 and 3 were still running when this was written, and seed 1 was not run again. Coverage, gatesim and the rest of the sign-off were not run on the third pass's bench.
+In the third pass the lane's bench and draws were not run, as nothing that the lane's bench reads changed. The hand-made copies were run in the simulator of the point path depth check, not in the sign-off's Verilator build. ``make point-depths`` passed all twelve runs on commit 81c0fcd (15:39 to 15:40) and again on commit 047e894 (16:03), with the new cases, between the draws, and ``make reset-window-bad`` printed its ``BENCH FAIL`` lines and exited 0 at 15:40 and 16:03. Seed 1 was not run again. Coverage, gatesim and the rest of the sign-off were not run on the third pass's bench.
