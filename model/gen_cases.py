@@ -720,7 +720,8 @@ def reset_core_probes(b):
 
 def reset_core_entries(b):
     """after the timed resets: kept peaks where a slot moves down or takes a candidate and the next
-    block's peak passes it; region 0's kept entry while another region is read; single-bin cells
+    block's peak passes it, also after two candidates of one block; large counts beside a peak;
+    region 0's kept entry while another region is read; single-bin cells
     at the SNR bound, with totals whose radix-4 digits are all 2 and 3, passing by the total at
     32,767 with every lane needed and failing at equality at 32,768 with one lane needed; and a
     dwell of 130 shots"""
@@ -746,6 +747,24 @@ def reset_core_entries(b):
                 plan.append((300 + 500 * train + 7 * i + n, 8 + (value >> 16) % 13))
             plans.append(plan)
         cell(plans)
+
+    # a train three bins apart, whose ripple gives peaks two and three bins apart: block 253 holds
+    # two peaks above the kept peak at 1003 (1,730 at 1013 and 1,728 at 1015), which moves to slot
+    # 2, and block 254 one more (1,732 at 1018), which must pass it
+    train = [(1000, 9), (1003, 8), (1006, 8), (1009, 8), (1012, 11), (1015, 10), (1018, 11),
+             (1021, 11), (1024, 8), (1027, 10)]
+    cell([train] * 4)
+
+    # the 3x multiple's high part: a peak at P of 800 or 1,300 stamps with 600 (bit 9) or 1,100
+    # (bit 10) at P + 5, whose 3x enters y[P] at tap 10 and y[P + 1] at tap 9, at every sample
+    # position of the sweep block
+    for count, high in ((600, 800), (1100, 1300)):
+        first = 404 if count == 600 else 1007
+        spikes = []
+        for i in range(3):
+            at = first + 201 * i
+            spikes += [(at - 5, high), (at, count)]
+        cell([spikes] * 4)
 
     # the other region's entry would hold the release to its third shot, and at 32,768 a total
     # of 9 (radix-4 digits 1 and 2) is not confident
