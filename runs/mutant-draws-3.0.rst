@@ -22,6 +22,12 @@ A third pass gave the top's bench a test for the contention counter's bit 10 and
 
 With the default seed the top still meets the bars (the run printed ``PASS  mutants``). Seeds 2, 3 and 4 still miss the bar over all modules at 23, 24 and 25 of 30. Seed 4's control figure rises to 19 of 20 because the contention counter's bit 10 is now caught, and seeds 2 and 3 keep the survivors of the second pass, number for number. Seed 1 was not run again.
 
+A fourth pass gave ``reset_core`` cells for seed 3's survivors in the filter's 3x multiple and the peak finder's ``selected``. The top's draws were run again on commit 5446b95, four cores and one run at a time::
+
+    signoff run signoff/hst_top.toml --only bench,mutants -j 4 [--seed N] --out build/surv3/top-sN
+
+Seed 3 now meets the bars at 27 of 30 (the run printed ``PASS  mutants``), and the default seed still does. Seed 1, drawn again for the first time since the second pass, still meets them at 26 of 30, so the top now has three passing draws (the default seed, 1 and 3). Seeds 2 and 4 were not drawn on this commit before this record was written.
+
 Results
 -------
 
@@ -172,6 +178,100 @@ top    3        24/30 (fails), 15/20   16:15 to 16:26
 top    4        25/30 (fails), 19/20   15:45 to 15:55
 =====  =======  =====================  ==============
 
+Survivors answered in the fourth pass
+-------------------------------------
+
+Seed 3's draw on commit 1535bec, before the new cells, repeated the third pass's figure and survivors::
+
+    FAIL  mutants      1 of 2 items passed, 796 s
+            fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 3 set aside); see .../surv3/top-s3/mutants/mutants.csv
+            note: survivor 0 (all): rtl/hst_matched_filter.sv:242: u_lane2.u_filter.g_sample[1].x[9] stuck at 0 in '(BITS - SPLIT)'(x[COUNT_BITS-1:SPLIT]) + shifted[BITS-1:SPLIT]', in the logic of u_lane2.u_filter.g_sample[1].g_kind[1].times (Yosys's $add, pin B, bit 0 of 7)
+            note: survivor 27 (all): rtl/hst_matched_filter.sv:241: u_lane1.u_filter.g_sample[0].g_kind[1].times[10] stuck at 0 (Yosys's $dff, pin Q, bit 10 of 18)
+            note: survivor 30 (all): rtl/hst_peak_finder.sv:213: u_lane2.u_peaks.selected[4] stuck at 0
+
+With the new cells, on commit 5446b95, the same draw gives::
+
+    PASS  mutants      2 of 2 items passed, 757 s
+    0,all,caught,"test=reset_core,verilator+rand+reset+2,verilator+seed+2","rtl/hst_matched_filter.sv:242: u_lane2.u_filter.g_sample[1].x[9] stuck at 0 ..."
+    27,all,caught,"test=reset_core,verilator+rand+reset+2,verilator+seed+2","rtl/hst_matched_filter.sv:241: u_lane1.u_filter.g_sample[0].g_kind[1].times[10] stuck at 0 ..."
+    30,all,caught,"test=reset_core,verilator+rand+reset+2,verilator+seed+2",rtl/hst_peak_finder.sv:213: u_lane2.u_peaks.selected[4] stuck at 0
+
+The folder of the first run was emptied by the second, so only its printed lines are kept.
+
+The 3x multiple
+~~~~~~~~~~~~~~~
+
+Sample s of block i is the count of bin m = 4i + s. Its 3x multiple is a term of taps 2, 8, 9, 10 and 12 (24 is 3x shifted by 3, 46 holds 3x shifted by 1, 35 holds 3x, 26 holds 3x shifted by 3, and 12 is 3x shifted by 2). It therefore enters y[m+3], y[m-3], y[m-4], y[m-5] and y[m-7] with weights 8, 2, 1, 8 and 4, and never y[m] or y[m-1] and y[m+1], whose taps 4 to 6 use x and 9x. The multiple is added in two parts split at bit 10:
+
+- Survivor 0 drops x[9] where it enters the high part as bit 10 of 2x. In lane 2 a count at sample position 1 with bit 9 set (512 to 1,023 modulo 1,024) then loses 1,024 of its 3x.
+- Survivor 27 holds bit 10 of the registered multiple at 0, which is x[10] xor x[9]. In lane 1 a count at sample position 0 whose bits 10 and 9 differ loses 1,024.
+
+Either way y[m+3] and y[m-5] fall by 8,192, y[m-7] by 4,096, y[m-3] by 2,048 and y[m-4] by 1,024. A lone spike's peak, its neighbours and so its fraction never see the change, whatever its count. The change shows only where a count of at least 512 stands three to seven bins from a kept peak or its neighbours, at the drawn sample position. The model, given survivor 0's change in lane 2, gives the same points as without it in all eleven old runs. We did not work out for each old cell which condition it misses. The heavy cells of the earlier passes (the template times 9 and 15 and spikes of 3,000 to 9,000 stamps) are in the lane bench's ``workload`` run, which the top's draw does not run.
+
+The new cells put a peak at P with a count five bins above it, so the count's 3x enters y[P] at tap 10 and y[P+1] at tap 9:
+
+- 800 stamps at P and 600 (bit 9 set, bits 10 and 9 different) at m = P + 5, for m = 404, 605 and 806 (sample positions 0, 1 and 2). The model gives y[P] = 73,200 over y[P+1] = 72,200 and y[P-1] = 65,200. With either change in its lane, y[P] falls to 65,008 and y[P+1] to 71,176, so P is no longer a peak.
+- 1,300 stamps at P and 1,100 (bit 10 set, bit 9 clear) at m = 1,007, 1,208 and 1,409 (positions 3, 0 and 1). These catch survivor 27 at 1,208 and not survivor 0, whose bit 9 is clear.
+
+Each lane's three P peaks are its three returns. The two cells take 4,200 and 7,200 cycles of stamps.
+
+The peak finder's ``selected``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The report gives a flat bit of ``selected [RETURNS][ENTRIES]``. We read a small module with the same ``[3][5]`` array through Yosys's read_slang: its flat bit 4 is element [2][0] and bit 10 is [0][4], so the first index runs from the top. Bit 4 is slot 2's select of entry 0 (kept slot 0), and the second pass's seed 2 bit 5 is slot 1's select of candidate 1 (entry 4).
+
+``selected[2][0]`` is set when kept slot 0 moves to slot 2 at one edge, which needs both candidates of one block above it. On the next cycle ``over_kept`` uses it to see that a candidate of the next block passes that slot. Stuck at 0, slot 2 keeps the old peak and the candidate is lost. The test therefore needs two peaks in one block, both above every peak before them, and a third in the next block that passes the earlier peak.
+
+The template passes a period of 3 bins with a gain of 1 and a period of 2 bins not at all, against 494 at DC, so single spikes give no peaks two or three bins apart. A train of spikes three bins apart does: its interior is flat to one count a stamp, because the taps sum to 164, 165 and 165 over the three phases, and heights a few stamps apart then order the peaks. The earlier trains were seven bins apart and the kept-peak cells used single spikes, so no block held two peaks with a third in the next block.
+
+We found the train with a block-by-block model of the insertion, written outside the repository and checked against the reference model's peak list on 300 random buffers. It has spikes of 9, 8, 8, 8, 11, 10, 11, 11, 8 and 10 stamps at bins 1,000 to 1,027 (94 stamps a lane). Its peaks are 1,359 at bin 1,003 (block 250), 1,730 at 1,013 and 1,728 at 1,015 (block 253) and 1,732 at 1,018 (block 254). The same model gives a different kept list with slot 1's select of candidate 1 stuck at 0, the seed 2 survivor of the second pass.
+
+Hand-made copies
+~~~~~~~~~~~~~~~~
+
+Each change was made by hand in a copy of the RTL outside the repository, in the drawn lane only, and run in the simulator of the point path depth check: the eleven old cases from commit 1535bec (``+cases``) and the new ``reset_core``.
+
+=======================================================  =========  =================  =====================================
+Copy                                                     Lane       Old cases          New ``reset_core``
+=======================================================  =========  =================  =====================================
+3x, x[9] dropped from the high part at sample 1          2          11 runs pass       ``BENCH FAIL: 2 errors``
+3x, bit 10 of the multiple stuck at 0 at sample 0        1          11 runs pass       ``BENCH FAIL: 5 errors``
+``selected[2][0]`` stuck at 0                            2          11 runs pass       ``BENCH FAIL: 80 errors``
+``selected[1][4]`` stuck at 0 (seed 2)                   0          3 runs pass        ``BENCH FAIL: 87 errors``
+=======================================================  =========  =================  =====================================
+
+The last copy was run on the old ``reset_core``, ``release`` and ``limits`` only. For example::
+
+    BENCH ERROR at core edge 86075: point 234 of release 59: got 4c10100467ecea84 last 0 (forced, range 60036 intensity 72187 az 2 el 2 lane 2 index 1), expected 4c10100467ecafab last 0 (forced, range 44971 intensity 72187 az 2 el 2 lane 2 index 1)
+    BENCH ERROR at core edge 80919: point 222 of release 58: got 4c10100014e525a6 last 0 (forced, range 75174 intensity 1337 az 2 el 2 lane 2 index 1), expected 4c1010001ab12893 last 0 (forced, range 75923 intensity 1708 az 2 el 2 lane 2 i...
+
+The draw's own bench, run with ``+signoff_mutant=0``, ``27`` and ``30`` on the new ``reset_core`` before the draw was repeated, failed with the same counts of 2, 5 and 80 errors.
+
+Bench time
+~~~~~~~~~~
+
+``reset_core`` grew from 126,199 to 140,543 cycles, 14,344 cycles in each of its two runs, or 2.3% of the twelve runs' 1.24 million cycles. The other runs' cases are unchanged. The machine was loaded by another run during this pass (load average 14 at 19:05), and the twelve runs no longer fit the 20 s there:
+
+- 23.8 s in seed 3's draw (18:33) and 25.1 s in the coverage run (18:48), four runs at a time, ``limits`` 6.6 to 6.8 s and ``points`` 4.3 to 5.1 s.
+- 25.3 s with the old cases and 25.5 s with the new ones, one run at a time, with the bench binary of the coverage run, the old and new sets side by side (19:04).
+
+The added cells cost 0.2 s of the sum in that like-for-like run, less than the spread between repeats of the same run (``limits`` took 5.8 and 7.7 s). The third pass measured 11.5 s on a quieter machine. We did not measure the new bench on a quiet machine, so whether it keeps the 20 s there is not shown.
+
+Results of the fourth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  =======  =====================  ==============
+Level  Seed     Fourth pass            Run
+=====  =======  =====================  ==============
+top    3        27/30, 15/20           18:33 to 18:46
+top    default  29/30, 19/20           18:49 to 18:59
+top    1        26/30, 17/20           19:05 to 19:17
+=====  =======  =====================  ==============
+
+Seed 3's draw before the new cells ran from 17:41 to 17:55 and gave 24/30 (fails), 15/20. With the new cells seed 3 keeps three survivors over all modules: a lane channel's clock gate with its scan enable inverted, the configuration toggle's synchronizer inverted in lane 3, and the centroid's ``divisor`` loaded outside ``SUM_HIGH``, all in groups listed below as unreachable or harmless. The default seed keeps the same two survivors as in the third pass. Seed 1 keeps the second pass's figure; its four survivors over all modules are the SNR test's high part at bit 35, the tracker's ``held_word`` condition held at 1 in front of ``conf_total``, the ring side's copy of the core reset in lane 3 held released, and the filter's compression carry in lane 3 at position 10, all in groups listed below.
+
+``signoff run signoff/hst_top.toml --only design,bench,coverage -j 4 --out build/surv3/cov`` (18:47 to 18:49) printed ``PASS  design 14 of 14``, ``PASS  bench 16 of 16`` and ``PASS  coverage 3 of 3``. ``make point-depths DEPTHS_OUT=build/surv3/point-depths`` (19:02 to 19:03) passed all twelve runs, with the depths 5, 4 and 5, and ``reset_core`` now gives 46 pushes to port, 252 transfers to push, 15 empty points and 33 final returns.
+
 Survivors left
 --------------
 
@@ -193,7 +293,7 @@ Unreachable or harmless by reasoning:
 Reachable, with no test yet:
 
 - Test mode only: the lane segments' reset synchronizer bypasses. The third pass's ring reset in the test-mode shift shows the top segment's. A check of the frame captured after that reset, against the segments' reset values, would show the lanes'. The ring side's copy of the core reset held low in test mode (top 2 in the second pass, lane 0) survives the new test as well (seed 2, third pass), and we did not work out what would show it.
-- Filter and peak finder bits inside the lanes that the top's cases do not reach at a peak: the filter's compression carry (lane 3 at position 13, top 1 lane 3 at position 10), its 3x multiple (top 3, lanes 1 and 2, and again lane 2 at sample 1 and lane 1 at sample 0 in the second pass), and the peak finder's ``select`` and ``selected`` (lane 3, top 2 lane 0, top 3 lane 2). The heavy, kept and spike-train cells were tried against them and did not catch them. For ``selected`` (``[RETURNS][ENTRIES]``, five entries a slot) the report gives a flat bit, and we do not know which slot and entry it is. We tried a cell with spikes of 10 at bin 200, 16 at bin 1000 and 14 at bin 1006 in ``reset_core`` on two hand-made copies after the draws. With slot 1's select of entry 0 stuck at 0 the old cases already fail, so that is not the drawn bit. With slot 1's select of candidate 1 stuck at 0 the old and new cases both pass. That bit shows only when slot 1 takes the second candidate of a block and a larger peak follows in the next block, at most five bins later, and two single spikes cannot make that under this template. The cell was not kept.
+- Filter and peak finder bits inside the lanes that the top's cases do not reach at a peak: the filter's compression carry (lane 3 at position 13, top 1 lane 3 at position 10), and the peak finder's ``select`` and ``selected`` (lane 3, top 2 lane 0). Until the fourth pass this group also held the 3x multiple (top 3, lanes 1 and 2) and ``selected`` (top 3, lane 2), which its cells catch (above). The fourth pass's train catches a hand-made copy of top 2's ``selected`` as well, but seed 2 was not drawn again. The text below is the third pass's account. The heavy, kept and spike-train cells were tried against them and did not catch them. For ``selected`` (``[RETURNS][ENTRIES]``, five entries a slot) the report gives a flat bit, and we do not know which slot and entry it is. We tried a cell with spikes of 10 at bin 200, 16 at bin 1000 and 14 at bin 1006 in ``reset_core`` on two hand-made copies after the draws. With slot 1's select of entry 0 stuck at 0 the old cases already fail, so that is not the drawn bit. With slot 1's select of candidate 1 stuck at 0 the old and new cases both pass. That bit shows only when slot 1 takes the second candidate of a block and a larger peak follows in the next block, at most five bins later, and two single spikes cannot make that under this template. The cell was not kept.
 
 The top's bench is the only bench of its draw. With the survivor tests, seed 2 keeps seven survivors over all modules and seed 3 six. Five of seed 2's lie in groups above that no test can reach within the budget or at the ports (the digit compare, two clock enables, ``config_toggle_seen`` and ``ret_none`` without reset), one shows in test mode only, and one is the peak finder's ``selected``. Seed 3's are the filter's 3x multiple twice, ``selected``, a clock enable, the configuration toggle's synchronizer and the centroid's ``divisor``. The five of seed 4 (the peak finder's ``candidate_last``, the centroid's ``cycle``, ``config_core`` without its reset, a clock enable and the ring-side copy of the core reset) are all in groups that no test can reach, so that draw cannot meet the bar with any bench. The lane bench would see several of the lane-internal ones at the lane's ports, but its runs do not count in the top's draw.
 
@@ -264,3 +364,5 @@ Coverage, gatesim and the rest of the sign-off were not run on the new benches, 
 In the second pass the lane's bench and draws were not run, because nothing that the lane's bench reads changed. The hand-made survivor copies were built with Verilator from the sources of the same commit, outside the sign-off, and each was changed by hand to match the draw's description, so a copy can differ from the drawn mutant in detail. The ``clearing`` copy was tried with the flag ended at step 3 of the clear, where the RTL's assertion fails on the old cases as well, and at step 200, where the old cases pass, the new ``reset_core`` fails on that assertion, and it passes once the assertions are taken out. Coverage, gatesim and the top's faults were not run with the survivor tests in these passes; the release run runs them.
 
 In the third pass the lane's bench and draws were not run, as nothing that the lane's bench reads changed. The hand-made copies were run in the simulator of the point path depth check, not in the sign-off's Verilator build. ``make point-depths`` passed all twelve runs on commit 81c0fcd (15:39 to 15:40) and again on commit 047e894 (16:03), with the new cases, between the draws, and ``make reset-window-bad`` printed its ``BENCH FAIL`` lines and exited 0 at 15:40 and 16:03. Seed 1 was not run again. Coverage, gatesim and the rest of the sign-off were not run on the third pass's bench.
+
+In the fourth pass the lane's bench and draws were not run, as nothing that the lane's bench reads changed. Seeds 2 and 4 were not drawn again, so the seed 2 copy of ``selected[1][4]`` is caught by a hand-made copy only. Gatesim, the top's faults and the rest of the sign-off were not run on the new bench, and the model's unit tests were not run. The hand-made copies start from four states in the simulator, not from the Verilator starts that design.json gives ``reset_core``, and were changed by hand to match the draw's description, so a copy can differ from the drawn mutant in detail. The block-by-block model of the insertion and the model with the 3x change were scratch scripts and are not kept.
