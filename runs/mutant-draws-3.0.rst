@@ -222,7 +222,7 @@ The report gives a flat bit of ``selected [RETURNS][ENTRIES]``. We read a small 
 
 ``selected[2][0]`` is set when kept slot 0 moves to slot 2 at one edge, which needs both candidates of one block above it. On the next cycle ``over_kept`` uses it to see that a candidate of the next block passes that slot. Stuck at 0, slot 2 keeps the old peak and the candidate is lost. The test therefore needs two peaks in one block, both above every peak before them, and a third in the next block that passes the earlier peak.
 
-The template passes a period of 3 bins with a gain of 1 and a period of 2 bins not at all, against 494 at DC, so single spikes give no peaks two or three bins apart. A train of spikes three bins apart does: its interior is flat to one count a stamp, because the taps sum to 164, 165 and 165 over the three phases, and heights a few stamps apart then order the peaks. The earlier trains were seven bins apart and the kept-peak cells used single spikes, so no block held two peaks with a third in the next block.
+The template passes a period of 3 bins with a gain of 1 and a period of 2 bins not at all, against 494 at DC, so peaks two or three bins apart are rare. A random search over 3 to 8 spikes of up to 14 stamps within 20 bins found no buffer that shows the change. A train of spikes three bins apart does: the taps sum to 164, 165 and 165 over its three phases, so its interior is nearly flat, and heights a few stamps apart then order the peaks. The earlier trains were seven bins apart and the kept-peak cells used single spikes, so no block held two peaks with a third in the next block.
 
 We found the train with a block-by-block model of the insertion, written outside the repository and checked against the reference model's peak list on 300 random buffers. It has spikes of 9, 8, 8, 8, 11, 10, 11, 11, 8 and 10 stamps at bins 1,000 to 1,027 (94 stamps a lane). Its peaks are 1,359 at bin 1,003 (block 250), 1,730 at 1,013 and 1,728 at 1,015 (block 253) and 1,732 at 1,018 (block 254). The same model gives a different kept list with slot 1's select of candidate 1 stuck at 0, the seed 2 survivor of the second pass.
 
