@@ -26,7 +26,7 @@ A fourth pass gave ``reset_core`` cells for seed 3's survivors in the filter's 3
 
     signoff run signoff/hst_top.toml --only bench,mutants -j 4 [--seed N] --out build/surv3/top-sN
 
-Seed 3 now meets the bars at 27 of 30 (the run printed ``PASS  mutants``), and the default seed still does. Seed 1, drawn again for the first time since the second pass, still meets them at 26 of 30, so the top now has three passing draws (the default seed, 1 and 3). Seeds 2 and 4 were not drawn on this commit before this record was written.
+Seed 3 now meets the bars at 27 of 30 (the run printed ``PASS  mutants``), and the default seed still does. Seed 1, drawn again for the first time since the second pass, still meets them at 26 of 30, so the top now has three passing draws (the default seed, 1 and 3). Seed 2 rises to 24 of 30 and still misses the bar, and seed 4 was not drawn again.
 
 Results
 -------
@@ -266,9 +266,14 @@ Level  Seed     Fourth pass            Run
 top    3        27/30, 15/20           18:33 to 18:46
 top    default  29/30, 19/20           18:49 to 18:59
 top    1        26/30, 17/20           19:05 to 19:17
+top    2        24/30 (fails), 17/20   19:24 to 19:36
 =====  =======  =====================  ==============
 
-Seed 3's draw before the new cells ran from 17:41 to 17:55 and gave 24/30 (fails), 15/20. With the new cells seed 3 keeps three survivors over all modules: a lane channel's clock gate with its scan enable inverted, the configuration toggle's synchronizer inverted in lane 3, and the centroid's ``divisor`` loaded outside ``SUM_HIGH``, all in groups listed below as unreachable or harmless. The default seed keeps the same two survivors as in the third pass. Seed 1 keeps the second pass's figure; its four survivors over all modules are the SNR test's high part at bit 35, the tracker's ``held_word`` condition held at 1 in front of ``conf_total``, the ring side's copy of the core reset in lane 3 held released, and the filter's compression carry in lane 3 at position 10, all in groups listed below.
+Seed 3's draw before the new cells ran from 17:41 to 17:55 and gave 24/30 (fails), 15/20. With the new cells seed 3 keeps three survivors over all modules: a lane channel's clock gate with its scan enable inverted, the configuration toggle's synchronizer inverted in lane 3, and the centroid's ``divisor`` loaded outside ``SUM_HIGH``, all in groups listed below as unreachable or harmless. The default seed keeps the same two survivors as in the third pass. Seed 1 keeps the second pass's figure; its four survivors over all modules are the SNR test's high part at bit 35, the tracker's ``held_word`` condition held at 1 in front of ``conf_total``, the ring side's copy of the core reset in lane 3 held released, and the filter's compression carry in lane 3 at position 10, all in groups listed below. Seed 2 now catches the peak finder's ``selected[5]`` in lane 0 with ``reset_core``::
+
+    27,all,caught,"test=reset_core,verilator+rand+reset+2,verilator+seed+2",rtl/hst_peak_finder.sv:213: u_lane0.u_peaks.selected[5] stuck at 0
+
+Its six survivors over all modules are the other six of the second pass (``config_toggle_seen`` held at 1, the threshold product's digit compare, two clock enables, the ring side's copy of the core reset held low in test mode, and ``ret_none`` without reset), all listed below, so that draw cannot meet the bar with these groups left.
 
 ``signoff run signoff/hst_top.toml --only design,bench,coverage -j 4 --out build/surv3/cov`` (18:47 to 18:49) printed ``PASS  design 14 of 14``, ``PASS  bench 16 of 16`` and ``PASS  coverage 3 of 3``. ``make point-depths DEPTHS_OUT=build/surv3/point-depths`` (19:02 to 19:03) passed all twelve runs, with the depths 5, 4 and 5, and ``reset_core`` now gives 46 pushes to port, 252 transfers to push, 15 empty points and 33 final returns.
 
@@ -293,7 +298,7 @@ Unreachable or harmless by reasoning:
 Reachable, with no test yet:
 
 - Test mode only: the lane segments' reset synchronizer bypasses. The third pass's ring reset in the test-mode shift shows the top segment's. A check of the frame captured after that reset, against the segments' reset values, would show the lanes'. The ring side's copy of the core reset held low in test mode (top 2 in the second pass, lane 0) survives the new test as well (seed 2, third pass), and we did not work out what would show it.
-- Filter and peak finder bits inside the lanes that the top's cases do not reach at a peak: the filter's compression carry (lane 3 at position 13, top 1 lane 3 at position 10), and the peak finder's ``select`` and ``selected`` (lane 3, top 2 lane 0). Until the fourth pass this group also held the 3x multiple (top 3, lanes 1 and 2) and ``selected`` (top 3, lane 2), which its cells catch (above). The fourth pass's train catches a hand-made copy of top 2's ``selected`` as well, but seed 2 was not drawn again. The text below is the third pass's account. The heavy, kept and spike-train cells were tried against them and did not catch them. For ``selected`` (``[RETURNS][ENTRIES]``, five entries a slot) the report gives a flat bit, and we do not know which slot and entry it is. We tried a cell with spikes of 10 at bin 200, 16 at bin 1000 and 14 at bin 1006 in ``reset_core`` on two hand-made copies after the draws. With slot 1's select of entry 0 stuck at 0 the old cases already fail, so that is not the drawn bit. With slot 1's select of candidate 1 stuck at 0 the old and new cases both pass. That bit shows only when slot 1 takes the second candidate of a block and a larger peak follows in the next block, at most five bins later, and two single spikes cannot make that under this template. The cell was not kept.
+- Filter and peak finder bits inside the lanes that the top's cases do not reach at a peak: the filter's compression carry (lane 3 at position 13, top 1 lane 3 at position 10), and the peak finder's ``select`` and ``selected`` (lane 3, top 2 lane 0). Until the fourth pass this group also held the 3x multiple (top 3, lanes 1 and 2) and ``selected`` (top 3, lane 2), which its cells catch (above). The fourth pass's train also catches top 2's ``selected`` in its draw. The text below is the third pass's account. The heavy, kept and spike-train cells were tried against them and did not catch them. For ``selected`` (``[RETURNS][ENTRIES]``, five entries a slot) the report gives a flat bit, and we do not know which slot and entry it is. We tried a cell with spikes of 10 at bin 200, 16 at bin 1000 and 14 at bin 1006 in ``reset_core`` on two hand-made copies after the draws. With slot 1's select of entry 0 stuck at 0 the old cases already fail, so that is not the drawn bit. With slot 1's select of candidate 1 stuck at 0 the old and new cases both pass. That bit shows only when slot 1 takes the second candidate of a block and a larger peak follows in the next block, at most five bins later, and two single spikes cannot make that under this template. The cell was not kept.
 
 The top's bench is the only bench of its draw. With the survivor tests, seed 2 keeps seven survivors over all modules and seed 3 six. Five of seed 2's lie in groups above that no test can reach within the budget or at the ports (the digit compare, two clock enables, ``config_toggle_seen`` and ``ret_none`` without reset), one shows in test mode only, and one is the peak finder's ``selected``. Seed 3's are the filter's 3x multiple twice, ``selected``, a clock enable, the configuration toggle's synchronizer and the centroid's ``divisor``. The five of seed 4 (the peak finder's ``candidate_last``, the centroid's ``cycle``, ``config_core`` without its reset, a clock enable and the ring-side copy of the core reset) are all in groups that no test can reach, so that draw cannot meet the bar with any bench. The lane bench would see several of the lane-internal ones at the lane's ports, but its runs do not count in the top's draw.
 
@@ -365,4 +370,4 @@ In the second pass the lane's bench and draws were not run, because nothing that
 
 In the third pass the lane's bench and draws were not run, as nothing that the lane's bench reads changed. The hand-made copies were run in the simulator of the point path depth check, not in the sign-off's Verilator build. ``make point-depths`` passed all twelve runs on commit 81c0fcd (15:39 to 15:40) and again on commit 047e894 (16:03), with the new cases, between the draws, and ``make reset-window-bad`` printed its ``BENCH FAIL`` lines and exited 0 at 15:40 and 16:03. Seed 1 was not run again. Coverage, gatesim and the rest of the sign-off were not run on the third pass's bench.
 
-In the fourth pass the lane's bench and draws were not run, as nothing that the lane's bench reads changed. Seeds 2 and 4 were not drawn again, so the seed 2 copy of ``selected[1][4]`` is caught by a hand-made copy only. Gatesim, the top's faults and the rest of the sign-off were not run on the new bench, and the model's unit tests were not run. The hand-made copies start from four states in the simulator, not from the Verilator starts that design.json gives ``reset_core``, and were changed by hand to match the draw's description, so a copy can differ from the drawn mutant in detail. The block-by-block model of the insertion and the model with the 3x change were scratch scripts and are not kept.
+In the fourth pass the lane's bench and draws were not run, as nothing that the lane's bench reads changed. Seed 4 was not drawn again. Gatesim, the top's faults and the rest of the sign-off were not run on the new bench, and the model's unit tests were not run. The hand-made copies start from four states in the simulator, not from the Verilator starts that design.json gives ``reset_core``, and were changed by hand to match the draw's description, so a copy can differ from the drawn mutant in detail. The block-by-block model of the insertion and the model with the 3x change were scratch scripts and are not kept.
