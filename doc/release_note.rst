@@ -214,3 +214,54 @@ Dwell loop                  12 cycles     at most 14 cycles
 Same-bin interval           1 cycle       1 cycle
 Stamps a cycle, four lanes  4.0           4.0
 ==========================  ============  ==================
+
+Release 3.0
+-----------
+
+Release 3.0 is the top's next base layer. The forced-release flag of release 2.1 is now in the RTL, so every port behaves exactly as in 2.1 and every spare cell of the top is free again, and the top's core clock runs on a trunk that the floorplan places from the lanes' clock pins (specification, "Core clock at the top"). The lane is release 2.1's. Ports, pins, pin order, outline, port budgets, clocks, modes, the dwell loop, the queue depth and every limit are those of release 2.1, and the top's sign-off checks ports, pins, pin order and outline against 2.1's ECO top built again from its commit.
+
+Release 3.0 is commit d63e515. Its release run, ``make signoff`` on a clean checkout of that commit (2026-12-22 19:40 to 21:32), is recorded in runs/release-3.0.rst, and the figures below come from it. The lane's sign-off stays open on its ``[frozen]`` item, which the sign-off refuses for a start that is byte for byte the final layout (README, "Open items and weaknesses"), so neither level is signed off as a release.
+
+- Every point path stage and every queue stage holds its own flag bit, as the ECO of 2.1 built them from spares. The next release latches 7 cycles after lane 3's last transfer, and the point before it is pushed 5 cycles after that transfer, so no stage reads a later release's flag.
+- The top's mean ``core_clk`` arrival at slow is 2.610 ns (2.1: 2.742 ns), the lanes' port registers lie -0.058, -0.017, +0.010 and -0.058 ns from the top registers that face them, and no trunk net is longer than 0.9 mm (runs/trunk-design-3.0.rst).
+- Every spare of both levels is free, with its don't-touch, at its place of release 2.0.
+
+Masks that change, from the comparison of each level's GDS with release 2.1 built from its commit (``make masks-changed``):
+
+==================================================  ======================  ==========================
+Layers                                              Top                     Lane
+==================================================  ======================  ==========================
+Activ, GatPoly, Cont, pSD, NWell                    changed                 unchanged
+Metal1 to Metal5, Via1 to Via4                      changed                 unchanged
+TopVia1, TopMetal1                                  changed                 unchanged
+TopVia2, TopMetal2                                  unchanged               unchanged
+Pin and text layers                                 Metal1's and TEXT       unchanged
+                                                    changed, the others
+                                                    unchanged
+Recognition and boundary layers                     ``Recog.diode`` and     unchanged
+                                                    ``prBoundary`` changed
+==================================================  ======================  ==========================
+
+21 of the top's 40 GDS layers differ and none of the lane's 34. TopVia2 and TopMetal2 hold the top's supply straps and pins, which the new layout keeps as they were.
+
+Macros in the final netlists, counted by shape in the hand-off netlists of the release run (the top holds the four lanes as instances of ``hst_lane``):
+
+==========================================  ==========  ==========  =====================  ==============
+Shape                                       Per lane    Top level   Whole block            Size (um)
+==========================================  ==========  ==========  =====================  ==============
+``RM_IHPSG13_2P_512x32_c2_bm_bist``         4           0           16                     685.5 x 219.8
+``RM_IHPSG13_1P_512x64_c2_bm_bist``         0           1           1                      784.5 x 191.3
+``RM_IHPSG13_1P_256x64_c2_bm_bist``         0           1           1                      784.5 x 118.8
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``        0           0           0                      withdrawn
+All shapes                                  4           2           18
+==========================================  ==========  ==========  =====================  ==============
+
+Measured from the top testbench in the top's sign-off of the release run, each the same in every run of the bench:
+
+==========================  ============  ==================
+Figure                      Measured      Specification
+==========================  ============  ==================
+Dwell loop                  12 cycles     at most 14 cycles
+Same-bin interval           1 cycle       1 cycle
+Stamps a cycle, four lanes  4.0           4.0
+==========================  ============  ==================

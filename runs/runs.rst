@@ -157,4 +157,28 @@ release 2026-12-22 03:06    lane        release bars (PASS)     +0.629    0     
 release 2026-12-22 03:13    top         release bars (PASS)     +0.210    0         +0.056    n/a        0           325,846       release-2.1
 release 2026-12-22 03:27    top ECO     release bars (PASS)     +0.209    0         +0.056    n/a        0           325,846       release-2.1
 ci 2026-12-22 03:44         all         CI on 3272b85 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-2.1
+mutants 2026-12-22 05:05   both        draws, seeds 0-4        n/a       n/a       n/a       n/a        n/a         n/a           mutant-draws-3.0
+trunk 2026-12-22 05:10     top         trunk A, clocks         -0.012    n/a       -1.006    n/a        n/a         n/a           trunk-design-3.0
+trunk 2026-12-22 05:26     top         trunk B, clocks         +0.491    n/a       -0.972    n/a        n/a         n/a           trunk-design-3.0
+trunk 2026-12-22 05:39     top         trunk C, clocks         +0.101    n/a       -0.014    n/a        n/a         n/a           trunk-design-3.0
+trunk 2026-12-22 05:45     top         trunk D, clocks         +0.274    n/a       +0.079    n/a        n/a         n/a           trunk-design-3.0
+trunk 2026-12-22 05:54     top         trunk E, clocks         +0.320    n/a       +0.085    n/a        n/a         n/a           trunk-design-3.0
+ci 2026-12-22 06:49        all         CI on 8b9e281 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.0
+release 2026-12-22 07:02   both        make signoff (OPEN)     +0.320    0         +0.034    n/a        0           328,746       release-3.0
+release 2026-12-22 14:02   both        make signoff (OPEN)     +0.320    0         +0.034    n/a        0           328,746       release-3.0
+frozen 2026-12-22 14:16    lane        2.1 .odb start (open)   n/a       n/a       n/a       n/a        n/a         n/a           release-3.0
+mutants 2026-12-22 14:34   top         survivor tests, draws   n/a       n/a       n/a       n/a        n/a         n/a           mutant-draws-3.0
+depths 2026-12-22 14:34    top         point path depths       n/a       n/a       n/a       n/a        n/a         n/a           mutant-draws-3.0
+release 2026-12-22 15:23   lane        --release (FAIL)        +0.629    0         +0.034    n/a        0           417,635       release-3.0
+release 2026-12-22 15:34   both        make signoff (OPEN)     +0.320    0         +0.034    n/a        0           328,746       release-3.0
+mutants 2026-12-22 15:45   top         third pass, 4 seeds     n/a       n/a       n/a       n/a        n/a         n/a           mutant-draws-3.0
+release 2026-12-22 16:27   both        make signoff (cut off)  n/a       n/a       n/a       n/a        n/a         n/a           release-3.0
+ci 2026-12-22 16:50        all         CI on 1535bec (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.0
+release 2026-12-22 17:37   both        make signoff (OPEN)     +0.320    0         +0.034    n/a        0           328,746       release-3.0
+mutants 2026-12-22 17:41   top         fourth pass, 4 seeds    n/a       n/a       n/a       n/a        n/a         n/a           mutant-draws-3.0
+release 2026-12-22 19:02   lane        --release (FAIL)        +0.629    0         +0.034    n/a        0           417,635       release-3.0
+release 2026-12-22 19:40   both        make signoff (OPEN)     +0.320    0         +0.034    n/a        0           328,746       release-3.0
+ci 2026-12-22 20:23        all         CI on d63e515 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.0
+release 2026-12-22 20:48   lane        --release (FAIL)        +0.629    0         +0.034    n/a        0           417,635       release-3.0
+release 2026-12-22 20:56   top         --release (FAIL)        +0.320    0         +0.071    n/a        0           328,746       release-3.0
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
