@@ -1,7 +1,7 @@
 Release 3.0: the release run
 ============================
 
-Run: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit d63e515 with an empty build folder, started at 2026-12-22 19:40 and ended at 21:32, with no error from make. It renewed the record of figures, runs/signoff.csv, which came out byte for byte as committed, and the checkout stayed clean. Then, on the same build and checkout, ``signoff run --release`` at the lane and at the top, each into a folder of its own. CI (``.ci/run`` on a clean clone of d63e515 with an empty HOME) ran from 20:23 to 20:53 and passed.
+Run: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit d63e515 with an empty build folder, started at 2026-12-22 19:40 and ended at 21:32, with no error from make. It renewed the record of figures, runs/signoff.csv, which came out byte for byte as committed, and the checkout stayed clean. Then, on the same build and checkout, ``signoff run --release`` at the lane and at the top, each into a folder of its own. CI (``.ci/run`` on a clean clone of d63e515 with an empty HOME) ran from 20:23 to 20:53 and passed, and again on commit 640e26f, which adds these records (21:37 to 22:03), and passed.
 
 The run built release 3.0 at both levels from main, built release 2.1's lane and ECO top from commit 370ee3b as the drop-in start, signed off the lane and the top, and ran the project's checks on the 3.0 layout.
 

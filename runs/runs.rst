@@ -181,4 +181,5 @@ release 2026-12-22 19:40   both        make signoff (OPEN)     +0.320    0      
 ci 2026-12-22 20:23        all         CI on d63e515 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.0
 release 2026-12-22 20:48   lane        --release (FAIL)        +0.629    0         +0.034    n/a        0           417,635       release-3.0
 release 2026-12-22 20:56   top         --release (FAIL)        +0.320    0         +0.071    n/a        0           328,746       release-3.0
+ci 2026-12-22 21:37        all         CI on 640e26f (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.0
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
