@@ -14,7 +14,8 @@ module hst_dwell
   input  logic [LANES-1:0][TOTAL_BITS-1:0]       conf_total,
   input  logic [LANES-1:0]                       sweep_busy,
 
-  // kept region entry
+  // region entry in force, changed only while entry_busy is low
+  output logic                                   entry_busy,
   input  logic                                   entry_ok,
   input  logic [SHOT_COUNT_BITS-1:0]             min_shots,
   input  logic [SHOT_COUNT_BITS-1:0]             max_shots,
@@ -32,7 +33,7 @@ module hst_dwell
   output logic                                   mir_cmd_valid,
   output logic                                   mir_cmd_step,
 
-  // release, first hop towards the lanes (D+1)
+  // release and the next shot number, first hop towards the lanes (D+1)
   output logic                                   release_valid,
   output logic [1:0]                             release_shot,
   output logic                                   release_forced,  // released with too few confident lanes
@@ -213,6 +214,11 @@ module hst_dwell
     end
   end
 
+  // ENTRY IN USE
+  // A word in the hop, the product stage or an open shot keeps the entry, so the lane tests and the
+  // decision of one shot see one entry.
+  assign entry_busy = (|conf_valid) | (|word_valid) | shot_open;
+
   // SHOT COUNT AGAINST THE ENTRY
   logic [SHOT_COUNT_BITS-1:0] shot_count;
   logic [SHOT_COUNT_BITS-1:0] shot_count_next;
@@ -295,25 +301,21 @@ module hst_dwell
   logic       decision_valid;
   logic       decision_release;
   logic       decision_forced;
-  logic [1:0] decision_shot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision_valid <= 1'b0;
       decision_release <= 1'b0;
       decision_forced <= 1'b0;
-      decision_shot <= '0;
     end else begin
       decision_valid <= close;
       decision_release <= release_now;
       decision_forced <= release_now & ~enough_lanes;
-      if (close) begin
-        decision_shot <= shot_number;
-      end
     end
   end
 
   // COMMAND AND RELEASE (E12, D+1)
+  // The lanes see the shot number change at every decision, and bring their own into step.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mir_cmd_valid <= 1'b0;
@@ -325,7 +327,7 @@ module hst_dwell
       mir_cmd_valid <= decision_valid;
       mir_cmd_step <= decision_release;
       release_valid <= decision_release;
-      release_shot <= decision_shot;
+      release_shot <= shot_number;
       release_forced <= decision_forced;
     end
   end

@@ -10,9 +10,9 @@ module hst_lane_input
   input  logic [BIN_BITS-1:0]      tdc_bin,
   input  logic                     tdc_shot_end,
 
-  // RELEASE (north pins)
+  // RELEASE AND SHOT NUMBER (north pins)
   input  logic                     release_req,
-  input  logic [1:0]               release_shot,
+  input  logic [1:0]               release_shot,     // the controller's next shot number
 
   input  logic                     clearing,         // post-reset clear, stamps dropped
   input  logic                     sweep_busy,
@@ -40,14 +40,18 @@ module hst_lane_input
   logic                     pin_shot_end;
   logic                     pin_release;
   logic [1:0]               pin_release_shot;
+  logic [1:0]               number_seen;
 
   // SHOT STATE
   logic [1:0]               shot;
   logic                     discard;
   logic                     skip_two;                  // the deciding shot's own marker is still to come
+  logic                     ended;                     // a word given since the last decision
 
   logic                     counted;
   logic                     word;
+  logic                     ended_now;
+  logic                     hold_seen;
   logic [1:0]               shot_after;
 
   // MARKER PIPELINE
@@ -61,11 +65,13 @@ module hst_lane_input
       pin_shot_end <= 1'b0;
       pin_release <= 1'b0;
       pin_release_shot <= 2'd0;
+      number_seen <= 2'd0;
     end else begin
       pin_valid <= tdc_valid & ~clearing;
       pin_shot_end <= tdc_shot_end;
       pin_release <= release_req;
       pin_release_shot <= release_shot;
+      number_seen <= pin_release_shot;
     end
   end
 
@@ -79,7 +85,13 @@ module hst_lane_input
   assign swap_accept = pin_release & ~sweep_busy;
   assign counted = pin_valid & ~discard;
   assign word = pin_shot_end & ~discard;
+  assign ended_now = ended | word;
   assign shot_after = word ? shot + 2'd1 : shot;
+
+  // A hold shows as a new shot number without a release. A lane that has given no word since the
+  // last decision takes the decided shot's number, so that a late marker of that shot is dropped
+  // by its tag, and any other lane takes the controller's next number.
+  assign hold_seen = (pin_release_shot != number_seen) & ~pin_release;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,16 +99,22 @@ module hst_lane_input
       shot <= 2'd0;
       discard <= 1'b0;
       skip_two <= 1'b0;
+      ended <= 1'b0;
     end else if (swap_accept) begin
       buffer <= ~buffer;
       discard <= 1'b1;
-      skip_two <= shot_after == pin_release_shot;
+      skip_two <= ~ended_now;
+      ended <= 1'b0;
       shot <= shot_after;
     end else if (discard & pin_shot_end) begin
       skip_two <= 1'b0;
       discard <= skip_two;
       shot <= 2'd0;
+    end else if (hold_seen) begin
+      ended <= 1'b0;
+      shot <= ended_now ? pin_release_shot : pin_release_shot - 2'd1;
     end else begin
+      ended <= ended_now;
       shot <= shot_after;
     end
   end

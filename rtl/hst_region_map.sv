@@ -4,6 +4,7 @@ module hst_region_map
 (
   input  logic                   clk,
   input  logic                   rst_n,          // synchronous, synchronized at assertion and release
+  input  logic                   data_rst_n,     // synchronous, low only while both resets are asserted
   input  logic                   scan_en,
 
   // mirror position at the east pins
@@ -22,7 +23,8 @@ module hst_region_map
   output logic [AZ_BITS-1:0]     position_az,
   output logic [EL_BITS-1:0]     position_el,
 
-  // kept entry
+  // entry in force, changed only while the controller holds no word
+  input  logic                   entry_busy,
   output logic                   entry_ok,
   output logic [15:0]            min_shots,
   output logic [15:0]            max_shots,
@@ -55,15 +57,19 @@ module hst_region_map
   end
 
   // CURRENT REGION
+  // After a core reset no region is known until a position is sampled settled.
   logic [REGION_BITS-1:0] region;
+  logic                   position_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position_az <= '0;
       position_el <= '0;
+      position_valid <= 1'b0;
     end else if (pin_settled) begin
       position_az <= pin_az;
       position_el <= pin_el;
+      position_valid <= 1'b1;
     end
   end
 
@@ -85,7 +91,7 @@ module hst_region_map
   logic                   access_start;
 
   assign lookup_busy = |lookup_stage;
-  assign lookup_start = !lookup_busy && (!entry_valid || entry_region != region || refresh);
+  assign lookup_start = !lookup_busy && position_valid && (!entry_valid || entry_region != region || refresh);
   assign access_start = request_valid && !lookup_start;
 
   always_ff @(posedge clk) begin
@@ -159,8 +165,9 @@ module hst_region_map
     captured_data <= macro_data;
   end
 
+  // The last read's data outlives a reset of either domain alone.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!data_rst_n) begin
       read_data <= '0;
     end else if (access_read_stage[2]) begin
       read_data <= captured_data;
@@ -172,8 +179,8 @@ module hst_region_map
   // again behind the write.
   logic [REGION_BITS-1:0] lookup_region;
   logic [63:0]            entry;
-  logic [1:0]             entry_age;
-  logic                   entry_current;
+  logic [17:0]            entry_triple;
+  logic                   entry_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,33 +206,37 @@ module hst_region_map
       entry_valid <= 1'b0;
       entry_region <= '0;
       entry <= '0;
-      snr_thr_triple <= '0;
+      entry_triple <= '0;
     end else if (lookup_stage[2]) begin
       entry_valid <= 1'b1;
       entry_region <= lookup_region;
       entry <= captured_data;
-      snr_thr_triple <= (18'(captured_data[47:32]) << 1) + 18'(captured_data[47:32]);
+      entry_triple <= (18'(captured_data[47:32]) << 1) + 18'(captured_data[47:32]);
     end
   end
 
-  assign entry_current = entry_valid && entry_region == region && !refresh && !lookup_busy;
+  assign entry_ready = entry_valid && entry_region == region && !refresh && !lookup_busy;
 
-  // The entry is offered to the controller only after it has stood for three
-  // cycles, so that E9 to E11 of one shot all see the same entry.
+  // ENTRY IN FORCE
+  // The controller keeps the last entry while the next is read, and takes the new one only
+  // between shots.
+  logic [63:0] entry_used;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_age <= '0;
-    end else if (!entry_current) begin
-      entry_age <= '0;
-    end else if (!(&entry_age)) begin
-      entry_age <= entry_age + 1'b1;
+      entry_ok <= 1'b0;
+      entry_used <= '0;
+      snr_thr_triple <= '0;
+    end else if (entry_ready && !entry_busy) begin
+      entry_ok <= 1'b1;
+      entry_used <= entry;
+      snr_thr_triple <= entry_triple;
     end
   end
 
-  assign entry_ok = entry_current && (&entry_age);
-  assign min_shots = entry[15:0];
-  assign max_shots = entry[31:16];
-  assign snr_thr = entry[47:32];
-  assign sep_thr = entry[63:48];
+  assign min_shots = entry_used[15:0];
+  assign max_shots = entry_used[31:16];
+  assign snr_thr = entry_used[47:32];
+  assign sep_thr = entry_used[63:48];
 
 endmodule

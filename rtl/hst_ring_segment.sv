@@ -56,18 +56,23 @@ module hst_ring_segment #(
 
   assign ring_pair_rst_n = ring_rst_n_sync & core_rst_n_ring;
 
-  // CORE SIDE RESETS
-  logic ring_rst_n_core;
-  logic core_pair_rst_n;
+  // RING RESET AS SEEN BY THE CORE
+  // The ring side changes what the core loads only at the ring edge after ring_live falls, which
+  // is a ring cycle after the core has seen ring_live low and closed its guard at a core edge.
+  // A ring reset therefore never meets a load in the core.
+  logic ring_live;
+  logic ring_live_core;
 
-  hst_reset_sync u_ring_reset_core_sync (
-    .clk        (core_clk),
-    .rst_n      (ring_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (ring_rst_n_core)
+  always_ff @(posedge ring_clk_muxed) begin
+    ring_live <= ring_rst_n_sync;
+  end
+
+  hst_sync u_ring_live_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (ring_live),
+    .q     (ring_live_core)
   );
-
-  assign core_pair_rst_n = core_rst_n_sync & ring_rst_n_core;
 
   // FRAME DECODE
   logic ring_en_last;
@@ -107,17 +112,15 @@ module hst_ring_segment #(
   // SHADOW
   logic shadow_clk;
 
-  // The gate stays open in reset, so that a reset that is already low when
-  // the simulation starts still clears the shadow on the next clock edge.
   hst_clock_gate u_shadow_gate (
     .clk         (ring_clk_muxed),
-    .enable      (update | ~ring_rst_n_sync),
+    .enable      (update | ~ring_live),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
 
-  always_ff @(posedge shadow_clk or negedge ring_rst_n_sync) begin
-    if (!ring_rst_n_sync) begin
+  always_ff @(posedge shadow_clk) begin
+    if (!ring_live) begin
       shadow <= RESET_VALUE & UPDATE_MASK;
     end else begin
       shadow <= shift_bits & UPDATE_MASK;
@@ -177,8 +180,8 @@ module hst_ring_segment #(
   logic config_toggle;
   logic config_is_update;
 
-  always_ff @(posedge ring_clk_muxed or negedge ring_rst_n_sync) begin
-    if (!ring_rst_n_sync) begin
+  always_ff @(posedge ring_clk_muxed) begin
+    if (!ring_live) begin
       config_toggle <= 1'b0;
       config_is_update <= 1'b0;
     end else if (update || reload_answer) begin
@@ -202,8 +205,10 @@ module hst_ring_segment #(
     .q     (config_toggle_sync)
   );
 
-  always_ff @(posedge core_clk or negedge core_pair_rst_n) begin
-    if (!core_pair_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      core_settle <= '0;
+    end else if (!ring_live_core) begin
       core_settle <= '0;
     end else begin
       core_settle <= {core_settle[SETTLE_CYCLES-2:0], 1'b1};
@@ -253,7 +258,9 @@ module hst_ring_segment #(
 
   // CORE SIDE SEND
   // A new status word is sent only after the ring side has taken the last one,
-  // so the held word is stable whenever the ring side loads it.
+  // so the held word is stable whenever the ring side loads it. The held word and its toggle keep
+  // their values through a core reset, so the ring side never sees one change with it, and clear
+  // only while the ring side is in reset.
   logic                          status_ack_sync;
   logic [STATUS_PERIOD_BITS-1:0] status_timer;
   logic                          status_send;
@@ -277,8 +284,8 @@ module hst_ring_segment #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
-    if (!core_rst_n_sync) begin
+  always_ff @(posedge core_clk) begin
+    if (!ring_live_core) begin
       status_toggle_core <= 1'b0;
       status_hold <= RESET_VALUE & STATUS_MASK;
       reload_hold <= 1'b0;

@@ -78,6 +78,19 @@ module hst_top
     .q     (map_rst_n)
   );
 
+  // The map's read data is cleared only while both resets are asserted, as at power-up.
+  logic map_ring_rst_n;
+  logic map_data_rst_n;
+
+  hst_sync u_map_ring_reset_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (map_ring_rst_n)
+  );
+
+  assign map_data_rst_n = map_rst_n | map_ring_rst_n;
+
   // REGISTER RING
   logic [LANES:0]                ring_chain;
   logic [TOP_SEGMENT_BITS-1:0]   segment_config;
@@ -393,6 +406,7 @@ module hst_top
   // REGION MAP
   logic [AZ_BITS-1:0] position_az;
   logic [EL_BITS-1:0] position_el;
+  logic               entry_busy;
   logic               entry_ok;
   logic [15:0]        min_shots;
   logic [15:0]        max_shots;
@@ -403,6 +417,7 @@ module hst_top
   hst_region_map u_region_map (
     .clk            (core_clk),
     .rst_n          (map_rst_n),
+    .data_rst_n     (map_data_rst_n),
     .scan_en        (scan_en),
     .mir_az         (mir_az),
     .mir_el         (mir_el),
@@ -414,6 +429,7 @@ module hst_top
     .read_data      (map_read_data),
     .position_az    (position_az),
     .position_el    (position_el),
+    .entry_busy     (entry_busy),
     .entry_ok       (entry_ok),
     .min_shots      (min_shots),
     .max_shots      (max_shots),
@@ -435,6 +451,7 @@ module hst_top
     .conf_peak2     (hop_conf_peak2),
     .conf_total     (hop_conf_total),
     .sweep_busy     (hop_sweep_busy),
+    .entry_busy     (entry_busy),
     .entry_ok       (entry_ok),
     .min_shots      (min_shots),
     .max_shots      (max_shots),

@@ -6,14 +6,13 @@ synth = "build/synth/hst_lane/synth.v"
 def = "build/pnr/hst_lane/final.def"
 gds = "build/pnr/hst_lane/final.gds"
 
-# THE LANE OF RELEASE 2.1
-# make frozen-start builds the start from release 2.1's commit: the lane as routed in release 2.1,
-# which is release 2.0's. Release 3.0 lays the lane out again from the same sources and settings,
-# so its cells, places, fill and clock tree must be those of the start as well as its outline and
-# pins. The sign-off refuses a start that is the final layout byte for byte (signoff/pending).
+# DROP-IN
+# make frozen-start builds the start from release 2.1's commit: the lane as routed in release 2.1.
+# The lane's logic changes in this release, so its cells are laid out anew inside the same outline
+# and pins.
 [frozen]
 start = "build/start-2.1/hst_lane.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -91,8 +90,8 @@ reason = "scan chains are stitched after global placement; test mode only moves 
 # toggles through two-flop synchronizers that qualify words held stable on the sending side.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.config_toggle", "u_ring.status_toggle_core", "u_ring.status_toggle_seen"]
-reason = "transfer toggles and the status acknowledge, each through a two-flop synchronizer"
+from = ["u_ring.config_toggle", "u_ring.status_toggle_core", "u_ring.status_toggle_seen", "u_ring.ring_live"]
+reason = "transfer toggles, the status acknowledge and the ring side's reset state, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -109,7 +108,7 @@ reason = "held in the core until the ring side takes it on a change of the synch
 scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
-reason = "the raw ring reset reaches only the reset synchronizers of the ring and core domains"
+reason = "the raw ring reset reaches only the ring domain's reset synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -73,8 +73,8 @@ reason = "scan chains are stitched after global placement; test mode only moves 
 # The top's ring segment works as each lane's does; the lanes' own crossings are judged in their run.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_segment.config_toggle", "u_segment.status_toggle_core", "u_segment.status_toggle_seen"]
-reason = "transfer toggles and the status acknowledge, each through a two-flop synchronizer"
+from = ["u_segment.config_toggle", "u_segment.status_toggle_core", "u_segment.status_toggle_seen", "u_segment.ring_live"]
+reason = "transfer toggles, the status acknowledge and the ring side's reset state, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -95,6 +95,15 @@ to = ["u_map_reset_sync.stages"]
 modes = ["func"]
 reason = "the map's synchronous reset, so that no SRAM input changes inside its hold window"
 
+# The map's read data clears only while both resets are asserted, so the raw ring reset also enters
+# a plain two-flop synchronizer in the core domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+to = ["u_map_ring_reset_sync.stages"]
+modes = ["func"]
+reason = "the ring reset's level in the core domain, read only together with the synchronized core reset to clear the map's read data at power-up"
+
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
@@ -106,7 +115,7 @@ reason = "the raw resets go to each lane's pins, where the lane's own reset sync
 scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
-reason = "the raw ring reset reaches only the reset synchronizers of the ring and core domains"
+reason = "the raw ring reset reaches only the ring domain's reset synchronizer and the map's level synchronizer"
 
 [[crossing]]
 scheme = "reset"
