@@ -153,7 +153,7 @@ pnr-check:
 		--lef $(PNR_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(wildcard $(MACRO_DIR)/lef/*.lef) \
 		$(if $(filter hst_top,$(LEVEL)),$(PNR_DIR)/hst_lane/views/hst_lane.lef)
 
-# The floorplan check on a lane with a turned bank, a stray cell, a starting utilization off 62%,
+# The floorplan check on a lane with a turned bank, a stray cell, a starting utilization over 62%,
 # a TDC pin on the north edge, a supply pin on Metal5 and an unstitched chain must fail on each of these.
 pnr-check-case:
 	! $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --plan $(PROJECT_DIR)/tests/cases/floorplan/lane_plan.json \
@@ -161,7 +161,7 @@ pnr-check-case:
 		--lef $(PNR_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(wildcard $(MACRO_DIR)/lef/*.lef) > $(PNR_DIR)/check_case.log
 	grep -q "FAIL macro A1 is MX" $(PNR_DIR)/check_case.log
 	grep -q "FAIL 1 cells stand in keep-outs" $(PNR_DIR)/check_case.log
-	grep -q "FAIL starting utilization .* is not 62% within 0.5 points" $(PNR_DIR)/check_case.log
+	grep -q "FAIL starting utilization 70.00% is over 62% by more than 0.5 points" $(PNR_DIR)/check_case.log
 	grep -q "FAIL port tdc_valid .* not on the south edge" $(PNR_DIR)/check_case.log
 	grep -q "FAIL supply pins on" $(PNR_DIR)/check_case.log
 	grep -q "FAIL chain 0" $(PNR_DIR)/check_case.log

@@ -10,6 +10,8 @@ from pathlib import Path
 # TARGETS
 LANE_UTILIZATION = 0.62        # starting utilization of a lane, the specification's
 START_TOLERANCE = 0.005        # the lane's outline is rounded to the site grid
+# The lane's outline was sized at RTL freeze for its netlist to start at 62%, and it is frozen since,
+# so a later netlist in that outline may start lower but never higher.
 # Placement adds ties for the reset-less flops, the scan-enable tree, and port and repair buffers:
 # 8.3% of the starting cell area at both the first outline and the freeze outline.
 PLACED_GROWTH = 1.10
@@ -248,9 +250,9 @@ def check_utilization(plan, design, lefs, failures):
         # the placed lane may exceed it by the repair buffers and ties.
         starting = plan.get("utilization", {}).get("lane", {}).get("utilization")
         if failures.check(starting is not None, "the plan gives no starting utilization"):
-            failures.check(abs(starting - LANE_UTILIZATION) <= START_TOLERANCE,
-                           f"starting utilization {100 * starting:.2f}% is not {100 * LANE_UTILIZATION:.0f}%"
-                           f" within {100 * START_TOLERANCE:.1f} points")
+            failures.check(starting <= LANE_UTILIZATION + START_TOLERANCE,
+                           f"starting utilization {100 * starting:.2f}% is over {100 * LANE_UTILIZATION:.0f}%"
+                           f" by more than {100 * START_TOLERANCE:.1f} points")
         failures.check(overall <= LANE_UTILIZATION * PLACED_GROWTH,
                        f"placed utilization {100 * overall:.1f}% over {100 * LANE_UTILIZATION * PLACED_GROWTH:.1f}%")
     return rows, overall
