@@ -20,9 +20,9 @@ endif
 -include flow/start.mk
 
 # FULL SIGN-OFF
-# Both levels of release 3.0 from the committed files to GDS, and the start of the drop-in
+# Both levels of release 3.1 from the committed files to GDS, and the start of the drop-in
 # comparison, release 2.1 built from its commit. The sign-off command runs at each level (the lane
-# first, since the top reads its run), then the project's own checks on the 3.0 layout and the 3.0
+# first, since the top reads its run), then the project's own checks on the 3.1 layout and the 3.1
 # hand-off views. It runs outside CI. Every step runs even after a failure, and the target fails
 # if any step did. The record of figures is renewed by make signoff SIGNOFF_FLAGS=--record; a
 # release run then compares with it.
@@ -31,7 +31,7 @@ SIGNOFF_FLAGS ?=
 # and the checks rather than running them: a recipe line that names $(MAKE) itself runs even then.
 signoff_check = $(MAKE) --no-print-directory -k
 SIGNOFF_CHECKS = equivalence-final checks clock-rise xcheck point-depths antenna-strict spare-report trunk-report \
-	base-layers-lane masks-changed handoff handoff-check lane-views-same spare-report-covered-bad trunk-report-bad
+	masks-changed handoff handoff-check spare-report-covered-bad trunk-report-bad
 ifneq ($(wildcard flow/flow.mk),)
 signoff:
 	$(MAKE) --no-print-directory macros
@@ -111,7 +111,6 @@ ci-bad:
 	$(MAKE) --no-print-directory reset-window-bad
 	$(MAKE) --no-print-directory point-depths-bad
 	$(MAKE) --no-print-directory base-layers-bad
-	$(MAKE) --no-print-directory lane-views-same-bad
 	$(MAKE) --no-print-directory spare-report-place-bad
 	$(MAKE) --no-print-directory trunk-spacing-bad
 

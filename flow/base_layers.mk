@@ -54,7 +54,8 @@ else
 	$(call base_layers_check,hst_top,$(PNR_DIR)/hst_top/final.def,$(PNR_DIR)/hst_top/final.gds)
 endif
 
-# The lane of release 3.0 is release 2.0's, every layer of it.
+# The lane of release 3.0 was release 2.0's, every layer of it. Release 3.1 lays the lane out anew,
+# so neither make signoff nor CI runs this target; it runs at commit d63e515.
 base-layers-lane:
 	$(MAKE) --no-print-directory base-layers-check LEVEL=hst_lane BASE_LAYERS_RELEASE=2.0 BASE_LAYERS_COMPARE=all
 

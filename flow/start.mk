@@ -1,7 +1,7 @@
 # FROZEN START
-# Release 3.0 keeps the lane of release 2.1 whole and the ports, pins and outline of its ECO top,
-# which sign-off compares it with. No layout is committed, so both are built again from the
-# release's tree: release 2.0 at both levels, then the metal-only ECO stage on its routed top.
+# Release 3.1 keeps the ports, pins, pin order and outline of release 2.1's lane and ECO top, which
+# sign-off compares it with. No layout is committed, so both are built again from the release's
+# tree: release 2.0 at both levels, then the metal-only ECO stage on its routed top.
 START_COMMIT ?= 370ee3b
 START_THREADS ?= 4
 START_DIR = build/start-2.1
@@ -67,8 +67,6 @@ $(START_LANE_DEF) $(START_TOP_DEF) &: $(START_STAMP)
 
 	@$(call start_stage,lane_layout,pnr-route-hst_lane,build/pnr/hst_lane/final.def build/pnr/hst_lane/final.gds)
 	@$(call start_stage,lane_views,pnr-views-hst_lane,build/pnr/hst_lane/views/hst_lane.lef build/pnr/hst_lane/views/hst_lane_fast.lib)
-	mkdir -p $(START_HANDOFF)
-	@$(call start_stage,lane_handoff,$(addprefix $(START_ROOT)/build/handoff/,$(START_HANDOFF_LANE)),$(addprefix build/handoff/,$(START_HANDOFF_LANE)))
 	@$(call start_stage,top_layout,pnr-route-hst_top,build/pnr/hst_top/final.def build/pnr/hst_top/final.gds)
 
 	@$(call start_stage,eco_layout,eco-layout,build/pnr/hst_top_eco/final.def build/pnr/hst_top_eco/final.gds)
@@ -77,8 +75,10 @@ $(START_LANE_DEF) $(START_TOP_DEF) &: $(START_STAMP)
 	cp $(START_TOP)/final.def $(START_TOP_DEF)
 
 # LANE VIEWS AGAINST RELEASE 2.1
-# The lane is not laid out again, so its routed DEF and GDS, each of its views and each lane file
-# of the hand-off must equal the start's byte for byte. A GDS may differ only in its time stamps.
+# Release 3.0's lane was release 2.1's, so its routed DEF and GDS, each of its views and each lane
+# file of the hand-off had to equal the start's byte for byte, a GDS differing only in its time
+# stamps. Release 3.1 lays the lane out anew, so neither make signoff nor CI runs these targets;
+# they run at commit d63e515, whose frozen start also builds the lane's hand-off.
 .PHONY: lane-views-same lane-views-same-bad
 views_same = python3 scripts/views_same.py
 HANDOFF_LANE_FILES = $(notdir $(call handoff_level_files,hst_lane))
