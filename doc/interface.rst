@@ -3,7 +3,7 @@ Interface
 
 This is what Newark-HST shows at its ports and in its ring registers, cycle by cycle, for the testbench and the integrator. Edges are rising edges of ``core_clk`` unless the ring is named. "Sampled at edge E" means the value present just before E; "registered at E" means the output changes just after E.
 
-The document describes release 2.1. Releases 2.0 and 1.1 differ from it only in bit 62 of the point word, and release 1.0 also in the empty point, as given under "Points".
+The document describes release 3.1. Releases 3.0 and 2.1 differ from it in the points listed under "Release 3.0", releases 2.0 and 1.1 also in bit 62 of the point word, and release 1.0 also in the empty point, as given under "Points".
 
 Top ports
 ---------
@@ -69,7 +69,7 @@ Two highest bins. For each counted stamp, in order, with its new count c in bin 
 
 Peaks start at count 0, bin 0, and clear with the stamp total when a release swaps the buffers.
 
-Each word carries a tag: the buffer it was counted in and its shot number within the cell (the count of earlier markers in the cell, modulo 4).
+Each word carries a tag: the buffer it was counted in and its shot number within the cell, modulo 4. The lane counts its markers from its settling marker, and every decision of the controller brings the count back into step with the controller's own (Dwell control).
 
 Dwell control
 -------------
@@ -85,7 +85,14 @@ Bits      Field         Meaning
 63:48     sep_thr       peak separation threshold, in counts
 ========  ============  ====================================================
 
-The region of a position is ``{el[5:3], az[7:2]}``. The controller uses the entry of the region of the last position sampled with ``mir_settled`` high. After each core reset no entry is valid, and one is read before any release.
+The region of a position is ``{el[5:3], az[7:2]}``. The controller uses the entry of the region of the last position sampled with ``mir_settled`` high. After each core reset no entry is valid until a position has been sampled with ``mir_settled`` high and its entry read, and until then every shot is held.
+
+The entry in force changes only while no word is in the controller, that is with no word at E8 or E9 and no shot open. All lane tests of a shot and its decision use the entry that was in force when the shot's first word reached E8, even when the entry changes while the shot's words are taken. A new entry comes into force at the first edge, from the earliest edge below on, that follows a cycle with no word in the controller. Until then every decision uses the entry before it.
+
+- First position in a new region sampled settled at edge S: from edge S+6.
+- Map write to the region in use, whose frame's update comes into force in the core at edge X: from edge X+7.
+
+A lookup that is under way when either happens delays the new entry by up to four cycles.
 
 Lane test. A lane is confident for a shot when its word was taken and
 
@@ -101,7 +108,12 @@ Decision. With n the shot count of the cell including this shot (saturating at 6
 - busy = some lane's ``sweep_busy``, as seen by the controller three cycles late;
 - release = wanted and allowed and not busy. When wanted and allowed but busy, the contention count rises by 1 (saturating) and the cell is held.
 
-Every shot gives exactly one command: ``mir_cmd_valid`` high for one cycle with ``mir_cmd_step`` = release. A release clears the shot count, toggles the current buffer and sets the expected shot number to 0. A hold increments the expected shot number. While the controller is disabled every shot is held.
+Every shot that the controller opens gives exactly one command. The settling shot gives no word and no command. The command is ``mir_cmd_valid`` high for one cycle with ``mir_cmd_step`` = release. A release clears the shot count, toggles the current buffer and sets the expected shot number to 0. A hold increments the expected shot number. While the controller is disabled every shot is held.
+
+Shot numbers. The controller sends its expected shot number to every lane, and each decision reaches the lanes at D+3 with the new number. A lane that has given a word since the last decision reached it (a marker sampled at or before D+3, outside its settling shot) numbers its next marker with the new number. A lane that has not numbers its next marker with the decided shot's number, so that a late marker of that shot is still dropped by its tag. A lane that counts one marker fewer or more than the controller is therefore in step again after two decisions:
+
+- A lane that misses the marker of a held shot is missing from that shot, its word of the next shot is dropped, and it is in step from the shot after. Both shots close at the timeout and set its sticky bit.
+- After a core reset the lanes agree with the controller in the same way, whichever lanes sampled the marker of a shot that straddles the reset, and on whichever edge each partition leaves reset. A shot that reaches the controller with four confident words two decisions after the reset is released unforced like any other.
 
 Each decision is taken afresh from its own shot. A shot that is held because a lane is busy passes nothing to the next decision but the shot count.
 
@@ -111,7 +123,7 @@ Release and settling shot
 A release decision registered at edge D reaches every lane at D+3 (edge t). With the release the lanes receive the deciding shot's number s.
 
 - Stamps sampled at edges up to t are counted in the released buffer.
-- From t+1 the lane discards stamps up to and including its settling marker and gives no word for it. The settling marker is the lane's next marker, or the one after it if the lane had not yet ended shot s by edge t (its marker for shot s is then still outstanding and gives no word either).
+- From t+1 the lane discards stamps up to and including its settling marker and gives no word for it. The settling marker is the lane's next marker, or the one after it if the lane had given no word since the decision before shot s's reached it, that is if its marker for shot s was still outstanding at edge t (that marker then gives no word either). A lane that missed the marker of shot s therefore settles one marker late, gives no word in the new cell's first shot and is dropped from its second, and is in step from the third.
 - The new buffer counts from the first stamp after the settling marker. That lane's first word in the new cell has shot number 0.
 - The sweep starts once the swap has passed the increment stage. ``sweep_busy`` rises at t+1 and falls at the edge after the lane's last return is taken. With ``pt_tready`` high it falls before the controller's minimum dwell ends.
 - A release that reaches a lane while its ``sweep_busy`` is high is ignored by that lane. The controller never sends one, because it sees the busy lanes and keeps the minimum dwell.
@@ -155,7 +167,18 @@ The released cell's position is the last position sampled with ``mir_settled`` h
 
 A release is forced when its deciding shot had fewer confident lanes than ``lanes_needed`` (k < lanes_needed, with k and the configuration as in the decision). Such a release was wanted only because the shot count reached ``max_shots``, so a host can weight its points lower. A lane whose word was missing at the timeout counts as not confident. A release at ``max_shots`` with k >= lanes_needed is not forced, and while ``lanes_needed`` is 0 no release is forced. Every point of a release carries the release's flag, the empty point included, and the order of the points and their ``pt_tlast`` do not depend on it.
 
-The point stream is AXI4-Stream: once ``pt_tvalid`` is high it stays high, with ``pt_tdata`` and ``pt_tlast`` stable, until sampled with ``pt_tready``. Points leave in the order of their releases. The queue holds 256 points ahead of a two-entry output stage, and the empty point takes a slot like any other. When the queue is full the top stops taking returns, the lanes hold theirs and ``sweep_busy`` stays high, so the next release waits and is counted as contention. Lane 3's last transfer of a release without returns is held the same way until a slot is free. Outside a core reset no point is dropped. A core reset loses every point that has not been taken at the port, the empty point included.
+The point stream is AXI4-Stream: once ``pt_tvalid`` is high it stays high, with ``pt_tdata`` and ``pt_tlast`` stable, until sampled with ``pt_tready``. Points leave in the order of their releases. The queue holds 256 points ahead of a two-entry output stage, and the empty point takes a slot like any other. When the queue is full the top takes no transfer from any lane, ``ret_none`` included, so the lanes hold theirs and ``sweep_busy`` stays high, and the next release waits and is counted as contention. Lane 3's last transfer of a release without returns is therefore held until a slot is free. With ``pt_tready`` high and no point being pushed, points leave two every five cycles. A push takes the queue's port and delays the next read by a cycle. Outside a core reset no point is dropped. A core reset loses every point that has not been taken at the port, the empty point included.
+
+Releases 3.0 and 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 3.0 and 2.1 behave as this document describes, except in these cases:
+
+- A lane's shot number is its own count of markers alone. A lane that counts one marker fewer or more than another (a missing marker, a marker sampled while one partition is still in core reset) stays out of step until the next core reset, and its words are dropped.
+- After a core reset the map looks up the region of position 0 before any position is sampled settled, and the controller may release on that entry.
+- While the kept entry is read again, and for three cycles after, no entry is valid and every decision holds. Each lane's word is tested with the entry in force when it is taken.
+- A core reset clears the last read's data in ``map_data``.
+- The ring side's copy of the configuration takes its reset values at the instant the ring reset is asserted, with nothing to keep the core from loading it at that instant.
 
 Releases 2.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -170,7 +193,7 @@ Release 1.0 has no empty point and no forced flag. Bits 63:61 are zero, and a re
 Register ring
 -------------
 
-The ring is one shift register through the top's segment (108 bits) and then lanes 0 to 3 (25 bits each), 208 bits in all, clocked by ``ring_clk``.
+The ring is one shift register through the top's segment (108 bits) and then lanes 0 to 3 (25 bits each), 208 bits in all, clocked by ``ring_clk``. ``ring_clk`` may stop between frames. A capture in the first 7 ring cycles after it restarts may show the status from before the stop.
 
 ============================  ============================================================
 ring_en at this edge, before   Action at the ring_clk edge
@@ -191,35 +214,36 @@ Bits     Field            Kind     Reset        Function
 0        enable           config   0            dwell controller enabled
 3:1      lanes_needed     config   4            confident lanes for a release
 11:4     timeout          config   64           T, cycles from the first word of a shot
-12       clear_status     action   reads 0      clears contention and lane_timeout
-14:13    map_cmd          action   reads 0      1: write map_data to map_addr, 2: read map_addr
+12       clear_status     action   reads 0      clears contention and lane_timeout; a contention or timeout that meets the clear in the core is cleared with it
+14:13    map_cmd          action   reads 0      1: write map_data to map_addr, 2: read map_addr, 0 and 3: none
 23:15    map_addr         config   0            region map address
 87:24    map_data         config   0            write data; captures the last read's data
 103:88   contention       status   0            releases held by a busy lane, saturating
-107:104  lane_timeout     status   0            sticky, a lane missed a shot's timeout
+107:104  lane_timeout     status   0            sticky, a lane missed a shot's timeout; bit 104 + N is lane N
 =======  ===============  =======  ===========  ==================================================
 
 Lane segment: bits 24:0 are ``peak_thr`` (config, reset 4,096).
 
-Timing. An update's configuration is in force in the core within 3 ring cycles and 8 core cycles. A map write is done, and a read's data is in the ring's copy, within 3 ring cycles and 80 core cycles. Status as captured is at most 3 ring cycles and 80 core cycles old.
+Timing. An update's configuration is in force in the core within 3 ring cycles and 8 core cycles. A map write is done, and a read's data is in the ring's copy, within 3 ring cycles and 80 core cycles. Status as captured is at most 3 ring cycles and 80 core cycles old, except after a stop of ``ring_clk`` (above) or a ring reset (Resets). A ``peak_thr`` update that comes into force during a sweep applies from the bins compared after it, so one sweep may use both values.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through two-flop synchronizers in every partition. The logic of a domain acts from the third rising edge of its clock at which its reset is sampled high.
+Both resets are asserted asynchronously and released through two-flop synchronizers in every partition. The logic of a domain acts from the third rising edge of its clock at which its reset is sampled high. Each partition synchronizes the raw resets itself, so a lane may act an edge before or after the top and the other lanes, which the shot numbers allow for (Dwell control). The last read's data in ``map_data`` is cleared only while both resets are asserted together, as at power-up.
 
 Core reset alone:
 
 - every core register clears, the queue empties, ``mir_cmd_valid``, ``pt_tvalid`` and ``ret`` transfers stop, and no stamp is taken;
-- after it, each lane clears all four banks in 512 cycles with ``sweep_busy`` high, and counts from the first stamp sampled after its ``sweep_busy`` falls. Markers during the clear still give words, with zero counts and total, so the controller sees every shot;
+- after it, each lane clears all four banks in 512 cycles with ``sweep_busy`` high, and counts from the first stamp sampled after its ``sweep_busy`` falls. At the top's ports each lane counts every stamp sampled from R3 + 516 on, where R3 is the first edge at which that lane's core acts. Markers during the clear still give words, with zero counts and total, so the controller sees every shot;
 - the core's configuration reads its reset values until the ring side reloads it, with no frame, within 8 ring cycles and 80 core cycles; the controller then runs again if it was enabled;
-- the map keeps its contents, and a write already sampled by the map completes; the controller reads the entry of its region before any release;
+- the map keeps its contents and the last read's data, and a write already sampled by the map completes; the controller has no entry until a position is sampled settled (Dwell control);
 - the ring keeps running: frames shift and their configuration is kept, and a map access whose update falls inside the core reset is dropped.
 
 Ring reset alone:
 
 - the ring segments take their reset values, ``ring_sdo`` is low and frames are ignored;
-- the core keeps its configuration, runs on, and never loads the ring's reset values; the next frame's update loads its own.
+- a capture within 9 ring cycles of the first ring edge that acts after the reset may read ``contention``, ``lane_timeout`` and ``map_data`` as 0, because the ring's copy of the status is loaded again only by the core's next status word. After that ``map_data`` is again the last read's data, which a ring reset does not clear;
+- the core keeps its configuration, runs on, and never loads the ring's reset values; the next frame's update loads its own. The core closes its side of the transfer at a core edge a ring cycle before the ring side's copy of the configuration takes its reset values, so a ring reset during the core's load of an update gives the old configuration or the new one, and a map access whole or not at all.
 
 No port takes a transfer while the logic behind it is in reset: stamps, ``pt_tready``, the mirror inputs and frames are ignored, and ``pt_tvalid``, ``mir_cmd_valid`` and ``ring_sdo`` are low.
 
@@ -234,12 +258,17 @@ Stamps to the two halves of one word at spacing 1, 2, 3         every one counte
 Stamp sampled at the release edge t                             counted in the released buffer
 Stamp during the settling shot                                  discarded
 Lanes' markers of one shot in different cycles                  the last taken word closes the shot
-A missing marker                                                the shot closes at the timeout, the lane is not confident and its sticky bit is set
+A missing marker                                                the shot closes at the timeout, the lane is not confident and its sticky bit is set; its word of the next shot is dropped, and it is in step from the shot after
 A late word after its shot closed                               dropped by its tag
 Map lookup and ring access in one cycle                         the lookup goes first, the ring access waits and is done
-Ring write to the current region                                the entry is read again before the next decision
+Ring write to the current region                                the entry is read again, and decisions use the old entry until the new one comes into force
+Settled in a new region just before a decision                  the decision uses the old region's entry until the new one comes into force
+Core reset with no position sampled settled after it            every shot held, no point
+Core reset after a map read                                     map_data keeps the read's data
+Ring reset during the core's load of an update                  the old configuration or the new one, a map access whole or not at all
 Queue full with pt_tready low                                   returns held in the lanes, none lost, release waits
 Core reset during a sweep                                       the sweep ends, points in flight are lost, buffers cleared
+Core reset between the lanes' markers of one shot               the lanes that missed their marker are missing from that shot and dropped from the next, and in step from the shot after
 No return in any lane                                           one empty point with pt_tlast high (release 1.0: no point)
 Returns in lane 0 only, lane 3 only, or lanes 1 and 2 only      those points, pt_tlast on the last, no empty point, and the queue still holds 256 points
 Empty point with pt_tready low and the queue full               lane 3's last transfer waits for a slot, the empty point follows the queued points, none lost, release waits
@@ -289,7 +318,7 @@ conf_bin2           out    11      peak 2 bin
 conf_total          out    27      stamp total
 conf_tag            out    3       buffer (bit 2) and shot number
 release_req         in     1       release, one cycle
-release_shot        in     2       deciding shot number, with release_req
+release_shot        in     2       the controller's expected shot number, changed only at decisions
 sweep_busy          out    1       clear or sweep in progress
 ret_valid           out    1       return valid
 ret_ready           in     1       return taken
