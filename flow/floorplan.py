@@ -29,6 +29,9 @@ TDC_BAND = 30.0
 LANE_HEIGHT = 1340.0
 STRIP_MIN = 245.0
 NORTH_BAND_MIN = 400.0     # west part of the north band kept for the tracker and the ring
+# The lane's north pins were placed over the north band of the netlist at RTL freeze, which ended at
+# this x. The band now follows each netlist's area by unit, and the pins stay where they were.
+PIN_BAND_END = 799.68
 
 # MACROS AND KEEP-OUTS
 BANK = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -243,11 +246,11 @@ def lane_plan(shape, sizes, bank_pins, netlist, outputs):
     missing = [name for name, _ in ports if name not in placed]
     if missing:
         raise SystemExit(f"lane ports without a side: {', '.join(missing)}")
-    north = regions["north"][0]
+    band = (core[0], PIN_BAND_END)
     groups = [
         (west, up(core[0] + 20.0, SITE)),
-        (confidence, down(north[0] + (north[2] - north[0]) / 3 - pitch * len(confidence) / 2, SITE)),
-        (returns, down(north[0] + 3 * (north[2] - north[0]) / 4 - pitch * len(returns) / 2, SITE)),
+        (confidence, down(band[0] + (band[1] - band[0]) / 3 - pitch * len(confidence) / 2, SITE)),
+        (returns, down(band[0] + 3 * (band[1] - band[0]) / 4 - pitch * len(returns) / 2, SITE)),
         (east, down(core[2] - 20.0, SITE)),
     ]
     for names, start in groups:
