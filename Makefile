@@ -48,26 +48,30 @@ signoff:
 endif
 
 # FLOW GATE
-# Constraints, macros, supplies, routing and slack of each level's last layout; what signoff/pending
-# lists is reported and passes.
+# Constraints, macros, supplies, routing, the router's DRC report and slack at the slow and fast
+# corners of each level's last layout; what signoff/pending lists is reported and passes.
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_CELL_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(wildcard build/macros/lef/*.lef)
 FLOW_SLOW_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wildcard build/macros/lib/*_slow_1p08V_125C.lib)
+FLOW_FAST_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(wildcard build/macros/lib/*_fast_1p32V_m55C.lib)
 flow_def = $(firstword $(wildcard build/pnr/$(1)/final.def) build/pnr/$(1)/placed.def)
+flow_drc = build/pnr/$(1)/reports/ihp-sg13g2/$(1)/base/5_route_drc.rpt
 flow_gate = mkdir -p build/ci/flow-$(1) && FLOW_LEVEL=$(1) FLOW_OUT=build/ci/flow-$(1) FLOW_RC=$(FLOW_PLATFORM)/setRC.tcl \
-	FLOW_LEFS="$(FLOW_CELL_LEFS) $(2)" FLOW_LIBS="$(FLOW_SLOW_LIBS) $(3)" FLOW_DEF=$(4) FLOW_SDC=$(5) \
-	FLOW_ROUTED=$(if $(findstring final.def,$(4)),1,0) FLOW_SPEF=$(dir $(4))final.spef openroad -no_init -exit scripts/check_flow.tcl
+	FLOW_LEFS="$(FLOW_CELL_LEFS) $(2)" FLOW_LIBS_slow="$(FLOW_SLOW_LIBS) $(3)" FLOW_LIBS_fast="$(FLOW_FAST_LIBS) $(4)" \
+	FLOW_DEF=$(5) FLOW_SDC=$(6) FLOW_DRC_REPORT=$(7) FLOW_ROUTED=$(if $(findstring final.def,$(5)),1,0) \
+	FLOW_SPEF=$(dir $(5))final.spef openroad -no_init -exit scripts/check_flow.tcl
 FLOW_LANE_LEF = build/pnr/hst_lane/views/hst_lane.lef
-FLOW_LANE_LIB = build/pnr/hst_lane/views/hst_lane_slow.lib
+FLOW_LANE_SLOW_LIB = build/pnr/hst_lane/views/hst_lane_slow.lib
+FLOW_LANE_FAST_LIB = build/pnr/hst_lane/views/hst_lane_fast.lib
 
 .PHONY: check-flow check-flow-bad
 check-flow:
-	$(call flow_gate,hst_lane,,,$(call flow_def,hst_lane),constraints/hst_lane.func.sdc)
-	$(call flow_gate,hst_top,$(FLOW_LANE_LEF),$(FLOW_LANE_LIB),$(call flow_def,hst_top),constraints/hst_top.func.sdc)
+	$(call flow_gate,hst_lane,,,,$(call flow_def,hst_lane),constraints/hst_lane.func.sdc,$(call flow_drc,hst_lane))
+	$(call flow_gate,hst_top,$(FLOW_LANE_LEF),$(FLOW_LANE_SLOW_LIB),$(FLOW_LANE_FAST_LIB),$(call flow_def,hst_top),constraints/hst_top.func.sdc,$(call flow_drc,hst_top))
 
 # A constraint on a port that the lane lacks must fail the gate.
 check-flow-bad:
-	! ( $(call flow_gate,bad,,,build/pnr/hst_lane/placed.def,tests/cases/flow_unmatched.sdc) ) > build/ci/flow-bad.log 2>&1
+	! ( $(call flow_gate,bad,,,,build/pnr/hst_lane/placed.def,tests/cases/flow_unmatched.sdc,) ) > build/ci/flow-bad.log 2>&1
 	@grep 'check_flow: FAIL' build/ci/flow-bad.log
 
 # A routed lane whose SPEF lacks one net's section and names a net that the lane lacks must fail
@@ -81,13 +85,44 @@ check-flow-spef-bad:
 	ln -sf $(abspath build/pnr/hst_lane/final.def) $(FLOW_SPEF_NONE)/final.def
 	rm -f $(FLOW_SPEF_NONE)/final.spef
 	python3 tests/cases/flow_spef_bad.py build/pnr/hst_lane/final.spef $(FLOW_SPEF_BAD)/final.spef > $(FLOW_SPEF_BAD).nets
-	! ( $(call flow_gate,spef-bad,,,$(FLOW_SPEF_BAD)/final.def,constraints/hst_lane.func.sdc) ) > $(FLOW_SPEF_BAD).log 2>&1
+	! ( $(call flow_gate,spef-bad,,,,$(FLOW_SPEF_BAD)/final.def,constraints/hst_lane.func.sdc,$(call flow_drc,hst_lane)) ) \
+		> $(FLOW_SPEF_BAD).log 2>&1
 	grep "check_flow: FAIL spef-bad_flow_parasitics: read_spef: 1 names not found, such as net $$(sed -n 2p $(FLOW_SPEF_BAD).nets)_absent$$" $(FLOW_SPEF_BAD).log
 	grep "check_flow: FAIL spef-bad_flow_parasitics: 2 nets with a load lack parasitics" $(FLOW_SPEF_BAD).log > $(FLOW_SPEF_BAD).unannotated
 	while read net; do grep -qF " $$net" $(FLOW_SPEF_BAD).unannotated || exit 1; done < $(FLOW_SPEF_BAD).nets
-	! ( $(call flow_gate,spef-none,,,$(FLOW_SPEF_NONE)/final.def,constraints/hst_lane.func.sdc) ) > $(FLOW_SPEF_NONE).log 2>&1
+	! ( $(call flow_gate,spef-none,,,,$(FLOW_SPEF_NONE)/final.def,constraints/hst_lane.func.sdc,$(call flow_drc,hst_lane)) ) \
+		> $(FLOW_SPEF_NONE).log 2>&1
 	grep "check_flow: FAIL spef-none_flow_parasitics: routed layout without its SPEF" $(FLOW_SPEF_NONE).log
 	@echo "check_flow: the lane with a bad SPEF and without one fails as it must"
+
+# The routed lane with its router report given one marker, cut short inside that marker, or missing
+# must fail the gate on the report.
+FLOW_DRC_BAD = build/ci/flow-drc-bad
+.PHONY: check-flow-drc-bad
+check-flow-drc-bad:
+	rm -f $(FLOW_DRC_BAD)/none.rpt
+	python3 tests/cases/flow_drc_bad.py $(call flow_drc,hst_lane) $(FLOW_DRC_BAD) > $(FLOW_DRC_BAD).count
+	! ( $(call flow_gate,drc-marker,,,,build/pnr/hst_lane/final.def,constraints/hst_lane.func.sdc,$(FLOW_DRC_BAD)/marker.rpt) ) \
+		> $(FLOW_DRC_BAD)/marker.log 2>&1
+	grep "check_flow: FAIL drc-marker_flow_drc: $$(cat $(FLOW_DRC_BAD).count) router DRC markers in $(FLOW_DRC_BAD)/marker.rpt$$" \
+		$(FLOW_DRC_BAD)/marker.log
+	! ( $(call flow_gate,drc-cut,,,,build/pnr/hst_lane/final.def,constraints/hst_lane.func.sdc,$(FLOW_DRC_BAD)/cut.rpt) ) \
+		> $(FLOW_DRC_BAD)/cut.log 2>&1
+	grep "check_flow: FAIL drc-cut_flow_drc: $(FLOW_DRC_BAD)/cut.rpt: 1 lines not read" $(FLOW_DRC_BAD)/cut.log
+	! ( $(call flow_gate,drc-none,,,,build/pnr/hst_lane/final.def,constraints/hst_lane.func.sdc,$(FLOW_DRC_BAD)/none.rpt) ) \
+		> $(FLOW_DRC_BAD)/none.log 2>&1
+	grep "check_flow: FAIL drc-none_flow_drc: router DRC report $(FLOW_DRC_BAD)/none.rpt is missing" $(FLOW_DRC_BAD)/none.log
+	@echo "check_flow: the lane with a router DRC marker, a report cut short and no report fails as it must"
+
+# The routed lane under a hold uncertainty of 0.5 ns must fail hold at the fast corner.
+FLOW_HOLD_BAD = build/ci/flow-hold-bad
+.PHONY: check-flow-hold-bad
+check-flow-hold-bad:
+	! ( $(call flow_gate,hold-bad,,,,build/pnr/hst_lane/final.def,tests/cases/flow_hold_fast.sdc,$(call flow_drc,hst_lane)) ) \
+		> $(FLOW_HOLD_BAD).log 2>&1
+	grep "check_flow: FAIL hold-bad_flow_hold_fast: worst hold slack at fast -" $(FLOW_HOLD_BAD).log
+	grep "check_flow: hold-bad slow worst" $(FLOW_HOLD_BAD).log
+	@echo "check_flow: the lane under a large hold uncertainty fails hold at fast as it must"
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants at both levels, the top's faults and its point path depths; the
@@ -105,6 +140,8 @@ ci-bad:
 	$(MAKE) --no-print-directory xcheck-bad
 	$(MAKE) --no-print-directory check-flow-bad
 	$(MAKE) --no-print-directory check-flow-spef-bad
+	$(MAKE) --no-print-directory check-flow-drc-bad
+	$(MAKE) --no-print-directory check-flow-hold-bad
 	$(MAKE) --no-print-directory pnr-check-case
 	$(MAKE) --no-print-directory antenna-strict-bad
 	$(MAKE) --no-print-directory spare-report-bad

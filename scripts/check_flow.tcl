@@ -1,12 +1,15 @@
-# Gate on the layout of one level: constraints, placement, supplies, routing and slack.
+# Gate on the layout of one level: constraints, placement, supplies, routing, router DRC and slack.
 # Every finding fails the check unless signoff/pending lists it under the key the finding prints.
 set level $::env(FLOW_LEVEL)
 set routed [expr {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)}]
 set findings {}
 
+# Both corners read one extraction, so a finding on its names is kept once.
 proc finding {key text} {
   global findings
-  lappend findings [list $key $text]
+  if {[list $key $text] ni $findings} {
+    lappend findings [list $key $text]
+  }
 }
 
 # PENDING ROWS
@@ -22,11 +25,17 @@ if {[file exists signoff/pending]} {
 }
 
 # DESIGN
+# Setup and hold are judged at both corners, each with its own cells, SRAMs and lane views
+# (FLOW_LIBS_slow, FLOW_LIBS_fast).
+set corners {slow fast}
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(FLOW_LIBS_$corner) {
+    read_liberty -corner $corner $lib
+  }
 }
 read_def $::env(FLOW_DEF)
 
@@ -127,23 +136,47 @@ if {$routed} {
   if {$unrouted > 0} {
     finding ${level}_flow_routing "$unrouted signal nets have no wires"
   }
-  if {[info exists ::env(FLOW_DRC_REPORT)]} {
-    if {![file exists $::env(FLOW_DRC_REPORT)]} {
-      finding ${level}_flow_drc "router DRC report $::env(FLOW_DRC_REPORT) is missing"
-    } else {
-      set file [open $::env(FLOW_DRC_REPORT)]
-      set markers [regexp -all -line {^\s*violation type:} [read $file]]
-      close $file
-      if {$markers > 0} {
-        finding ${level}_flow_drc "$markers router DRC violations"
+
+  # Router DRC
+  # The router rewrites its report at each iteration that it reports and at the end of the route, so
+  # an empty report is a clean route. It writes at most 20,000 markers, each as a type line, a
+  # sources line and a box line. Any other line fails the check, because a report that was cut short
+  # or is of another format can't be counted.
+  set drc_report [expr {[info exists ::env(FLOW_DRC_REPORT)] ? $::env(FLOW_DRC_REPORT) : ""}]
+  if {$drc_report eq ""} {
+    finding ${level}_flow_drc "routed layout without a router DRC report (FLOW_DRC_REPORT unset)"
+  } elseif {![file isfile $drc_report]} {
+    finding ${level}_flow_drc "router DRC report $drc_report is missing"
+  } elseif {[catch {open $drc_report} file]} {
+    finding ${level}_flow_drc "router DRC report $drc_report can't be read: $file"
+  } else {
+    set lines [split [read $file] "\n"]
+    close $file
+    set markers 0
+    set unread {}
+    foreach line $lines {
+      if {[regexp {^violation type: \S} $line]} {
+        incr markers
+      } elseif {![regexp {^\s+srcs:|^\s+bbox = .* on Layer \S+$|^\s*$} $line]} {
+        lappend unread $line
       }
     }
+    if {[llength $unread]} {
+      finding ${level}_flow_drc "$drc_report: [llength $unread] lines not read, such as '[lindex $unread 0]'"
+    }
+    if {$markers > 0} {
+      set floor [expr {$markers >= 20000 ? "at least " : ""}]
+      finding ${level}_flow_drc "$floor$markers router DRC markers in $drc_report"
+    }
+    puts "check_flow: $level router DRC report $drc_report: $markers markers, [llength $unread] lines not read"
   }
 }
 
 # PARASITICS
 # Before the tree: ideal clocks and the platform's wire values. After routing: propagated clocks and
-# the flow's own extraction. This gates a landing; sign-off times the level with its own extraction.
+# the flow's own extraction, which holds the rules' one nominal RC model. Each corner reads it at its
+# own RC, as the sign-off times the corners and as the lane's views are written: maximum RC at slow
+# and minimum at fast, a capacitance unit of 1.12 and 0.88 pF.
 source $::env(FLOW_RC)
 if {$routed} {
   set_propagated_clock [all_clocks]
@@ -155,102 +188,131 @@ if {!$routed} {
   finding ${level}_flow_parasitics "routed layout without its SPEF $spef, slack below from placement estimates"
   estimate_parasitics -placement
 } else {
-  set spef_log [file join $::env(FLOW_OUT) read_spef.log]
-  sta::redirect_file_begin $spef_log
-  set status [catch {read_spef $::env(FLOW_SPEF)} message]
-  sta::redirect_file_end
-  if {$status} {
-    finding ${level}_flow_parasitics "read_spef stopped: $message"
-  }
-  set file [open $spef_log]
-  set warnings [lsearch -all -inline -regexp [split [read $file] "\n"] {WARNING|ERROR}]
+  set file [open $::env(FLOW_SPEF)]
+  set spef_text [read $file]
   close $file
-
-  # Names not found
-  # The reader stops each message after 1000 lines, so a capped count is given as a floor.
-  set capped [expr {[llength [lsearch -all $warnings "*message limit*"]] ? "at least " : ""}]
-  set missing [lsearch -all -inline $warnings "* not found*"]
-  if {[llength $missing]} {
-    set names [lmap line [lrange $missing 0 4] {regsub {^.*line \d+, (.*) not found.*$} $line {\1}}]
-    finding ${level}_flow_parasitics "read_spef: $capped[llength $missing] names not found, such as [join $names {, }]"
-  }
-  set others [lsearch -all -inline -not -regexp $warnings {not found|message limit}]
-  if {[llength $others]} {
-    finding ${level}_flow_parasitics "read_spef: [llength $others] other warnings, such as [lindex $others 0]"
-  }
-
-  # Unannotated nets
-  # A driver without a load, such as an unused SRAM output, has no wire and nothing to annotate.
-  set annotation_report [file join $::env(FLOW_OUT) parasitic_annotation.rpt]
-  sta::redirect_file_begin $annotation_report
-  report_parasitic_annotation -report_unannotated
-  sta::redirect_file_end
-  set file [open $annotation_report]
-  set lines [split [read $file] "\n"]
-  close $file
-  set counts {}
-  set unannotated {}
-  set unloaded 0
-  set kind ""
-  foreach line $lines {
-    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
-      dict set counts $kind $count
-      continue
+  set capacitance_units {slow 1.12 fast 0.88}
+  foreach corner $corners {
+    set corner_spef [file join $::env(FLOW_OUT) final_$corner.spef]
+    set unit [dict get $capacitance_units $corner]
+    if {[regsub -line {^\*C_UNIT 1 PF$} $spef_text "*C_UNIT $unit PF" corner_text] != 1} {
+      finding ${level}_flow_parasitics "$::env(FLOW_SPEF) has no '*C_UNIT 1 PF' line to scale for $corner"
     }
-    if {![regexp {^ (\S+)$} $line -> pin]} {
-      continue
+    set file [open $corner_spef w]
+    puts -nonewline $file $corner_text
+    close $file
+    unset corner_text
+
+    set spef_log [file join $::env(FLOW_OUT) read_spef_$corner.log]
+    sta::redirect_file_begin $spef_log
+    set status [catch {read_spef -corner $corner $corner_spef} message]
+    sta::redirect_file_end
+    file delete $corner_spef
+    if {$status} {
+      finding ${level}_flow_parasitics "read_spef stopped: $message"
     }
-    set net NULL
-    set open 0
-    if {[regexp {^(.*[^\\])/([^/]+)$} $pin -> inst_name term_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [set iterm [$inst findITerm $term_name]] ne "NULL"} {
-        set net [$iterm getNet]
-        set open [expr {$net eq "NULL"}]
+    set file [open $spef_log]
+    set warnings [lsearch -all -inline -regexp [split [read $file] "\n"] {WARNING|ERROR}]
+    close $file
+
+    # Names not found
+    # The reader stops each message after 1000 lines, so a capped count is given as a floor.
+    set capped [expr {[llength [lsearch -all $warnings "*message limit*"]] ? "at least " : ""}]
+    set missing [lsearch -all -inline $warnings "* not found*"]
+    if {[llength $missing]} {
+      set names [lmap line [lrange $missing 0 4] {regsub {^.*line \d+, (.*) not found.*$} $line {\1}}]
+      finding ${level}_flow_parasitics "read_spef: $capped[llength $missing] names not found, such as [join $names {, }]"
+    }
+    set others [lsearch -all -inline -not -regexp $warnings {not found|message limit}]
+    if {[llength $others]} {
+      finding ${level}_flow_parasitics "read_spef: [llength $others] other warnings, such as [lindex $others 0]"
+    }
+
+    # Unannotated nets
+    # A driver without a load, such as an unused SRAM output, has no wire and nothing to annotate.
+    set annotation_report [file join $::env(FLOW_OUT) parasitic_annotation_$corner.rpt]
+    sta::redirect_file_begin $annotation_report
+    report_parasitic_annotation -name $corner -report_unannotated
+    sta::redirect_file_end
+    set file [open $annotation_report]
+    set lines [split [read $file] "\n"]
+    close $file
+    set counts {}
+    set unannotated {}
+    set unloaded 0
+    set kind ""
+    foreach line $lines {
+      if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+        dict set counts $kind $count
+        continue
       }
-    } elseif {[set bterm [$block findBTerm $pin]] ne "NULL"} {
-      set net [$bterm getNet]
+      if {![regexp {^ (\S+)$} $line -> pin]} {
+        continue
+      }
+      set net NULL
+      set open 0
+      if {[regexp {^(.*[^\\])/([^/]+)$} $pin -> inst_name term_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [set iterm [$inst findITerm $term_name]] ne "NULL"} {
+          set net [$iterm getNet]
+          set open [expr {$net eq "NULL"}]
+        }
+      } elseif {[set bterm [$block findBTerm $pin]] ne "NULL"} {
+        set net [$bterm getNet]
+      }
+      # An output pin on no net at all, such as a spare gate's, drives nothing.
+      if {$open && $kind eq "unannotated"} {
+        incr unloaded
+      } elseif {$net eq "NULL"} {
+        lappend unannotated $pin
+      } elseif {$kind eq "unannotated" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        incr unloaded
+      } else {
+        lappend unannotated [$net getName]
+      }
     }
-    # An output pin on no net at all, such as a spare gate's, drives nothing.
-    if {$open && $kind eq "unannotated"} {
-      incr unloaded
-    } elseif {$net eq "NULL"} {
-      lappend unannotated $pin
-    } elseif {$kind eq "unannotated" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      incr unloaded
-    } else {
-      lappend unannotated [$net getName]
+    set listed [expr {[llength $unannotated] + $unloaded}]
+    if {[dict size $counts] != 2} {
+      finding ${level}_flow_parasitics "no driver counts in $annotation_report"
+    } elseif {$listed != [tcl::mathop::+ {*}[dict values $counts]]} {
+      finding ${level}_flow_parasitics "$annotation_report lists $listed drivers against its counts $counts"
     }
+    if {[llength $unannotated]} {
+      finding ${level}_flow_parasitics \
+        "[llength $unannotated] nets with a load lack parasitics, such as [join [lrange $unannotated 0 4] {, }]"
+    }
+    puts "check_flow: $level $corner parasitics from $::env(FLOW_SPEF) at $unit pF: [llength $unannotated] nets\
+      with a load unannotated, $unloaded drivers without a load"
   }
-  set listed [expr {[llength $unannotated] + $unloaded}]
-  if {[dict size $counts] != 2} {
-    finding ${level}_flow_parasitics "no driver counts in $annotation_report"
-  } elseif {$listed != [tcl::mathop::+ {*}[dict values $counts]]} {
-    finding ${level}_flow_parasitics "$annotation_report lists $listed drivers against its counts $counts"
-  }
-  if {[llength $unannotated]} {
-    finding ${level}_flow_parasitics \
-      "[llength $unannotated] nets with a load lack parasitics, such as [join [lrange $unannotated 0 4] {, }]"
-  }
-  puts "check_flow: $level parasitics from $::env(FLOW_SPEF): [llength $unannotated] nets with a load\
-    unannotated, $unloaded drivers without a load"
+  unset spef_text
 }
 
 # SLACK
-set setup [sta::worst_slack -max]
-if {$setup < 0} {
-  finding ${level}_flow_setup [format "worst setup slack %.3f ns" $setup]
-  sta::redirect_file_begin [file join $::env(FLOW_OUT) setup.rpt]
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3
-  sta::redirect_file_end
-}
-if {$routed} {
-  set hold [sta::worst_slack -min]
-  if {$hold < 0} {
-    finding ${level}_flow_hold [format "worst hold slack %.3f ns" $hold]
+# Setup and hold at each corner, hold only once the tree is built. A corner without a timed path
+# gives no figure and fails.
+foreach corner $corners {
+  set figures {}
+  foreach {check side} {setup max hold min} {
+    if {$check eq "hold" && !$routed} {
+      continue
+    }
+    set slack [sta::worst_slack -$side -scene $corner]
+    if {$slack > 1e20} {
+      finding ${level}_flow_${check}_$corner "no timed path for $check at $corner"
+      lappend figures "$check (no path)"
+      continue
+    }
+    lappend figures [format "%s %.3f ns" $check $slack]
+    if {$slack < 0} {
+      finding ${level}_flow_${check}_$corner [format "worst %s slack at %s %.3f ns" $check $corner $slack]
+      sta::redirect_file_begin [file join $::env(FLOW_OUT) ${check}_$corner.rpt]
+      report_checks -path_delay $side -scenes $corner -slack_max 0 -group_path_count 5 \
+        -format full_clock_expanded -digits 3
+      sta::redirect_file_end
+    }
   }
+  puts "check_flow: $level $corner worst [join $figures {, worst }]"
 }
-puts [format "check_flow: %s worst setup %.3f ns" $level $setup]
 
 # VERDICT
 set failed 0
