@@ -57,7 +57,8 @@
       "+test=sequence +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=reset_core",
       "+test=reset_core +seed=3 +ring_ns=100",
-      "+test=reset_ring"
+      "+test=reset_ring",
+      "+test=shots"
     ]
   },
   "spec": "doc/spec.rst",

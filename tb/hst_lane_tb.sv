@@ -121,8 +121,12 @@ module hst_lane_tb;
   longint total [2];
   logic buffer;                  // accumulating buffer
   int peak1, peak2, bin1, bin2;
-  int shot_no;                   // markers so far in the cell
+  int shot_no;                   // number of the lane's next word
   int settling;                  // markers still to discard after a release
+  logic ended;                   // a word given since the last decision reached the lane
+  logic [1:0] number_seen;       // controller's shot number as last sampled
+  logic word_given;
+  logic [2:0] word_tag;
   logic counting;                // stamps are counted (off during the clear)
   logic busy_state;              // lane sweeping, as the model sees it
   logic busy_hist [2];
@@ -232,6 +236,9 @@ module hst_lane_tb;
     bin2 = 0;
     shot_no = 0;
     settling = 0;
+    ended = 1'b0;
+    number_seen = 2'd0;
+    control_clear();
     counting = 1'b0;
     busy_state = 1'b0;
     busy_hist[0] = 1'b0;
@@ -273,6 +280,194 @@ module hst_lane_tb;
       bin2 = b;
     end
   endtask
+
+  // CONTROLLER SIDE
+  // The bench stands in for the dwell controller and the other three lanes, which share one
+  // reset, number their words and settle by the same rules as this lane, and mark the shots that
+  // others_shot_end marks (with this lane's markers unless a test parts them). Every lane's word
+  // is taken WORD_TRIP edges after its marker when its tag is the controller's. A shot closes at
+  // the edge after its last word is taken, or CONTROL_TIMEOUT + 1 edges after its first, and the
+  // decision reaches the lanes' pins PIN_TRIP edges later, where release_shot carries the
+  // controller's next shot number.
+  localparam int CONTROL_TIMEOUT = 24;
+  localparam int WORD_TRIP = 10;
+  localparam int PIN_TRIP = 3;
+  localparam int TRIPS = 16;
+
+  logic others_shot_end;
+  logic control_judge;
+  longint control_acting;        // first edge at which the controller acts after a core reset
+  int control_skew;              // control_acting less this lane's first acting edge
+  logic others_judge;
+  longint others_acting;
+  int others_skew;
+  logic control_buffer;
+  logic [1:0] control_shot;      // the shot gathered next
+  logic shot_open;
+  longint shot_first;            // edge that took the shot's first word
+  logic lane_taken;
+  logic others_taken;
+  logic release_wanted;          // the next decision releases unless this lane is busy
+  logic others_buffer;
+  logic [1:0] others_number;
+  logic others_ended;
+  int others_settling;
+  longint lane_trip [TRIPS];
+  logic [2:0] lane_trip_tag [TRIPS];
+  int lane_trips;
+  longint others_trip [TRIPS];
+  logic [2:0] others_trip_tag [TRIPS];
+  int others_trips;
+  longint pin_edge;              // edge at which the last decision reaches the lanes' pins
+  logic pin_release;
+  logic [1:0] pin_number;
+  int decisions;
+  int timeouts;
+  int last_timeout;              // decision number of the last timeout
+  int dropped_words;
+  int lane_releases;
+
+  task automatic control_clear();
+    control_judge = 1'b0;
+    others_judge = 1'b0;
+    control_buffer = 1'b0;
+    control_shot = 2'd0;
+    shot_open = 1'b0;
+    shot_first = 0;
+    lane_taken = 1'b0;
+    others_taken = 1'b0;
+    release_wanted = 1'b0;
+    others_buffer = 1'b0;
+    others_number = 2'd0;
+    others_ended = 1'b0;
+    others_settling = 0;
+    lane_trips = 0;
+    others_trips = 0;
+    pin_edge = -1;
+    pin_release = 1'b0;
+    pin_number = 2'd0;
+    release_shot = 2'd0;
+  endtask
+
+  task automatic control_step(input logic given, input logic [2:0] tag);
+    logic close;
+    logic take_lane;
+    logic take_others;
+
+    // The path from a lane to the controller acts before the lane's word gets there, even when
+    // the controller leaves reset after the lane.
+    if (!control_judge && edge_no == control_acting) control_judge = 1'b1;
+    if (!others_judge && edge_no == others_acting) others_judge = 1'b1;
+    if (given) begin
+      if (lane_trips == TRIPS) begin
+        fail("bench: too many words on their way to the controller");
+      end else begin
+        lane_trip[lane_trips] = edge_no + WORD_TRIP;
+        lane_trip_tag[lane_trips] = tag;
+        lane_trips++;
+      end
+    end
+    // the other lanes' marker, then a decision that reaches the lanes at this edge
+    if (others_judge && others_shot_end) begin
+      if (others_settling > 0) begin
+        others_settling--;
+        if (others_settling == 0) others_number = 2'd0;
+      end else if (others_trips == TRIPS) begin
+        fail("bench: too many words of the other lanes on their way to the controller");
+      end else begin
+        others_trip[others_trips] = edge_no + WORD_TRIP;
+        others_trip_tag[others_trips] = {others_buffer, others_number};
+        others_trips++;
+        others_number = others_number + 2'd1;
+        others_ended = 1'b1;
+      end
+    end
+    if (!control_judge) return;
+    if (pin_edge == edge_no) begin
+      if (pin_release) begin
+        others_settling = others_ended ? 1 : 2;
+        others_buffer = ~others_buffer;
+        lane_releases++;
+      end else begin
+        others_number = others_ended ? pin_number : pin_number - 2'd1;
+      end
+      others_ended = 1'b0;
+    end
+
+    // words that reach the controller at this edge
+    take_lane = 1'b0;
+    take_others = 1'b0;
+    if (lane_trips > 0 && lane_trip[0] == edge_no) begin
+      take_lane = lane_trip_tag[0] == {control_buffer, control_shot};
+      if (!take_lane) dropped_words++;
+      for (int i = 1; i < lane_trips; i++) begin
+        lane_trip[i - 1] = lane_trip[i];
+        lane_trip_tag[i - 1] = lane_trip_tag[i];
+      end
+      lane_trips--;
+    end
+    if (others_trips > 0 && others_trip[0] == edge_no) begin
+      take_others = others_trip_tag[0] == {control_buffer, control_shot};
+      for (int i = 1; i < others_trips; i++) begin
+        others_trip[i - 1] = others_trip[i];
+        others_trip_tag[i - 1] = others_trip_tag[i];
+      end
+      others_trips--;
+    end
+
+    // A shot closes on what was taken before this edge, and a word that arrives at the closing
+    // edge is dropped.
+    close = shot_open && ((lane_taken && others_taken) || edge_no == shot_first + CONTROL_TIMEOUT + 1);
+    if (close) begin
+      decisions++;
+      if (!(lane_taken && others_taken)) begin
+        timeouts++;
+        last_timeout = decisions;
+      end
+      if (take_lane) dropped_words++;
+      pin_edge = edge_no + PIN_TRIP;
+      if (release_wanted && !busy_state) begin
+        control_buffer = ~control_buffer;
+        control_shot = 2'd0;
+        release_wanted = 1'b0;
+        pin_release = 1'b1;
+      end else begin
+        control_shot = control_shot + 2'd1;
+        pin_release = 1'b0;
+      end
+      pin_number = control_shot;
+      $display("decision %0d at edge %0d: %s, %s, shot number %0d at the lanes from edge %0d",
+               decisions, edge_no, pin_release ? "release" : "hold",
+               (lane_taken && others_taken) ? "all words" : (lane_taken ? "other lanes missing" :
+               (others_taken ? "this lane missing" : "no word")), pin_number, pin_edge);
+      shot_open = 1'b0;
+      lane_taken = 1'b0;
+      others_taken = 1'b0;
+    end else begin
+      lane_taken = lane_taken | take_lane;
+      others_taken = others_taken | take_others;
+      if (!shot_open && (take_lane || take_others)) begin
+        shot_open = 1'b1;
+        shot_first = edge_no;
+      end
+    end
+  endtask
+
+  // A decision not yet at the lane's pins, or a word still on its way to the controller
+  function automatic logic decision_pending();
+    return shot_open || lane_trips > 0 || others_trips > 0 || pin_edge > edge_no;
+  endfunction
+
+  // The pins change just after the edge before the one that samples them. Any other pulse on
+  // release_req, which only the bench sends, lasts one cycle.
+  always @(posedge core_clk) begin
+    #1;
+    release_req = 1'b0;
+    if (pin_edge == edge_no + 1) begin
+      release_req = pin_release;
+      release_shot = pin_number;
+    end
+  end
 
   // CORE SIDE: check what was registered before this edge, then take the sampled inputs
   always @(posedge core_clk) begin
@@ -386,18 +581,39 @@ module hst_lane_tb;
       prev_ret = ret_now;
     end
 
-    // inputs sampled at this edge: a stamp at the release edge goes to the released buffer
+    // Inputs sampled at this edge, in the lane's order: stamp, marker, then a decision. A stamp or
+    // a marker at the edge that a decision reaches still belongs to the shot before it.
+    word_given = 1'b0;
+    word_tag = '0;
     if (judge && tdc_valid && counting && settling == 0) count_stamp(int'(tdc_bin));
+    if (judge && tdc_shot_end) begin
+      if (settling > 0) begin
+        settling--;
+        if (settling == 0) shot_no = 0;
+      end else begin
+        if (word_count == QUEUE_WORDS) fail("bench word queue overflow");
+        word_tag = {buffer, 2'(shot_no)};
+        word_due[(word_head + word_count) % QUEUE_WORDS] = edge_no + 8;
+        word_data[(word_head + word_count) % QUEUE_WORDS] =
+          word_of(peak1, bin1, peak2, bin2, total[buffer], word_tag);
+        word_count++;
+        word_given = 1'b1;
+        shot_no = (shot_no + 1) % 4;
+        ended = 1'b1;
+      end
+    end
     if (judge && release_req) begin
       if (busy_state) begin
         releases_ignored++;
+        if (pin_edge == edge_no && pin_release) fail("bench: the controller released a busy lane");
       end else begin
         releases_taken++;
         fresh_reset = 1'b0;
         plan_returns(buffer);
         for (int n = 0; n < BINS; n++) hist[buffer][n] = 0;
         total[buffer] = 0;
-        settling = (shot_no % 4 == int'(release_shot)) ? 2 : 1;
+        settling = ended ? 1 : 2;
+        ended = 1'b0;
         buffer = ~buffer;
         peak1 = 0;
         peak2 = 0;
@@ -405,22 +621,17 @@ module hst_lane_tb;
         bin2 = 0;
         busy_state = 1'b1;
       end
+    end else if (judge && release_shot != number_seen) begin
+      // a hold: an ended lane takes the new number, any other the decided shot's
+      if (settling > 0) fail("bench: a hold reached the lane in its settling shot");
+      shot_no = ended ? int'(release_shot) : (int'(release_shot) + 3) % 4;
+      ended = 1'b0;
     end
-    if (judge && tdc_shot_end) begin
-      if (settling > 0) begin
-        settling--;
-        if (settling == 0) shot_no = 0;
-      end else begin
-        if (word_count == QUEUE_WORDS) fail("bench word queue overflow");
-        word_due[(word_head + word_count) % QUEUE_WORDS] = edge_no + 8;
-        word_data[(word_head + word_count) % QUEUE_WORDS] =
-          word_of(peak1, bin1, peak2, bin2, total[buffer], {buffer, 2'(shot_no)});
-        word_count++;
-        shot_no++;
-      end
-    end
+    if (judge) number_seen = release_shot;
     busy_hist[1] = busy_hist[0];
     busy_hist[0] = busy_state;
+
+    control_step(word_given, word_tag);
   end
 
   // RETURN READY: low for a while after the first return, then irregular
@@ -450,33 +661,53 @@ module hst_lane_tb;
   endfunction
 
   task automatic cycle(input logic valid, input int b, input logic shot_end);
-    @(negedge core_clk);
-    tdc_valid = valid;
-    tdc_bin = 11'(b);
-    tdc_shot_end = shot_end;
-    release_req = 1'b0;
+    split_cycle(valid, b, shot_end, shot_end);
   endtask
 
-  task automatic drive(input logic valid, input int b, input logic shot_end, input logic release_now, input int shot);
+  // this lane's marker and the other lanes' on their own
+  task automatic split_cycle(input logic valid, input int b, input logic lane_end, input logic others_end);
     @(negedge core_clk);
     tdc_valid = valid;
     tdc_bin = 11'(b);
-    tdc_shot_end = shot_end;
-    release_req = release_now;
-    release_shot = 2'(shot);
+    tdc_shot_end = lane_end;
+    others_shot_end = others_end;
   endtask
 
   task automatic idle(input int n);
     for (int i = 0; i < n; i++) cycle(1'b0, 0, 1'b0);
   endtask
 
-  task automatic send_release(input int shot, input logic valid, input int b);
-    @(negedge core_clk);
-    tdc_valid = valid;
-    tdc_bin = 11'(b);
-    tdc_shot_end = 1'b0;
+  // Shots must outlast the dwell loop, so a marker waits for the last decision to reach the lane.
+  task automatic wait_decision();
+    int n;
+    n = 0;
+    while (decision_pending() && n < 200) begin
+      idle(1);
+      n++;
+    end
+    if (n == 200) fail("bench: no decision reached the lane within 200 cycles");
+  endtask
+
+  // The next decision releases the cell. valid and b are the stamp sampled at the edge at which the
+  // release reaches the lane, which is counted in the released buffer.
+  task automatic release_cell(input logic valid, input int b);
+    int n;
+    release_wanted = 1'b1;
+    n = 0;
+    // the next cycle drives the edge after the next one
+    while (!(pin_edge == edge_no + 2 && pin_release) && n < 200) begin
+      idle(1);
+      n++;
+    end
+    if (n == 200) fail("no release reached the lane within 200 cycles");
+    cycle(valid, b, 1'b0);
+  endtask
+
+  // A release pulse that only the bench sends, with the shot number unchanged, for a lane that
+  // must ignore it while busy
+  task automatic inject_release(input logic valid, input int b, input logic shot_end);
+    cycle(valid, b, shot_end);
     release_req = 1'b1;
-    release_shot = 2'(shot);
   endtask
 
   // a target shaped like the template, its peak bin at centre, counts h / divisor
@@ -510,6 +741,7 @@ module hst_lane_tb;
     for (int i = 0; i < stamp_count; i++) begin
       in_shot++;
       if (in_shot == per_shot || i == stamp_count - 1) begin
+        wait_decision();
         cycle(1'b1, stamp_list[i], next_random(2) == 0);
         if (tdc_shot_end == 1'b0) cycle(1'b0, 0, 1'b1);
         in_shot = 0;
@@ -553,12 +785,11 @@ module hst_lane_tb;
     shuffle_stamps(0);
   endtask
 
-  // a graded cell of 70 stamps, then a release of the shot before it
+  // a graded cell of 70 stamps, released on its last shot
   task automatic graded_cell();
     make_graded();
     send_stamps(70);
-    idle(14);
-    send_release((shot_no + 3) % 4, 1'b0, 0);
+    release_cell(1'b0, 0);
   endtask
 
   // isolated stamps: no bin reaches even the low threshold
@@ -570,11 +801,10 @@ module hst_lane_tb;
     end
   endtask
 
-  // a cell of 90 stamps on the three targets, and the gap before its release
+  // a cell on the three targets, 90 stamps a shot
   task automatic targets_cell();
     make_targets();
     send_stamps(90);
-    idle(14);
   endtask
 
   task automatic wait_sweep_end(input int limit);
@@ -602,6 +832,8 @@ module hst_lane_tb;
   task automatic core_reset_end();
     core_rst_n = 1'b1;
     acting_edge = edge_no + 3;
+    control_acting = acting_edge + control_skew;
+    others_acting = acting_edge + others_skew;
   endtask
 
   task automatic core_reset_release();
@@ -705,11 +937,6 @@ module hst_lane_tb;
     for (int i = 0; i < n; i++) cycle(1'b1, next_random(BINS), i % period == period - 1);
   endtask
 
-  // release with a stamp in the same cycle, the deciding shot already ended
-  task automatic release_in_stream();
-    drive(1'b1, next_random(BINS), 1'b0, 1'b1, (shot_no + 3) % 4);
-  endtask
-
   // WORKLOAD: a stamp every cycle, part of them on three targets of the cell
   int target_centre [3];
   int target_spread [3];
@@ -737,16 +964,39 @@ module hst_lane_tb;
     end
   endtask
 
-  task automatic work_release(input logic shot_open);
+  // stamps every cycle and a marker every shot, until a release has reached the lane
+  task automatic stream_to_release();
     int n;
-    for (int k = 0; k < 12; k++) cycle(1'b1, work_bin(), 1'b0);
+    int released;
     n = 0;
-    while (busy_state && n < 2000) begin
+    released = lane_releases;
+    while (lane_releases == released && n < 2000) begin
       cycle(1'b1, work_bin(), n % SHOT_CYCLES == SHOT_CYCLES - 1);
       n++;
     end
-    if (busy_state) fail("the sweep before the release did not end");
-    drive(1'b1, work_bin(), 1'b0, 1'b1, shot_open ? shot_no % 4 : (shot_no + 3) % 4);
+    if (lane_releases == released) fail("no release reached the lane within 2,000 cycles");
+  endtask
+
+  // The cell is released at the first decision that finds the lane idle. With shot_open the other
+  // lanes end the next shot 30 cycles in, the release is decided at its timeout without this lane,
+  // and this lane's own marker of that shot follows the release.
+  task automatic work_release(input logic shot_open);
+    int n;
+    if (shot_open) begin
+      n = 0;
+      while ((busy_state || decision_pending() || n < 30) && n < 2000) begin
+        cycle(1'b1, work_bin(), n % SHOT_CYCLES == SHOT_CYCLES - 1);
+        n++;
+      end
+      if (busy_state) fail("the sweep before the release did not end");
+      split_cycle(1'b1, work_bin(), 1'b0, 1'b1);
+    end
+    release_wanted = 1'b1;
+    stream_to_release();
+    if (shot_open) begin
+      for (int k = 0; k < 10; k++) cycle(1'b1, work_bin(), 1'b0);
+      split_cycle(1'b1, work_bin(), 1'b1, 1'b0);
+    end
   endtask
 
   // FINE PEAKS
@@ -785,8 +1035,7 @@ module hst_lane_tb;
     end
     shuffle_stamps(0);
     send_stamps(12);
-    idle(14);
-    send_release((shot_no + 3) % 4, 1'b0, 0);
+    release_cell(1'b0, 0);
     make_sparse(2);
     send_stamps(2);
     wait_sweep_end(1500);
@@ -818,8 +1067,7 @@ module hst_lane_tb;
     end
     shuffle_stamps(0);
     send_stamps(25);
-    idle(14);
-    send_release((shot_no + 3) % 4, 1'b0, 0);
+    release_cell(1'b0, 0);
     wait_sweep_end(1500);
   endtask
 
@@ -856,7 +1104,6 @@ module hst_lane_tb;
     end
     shuffle_stamps(0);
     send_stamps(SHOT_CYCLES);
-    idle(14);
   endtask
 
   // Core reset asserted and released between two edges, with a marker sampled at each of the
@@ -867,7 +1114,7 @@ module hst_lane_tb;
     @(negedge core_clk);
     tdc_valid = 1'b0;
     tdc_shot_end = 1'b0;
-    release_req = 1'b0;
+    others_shot_end = 1'b0;
     #1;
     core_rst_n = 1'b0;
     judge = 1'b0;
@@ -912,17 +1159,15 @@ module hst_lane_tb;
   // TESTS
   // cells, releases, a release while busy, thresholds through the ring and core resets mid-sweep
   task automatic run_sequence();
-    int released_shot;
     clear_phase();
 
     // cell 1: targets into buffer 0
     targets_cell();
 
     // release 1 at the reset threshold, deciding shot already ended
-    released_shot = (shot_no + 3) % 4;
     ready_on = 1'b1;
     ready_wait = 25;
-    send_release(released_shot, 1'b1, 400);
+    release_cell(1'b1, 400);
 
     // settling shot: a heavy bin that must not be counted
     for (int i = 0; i < 24; i++) cycle(1'b1, 777, 1'b0);
@@ -932,7 +1177,8 @@ module hst_lane_tb;
     // new cell in buffer 1, with a release that the busy lane ignores
     make_sparse(12);
     send_stamps(5);
-    send_release(1, 1'b0, 0);
+    wait_decision();
+    inject_release(1'b0, 0, 1'b0);
     make_sparse(10);
     send_stamps(4);
     if (releases_ignored != 1) fail("the release during the sweep was not sent while busy");
@@ -942,25 +1188,29 @@ module hst_lane_tb;
     ring_frame(LOW_THR, RESET_THR);
     model_thr = LOW_THR;
 
-    // release 2 with the deciding shot still open: two markers settle
+    // Release 2 with the deciding shot still open: the other lanes end it, its timeout releases
+    // the cell, and this lane's late marker and the next both settle.
     make_sparse(8);
     send_stamps(4);
+    wait_decision();
     cycle(1'b1, 900, 1'b0);
-    idle(14);
-    released_shot = shot_no % 4;
+    split_cycle(1'b0, 0, 1'b0, 1'b1);
     ready_wait = 5;
-    send_release(released_shot, 1'b1, 902);
+    release_cell(1'b1, 902);
     for (int i = 0; i < 10; i++) cycle(1'b1, 901, 1'b0);
-    cycle(1'b0, 0, 1'b1);
+    split_cycle(1'b0, 0, 1'b1, 1'b0);
     for (int i = 0; i < 10; i++) cycle(1'b1, 902, 1'b0);
     cycle(1'b1, 902, 1'b1);
     idle(10);
 
-    // cell in buffer 0, released and cut by a core reset in mid-sweep
+    // Cell in buffer 0, released and cut by a core reset in mid-sweep. Its shots were decided
+    // during the sweep, so a shot without stamps decides the release.
     make_sparse(16);
     send_stamps(6);
     wait_sweep_end(1500);
-    send_release((shot_no + 3) % 4, 1'b0, 0);
+    cycle(1'b0, 0, 1'b1);
+    idle(10);
+    release_cell(1'b0, 0);
 
     // buffer 1 counting when the reset lands
     idle(5);
@@ -975,7 +1225,7 @@ module hst_lane_tb;
     // the same targets after the reset: the ring's threshold is reloaded without a frame
     targets_cell();
     ready_wait = 40;
-    send_release((shot_no + 3) % 4, 1'b1, 1300);
+    release_cell(1'b1, 1300);
     cycle(1'b1, 5, 1'b0);
     cycle(1'b0, 0, 1'b1);
 
@@ -993,8 +1243,9 @@ module hst_lane_tb;
     // a new threshold taken after the reload
     ring_frame(MID_THR, LOW_THR);
     model_thr = MID_THR;
-    idle(14);
-    send_release((shot_no + 3) % 4, 1'b0, 0);
+    cycle(1'b0, 0, 1'b1);
+    idle(10);
+    release_cell(1'b0, 0);
     make_sparse(6);
     send_stamps(3);
     wait_sweep_end(1500);
@@ -1037,7 +1288,7 @@ module hst_lane_tb;
       work_release(1'b0);
     end
     work_cell(7, 0);
-    while (busy_state || busy_hist[1]) cycle(1'b1, work_bin(), 1'b0);
+    while (busy_state || busy_hist[1] || decision_pending()) cycle(1'b1, work_bin(), 1'b0);
     cycle(1'b1, work_bin(), 1'b1);
     idle(20);
   endtask
@@ -1066,7 +1317,7 @@ module hst_lane_tb;
     targets_cell();
     ready_on = 1'b1;
     ready_wait = 1000;
-    send_release((shot_no + 3) % 4, 1'b1, 33);
+    release_cell(1'b1, 33);
     hold = 0;
     while (ret_valid !== 1'b1 && hold < 1500) begin
       cycle(1'b1, next_random(BINS), hold % 97 == 96);
@@ -1093,7 +1344,7 @@ module hst_lane_tb;
         cycle(1'b1, 11, 1'b1);
         core_reset_end();
         cycle(1'b1, 12, 1'b1);
-        drive(1'b1, 13, 1'b1, 1'b1, 0);
+        inject_release(1'b1, 13, 1'b1);
         cycle(1'b1, 14, 1'b1);
         stream(200, 16);
       end
@@ -1130,7 +1381,7 @@ module hst_lane_tb;
     targets_cell();
     ready_on = 1'b1;
     ready_wait = 30;
-    release_in_stream();
+    release_cell(1'b1, next_random(BINS));
     fork
       begin
         ring_frame_start(HIGH_THR, 12);
@@ -1155,6 +1406,218 @@ module hst_lane_tb;
 
     // the segment on core_clk in test mode, last because no update ends it
     test_mode_shift(32);
+  endtask
+
+  // SHOT NUMBERS
+  // Each case starts from a core reset. Shots are 150 cycles apart, with one stamp 20 cycles before
+  // the marker, and a shot whose marker this lane misses is marked by the other lanes alone.
+  string case_name;
+  int case_decisions;
+  int case_timeouts;
+  int case_errors;
+  int cases_run;
+
+  task automatic case_shot(input int b, input logic lane_end, input logic others_end, input logic release_it);
+    idle(SHOT_CYCLES - 21);
+    cycle(1'b1, b, 1'b0);
+    idle(19);
+    if (release_it) release_wanted = 1'b1;
+    split_cycle(1'b0, 0, lane_end, others_end);
+  endtask
+
+  // this lane's marker alone, at the edge at which the next decision reaches the lane
+  task automatic marker_at_decision();
+    int n;
+    longint after;
+    after = edge_no;
+    n = 0;
+    while (!(pin_edge == edge_no + 2 && pin_edge > after + 2) && n < 200) begin
+      idle(1);
+      n++;
+    end
+    if (n == 200) fail("bench: no decision came within 200 cycles");
+    split_cycle(1'b0, 0, 1'b1, 1'b0);
+  endtask
+
+  // The next cycle after this is the second edge that samples the core reset high.
+  task automatic case_start(input string name, input int skew, input int skew_others);
+    case_name = name;
+    control_skew = skew;
+    others_skew = skew_others;
+    core_reset_assert();
+    idle(4);
+    cycle(1'b0, 0, 1'b0);
+    core_reset_end();
+    case_decisions = decisions;
+    case_timeouts = timeouts;
+    case_errors = errors;
+  endtask
+
+  task automatic case_clear();
+    while (!judge) idle(1);
+    wait_clear_end();
+  endtask
+
+  // The bench's controller must meet the timeouts that the specification gives for the case, and
+  // take every lane's word in the shots after them.
+  task automatic case_end(input int expected_timeouts, input int in_step);
+    int after;
+    wait_decision();
+    idle(20);
+    after = decisions - (last_timeout > case_decisions ? last_timeout : case_decisions);
+    if (timeouts - case_timeouts != expected_timeouts)
+      fail($sformatf("case %s: %0d shots closed at the timeout, the specification gives %0d",
+                     case_name, timeouts - case_timeouts, expected_timeouts));
+    if (after < in_step)
+      fail($sformatf("case %s: %0d shots decided with every word after the last timeout, expected %0d",
+                     case_name, after, in_step));
+    $display("CASE %s: %0d decisions, %0d at the timeout, %0d words dropped so far, %0d errors",
+             case_name, decisions - case_decisions, timeouts - case_timeouts, dropped_words, errors - case_errors);
+    control_skew = 0;
+    others_skew = 0;
+    cases_run++;
+  endtask
+
+  function automatic logic case_on(input string name, input string only);
+    return only == "" || only == name;
+  endfunction
+
+  task automatic run_shots();
+    string only;
+    if (!$value$plusargs("case=%s", only)) only = "";
+    ready_on = 1'b1;
+
+    // This lane leaves reset an edge after the controller and the other lanes and misses the
+    // marker on that edge. That shot closes at the timeout without it, its next word carries 0
+    // and is dropped, and from the shot after it carries the controller's numbers.
+    if (case_on("reset_late", only)) begin
+      case_start("reset_late", -1, -1);
+      cycle(1'b0, 0, 1'b1);
+      for (int k = 0; k < 6; k++) case_shot(300 + k, 1'b1, 1'b1, 1'b0);
+      case_end(2, 4);
+    end
+
+    // Another lane leaves reset an edge before this lane and the controller and counts a marker on
+    // that edge. Its word opens the shot, and this lane is missing from it and dropped from the next.
+    if (case_on("other_early", only)) begin
+      case_start("other_early", 0, -1);
+      cycle(1'b0, 0, 1'b1);
+      for (int k = 0; k < 6; k++) case_shot(320 + k, 1'b1, 1'b1, 1'b0);
+      case_end(2, 4);
+    end
+
+    // This lane leaves reset an edge before the controller and the other lanes and counts a marker
+    // that they miss. The controller takes its word, so the other lanes are the ones missing from
+    // that shot and dropped from the next, and this lane's numbers stay its own count.
+    if (case_on("reset_early", only)) begin
+      case_start("reset_early", 1, 1);
+      cycle(1'b0, 0, 1'b0);
+      cycle(1'b0, 0, 1'b1);
+      for (int k = 0; k < 6; k++) case_shot(310 + k, 1'b1, 1'b1, 1'b0);
+      case_end(2, 4);
+    end
+
+    // One marker more: this lane alone marks ten cycles before a shot's marker. The extra word opens
+    // the shot, the word of the shot's own marker is dropped, and the hold finds the lane ended, so
+    // its next word carries the controller's number.
+    if (case_on("extra_marker", only)) begin
+      case_start("extra_marker", 0, 0);
+      case_clear();
+      for (int k = 0; k < 2; k++) case_shot(400 + k, 1'b1, 1'b1, 1'b0);
+      idle(SHOT_CYCLES - 21);
+      cycle(1'b1, 402, 1'b0);
+      idle(9);
+      split_cycle(1'b0, 0, 1'b1, 1'b0);
+      idle(9);
+      split_cycle(1'b0, 0, 1'b1, 1'b1);
+      for (int k = 0; k < 4; k++) case_shot(403 + k, 1'b1, 1'b1, 1'b0);
+      case_end(0, 4);
+    end
+
+    // A missing marker before a hold: the shot closes at the timeout, the lane's next word carries
+    // the decided shot's number and is dropped, and it is in step from the shot after.
+    if (case_on("missing_hold", only)) begin
+      case_start("missing_hold", 0, 0);
+      case_clear();
+      for (int k = 0; k < 2; k++) case_shot(500 + k, 1'b1, 1'b1, 1'b0);
+      case_shot(502, 1'b0, 1'b1, 1'b0);
+      for (int k = 0; k < 4; k++) case_shot(503 + k, 1'b1, 1'b1, 1'b0);
+      case_end(2, 3);
+    end
+
+    // A late marker after a hold: the lane has missed shot 2's marker, and gives shot 3's 50 cycles
+    // after the other lanes, once shot 3's hold has reached it. Its word carries 3, the decided
+    // shot's number, where the lane's own count is 2.
+    if (case_on("late_hold", only)) begin
+      case_start("late_hold", 0, 0);
+      case_clear();
+      for (int k = 0; k < 2; k++) case_shot(600 + k, 1'b1, 1'b1, 1'b0);
+      case_shot(602, 1'b0, 1'b1, 1'b0);
+      case_shot(603, 1'b0, 1'b1, 1'b0);
+      idle(49);
+      split_cycle(1'b0, 0, 1'b1, 1'b0);
+      for (int k = 0; k < 4; k++) case_shot(604 + k, 1'b1, 1'b1, 1'b0);
+      case_end(2, 4);
+    end
+
+    // A marker at the edge of a hold counts before it: the lane, one marker behind, gives shot 3's
+    // marker at the edge at which shot 3's hold reaches it. Its word carries 2, and the hold finds
+    // the lane ended, so its next word carries 0, the controller's number.
+    if (case_on("hold_edge_marker", only)) begin
+      case_start("hold_edge_marker", 0, 0);
+      case_clear();
+      for (int k = 0; k < 2; k++) case_shot(650 + k, 1'b1, 1'b1, 1'b0);
+      case_shot(652, 1'b0, 1'b1, 1'b0);
+      case_shot(653, 1'b0, 1'b1, 1'b0);
+      marker_at_decision();
+      for (int k = 0; k < 4; k++) case_shot(654 + k, 1'b1, 1'b1, 1'b0);
+      case_end(2, 4);
+    end
+
+    // A marker at the edge of a release counts before it: shot 3 releases the cell at its timeout,
+    // and this lane's marker of it comes at the edge at which the release reaches it. The lane gives
+    // its word, is ended, and settles on its next marker with the other lanes.
+    if (case_on("release_edge_marker", only)) begin
+      case_start("release_edge_marker", 0, 0);
+      case_clear();
+      for (int k = 0; k < 3; k++) case_shot(750 + k, 1'b1, 1'b1, 1'b0);
+      case_shot(753, 1'b0, 1'b1, 1'b1);
+      marker_at_decision();
+      for (int k = 0; k < 4; k++) case_shot(760 + k, 1'b1, 1'b1, 1'b0);
+      case_end(1, 3);
+      wait_sweep_end(1500);
+    end
+
+    // A missing marker before a release: shot 2 releases the cell at its timeout without this lane.
+    // The lane settles a marker late, gives no word in the new cell's first shot, its word of the
+    // second carries 0 and is dropped, and it is in step from the third.
+    if (case_on("missing_release", only)) begin
+      case_start("missing_release", 0, 0);
+      case_clear();
+      for (int k = 0; k < 2; k++) case_shot(700 + k, 1'b1, 1'b1, 1'b0);
+      case_shot(702, 1'b0, 1'b1, 1'b1);
+      for (int k = 0; k < 6; k++) case_shot(710 + k, 1'b1, 1'b1, 1'b0);
+      case_end(3, 3);
+      wait_sweep_end(1500);
+    end
+
+    // The deciding shot's marker still to come at the release: shot 1 releases the cell at its
+    // timeout, this lane's marker of it follows 50 cycles after the others', and the lane settles on
+    // the next, with every lane in step from the new cell's first shot.
+    if (case_on("outstanding_release", only)) begin
+      case_start("outstanding_release", 0, 0);
+      case_clear();
+      case_shot(800, 1'b1, 1'b1, 1'b0);
+      case_shot(801, 1'b0, 1'b1, 1'b1);
+      idle(49);
+      split_cycle(1'b0, 0, 1'b1, 1'b0);
+      for (int k = 0; k < 4; k++) case_shot(810 + k, 1'b1, 1'b1, 1'b0);
+      case_end(1, 3);
+      wait_sweep_end(1500);
+    end
+
+    if (cases_run == 0) fail($sformatf("no shot number case is named %s", only));
+    $display("CHECKED shot numbers in %0d cases", cases_run);
   endtask
 
   // SEQUENCE
@@ -1197,6 +1660,17 @@ module hst_lane_tb;
     tdc_shot_end = 1'b0;
     release_req = 1'b0;
     release_shot = '0;
+    others_shot_end = 1'b0;
+    control_skew = 0;
+    control_acting = -1;
+    others_skew = 0;
+    others_acting = -1;
+    decisions = 0;
+    timeouts = 0;
+    last_timeout = 0;
+    dropped_words = 0;
+    lane_releases = 0;
+    cases_run = 0;
     ret_ready = 1'b0;
 
     // power-on: both resets, the ring's released first
@@ -1214,6 +1688,7 @@ module hst_lane_tb;
       "workload": run_workload();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
+      "shots": run_shots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     judge = 1'b0;
@@ -1223,7 +1698,7 @@ module hst_lane_tb;
     $display("CHECKED first return at most %0d cycles after its release, within the minimum dwell of %0d",
              first_return_max, MIN_DWELL);
     if (word_count != 0) fail("confidence words still expected at the end");
-    if (releases_taken < 2) fail("fewer than two releases taken");
+    if (test_name != "shots" && releases_taken < 2) fail("fewer than two releases taken");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
