@@ -30,8 +30,8 @@ SIGNOFF_FLAGS ?=
 # The checks' make is named through a variable, so that make -n signoff prints the sign-off runs
 # and the checks rather than running them: a recipe line that names $(MAKE) itself runs even then.
 signoff_check = $(MAKE) --no-print-directory -k
-SIGNOFF_CHECKS = equivalence-final checks clock-rise xcheck point-depths antenna-strict spare-report trunk-report \
-	masks-changed handoff handoff-check spare-report-covered-bad trunk-report-bad
+SIGNOFF_CHECKS = equivalence-final checks clock-rise xcheck point-depths ring-reset-order partition-reset lane-shots \
+	antenna-strict spare-report trunk-report masks-changed handoff handoff-check spare-report-covered-bad trunk-report-bad
 ifneq ($(wildcard flow/flow.mk),)
 signoff:
 	$(MAKE) --no-print-directory macros
@@ -147,6 +147,9 @@ ci-bad:
 	$(MAKE) --no-print-directory spare-report-bad
 	$(MAKE) --no-print-directory reset-window-bad
 	$(MAKE) --no-print-directory point-depths-bad
+	$(MAKE) --no-print-directory ring-reset-order-bad
+	$(MAKE) --no-print-directory partition-reset-bad
+	$(MAKE) --no-print-directory lane-shots-bad
 	$(MAKE) --no-print-directory base-layers-bad
 	$(MAKE) --no-print-directory spare-report-place-bad
 	$(MAKE) --no-print-directory trunk-spacing-bad
@@ -159,6 +162,9 @@ ci-function: macros
 	signoff run signoff/hst_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-hst_lane
 	signoff run signoff/hst_top.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/signoff-hst_top
 	$(MAKE) --no-print-directory point-depths
+	$(MAKE) --no-print-directory ring-reset-order
+	$(MAKE) --no-print-directory partition-reset
+	$(MAKE) --no-print-directory lane-shots
 
 ci-flow: macros
 	$(MAKE) --no-print-directory synth
