@@ -42,6 +42,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # The flow extracts with the one RC model of its rules, while sign-off times the slow corner with
 # the maximum RC, about 11% more, so setup is repaired with a margin for the long wires.
 export SETUP_SLACK_MARGIN = 0.2
+# The same factor and the growth from global to detailed routes, which the last repair does not see,
+# put a few nets over the kit's 300 fF at sign-off's slow corner, so capacitance is repaired with a
+# margin of 25%.
+export CAP_MARGIN = 25
 export SKIP_REPORT_METRICS = 1
 
 # ROUTE

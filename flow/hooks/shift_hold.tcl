@@ -1,7 +1,12 @@
 # SHIFT HOLD
 # In shift mode the ring registers run on the core clock through the ring clock's mux, which the
-# functional constraints never time. Hold is repaired once against the shift constraints, and the
-# buffers that this adds are kept from the later repairs, which see only the functional mode.
+# functional constraints never time. Hold is repaired against the shift constraints, and the
+# buffers that this adds are kept from the later repairs, which see only the functional mode. The
+# repair runs after the tree on the placement's wires and again after the repairs of global routing
+# on its routes, since those can speed up a scan input's path around the kept buffers.
+if { ![info exists ::shift_hold_parasitics] } {
+  set ::shift_hold_parasitics -placement
+}
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -9,7 +14,7 @@ foreach inst [$block getInsts] {
 }
 source $::env(HST_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics $::shift_hold_parasitics
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # The cells are renamed shift_hold_<n>, so that later changes and the spare report can tell them.
@@ -27,4 +32,4 @@ puts "shift hold: $added cells added, renamed and kept"
 unset_case_analysis [get_ports {test_mode scan_en ring_clk core_rst_n ring_rst_n}]
 source $::env(HST_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics $::shift_hold_parasitics
