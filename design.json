@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=same_bin",

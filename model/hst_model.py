@@ -8,13 +8,24 @@
 # - allowed means D - D_last >= MIN_DWELL, both being edges that registered decisions.
 # - A word that arrives at the controller on the very edge that registers a decision
 #   is not given a meaning; scenarios that produce one are refused.
-# - At the release edge t a lane's marker is handled before the swap: it gives a word
-#   with the old tag, and the lane has then ended that shot.
-# - A lane whose next shot number equals the deciding shot number s at edge t has its
-#   marker for s outstanding and discards two markers.
+# - Every decision reaches the lanes at D+3 with the controller's new shot number. A
+#   marker sampled at that edge is handled first, so the lane has then ended the shot.
+# - A lane has ended when it gave a word since the last decision reached it. A hold gives an
+#   ended lane the new number and any other lane the number before it; a release makes an
+#   ended lane discard one marker and any other lane two. A hold that reaches a lane while it
+#   discards is refused.
+# - Markers during the bank clear give words with the counts of no stamp. A release that
+#   is wanted while the clear runs meets a busy lane.
+# - A shot is decided on one entry: the entry in force when its first word is taken. The
+#   model takes every entry that a lookup started from LOOKUP_MARGIN cycles before that
+#   word up to the decision may give, and no valid entry after a core reset until the
+#   first position sampled settled after it has been looked up.
 # - lane_timeout bit n belongs to lane n.
-# - map_data captures the data of a map read only in the frame right after that read;
-#   elsewhere the bench does not judge it.
+# - map_data captures the data of a map read in the frame right after that read, and after
+#   a core reset the last read's data (zero before any read); elsewhere the bench does not
+#   judge it. A core reset that meets a ring reset after power-up is refused.
+# - A Free op lets the next release's forced flag, or its point position, depend on which
+#   entry or position was taken; the bench does not judge those bits for that release.
 # - The queue takes 256 points behind a two-entry output stage, so with pt_tready low
 #   from an empty state the lanes are held once more than 258 points are waiting.
 # - A release in which no lane finds a return gives one empty point (bit 61), which
@@ -87,7 +98,7 @@ MAP_DELAY = 110                    # 3 ring cycles and 80 core cycles, rounded u
 RELOAD_DELAY = 150                 # 8 ring cycles and 80 core cycles after a core reset
 LOOKUP_MARGIN = 40                 # settled position to a decision that uses its entry
 CLEAR_MIN = 400                    # stamps surely discarded by the bank clear
-CLEAR_MAX = 600                    # stamps surely counted after the bank clear
+CLEAR_MAX = 516                    # stamps surely counted after the bank clear
 DRAIN_WINDOW = 800                 # pt_tready rise to held returns taken
 BUSY_MARGIN = 200                  # sweep_busy is bounded only with pt_tready high
 SWEEP_MIN = 2048 // SWEEP_BINS - 8 # release to the first return, lower bound
@@ -95,6 +106,10 @@ SWEEP_MIN = 2048 // SWEEP_BINS - 8 # release to the first return, lower bound
 
 class Ambiguous(Exception):
     pass
+
+
+INVALID = "no valid entry"
+UNWRITTEN = "unwritten"
 
 
 def xorshift32(x):
@@ -246,7 +261,7 @@ class MirrorTiming(Op):
     code = 0x08
 
     def __init__(self, unsettle, move, settle):
-        assert 1 <= unsettle <= move <= settle < 256
+        assert 1 <= unsettle <= move < 256 and move <= settle < (1 << 16)
         self.d = (unsettle, move, settle)
 
     def words(self):
@@ -371,6 +386,21 @@ class Probe(Op):
         return [self.code << 56]
 
 
+class Free(Op):
+    """the next release may take its forced flag (flag) or its point position (position) from
+    either of two entries or positions; the model marks those point bits as not judged"""
+    code = 0x23
+    FLAG = 1
+    POSITION = 2
+
+    def __init__(self, flag=False, position=False):
+        self.mask = (self.FLAG if flag else 0) | (self.POSITION if position else 0)
+        assert self.mask
+
+    def words(self):
+        return [(self.code << 56) | self.mask]
+
+
 class TestShift(Op):
     """test mode: the ring on core_clk shifts a seeded bit pattern, checked at ring_sdo 208 shifts on"""
     code = 0x14
@@ -492,6 +522,7 @@ class Lane:
         self.clear_tracker()
         self.shot = 0
         self.discard = 0
+        self.ended = False
 
     def clear_tracker(self):
         self.p1 = self.b1 = self.p2 = self.b2 = 0
@@ -543,6 +574,8 @@ class Model:
         self.config_changes = []              # (lo, hi, config in force from hi)
         self.config_windows = []              # (lo, hi, old, new) for sweep checks
         self.map_events = []                  # (edge, kind, addr, data, frame)
+        self.map_log = {}                     # region -> [(lo, hi, data)] of its writes
+        self.core_read_data = 0               # the core's copy of the last read's data
         self.status_clears = []               # (lo, hi)
         self.sweeps = []                      # (t, end)
         self.ring_config = copy_config(CONFIG_RESET)
@@ -567,6 +600,8 @@ class Model:
         self.tready_history = [(0, 1)]        # (edge, pt_tready mode from there)
         self.probe_armed = False
         self.probe_release = None             # the release that the bench last watched
+        self.ring_resets = []                 # (lo, hi) edges that may be in a ring reset
+        self.free_next = 0                    # Free mask for the next release
         self.controller_reset()
 
     def fail(self, text):
@@ -584,6 +619,7 @@ class Model:
         self.contention = 0
         self.lane_timeout = 0
         self.pending_release = []
+        self.pending_holds = []
         self.words_in_flight = []
         self.blocked = False
         self.unblock = None
@@ -664,6 +700,8 @@ class Model:
                                   % (e, self.ring_last_event, self.ring_free_at))
                 elif isinstance(op, Measure):
                     measure = bool(op.on)
+                elif isinstance(op, Free):
+                    self.free_next |= op.mask
                 elif isinstance(op, NoteSameBin):
                     self.notes.append((op.spacing, op.release))
                 elif isinstance(op, End):
@@ -723,7 +761,7 @@ class Model:
             if e <= reset_low_until or e < self.acting:
                 continue
 
-            # LANES (a release reaching the lanes at e acts after the inputs of e)
+            # LANES (a decision reaching the lanes at e acts after the inputs of e)
             in_clear = e < self.clear_end + CLEAR_MAX
             settling = any(lane.discard for lane in self.lanes)
             if measure and all(valid) and not settling and not in_clear:
@@ -733,24 +771,26 @@ class Model:
                     self.measured[key] = self.measured.get(key, 0) + 1
             for n in range(4):
                 lane = self.lanes[n]
-                if in_clear:
-                    if (valid[n] or ends[n]) and e >= self.clear_end + CLEAR_MIN:
-                        self.fail("lane %d input at %d near the end of the bank clear" % (n, e))
-                    continue
+                if in_clear and valid[n] and e >= self.clear_end + CLEAR_MIN:
+                    self.fail("lane %d stamp at %d near the end of the bank clear" % (n, e))
                 if lane.discard:
                     if ends[n]:
                         lane.discard -= 1
                         if lane.discard == 0:
                             lane.shot = 0
                     continue
-                if valid[n]:
+                if valid[n] and not in_clear:
                     lane.count(bins[n])
                 if ends[n]:
                     self.words_in_flight.append((e + 10, n, lane.word(), e))
                     lane.shot = (lane.shot + 1) % 4
+                    lane.ended = True
             for pr in [p for p in self.pending_release if p[0] == e]:
                 self.pending_release.remove(pr)
                 self.release_lanes(e, pr[1], pr[2], pr[3])
+            for hold in [h for h in self.pending_holds if h[0] == e]:
+                self.pending_holds.remove(hold)
+                self.hold_lanes(e, hold[1])
 
             # MAP AND CONFIGURATION EVENTS
             self.apply_pending(e)
@@ -782,7 +822,7 @@ class Model:
                     self.all_taken_at = e
 
         self.end_edge = e
-        if self.open or self.pending_release or self.words_in_flight:
+        if self.open or self.pending_release or self.pending_holds or self.words_in_flight:
             self.fail("activity left at the end of the program")
         if self.probe_armed:
             self.fail("Probe with no release after it")
@@ -822,6 +862,10 @@ class Model:
             self.last_tready_high_from = e
 
     def busy_at(self, D):
+        if D < self.clear_end + CLEAR_MIN:
+            return True
+        if D <= self.clear_end + CLEAR_MAX + 3:
+            self.fail("release decision at %d near the end of the bank clear" % D)
         if self.last_release is not None and D - self.last_release < MIN_DWELL + BUSY_MARGIN:
             lo = self.last_release
             if any(lo <= x <= D for x in self.tready_not_high) or self.tready_mode_at_decision != 1:
@@ -870,6 +914,10 @@ class Model:
         self.config_windows.append((e, acting + RELOAD_DELAY, self.config, loaded))
         self.acting = acting
         self.clear_end = acting
+        if self.core_resets:
+            for (lo, hi) in self.ring_resets:
+                if lo <= acting + 20 and hi >= e - 20:
+                    self.fail("core reset at %d meets a ring reset" % e)
         self.core_resets.append((e, acting))
         if self.ring_free_at > e - 200 and self.ring_busy_update is not None:
             lo, hi = self.ring_busy_update
@@ -929,6 +977,10 @@ class Model:
             self.ring_config = copy_config(CONFIG_RESET)
             self.ring_read = None
             self.ring_status_from = start_hi + 300
+            self.ring_resets.append((e, start_hi))
+            for (lo, hi) in self.core_resets[1:]:
+                if lo - 20 <= start_hi and e <= hi + 20:
+                    self.fail("ring reset at %d meets a core reset" % e)
         self.rings.append(op)
         if not op.frame:
             self.ring_free_at = start_hi + 120
@@ -955,10 +1007,10 @@ class Model:
             op.expect_top["map_data"] = self.ring_read[0]
             op.expect_names.append("map_data")
             self.map_reads_checked = getattr(self, "map_reads_checked", 0) + 1
-        elif (not self.read_since_reset and start_lo >= self.acting + RELOAD_DELAY + 200
+        elif (not self.read_since_reset and start_lo >= self.acting
               and start_lo >= self.ring_status_from):
-            # the core's read data clears with the core and is captured as zero once transferred
-            op.expect_top["map_data"] = 0
+            # the core keeps the last read's data through a core reset alone
+            op.expect_top["map_data"] = self.core_read_data
             op.expect_names.append("map_data")
         if op.map_cmd == 2:
             self.read_since_reset = True
@@ -986,6 +1038,7 @@ class Model:
             self.config_windows.append((upd_lo, upd_hi + CONFIG_DELAY, latest, copy_config(cfg)))
         if op.map_cmd == 1:
             self.map_events.append([upd_lo, upd_hi + MAP_DELAY, "write", cfg["map_addr"], cfg["map_data"], op])
+            self.map_log.setdefault(cfg["map_addr"], []).append((upd_lo, upd_hi + MAP_DELAY, cfg["map_data"]))
         elif op.map_cmd == 2:
             self.map_events.append([upd_lo, upd_hi + MAP_DELAY, "read", cfg["map_addr"], None, op])
         if op.clear_status:
@@ -1010,6 +1063,7 @@ class Model:
                     if other[2] == "write" and other[3] == addr and other is not ev:
                         self.fail("map read of region %d while a write to it is pending" % addr)
                 self.ring_read = (self.map[addr], op)
+                self.core_read_data = self.map[addr]
             if e >= hi:
                 if kind == "write":
                     self.map[addr] = data
@@ -1051,39 +1105,54 @@ class Model:
             op.mask = top_mask(names) | LANE_MASK_ALL
 
     # DECISION
-    def entry_candidates(self, D):
-        """entries that a decision at D may use, and whether the position is in doubt"""
-        last = None
-        doubt = False
+    def region_at(self, e):
+        """region of the last position sampled settled at or before e since the last core reset"""
+        acting = 0
+        for (lo, act) in self.core_resets:
+            if lo <= e:
+                acting = act
+        if e < acting:
+            return None
+        later = None
         for (edge, az, el, st) in reversed(self.pos_changes):
-            if edge > D:
+            if edge > e:
+                later = edge
                 continue
-            if last is None:
-                if not st:
-                    return None, True
-                last = region_of(az, el)
-                since = edge
-                continue
-            if since > D - LOOKUP_MARGIN:
-                if not st or region_of(az, el) != last:
-                    doubt = True
-                    break
-                since = edge
-            else:
-                break
-        if last is None:
-            return None, True
-        if D < self.acting + LOOKUP_MARGIN:
-            doubt = True
-        cands = [self.map.get(last)]
-        for ev in self.map_events:
-            if ev[2] == "write" and ev[3] == last and D >= ev[0]:
-                cands.append(ev[4])
-        return cands, doubt
+            if st:
+                last = e if later is None else min(e, later - 1)
+                return region_of(az, el) if last >= acting else None
+            later = edge
+        return None
+
+    def region_values(self, region, e):
+        """entries that a lookup of region at e may read; UNWRITTEN where nothing is known"""
+        values = [UNWRITTEN]
+        for (lo, hi, data) in self.map_log.get(region, []):
+            if hi <= e:
+                values = [data]
+            elif lo <= e:
+                values.append(data)
+        return values
+
+    def entry_candidates(self, F, D):
+        """entries that a shot whose first word is taken at F and decided at D may use; INVALID
+        stands for no valid entry"""
+        acting = 0
+        for (lo, act) in self.core_resets:
+            if lo <= F:
+                acting = act
+        lo = max(F - LOOKUP_MARGIN, acting)
+        cands = [INVALID] if F - LOOKUP_MARGIN < acting else []
+        for e in range(lo, D + 1):
+            region = self.region_at(e)
+            for value in [INVALID] if region is None else self.region_values(region, e):
+                if value not in cands:
+                    cands.append(value)
+        return cands
 
     def decide(self, D):
         cfgs = [self.config] + [c for (lo, hi, c) in self.config_changes if D >= lo]
-        entries, doubt = self.entry_candidates(D)
+        entries = self.entry_candidates(self.first, D)
         n = min(self.shot_count + 1, 0xFFFF)
         allowed = self.last_release is None or D - self.last_release >= MIN_DWELL
         timeout = not all(x is not None for x in self.taken)
@@ -1091,9 +1160,9 @@ class Model:
             self.fail("timeout changes while the shot closing at %d is open" % D)
         results = []
         for cfg in cfgs:
-            for entry in (entries if entries else [None]):
+            for entry in entries:
                 k = 0
-                if entry is not None:
+                if isinstance(entry, int):
                     f = entry_fields(entry)
                     for t in self.taken:
                         if t is None:
@@ -1108,15 +1177,15 @@ class Model:
                 results.append((wanted, k, entry, cfg))
         wanted, k, entry, cfg = results[0]
         forced = int(k < cfg["lanes_needed"])
+        free = 0
         if allowed and len({r[0] for r in results}) > 1:
             self.fail("decision at %d depends on a pending configuration or map change" % D)
         if allowed and wanted and len({r[1] < r[3]["lanes_needed"] for r in results}) > 1:
-            self.fail("forced flag at %d depends on a pending configuration or map change" % D)
-        if allowed and any(r[3]["enable"] for r in results):
-            if entries is None or None in entries:
-                self.fail("decision at %d has no written map entry" % D)
-            if doubt:
-                self.fail("decision at %d too soon after a position change or core reset" % D)
+            if not self.free_next & Free.FLAG:
+                self.fail("forced flag at %d depends on a pending configuration or map change" % D)
+            free |= Free.FLAG
+        if allowed and any(r[3]["enable"] for r in results) and UNWRITTEN in entries:
+            self.fail("decision at %d has no written map entry" % D)
         busy = self.busy_at(D) if (wanted and allowed) else False
         release = wanted and allowed and not busy
         if wanted and allowed and busy:
@@ -1133,34 +1202,42 @@ class Model:
                               "n": n, "k": k, "timeout": timeout,
                               "contended": int(wanted and allowed and busy),
                               "forced": int(release) & forced,
-                              "max": entry_fields(entry)["max"] if entry is not None else None})
-        s = self.exp_shot
+                              "max": entry_fields(entry)["max"] if isinstance(entry, int) else None})
         if release:
             self.shot_count = 0
             self.exp_buf ^= 1
             self.exp_shot = 0
             self.last_release = D
-            self.pending_release.append((D + 3, s, D, forced))
+            self.pending_release.append((D + 3, D, forced, free | (self.free_next & Free.POSITION)))
+            self.free_next = 0
         else:
             self.shot_count = n
             self.exp_shot = (self.exp_shot + 1) % 4
+            self.pending_holds.append((D + 3, self.exp_shot))
         self.open = False
         self.first = None
         self.taken = [None] * 4
         self.all_taken_at = None
         return release
 
-    def position_at(self, D):
+    def hold_lanes(self, t, number):
+        for lane in self.lanes:
+            if lane.discard:
+                self.fail("hold reaches lane %d at %d while it discards" % (lane.index, t))
+            lane.shot = number if lane.ended else (number - 1) % 4
+            lane.ended = False
+
+    def position_at(self, D, free=False):
         for (edge, az, el, st) in reversed(self.pos_changes):
             if edge <= D and st:
-                if edge > D - 3:
+                if edge > D - 3 and not free:
                     self.fail("position changes next to the release decision at %d" % D)
                 return az, el
         self.fail("release at %d with no settled position" % D)
 
     # RELEASE
-    def release_lanes(self, t, s, D, forced=0):
-        az, el = self.position_at(D)
+    def release_lanes(self, t, D, forced=0, free=0):
+        az, el = self.position_at(D, bool(free & Free.POSITION))
         index = len(self.releases)
         points = []
         measured = 0
@@ -1176,7 +1253,8 @@ class Model:
             lane.bufs[old] = [0] * BINS
             lane.cur ^= 1
             lane.clear_tracker()
-            lane.discard = 2 if lane.shot == s else 1
+            lane.discard = 1 if lane.ended else 2
+            lane.ended = False
         for (lo, hi, old, new) in self.config_windows:
             if lo <= t <= hi and old["peak_thr"] != new["peak_thr"]:
                 self.fail("peak_thr in doubt at the release edge %d" % t)
@@ -1189,7 +1267,7 @@ class Model:
         self.releases.append({"index": index, "t": t, "D": D, "points": points,
                               "measured": measured, "lost": False, "az": az, "el": el,
                               "returns": returns, "empty": empty, "queue_busy": queue_busy,
-                              "forced": forced,
+                              "forced": forced, "free": free,
                               "shape": tuple(len(rets) for rets, _ in returns)})
         if self.probe_armed:
             self.probe_armed = False

@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import hst_model as hm
 import gen_cases as gc
 from hst_model import CoreReset, MirrorSet, Cycle, Shot, Idle, End, make_entry
-from hst_model import TimedCoreReset, Probe, from_command, ahead_of_point
+from hst_model import TimedCoreReset, Probe, Free, from_command, ahead_of_point
 
 
 def test_xorshift():
@@ -209,19 +209,26 @@ def test_lane_runs_merge_and_tracked():
     assert gc.tracked([(30, 4, 1), (30, 2)]) == (3, 1, 6)
 
 
-def test_map_data_reads_zero_after_core_reset():
+def test_map_data_survives_a_core_reset():
     b = gc.Builder("t")
     gc.start(b, dict(CFG, enable=0), {0: make_entry(1, 1, 0, 0)}, 1, 1)
+    before = b.ring()
     b.ring(map_read=0)
     b.ring()
     b.sync(100)
+    b.add(CoreReset(3))
+    b.idle(5)
+    first = b.ring(wait=False)
+    b.sync(100)
     b.add(CoreReset(20))
-    b.idle(800)
+    b.idle(400)
     after = b.ring()
     b.sync(100)
     m = hm.Model(b.finish(200), "t").run()
-    assert "map_data" in after.expect_names and after.expect_top["map_data"] == 0
-    assert m.rings[2].expect_top["map_data"] == make_entry(1, 1, 0, 0)
+    assert "map_data" in before.expect_names and before.expect_top["map_data"] == 0
+    assert m.rings[3].expect_top["map_data"] == make_entry(1, 1, 0, 0)
+    for op in (first, after):
+        assert "map_data" in op.expect_names and op.expect_top["map_data"] == make_entry(1, 1, 0, 0)
 
 
 def test_empty_point_word():
@@ -260,9 +267,9 @@ def test_empty_point_takes_a_queue_slot():
     m = hm.Model([], "t")
     m.pos_changes = [(0, 4, 2, 1)]
     m.hold = [0, hm.QUEUE_POINTS - 1]
-    m.release_lanes(100, 0, 97)
+    m.release_lanes(100, 97)
     assert m.hold[1] == hm.QUEUE_POINTS and not m.blocked
-    m.release_lanes(800, 0, 797)
+    m.release_lanes(800, 797)
     assert m.hold[1] == hm.QUEUE_POINTS + 1 and m.blocked
 
 
@@ -440,6 +447,156 @@ def test_forced_flag_in_doubt_is_refused():
         hm.Model(b.finish(200), "t").run()
     except hm.Ambiguous as exc:
         assert "forced flag" in str(exc)
+    else:
+        assert False
+
+
+def shots_run(entry, config, plan, length=200, stamps=(500, 600, 700, 800)):
+    """after power-on, shots of length cycles with a stamp in each lane 20 cycles before its marker;
+    plan gives per shot the lanes whose marker is missing"""
+    b = gc.Builder("t")
+    gc.start(b, config, {0: entry}, 1, 1)
+    markers = []
+    for missing in plan:
+        marker = b.now + length - 1
+        b.idle(marker - 20 - b.now)
+        b.cycle([(1, 0, stamps[n]) for n in range(4)])
+        b.shot(20, [None if n in missing else 19 for n in range(4)], mask=0)
+        markers.append(marker)
+    b.idle(1200)
+    return hm.Model(b.finish(200), "t").run(), markers
+
+
+def test_missed_marker_of_a_held_shot():
+    # lane 2 misses shot 1: shot 1 closes at the timeout, its word of shot 2 is dropped, and it is
+    # in step from shot 3 on
+    m, _ = shots_run(make_entry(9, 20, 0, 0), CFG, [(), (2,), (), (), ()])
+    assert [c["timeout"] for c in m.commands] == [False, True, True, False, False]
+    assert [c["k"] for c in m.commands] == [4, 3, 3, 4, 4] and m.lane_timeout == 0b0100
+    assert not any(c["step"] for c in m.commands)
+
+
+def test_missed_marker_of_a_deciding_shot():
+    # lane 1 misses the deciding shot of a release: it settles a marker late, misses the new cell's
+    # first shot, its word of the second is dropped, and the third is in step
+    m, _ = shots_run(make_entry(1, 1, 0, 0), CFG, [(1,), (), (), (), (), ()])
+    got = [(c["timeout"], c["step"], c["k"]) for c in m.commands]
+    assert got == [(True, 1, 3), (True, 0, 3), (True, 0, 3), (False, 1, 4)], got
+    assert m.lane_timeout == 0b0010
+
+
+def test_late_marker_of_a_held_shot_is_dropped():
+    # lane 3 marks after the hold of its shot has reached it: it takes the decided shot's number,
+    # so that marker's word is dropped and its next one is in step
+    b = gc.Builder("t")
+    gc.start(b, CFG, {0: make_entry(9, 20, 0, 0)}, 1, 1)
+    b.cycle([(0, 1, 0)] * 3 + [(0, 0, 0)])
+    t = b.now - 1 + 10 + 20 + 1 + 3
+    b.idle(t + 5 - b.now)
+    b.cycle([(0, 0, 0)] * 3 + [(0, 1, 0)])
+    b.idle(199)
+    b.cycle([(0, 1, 0)] * 4)
+    b.idle(1200)
+    m = hm.Model(b.finish(200), "t").run()
+    assert [c["timeout"] for c in m.commands] == [True, False] and m.lane_timeout == 0b1000
+    assert [lane.shot for lane in m.lanes] == [2, 2, 2, 2]
+
+
+def test_core_reset_across_a_shot():
+    # lanes 0 and 1 give the straddling marker an edge before R3, lanes 2 and 3 two edges after:
+    # the first two shots close at the timeout without lanes 0 and 1, the third has all four
+    b = gc.Builder("t")
+    gc.start(b, dict(CFG, timeout=64), {0: make_entry(0, 40, 0, 0)}, 1, 1)
+    b.idle(100)
+    acting = b.now + 3 + 2
+    b.add(CoreReset(3))
+    b.shot(8, [4, 4, 7, 7], mask=0)
+    for k in range(1, 5):
+        gc.marker_at(b, acting + 2 + 150 * k)
+    b.idle(1200)
+    m = hm.Model(b.finish(200), "t").run()
+    after = [c for c in m.commands if c["D"] > acting]
+    assert [c["timeout"] for c in after] == [True, True, False, False, False]
+    assert m.lane_timeout == 0b0011 and all(c["k"] == 0 for c in after)
+
+
+def test_no_entry_after_a_core_reset_until_a_settled_position():
+    b = gc.Builder("t")
+    gc.start(b, dict(CFG, lanes_needed=0), {0: make_entry(0, 0, 0, 0)}, 1, 1)
+    b.add(MirrorSet(1, 1, 0))
+    b.add(CoreReset(4))
+    b.idle(600)
+    for k in range(1, 5):
+        gc.marker_at(b, b.now + 130)
+    settle = b.now + 100
+    b.idle(100)
+    b.add(MirrorSet(1, 1, 1))
+    gc.marker_at(b, settle + hm.LOOKUP_MARGIN)
+    b.idle(1200)
+    m = hm.Model(b.finish(200), "t").run()
+    assert [c["step"] for c in m.commands] == [0, 0, 0, 0, 1]
+    # a shot whose first word comes within the lookup of the settled position is refused
+    b.truncate(settle + hm.LOOKUP_MARGIN - 20)
+    gc.marker_at(b, b.now)
+    b.idle(1200)
+    try:
+        hm.Model(b.finish(200), "t").run()
+    except hm.Ambiguous as exc:
+        assert "depends on" in str(exc)
+    else:
+        assert False
+
+
+def test_markers_in_the_bank_clear_give_empty_words():
+    b = gc.Builder("t")
+    gc.start(b, CFG, {0: make_entry(0, 0, 0, 0)}, 1, 1)
+    acting = b.now + 20 + 2
+    b.add(CoreReset(20))
+    b.idle(hm.RELOAD_DELAY + 60)
+    b.cycle([(1, 0, 5)] * 4)
+    b.cycle([(1, 1, 5)] * 4)
+    b.idle(1200)
+    m = hm.Model(b.finish(200), "t").run()
+    c = m.commands[-1]
+    assert c["D"] > acting and not c["timeout"] and c["k"] == 0 and c["contended"] == 1
+
+
+def map_write_sweep(free):
+    """a map write to the current region whose old and new entries release the next shot, forced
+    under the old one and not under the new one"""
+    b = gc.Builder("t")
+    gc.start(b, CFG, {0: make_entry(0, 1, 0, 65535)}, 1, 1)
+    b.idle(100)
+    write = gc.update_edge(b.now)
+    b.ring(wait=False, map_write=(0, make_entry(0, 65535, 0, 0)))
+    if free:
+        b.add(Free(flag=True))
+    gc.marker_at(b, write + 12 - 11, stamps=(300, 700, 1100, 1500))
+    b.idle(1200)
+    return hm.Model(b.finish(200), "t").run()
+
+
+def test_entry_change_frees_the_flag_only_when_asked():
+    m = map_write_sweep(True)
+    assert m.commands[0]["step"] == 1 and m.releases[0]["free"] == Free.FLAG
+    try:
+        map_write_sweep(False)
+    except hm.Ambiguous as exc:
+        assert "forced flag" in str(exc)
+    else:
+        assert False
+
+
+def test_core_reset_that_meets_a_ring_reset_is_refused():
+    b = gc.Builder("t")
+    gc.start(b, dict(CFG, enable=0), {0: make_entry(1, 1, 0, 0)}, 1, 1)
+    b.ring(reset_before=4, frame=False, wait=False)
+    b.add(CoreReset(20))
+    b.idle(1200)
+    try:
+        hm.Model(b.finish(200), "t").run()
+    except hm.Ambiguous as exc:
+        assert "meets a ring reset" in str(exc)
     else:
         assert False
 

@@ -32,6 +32,7 @@ module hst_tb;
   localparam logic [7:0] OP_MEASURE = 8'h20;
   localparam logic [7:0] OP_NOTE_SAME_BIN = 8'h21;
   localparam logic [7:0] OP_PROBE = 8'h22;
+  localparam logic [7:0] OP_FREE = 8'h23;
   localparam logic [7:0] OP_END = 8'h30;
 
   // DUT PORTS
@@ -192,6 +193,7 @@ module hst_tb;
   int forced_points;
   int forced_releases;
   int forced_mismatches;
+  int free_points;
 
   // stamps_per_cycle
   logic measure;
@@ -337,6 +339,7 @@ module hst_tb;
     forced_points = 0;
     forced_releases = 0;
     forced_mismatches = 0;
+    free_points = 0;
     cmd_idx = 0;
     pt_idx = 0;
     cmds_matched = 0;
@@ -388,8 +391,8 @@ module hst_tb;
       $display("BENCH FAIL: %s.prog.hex is missing or not a program", base);
       $fatal(1, "no program");
     end
-    if (prog[0][39:32] != 8'd4) begin
-      $display("BENCH FAIL: %s.prog.hex has format %0d, not 4 (the forced flag)", base, prog[0][39:32]);
+    if (prog[0][39:32] != 8'd5) begin
+      $display("BENCH FAIL: %s.prog.hex has format %0d, not 5 (points with bits not judged)", base, prog[0][39:32]);
       $fatal(1, "old cases");
     end
     if (prog[0][31:16] != 16'(MIN_DWELL) || prog[0][15:0] != 16'(SWEEP_BINS)) begin
@@ -541,14 +544,26 @@ module hst_tb;
                          pt_tdata, pt_tlast, point_text(pt_tdata)));
       end
       if (pt_idx < n_points) begin
+        logic [63:0] judged;
         rel = int'(points[2 * pt_idx + 2][47:32]);
         rel_seen[rel] = rel_seen[rel] + 1;
-        if (pt_tdata[62] !== rels[rel + 2][45]) begin
+        // bit 62 of the second word frees the forced flag, bit 61 the position
+        judged = '1;
+        if (points[2 * pt_idx + 2][62]) judged[62] = 1'b0;
+        if (points[2 * pt_idx + 2][61]) judged[56:43] = '0;
+        if (judged != '1) begin
+          string free;
+          free = judged[62] ? "position" : (judged[43] ? "flag" : "flag and position");
+          free_points = free_points + 1;
+          $display("FREE point %0d of release %0d: forced flag %b, az %0d el %0d (%s not judged)",
+                   pt_idx, rel, pt_tdata[62], pt_tdata[50:43], pt_tdata[56:51], free);
+        end
+        if (judged[62] && pt_tdata[62] !== rels[rel + 2][45]) begin
           forced_mismatches = forced_mismatches + 1;
           fail($sformatf("point %0d of release %0d: forced flag %b, the release's is %b",
                          pt_idx, rel, pt_tdata[62], rels[rel + 2][45]));
         end
-        if (pt_tdata !== points[2 * pt_idx + 1] || pt_tlast !== points[2 * pt_idx + 2][63]) begin
+        if ((pt_tdata & judged) !== (points[2 * pt_idx + 1] & judged) || pt_tlast !== points[2 * pt_idx + 2][63]) begin
           fail($sformatf("point %0d of release %0d: got %h last %b (%s), expected %h last %b (%s)",
                          pt_idx, rel, pt_tdata, pt_tlast, point_text(pt_tdata),
                          points[2 * pt_idx + 1], points[2 * pt_idx + 2][63],
@@ -654,7 +669,7 @@ module hst_tb;
         OP_MIRROR_TIMING: begin
           mirror_delay[0] = int'(w[7:0]);
           mirror_delay[1] = int'(w[15:8]);
-          mirror_delay[2] = int'(w[23:16]);
+          mirror_delay[2] = int'(w[31:16]);
           pc = pc + 1;
         end
         OP_TREADY: begin
@@ -741,6 +756,10 @@ module hst_tb;
         end
         OP_MEASURE: begin
           measure = w[0];
+          pc = pc + 1;
+        end
+        // The model marks the next release's bits that it leaves free in the expected points.
+        OP_FREE: begin
           pc = pc + 1;
         end
         OP_NOTE_SAME_BIN: begin
@@ -1042,9 +1061,10 @@ module hst_tb;
     $display("CHECKED ring frames %0d (%0d captured bits compared)", frames_checked, frame_bits_checked);
     $display("CHECKED empty points %0d", empty_points);
     for (int r = 0; r < n_rels; r++)
-      if (rels[r + 2][45] && !rels[r + 2][47]) forced_releases = forced_releases + 1;
+      if (rels[r + 2][45] && !rels[r + 2][47] && !rels[r + 2][44]) forced_releases = forced_releases + 1;
     $display("CHECKED %0d forced points from %0d forced releases, %0d points with the wrong flag",
              forced_points, forced_releases, forced_mismatches);
+    if (free_points > 0) $display("CHECKED %0d points with their flag or position not judged", free_points);
     if (probe_armed) fail("a probe release brought no point");
     if (timed_resets > 0)
       $display("CHECKED %0d of %0d timed core resets inside their windows", resets_in_window, timed_resets);
