@@ -29,9 +29,10 @@ TDC_BAND = 30.0
 LANE_HEIGHT = 1340.0
 STRIP_MIN = 245.0
 NORTH_BAND_MIN = 400.0     # west part of the north band kept for the tracker and the ring
-# The lane's north pins were placed over the north band of the netlist at RTL freeze, which ended at
-# this x. The band now follows each netlist's area by unit, and the pins stay where they were.
-PIN_BAND_END = 799.68
+# The lane's north pins and its spare clusters were placed over the north band of the netlist at RTL
+# freeze, which ended at this x. The band now follows each netlist's area by unit, and the pins and
+# the clusters stay where they were.
+FROZEN_BAND_END = 799.68
 
 # MACROS AND KEEP-OUTS
 BANK = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -225,6 +226,8 @@ def lane_plan(shape, sizes, bank_pins, netlist, outputs):
     if split < core[2]:
         regions["strip"].append(box(split, north_y, core[2], core[3]))
     regions["north"] = [box(core[0], north_y, split, core[3])]
+    spare_regions = dict(regions, strip=[regions["strip"][0], box(FROZEN_BAND_END, north_y, core[2], core[3])],
+                         north=[box(core[0], north_y, FROZEN_BAND_END, core[3])])
 
     # PINS
     ports = netlist.top.port_bits() if netlist else []
@@ -246,7 +249,7 @@ def lane_plan(shape, sizes, bank_pins, netlist, outputs):
     missing = [name for name, _ in ports if name not in placed]
     if missing:
         raise SystemExit(f"lane ports without a side: {', '.join(missing)}")
-    band = (core[0], PIN_BAND_END)
+    band = (core[0], FROZEN_BAND_END)
     groups = [
         (west, up(core[0] + 20.0, SITE)),
         (confidence, down(band[0] + (band[1] - band[0]) / 3 - pitch * len(confidence) / 2, SITE)),
@@ -266,6 +269,7 @@ def lane_plan(shape, sizes, bank_pins, netlist, outputs):
         "row_halo": KEEP_PLAIN,
         "keep_pin": KEEP_PIN,
         "regions": regions,
+        "spare_regions": spare_regions,
         "route_regions": {
             "pair_a": [box(core[0], a0_y + bank_height, strip_x, a1_y)],
             "pair_b": [box(core[0], b0_y + bank_height, strip_x, b1_y)],
@@ -539,7 +543,7 @@ def spare_sites(plan):
                                    for m in list(plan["macros"].values()) + list(plan.get("lanes", {}).values())]
     sites = []
     for region in SPARE_REGIONS[level]:
-        for b in plan["regions"][region]:
+        for b in plan.get("spare_regions", plan["regions"])[region]:
             width, tall = b[2] - b[0], b[3] - b[1]
             free = area(b) - sum(area(box(max(b[0], k[0]), max(b[1], k[1]), min(b[2], k[2]), min(b[3], k[3])))
                                  for k in plan["keepouts"] if overlaps(b, k))
