@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, working concrete cases through it. Findings R1 to R11 came from that round. Q1 to Q5 came from a second reading of the plan against the requirements, E1 to E5 from the review of the release 1.1 change, S1 to S7 from the review of the release 2.0 plan, M1 to M5 from the review of the release 2.1 plan, and T1 to T5 from the review of the release 3.0 plan. Each row gives the failing case, its severity, the fix, and the bench run (``+test=NAME``) or layout run that covers it.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, working concrete cases through it. Findings R1 to R11 came from that round. Q1 to Q5 came from a second reading of the plan against the requirements, E1 to E5 from the review of the release 1.1 change, S1 to S7 from the review of the release 2.0 plan, M1 to M5 from the review of the release 2.1 plan, T1 to T5 from the review of the release 3.0 plan, and U1 to U8 are faults of release 3.0 at its ports, in its resets and in its CI gate, found after that release, with their fixes in release 3.1. Each row gives the failing case, its severity, the fix, and the bench run (``+test=NAME``) or layout run that covers it.
 
 First round
 -----------
@@ -278,3 +278,57 @@ Findings T1 to T5 concern the top's next base layer, with the forced-release fla
      - low
      - The top's sign-off allows only ``pt_tdata[63]``, and carries the flag's seven faults.
      - the sign-off's structure check, and its faults, each caught by the bench
+
+Release 3.1 change
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A core reset released so that lanes 0 and 1 sample their marker in reset and lanes 2 and 3 an edge after it: every later shot closes at the timeout without lanes 0 and 1 and nothing is released until max_shots. A missing marker, or one lane leaving reset an edge before another, leaves a lane one shot behind the same way until the next core reset.
+     - serious
+     - The controller sends its next shot number to every lane, and each decision brings a lane's count into step: a lane that gave a word since the last decision takes the new number, one that did not the decided shot's, so a late marker is still dropped. The settling rule tests the same flag.
+     - ``reset_core``, ``release``, ``dwell``, ``same_bin``; the lane bench's ``shots``; ``make partition-reset``
+   * - U2
+     - After a core reset with the mirror moving, the map looks up region 0 for position 0 and the controller releases on its entry with no settled position.
+     - serious
+     - A lookup needs a position sampled settled since the core reset.
+     - ``reset_core``
+   * - U3
+     - A map write to the region in use, or a settle in a new region, just before a decision: the decision finds no valid entry and holds, where the old and the new entry both release. A write while a shot's words are taken tests the lanes against two entries.
+     - medium
+     - The controller keeps the last whole entry until the next has been read, and the entry in force changes only while no word is in the controller.
+     - ``ring``: the settle d = 0 to 12 edges and the map write d = 4 to 14 edges before a decision
+   * - U4
+     - A core reset clears the last read's data, so map_data captures 0.
+     - medium
+     - The read data is cleared only while both resets are asserted.
+     - ``ring``, ``restart``, ``reset_core``
+   * - U5
+     - A ring reset in the core cycle of a load clears the shadow while the core's guard, cleared through another synchronizer, may still be high, so the core can load part of the reset values or write a torn map row.
+     - medium
+     - The ring side changes the shadow, its update flag and the toggle at the ring edge after ring_live falls, and the core clears its guard at a core edge from its synchronized ring_live, a ring cycle earlier. The held status word keeps its value through a core reset.
+     - ``make ring-reset-order``
+   * - U6
+     - CI's flow gate read no router DRC report and timed hold at the slow corner only.
+     - medium
+     - The gate reads each level's report, which must parse whole, and times setup and hold at both corners.
+     - ``make check-flow``, ``check-flow-drc-bad``, ``check-flow-hold-bad``
+   * - U7
+     - The changed lane netlist moved the north band's end, and with it 167 of the lane's pins and one spare cluster, so the drop-in check and the spare report's places failed.
+     - medium
+     - The north pin groups and the spare clusters are laid over the band as it ended at RTL freeze.
+     - the lane's ``[frozen]`` pins and pin order in the sign-off; the spare report's places against release 2.0's record
+   * - U8
+     - After the first layout of the changed RTL, a repair at global routing sped up a scan input's path around the shift-mode hold buffers (hold -0.080 ns at slow in shift mode at the top), and two nets in the lane reached 344 fF against 300 fF at sign-off's slow corner.
+     - medium
+     - Shift-mode hold is repaired again on the global routes, and capacitance is repaired with a margin of 25% for the slow corner's RC and the detailed routes.
+     - the sign-off's slack and electrical checks at both levels
+

@@ -195,12 +195,12 @@ Clocks and resets
 
 The lanes' clock is aligned with the top's registers that face them. Each lane's timing view gives the tree path of ``core_clk`` as the mean clock arrival of the lane's port registers (1.743 ns at slow in the layout of the release run of 2026-12-21 03:36, commit cb4e018), and the top's tree is balanced against it. After the tree is built, ``sg13g2_buf_2`` cells are placed in front of the clock pin of each lane that the tree reaches early (instances ``clock_step_u_laneN*``). That layout has one before lanes 0, 2 and 3 and two before lane 1. In flat timing each lane's port registers must be clocked within 0.1 ns of the facing top registers at slow, which ``make clock-arrival`` checks. In the release run the offsets, lane minus top, were -0.002, +0.083, -0.036 and +0.034 ns for lanes 0 to 3 at slow, and +0.044, +0.071, +0.048 and +0.100 ns at fast, where no bound is set.
 
-Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in each partition and domain. A domain acts from the third rising edge of its own clock at which its reset is sampled high, so its clock must run for a release to take effect. The release needs no timing relation to either clock. Inside the block every synchronizer is reached within one core period of the reset pins, so the partitions leave reset within one core cycle of each other.
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in each partition and domain. A domain acts from the third rising edge of its own clock at which its reset is sampled high, so its clock must run for a release to take effect. The release needs no timing relation to either clock. Inside the block every synchronizer is reached within one core period of the reset pins, so the partitions leave reset within one core cycle of each other. A lane that leaves reset an edge before or after the others may count one marker more or fewer, and the controller's next two decisions bring it back into step (Interface, Dwell control).
 
 A reset of one domain alone does the following:
 
-- Core reset: every core register clears, the queue empties, ``mir_cmd_valid`` and ``pt_tvalid`` stay low and no stamp is taken. After it each lane clears its histogram banks for 512 cycles, and the configuration returns from the ring without a frame within 8 ring cycles and 80 core cycles. The region map keeps its contents, and the ring keeps shifting.
-- Ring reset: the ring segments take their reset values, ``ring_sdo`` is low and frames are ignored. The core keeps its configuration and runs on.
+- Core reset: every core register clears, the queue empties, ``mir_cmd_valid`` and ``pt_tvalid`` stay low and no stamp is taken. After it each lane clears its histogram banks for 512 cycles, and the configuration returns from the ring without a frame within 8 ring cycles and 80 core cycles. The region map keeps its contents and the last read's data, the controller holds every shot until a position is sampled settled, and the ring keeps shifting.
+- Ring reset: the ring segments take their reset values, ``ring_sdo`` is low and frames are ignored. The core keeps its configuration and runs on. The ring side's copy of the configuration takes its reset values only at the ring edge after the core has closed its side at a core edge, which the core does within three core cycles of the ring side's first edge in reset, so the ring's 50 ns period leaves the order with more than 25 ns to spare.
 
 The specification sets no order between the two resets. Each domain tracks the other's reset through a synchronizer of its own, so either may be asserted or released while the other is in reset or running. The testbench applies both at the start and each alone in mid-traffic. Three points follow for the chip:
 
