@@ -193,7 +193,7 @@ Release 1.0 has no empty point and no forced flag. Bits 63:61 are zero, and a re
 Register ring
 -------------
 
-The ring is one shift register through the top's segment (108 bits) and then lanes 0 to 3 (25 bits each), 208 bits in all, clocked by ``ring_clk``. ``ring_clk`` may stop between frames. A capture in the first 7 ring cycles after it restarts may show the status from before the stop.
+The ring is one shift register through the top's segment (108 bits) and then lanes 0 to 3 (25 bits each), 208 bits in all, clocked by ``ring_clk``. ``ring_clk`` may stop between frames. A capture in the first 8 ring cycles after it restarts may show the status from before the stop.
 
 ============================  ============================================================
 ring_en at this edge, before   Action at the ring_clk edge
@@ -242,7 +242,7 @@ Core reset alone:
 Ring reset alone:
 
 - the ring segments take their reset values, ``ring_sdo`` is low and frames are ignored;
-- a capture within 9 ring cycles of the first ring edge that acts after the reset may read ``contention``, ``lane_timeout`` and ``map_data`` as 0, because the ring's copy of the status is loaded again only by the core's next status word. After that ``map_data`` is again the last read's data, which a ring reset does not clear;
+- a capture within 10 ring cycles of the first ring edge that acts after the reset may read ``contention``, ``lane_timeout`` and ``map_data`` as 0, because the ring's copy of the status is loaded again only by the core's next status word. After that ``map_data`` is again the last read's data, which a ring reset does not clear;
 - the core keeps its configuration, runs on, and never loads the ring's reset values; the next frame's update loads its own. The core closes its side of the transfer at a core edge a ring cycle before the ring side's copy of the configuration takes its reset values, so a ring reset during the core's load of an update gives the old configuration or the new one, and a map access whole or not at all.
 
 No port takes a transfer while the logic behind it is in reset: stamps, ``pt_tready``, the mirror inputs and frames are ignored, and ``pt_tvalid``, ``mir_cmd_valid`` and ``ring_sdo`` are low.
