@@ -215,6 +215,18 @@ Same-bin interval           1 cycle       1 cycle
 Stamps a cycle, four lanes  4.0           4.0
 ==========================  ============  ==================
 
+Release 3.1
+-----------
+
+Release 3.1 mends faults of release 3.0 at its ports, in its resets and in CI's flow gate, which the design review lists as U1 to U8, and the interface document describes (its section "Releases 3.0 and 2.1" gives how the older releases differ). Both levels are laid out anew inside release 2.1's outline and pins. Ports, pins, pin order, outline, port budgets, clocks, modes, the dwell loop, the same-bin interval, the throughput, the queue depth and every limit are those of release 2.1.
+
+Release 3.1 is commit eb6edb5. Its release run (2026-12-23 09:02 to 10:47, runs/release-3.1.rst) gave SIGNOFF PASS at both levels, and every project check passed but the lanes' clock offsets (README, "Open items and weaknesses").
+
+- The lane's release port ``release_shot`` carries the controller's expected shot number at all times, and each lane brings its count into step at every decision.
+- Masks that change against release 2.1, from ``make masks-changed``: 19 of the lane's 34 GDS layers and 21 of the top's 40, the front end included at both levels.
+- Every spare of both levels is free, with its don't-touch, at its place of release 2.0.
+- Dwell loop 12 cycles, same-bin interval 1 cycle and 4.0 stamps a cycle over four lanes, in the top's sign-off of the release run.
+
 Release 3.0
 -----------
 

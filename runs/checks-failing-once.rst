@@ -60,3 +60,15 @@ eco-paths-bad            an ECO result whose one changed endpoint misses hold by
 The four-state check's patch had stopped applying after the queue's RTL changed, and the target failed for that reason rather than on the check. The patch is regenerated, and CI now runs the bad cases so that a stale one shows at once.
 
 Weakness found on the way: the four-state check runs the RTL, where an unknown condition takes the ``else`` branch of an ``if``. A register without a reset whose only readers sit behind such conditions shows no X at the ports (a first bad case, the queue's fill count without its reset, passed for that reason). The gate-level runs of sign-off, from random and all-ones starts, cover that case on the netlists.
+
+Release 3.1
+-----------
+
+The checks added or changed for release 3.1 were run on their bad inputs in CI of commit eb6edb5 (2026-12-23 09:03 to 09:36), which runs each of them at every landing, and before that by hand in the working build (08:14) and, for the flow gate, on release 3.0's layout in a separate clone:
+
+- ``check-flow-drc-bad``: the routed lane's router report with one marker added fails with ``FAIL drc-marker_flow_drc: 1 router DRC markers``, the same report cut short inside the marker with ``1 lines not read``, and no report with ``router DRC report ... is missing``.
+- ``check-flow-hold-bad``: the routed lane under a hold uncertainty of 0.5 ns fails with ``FAIL hold-bad_flow_hold_fast: worst hold slack at fast -0.394 ns`` on release 3.0's lane.
+- ``ring-reset-order-bad``: release 3.0's ring segment fails with ``shadow, config_is_update of the top segment changed ... by the ring reset while core_ready was high``, and a segment whose core loads without its guard with ``the top's config ... is neither the old ... nor the new``.
+- ``partition-reset-bad``: release 3.0's RTL with lane 1 leaving reset an edge late fails with ``command at edge 2264, at the timeout, not at E12 with all four words``.
+- ``lane-shots-bad``: each of nine shot-number cases fails on release 3.0's lane on a tag, for example ``no confidence word registered at edge 1499 ... tag 4``.
+- ``pnr-check-case`` (start): the bad lane plan now starts at 70.00% and fails with ``FAIL starting utilization 70.00% is over 62% by more than 0.5 points``, since the check bounds the start from above in the frozen outline.

@@ -182,4 +182,12 @@ ci 2026-12-22 20:23        all         CI on d63e515 (pass)    n/a       n/a    
 release 2026-12-22 20:48   lane        --release (FAIL)        +0.629    0         +0.034    n/a        0           417,635       release-3.0
 release 2026-12-22 20:56   top         --release (FAIL)        +0.320    0         +0.071    n/a        0           328,746       release-3.0
 ci 2026-12-22 21:37        all         CI on 640e26f (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.0
+layout 2026-12-23 07:40    both        route, sign-off groups  +0.205    0         +0.000    n/a        0           n/a           layout-3.1
+layout 2026-12-23 08:04    both        route, sign-off groups  n/a       n/a       -0.017    n/a        0           n/a           layout-3.1
+layout 2026-12-23 08:16    top         global route (stopped)  n/a       n/a       -1.968    n/a        n/a         n/a           layout-3.1
+layout 2026-12-23 08:28    both        route, sign-off groups  +0.465    0         +0.052    n/a        0           n/a           layout-3.1
+layout 2026-12-23 08:53    both        route, flow gate        +0.502    0         +0.092    n/a        0           n/a           layout-3.1
+release 2026-12-23 09:02   lane        make signoff (PASS)     +0.687    0         +0.008    n/a        0           409,686       release-3.1
+release 2026-12-23 09:02   top         make signoff (PASS)     +0.478    0         +0.103    n/a        0           339,605       release-3.1
+ci 2026-12-23 09:03        all         CI on eb6edb5 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.1
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============

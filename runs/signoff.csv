@@ -1,34 +1,34 @@
 name,figure,value
-hst_lane,cell_area_um2,417635
+hst_lane,cell_area_um2,409686
 hst_lane,core_area_um2,1.28947e+06
 hst_lane,die_area_um2,1.29937e+06
-hst_lane,excepted_endpoints,192
+hst_lane,excepted_endpoints,200
 hst_lane,exceptions,11
-hst_lane,hold_slack_ns,0.03375
+hst_lane,hold_slack_ns,0.007859
 hst_lane,max_delays_ns,7.692
 hst_lane,period_ns,7.692
-hst_lane,power_mw,15.1158
-hst_lane,setup_slack_ns,0.628837
-hst_lane,synth_cells,21680
-hst_lane,timed_endpoints,13552
-hst_lane,wire_length_um,1.30686e+06
+hst_lane,power_mw,15.4269
+hst_lane,setup_slack_ns,0.686946
+hst_lane,synth_cells,20795
+hst_lane,timed_endpoints,13543
+hst_lane,wire_length_um,1.32655e+06
 hst_top,bench_cycles,15211
 hst_top,bench_dwell_loop_cycles,12
 hst_top,bench_same_bin_cycles,1
 hst_top,bench_stamps_per_cycle,4
-hst_top,cell_area_um2,328746
+hst_top,cell_area_um2,339605
 hst_top,core_area_um2,6.69223e+06
 hst_top,die_area_um2,6.72922e+06
-hst_top,excepted_endpoints,762
+hst_top,excepted_endpoints,860
 hst_top,exceptions,11
-hst_top,hold_slack_ns,0.070931
+hst_top,hold_slack_ns,0.102838
 hst_top,max_delays_ns,7.692
 hst_top,period_ns,7.692
-hst_top,power_mw,77.4965
-hst_top,setup_slack_ns,0.319789
-hst_top,synth_cells,16294
-hst_top,timed_endpoints,12792
-hst_top,wire_length_um,1.5385e+06
+hst_top,power_mw,79.392
+hst_top,setup_slack_ns,0.477558
+hst_top,synth_cells,16726
+hst_top,timed_endpoints,12945
+hst_top,wire_length_um,1.58024e+06
 hst_top_eco,bench_cycles,15211
 hst_top_eco,bench_dwell_loop_cycles,12
 hst_top_eco,bench_same_bin_cycles,1
