@@ -55,4 +55,4 @@ Project checks
   Release 3.0 gave -0.058 to +0.010 ns on the same trunk. The lane is laid out anew, and its port registers now lie at a lane-internal mean of 1.846 ns against the top's facing registers about 0.25 ns later, while the top's trunk, which the floorplan places, puts no clock step in front of the lanes' clock pins (the lane-step hook is off at the top since release 3.0). At fast the offsets are -0.091 to -0.128 ns, where no bound is set. The sign-off's port-skew and slack checks passed at both levels, and flat timing across the hierarchy passed, so no path fails by it. The fix, buffers in front of each lane's clock pin at the top or a trunk tap moved back, needs a new top layout and was not made in this run. The item stands in signoff/pending as ``clock_arrival_lane_offset``.
 - Masks against release 2.1: 19 of the lane's 34 GDS layers and 21 of the top's 40 differ.
 
-``signoff run signoff/hst_lane.toml --release`` on the same build (11:36 to 11:56) gave ``SIGNOFF PASS hst_lane: 31 passed``, its figures within the record. ``signoff run signoff/hst_top.toml --release`` (11:56 to 12:25) gave ``SIGNOFF PASS hst_top: 33 passed``. The sign-off's own release bars pass at both levels; release 3.1 is still not signed off, because the project's clock-arrival check fails (above).
+``signoff run signoff/hst_lane.toml --release`` on the same build (11:36 to 11:56) gave ``SIGNOFF PASS hst_lane: 31 passed``, its figures within the record. ``signoff run signoff/hst_top.toml --release`` (11:56 to 12:17) gave ``SIGNOFF PASS hst_top: 33 passed``. The sign-off's own release bars pass at both levels; release 3.1 is still not signed off, because the project's clock-arrival check fails (above).
