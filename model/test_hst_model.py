@@ -10,6 +10,16 @@ from hst_model import CoreReset, MirrorSet, Cycle, Shot, Idle, End, make_entry
 from hst_model import TimedCoreReset, Probe, Free, from_command, ahead_of_point
 
 
+
+def refused(run, text):
+    """the model refuses the program as ambiguous, naming text"""
+    try:
+        run()
+    except hm.Ambiguous as exc:
+        assert text in str(exc), str(exc)
+    else:
+        assert False, "not refused: " + text
+
 def test_xorshift():
     assert hm.xorshift32(1) == 270369
     assert hm.xorshift32(270369) == 67634689
@@ -337,12 +347,7 @@ def test_timed_core_reset_needs_a_matching_probe_just_before():
         except hm.Ambiguous:
             continue
         assert False, kw
-    try:
-        two_releases(reset=TimedCoreReset(400, WINDOW, after_first=0))
-    except hm.Ambiguous as exc:
-        assert "ends before" in str(exc)
-    else:
-        assert False
+    refused(lambda: two_releases(reset=TimedCoreReset(400, WINDOW, after_first=0)), "ends before")
 
 
 def stamped(lanes, bins=(500, 700, 900, 1100), count=10):
@@ -443,12 +448,7 @@ def test_forced_flag_in_doubt_is_refused():
     for lanes in stamped((0, 1)):
         b.cycle(lanes)
     b.idle(1200)
-    try:
-        hm.Model(b.finish(200), "t").run()
-    except hm.Ambiguous as exc:
-        assert "forced flag" in str(exc)
-    else:
-        assert False
+    refused(lambda: hm.Model(b.finish(200), "t").run(), "forced flag")
 
 
 def shots_run(entry, config, plan, length=200, stamps=(500, 600, 700, 800)):
@@ -539,12 +539,7 @@ def test_no_entry_after_a_core_reset_until_a_settled_position():
     b.truncate(settle + hm.LOOKUP_MARGIN - 20)
     gc.marker_at(b, b.now)
     b.idle(1200)
-    try:
-        hm.Model(b.finish(200), "t").run()
-    except hm.Ambiguous as exc:
-        assert "depends on" in str(exc)
-    else:
-        assert False
+    refused(lambda: hm.Model(b.finish(200), "t").run(), "depends on")
 
 
 def test_markers_in_the_bank_clear_give_empty_words():
@@ -579,12 +574,7 @@ def map_write_sweep(free):
 def test_entry_change_frees_the_flag_only_when_asked():
     m = map_write_sweep(True)
     assert m.commands[0]["step"] == 1 and m.releases[0]["free"] == Free.FLAG
-    try:
-        map_write_sweep(False)
-    except hm.Ambiguous as exc:
-        assert "forced flag" in str(exc)
-    else:
-        assert False
+    refused(lambda: map_write_sweep(False), "forced flag")
 
 
 def test_core_reset_that_meets_a_ring_reset_is_refused():
@@ -593,12 +583,7 @@ def test_core_reset_that_meets_a_ring_reset_is_refused():
     b.ring(reset_before=4, frame=False, wait=False)
     b.add(CoreReset(20))
     b.idle(1200)
-    try:
-        hm.Model(b.finish(200), "t").run()
-    except hm.Ambiguous as exc:
-        assert "meets a ring reset" in str(exc)
-    else:
-        assert False
+    refused(lambda: hm.Model(b.finish(200), "t").run(), "meets a ring reset")
 
 
 TESTS = [v for k, v in sorted(globals().items()) if k.startswith("test_")]
