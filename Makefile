@@ -20,9 +20,9 @@ endif
 -include flow/start.mk
 
 # FULL SIGN-OFF
-# Both levels of release 3.1 from the committed files to GDS, and the start of the drop-in
+# Both levels of release 3.2 from the committed files to GDS, and the start of the drop-in
 # comparison, release 2.1 built from its commit. The sign-off command runs at each level (the lane
-# first, since the top reads its run), then the project's own checks on the 3.1 layout and the 3.1
+# first, since the top reads its run), then the project's own checks on the 3.2 layout and the 3.2
 # hand-off views. It runs outside CI. Every step runs even after a failure, and the target fails
 # if any step did. The record of figures is renewed by make signoff SIGNOFF_FLAGS=--record; a
 # release run then compares with it.

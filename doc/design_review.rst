@@ -332,3 +332,20 @@ Release 3.1 change
      - Shift-mode hold is repaired again on the global routes, and capacitance is repaired with a margin of 25% for the slow corner's RC and the detailed routes.
      - the sign-off's slack and electrical checks at both levels
 
+Release 3.2 change
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Release 3.1's lane puts its port registers 1.48 ns below its clock pin at slow, where release 2.1's lane took 1.81 to 1.84 ns, and the top's trunk still put the lanes' clock pins on the taps. In flat timing of 3.1's release run each lane's port registers were clocked 0.243 to 0.322 ns ahead of the top registers that face them at slow, against a bound of 0.1 ns. No path failed, but the margin that the bound keeps for the chip was gone.
+     - medium
+     - The floorplan places a stage of two fixed ``sg13g2_buf_2`` beside each tap, in front of the lane's clock pin, and its nets are trunk nets. The top is laid out again; the lane, its views and the RTL are release 3.1's. The top's tap no longer drives the lane pin's wire, so the top's own registers also come about 0.09 ns earlier, still within 0.1 ns of release 1.1's mean arrival.
+     - ``make clock-arrival`` (lane offsets and the top's mean arrival); the sign-off's slack and clocks checks; ``make trunk-report``

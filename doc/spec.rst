@@ -179,7 +179,7 @@ Since release 3.0 the top's ``core_clk`` runs on a trunk that the floorplan scri
 
 - Every stage is a single ``sg13g2_inv_16``, and every tap sees four of them and the same wire. A repeater halfway from the west pin drives the split at the taps' centre (x = 1,586.40 um), whose two inverters feed an arm each. A repeater in the middle of each arm drives the quarter point between two taps (x = 575.52 and 2,597.28 um), where one inverter feeds each tap. No trunk net is longer than 1 mm.
 - The trunk's nets run on Metal5, south of the SRAMs, with a rule of double width and double spacing, and reach their pins through Metal4. TopMetal1 carries the top's supply straps across the strip and takes no trunk. The trunk's cells are placed, fixed and kept from repair before global placement, and its nets are routed before the signal nets.
-- Each lane's clock pin sits on its tap. The taps come at about 0.74 ns at slow, and the lane's port registers sit 1.81 to 1.84 ns below the pin, so the lanes' port registers come within 0.1 ns of the top registers that face them with no delay of their own. The lane keeps its own tree and trunk drive, so its layout and views are release 2.1's.
+- Each lane's clock pin hangs below a stage of two fixed ``sg13g2_buf_2`` beside its tap, about 0.26 ns at slow in the tree's estimate. Release 3.0's lane, which was release 2.1's, put its port registers 1.81 to 1.84 ns below its clock pin, and its pins sat on the taps themselves. Release 3.1's lane puts them 1.48 ns below the pin (its slow view, at the rules' capacitance), so with the pins on the taps its port registers came 0.24 to 0.32 ns ahead of the top registers that face them; the stage brings them back within 0.1 ns. The nets from the tap through the stage to the lane's pin are trunk nets, with the trunk's rule and layer. The lane keeps its own tree and trunk drive.
 - Behind each tap a delay stage of fixed cells (two ``dlygate4sd3_1`` and a ``buf_16``) drives the leaf net of its quarter of the strip, split halfway between the taps. Every core-clock register of the quarter hangs on that net in a tree of the tree builder's own. The stage places the top's mean arrival near release 1.1's 2.647 ns.
 - The SRAMs' clock pins take a shorter stage (one ``dlygate4sd3_1``) from the tap of their quarter, which clocks them about 1.0 ns ahead of the registers, as their read paths need.
 - The ring clock's mux takes ``core_clk`` in test mode from a buffer on the leaf stage of its quarter, one cell before the leaf net, and the shadow registers' clock gate hangs on the ring tree's root. Shift-mode hold is repaired once against the shift constraints, and those cells are kept from later repairs.

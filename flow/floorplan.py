@@ -102,9 +102,11 @@ TRUNK_ROW = 1              # rows above the lanes' edge: the taps' delay cells, 
 TRUNK_GAP = 0.96           # between the two drivers of one split
 # The top's registers hang below a delay stage from their tap, which brings them to release 1.1's
 # mean arrival, and the SRAMs' clock pins below a shorter one, which clocks them ahead of the
-# registers by about their own clock insertion. The lanes' clock pins sit on the taps themselves,
-# since the taps already come at the time that the lanes' port registers need.
-TRUNK_LANE_DELAY = []
+# registers by about their own clock insertion. The lanes' clock pins hang below a stage of two
+# buffers: in the release 3.1 layout, where they sat on the taps, the lanes' port registers came
+# 0.24 to 0.32 ns ahead of the top's registers that face them at slow (flat timing of the release
+# run), and two single buffers driving the lane's clock pin take about 0.28 ns there.
+TRUNK_LANE_DELAY = ["sg13g2_buf_2", "sg13g2_buf_2"]
 TRUNK_LEAF_DELAY = ["sg13g2_dlygate4sd3_1", "sg13g2_dlygate4sd3_1", "sg13g2_buf_16"]
 TRUNK_MACRO_DELAY = ["sg13g2_dlygate4sd3_1"]
 
@@ -489,6 +491,9 @@ def trunk_plan(shape, sizes, lane, core, macro_pins):
     bounds = [(taps[k] + taps[k + 1]) / 2 for k in range(len(taps) - 1)]
     macro_quarters = sorted({sum(x >= b for b in bounds) for x in macro_pins})
     lanes = []
+    # The nets from each tap to its lane's clock pin are the trunk's too, with its rule and layer.
+    lane_nets = [f"clock_lane_{k}_{step}" for k in range(len(taps)) for step in range(len(TRUNK_LANE_DELAY) - 1)] \
+        + ([f"clock_lane_{k}" for k in range(len(taps))] if TRUNK_LANE_DELAY else [])
     for index, tap in enumerate(taps):
         chain = [("leaf", TRUNK_LEAF_DELAY, f"clock_leaf_{index}"), ("lane", TRUNK_LANE_DELAY, f"clock_lane_{index}")]
         if index in macro_quarters:
@@ -516,7 +521,8 @@ def trunk_plan(shape, sizes, lane, core, macro_pins):
         "macro_nets": {str(k): f"clock_macro_{k}" for k in macro_quarters},
         "bounds": [r3(b) for b in bounds],
         "trunk_nets": ["core_clk", "clock_trunk_centre", "clock_trunk_arm_west", "clock_trunk_arm_east",
-                       "clock_trunk_quarter_west", "clock_trunk_quarter_east"] + [f"clock_tap_{k}" for k in range(len(taps))],
+                       "clock_trunk_quarter_west", "clock_trunk_quarter_east"] + [f"clock_tap_{k}" for k in range(len(taps))]
+                      + lane_nets,
     }
 
 
