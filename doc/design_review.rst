@@ -23,7 +23,7 @@ First round
    * - R2
      - Stamps to bins 1,000 and 1,001 two cycles apart: the second read meets the first write on the same row, so the whole word is undefined, and forwarding on the half passed nothing.
      - serious
-     - Forward on row and bank with whole merged words from the last two writes. Simulation uses our own two-port model that returns X on a same-row read and write.
+     - Forward on row and bank with whole merged words from the last two writes. Simulation uses the project's own two-port model that returns X on a same-row read and write.
      - ``same_bin``, ``limits``
    * - R3
      - Returns reach the top about 580 cycles after the release, when the mirror and the lanes' totals belong to the next cell.

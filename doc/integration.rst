@@ -217,7 +217,7 @@ Test
 
 Sign-off holds ``scan_en`` constant in each mode. The layout flow timed it from the pin against the core period with no delay outside the pin, and built its tree to every scan flop to meet that. The tester should therefore switch ``scan_en`` only with the clocks at the shift period, no earlier than a ``core_clk`` edge at the reference register and at least one core period (7.692 ns) before the edge at which it is to act.
 
-There are 20 chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the west edge. Chains 0 to 3 hold the top's own flops. Chain 4 + 4N + j runs through lane N's chain j and holds no top flop. Each chain ends on a ``core_clk`` flop and never on the first stage of a synchronizer. The flops are stitched by location after global placement, so the lengths and the order of flops change with every layout. We take them from the routed netlists: ``make scan-chains`` traces every chain and writes each one's length and first and last flop (``build/checks/scan/hst_top/chains.json``, and the lane's beside it), and ``make scan-check`` shifts a random pattern through every chain in the simulator.
+There are 20 chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the west edge. Chains 0 to 3 hold the top's own flops. Chain 4 + 4N + j runs through lane N's chain j and holds no top flop. Each chain ends on a ``core_clk`` flop and never on the first stage of a synchronizer. The flops are stitched by location after global placement, so the lengths and the order of flops change with every layout. They are taken from the routed netlists: ``make scan-chains`` traces every chain and writes each one's length and first and last flop (``build/checks/scan/hst_top/chains.json``, and the lane's beside it), and ``make scan-check`` shifts a random pattern through every chain in the simulator.
 
 ==========  ======================  ==========================
 Chains      Flops                   Length in flops

@@ -38,7 +38,7 @@ Bin b[10:0] is stored at half b[0] of the 32-bit word (even bins in the low half
 
 SRAM timing at slow (1.08 V, 125 C): clock to DOUT is 6.56 ns (512x32), 6.42 ns (512x64) and 5.15 ns (256x64). With 5% OCV and 230 ps of setup uncertainty about 0.3 ns is left in the 7.692 ns period, so every DOUT goes straight into a flop beside its pin and the SRAM clock pins are placed early by the clock tree. Address and data setup are negative (-0.7 and -0.9 ns) with holds of 0.85 and 1.03 ns, and WEN and MEN need 0.31 ns of setup.
 
-Each macro sits behind a wrapper that ties the BIST inputs off, ties A_DLY and B_DLY to 1 as the datasheet requires, and holds MEN low while ``scan_en`` is high. The kit's behavioural model of the two-port macro returns the old word when one port reads a row that the other writes at the same edge. Silicon gives an undefined word, so simulation uses our own model, which returns X for the whole word.
+Each macro sits behind a wrapper that ties the BIST inputs off, ties A_DLY and B_DLY to 1 as the datasheet requires, and holds MEN low while ``scan_en`` is high. The kit's behavioural model of the two-port macro returns the old word when one port reads a row that the other writes at the same edge. Silicon gives an undefined word, so simulation uses the project's own model, which returns X for the whole word.
 
 Lane
 ----
@@ -118,7 +118,7 @@ Utilization is placed standard-cell area, with scan flops, before clock tree and
 - In a lane the four SRAMs form a column on the west side. A0 (MX, pins up) sits under A1 (R0, pins down) with a 120 um channel between them for buffer A's read capture, select, forwarding, increment and write drive, each bit's pins aligned across the channel. Pair B repeats this above, with A1 and B0 back to back. The column is about 1,140 um tall.
 - The input stage lies in a band along the south of the lane. The tracker, ring segment, return port, kept peaks, divider and north pins lie in a band along the north. The east strip of 274 um holds only what scales with W: sweep path, filter and peak compares.
 
-Lane area. The four macros take 4 x 685.5 x 219.8 = 602,700 um2 of the first plan's 1,340,000 um2 lane, and at 62% of the rest, less halos, that plan held about 0.44 mm2 of cells. The planned size is the measured one. In the release run of 2026-12-21 03:36 (commit cb4e018) a lane has 20,801 logic cells (buffers and ties aside) and the top's own logic 15,067, so the four lanes and the top hold 98,271 at W = 4, the top of its range. That is about a quarter under the estimate of 130,000 (27,000 a lane and 22,000 in the top). Trial synthesis, counting every cell, was 21% under for the same reason (run record "Trial synthesis and the sweep width"): the estimate assumed a heavier filter, while ours builds its products from the differences between successive coefficients, so the logic that scales with W is smaller. No logic was added to reach the estimate, and the lane's width follows from its own netlist. As placed, with the clock tree, repair buffers and ties, the routed layouts hold 26,097 cells a lane and 20,053 in the top, 124,441 in all (the sign-off at commit e2ac188 of the lane from 2026-12-21 06:47 and the top from 06:55, which repeated the release run's figures).
+Lane area. The four macros take 4 x 685.5 x 219.8 = 602,700 um2 of the first plan's 1,340,000 um2 lane, and at 62% of the rest, less halos, that plan held about 0.44 mm2 of cells. The planned size is the measured one. In the release run of 2026-12-21 03:36 (commit cb4e018) a lane has 20,801 logic cells (buffers and ties aside) and the top's own logic 15,067, so the four lanes and the top hold 98,271 at W = 4, the top of its range. That is about a quarter under the estimate of 130,000 (27,000 a lane and 22,000 in the top). Trial synthesis, counting every cell, was 21% under for the same reason (run record "Trial synthesis and the sweep width"): the estimate assumed a heavier filter, while the design's filter builds its products from the differences between successive coefficients, so the logic that scales with W is smaller. No logic was added to reach the estimate, and the lane's width follows from its own netlist. As placed, with the clock tree, repair buffers and ties, the routed layouts hold 26,097 cells a lane and 20,053 in the top, 124,441 in all (the sign-off at commit e2ac188 of the lane from 2026-12-21 06:47 and the top from 06:55, which repeated the release run's figures).
 
 Lane width. The floorplan script derived it from the synthesized lane netlist up to release 1.1, and now holds it at the result, 971.04 um. The netlist has 368,661 um2 of cells with scan flops, which filled the first plan's 999.84 um wide lane to 58.25% of its 632,942 um2 of free area. At 62% the lane needs 594,615 um2. Only the strip and the south and north bands reach the east edge, so each micron of width moves the free area by the core's height of 1,330.56 um, and the lane narrows by 38,327 / 1,330.56 = 28.8 um to 971.04 um on the 0.48 um site grid. It starts at 62.00%, and the floorplan check holds that to half a point. The lane's netlist is unchanged in release 2.0, so the fixed outline still starts it at 62.00%.
 
@@ -218,7 +218,7 @@ Each level has a self-checking testbench of its own, and its sign-off runs it on
 Choice of the lane's bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We test the lane at its own ports rather than where it stands in the top, because several of its behaviours cannot be seen at the top's ports. The controller never releases a busy lane, the top reads no bin field of a confidence word, ``released_total`` is written at every swap before a return uses it, and the first stamp counted after the clear is not tied to a cycle there. With the top's bench the lane caught 22 of 30 mutants over all modules (73.3%, under the 85% that binds at a release) and 18 of 20 in control logic (the lane run of 2026-12-20 23:51). With ``hst_lane_tb`` it catches 27 of 30 and 19 of 20 (the run of 2026-12-21 02:31). The top's bench still runs all four lanes inside the top.
+The lane is tested at its own ports rather than where it stands in the top, because several of its behaviours cannot be seen at the top's ports. The controller never releases a busy lane, the top reads no bin field of a confidence word, ``released_total`` is written at every swap before a return uses it, and the first stamp counted after the clear is not tied to a cycle there. With the top's bench the lane caught 22 of 30 mutants over all modules (73.3%, under the 85% that binds at a release) and 18 of 20 in control logic (the lane run of 2026-12-20 23:51). With ``hst_lane_tb`` it catches 27 of 30 and 19 of 20 (the run of 2026-12-21 02:31). The top's bench still runs all four lanes inside the top.
 
 The lane's bench has these runs, each with ``core_clk`` at 7.692 ns:
 

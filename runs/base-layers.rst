@@ -8,7 +8,7 @@ Release 2.1 is a metal-only ECO, so its metal masks must fit the base layers tha
 The record
 ----------
 
-We recorded both levels from the routed DEF and GDS (``pnr/LEVEL/final.def`` and ``final.gds``) in the release run's build folder, BUILD, with::
+Both levels were recorded from the routed DEF and GDS (``pnr/LEVEL/final.def`` and ``final.gds``) in the release run's build folder, BUILD, with::
 
     make base-layers-record BASE_LAYERS_BUILD=BUILD \
         BASE_LAYERS_SOURCE="the release build of commit ba2dd65 (make signoff, 2026-12-21 20:10-21:36)"
@@ -42,7 +42,7 @@ The check of the working build
     base_layers: hst_top against flow/base_layers/hst_top.2.0.tsv (all): cells 20429 of 20429 equal, fill 53416 of 53416 equal, GDS layers 40 of 40 equal, hierarchy equal, 13.9 s
     base_layers: PASS hst_top
 
-The release build and the working build routed at eight threads. We also laid both levels out again at four threads (``make layout PNR_THREADS=4`` into ``build/baselayers/pnr4``, 4 min 17 s). The DEF files came out byte for byte as the release's, and both levels passed the check.
+The release build and the working build routed at eight threads. Both levels were also laid out again at four threads (``make layout PNR_THREADS=4`` into ``build/baselayers/pnr4``, 4 min 17 s). The DEF files came out byte for byte as the release's, and both levels passed the check.
 
 Bad starts
 ----------

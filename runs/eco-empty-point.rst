@@ -3,7 +3,7 @@ ECO: the empty point (release 1.1)
 
 Runs: the ECO stage (``make eco-layout``) on the routed 1.0 top of the build of 2026-12-21 06:39, first at 09:58 and in its final form at 10:26, and the release run of release 1.1: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit 20ef913 with an empty build folder, from 2026-12-21 11:04. That run rebuilt both levels of release 1.0, signed them off (the lane at 11:27, the top at 12:05), ran the ECO stage at 12:07 with the same result as at 10:26 (the same cells, places and slacks, line for line), and signed off the ECO top at 12:45. The figures below are from the release run.
 
-The change gives a release in which every lane's sweep ends with ``ret_none`` one point, the empty point, with bit 61 high (interface document, "Points"). It touches only the point path and the point queue of the top. We took it as a functional ECO on the routed database of release 1.0 rather than a new layout, so the lanes, the floorplan, the placement of every existing cell, the clock tree and all other wiring stay as signed off.
+The change gives a release in which every lane's sweep ends with ``ret_none`` one point, the empty point, with bit 61 high (interface document, "Points"). It touches only the point path and the point queue of the top. It was taken as a functional ECO on the routed database of release 1.0 rather than a new layout, so the lanes, the floorplan, the placement of every existing cell, the clock tree and all other wiring stay as signed off.
 
 How the cells were derived
 --------------------------
@@ -167,7 +167,7 @@ What went unchecked
 
 - The stage's timing uses the flow's single extraction and the flow's constraints with the scan enable free; the two modes at each corner with their own constraints are timed by the sign-off, not by the stage.
 - The E4 windows of the bench (core resets 5, 7 and 9 cycles ahead of the empty point's edge at the port) were placed from a scratch copy of the bench that printed the point path's signals. A change of the point path's depth would move them without a failure.
-- ``pending_final`` and ``pending_empty`` without their reset pass every bench run; both load with ``pending_valid`` before any push, so we take them as equivalent by reasoning, not by proof.
+- ``pending_final`` and ``pending_empty`` without their reset pass every bench run; both load with ``pending_valid`` before any push, so they are taken as equivalent by reasoning, not by proof.
 - The first sign-off run on this layout was stopped in LVS and DRC: its GDS had been merged without the technology LEF and had lost every wire width. The GDS merge now fails on a missing LEF, and was seen to fail on that layout's folder before the fix.
 - The stage's own gates were seen to fail on a miss of setup (the first version, -0.573 ns after the route) and on a net over eight loads; its gates on router violations and unrouted nets have not been seen to fail, since no run gave either.
 - The flow gate (``make check-flow-eco``, as ``check-flow`` for release 1.0) reads the SPEF with thousands of warnings of instances and nets not found, so many of its nets may be timed without parasitics. The sign-off's own extraction and timing do not share this.

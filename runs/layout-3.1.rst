@@ -6,7 +6,7 @@ Release 3.1 changes the lane's input stage and ring segment and the top's region
 Synthesis
 ---------
 
-The lane's netlist came out 885 cells smaller than release 3.0's, most of it in units whose RTL did not change. We synthesized the lane four more times (07:34 to 07:36) to find why:
+The lane's netlist came out 885 cells smaller than release 3.0's, most of it in units whose RTL did not change. The lane was synthesized four more times (07:34 to 07:36) to find why:
 
 ================================================  =========  ==============  =========================
 RTL                                               Cells      Area (um2)      Estimated slack (ns)

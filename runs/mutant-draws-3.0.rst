@@ -1,7 +1,7 @@
 Mutant draws of release 3.0, several seeds a level
 ==================================================
 
-Release 2.1's sign-off draw met the mutant bars, but two further draws with other seeds fell under them, and their seeds were not kept. We ran the draw of each level with the default seed and with seeds 1, 2 and 3, and seed 4 at the top, read the survivors against the RTL and the benches' checks, and gave both benches new checks and new stimulus in their existing runs. No run was added, so the plusargs in design.json and designs/hst_lane.json are unchanged. The RTL and the draw were not changed. The lane meets the bars in all four draws. The top meets them with the default seed and seed 1 and misses the bar over all modules with seeds 2, 3 and 4, so the aim of three passing draws a level is met at the lane only.
+Release 2.1's sign-off draw met the mutant bars, but two further draws with other seeds fell under them, and their seeds were not kept. The draw of each level was run with the default seed and with seeds 1, 2 and 3, and seed 4 at the top, the survivors were read against the RTL and the benches' checks, and both benches were given new checks and new stimulus in their existing runs. No run was added, so the plusargs in design.json and designs/hst_lane.json are unchanged. The RTL and the draw were not changed. The lane meets the bars in all four draws. The top meets them with the default seed and seed 1 and misses the bar over all modules with seeds 2, 3 and 4, so the aim of three passing draws a level is met at the lane only.
 
 Runs, on the RTL of commit 773cc2b (the forced-release flag in the RTL, which the earliest runs had as uncommitted sources of the same content), four cores each and at most two at once::
 
@@ -123,7 +123,7 @@ Lane 0's ``clearing`` ended at step 3 of the clear       top 3        ``reset_co
 
 The ring test needed a new flag in the ring op (bit 51 of its first word), which the bench reads as a ``ring_en`` pulse on the first two ring edges that sample ``ring_rst_n`` high. The interface document says that the ring acts from the third such edge, so every segment must ignore it, and the model needs no change. With the bypass, lane 0 takes the pulse as a capture and an update, and its core loads the segment's reset threshold of 4,096 until the frame's own update, so that its returns between 500 and 4,096 are lost.
 
-The ``clearing`` test does not catch its survivor, and it stays in as a test of the rule that stamps during the clear are dropped. A stamp that passes the input during the clear meets a zero write in its channel every cycle, and the channel then drops the stamp (``request_stamp`` is ``stamp_valid & ~operation_valid``), so neither the bank nor the tracker sees it. On the hand-made copy the run fails only on the channel's assertion that no stamp meets an operation, and the draw simulates Yosys's output of the RTL, which has no assertions. A stamp can count only in the four drain cycles after the clear, which the interface document gives as a bound (512 cycles, then counting from the fall of ``sweep_busy``, which the top's ports do not show), and the model refuses stamps there. We moved it to the group below.
+The ``clearing`` test does not catch its survivor, and it stays in as a test of the rule that stamps during the clear are dropped. A stamp that passes the input during the clear meets a zero write in its channel every cycle, and the channel then drops the stamp (``request_stamp`` is ``stamp_valid & ~operation_valid``), so neither the bank nor the tracker sees it. On the hand-made copy the run fails only on the channel's assertion that no stamp meets an operation, and the draw simulates Yosys's output of the RTL, which has no assertions. A stamp can count only in the four drain cycles after the clear, which the interface document gives as a bound (512 cycles, then counting from the fall of ``sweep_busy``, which the top's ports do not show), and the model refuses stamps there. It was moved to the group below.
 
 Survivors answered in the third pass
 ------------------------------------
@@ -152,7 +152,7 @@ Ring reset synchronizer bypassed in test mode            top 2,       ``reset_ri
 
 The contention survivor lies in seed 4's control draw, so catching it moves that draw's control figure (18 to 19 of 20) and not the figure over all modules that seed 4 misses. The drawn change holds bit 10 at 0 whenever the count does not step, so a count past 1,024 loses that bit on the next cycle without a contended shot. The model gives 1,060 at the capture, 1,040 from the long hold and 20 from filling cells that met the full queue, and the case generator now fails if that capture does not show bit 10 set. The ``points`` run grew from 75,891 to 197,933 cycles.
 
-We tried it first on a copy of the RTL outside the repository with ``contention[10]`` cleared on every cycle without a step. All eleven old cases pass on it in the simulator, and the new ``points`` fails on both frames that capture the count::
+It was tried first on a copy of the RTL outside the repository with ``contention[10]`` cleared on every cycle without a step. All eleven old cases pass on it in the simulator, and the new ``points`` fails on both frames that capture the count::
 
     BENCH ERROR at core edge 191800: ring frame 2827 captured {... contention 36 ...}, expected {... contention 1060 ...}
     BENCH FAIL: 2 errors in run points
@@ -206,7 +206,7 @@ Sample s of block i is the count of bin m = 4i + s. Its 3x multiple is a term of
 - Survivor 0 drops x[9] where it enters the high part as bit 10 of 2x. In lane 2 a count at sample position 1 with bit 9 set (512 to 1,023 modulo 1,024) then loses 1,024 of its 3x.
 - Survivor 27 holds bit 10 of the registered multiple at 0, which is x[10] xor x[9]. In lane 1 a count at sample position 0 whose bits 10 and 9 differ loses 1,024.
 
-Either way y[m+3] and y[m-5] fall by 8,192, y[m-7] by 4,096, y[m-3] by 2,048 and y[m-4] by 1,024. A lone spike's peak, its neighbours and so its fraction never see the change, whatever its count. The change shows only where a count of at least 512 stands three to seven bins from a kept peak or its neighbours, at the drawn sample position. The model, given survivor 0's change in lane 2, gives the same points as without it in all eleven old runs. We did not work out for each old cell which condition it misses. The heavy cells of the earlier passes (the template times 9 and 15 and spikes of 3,000 to 9,000 stamps) are in the lane bench's ``workload`` run, which the top's draw does not run.
+Either way y[m+3] and y[m-5] fall by 8,192, y[m-7] by 4,096, y[m-3] by 2,048 and y[m-4] by 1,024. A lone spike's peak, its neighbours and so its fraction never see the change, whatever its count. The change shows only where a count of at least 512 stands three to seven bins from a kept peak or its neighbours, at the drawn sample position. The model, given survivor 0's change in lane 2, gives the same points as without it in all eleven old runs. Which condition each old cell misses was not worked out. The heavy cells of the earlier passes (the template times 9 and 15 and spikes of 3,000 to 9,000 stamps) are in the lane bench's ``workload`` run, which the top's draw does not run.
 
 The new cells put a peak at P with a count five bins above it, so the count's 3x enters y[P] at tap 10 and y[P+1] at tap 9:
 
@@ -218,13 +218,13 @@ Each lane's three P peaks are its three returns. The two cells take 4,200 and 7,
 The peak finder's ``selected``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The report gives a flat bit of ``selected [RETURNS][ENTRIES]``. We read a small module with the same ``[3][5]`` array through Yosys's read_slang: its flat bit 4 is element [2][0] and bit 10 is [0][4], so the first index runs from the top. Bit 4 is slot 2's select of entry 0 (kept slot 0), and the second pass's seed 2 bit 5 is slot 1's select of candidate 1 (entry 4).
+The report gives a flat bit of ``selected [RETURNS][ENTRIES]``. A small module with the same ``[3][5]`` array was read through Yosys's read_slang: its flat bit 4 is element [2][0] and bit 10 is [0][4], so the first index runs from the top. Bit 4 is slot 2's select of entry 0 (kept slot 0), and the second pass's seed 2 bit 5 is slot 1's select of candidate 1 (entry 4).
 
 ``selected[2][0]`` is set when kept slot 0 moves to slot 2 at one edge, which needs both candidates of one block above it. On the next cycle ``over_kept`` uses it to see that a candidate of the next block passes that slot. Stuck at 0, slot 2 keeps the old peak and the candidate is lost. The test therefore needs two peaks in one block, both above every peak before them, and a third in the next block that passes the earlier peak.
 
 The template passes a period of 3 bins with a gain of 1 and a period of 2 bins not at all, against 494 at DC, so peaks two or three bins apart are rare. A random search over 3 to 8 spikes of up to 14 stamps within 20 bins found no buffer that shows the change. A train of spikes three bins apart does: the taps sum to 164, 165 and 165 over its three phases, so its interior is nearly flat, and heights a few stamps apart then order the peaks. The earlier trains were seven bins apart and the kept-peak cells used single spikes, so no block held two peaks with a third in the next block.
 
-We found the train with a block-by-block model of the insertion, written outside the repository and checked against the reference model's peak list on 300 random buffers. It has spikes of 9, 8, 8, 8, 11, 10, 11, 11, 8 and 10 stamps at bins 1,000 to 1,027 (94 stamps a lane). Its peaks are 1,359 at bin 1,003 (block 250), 1,730 at 1,013 and 1,728 at 1,015 (block 253) and 1,732 at 1,018 (block 254). The same model gives a different kept list with slot 1's select of candidate 1 stuck at 0, the seed 2 survivor of the second pass.
+The train was found with a block-by-block model of the insertion, written outside the repository and checked against the reference model's peak list on 300 random buffers. It has spikes of 9, 8, 8, 8, 11, 10, 11, 11, 8 and 10 stamps at bins 1,000 to 1,027 (94 stamps a lane). Its peaks are 1,359 at bin 1,003 (block 250), 1,730 at 1,013 and 1,728 at 1,015 (block 253) and 1,732 at 1,018 (block 254). The same model gives a different kept list with slot 1's select of candidate 1 stuck at 0, the seed 2 survivor of the second pass.
 
 Hand-made copies
 ~~~~~~~~~~~~~~~~
@@ -255,7 +255,7 @@ Bench time
 - 23.8 s in seed 3's draw (18:33) and 25.1 s in the coverage run (18:48), four runs at a time, ``limits`` 6.6 to 6.8 s and ``points`` 4.3 to 5.1 s.
 - 25.3 s with the old cases and 25.5 s with the new ones, one run at a time, with the bench binary of the coverage run, the old and new sets side by side (19:04).
 
-The added cells cost 0.2 s of the sum in that like-for-like run, less than the spread between repeats of the same run (``limits`` took 5.8 and 7.7 s). The third pass measured 11.5 s on a quieter machine. We did not measure the new bench on a quiet machine, so whether it keeps the 20 s there is not shown.
+The added cells cost 0.2 s of the sum in that like-for-like run, less than the spread between repeats of the same run (``limits`` took 5.8 and 7.7 s). The third pass measured 11.5 s on a quieter machine. The new bench was not measured on a quiet machine, so whether it keeps the 20 s there is not shown.
 
 Results of the fourth pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,8 +297,8 @@ Unreachable or harmless by reasoning:
 
 Reachable, with no test yet:
 
-- Test mode only: the lane segments' reset synchronizer bypasses. The third pass's ring reset in the test-mode shift shows the top segment's. A check of the frame captured after that reset, against the segments' reset values, would show the lanes'. The ring side's copy of the core reset held low in test mode (top 2 in the second pass, lane 0) survives the new test as well (seed 2, third pass), and we did not work out what would show it.
-- Filter and peak finder bits inside the lanes that the top's cases do not reach at a peak: the filter's compression carry (lane 3 at position 13, top 1 lane 3 at position 10), and the peak finder's ``select`` and ``selected`` (lane 3, top 2 lane 0). Until the fourth pass this group also held the 3x multiple (top 3, lanes 1 and 2) and ``selected`` (top 3, lane 2), which its cells catch (above). The fourth pass's train also catches top 2's ``selected`` in its draw. The text below is the third pass's account. The heavy, kept and spike-train cells were tried against them and did not catch them. For ``selected`` (``[RETURNS][ENTRIES]``, five entries a slot) the report gives a flat bit, and we do not know which slot and entry it is. We tried a cell with spikes of 10 at bin 200, 16 at bin 1000 and 14 at bin 1006 in ``reset_core`` on two hand-made copies after the draws. With slot 1's select of entry 0 stuck at 0 the old cases already fail, so that is not the drawn bit. With slot 1's select of candidate 1 stuck at 0 the old and new cases both pass. That bit shows only when slot 1 takes the second candidate of a block and a larger peak follows in the next block, at most five bins later, and two single spikes cannot make that under this template. The cell was not kept.
+- Test mode only: the lane segments' reset synchronizer bypasses. The third pass's ring reset in the test-mode shift shows the top segment's. A check of the frame captured after that reset, against the segments' reset values, would show the lanes'. The ring side's copy of the core reset held low in test mode (top 2 in the second pass, lane 0) survives the new test as well (seed 2, third pass), and what would show it was not worked out.
+- Filter and peak finder bits inside the lanes that the top's cases do not reach at a peak: the filter's compression carry (lane 3 at position 13, top 1 lane 3 at position 10), and the peak finder's ``select`` and ``selected`` (lane 3, top 2 lane 0). Until the fourth pass this group also held the 3x multiple (top 3, lanes 1 and 2) and ``selected`` (top 3, lane 2), which its cells catch (above). The fourth pass's train also catches top 2's ``selected`` in its draw. The text below is the third pass's account. The heavy, kept and spike-train cells were tried against them and did not catch them. For ``selected`` (``[RETURNS][ENTRIES]``, five entries a slot) the report gives a flat bit, and it is not known which slot and entry it is. A cell with spikes of 10 at bin 200, 16 at bin 1000 and 14 at bin 1006 was tried in ``reset_core`` on two hand-made copies after the draws. With slot 1's select of entry 0 stuck at 0 the old cases already fail, so that is not the drawn bit. With slot 1's select of candidate 1 stuck at 0 the old and new cases both pass. That bit shows only when slot 1 takes the second candidate of a block and a larger peak follows in the next block, at most five bins later, and two single spikes cannot make that under this template. The cell was not kept.
 
 The top's bench is the only bench of its draw. With the survivor tests, seed 2 keeps seven survivors over all modules and seed 3 six. Five of seed 2's lie in groups above that no test can reach within the budget or at the ports (the digit compare, two clock enables, ``config_toggle_seen`` and ``ret_none`` without reset), one shows in test mode only, and one is the peak finder's ``selected``. Seed 3's are the filter's 3x multiple twice, ``selected``, a clock enable, the configuration toggle's synchronizer and the centroid's ``divisor``. The five of seed 4 (the peak finder's ``candidate_last``, the centroid's ``cycle``, ``config_core`` without its reset, a clock enable and the ring-side copy of the core reset) are all in groups that no test can reach, so that draw cannot meet the bar with any bench. The lane bench would see several of the lane-internal ones at the lane's ports, but its runs do not count in the top's draw.
 
@@ -309,7 +309,7 @@ Point path depths
 
 The timed core resets of ``reset_core`` are placed from the first point of a probe release and three depths of the point path: push to port, a transfer to the push of the point held before it, and lane 3's final transfer to the empty point's push. They are constants of the case generator (``PUSH_TO_PORT``, ``FLUSH_DEPTH`` and ``EMPTY_DEPTH``), which now also writes them to ``tests/cases/point_depths.hex`` whenever it writes cases. The depths are no longer taken as given: a monitor measures them against that file on every event of every run of the top bench.
 
-No top port shows a push or a lane's transfer, so the monitor (``tb/hst_point_depths.sv``) is bound into the point path and the queue. It watches the lanes' transfers (``ret_valid`` with ``ret_ready``), the push, and the port's ``pt_tvalid`` and ``pt_tready``. Every push is paired with the transfer that accounts for it and every point at the port with its push, word and ``pt_tlast`` compared, and a depth that differs from the file fails the run. We measure:
+No top port shows a push or a lane's transfer, so the monitor (``tb/hst_point_depths.sv``) is bound into the point path and the queue. It watches the lanes' transfers (``ret_valid`` with ``ret_ready``), the push, and the port's ``pt_tvalid`` and ``pt_tready``. Every push is paired with the transfer that accounts for it and every point at the port with its push, word and ``pt_tlast`` compared, and a depth that differs from the file fails the run. The monitor measures:
 
 - push to port, on pushes that find the queue and the output stage empty with no push in the next cycle, which would hold off the macro read. Every other push must reach the port no earlier.
 - transfer to push, from a transfer with a return, or lane 3's final transfer, to the push of the point held before it.

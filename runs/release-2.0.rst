@@ -126,7 +126,7 @@ Top sign-off, ``--release``         19:13        19:27        SIGNOFF PASS, 33 p
 First release run: both levels signed off, the top's clock arrival missed
 -------------------------------------------------------------------------
 
-Run: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit 81a96fa with an empty build folder, started at 2026-12-21 15:37:32. It synthesized both levels, laid them out with their spare cells, built the drop-in start from release 1.1's commit and signed off the lane and the top, both with SIGNOFF PASS. The project's checks that followed passed but for two: the clock arrival check, which failed on the top's mean arrival and on two lanes' clock offsets, and flat timing, which failed on 984 unannotated drivers, the open outputs of the spare gates (fixed later, see above). We stopped the run at 16:53, in the strict antenna check of the top, once the cause was clear and a new layout was needed. On commit 4299a21 (the record of this run added, no other file changed) ``signoff run --release`` passed at the lane and at the top; these and the other steps after 16:53 below were run by hand on the same build. The layout of that run was therefore not released.
+Run: ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` on a clean checkout of commit 81a96fa with an empty build folder, started at 2026-12-21 15:37:32. It synthesized both levels, laid them out with their spare cells, built the drop-in start from release 1.1's commit and signed off the lane and the top, both with SIGNOFF PASS. The project's checks that followed passed but for two: the clock arrival check, which failed on the top's mean arrival and on two lanes' clock offsets, and flat timing, which failed on 984 unannotated drivers, the open outputs of the spare gates (fixed later, see above). The run was stopped at 16:53, in the strict antenna check of the top, once the cause was clear and a new layout was needed. On commit 4299a21 (the record of this run added, no other file changed) ``signoff run --release`` passed at the lane and at the top; these and the other steps after 16:53 below were run by hand on the same build. The layout of that run was therefore not released.
 
 Timeline
 ~~~~~~~~
@@ -210,7 +210,7 @@ The top's tree balances its registers against the lanes' port registers, which s
 
 - The spare flops are sinks of the lane's tree like any flop. The 15 clusters lie where the plan's grid puts them, some away from the lane's other flops (the south band, the west ends of the pair channels and the north band), and the tree builder reaches each with branches of its own. The lane's tree grew from 67.5 to 74.4 mm of wire and from 15 to 16 levels, and its latency at the tree from 1.879 to 2.042 ns at the latest sink. At sign-off the lane's mean latency rose from 1.876 to 1.976 ns. The spare flops are not the tree's latest sinks: in the lane's sign-off netlist they are clocked at 2.03 to 2.11 ns at slow, and the latest are channel B's sweep registers at 2.235 ns. They lengthen the tree through its extra branches and level, which delay every sink.
 - The top's registers followed: 2.542 ns against the lanes at the tree (2.453 in release 1.1), and 2.894 ns at sign-off, 0.247 ns over release 1.1's 2.647. The rise from the tree's estimate to the sign-off's extraction was also larger than in release 1.1 (0.35 against 0.19 ns); on the release layout its cause is one long trunk net (below).
-- The clock path to one of the top's registers facing the lanes (``u_dwell/word_carry[0]``) in the two sign-off netlists at slow shows where the top's trunk lost its time. Release 1.1 reaches that register through 11 stages at 2.750 ns; release 2.0 through 12 at 2.973 ns, with an extra ``sg13g2_buf_16`` in the trunk (``clkbuf_leaf_6_core_clk``, a leaf buffer of the tree builder that also drives the clock mux) and a weaker inverter at the fifth stage (``inv_1`` against ``inv_2``, 0.838 against 0.700 ns at its output). We traced no other register and did not find why the builder chose this trunk.
+- The clock path to one of the top's registers facing the lanes (``u_dwell/word_carry[0]``) in the two sign-off netlists at slow shows where the top's trunk lost its time. Release 1.1 reaches that register through 11 stages at 2.750 ns; release 2.0 through 12 at 2.973 ns, with an extra ``sg13g2_buf_16`` in the trunk (``clkbuf_leaf_6_core_clk``, a leaf buffer of the tree builder that also drives the clock mux) and a weaker inverter at the fifth stage (``inv_1`` against ``inv_2``, 0.838 against 0.700 ns at its output). No other register was traced, and the reason the builder chose this trunk was not found.
 - The lane clock hook aims each lane 0.12 ns late from the tree's estimate. With the larger rise at the top, lanes 0 and 1 ended 0.122 and 0.113 ns early against the top's facing registers (review row S7).
 
 Review row S1 covered the TDC band. The same effect from clusters inside a level was not foreseen in the plan.
@@ -232,7 +232,7 @@ What was not run or is open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The clock arrival check failed. It holds the top's mean arrival, which the chip balances against, and the lanes' offsets, so the block of this run is not a drop-in for a chip balanced to release 1.1.
-- Flat timing failed on its count of drivers without parasitics, which took the spare gates' open outputs for unannotated nets. We read the slacks and missed that failure when the run was first recorded.
+- Flat timing failed on its count of drivers without parasitics, which took the spare gates' open outputs for unannotated nets. The slacks were read and that failure was missed when the run was first recorded.
 - The strict antenna check of the top was stopped and not run again on this layout. The hand-off views were built and read back by hand on the same build from 17:06 to 17:08, and every session passed; their manifest names release 2.0 and commit 4299a21.
 - CI passed on clean clones of commit 62984f2 (15:36 to 15:54), whose code is that of this run, and of commit 6ff6019 (17:09 to 17:28), which adds only records and documents.
 

@@ -24,6 +24,6 @@ Checks passed: lock, size, design, structure, placement, antenna, grid, bench, p
     ERROR lvs          12 of 13 items passed, 1011 s
             error inside/hst_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
 
-The levels check fails for the same reason. DRC had run for 45 minutes (four KLayout decks, about 30 GB) without an end when we stopped the run, to give the machine to the lane's whole run on its current layout. The top's DRC is not known.
+The levels check fails for the same reason. DRC had run for 45 minutes (four KLayout decks, about 30 GB) without an end when the run was stopped, to give the machine to the lane's whole run on its current layout. The top's DRC is not known.
 
-IR drop was computed with each level fed over all its top straps. That shows little, and with no bump or pad plan given it is the figure we have; lane and top together are 0.097% against 3%.
+IR drop was computed with each level fed over all its top straps. That shows little, and with no bump or pad plan given it is the only figure available; lane and top together are 0.097% against 3%.

@@ -36,8 +36,8 @@ Excerpt::
 
 Runs stopped on the way:
 
-- 2026-12-20 21:39, on the top of 2026-12-20 19:52. Every check up to LVS passed, levels and LVS inside the lane included, now that the lane's own run passes. We stopped it in DRC after 10 minutes, since the lane's views were to be written at each corner's RC and the top laid out again on them.
-- 2026-12-20 22:03, on the top laid out again on the new views. ``crossings`` failed: ``u_segment.status_ring[94] (ring_clk) to scan_out[2] (core_clk)``. Placement had moved a ring_clk flop to the end of chain 2, and functional mode times ``scan_out`` against core_clk. The stitcher now ends every chain on a core_clk flop (chain 2 ends on ``u_segment/status_hold[93]``), and a chain that can't stops the flow. We stopped the run and laid the top out again; the lane's chains needed no move and its routed DEF is unchanged.
+- 2026-12-20 21:39, on the top of 2026-12-20 19:52. Every check up to LVS passed, levels and LVS inside the lane included, now that the lane's own run passes. It was stopped in DRC after 10 minutes, since the lane's views were to be written at each corner's RC and the top laid out again on them.
+- 2026-12-20 22:03, on the top laid out again on the new views. ``crossings`` failed: ``u_segment.status_ring[94] (ring_clk) to scan_out[2] (core_clk)``. Placement had moved a ring_clk flop to the end of chain 2, and functional mode times ``scan_out`` against core_clk. The stitcher now ends every chain on a core_clk flop (chain 2 ends on ``u_segment/status_hold[93]``), and a chain that can't stops the flow. The run was stopped and the top laid out again; the lane's chains needed no move and its routed DEF is unchanged.
 
 Mutant survivors in the passing run (the bars are met; each stands as a listed weakness of the bench):
 

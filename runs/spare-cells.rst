@@ -14,7 +14,7 @@ The first two placements of the lane stopped in global placement's hook:
 
     [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance spare_00_inv_2_0
 
-The first time we took it for the tie-sharing step, whose wire limit of 30 um the first cluster's low tie exceeded (about 40 um from the first flop's D to the inverters). The clusters were re-laid so that each tie sits among the pins it holds, with the inverters on the last tie of the row above. The second run failed in the same way, and the cause was the scan-enable hook, which removes every buffer and inverter whose output drives nothing, the spares included. That cleanup now skips cells under a don't-touch. The third run placed the lane, and the floorplan check passed.
+The first time it was taken for the tie-sharing step, whose wire limit of 30 um the first cluster's low tie exceeded (about 40 um from the first flop's D to the inverters). The clusters were re-laid so that each tie sits among the pins it holds, with the inverters on the last tie of the row above. The second run failed in the same way, and the cause was the scan-enable hook, which removes every buffer and inverter whose output drives nothing, the spares included. That cleanup now skips cells under a don't-touch. The third run placed the lane, and the floorplan check passed.
 
 The tree builder and the scan stitch reconnect the flops' clock, scan enable and scan input, and the database refuses any change to a pin of a don't-touch instance. The spare flops therefore take their don't-touch in the tree hook, once the tree has joined them, and the gates and ties take theirs when they are inserted.
 
@@ -40,7 +40,7 @@ The spare report on that layout found every cluster complete with its 14 logic c
 Trial of the logic checks (review row S3)
 -----------------------------------------
 
-Neither the RTL nor the synthesized netlist has the spare flops, so before closure we ran the sign-off's equivalence, structure and scan-related checks on this layout with ``signoff run signoff/LEVEL.toml --only equiv,rtl,structure,crossings,gatesim``. Both passed:
+Neither the RTL nor the synthesized netlist has the spare flops, so before closure the sign-off's equivalence, structure and scan-related checks were run on this layout with ``signoff run signoff/LEVEL.toml --only equiv,rtl,structure,crossings,gatesim``. Both passed:
 
 ::
 

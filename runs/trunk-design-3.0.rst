@@ -3,7 +3,7 @@ Core-clock trunk of the top (release 3.0)
 
 Runs: five trial layouts of the top on 2026-12-22 from 05:10 to 05:57, each routed by ``make pnr-route-hst_top`` on the working build with the lane of release 2.1 unchanged, then ``signoff run signoff/hst_top.toml --only clocks,slack`` for the sign-off's extraction, the project's clock arrival check on that extraction (with the lane's sign-off run of release 2.1's lane) and, from the second design on, the trunk report. The release run repeats the last design on a clean checkout (runs/release-3.0.rst), and the table at the end compares it with release 2.1.
 
-Release 2.1's top took its core-clock tree from the tree builder, with a trunk drive of four and buffer steps in front of each lane's clock pin. We replaced it by a trunk that the floorplan script places from the lanes' clock pins, and leaf trees below it that the tree builder makes, one for each quarter of the strip.
+Release 2.1's top took its core-clock tree from the tree builder, with a trunk drive of four and buffer steps in front of each lane's clock pin. It was replaced by a trunk that the floorplan script places from the lanes' clock pins, and leaf trees below it that the tree builder makes, one for each quarter of the strip.
 
 The trunk
 ---------
