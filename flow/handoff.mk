@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty at each corner, routed netlist, SPEF at each corner's RC and the SDC of each
-# mode, for the lane and for the top, in one folder with a manifest. Releases 2.1, 2.0, 1.1 and 1.0
-# are built from their own commits.
-HANDOFF_RELEASE ?= 3.0
+# mode, for the lane and for the top, in one folder with a manifest that names the release. Releases
+# 3.1, 3.0, 2.1, 2.0, 1.1 and 1.0 are built from their own commits; the manifests of 3.1's and 3.0's
+# own runs name release 3.0.
+HANDOFF_RELEASE ?= 3.2
 HANDOFF_TOP_LAYOUT = hst_top
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_CORNERS = slow typ fast
