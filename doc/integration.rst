@@ -5,6 +5,17 @@ Newark-HST is one hard block, ``hst_top``, that holds four hardened lanes (``hst
 
 Figures come from the release run of 2026-12-21 03:36 (commit cb4e018), a ``make signoff`` from a clean checkout that laid out both levels on the outline below, ran the sign-off at each level and then the project's own checks, or from the layout of that run. Both levels gave SIGNOFF PASS in it, and every one of those checks passed.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1's RTL and lane with the top laid out again (design review V1). For an integrator:
+
+- Ports, pins, pin layers, pin order, outline, supply pins, port budgets, clocks, modes and every limit are those of release 2.1, and the behaviour at the ports is release 3.1's (Interface). The top's sign-off checks ports, pin shapes, pin order and outline against 2.1's ECO top, built again from its commit.
+- Every view of the top is new. The lane's routed DEF is 3.1's, byte for byte.
+- Each lane's clock pin hangs below two fixed ``sg13g2_buf_2`` beside its tap (instances ``clock_lane_delay_N_0`` and ``clock_lane_delay_N_1``). In the release run (runs/release-3.2.rst) the lanes' port registers lie -0.018, +0.001, +0.049 and -0.033 ns from the top registers that face them at slow (lanes 0 to 3), and the lanes' clock pins come at 0.988 to 1.085 ns.
+- The top's mean ``core_clk`` arrival at slow in functional mode is 2.598 ns, 0.094 ns earlier than 3.1's 2.692 ns and 0.049 ns from release 1.1's published 2.647 ns. A chip that balanced its tree against 3.1 should take the new figure.
+- ``make handoff`` builds the views of release 3.2 into ``build/handoff``, with a manifest that names the release and its commit.
+
 Release 3.0
 -----------
 
@@ -193,7 +204,7 @@ Clocks and resets
 
 ``core_clk`` (7.692 ns) clocks the datapath and the SRAMs. ``ring_clk`` (50 ns) clocks only the ring segments' shift and shadow registers and is asynchronous to ``core_clk``, so the chip may take it from any source with no phase relation. Every transfer between the two crosses as a toggle through a two-flop synchronizer that loads a word held stable, and both directions were checked by the sign-off's crossing check. The block gates its own clocks inside, and the chip sees no gated or divided clock at the pins.
 
-The lanes' clock is aligned with the top's registers that face them. Each lane's timing view gives the tree path of ``core_clk`` as the mean clock arrival of the lane's port registers (1.743 ns at slow in the layout of the release run of 2026-12-21 03:36, commit cb4e018), and the top's tree is balanced against it. After the tree is built, ``sg13g2_buf_2`` cells are placed in front of the clock pin of each lane that the tree reaches early (instances ``clock_step_u_laneN*``). That layout has one before lanes 0, 2 and 3 and two before lane 1. In flat timing each lane's port registers must be clocked within 0.1 ns of the facing top registers at slow, which ``make clock-arrival`` checks. In the release run the offsets, lane minus top, were -0.002, +0.083, -0.036 and +0.034 ns for lanes 0 to 3 at slow, and +0.044, +0.071, +0.048 and +0.100 ns at fast, where no bound is set.
+The lanes' clock is aligned with the top's registers that face them. Since release 3.0 the top's core clock runs on a trunk that the floorplan places, with a tap above each lane's clock pin (specification, "Core clock at the top"). Since release 3.2 each lane's clock pin hangs below a stage of two ``sg13g2_buf_2`` beside its tap, sized so that the lane's port registers, 1.476 ns below its pin at slow in the lane's view, come with the top registers that face them. In flat timing each lane's port registers must be clocked within 0.1 ns of the facing top registers at slow, which ``make clock-arrival`` checks. In 3.2's release run the offsets, lane minus top, were -0.018, +0.001, +0.049 and -0.033 ns for lanes 0 to 3 at slow, and -0.006, +0.001, +0.039 and +0.003 ns at fast, where no bound is set. Releases 1.0 to 2.1 instead placed ``sg13g2_buf_2`` cells after the tree was built in front of each lane that the tree reached early (instances ``clock_step_u_laneN*``).
 
 Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in each partition and domain. A domain acts from the third rising edge of its own clock at which its reset is sampled high, so its clock must run for a release to take effect. The release needs no timing relation to either clock. Inside the block every synchronizer is reached within one core period of the reset pins, so the partitions leave reset within one core cycle of each other. A lane that leaves reset an edge before or after the others may count one marker more or fewer, and the controller's next two decisions bring it back into step (Interface, Dwell control).
 

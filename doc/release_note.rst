@@ -215,12 +215,24 @@ Same-bin interval           1 cycle       1 cycle
 Stamps a cycle, four lanes  4.0           4.0
 ==========================  ============  ==================
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1's RTL and lane with the top laid out again. Each lane's clock pin now hangs below a stage of two fixed ``sg13g2_buf_2`` beside its tap of the core-clock trunk (design review V1; specification, "Core clock at the top"), so that the lanes' port registers are clocked within 0.1 ns of the top registers that face them. Ports, pins, pin order, outline, port budgets, clocks, modes, the dwell loop, the same-bin interval, the throughput, the queue depth and every limit are those of release 2.1, and the behaviour at the ports is release 3.1's.
+
+Release 3.2 is commit c4286be. Its release run (2026-12-23 15:42 to 17:37, runs/release-3.2.rst) gave SIGNOFF PASS at both levels, and every project check passed.
+
+- The lanes' port registers lie -0.018, +0.001, +0.049 and -0.033 ns from the top registers that face them at slow (release 3.1: -0.295, -0.263, -0.243 and -0.322 ns).
+- The top's mean ``core_clk`` arrival at slow is 2.598 ns in functional mode (3.1: 2.692 ns; release 1.1 published 2.647 ns). The taps no longer drive the wire down to the lanes' pins, so the top's own registers come earlier too. A chip that balanced its tree against 3.1's figure should take 3.2's.
+- Top setup slack +0.784 ns at slow, hold +0.101 ns at fast.
+- Masks that change against release 2.1 are the same layers as in 3.1: 19 of the lane's 34 GDS layers and 21 of the top's 40. The lane's routed DEF is byte for byte that of 3.1's release build (their checksums were compared); the two lane GDS files differ as files and were not compared by layer.
+
 Release 3.1
 -----------
 
 Release 3.1 mends faults of release 3.0 at its ports, in its resets and in CI's flow gate, which the design review lists as U1 to U8, and the interface document describes (its section "Releases 3.0 and 2.1" gives how the older releases differ). Both levels are laid out anew inside release 2.1's outline and pins. Ports, pins, pin order, outline, port budgets, clocks, modes, the dwell loop, the same-bin interval, the throughput, the queue depth and every limit are those of release 2.1.
 
-Release 3.1 is commit eb6edb5. Its release run (2026-12-23 09:02 to 10:47, runs/release-3.1.rst) gave SIGNOFF PASS at both levels, and every project check passed but the lanes' clock offsets (README, "Open items and weaknesses").
+Release 3.1 is commit eb6edb5. Its release run (2026-12-23 09:02 to 10:47, runs/release-3.1.rst) gave SIGNOFF PASS at both levels, and every project check passed but the lanes' clock offsets, which release 3.2 mends; 3.1 was not signed off.
 
 - The lane's release port ``release_shot`` carries the controller's expected shot number at all times, and each lane brings its count into step at every decision.
 - Masks that change against release 2.1, from ``make masks-changed``: 19 of the lane's 34 GDS layers and 21 of the top's 40, the front end included at both levels.

@@ -193,4 +193,10 @@ ci 2026-12-23 09:03        all         CI on eb6edb5 (pass)    n/a       n/a    
 release 2026-12-23 11:36   lane        --release (PASS)        +0.687    0         +0.008    n/a        0           409,686       release-3.1
 release 2026-12-23 11:56   top         --release (PASS)        +0.478    0         +0.103    n/a        0           339,605       release-3.1
 ci 2026-12-23 11:54        all         CI on e558b38 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.1
+layout 2026-12-23 15:16    top         route, sign-off groups  +0.784    0         +0.101    n/a        0           n/a           layout-3.2
+release 2026-12-23 15:42   lane        make signoff (PASS)     +0.687    0         +0.008    n/a        0           409,686       release-3.2
+release 2026-12-23 15:42   top         make signoff (PASS)     +0.784    0         +0.101    n/a        0           339,696       release-3.2
+ci 2026-12-23 15:42        all         CI on c4286be (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.2
+release 2026-12-23 17:37   lane        --release (PASS)        +0.687    0         +0.008    n/a        0           409,686       release-3.2
+release 2026-12-23 17:46   top         --release (PASS)        +0.784    0         +0.101    n/a        0           339,696       release-3.2
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============

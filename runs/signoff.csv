@@ -16,19 +16,19 @@ hst_top,bench_cycles,15211
 hst_top,bench_dwell_loop_cycles,12
 hst_top,bench_same_bin_cycles,1
 hst_top,bench_stamps_per_cycle,4
-hst_top,cell_area_um2,339605
+hst_top,cell_area_um2,339696
 hst_top,core_area_um2,6.69223e+06
 hst_top,die_area_um2,6.72922e+06
-hst_top,excepted_endpoints,860
+hst_top,excepted_endpoints,852
 hst_top,exceptions,11
-hst_top,hold_slack_ns,0.102838
+hst_top,hold_slack_ns,0.101102
 hst_top,max_delays_ns,7.692
 hst_top,period_ns,7.692
-hst_top,power_mw,79.392
-hst_top,setup_slack_ns,0.477558
+hst_top,power_mw,79.4731
+hst_top,setup_slack_ns,0.784277
 hst_top,synth_cells,16726
 hst_top,timed_endpoints,12945
-hst_top,wire_length_um,1.58024e+06
+hst_top,wire_length_um,1.57674e+06
 hst_top_eco,bench_cycles,15211
 hst_top_eco,bench_dwell_loop_cycles,12
 hst_top_eco,bench_same_bin_cycles,1
