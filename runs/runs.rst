@@ -199,5 +199,6 @@ release 2026-12-23 15:42   top         make signoff (PASS)     +0.784    0      
 ci 2026-12-23 15:42        all         CI on c4286be (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.2
 release 2026-12-23 17:37   lane        --release (PASS)        +0.687    0         +0.008    n/a        0           409,686       release-3.2
 release 2026-12-23 17:46   top         --release (PASS)        +0.784    0         +0.101    n/a        0           339,696       release-3.2
+handoff 2026-12-23 18:19   both        hand-off views (pass)   n/a       n/a       n/a       n/a        n/a         n/a           release-3.2
 ci 2026-12-23 18:25        all         CI on ec1c87d (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.2
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
