@@ -120,7 +120,7 @@ Each decision is taken afresh from its own shot. A shot that is held because a l
 Release and settling shot
 -------------------------
 
-A release decision registered at edge D reaches every lane at D+3 (edge t). With the release the lanes receive the deciding shot's number s.
+A release decision registered at edge D reaches every lane at D+3 (edge t), with the new shot number 0. s is the deciding shot.
 
 - Stamps sampled at edges up to t are counted in the released buffer.
 - From t+1 the lane discards stamps up to and including its settling marker and gives no word for it. The settling marker is the lane's next marker, or the one after it if the lane had given no word since the decision before shot s's reached it, that is if its marker for shot s was still outstanding at edge t (that marker then gives no word either). A lane that missed the marker of shot s therefore settles one marker late, gives no word in the new cell's first shot and is dropped from its second, and is in step from the third.
