@@ -70,3 +70,5 @@ Hand-off manifest
 The hand-off manifest that the run wrote (``build/handoff/manifest.json``, 17:33) names release 3.0, as did 3.1's: the default release of ``make handoff`` had not been raised since 3.0. It also reads ``"dirty": true``, since the run's ``--record`` had written runs/signoff.csv anew before the hand-off. The default now names 3.2 (commit 4e2b793). On the same build, with the checkout moved to commit 3ec2efa (the records of this run; the layout and its inputs unchanged, the routed DEF and GDS files untouched), ``make handoff handoff-check`` (18:19 to 18:22) wrote the views again and read them back: ``handoff manifest: release 3.2, 22 of 22 files match, run of 2026-12-23 18:19 UTC, commit 3ec2efae5deb clean``, and every read-back session passed.
 
 CI passed on ec1c87d, the commit with these records and the hand-off manifest fix (2026-12-23 18:25 to 19:00); the commits after it change only README.rst and runs/.
+
+Commit f0f1971 corrects one sentence of the interface document ("Release and settling shot": a release carries the new shot number 0 to the lanes, as the lane ports table and "Shot numbers" say). It changes no RTL, test, constraint or layout, so release 3.2 and the figures above stand. CI passed on f0f1971 on a clean clone with an empty HOME (2026-12-23 21:17 to 21:37).

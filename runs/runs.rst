@@ -201,4 +201,5 @@ release 2026-12-23 17:37   lane        --release (PASS)        +0.687    0      
 release 2026-12-23 17:46   top         --release (PASS)        +0.784    0         +0.101    n/a        0           339,696       release-3.2
 handoff 2026-12-23 18:19   both        hand-off views (pass)   n/a       n/a       n/a       n/a        n/a         n/a           release-3.2
 ci 2026-12-23 18:25        all         CI on ec1c87d (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.2
+ci 2026-12-23 21:17        all         CI on f0f1971 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.2
 =========================  ==========  ======================  ========  ========  ========  =========  ==========  ============  ===============
