@@ -39,7 +39,7 @@ First round
      - A region change in the cycle that a ring map write wins the port gives no lookup, so the dwell uses the old entry. A write to the current region never reached the kept entry.
      - moderate
      - The kept entry holds its region index. A lookup runs whenever it differs or a write hits it, lookups go first, and ring accesses wait in a request register.
-     - ``ring``
+     - ``ring``: map writes and reads whose request meets a lookup start in its first cycle, in the cycle before and in the cycle after, each read back at the ring
    * - R6
      - After power-up or a core reset in mid-sweep the first stamp reads an undefined word, and uncleared rows return another cell's counts.
      - serious

@@ -514,7 +514,8 @@ def run_points():
 
 def run_ring():
     """configuration and map through the ring, lookups meeting ring accesses, decisions next to a
-    change of the entry in force, and the map's read data through a core reset"""
+    change of the entry in force, the map's read data through a core reset, and map accesses whose
+    request meets a lookup start"""
     b = Builder("ring")
     r_first, r_cur = 30, 31
     reads = {2: 42, 5: 45}
@@ -577,6 +578,7 @@ def run_ring():
     b.idle(100)
     ring_entry_sweeps(b)
     ring_map_data_reset(b)
+    ring_requests_meeting_lookups(b)
     # test mode last, since the ring then runs on core_clk until the end
     b.add(TestShift(0x5EED1234))
     b.idle(20)
@@ -592,6 +594,13 @@ CORE_HALF_PS = 3846
 RING_FIRST_PS = 28300
 RING_PERIOD_PS = 50000
 FRAME_RING_EDGES = 210
+# A frame's map access reaches the region map at core edge update + 4, which registers it as a
+# request; a mirror position that the program sets at cycle p is sampled at edge p and starts a
+# lookup in the cycle that ends at edge p + 2. Offsets 2, 3 and 4 start the lookup in the cycle
+# before the request, in its first cycle, where the lookup takes the port and the access waits,
+# and in the cycle after it. The two edges were read from the RTL and seen in a simulation of the
+# ring run with a monitor of the region map's request and lookup start, which is not kept.
+MEET_OFFSETS = (2, 3, 4)
 
 
 def update_edge(launch):
@@ -697,6 +706,33 @@ def ring_map_data_reset(b):
     b.predict()
     for op in (after_read, at_acting, later):
         assert op.expect_top.get("map_data") == data, op.expect_top
+
+
+def ring_requests_meeting_lookups(b):
+    """map writes and reads of one region whose request meets a lookup start: for each offset in
+    MEET_OFFSETS a write, then a read, each with the mirror settling in a new region that many
+    edges after the frame's update. The frame after each read shows the data of that write, so a
+    lost write shows the one before it, and so does a lost read, since map_data keeps the last
+    read's data."""
+    region = 300                               # written and read by ring_map_data_reset
+    frames, written = [], []
+    for n, k in enumerate(MEET_OFFSETS):
+        written.append(0x5A5A000000000000 | (0x1111 * (n + 1)) << 16 | n)
+        for write in (True, False):
+            b.idle_until(b.ring_free)
+            update = update_edge(b.now)
+            if write:
+                frames.append(b.ring(map_write=(region, written[-1])))
+            else:
+                frames.append(b.ring(map_read=region))
+            b.idle_until(update + k)
+            b.add(MirrorSet(*position(400 + 2 * n + (0 if write else 1), n % 4, n % 8), 1))
+    frames.append(b.ring())
+    b.sync(150)
+    b.predict()
+    # the frame after each read, which is the next write or the last frame, must show its data
+    for n, data in enumerate(written):
+        assert frames[2 * n + 2].expect_top.get("map_data") == data, (n, frames[2 * n + 2].expect_top)
 
 
 def run_reset_core():

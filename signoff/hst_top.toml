@@ -78,3 +78,13 @@ fails = "bench"
 name = "port_flag_from_second_entry"
 build = "sed -i -e 's/head_forced, head_word\\[62\\]/next_forced, head_word[62]/' rtl/hst_point_queue.sv"
 fails = "bench"
+
+# A MAP ACCESS THAT MEETS A LOOKUP
+# The region map's request is cleared on the cycle that its access starts, and waits while a lookup
+# takes the port. Cleared instead on each cycle that starts no access, it repeats its access until
+# then, and a request whose first cycle meets a lookup start is dropped with its access: the ring
+# run's accesses that meet a lookup then show at the ring the data of an earlier write or read.
+[[fault]]
+name = "map_request_cleared_without_access"
+build = "sed -i -e 's/end else if (access_start) begin/end else if (!(access_start)) begin/' rtl/hst_region_map.sv"
+fails = "bench"
