@@ -33,4 +33,6 @@ From ``build/signoff-try/top-func/report.json``::
 - Mutants: 29 of 30 and 19 of 20, with release 3.2's survivors (a clock gate's test enable inverted, the centroid's ``index`` without its reset).
 - Top bench time: 25.4 s in the partial run, then 32.1 s and 35.8 s in the two bench-only runs of the same cases, against 23.7 s in 3.2's release run, with design.json's budget of 25 s and the sign-off's bound of 40 s. The ring run alone took 2.2 s in the compiled bench, and the new cases are 8.6% of its cycles, about 0.2 s. The partial run is 0.4 s over the 25 s budget, and the README lists it.
 
+CI passed on commit 05c0430 on a clean clone with an empty HOME (2026-12-24 19:27 to 20:01, ``.ci/run`` rc 0). Its top sign-off items gave the same: bench pass (34 s), mutants 29 of 30 and 19 of 20, faults 10 of 10.
+
 Not run: the sign-off on the netlists (gate simulation) and the whole sign-off. The RTL, the layout and release 3.2's figures are unchanged.
