@@ -6,14 +6,14 @@ Runs: a partial sign-off of the top, ``signoff run signoff/hst_top.toml --only l
 The fault
 ---------
 
-The region map (``hst_region_map``) holds a ring access in a request register until the access starts, and a lookup start takes the port first, so a request that meets one waits a cycle (interface document, "Requests that meet": map lookup and ring access in one cycle). The request is cleared by ``end else if (access_start)``. With the condition inverted, the request is cleared on each cycle that starts no access: it repeats its access until a lookup start, and a request whose first cycle meets a lookup start is dropped with its access. Every test passed with that fault in the RTL. The ring run's accesses timed around the lookups of six releases fell at offsets 15 cycles apart, and a monitor of the map's request and lookup start, bound into a simulation of the ring run and not kept in the tree, showed no access whose first cycle met a lookup start.
+The region map (``hst_region_map``) holds a ring access in a request register until the access starts, and a lookup start takes the port first, so a request that meets one waits a cycle (interface document, "Requests that meet": map lookup and ring access in one cycle). The request is cleared by ``end else if (access_start)``. With the condition inverted, the request is cleared on each cycle that starts no access: it repeats its access until a lookup start, and a request whose first cycle meets a lookup start is dropped with its access.
 
 The test
 --------
 
-The ring run (``+test=ring``, ``model/gen_cases.py``) now ends, before its test shift, with a write and then a read of region 300 for each of three offsets. In each frame the program sets the mirror settled in a new region 2, 3 or 4 edges after the frame's update edge, which starts a lookup in the cycle before the request, in the request's first cycle, and in the cycle after it. The frame after each read, which is the next write or a last plain frame, must show that read's data, which is the data just written; the generator asserts this against the model. A lost write shows the data of the write before it, and so does a lost read, since ``map_data`` keeps the last read's data. The run grows from 113,198 to 123,848 cycles, 0.8% of the twelve runs' cycles.
+The ring run (``+test=ring``, ``model/gen_cases.py``) ends, before its test shift, with a write and then a read of region 300 for each of three offsets. In each frame the program sets the mirror settled in a new region 2, 3 or 4 edges after the frame's update edge, which starts a lookup in the cycle before the request, in the request's first cycle, and in the cycle after it. The frame after each read, which is the next write or a last plain frame, must show that read's data, which is the data just written; the generator asserts this against the model. A lost write shows the data of the write before it, and so does a lost read, since ``map_data`` keeps the last read's data. The run grows from 113,198 to 123,848 cycles, 0.8% of the twelve runs' cycles.
 
-The same monitor, on the new ring run on the RTL, showed the request's first cycle meeting a lookup start twice: the write at offset 3 (core edge 114,777) and the read at offset 3 (edge 116,272). With the fault planted by hand, the simulator's run of the ring case failed with one error at core edge 117,769.
+A monitor of the map's request and lookup start, bound into a simulation of the ring run on the RTL and not kept in the tree, showed the request's first cycle meeting a lookup start twice: the write at offset 3 (core edge 114,777) and the read at offset 3 (edge 116,272). With the fault planted by hand, the simulator's run of the ring case failed with one error at core edge 117,769.
 
 The top's sign-off carries the fault as ``map_request_cleared_without_access`` in ``signoff/hst_top.toml``.
 
