@@ -1,7 +1,7 @@
 Top bench: map accesses whose request meets a lookup start
 ==========================================================
 
-Runs: a partial sign-off of the top, ``signoff run signoff/hst_top.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-try/top-func`` (2026-12-24 19:07 to 19:13), and two runs of ``--only bench`` after it (19:20 to 19:21), with the cases and sign-off configuration of commit 05c0430 and release 3.2's RTL.
+Runs: simulations of the ring run on the RTL with a monitor of the map's request and lookup start (2026-12-24 18:58 to 19:05: the run before the new cases, a trial with seven offsets, the three offsets kept, and the kept cases with the fault planted, which failed as it must), a partial sign-off of the top, ``signoff run signoff/hst_top.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff-try/top-func`` (2026-12-24 19:07 to 19:13), and two runs of ``--only bench`` after it (19:20 to 19:21), with the cases and sign-off configuration of commit 05c0430 and release 3.2's RTL.
 
 The fault
 ---------

@@ -202,6 +202,7 @@ release 2026-12-23 17:46   top         --release (PASS)        +0.784    0      
 handoff 2026-12-23 18:19   both        hand-off views (pass)   n/a       n/a       n/a       n/a        n/a         n/a           release-3.2
 ci 2026-12-23 18:25        all         CI on ec1c87d (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.2
 ci 2026-12-23 21:17        all         CI on f0f1971 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           release-3.2
+sim 2026-12-24 18:58       top         ring run, monitor       n/a       n/a       n/a       n/a        n/a         n/a           map-request-meets-lookup
 signoff 2026-12-24 19:07   top         bench, mutants, faults  n/a       n/a       n/a       n/a        n/a         n/a           map-request-meets-lookup
 bench 2026-12-24 19:20     top         bench, twice            n/a       n/a       n/a       n/a        n/a         n/a           map-request-meets-lookup
 ci 2026-12-24 19:27        all         CI on 05c0430 (pass)    n/a       n/a       n/a       n/a        n/a         n/a           map-request-meets-lookup
